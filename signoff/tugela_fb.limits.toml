@@ -1,0 +1,115 @@
+# Tugela-FB, flat block: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                       # ceiling: twice the planned 31,000 cells
+
+[limits]
+ir_drop_pct = 3                     # static drop per rail
+
+[routing]
+top_layer = "Metal5"                # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"      # TopMetal2 belongs to the chip
+
+# CLOCKS, FUNCTIONAL MODE
+# setup uncertainty 3% of each period, hold 50 ps
+[[timing.clock]]
+name = "ref_clk"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "smp_clk"
+modes = ["func"]
+period_ns = 16.667
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "fe_smp_clk"
+modes = ["func"]
+period_ns = 16.667
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "trig_clk"
+modes = ["func"]
+period_ns = 16.667
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "rdo_clk"
+modes = ["func"]
+period_ns = 33.333
+uncertainty_ns = [0.05, 1.0]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# CLOCKS, SCAN SHIFT MODE
+# every flop on the reference pin at 25 MHz, dividers bypassed
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# PORTS, FUNCTIONAL MODE
+# pulse links and their ready, against the exported sample clock at its pin
+[[timing.port]]
+name = "pl*"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# trigger outputs, against the sample clock forwarded with them
+[[timing.port]]
+name = "trig_beam"
+modes = ["func"]
+output_ns = [0.0, 8.3]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = "trig_singlet"
+modes = ["func"]
+output_ns = [0.0, 8.3]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# readout link, serializer across the die
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 18.3]
+output_ns = [0.0, 18.3]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# configuration ring
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# THROUGHPUT
+# merged pulses per 1000 reference cycles while every queue holds data
+[[goal]]
+figure = "bench_pulses_per_kcycle"
+min = 1000
+
+# BEAM-TRIGGER LATENCY
+# worst no-contention latency in sample cycles, printed only by the latency run
+[[goal]]
+figure = "bench_beam_latency_idle_max"
+max = 11
