@@ -1,0 +1,165 @@
+Clocks and resets
+=================
+
+The block takes one reference clock and one ring clock. The reference clock (120 MHz) runs the queues, merge, histogram, segmenter, accumulator and the write side of the record FIFO. Two flops clocked by it divide it by two and by four to give the sample clock (60 MHz) and the readout clock (30 MHz). The ring clock is ``cfg_clk`` (20 MHz), asynchronous to the others. Each clock that the block generates or selects leaves a test mux, a single ``sg13g2_mux2_2`` behind the ``clock_mux`` wrapper, and the constraints create the clock on that cell's output pin ``X``. The unit ``clocks_resets`` holds the dividers, the muxes, the forwarded-clock drivers and every reset synchronizer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - MHz
+     - created on
+     - drives
+   * - ``ref_clk``
+     - input port
+     - 120
+     - port ``ref_clk``
+     - reference domain, dividers
+   * - ``smp_clk``
+     - ``ref_clk`` / 2
+     - 60
+     - ``u_clocks/u_smp_mux/u_cell/X``
+     - ingest, trigger output, ``pl_sync``
+   * - ``rdo_clk``
+     - ``ref_clk`` / 4
+     - 30
+     - ``u_clocks/u_rdo_mux/u_cell/X``
+     - FIFO read, parameterizer, readout
+   * - ``ring_clk``
+     - ``cfg_clk``
+     - 20
+     - ``u_clocks/u_ring_mux/u_cell/X``
+     - configuration ring
+   * - ``fe_smp_clk``
+     - ``smp_clk``
+     - 60
+     - output port ``fe_smp_clk``
+     - front-end, pulse-link budgets
+   * - ``trig_clk``
+     - ``smp_clk``
+     - 60
+     - output port ``trig_clk``
+     - trigger budgets
+   * - ``rdo_fwd_clk``
+     - ``rdo_clk``
+     - 30
+     - output port ``rdo_fwd_clk``
+     - readout serializer, readout-link budgets
+
+The test muxes select their functional input when ``test_mode`` is 0. With ``test_mode`` at 1 every mux selects ``ref_clk``, so in shift mode all flops of the block, the ring included, are clocked from the reference pin.
+
+Dividers
+--------
+
+Two flops in ``u_clocks/u_divider`` make the divided clocks. ``smp_divided`` toggles at every reference edge and ``rdo_divided`` toggles at the edges where ``smp_divided`` rises. Both therefore rise on the same reference edges, once every four, and the sample clock rises again two edges later. The divider runs through four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference cycle
+     - ``smp_divided``
+     - ``rdo_divided``
+     - ``even_cycle``
+   * - 0 (begins at a readout edge)
+     - 1
+     - 1
+     - 1
+   * - 1
+     - 0
+     - 1
+     - 0
+   * - 2 (begins at a sample edge)
+     - 1
+     - 0
+     - 1
+   * - 3
+     - 0
+     - 0
+     - 0
+
+The divider flops are the clock sources, so they feed only their test mux and the divider's own next-state logic. A sample edge is a rising edge of ``smp_clk``, and a readout edge is one where ``rdo_clk`` rises as well.
+
+``even_cycle`` is a reference-domain register with the same next-state function as ``smp_divided``. It is 1 during the reference cycle that begins at a sample edge and 0 in the cycle after it. It is reset to 0 by the reference domain's reset.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+The divider flops have no asynchronous reset, because a reset that cut a high phase would send a runt pulse to the front-end. They are stopped synchronously by ``run``, which is the reference domain's reset passed through a two-stage ``sync_cell`` (``u_clocks/u_run_sync``) on ``ref_clk``. That synchronizer has no reset of its own, so ``run`` falls two or three reference edges after ``rst_n`` is asserted and rises two edges after the reference domain's reset is released.
+
+While ``run`` is 0 the next state of ``smp_divided`` is 0 and the next state of ``rdo_divided`` is ``rdo_divided`` and ``smp_divided``. A high phase that has begun is completed at its full width. The sample clock is high for exactly one reference cycle, and the readout clock stays high for its second cycle when it was stopped in its first. Both clocks then stay low. Starting from unknown flops, ``smp_divided`` is 0 after the first edge with ``run`` at 0 and ``rdo_divided`` is 0 after the second, so a four-state simulation shows known divided clocks four or five reference edges after ``rst_n`` falls.
+
+When ``run`` rises both flops are 0, and the first edge with ``run`` at 1 raises both clocks together. The rising edges of the sample and readout clocks are aligned after every restart, and ``even_cycle`` is 1 in that first cycle.
+
+Forwarded clocks
+----------------
+
+``fe_smp_clk`` and ``trig_clk`` are copies of ``smp_clk``, and ``rdo_fwd_clk`` is a copy of ``rdo_clk``. Each is driven to its port by its own ``sg13g2_buf_4`` behind the ``clock_buffer`` wrapper (``u_fe_smp_buffer``, ``u_trig_buffer``, ``u_rdo_fwd_buffer``), so that the three ports can be balanced separately and a load on one port does not move the others. The readout serializer receives ``rdo_fwd_clk`` because a port on a divided clock must carry that clock or its phase at the boundary. In shift mode the forwarded clocks carry ``ref_clk``.
+
+Resets
+------
+
+``rst_n`` resets the reference, sample and readout domains, which we call the core. ``cfg_rst_n`` resets the ring domain alone. Each reset is asserted asynchronously and released through a ``reset_sync`` in each domain that it resets. A ``reset_sync`` is a two-stage ``sync_cell`` whose stages are cleared by the incoming reset and shift in a 1 on the domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain reset
+     - from
+     - synchronizer
+     - released
+   * - ``ref_rst_n``
+     - ``rst_n``
+     - ``u_clocks/u_ref_reset`` on ``ref_clk``
+     - 2 reference edges after ``rst_n`` rises
+   * - ``smp_rst_n``
+     - ``ref_rst_n``
+     - ``u_clocks/u_smp_reset`` on ``smp_clk``
+     - 2 sample edges after the divider restarts
+   * - ``rdo_rst_n``
+     - ``ref_rst_n``
+     - ``u_clocks/u_rdo_reset`` on ``rdo_clk``
+     - 2 readout edges after the divider restarts
+   * - ``ring_rst_n``
+     - ``cfg_rst_n``
+     - ``u_clocks/u_ring_reset`` on ``ring_clk``
+     - 2 ring edges after ``cfg_rst_n`` rises
+
+The sample and readout synchronizers take the reference domain's reset rather than ``rst_n``. It asserts with ``rst_n``, one gate later, and is released before the dividers restart, so nothing changes in the circuit. Their clocks are stopped during reset, and the reference reset gives them, and every flop behind them, a defined reset in a four-state simulation that starts with ``rst_n`` already low.
+
+Each release may come one edge later when the input changes close to an edge. The divided domains are released only after their clocks run again, so the order of release is reference, then sample, then readout. The sample reset is released at the second sample edge after the restart and the readout reset at the second readout edge, which is the third sample edge.
+
+In ``test_mode`` each ``reset_sync`` passes its input straight to its output, so scan controls every flop's reset from ``rst_n`` and ``cfg_rst_n``, and the raw ``rst_n`` reaches the sample and readout domains through the reference bypass. The dividers are bypassed by the test muxes in that mode, and ``run`` follows ``rst_n`` two reference edges late.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``rst_n``
+     - 16 ``ref_clk`` cycles, with ``ref_clk`` running
+     - ``run`` falls within 3 edges, the dividers stop within 2 more and hold known values after 2 more, so the divided clocks are low and known by the seventh edge. The rest is margin. The crossing to the ring needs no extra time because the core's side of the crossing holds its ready indication low for 32 reference cycles after release.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (200 ns), with ``cfg_clk`` running
+     - every ring flop with a reset is cleared at assertion, and the ring's side of the crossing holds its ready indication low for 8 ring cycles after release, which covers the handshakes. The clock must run so that the release is synchronized.
+
+At power-up both resets are applied together for at least the longer of the two lengths, with both clocks running.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone clears the core. The links are not ready from assertion until the sample reset is released and the histogram's clear has finished. Queues, histogram, flash slots, the record FIFO, the parameterizer, readout and trigger queues are emptied, every status counter returns to 0, and ``now`` restarts at 0 on the first sample edge, which ``pl_sync`` marks. The dividers stop low and restart as above. The core's configuration register returns to its reset values and is then reloaded from the ring's shadow registers (see the ring chapter). The geometry SRAM keeps its contents. A geometry access that was in progress is abandoned and the ring flags it. The ring keeps shifting, loading and capturing throughout, but it refuses loads until the core is ready again and the reload has finished.
+
+``cfg_rst_n`` alone clears the ring. The frame, the flags, the captured status and the last geometry read data return to 0, and the ring forgets its shadow (the shadow reads back as the reset configuration). The core keeps its configuration, its geometry SRAM and its traffic. A request that the core had already taken before it saw the ring's reset is completed, and one that it had not taken is dropped, so a ring reset never starts a transfer. The ring refuses loads until 8 ring cycles after its release and until it sees the core ready.
+
+Shift mode
+----------
+
+With ``test_mode`` and ``scan_en`` at 1, every flop runs on ``ref_clk`` at 25 MHz, the dividers are bypassed and the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through. The crossings between the ring and the core then become synchronous paths on one clock, which the shift mode times as such. ``test_mode`` is static in functional operation and must not change while either reset is released.
