@@ -1,0 +1,26 @@
+// Flop chain that brings one bit into the domain of its clock.
+module sync_cell #(
+  parameter int STAGES = 2,           // 2 or 3
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  // STAGES
+  // Each stage but the last feeds only the next one, so that crossing checks recognise the chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
