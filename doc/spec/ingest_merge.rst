@@ -1,0 +1,238 @@
+Ingest, queues, merge, time base and triggers
+=============================================
+
+The front of the block takes pulse records from the four links of the channel front-end, checks them, stores them in four pulse queues and merges them into one stream of at most one pulse per reference cycle, oldest first. The time base keeps the block's sample-tick counter ``now`` and tells the front-end when it restarts. The trigger unit turns the segmenter's and the accumulator's trigger events into pulses on the trigger pads.
+
+Ingest and the time base's ``pl_sync`` run on the sample clock, the queues, the merge and ``now`` on the reference clock. The trigger unit has a side in each.
+
+Edges and cycles
+----------------
+
+We name edges as the latency table of the plan does. A sample edge is a reference edge on which the sample clock rises. The reference cycle that begins at a sample edge is an even cycle (``even_cycle`` = 1), and the edge that ends it is an odd edge. The sample cycle that begins at sample edge E spans the even cycle at E and the odd cycle after it. A signal of the reference domain that a sample-clock flop reads is seen only as it stands in the odd cycle before each sample edge.
+
+Time base
+---------
+
+``now`` is a 22-bit count of sample ticks in the reference domain. It holds 0 from reset until the front-end has been told to restart, then advances by one at every sample edge, modulo 2^22.
+
+``pl_sync`` is a register of the sample domain and drives the port directly. It is 1 for exactly one sample cycle after each reset, the one that begins at E0, the first sample edge at which the sample domain is out of reset. It is 0 at every other time, in reset included.
+
+- ``now`` is 0 in the sample cycle that begins at E0 and before it.
+- ``now`` is k (modulo 2^22) in the sample cycle that begins at Ek, the k-th sample edge after E0. It changes on the sample edge itself, so both reference cycles of that sample cycle see k.
+
+The front-end reads ``pl_sync`` on each rising edge of ``fe_smp_clk``, which is the sample clock at the port. It sees ``pl_sync`` high on E1. The timestamp rule for the front-end is:
+
+- A sample captured on the ``fe_smp_clk`` edge on which ``pl_sync`` is seen high gets timestamp 1.
+- Each later edge adds one, modulo 2^22.
+
+A sample captured on edge Ek therefore has timestamp k, which is the value of ``now`` in the sample cycle that begins at Ek. The age of a pulse, ``(now - ts) mod 2^22``, is the number of sample edges since its first sample was captured. Samples captured before E1 belong to the time base before the reset and must not be sent. The links are held not ready after every reset while the histogram clears, which takes far longer than one sample tick, so the front-end has restarted its counter before the first record is accepted.
+
+A record on a link whose front-end latency is L ticks (from the capture of its first sample to the sample edge at which the link input register takes it) has age L at that edge.
+
+Ingest
+------
+
+Each link has its own ingest unit on the sample clock, with the parameter ``GROUP`` (0 to 3). A record crosses the link on a sample edge at which ``plN_valid`` and ``plN_ready`` are both 1. ``plN_data`` and ``plN_valid`` go straight into the link input register (R0) with no logic before it, and ``plN_ready`` comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``link_valid``, ``link_data[63:0]``
+     - in
+     - pulse link from the front-end, launched on ``fe_smp_clk``
+   * - ``link_ready``
+     - out
+     - register, drives ``plN_ready``
+   * - ``room``
+     - in
+     - the queue can take two more records (queue section)
+   * - ``hold``
+     - in
+     - the histogram is clearing (``hist_busy``)
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - the accepted record, for exactly one sample cycle
+   * - ``drops``
+     - out
+     - records dropped by the checks, 16 bits, saturating
+
+The link input register is 66 bits. It holds ``link_valid``, the 64 data bits, and the value of ``link_ready`` that the front-end saw in the cycle before the edge, so that a transfer is known after the edge even though ``link_ready`` changes on it.
+
+``link_ready`` is loaded on every sample edge.
+
+- It is 0 while the sample domain is in reset.
+- Otherwise it becomes ``room and not hold``, with both as they stand in the odd cycle before the edge.
+
+A record that crosses the link is checked in the sample cycle after R0, from the input register. It passes when both hold:
+
+- ``channel`` lies in ``GROUP * CHANNELS/4`` to ``GROUP * CHANNELS/4 + CHANNELS/4 - 1`` (0 to 11 for link 0 at 48 channels),
+- ``prompt <= total``.
+
+A record that passes is presented on ``rec_valid`` and ``rec_data`` for that sample cycle. A record that fails is dropped and ``drops`` is incremented at the next sample edge, saturating at 65,535. Flags are not checked. A transfer in flight when ``hold`` rises is still accepted and queued.
+
+Pulse queues
+------------
+
+Each link has a pulse queue on the reference clock, built on one single-port 512x64 SRAM. The SRAM is written at odd edges and read at sample edges, so a write and a read never meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``wr_valid``, ``wr_data``
+     - in
+     - the ingest unit's ``rec_valid`` and ``rec_data``
+   * - ``room``
+     - out
+     - register loaded at odd edges, SRAM occupancy at most 510
+   * - ``head_valid``, ``head_data``
+     - out
+     - oldest record of the head buffer
+   * - ``head_take``
+     - in
+     - the merge takes the head in this cycle
+
+Write
+  A record on ``wr_valid`` is written at the odd edge that ends the even cycle of its sample cycle (R1). ``wr_valid`` in an odd cycle is ignored, so each record is written once. The write cannot be refused.
+
+Occupancy and room
+  The occupancy is the number of records written to the SRAM and not yet read. ``room`` is loaded at every odd edge and is 1 when the occupancy after that edge is 510 or less. The ingest unit samples it in the odd cycle before a sample edge E and drops ``link_ready`` at E when it is 0. At that point one record taken at E and one taken at the next sample edge can still arrive, so the occupancy never exceeds 512. The usable depth is the whole SRAM, 512 records, plus two in the head buffer. Without reads, ``link_ready`` falls at the sample edge that takes the 512th record.
+
+Read
+  A read is issued at sample edge E when, in the odd cycle before E, the occupancy is at least 1 and the head buffer holds at most one record. Both are register values at the start of that odd cycle, after its opening write and the landing of the previous read. A take in that odd cycle is not counted, because it is decided too late for the SRAM's inputs. A record written at R1 can therefore be read at R2.
+
+Head buffer
+  The SRAM output lands at the next odd edge (R3) in the fetch register, a 64-bit flop at the macro's pins with no logic in front of it. The head buffer has two entries, the fetch register and a spare register. The spare always holds the older record when both are full. ``head_valid`` is 1 when either entry is full, and ``head_data`` is the spare when it is full, else the fetch register. A take empties the entry shown. When a read lands and the fetch register still holds a record that is not taken in that cycle, that record moves to the spare. The read rule guarantees that the buffer holds at most one record when a read lands.
+
+A queue delivers at most one record per sample tick. A queue whose heads are taken as soon as they appear delivers exactly one per tick, with its head present in every odd cycle.
+
+Merge
+-----
+
+The merge runs on the reference clock and takes at most one head a cycle, combinationally from the queues, into the merged pulse register (R4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``head_valid[3:0]``, ``head_data[3:0]``
+     - in
+     - the queues' heads
+   * - ``head_take[3:0]``
+     - out
+     - at most one bit set, in the cycle of the take
+   * - ``hold``
+     - in
+     - the histogram is clearing, take nothing
+   * - ``geom_start``
+     - in
+     - one-cycle pulse, a ring access needs the next slot of the stream
+   * - ``out_valid``, ``out_pulse``, ``out_geom``
+     - out
+     - merged pulse register (R4)
+   * - ``future_count``
+     - out
+     - pulses dropped as future, 16 bits, saturating
+   * - ``cfg``
+     - in
+     - not used by the merge
+
+In each cycle c the merge acts on the values of that cycle as follows.
+
+1. If ``hold`` or ``geom_start`` is 1, nothing is taken.
+2. Otherwise, if any ``head_valid[g]`` is 1, the merge takes the present head with the largest age ``(now - ts) mod 2^22``. Among equal ages the lowest link wins.
+3. A taken head is from the future when ``(ts - now) mod 2^22`` lies in 1 to 2^21 - 1 (an age of 2^21 + 1 or more). It is dropped and ``future_count`` is incremented, saturating at 65,535. Because its age is larger than that of any pulse from the past, a present future head is always taken first.
+4. At the end of cycle c, ``out_valid`` becomes 1 if a head was taken and not dropped, with ``out_pulse`` holding it, and ``out_geom`` becomes ``geom_start`` of cycle c.
+
+``out_pulse`` is meaningful only while ``out_valid`` is 1. A geometry bubble is therefore the cycle after ``geom_start``, with ``out_geom`` = 1 and ``out_valid`` = 0. The merge never waits for an absent head, so a queue whose head is not yet in its buffer can be passed by younger pulses.
+
+Latency
+  A record taken by the link input register at sample edge Ej (``now`` = j) is written at the following odd edge, read at Ej+1, lands at the odd edge after it and, without contention, is taken in the odd cycle before Ej+2, where ``now`` = j + 1. It is in the merged pulse register during the even cycle that begins at Ej+2. Its age when taken is L + 1 for a front-end latency of L ticks.
+
+Throughput
+  The merge takes one pulse in every cycle in which some head is present. If at least three queues each hold at least one record in their SRAM at every odd edge of an interval, some head is present in every cycle of that interval, so the merge sustains one pulse per reference cycle. A record fed into a queue at each sample edge counts as held at the next odd edge. This covers the case where the backlog sits in one queue: that queue presents a head in every odd cycle, and the others fill the even cycles. The proof follows from the read rule. A queue that has records in its SRAM lands a read at every odd edge unless its buffer held two records at the previous odd edge, and only one queue is taken per cycle, so at most one such queue is empty in an odd cycle and at most two in an even cycle.
+
+Disorder
+  Let every link deliver its records in timestamp order. When the merge takes a pulse p while an older pulse q waits in queue g, the head buffer of g is empty in that cycle, since its head would be at least as old as q and would win. A pulse taken while its queue lags is therefore overtaken only by pulses that are younger than itself by less than its own age. For q taken at age a (``now`` of the take cycle minus ``ts``), every pulse merged before it has a timestamp at most a - 1 ticks after ``ts`` of q. This holds whenever every record's timestamp is not after ``now`` at the link input register.
+
+  A queue that holds the oldest head in every cycle (the queue that lags) drains one record per tick, with no stall for the other queues. A pulse q with n records ahead of it in its own queue at its arrival (records accepted on the same link and not yet taken, in the SRAM, the head buffer or the ingest register) is then taken at most n + 1 ticks after the sample edge at which it arrived. Its age when taken is at most L + n + 1, and with links of equal latency L the merged stream is out of timestamp order by at most n + 1 ticks. Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last of them is already 11 ticks late at the link input register. The merge takes each of them one tick after its arrival and adds no further delay. ``hold`` cycles and geometry bubbles add one tick of delay for every two such cycles. The histogram's allowance D must cover the largest age at the merge, which is larger than the disorder.
+
+Triggers
+--------
+
+The trigger unit sends one pulse on ``trig_beam`` for each accepted ``beam_fire`` and one pulse on ``trig_singlet`` for each accepted ``singlet_fire``. The two kinds are independent and may be high in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``beam_fire``, ``singlet_fire``
+     - in
+     - one-cycle pulses of the reference clock, in either parity
+   * - ``even_cycle``
+     - in
+     - marks the even cycles, for the crossing registers
+   * - ``cfg.beam_enable``, ``cfg.singlet_enable``
+     - in
+     - a fire is accepted only while its enable is 1
+   * - ``trig_beam``, ``trig_singlet``
+     - out
+     - registers of the sample domain that drive the ports
+   * - ``beam_count``, ``singlet_count``
+     - out
+     - accepted fires, 16 bits, saturating, reference domain
+
+For each kind the reference side keeps a 4-bit event counter, which advances by one at the end of each cycle with an accepted fire, and a crossing register, which copies the counter's next value at every odd edge. The sample side keeps a 4-bit count of pulses issued and an issue register. Events are pending while the crossing register differs from the issued count. At each sample edge:
+
+- the issue register becomes 1 if events are pending and the issue register is 0, else 0,
+- the issued count advances when the issue register becomes 1,
+- the output register (``trig_beam`` or ``trig_singlet``) takes the issue register's old value.
+
+Every trigger pulse is therefore one sample cycle high and followed by at least one low sample cycle, and pending triggers leave one per two sample cycles in the order of their fires. Up to 15 triggers of a kind can be pending. A fire that would make 16 is counted in ``beam_count`` or ``singlet_count`` but sends no pulse. That takes fires of one kind arriving faster than one per two sample cycles for 30 sample cycles, far above any flash rate.
+
+Trigger latency
+  A fire in an even cycle reaches the crossing register at the odd edge that ends that cycle and is seen at the next sample edge E. A fire in an odd cycle is seen one sample cycle later. With nothing pending and the issue register at 0, the issue register rises at E (S6) and the pad pulse is high in the sample cycle that begins at the next sample edge (S7). The beam compare registers its fire at R10, a sample edge, so the fire is in an even cycle, E is R12 and the output register rises at R14, four sample cycles inside the limit of S11. A fire that finds earlier triggers pending waits two sample cycles for each of them.
+
+Reads across the sample edge
+  The sample clock leaves a divider flop, so a simulator runs the sample-side flops of an edge after the reference-side flops of the same edge have updated. Silicon samples the old values. Every reference-domain signal of these units that a sample-side flop reads (``room`` and the trigger's crossing registers) is therefore loaded only at odd edges and stands still across every sample edge, and simulation and silicon agree. The signals in the other direction are read by reference flops, which see the old value in both.
+
+Resets
+------
+
+The reference reset clears the queues (pointers, occupancy, head buffer), the merge's register and counter, ``now`` and the trigger's event counters and counts. The sample reset clears the ingest registers, ``link_ready``, ``drops``, ``pl_sync``, and the trigger's issue state and outputs. Records in the queues and in the ingest registers are discarded. ``link_ready`` is 0 throughout the sample reset and rises only after ``hold`` falls, so no link accepts a record while the logic behind it is in reset or clearing. Both resets come from ``rst_n``, and a new ``pl_sync`` follows every release of the sample reset.
+
+Assertions
+----------
+
+The RTL carries these concurrent assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - property
+   * - queue
+     - an SRAM write happens only in an even cycle, a read only in an odd cycle
+   * - queue
+     - no write finds the SRAM full, and a read finds it not empty
+   * - queue
+     - a read never lands in a full head buffer
+   * - queue
+     - ``head_take`` only with ``head_valid``, and takes in two consecutive cycles only with two records in the buffer or a landing between them
+   * - merge
+     - at most one take a cycle, none during ``hold`` or ``geom_start``, and one in every other cycle with a head present
+   * - merge
+     - no present head is older than the taken one, and no lower link with the same age is passed
+   * - time base
+     - ``now`` advances by exactly one at each sample edge once running, and never between them
+   * - trigger
+     - each pad pulse is followed by a low sample cycle
