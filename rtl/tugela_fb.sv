@@ -388,6 +388,7 @@ module tugela_fb
   trigger u_trigger (
     .ref_clk       (ref_clk),
     .ref_rst_n     (ref_rst_n),
+    .even_cycle    (even_cycle),
     .smp_clk       (smp_clk),
     .smp_rst_n     (smp_rst_n),
     .cfg           (cfg),
