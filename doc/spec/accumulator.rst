@@ -1,0 +1,218 @@
+Accumulator
+===========
+
+The accumulator builds the charge content of each flash. It takes the segmenter's output stream through a delay line, adds every pulse to the flash slot whose interval holds the pulse's timestamp, makes the singlet decision when a flash closes, and writes the finished flash to the record FIFO when the segmenter dumps it. It also performs the ring's geometry accesses. It runs on the reference clock and never stalls the stream.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``in_valid``, ``in_pulse``
+     - in
+     - pulse of the segmenter's stream
+   * - ``in_geom``
+     - in
+     - geometry bubble
+   * - ``in_close[1:0]``, ``in_dump[1:0]``
+     - in
+     - close and dump markers of slot 0 and slot 1
+   * - ``slot_busy``, ``slot_closed``, ``slot_start``, ``slot_end``, ``slot_number``, ``slot_beam``
+     - in
+     - slot descriptors, levels
+   * - ``dump_done[1:0]``
+     - out
+     - one-cycle pulse, the slot's record is written or dropped and the slot is clear
+   * - ``geom_write``, ``geom_addr``, ``geom_wdata``
+     - in
+     - ring access, held from ``geom_start`` until ``geom_done``
+   * - ``geom_done``, ``geom_rdata``
+     - out
+     - one-cycle pulse, with the read word in the same cycle
+   * - ``fifo_wr_en``, ``fifo_wr_data``, ``fifo_wr_last``
+     - out
+     - record words, ``fifo_wr_last`` on word 31
+   * - ``fifo_room``
+     - in
+     - the FIFO can take one whole record
+   * - ``singlet_fire``
+     - out
+     - one-cycle pulse per singlet-rich flash
+   * - ``cfg``
+     - in
+     - ``singlet_fraction`` and ``singlet_enable`` are used
+   * - ``fifo_drop_count``
+     - out
+     - records dropped for lack of room, 16 bits, saturating
+
+The ``now`` input is not used, because every item carries its own timestamp. ``scan_en`` holds the geometry SRAM idle during scan shift.
+
+Delay line
+----------
+
+Every item of the segmenter's stream enters a shift register of ``DELAY_CYCLES`` = ``CHANNELS`` + 16 stages (64 at 48 channels). An item is a pulse, a geometry bubble, close and dump markers, or a pulse with markers. Items leave in the order they entered, one per cycle, and an empty cycle travels as an empty item.
+
+The segmenter's descriptors show a new flash in the same cycle as the pulse that opens it, so a pulse that entered the line up to ``DELAY_CYCLES`` - 1 cycles before the crossing pulse still meets the new interval at the exit. In the worst opening case (48 pulses of 4 pe in one tick, open threshold 100 pe) the crossing pulse is the 25th, and the merge may place the other 47 pulses of that tick ahead of it. We add 16 cycles for the pulses of the P = 8 ticks of the pre-window at one pulse a cycle, which gives ``CHANNELS`` + 16.
+
+To save flops the line keeps only the fields that the accumulator uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - source
+   * - pulse valid
+     - 1
+     - ``in_valid``
+   * - geometry bubble
+     - 1
+     - ``in_geom``
+   * - close markers
+     - 2
+     - ``in_close``
+   * - dump markers
+     - 2
+     - ``in_dump``
+   * - timestamp, low bits
+     - 12
+     - ``in_pulse.ts[11:0]``
+   * - channel
+     - 6
+     - ``in_pulse.channel``
+   * - total charge
+     - 14
+     - ``in_pulse.total``
+   * - prompt charge
+     - 14
+     - ``in_pulse.prompt``
+   * - ADC saturation
+     - 1
+     - ``in_pulse.flags[1]``
+
+That is 53 bits a stage, 3,392 flops at 48 channels.
+
+Slot membership
+---------------
+
+A pulse is tested against both slots in the cycle in which it leaves the line, using the segmenter's descriptors of that cycle. We compare 12-bit timestamps modulo 4096. Let ``d = (ts - slot_start[11:0]) mod 4096`` and ``n = (slot_end[11:0] - slot_start[11:0]) mod 4096``. Slot k takes the pulse when all of the following hold:
+
+- ``slot_busy[k]`` is 1,
+- the slot is not retired (below),
+- ``d < 2048`` if ``slot_closed[k]`` is 0, or ``d < n`` if ``slot_closed[k]`` is 1.
+
+If both slots take a pulse, slot 0 wins. The segmenter's intervals do not overlap, so this does not happen in normal operation.
+
+The 12-bit compare gives the same answer as a 22-bit compare for every pulse whose timestamp lies within 2047 ticks of the slot's start. A flash interval is shorter than 1,024 ticks (segmenter chapter), so a closed slot is judged exactly for every pulse less than 3,072 ticks from its start. An open slot takes a pulse that is older than its start by more than 2,048 ticks, which would have spent 34 us between the front-end and the accumulator, far beyond the arrival allowance D.
+
+A slot is retired when its dump marker leaves the line. From then on it takes no pulse while ``slot_number[k]`` still equals the number of the flash that was dumped. A pulse that travels with the dump marker is tested before the slot retires. A pulse that leaves the line after the dump marker with a timestamp in the old interval is not added to that slot. It still goes to the other slot if that slot's interval holds it. After reset no slot is retired.
+
+Geometry and gain
+-----------------
+
+A pulse that leaves the line reads the geometry word at address ``channel`` from the 64x64 geometry SRAM. The word has the layout of ``geometry_t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - channel enable
+   * - 62:36
+     - reserved
+   * - 35:20
+     - gain, unsigned, 1.0 = 16384
+   * - 19:10
+     - z, signed, cm
+   * - 9:0
+     - y, signed, cm
+
+A pulse is added only when its slot takes it, the channel enable is 1, and ``channel`` is below ``CHANNELS``. Otherwise it changes nothing, counts included.
+
+The gain-corrected charges are rounded half up.
+
+- ``c = (total * gain + 8192) >> 14`` (16 bits, 1/4 pe, at most 65531)
+- ``p = (prompt * gain + 8192) >> 14`` (16 bits, 1/4 pe)
+
+Because ``prompt <= total``, ``p <= c`` for every pulse.
+
+Sums and channel vector
+-----------------------
+
+Each slot holds a channel vector and six sums in flops. A pulse added to slot k updates them as follows (sat means the result is clamped to the range of the field).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - update
+   * - ``vector[ch]``
+     - ``CHARGE_BITS`` unsigned
+     - ``sat(vector[ch] + c)``
+   * - ``Q``
+     - 32 unsigned
+     - ``sat(Q + c)``
+   * - ``P``
+     - 32 unsigned
+     - ``sat(P + p)``
+   * - ``SY``
+     - 32 signed
+     - ``sat(SY + c*y)``
+   * - ``SZ``
+     - 32 signed
+     - ``sat(SZ + c*z)``
+   * - ``SYY``
+     - 42 unsigned
+     - ``sat(SYY + (c*y)*y)``
+   * - ``SZZ``
+     - 42 unsigned
+     - ``sat(SZZ + (c*z)*z)``
+   * - ``count``
+     - 10 unsigned
+     - ``sat(count + 1)``
+
+Each slot also keeps four flags, cleared with the slot.
+
+- ADC saturation, set by an added pulse with ``flags[1]`` = 1.
+- Channel saturation, set when a vector add is clamped.
+- Sum saturation, set when any of ``Q``, ``P``, ``SY``, ``SZ``, ``SYY`` and ``SZZ`` is clamped.
+- Singlet, the result of the singlet decision (below).
+
+The updates run in a fixed pipeline behind the line. ``vector``, ``Q``, ``P``, ``count`` and the ADC and channel saturation flags are updated three cycles after the pulse leaves the line, ``SY`` and ``SZ`` one cycle later, ``SYY`` and ``SZZ`` two cycles later. Each update is a read, add and write of flops in one cycle, so pulses on one channel and slot in consecutive cycles need no stall. The geometry read lands in a flop at the SRAM's pins, and each multiplier has its own register stage.
+
+Singlet decision
+----------------
+
+A close marker for slot k makes the singlet decision after every pulse that left the line before it, or with it, is in the sums, and before any later pulse is. The segmenter closes at most one slot per item, so one compare serves both slots, and an assertion checks the rule. The decision is
+
+``singlet = (Q != 0) and (P * 256 >= Q * singlet_fraction)``
+
+on the slot's gain-corrected sums, compared without division in 40 bits. The result is stored in the slot's singlet flag, whatever the configuration. If ``singlet_enable`` is 1 and the result is 1, ``singlet_fire`` pulses for one cycle, six cycles after the marker leaves the line. The decision does not depend on FIFO room. Later pulses in the late window still add to the sums and the record, but do not change the decision.
+
+Record writing
+--------------
+
+A dump marker for slot k retires the slot and queues a dump five cycles after it leaves the line, when every earlier pulse is in all sums. An idle writer takes a queued dump in the next cycle. If both slots are queued, the one queued first is written first, and slot 0 if they were queued in the same cycle.
+
+When it takes a dump, the writer samples ``fifo_room``.
+
+- If it is 1, the writer sends the 32 words of the record on 32 consecutive cycles, word 0 first, with ``fifo_wr_last`` on word 31. With an idle writer, word 0 is on the FIFO port 8 cycles after the dump marker left the line and word 31 after 39 cycles.
+- If it is 0, nothing is written and ``fifo_drop_count`` increments, saturating at 65535.
+
+In the cycle after the last word, or in the cycle after the writer took a dropped dump, ``dump_done[k]`` pulses for one cycle. The slot's vector, sums, count and flags are zero from the next cycle on. The record layout is in the record chapter. A written record holds the writer for 34 cycles and a dropped one for 1 cycle, so two dumps in quick succession are written one after the other.
+
+Geometry access
+---------------
+
+A geometry bubble carries the ring bridge's access through the line. When the bubble leaves the line, the accumulator writes ``geom_wdata`` to address ``geom_addr`` if ``geom_write`` is 1, or reads that address otherwise, in the SRAM cycle that no pulse uses. ``geom_done`` pulses two cycles later, with the read word on ``geom_rdata`` in the same cycle. After a write, ``geom_rdata`` is not defined. A pulse that follows the bubble reads the new word.
+
+Reset
+-----
+
+``ref_rst_n`` clears the delay line's valid, bubble and marker bits, the pipeline, the writer, the retired state, the sums, vectors and flags of both slots, and ``fifo_drop_count``. The geometry SRAM keeps its content. No record word or ``dump_done`` is sent in reset, and the first item after reset leaves the line ``DELAY_CYCLES`` cycles after it enters.
