@@ -2,46 +2,98 @@
   "top": "tugela_fb",
   "files": [
     "rtl/tugela_pkg.sv",
-    "rtl/sync_cell.sv",
+    "rtl/acc_delay_line.sv",
+    "rtl/acc_record_writer.sv",
+    "rtl/acc_slot.sv",
+    "rtl/accumulator.sv",
+    "rtl/clock_buffer.sv",
+    "rtl/clock_divider.sv",
     "rtl/clock_mux.sv",
+    "rtl/clocks_resets.sv",
+    "rtl/hist_bank.sv",
+    "rtl/histogram.sv",
+    "rtl/ingest.sv",
+    "rtl/merge.sv",
+    "rtl/param_divider.sv",
+    "rtl/param_sqrt.sv",
+    "rtl/parameterizer.sv",
+    "rtl/pulse_queue.sv",
+    "rtl/readout.sv",
+    "rtl/record_fifo.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring.sv",
+    "rtl/ring_bridge.sv",
+    "rtl/ring_chain.sv",
+    "rtl/ring_toggle_receiver.sv",
+    "rtl/seg_shape.sv",
+    "rtl/segmenter.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_1p_64x64.sv",
     "rtl/sram_2p_512x32.sv",
-    "rtl/clocks_resets.sv",
+    "rtl/sync_cell.sv",
     "rtl/timebase.sv",
-    "rtl/ring.sv",
-    "rtl/ingest.sv",
-    "rtl/pulse_queue.sv",
-    "rtl/merge.sv",
-    "rtl/histogram.sv",
-    "rtl/segmenter.sv",
-    "rtl/accumulator.sv",
-    "rtl/record_fifo.sv",
-    "rtl/parameterizer.sv",
-    "rtl/readout.sv",
     "rtl/trigger.sv",
     "rtl/tugela_fb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "cfg_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tugela_fb_tb",
-    "files": ["tb/tugela_model.sv", "tb/tugela_fb_tb.sv"],
+    "files": [
+      "tb/tugela_model.sv",
+      "tb/tugela_fb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tugela_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tugela_fb_func.sdc"]},
-  "goal": {"figure": "bench_pulses_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tugela_fb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pulses_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
