@@ -1,0 +1,69 @@
+include tools/tools.mk
+-include tools/synth.mk
+
+# INPUTS
+SYNTH_TARGET ?= synth
+SYNTH_NETLIST ?= build/syn/tugela_fb.v
+FLOW_SDC ?= constraints/tugela_fb_func.sdc
+LAYOUT_DIR ?= build/pnr
+IMAGE_STAGE ?= 5_place
+IMAGE_WIDTH ?= 640
+CHECK_FAULT ?=
+
+export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR THREADS
+
+FLOW_COMMON = flow/config.tcl flow/checkpoint.tcl flow/libraries.tcl
+FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+.PHONY: floorplan scan_swap pdn scan_stitch place image check_floorplan clean_layout
+
+# STAGES
+# A stage runs again only when the content of its scripts or inputs changes. Its stamp holds the
+# hash of those and of the stage before, so a fresh checkout with an old build folder reruns nothing.
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@hash=$$(cat $(FLOW_COMMON) $(2) $(3) | sha256sum | cut -d' ' -f1)-$(THREADS); \
+	if [ -f $(LAYOUT_DIR)/$(1).odb ] && [ "$$(cat $(LAYOUT_DIR)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(LAYOUT_DIR)/$(1).stamp $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; \
+	  echo "$(1): running, log in $(LAYOUT_DIR)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! $(PNR) -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || [ ! -f $(LAYOUT_DIR)/$(1).odb ]; then \
+	    tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; \
+	  fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(LAYOUT_DIR)/$(1).stamp; \
+	fi
+endef
+
+floorplan: $(SYNTH_TARGET)
+	$(call run_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST) $(FLOW_SDC_FILES))
+
+scan_swap: floorplan
+	$(call run_stage,2_scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.stamp $(FLOW_SDC_FILES))
+
+pdn: scan_swap
+	$(call run_stage,3_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/2_scan_swap.stamp $(FLOW_SDC_FILES))
+
+scan_stitch: pdn
+	$(call run_stage,4_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_pdn.stamp $(FLOW_SDC_FILES))
+
+place: scan_stitch
+	$(call run_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_scan_stitch.stamp $(FLOW_SDC_FILES))
+
+# PICTURE
+image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(LAYOUT_DIR)/layout_full.png \
+	  $(VIEWER) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
+	convert $(LAYOUT_DIR)/layout_full.png -resize $(IMAGE_WIDTH)x -colors 64 doc/layout.png
+	@ls -l doc/layout.png
+
+# FLOORPLAN CHECK
+check_floorplan: place
+	CHECK_DEF=$(LAYOUT_DIR)/5_place.def CHECK_FAULT=$(CHECK_FAULT) \
+	  $(VIEWER) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/check_floorplan.log
+	@grep -q "^FLOORPLAN CHECK PASS" $(LAYOUT_DIR)/check_floorplan.log
+
+clean_layout:
+	rm -rf $(LAYOUT_DIR)
