@@ -63,21 +63,27 @@ module acc_record_writer
   end
 
   // RECORD SEQUENCE
+  // The slot is released one cycle after the last word leaves the word select, when that word
+  // reaches the FIFO port, so the next dump samples fifo_room with the whole record written.
+  logic release_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
       active <= 1'b0;
       active_slot <= 1'b0;
       finish <= 1'b0;
+      release_slot <= 1'b0;
       word <= '0;
       clear <= '0;
       drop_count <= '0;
     end else begin
       clear <= '0;
       finish <= 1'b0;
+      release_slot <= finish;
       pending <= pending | dump;
 
-      if (finish) begin
+      if (release_slot) begin
         clear[active_slot] <= 1'b1;
         pending[active_slot] <= 1'b0;
       end else if (active) begin
@@ -86,7 +92,7 @@ module acc_record_writer
           active <= 1'b0;
           finish <= 1'b1;
         end
-      end else if (pending != 2'b00) begin
+      end else if (pending != 2'b00 && !finish) begin
         active_slot <= next_slot;
         word <= '0;
         if (fifo_room) begin
@@ -102,33 +108,68 @@ module acc_record_writer
     end
   end
 
-  assign writing = active | finish;
+  assign writing = active | finish | release_slot;
   assign writing_slot = active_slot;
 
   // HEADER FIELDS
-  logic [TS_BITS-1:0] length_ticks;
-  logic [9:0]         length;
-  logic [31:0][31:0]  channel_words;      // entries 24 to 31 are never selected
-  logic [31:0]        word_data;
+  // The descriptors hold still while their slot waits for its dump, so a registered length serves.
+  logic [1:0][TS_BITS-1:0] length_ticks;
+  logic [1:0][9:0]         length;
 
-  assign length_ticks = slot_end[active_slot] - slot_start[active_slot];
-  assign length = (length_ticks[TS_BITS-1:10] != '0) ? 10'h3ff : length_ticks[9:0];
-  assign channel_words = 1024'(vector[active_slot]);
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      length_ticks[k] = slot_end[k] - slot_start[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      length[k] <= (length_ticks[k][TS_BITS-1:10] != '0) ? 10'h3ff : length_ticks[k][9:0];
+    end
+  end
 
   // WORD SELECT
+  logic [1:0][31:0][31:0] channel_words;   // entries 24 to 31 are never selected
+  logic [1:0][31:0]       slot_data;
+  logic [1:0][31:0]       slot_word;
+  logic                   word_valid;
+  logic                   word_last;
+  logic                   word_slot;
+
   always_comb begin
-    case (word)
-      5'd0: word_data = {slot_number[active_slot], 1'b0, flag_sum[active_slot], flag_channel[active_slot],
-                         flag_adc[active_slot], flag_singlet[active_slot], slot_beam[active_slot], length};
-      5'd1: word_data = {count[active_slot], slot_start[active_slot]};
-      5'd2: word_data = sum_charge[active_slot];
-      5'd3: word_data = sum_prompt[active_slot];
-      5'd4: word_data = sum_y[active_slot];
-      5'd5: word_data = sum_z[active_slot];
-      5'd6: word_data = sum_yy[active_slot][41:10];
-      5'd7: word_data = sum_zz[active_slot][41:10];
-      default: word_data = channel_words[word - 5'd8];
-    endcase
+    for (int k = 0; k < 2; k++) begin
+      channel_words[k] = 1024'(vector[k]);
+      case (word)
+        5'd0: slot_data[k] = {slot_number[k], 1'b0, flag_sum[k], flag_channel[k], flag_adc[k], flag_singlet[k],
+                              slot_beam[k], length[k]};
+        5'd1: slot_data[k] = {count[k], slot_start[k]};
+        5'd2: slot_data[k] = sum_charge[k];
+        5'd3: slot_data[k] = sum_prompt[k];
+        5'd4: slot_data[k] = sum_y[k];
+        5'd5: slot_data[k] = sum_z[k];
+        5'd6: slot_data[k] = sum_yy[k][41:10];
+        5'd7: slot_data[k] = sum_zz[k][41:10];
+        default: slot_data[k] = channel_words[k][word - 5'd8];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+      word_slot <= 1'b0;
+    end else begin
+      word_valid <= active;
+      word_last <= active && word == 5'd31;
+      word_slot <= active_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      slot_word <= slot_data;
+    end
   end
 
   // FIFO WORDS
@@ -137,14 +178,14 @@ module acc_record_writer
       fifo_wr_en <= 1'b0;
       fifo_wr_last <= 1'b0;
     end else begin
-      fifo_wr_en <= active;
-      fifo_wr_last <= active && word == 5'd31;
+      fifo_wr_en <= word_valid;
+      fifo_wr_last <= word_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (active) begin
-      fifo_wr_data <= word_data;
+    if (word_valid) begin
+      fifo_wr_data <= slot_word[word_slot];
     end
   end
 

@@ -152,7 +152,7 @@ module accumulator
     s1_adc <= line_adc;
   end
 
-  // STAGE 2, GAIN PRODUCTS
+  // STAGE 2, GAIN PARTIAL PRODUCTS
   geometry_t   geometry;
   logic [1:0]  s2_take;
   logic        s2_geom;
@@ -162,8 +162,6 @@ module accumulator
   logic [13:0] s2_total;
   logic [13:0] s2_prompt;
   logic        s2_adc;
-  logic [15:0] total_charge;
-  logic [15:0] prompt_charge;
 
   // The read word lands here straight from the macro's pins.
   always_ff @(posedge ref_clk) begin
@@ -191,25 +189,25 @@ module accumulator
     s2_adc <= s1_adc;
   end
 
-  // Rounded half up, 1.0 = 16384, so neither product can exceed 30 bits.
-  assign total_charge = 16'((30'(s2_total * geometry.gain) + 30'd8192) >> 14);
-  assign prompt_charge = 16'((30'(s2_prompt * geometry.gain) + 30'd8192) >> 14);
-
   assign geom_done = s2_geom;
   assign geom_rdata = geometry;
 
-  // STAGE 3, CHANNEL AND CHARGE ADD
+  // STAGE 3, GAIN SUM AND COORDINATE SQUARES
   logic [1:0]         s3_add;
   logic [1:0]         s3_close;
   logic [1:0]         s3_dump;
   logic [5:0]         s3_channel;
-  logic [15:0]        s3_charge;
-  logic [15:0]        s3_prompt;
   logic               s3_adc;
+  logic [21:0]        s3_total_low;
+  logic [21:0]        s3_total_high;
+  logic [21:0]        s3_prompt_low;
+  logic [21:0]        s3_prompt_high;
   logic signed [9:0]  s3_y;
   logic signed [9:0]  s3_z;
-  logic signed [25:0] moment_y;
-  logic signed [25:0] moment_z;
+  logic [15:0]        total_charge;
+  logic [15:0]        prompt_charge;
+  logic [18:0]        y_square;
+  logic [18:0]        z_square;
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
@@ -225,26 +223,37 @@ module accumulator
 
   always_ff @(posedge ref_clk) begin
     s3_channel <= s2_channel;
-    s3_charge <= total_charge;
-    s3_prompt <= prompt_charge;
     s3_adc <= s2_adc;
+    s3_total_low <= s2_total * geometry.gain[7:0];
+    s3_total_high <= s2_total * geometry.gain[15:8];
+    s3_prompt_low <= s2_prompt * geometry.gain[7:0];
+    s3_prompt_high <= s2_prompt * geometry.gain[15:8];
     s3_y <= geometry.y;
     s3_z <= geometry.z;
   end
 
-  assign moment_y = 26'($signed({1'b0, s3_charge}) * s3_y);
-  assign moment_z = 26'($signed({1'b0, s3_charge}) * s3_z);
+  // Rounded half up, 1.0 = 16384, so neither product can exceed 30 bits.
+  assign total_charge = 16'(({s3_total_high, 8'd0} + 30'(s3_total_low) + 30'd8192) >> 14);
+  assign prompt_charge = 16'(({s3_prompt_high, 8'd0} + 30'(s3_prompt_low) + 30'd8192) >> 14);
 
-  // STAGE 4, FIRST MOMENTS
+  // Both squares lie below 2^19.
+  assign y_square = 19'(20'(s3_y) * 20'(s3_y));
+  assign z_square = 19'(20'(s3_z) * 20'(s3_z));
+
+  // STAGE 4, CHARGE ADD AND MOMENT PARTIAL PRODUCTS
   logic [1:0]         s4_add;
   logic [1:0]         s4_close;
   logic [1:0]         s4_dump;
-  logic signed [25:0] s4_moment_y;
-  logic signed [25:0] s4_moment_z;
+  logic [5:0]         s4_channel;
+  logic               s4_adc;
+  logic [15:0]        s4_charge;
+  logic [15:0]        s4_prompt;
   logic signed [9:0]  s4_y;
   logic signed [9:0]  s4_z;
-  logic [34:0]        square_y;
-  logic [34:0]        square_z;
+  logic [18:0]        s4_y_square;
+  logic [18:0]        s4_z_square;
+  logic [20:0]        y_high_product;
+  logic [20:0]        z_high_product;
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
@@ -259,35 +268,107 @@ module accumulator
   end
 
   always_ff @(posedge ref_clk) begin
-    s4_moment_y <= moment_y;
-    s4_moment_z <= moment_z;
+    s4_channel <= s3_channel;
+    s4_adc <= s3_adc;
+    s4_charge <= total_charge;
+    s4_prompt <= prompt_charge;
     s4_y <= s3_y;
     s4_z <= s3_z;
+    s4_y_square <= y_square;
+    s4_z_square <= z_square;
   end
 
-  // The product of c*y and y is never negative and stays below 2^35.
-  assign square_y = 35'(s4_moment_y * s4_y);
-  assign square_z = 35'(s4_moment_z * s4_z);
+  // The coordinate splits into a signed high part and an unsigned low part of 5 bits.
+  assign y_high_product = 21'(22'($signed({1'b0, s4_charge})) * 22'($signed(s4_y[9:5])));
+  assign z_high_product = 21'(22'($signed({1'b0, s4_charge})) * 22'($signed(s4_z[9:5])));
 
-  // STAGE 5, SECOND MOMENTS
-  logic [1:0]  s5_add;
-  logic [1:0]  s5_dump;
-  logic [34:0] s5_square_y;
-  logic [34:0] s5_square_z;
+  // STAGE 5, MOMENT SUMS
+  logic [1:0]         s5_add;
+  logic [1:0]         s5_close;
+  logic [1:0]         s5_dump;
+  logic [20:0]        s5_y_low;
+  logic [20:0]        s5_y_high;
+  logic [20:0]        s5_z_low;
+  logic [20:0]        s5_z_high;
+  logic [22:0]        s5_yy_low;
+  logic [21:0]        s5_yy_middle;
+  logic [21:0]        s5_yy_high;
+  logic [22:0]        s5_zz_low;
+  logic [21:0]        s5_zz_middle;
+  logic [21:0]        s5_zz_high;
+  logic signed [25:0] moment_y;
+  logic signed [25:0] moment_z;
+  logic [34:0]        square_y;
+  logic [34:0]        square_z;
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       s5_add <= '0;
+      s5_close <= '0;
       s5_dump <= '0;
     end else begin
       s5_add <= s4_add;
+      s5_close <= s4_close;
       s5_dump <= s4_dump;
     end
   end
 
   always_ff @(posedge ref_clk) begin
-    s5_square_y <= square_y;
-    s5_square_z <= square_z;
+    s5_y_low <= s4_charge * s4_y[4:0];
+    s5_y_high <= y_high_product;
+    s5_z_low <= s4_charge * s4_z[4:0];
+    s5_z_high <= z_high_product;
+    s5_yy_low <= s4_charge * s4_y_square[6:0];
+    s5_yy_middle <= s4_charge * s4_y_square[12:7];
+    s5_yy_high <= s4_charge * s4_y_square[18:13];
+    s5_zz_low <= s4_charge * s4_z_square[6:0];
+    s5_zz_middle <= s4_charge * s4_z_square[12:7];
+    s5_zz_high <= s4_charge * s4_z_square[18:13];
+  end
+
+  // The second moment c*(y*y) equals (c*y)*y, is never negative and stays below 2^35.
+  assign moment_y = $signed({s5_y_high, 5'd0} + 26'(s5_y_low));
+  assign moment_z = $signed({s5_z_high, 5'd0} + 26'(s5_z_low));
+  assign square_y = {s5_yy_high, 13'd0} + 35'({s5_yy_middle, 7'd0}) + 35'(s5_yy_low);
+  assign square_z = {s5_zz_high, 13'd0} + 35'({s5_zz_middle, 7'd0}) + 35'(s5_zz_low);
+
+  // STAGE 6, MOMENT ADD
+  logic [1:0]         s6_add;
+  logic [1:0]         s6_dump;
+  logic signed [25:0] s6_moment_y;
+  logic signed [25:0] s6_moment_z;
+  logic [34:0]        s6_square_y;
+  logic [34:0]        s6_square_z;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      s6_add <= '0;
+      s6_dump <= '0;
+    end else begin
+      s6_add <= s5_add;
+      s6_dump <= s5_dump;
+    end
+  end
+
+  always_ff @(posedge ref_clk) begin
+    s6_moment_y <= moment_y;
+    s6_moment_z <= moment_z;
+    s6_square_y <= square_y;
+    s6_square_z <= square_z;
+  end
+
+  // STAGES 7 AND 8, DUMP DELAY
+  logic [1:0] s7_dump;
+  logic [1:0] s8_dump;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      s7_dump <= '0;
+      s8_dump <= '0;
+    end else begin
+      s7_dump <= s6_dump;
+      s8_dump <= s7_dump;
+    end
   end
 
   // FLASH SLOTS
@@ -312,17 +393,17 @@ module accumulator
       .clk              (ref_clk),
       .rst_n            (ref_rst_n),
       .clear            (clear[k]),
-      .add_charge       (s3_add[k]),
-      .channel          (s3_channel),
-      .charge           (s3_charge),
-      .prompt           (s3_prompt),
-      .adc_saturated    (s3_adc),
-      .add_moment       (s4_add[k]),
-      .moment_y         (s4_moment_y),
-      .moment_z         (s4_moment_z),
-      .add_square       (s5_add[k]),
-      .square_y         (s5_square_y),
-      .square_z         (s5_square_z),
+      .read_channel     (s3_channel),
+      .add_charge       (s4_add[k]),
+      .channel          (s4_channel),
+      .charge           (s4_charge),
+      .prompt           (s4_prompt),
+      .adc_saturated    (s4_adc),
+      .add_moment       (s6_add[k]),
+      .moment_y         (s6_moment_y),
+      .moment_z         (s6_moment_z),
+      .square_y         (s6_square_y),
+      .square_z         (s6_square_z),
       .singlet_write    (singlet_write[k]),
       .singlet_value    (singlet_pass),
       .vector           (vector[k]),
@@ -340,43 +421,93 @@ module accumulator
     );
   end
 
-  // SINGLET DECISION
+  // SINGLET SNAPSHOT
   // The segmenter closes at most one slot per item, so one compare serves both slots. The snapshot
   // is taken while the close marker is one stage behind the charge stage, so it holds every pulse
   // ahead of the marker, the marker's own pulse included, and none behind it.
-  logic        close_stage;
-  logic        close_slot;
-  logic [39:0] singlet_limit;
-  logic [39:0] singlet_prompt;
-  logic        singlet_nonzero;
+  logic        s6_singlet;
+  logic        s6_singlet_slot;
+  logic [31:0] s6_singlet_charge;
+  logic [31:0] s6_singlet_prompt;
+  logic        s6_singlet_nonzero;
+  logic [7:0]  singlet_fraction;
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
-      close_stage <= 1'b0;
-      close_slot <= 1'b0;
+      s6_singlet <= 1'b0;
+      s6_singlet_slot <= 1'b0;
     end else begin
-      close_stage <= s4_close != 2'b00;
-      close_slot <= s4_close[1];
+      s6_singlet <= s5_close != 2'b00;
+      s6_singlet_slot <= s5_close[1];
+    end
+  end
+
+  // The fraction is copied next to the multiplier, because the ring bridge lies far away.
+  always_ff @(posedge ref_clk) begin
+    s6_singlet_charge <= sum_charge[s5_close[1]];
+    s6_singlet_prompt <= sum_prompt[s5_close[1]];
+    s6_singlet_nonzero <= sum_charge[s5_close[1]] != '0;
+    singlet_fraction <= cfg.singlet_fraction;
+  end
+
+  // SINGLET PARTIAL PRODUCTS
+  logic        s7_singlet;
+  logic        s7_singlet_slot;
+  logic [35:0] s7_limit_low;
+  logic [35:0] s7_limit_high;
+  logic [31:0] s7_singlet_prompt;
+  logic        s7_singlet_nonzero;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      s7_singlet <= 1'b0;
+      s7_singlet_slot <= 1'b0;
+    end else begin
+      s7_singlet <= s6_singlet;
+      s7_singlet_slot <= s6_singlet_slot;
     end
   end
 
   always_ff @(posedge ref_clk) begin
-    if (s4_close != 2'b00) begin
-      singlet_limit <= sum_charge[s4_close[1]] * cfg.singlet_fraction;
-      singlet_prompt <= {sum_prompt[s4_close[1]], 8'd0};
-      singlet_nonzero <= sum_charge[s4_close[1]] != '0;
+    s7_limit_low <= s6_singlet_charge * singlet_fraction[3:0];
+    s7_limit_high <= s6_singlet_charge * singlet_fraction[7:4];
+    s7_singlet_prompt <= s6_singlet_prompt;
+    s7_singlet_nonzero <= s6_singlet_nonzero;
+  end
+
+  // SINGLET LIMIT
+  logic        s8_singlet;
+  logic        s8_singlet_slot;
+  logic [39:0] s8_limit;
+  logic [31:0] s8_singlet_prompt;
+  logic        s8_singlet_nonzero;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      s8_singlet <= 1'b0;
+      s8_singlet_slot <= 1'b0;
+    end else begin
+      s8_singlet <= s7_singlet;
+      s8_singlet_slot <= s7_singlet_slot;
     end
   end
 
-  assign singlet_pass = singlet_nonzero && singlet_prompt >= singlet_limit;
-  assign singlet_write[0] = close_stage && !close_slot;
-  assign singlet_write[1] = close_stage && close_slot;
+  always_ff @(posedge ref_clk) begin
+    s8_limit <= {s7_limit_high, 4'd0} + 40'(s7_limit_low);
+    s8_singlet_prompt <= s7_singlet_prompt;
+    s8_singlet_nonzero <= s7_singlet_nonzero;
+  end
+
+  // SINGLET DECISION
+  assign singlet_pass = s8_singlet_nonzero && {s8_singlet_prompt, 8'd0} >= s8_limit;
+  assign singlet_write[0] = s8_singlet && !s8_singlet_slot;
+  assign singlet_write[1] = s8_singlet && s8_singlet_slot;
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       singlet_fire <= 1'b0;
     end else begin
-      singlet_fire <= close_stage && singlet_pass && cfg.singlet_enable;
+      singlet_fire <= s8_singlet && singlet_pass && cfg.singlet_enable;
     end
   end
 
@@ -387,7 +518,7 @@ module accumulator
   acc_record_writer u_writer (
     .clk          (ref_clk),
     .rst_n        (ref_rst_n),
-    .dump         (s5_dump),
+    .dump         (s8_dump),
     .slot_start   (slot_start),
     .slot_end     (slot_end),
     .slot_number  (slot_number),
@@ -423,6 +554,7 @@ module accumulator
 
   // No pulse reaches a slot while its record is being written.
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) writing |-> !s3_add[writing_slot]);
-  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) writing |-> !s5_add[writing_slot]);
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) writing |-> !s4_add[writing_slot]);
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) writing |-> !s6_add[writing_slot]);
 
 endmodule

@@ -184,7 +184,14 @@ Each slot also keeps four flags, cleared with the slot.
 - Sum saturation, set when any of ``Q``, ``P``, ``SY``, ``SZ``, ``SYY`` and ``SZZ`` is clamped.
 - Singlet, the result of the singlet decision (below).
 
-The updates run in a fixed pipeline behind the line. ``vector``, ``Q``, ``P``, ``count`` and the ADC and channel saturation flags are updated three cycles after the pulse leaves the line, ``SY`` and ``SZ`` one cycle later, ``SYY`` and ``SZZ`` two cycles later. Each update is a read, add and write of flops in one cycle, so pulses on one channel and slot in consecutive cycles need no stall. The geometry read lands in a flop at the SRAM's pins, and each multiplier has its own register stage.
+The updates run in a fixed pipeline behind the line. ``vector``, ``Q``, ``P``, ``count`` and the ADC and channel saturation flags are updated four cycles after the pulse leaves the line, and ``SY``, ``SZ``, ``SYY`` and ``SZZ`` six cycles after it. Pulses on one channel and slot in consecutive cycles need no stall.
+
+- The geometry read lands in a flop at the SRAM's pins.
+- The gain products, ``c*y`` and ``c*z`` are each formed as two registered partial products and summed in the next stage.
+- The second moment is formed as ``c*(y*y)`` from three registered partial products, with ``y*y`` computed one stage ahead. This equals ``(c*y)*y`` exactly.
+- The vector entry of a pulse is read one cycle before its add. When the pulse ahead adds to the same channel of the same slot in that cycle, its result is forwarded into the read.
+- ``Q``, ``P``, ``SYY`` and ``SZZ`` never decrease. Each is kept as a wrapping sum with a sticky overflow bit and reads as full scale once the bit is set, which equals the saturated sum.
+- ``SY`` and ``SZ`` take increments of either sign, so they are clamped in the add itself, which selects between two upper halves by the carry of the lower half.
 
 Singlet decision
 ----------------
@@ -193,19 +200,19 @@ A close marker for slot k makes the singlet decision after every pulse that left
 
 ``singlet = (Q != 0) and (P * 256 >= Q * singlet_fraction)``
 
-on the slot's gain-corrected sums, compared without division in 40 bits. The result is stored in the slot's singlet flag, whatever the configuration. If ``singlet_enable`` is 1 and the result is 1, ``singlet_fire`` pulses for one cycle, six cycles after the marker leaves the line. The decision does not depend on FIFO room. Later pulses in the late window still add to the sums and the record, but do not change the decision.
+on the slot's gain-corrected sums, compared without division in 40 bits. The sums are taken five cycles after the marker leaves the line, with ``singlet_fraction`` as it stands in that cycle. The product ``Q * singlet_fraction`` is formed over two stages, and the compare follows in a third. The result is stored in the slot's singlet flag eight cycles after the marker leaves the line, whatever the configuration. If ``singlet_enable`` is 1 in that cycle and the result is 1, ``singlet_fire`` pulses for one cycle, nine cycles after the marker leaves the line. The decision does not depend on FIFO room. Later pulses in the late window still add to the sums and the record, but do not change the decision.
 
 Record writing
 --------------
 
-A dump marker for slot k retires the slot and queues a dump five cycles after it leaves the line, when every earlier pulse is in all sums. An idle writer takes a queued dump in the next cycle. If both slots are queued, the one queued first is written first, and slot 0 if they were queued in the same cycle.
+A dump marker for slot k retires the slot and queues a dump eight cycles after it leaves the line, when every earlier pulse is in all sums and a close marker in the same or an earlier item has set the singlet flag. An idle writer takes a queued dump in the next cycle. If both slots are queued, the one queued first is written first, and slot 0 if they were queued in the same cycle.
 
 When it takes a dump, the writer samples ``fifo_room``.
 
-- If it is 1, the writer sends the 32 words of the record on 32 consecutive cycles, word 0 first, with ``fifo_wr_last`` on word 31. With an idle writer, word 0 is on the FIFO port 8 cycles after the dump marker left the line and word 31 after 39 cycles.
+- If it is 1, the writer sends the 32 words of the record on 32 consecutive cycles, word 0 first, with ``fifo_wr_last`` on word 31. The word select and the FIFO port are two register stages. With an idle writer, word 0 is on the FIFO port 12 cycles after the dump marker left the line and word 31 after 43 cycles.
 - If it is 0, nothing is written and ``fifo_drop_count`` increments, saturating at 65535.
 
-In the cycle after the last word, or in the cycle after the writer took a dropped dump, ``dump_done[k]`` pulses for one cycle. The slot's vector, sums, count and flags are zero from the next cycle on. The record layout is in the record chapter. A written record holds the writer for 34 cycles and a dropped one for 1 cycle, so two dumps in quick succession are written one after the other.
+In the cycle after the last word, or in the cycle after the writer took a dropped dump, ``dump_done[k]`` pulses for one cycle. The slot's vector, sums, count and flags are zero from the next cycle on. The record layout is in the record chapter. A written record holds the writer for 35 cycles and a dropped one for 1 cycle, so two dumps in quick succession are written one after the other.
 
 Geometry access
 ---------------
