@@ -16,6 +16,7 @@ module hist_bank #(
 
   // ADD STAGE
   input  logic        add_valid,
+  input  logic [8:0]  next_bin,
   input  logic [8:0]  add_bin,
   input  logic [11:0] add_total,
   input  logic [11:0] add_prompt,
@@ -52,16 +53,30 @@ module hist_bank #(
 
   // FORWARDING
   // The previous update of this bank writes at the edge where this update reads, so its result is taken instead.
+  // The bin compare is registered a cycle ahead from the next add's bin, since the last write cannot change in
+  // the cycle between, which is not this bank's own.
   logic        last_valid;
   logic [8:0]  last_bin;
   logic [31:0] last_word;
   logic        forward;
   logic [31:0] operand;
 
-  assign forward = last_valid & (last_bin == add_bin);
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      forward <= 1'b0;
+    end else begin
+      forward <= last_valid & (last_bin == next_bin);
+    end
+  end
+
   assign operand = forward ? last_word : read_word;
 
   // SATURATING ADD
+  // Both operands are added beside the forward select, which then picks one sum.
+  logic [13:0] read_total_sum;
+  logic [13:0] read_prompt_sum;
+  logic [13:0] last_total_sum;
+  logic [13:0] last_prompt_sum;
   logic [13:0] total_sum;
   logic [13:0] prompt_sum;
   logic [6:0]  mult_sum;
@@ -70,8 +85,12 @@ module hist_bank #(
   logic [5:0]  mult_new;
   logic [31:0] result;
 
-  assign total_sum = {1'b0, operand[31:19]} + {2'b00, add_total};
-  assign prompt_sum = {1'b0, operand[18:6]} + {2'b00, add_prompt};
+  assign read_total_sum = {1'b0, read_word[31:19]} + {2'b00, add_total};
+  assign read_prompt_sum = {1'b0, read_word[18:6]} + {2'b00, add_prompt};
+  assign last_total_sum = {1'b0, last_word[31:19]} + {2'b00, add_total};
+  assign last_prompt_sum = {1'b0, last_word[18:6]} + {2'b00, add_prompt};
+  assign total_sum = forward ? last_total_sum : read_total_sum;
+  assign prompt_sum = forward ? last_prompt_sum : read_prompt_sum;
   assign mult_sum = {1'b0, operand[5:0]} + 7'd1;
 
   assign total_new = total_sum[13] ? 13'h1fff : total_sum[12:0];
@@ -125,15 +144,16 @@ module hist_bank #(
   end
 
   // INCREMENT
+  // What the bin absorbed, the addend or at saturation the room left below the maximum.
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       increment_total <= '0;
       increment_prompt <= '0;
       increment_mult <= '0;
     end else if (write_update) begin
-      increment_total <= total_new - operand[31:19];
-      increment_prompt <= prompt_new - operand[18:6];
-      increment_mult <= mult_new - operand[5:0];
+      increment_total <= total_sum[13] ? ~operand[31:19] : {1'b0, add_total};
+      increment_prompt <= prompt_sum[13] ? ~operand[18:6] : {1'b0, add_prompt};
+      increment_mult <= {5'd0, ~mult_sum[6]};
     end else begin
       increment_total <= '0;
       increment_prompt <= '0;

@@ -70,11 +70,18 @@ module histogram
   end
 
   // LATE CLASSIFICATION
-  logic [TS_BITS-1:0] age;
-  logic               late;
+  // E is at most 500, so an age below E leaves the high timestamp bits equal to those of now, or one below when the
+  // low bits pass now's. The two compares of the high bits and the 9-bit difference run side by side.
+  logic [9:0]  low_age;
+  logic [12:0] high_previous;
+  logic        high_match;
+  logic        late;
 
-  assign age = now - in_pulse.ts;
-  assign late = (age >= {13'd0, depth});
+  assign low_age = {1'b0, now[8:0]} - {1'b0, in_pulse.ts[8:0]};
+  assign high_previous = now[TS_BITS-1:9] - 1'b1;
+  assign high_match = low_age[9] ? (in_pulse.ts[TS_BITS-1:9] == high_previous)
+                                 : (in_pulse.ts[TS_BITS-1:9] == now[TS_BITS-1:9]);
+  assign late = !(high_match && (low_age[8:0] < depth));
 
   // PULSE PIPELINE
   logic   valid_r5;
@@ -144,7 +151,6 @@ module histogram
   logic       expiry_r1;
   logic       expiry_r2;
   logic       expiry_r3;
-  logic       expiry_r4;
   logic [8:0] expiry_bin_r2;
   logic [8:0] expiry_bin_r3;
 
@@ -156,13 +162,11 @@ module histogram
       expiry_r1 <= 1'b0;
       expiry_r2 <= 1'b0;
       expiry_r3 <= 1'b0;
-      expiry_r4 <= 1'b0;
     end else begin
       expiry_bin <= now[8:0] - depth;
       expiry_r1 <= expiry_start;
       expiry_r2 <= expiry_r1;
       expiry_r3 <= expiry_r2;
-      expiry_r4 <= expiry_r3;
     end
   end
 
@@ -203,6 +207,7 @@ module histogram
     .expiry_bin       (expiry_bin),
     .read_word        (read_word[0]),
     .add_valid        (add_valid[0]),
+    .next_bin         (pulse_r5.ts[8:0]),
     .add_bin          (pulse_r6.ts[8:0]),
     .add_total        (pulse_r6.total[13:2]),
     .add_prompt       (pulse_r6.prompt[13:2]),
@@ -224,6 +229,7 @@ module histogram
     .expiry_bin       (expiry_bin),
     .read_word        (read_word[1]),
     .add_valid        (add_valid[1]),
+    .next_bin         (pulse_r5.ts[8:0]),
     .add_bin          (pulse_r6.ts[8:0]),
     .add_total        (pulse_r6.total[13:2]),
     .add_prompt       (pulse_r6.prompt[13:2]),
@@ -255,24 +261,60 @@ module histogram
       expired_total <= {1'b0, expired_word0[31:19]} + {1'b0, read_word[1][31:19]};
       expired_prompt <= {1'b0, expired_word0[18:6]} + {1'b0, read_word[1][18:6]};
       expired_mult <= {1'b0, expired_word0[5:0]} + {1'b0, read_word[1][5:0]};
+    end else begin
+      expired_total <= '0;
+      expired_prompt <= '0;
+      expired_mult <= '0;
     end
   end
 
   // WINDOW SUMS
-  // At most one bank adds per cycle, so the increments are merged with an OR.
-  logic [12:0]          add_total;
-  logic [12:0]          add_prompt;
-  logic [5:0]           add_mult;
-  logic [SUM_BITS-1:0]  sub_total;
-  logic [SUM_BITS-1:0]  sub_prompt;
-  logic [MULT_BITS-1:0] sub_mult;
+  // At most one bank adds per cycle, so the increments are merged with an OR. The expired amounts are zero outside
+  // their cycle. Each charge sum takes one carry-save stage, with the subtraction as an inverted operand and a carry
+  // into bit 0, and a carry-select add of two 12-bit halves.
+  logic [SUM_BITS-1:0]  total_add;
+  logic [SUM_BITS-1:0]  total_sub;
+  logic [SUM_BITS-1:0]  prompt_add;
+  logic [SUM_BITS-1:0]  prompt_sub;
+  logic [SUM_BITS-1:0]  total_save;
+  logic [SUM_BITS-1:0]  total_carry;
+  logic [SUM_BITS-1:0]  prompt_save;
+  logic [SUM_BITS-1:0]  prompt_carry;
+  logic [12:0]          total_low;
+  logic [11:0]          total_high;
+  logic [11:0]          total_high_up;
+  logic [12:0]          prompt_low;
+  logic [11:0]          prompt_high;
+  logic [11:0]          prompt_high_up;
+  logic [SUM_BITS-1:0]  total_new;
+  logic [SUM_BITS-1:0]  prompt_new;
+  logic [MULT_BITS-1:0] mult_new;
 
-  assign add_total = increment_total[0] | increment_total[1];
-  assign add_prompt = increment_prompt[0] | increment_prompt[1];
-  assign add_mult = increment_mult[0] | increment_mult[1];
-  assign sub_total = expiry_r4 ? {{(SUM_BITS-14){1'b0}}, expired_total} : '0;
-  assign sub_prompt = expiry_r4 ? {{(SUM_BITS-14){1'b0}}, expired_prompt} : '0;
-  assign sub_mult = expiry_r4 ? {{(MULT_BITS-7){1'b0}}, expired_mult} : '0;
+  assign total_add = {{(SUM_BITS-13){1'b0}}, increment_total[0] | increment_total[1]};
+  assign prompt_add = {{(SUM_BITS-13){1'b0}}, increment_prompt[0] | increment_prompt[1]};
+  assign total_sub = ~{{(SUM_BITS-14){1'b0}}, expired_total};
+  assign prompt_sub = ~{{(SUM_BITS-14){1'b0}}, expired_prompt};
+
+  assign total_save = sum_total ^ total_add ^ total_sub;
+  assign total_carry = {(sum_total[SUM_BITS-2:0] & total_add[SUM_BITS-2:0])
+                         | (sum_total[SUM_BITS-2:0] & total_sub[SUM_BITS-2:0])
+                         | (total_add[SUM_BITS-2:0] & total_sub[SUM_BITS-2:0]), 1'b1};
+  assign prompt_save = sum_prompt ^ prompt_add ^ prompt_sub;
+  assign prompt_carry = {(sum_prompt[SUM_BITS-2:0] & prompt_add[SUM_BITS-2:0])
+                         | (sum_prompt[SUM_BITS-2:0] & prompt_sub[SUM_BITS-2:0])
+                         | (prompt_add[SUM_BITS-2:0] & prompt_sub[SUM_BITS-2:0]), 1'b1};
+
+  assign total_low = {1'b0, total_save[11:0]} + {1'b0, total_carry[11:0]};
+  assign total_high = total_save[SUM_BITS-1:12] + total_carry[SUM_BITS-1:12];
+  assign total_high_up = total_save[SUM_BITS-1:12] + total_carry[SUM_BITS-1:12] + 1'b1;
+  assign total_new = {total_low[12] ? total_high_up : total_high, total_low[11:0]};
+  assign prompt_low = {1'b0, prompt_save[11:0]} + {1'b0, prompt_carry[11:0]};
+  assign prompt_high = prompt_save[SUM_BITS-1:12] + prompt_carry[SUM_BITS-1:12];
+  assign prompt_high_up = prompt_save[SUM_BITS-1:12] + prompt_carry[SUM_BITS-1:12] + 1'b1;
+  assign prompt_new = {prompt_low[12] ? prompt_high_up : prompt_high, prompt_low[11:0]};
+
+  assign mult_new = sum_mult + {{(MULT_BITS-6){1'b0}}, increment_mult[0] | increment_mult[1]}
+                  - {{(MULT_BITS-7){1'b0}}, expired_mult};
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
@@ -284,9 +326,9 @@ module histogram
       sum_prompt <= '0;
       sum_mult <= '0;
     end else begin
-      sum_total <= sum_total + {{(SUM_BITS-13){1'b0}}, add_total} - sub_total;
-      sum_prompt <= sum_prompt + {{(SUM_BITS-13){1'b0}}, add_prompt} - sub_prompt;
-      sum_mult <= sum_mult + {{(MULT_BITS-6){1'b0}}, add_mult} - sub_mult;
+      sum_total <= total_new;
+      sum_prompt <= prompt_new;
+      sum_mult <= mult_new;
     end
   end
 

@@ -132,8 +132,10 @@ module pulse_queue
     end
   end
 
+  // The spare copies the fetch register whether or not it is taken in this cycle, so the wide enable does not wait
+  // for the merge. A taken record leaves the spare empty, and its copy is never shown.
   always_ff @(posedge ref_clk) begin
-    if (landing && fetch_kept) begin
+    if (landing && fetch_valid) begin
       spare_data <= fetch_data;
     end
   end

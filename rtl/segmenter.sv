@@ -46,7 +46,11 @@ module segmenter
 
   // STREAM TIME AND SHAPE
   logic [TS_BITS-1:0] stream_time;
+  logic [TS_BITS-1:0] stream_copy;
+  logic [TS_BITS-1:0] tick_time;
+  logic               take_tick;
   logic [20:0]        shape_sum;
+  logic [20:0]        shape_copy;
 
   seg_shape u_shape (
     .ref_clk     (ref_clk),
@@ -55,12 +59,16 @@ module segmenter
     .counts      (counts),
     .tick        (eval_tick),
     .ts          (eval_data.ts),
-    .charge      (charge),
+    .charge      (eval_data.total[13:2]),
     .now         (now),
     .allowance   (cfg.allowance),
     .shape_ticks (cfg.shape),
     .stream_time (stream_time),
-    .shape_sum   (shape_sum)
+    .stream_copy (stream_copy),
+    .tick_time   (tick_time),
+    .take_tick   (take_tick),
+    .shape_sum   (shape_sum),
+    .shape_copy  (shape_copy)
   );
 
   // WINDOW CONDITIONS
@@ -70,6 +78,26 @@ module segmenter
 
   assign open_condition = (sum_total >= {8'd0, cfg.open_threshold}) && (sum_mult >= {8'd0, cfg.min_multiplicity});
   assign beam_margin = {1'b0, cfg.beam_threshold} - {5'd0, charge};
+
+  // OPENING REFERENCE
+  // The wanted start of an opening at this evaluation is registered for each candidate reference time, the pulse,
+  // the tick time or the stream time kept, and picked in the second stage. The limited pre-window is a local register.
+  logic [3:0]         prewindow;
+  logic [TS_BITS-1:0] pulse_start;
+  logic [TS_BITS-1:0] tick_start;
+  logic [TS_BITS-1:0] stream_start;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      prewindow <= '0;
+    end else begin
+      prewindow <= (cfg.prewindow > 4'd8) ? 4'd8 : cfg.prewindow;
+    end
+  end
+
+  assign pulse_start = eval_data.ts - {18'd0, prewindow};
+  assign tick_start = tick_time - {18'd0, prewindow};
+  assign stream_start = stream_time - {18'd0, prewindow};
 
   // FIRST STAGE REGISTERS (R9)
   logic                evaluate_r9;
@@ -85,6 +113,10 @@ module segmenter
   logic                charge_hit_r9;
   logic                margin_low_r9;
   logic [15:0]         margin_r9;
+  logic                take_tick_r9;
+  logic [TS_BITS-1:0]  pulse_start_r9;
+  logic [TS_BITS-1:0]  tick_start_r9;
+  logic [TS_BITS-1:0]  stream_start_r9;
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
@@ -99,10 +131,12 @@ module segmenter
       seed_hit_r9 <= 1'b0;
       charge_hit_r9 <= 1'b0;
       margin_low_r9 <= 1'b0;
+      take_tick_r9 <= 1'b0;
     end else begin
       evaluate_r9 <= evaluate;
       counts_r9 <= counts;
       tick_r9 <= eval_tick;
+      take_tick_r9 <= take_tick;
       valid_r9 <= eval_pulse;
       geom_r9 <= eval_geom;
       if (evaluate) begin
@@ -120,6 +154,9 @@ module segmenter
     pulse_r9 <= eval_data;
     total_r9 <= sum_total;
     margin_r9 <= beam_margin[15:0];
+    pulse_start_r9 <= pulse_start;
+    tick_start_r9 <= tick_start;
+    stream_start_r9 <= stream_start;
   end
 
   // SLOT STATE
@@ -188,25 +225,39 @@ module segmenter
 
   // OPENING START
   // A start older than the end of the last closed flash is moved up to it, so intervals never overlap.
-  logic [TS_BITS-1:0] reference_time;
-  logic [3:0]         prewindow;
   logic [TS_BITS-1:0] start_wanted;
   logic [11:0]        end_ahead;
   logic [TS_BITS-1:0] start_new;
   logic [11:0]        end_behind;
 
-  assign reference_time = counts_r9 ? ts_r9 : stream_time;
-  assign prewindow = (cfg.prewindow > 4'd8) ? 4'd8 : cfg.prewindow;
-  assign start_wanted = reference_time - {18'd0, prewindow};
+  assign start_wanted = counts_r9 ? pulse_start_r9 : (take_tick_r9 ? tick_start_r9 : stream_start_r9);
   assign end_ahead = last_end[11:0] - start_wanted[11:0];
   assign start_new = (last_end_known && (end_ahead != 12'd0) && !end_ahead[11]) ? last_end : start_wanted;
-  assign end_behind = stream_time[11:0] - last_end[11:0];
+  assign end_behind = stream_copy[11:0] - last_end[11:0];
 
   // VALLEY
+  // The product of the shape sum's copy and the fraction is registered in every cycle, and the valley level takes it
+  // one cycle after the peak takes that shape sum. The compare then reads registers only.
+  logic [7:0]  valley_fraction;
+  logic [28:0] shape_level;
+  logic        level_from_shape;
+  logic [28:0] held_level;
   logic [28:0] valley_level;
   logic        valley_reached;
 
-  assign valley_level = peak * cfg.valley_fraction;
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      valley_fraction <= '0;
+      shape_level <= '0;
+      held_level <= '0;
+    end else begin
+      valley_fraction <= cfg.valley_fraction;
+      shape_level <= shape_copy * valley_fraction;
+      held_level <= valley_level;
+    end
+  end
+
+  assign valley_level = level_from_shape ? shape_level : held_level;
   assign valley_reached = (peak >= {5'd0, cfg.split_threshold}) && ({shape_sum, 8'd0} <= valley_level);
 
   // BEAM
@@ -233,13 +284,30 @@ module segmenter
   assign beam_now = (open_done || split_done || (stay && !fired)) && beam_flag_after && cfg.beam_enable && beam_hit;
 
   // OPEN FLASH REGISTERS
-  logic [SUM_BITS:0] beam_plus;
+  // The beam sum adds the charge to its low 12 bits and picks the high half or its increment by the carry.
+  logic [12:0]         beam_low;
+  logic [11:0]         beam_high_up;
+  logic                beam_full;
+  logic [SUM_BITS-1:0] beam_plus;
 
-  assign beam_plus = {1'b0, beam_sum} + {13'd0, charge_r9};
+  assign beam_low = {1'b0, beam_sum[11:0]} + {1'b0, charge_r9};
+  assign beam_high_up = beam_sum[SUM_BITS-1:12] + 1'b1;
+  assign beam_full = &beam_sum[SUM_BITS-1:12];
+
+  always_comb begin
+    if (!beam_low[12]) begin
+      beam_plus = {beam_sum[SUM_BITS-1:12], beam_low[11:0]};
+    end else if (beam_full) begin
+      beam_plus = '1;
+    end else begin
+      beam_plus = {beam_high_up, beam_low[11:0]};
+    end
+  end
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       peak <= '0;
+      level_from_shape <= 1'b0;
       valley <= 1'b0;
       above_previous <= 1'b0;
       open_ticks <= '0;
@@ -248,6 +316,7 @@ module segmenter
       beam_fire <= 1'b0;
     end else begin
       beam_fire <= beam_now;
+      level_from_shape <= 1'b0;
       if (evaluate_r9) begin
         above_previous <= above;
       end
@@ -256,21 +325,24 @@ module segmenter
       end else if (split_done) begin
         beam_sum <= {12'd0, charge_r9};
       end else if (stay && counts_r9 && in_flash) begin
-        beam_sum <= beam_plus[SUM_BITS] ? '1 : beam_plus[SUM_BITS-1:0];
+        beam_sum <= beam_plus;
       end
       if (open_done || split_done) begin
         peak <= shape_sum;
+        level_from_shape <= 1'b1;
         valley <= 1'b0;
         open_ticks <= '0;
         fired <= beam_now;
       end else if (stay) begin
         if (split_suppressed) begin
           peak <= shape_sum;
+          level_from_shape <= 1'b1;
           valley <= 1'b0;
         end else begin
           valley <= valley | valley_reached;
           if (shape_sum > peak) begin
             peak <= shape_sum;
+            level_from_shape <= 1'b1;
           end
         end
         if (tick_r9) begin
@@ -312,7 +384,7 @@ module segmenter
         end else if (closing) begin
           state[k] <= CLOSED;
           wait_ticks[k] <= cfg.late_window;
-          slot_end[k] <= split_done ? ts_r9 : stream_time + 1'b1;
+          slot_end[k] <= split_done ? ts_r9 : stream_copy + 1'b1;
         end else if (dumping) begin
           state[k] <= DUMPING;
         end else if (evaluate_r9 && tick_r9 && (state[k] == CLOSED)) begin
@@ -333,7 +405,7 @@ module segmenter
       last_end <= '0;
       last_end_known <= 1'b0;
     end else if (close_flash) begin
-      last_end <= stream_time + 1'b1;
+      last_end <= stream_copy + 1'b1;
       last_end_known <= 1'b1;
     end else if (split_done) begin
       last_end <= ts_r9;
@@ -344,19 +416,28 @@ module segmenter
   end
 
   // COUNTERS
+  // Counted one cycle after the decision. The next opening is two evaluations away at least, because an opening
+  // needs every slot closed and a split needs a valley flag set after the last opening.
+  logic opened;
+  logic suppressed;
+
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
+      opened <= 1'b0;
+      suppressed <= 1'b0;
       next_number <= '0;
       flash_count <= '0;
       suppressed_count <= '0;
     end else begin
-      if (open_done || split_done) begin
+      opened <= open_done || split_done;
+      suppressed <= open_suppressed || split_suppressed;
+      if (opened) begin
         next_number <= next_number + 1'b1;
         if (flash_count != '1) begin
           flash_count <= flash_count + 1'b1;
         end
       end
-      if ((open_suppressed || split_suppressed) && (suppressed_count != '1)) begin
+      if (suppressed && (suppressed_count != '1)) begin
         suppressed_count <= suppressed_count + 1'b1;
       end
     end
@@ -384,5 +465,6 @@ module segmenter
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !(out_close[0] && out_dump[0]) && !(out_close[1] && out_dump[1]));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) dump_done[0] |-> state[0] == DUMPING);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) dump_done[1] |-> state[1] == DUMPING);
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) opened |-> !(open_done || split_done));
 
 endmodule

@@ -161,7 +161,11 @@ The merge takes nothing while ``busy`` is 1, so the last pulse that reaches the 
 Timing
 ------
 
-Every SRAM read lands in a flop at the macro's pins with nothing in between. The adder path is one register, a two-way forward select, a 14-bit add, a saturation select and the select between update and clear data into port B's data pins. Port A's address is a two-way select between the merge register and the expiry address register, and the late compare of 22 bits is registered at R5. The sums take a three-input add of registered operands.
+Every SRAM read lands in a flop at the macro's pins with nothing in between. The adder path is one register, two 14-bit adds side by side (the read word and the forwarded word), the forward select, a saturation select and the select between update and clear data into port B's data pins. The bin compare that drives the forward select is registered one cycle ahead, from the bin of the pulse on R5, because the bank's last write cannot change in the cycle between, which is not its own. The increment is the addend, or at saturation the inverted old field.
+
+Port A's address is a two-way select between the merge register and the expiry address register. The late compare is registered at R5. Because E is at most 500, an age below E leaves ``ts[21:9]`` equal to ``now[21:9]``, or to ``now[21:9] - 1`` when ``ts[8:0]`` is above ``now[8:0]``, so the RTL compares the high parts and the 9-bit difference side by side.
+
+The expired amounts are registered as zero outside their cycle. Each charge sum takes one carry-save stage of registered operands and a carry-select add of two 12-bit halves.
 
 Assertions
 ----------

@@ -107,7 +107,7 @@ Read
   A read is issued at sample edge E when, in the odd cycle before E, the occupancy is at least 1 and the head buffer holds at most one record. Both are register values at the start of that odd cycle, after its opening write and the landing of the previous read. A take in that odd cycle is not counted, because it is decided too late for the SRAM's inputs. A record written at R1 can therefore be read at R2.
 
 Head buffer
-  The SRAM output lands at the next odd edge (R3) in the fetch register, a 64-bit flop at the macro's pins with no logic in front of it. The head buffer has two entries, the fetch register and a spare register. The spare always holds the older record when both are full. ``head_valid`` is 1 when either entry is full, and ``head_data`` is the spare when it is full, else the fetch register. A take empties the entry shown. When a read lands and the fetch register still holds a record that is not taken in that cycle, that record moves to the spare. The read rule guarantees that the buffer holds at most one record when a read lands.
+  The SRAM output lands at the next odd edge (R3) in the fetch register, a 64-bit flop at the macro's pins with no logic in front of it. The head buffer has two entries, the fetch register and a spare register. The spare always holds the older record when both are full. ``head_valid`` is 1 when either entry is full, and ``head_data`` is the spare when it is full, else the fetch register. A take empties the entry shown. When a read lands and the fetch register still holds a record that is not taken in that cycle, that record moves to the spare. The spare register copies the fetch register at every landing with a full fetch register, so its wide enable does not wait for the take, and the copy of a taken record is never shown. The read rule guarantees that the buffer holds at most one record when a read lands.
 
 A queue delivers at most one record per sample tick. A queue whose heads are taken as soon as they appear delivers exactly one per tick, with its head present in every odd cycle.
 
@@ -148,8 +148,10 @@ In each cycle c the merge acts on the values of that cycle as follows.
 
 1. If ``hold`` or ``geom_start`` is 1, nothing is taken.
 2. Otherwise, if any ``head_valid[g]`` is 1, the merge takes the present head with the largest age ``(now - ts) mod 2^22``. Among equal ages the lowest link wins.
-3. A taken head is from the future when ``(ts - now) mod 2^22`` lies in 1 to 2^21 - 1 (an age of 2^21 + 1 or more). It is dropped and ``future_count`` is incremented, saturating at 65,535. Because its age is larger than that of any pulse from the past, a present future head is always taken first.
+3. A taken head is from the future when ``(ts - now) mod 2^22`` lies in 1 to 2^21 - 1 (an age of 2^21 + 1 or more). It is dropped and ``future_count`` is incremented one cycle later, saturating at 65,535. Because its age is larger than that of any pulse from the past, a present future head is always taken first.
 4. At the end of cycle c, ``out_valid`` becomes 1 if a head was taken and not dropped, with ``out_pulse`` holding it, and ``out_geom`` becomes ``geom_start`` of cycle c.
+
+The RTL compares ages without subtracting ``now``. A head whose ``ts`` is above ``now`` (as 22-bit numbers) is older than any head whose ``ts`` is not, and of two heads on the same side of ``now`` the one with the smaller ``ts`` is older. The future test is a subtraction per queue, picked by the winner. A head is taken in exactly the cycles in which a take is allowed and some head is present, so the merged register is loaded on that condition and does not wait for the selection.
 
 ``out_pulse`` is meaningful only while ``out_valid`` is 1. A geometry bubble is therefore the cycle after ``geom_start``, with ``out_geom`` = 1 and ``out_valid`` = 0. The merge never waits for an absent head, so a queue whose head is not yet in its buffer can be passed by younger pulses.
 

@@ -58,6 +58,8 @@ Stream time T is a 22-bit timestamp that follows the newest data. At each evalua
 
 Timestamp a is newer than b when ``(a - b) mod 4096`` lies in 1 to 2047. T stays within 520 ticks of every accepted timestamp and of ``now``, so this 12-bit order is the 22-bit one. T is 0 after reset. We write T for the value after the current evaluation.
 
+The RTL takes ``now - D - 1`` from a register. It loads ``now - D`` from its own copies of ``now`` and D in the odd cycle before each tick, whose ``now`` is one below that of the tick. A new D is therefore in use from the third cycle after it reaches ``cfg``.
+
 Because T follows ``now - D - 1`` once a tick, the shape sum falls without traffic. A pulse older than T by S or more ticks, including every pulse that arrives with an age above D + 1, adds nothing to the shape sum.
 
 Shape sum
@@ -67,7 +69,7 @@ The shape depth is S = ``cfg.shape`` limited to 1 to 8 (0 is taken as 1, above 8
 
 ``shape = sum over tau from T - S + 1 to T of min(262143, H(tau))``
 
-where ``H(tau)`` is the sum of ``q`` over the counting pulses evaluated so far, this one included, with ``ts = tau``. The RTL keeps eight 18-bit entries indexed by ``ts[2:0]``, clears the entries of the ticks that T passes, adds ``q`` to entry ``ts[2:0]`` when ``(T - ts) mod 4096 < 8`` (saturating), and sums the S newest. The shape sum is 21 bits. An entry cannot saturate while each channel gives at most one pulse a tick, since 64 pulses of 4095 pe stay below 262143. S should only change while no pulse lies within 8 ticks of T.
+where ``H(tau)`` is the sum of ``q`` over the counting pulses evaluated so far, this one included, with ``ts = tau``. The RTL keeps eight 18-bit entries indexed by ``ts[2:0]``, clears the entries of the ticks that T passes, adds ``q`` to entry ``ts[2:0]`` when ``(T - ts) mod 4096 < 8`` (saturating), and sums the S newest. The shape sum is 21 bits. An entry cannot saturate while each channel gives at most one pulse a tick, since 64 pulses of 4095 pe stay below 262143. S should only change while no pulse lies within 8 ticks of T. The window of the S newest entries is a mask register that is loaded from ``cfg.shape`` in every cycle, so a new S is in use from the second cycle after it reaches ``cfg``.
 
 Conditions
 ----------
@@ -77,7 +79,7 @@ These are computed at every evaluation from the sums after the event.
 - Open condition: ``sum_total >= open_threshold`` and ``sum_mult >= min_multiplicity``. An opening crossing is an evaluation where it is 1 and was 0 at the previous evaluation (0 after reset).
 - Close condition: ``sum_total < close_threshold``.
 - Split crossing: ``shape >= split_threshold`` at this evaluation and ``shape < split_threshold`` at the previous one (shape 0 after reset).
-- Valley: ``peak >= split_threshold`` and ``shape * 256 <= peak * valley_fraction``, with the peak before this evaluation.
+- Valley: ``peak >= split_threshold`` and ``shape * 256 <= peak * valley_fraction``, with the peak before this evaluation. The product is formed when the peak is set, with ``valley_fraction`` as it stood one cycle before, so ``valley_fraction`` should only change while no flash is open.
 
 Slots
 -----
@@ -124,6 +126,8 @@ The rules use the slot states at the start of the evaluation and are applied in 
 
 A flash that opens, at an opening or a split, takes the next flash number, increments ``flash_count``, and starts with the shape sum as its peak, the valley flag and the fired flag at 0 and the tick counter at 0. A close and an opening never fall in one evaluation, because an opening needs all slots closed or free at the start. Rule 2 wins over rule 3.
 
+``flash_count``, ``suppressed_count`` and the flash number counter change one cycle after the R10 edge of their evaluation. Two openings are always at least two evaluations apart, because an opening needs every slot closed or free and a split needs a valley flag that was set after the last opening, so the next flash still takes the next number.
+
 The end of the last closed flash is forgotten at the first evaluation at which ``(T - end) mod 4096`` lies in 1024 to 2047, which T reaches about 1,024 ticks after the close. While it is known, a start that is older than it is set to it, so the intervals of successive flashes never overlap. At a split the new start equals the old end.
 
 Intervals
@@ -148,7 +152,9 @@ A dumping slot becomes free in the cycle after ``dump_done[k]``, and an evaluati
 Timing
 ------
 
-The first stage compares 12-bit timestamp differences, clears and fills the entries and sums eight entries into the shape sum. Each entry's add runs beside the stream-time compare and is selected afterwards. The second stage does a 22-bit interval compare and one 24-bit beam compare before the slot registers. The valley product ``peak * valley_fraction`` feeds only the valley flag.
+The first stage compares 12-bit timestamp differences. Beside that compare it builds the entries and the shape sum for each of the three candidate stream times (the old one, the pulse's and the tick's), and the compare then picks one. Each entry adds ``q`` to its low 12 bits and selects its high bits or their increment. The tick time, the shape window and the limited P are prepared in registers, so no path starts at ``cfg`` or at the time base. A new P is therefore in use from the second cycle after it reaches ``cfg``. The wanted start of an opening is registered for each candidate reference time (the pulse's ``ts``, the tick time and the old T) and picked in the second stage, which reads T from its own copy of the stream time register.
+
+The second stage does a 22-bit interval compare and one 24-bit beam compare before the slot registers, and adds ``q`` to the beam sum in two 12-bit halves. The product of the shape sum and ``valley_fraction`` is registered in every cycle from a copy of the shape sum register, and the valley level takes it in the cycle after the peak takes that shape sum. The valley compare then reads registers only.
 
 Assertions
 ----------
