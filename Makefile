@@ -67,3 +67,5 @@ check_floorplan: place
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)
+
+include flow/backend.mk

@@ -200,6 +200,32 @@ foreach {side start end layer patterns} $pin_plan {
   place_pin_group [dict get $edges $side] $start $end $layer $patterns
 }
 
+# Pins are centred on their edge, so on the notch edges half of each pin lies in the notch, which the
+# router takes for an obstruction. Move those pins wholly inside the die, one track clear of the edge.
+set notch_pin_gap 420
+set notch_x_dbu [expr {round($notch_x * 1000)}]
+set notch_y_dbu [expr {round($notch_y * 1000)}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$y0 < $notch_y_dbu && $y1 > $notch_y_dbu && $x1 <= $notch_x_dbu} {
+        odb::dbBox_destroy $box
+        set bottom [expr {$notch_y_dbu + $notch_pin_gap}]
+        odb::dbBox_create $bpin $layer $x0 $bottom $x1 [expr {$bottom + $y1 - $y0}]
+      } elseif {$x0 < $notch_x_dbu && $x1 > $notch_x_dbu && $y1 <= $notch_y_dbu} {
+        odb::dbBox_destroy $box
+        set left [expr {$notch_x_dbu + $notch_pin_gap}]
+        odb::dbBox_create $bpin $layer $left $y0 [expr {$left + $x1 - $x0}] $y1
+      }
+    }
+  }
+}
+
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -1,0 +1,68 @@
+-include tools/hooks/hooks.mk
+
+# BACK-END INPUTS
+FINAL_STAGE ?= 9_eco
+FINAL_TARGET = $(if $(filter 9_eco,$(FINAL_STAGE)),eco,finish)
+KLAYOUT ?= klayout
+KIT_REFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+GDS_LEFS = $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS = $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/gds/$(master).gds)
+BACKEND_COMMON = flow/slack_report.tcl
+
+export CTS_TREE_HOOK ROUTE_ARGS_HOOK FINISH_CHECK_HOOK
+
+.PHONY: cts route finish eco views gds
+
+# STAGES
+cts: place
+	$(call run_stage,6_cts,flow/cts.tcl,$(LAYOUT_DIR)/5_place.stamp $(FLOW_SDC) $(BACKEND_COMMON) $(CTS_TREE_HOOK))
+
+route: cts
+	$(call run_stage,7_route,flow/route.tcl,$(LAYOUT_DIR)/6_cts.stamp $(FLOW_SDC) $(BACKEND_COMMON) $(ROUTE_ARGS_HOOK))
+
+finish: route
+	$(call run_stage,8_finish,flow/finish.tcl,$(LAYOUT_DIR)/7_route.stamp $(FLOW_SDC) $(BACKEND_COMMON) $(FINISH_CHECK_HOOK))
+
+eco: finish
+	$(call run_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_finish.stamp $(FLOW_SDC) $(BACKEND_COMMON))
+
+# HAND-OFF VIEWS
+# Liberty views are written in one session a corner, from the last stage, with the abstract, netlist,
+# parasitics and constraints beside them. The stamp follows the same content hash as the stages.
+views: $(FINAL_TARGET)
+	@hash=$$(cat $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).stamp | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
+	if [ -f $(LAYOUT_DIR)/views/tugela_fb_fast.lib ] && [ "$$(cat $(LAYOUT_DIR)/views.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "views: up to date"; \
+	else \
+	  rm -f $(LAYOUT_DIR)/views.stamp; \
+	  for corner in slow fast; do \
+	    echo "views: $$corner corner, log in $(LAYOUT_DIR)/views_$$corner.log"; \
+	    if ! VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/finish.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 \
+	      || [ ! -f $(LAYOUT_DIR)/views/tugela_fb_$$corner.lib ]; then \
+	      tail -20 $(LAYOUT_DIR)/views_$$corner.log; exit 1; \
+	    fi; \
+	  done; \
+	  echo $$hash > $(LAYOUT_DIR)/views.stamp; \
+	fi
+
+# GDS
+# KLayout streams the last stage's DEF with the LEF views named in full, then puts the kit's layouts of the
+# standard cells and SRAMs in place of the LEF views.
+gds: $(FINAL_TARGET)
+	@hash=$$(cat flow/gds.py $(LAYOUT_DIR)/$(FINAL_STAGE).stamp | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
+	if [ -f $(LAYOUT_DIR)/tugela_fb.gds ] && [ "$$(cat $(LAYOUT_DIR)/gds.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "gds: up to date"; \
+	else \
+	  rm -f $(LAYOUT_DIR)/gds.stamp $(LAYOUT_DIR)/tugela_fb.gds; \
+	  echo "gds: running, log in $(LAYOUT_DIR)/gds.log"; \
+	  if ! $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/$(FINAL_STAGE).def -rd gds_file=$(LAYOUT_DIR)/tugela_fb.gds \
+	    -rd layer_map=$(GDS_LAYER_MAP) -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds_files=$(GDS_CELLS)" \
+	    > $(LAYOUT_DIR)/gds.log 2>&1 || [ ! -f $(LAYOUT_DIR)/tugela_fb.gds ]; then \
+	    tail -20 $(LAYOUT_DIR)/gds.log; exit 1; \
+	  fi; \
+	  echo $$hash > $(LAYOUT_DIR)/gds.stamp; \
+	fi

@@ -1,0 +1,125 @@
+source flow/config.tcl
+source flow/checkpoint.tcl
+source flow/slack_report.tcl
+set_thread_count $thread_count
+source flow/libraries.tcl
+
+set ::clock_tree_built 1
+open_checkpoint 8_finish
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+set rc_rules $platform_dir/rcx_patterns.rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# EXTRACTED TIMING
+proc extracted_timing {name} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::results_dir/$name.spef
+  read_spef -corner slow $::results_dir/$name.spef
+  read_spef -corner fast $::results_dir/$name.spef
+}
+
+remove_fillers
+extracted_timing 9_eco_before
+write_slack_report 9_eco_before
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+# CELL RECORD
+# Master and place of every instance, so that the nets of new, resized and moved cells can be found.
+proc cell_record {} {
+  set record [dict create]
+  foreach inst [$::block getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $record
+}
+
+# REPAIR
+# Repairs run on the extracted wires, and only the nets of cells that changed are routed again. Unchanged
+# cells are locked, so that only new and resized cells move in legalization. Hold under its margin counts
+# as a miss, because sign-off reads the fast corner on minimum wires, which extraction here does not.
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+  set before [cell_record]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # ROUTE AND ANTENNAS
+  # Rerouted long nets can break the antenna rules again, so repair and route alternate up to three times.
+  set antenna_diode sg13g2_antennanp
+  detailed_route -droute_end_iter 64 -output_drc $results_dir/9_eco.drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    global_route -start_incremental
+    repair_antennas $antenna_diode -ratio_margin 20
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -output_drc $results_dir/9_eco.drc.rpt \
+      -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer
+  }
+}
+
+# FILL AND CHECKS
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set antenna_count [check_antennas -report_file $results_dir/9_eco.antenna.rpt]
+set markers 0
+if {[file exists $results_dir/9_eco.drc.rpt]} {
+  set handle [open $results_dir/9_eco.drc.rpt]
+  set markers [regexp -all -line {^ *violation type} [read $handle]]
+  close $handle
+}
+
+# VIEWS
+save_checkpoint 9_eco
+write_verilog -remove_cells $fill_cells $results_dir/9_eco.v
+extracted_timing 9_eco
+write_slack_report 9_eco
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d markers, %d antenna violations" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $markers $antenna_count]
+
+if {$markers > 0 || $antenna_count > 0} {
+  error "eco route left $markers markers and $antenna_count antenna violations"
+}
