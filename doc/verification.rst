@@ -1,0 +1,260 @@
+Verification
+============
+
+Own sign-off checks
+-------------------
+
+Sign-off is the installed ``signoff`` command with its configuration in ``signoff/``. It does not trace scan
+chains or simulate in four states, and it does not judge the insertion and skew targets, the crossing report, the
+TopMetal2 rule or the starting utilization of the specification, so we check those with short scripts of our own. ``make signoff``
+runs the command first and then every check below, even after a failure, and fails if any of them failed.
+Each check can also be run alone by its make target.
+
+Every check ends with a line that holds PASS or FAIL. A missing layout, netlist, parasitics file, chain
+record, simulator or Python, an unparsed line or a crash ends in FAIL, never in a pass or a skip. Each check was
+seen to fail once on the bad input given in its section, and the command there repeats that failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - input
+     - passes when
+   * - ``scan_shift``
+     - ``scripts/scan_shift.sh``, ``tests/scan_shift_tb.sv``
+     - netlist of the final layout, chain record of the flow
+     - each of the eight chains carries a random pattern with its recorded length, and every scan flop is in one
+       chain
+   * - ``reset_check``
+     - ``tests/reset_check_tb.sv``
+     - RTL, kit cell and SRAM models
+     - no control output is unknown after both resets of minimum length
+   * - ``clock_report``
+     - ``scripts/clock_report.tcl``
+     - clock tree layout and final layout, slow and fast corners
+     - insertion and skew meet the targets in every domain and between exchanging registers
+   * - ``crossing_report``
+     - ``scripts/crossing_slack.tcl``, ``scripts/crossing_report.tcl``
+     - final layout with extracted parasitics, both corners
+     - every required group exists and no slack is negative, and it writes ``doc/crossing_report.rst``
+   * - ``clock_slew``
+     - ``scripts/clock_slew.tcl``
+     - final layout, both modes and corners
+     - no clock-network pin exceeds a clock-path slew limit of the constraints
+   * - ``topmetal2_check``
+     - ``scripts/topmetal2_check.py``
+     - final GDS
+     - no shape lies on TopMetal2 or TopVia2
+   * - ``utilization_report``
+     - ``scripts/utilization_report.tcl``
+     - layout after the scan swap and final layout
+     - the starting utilization lies within 2 points of 52%
+
+The checks share these make variables. Paths are relative to the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``LAYOUT_DIR``
+     - ``build/pnr``
+     - folder of the flow's stages
+   * - ``START_DEF``
+     - ``$(LAYOUT_DIR)/2_scan_swap.def``
+     - starting utilization
+   * - ``CTS_DEF``
+     - ``$(LAYOUT_DIR)/6_cts.def``
+     - clock measurement after the tree
+   * - ``FINAL_DEF``, ``FINAL_GDS``
+     - ``def`` and ``gds`` of ``[files]`` in ``signoff/tugela_fb.toml``
+     - the layout that sign-off reads
+   * - ``SPEF_SLOW``, ``SPEF_FAST``
+     - ``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef`` in ``build/signoff/tugela_fb/parasitics``
+     - parasitics extracted by the sign-off run
+   * - ``SCAN_NETLIST``, ``SCAN_CHAINS``
+     - netlist written from ``FINAL_DEF``, ``$(LAYOUT_DIR)/scan_chains.txt``
+     - scan shift
+   * - ``CHECK_DIR``
+     - ``build/checks``
+     - logs and intermediate files
+
+The timing scripts read each corner in an OpenROAD session of its own, because a generated clock's latency mixes
+corners when several are loaded. They read the layout as DEF with the kit's LEF and Liberty files, the clocks
+propagated and ``clock_tree_built`` set, so that the port budgets follow the tree as in sign-off.
+
+Scan shift
+^^^^^^^^^^
+
+The netlist of the final layout is written from its DEF and simulated in Verilator with cell models that Yosys
+builds from the kit's Liberty file. The SRAMs are empty boxes, which shifting never reads. The testbench holds
+``test_mode``, ``scan_en``, ``rst_n`` and ``cfg_rst_n`` high, starts every flop from a random value, and clocks
+``ref_clk`` at 25 MHz while it drives an independent random bit into each ``scan_in`` every cycle.
+
+For each chain it then tries every delay up to twice the longest chain and keeps those at which the last 256 bits
+of ``scan_out`` equal the bits sent that many cycles before. A chain passes when exactly one delay matches and it
+equals the length in the flow's chain record. The record must hold eight chains and nothing unparsed, and the
+lengths must add up to the scan flops in the netlist, so every flop sits in exactly one chain. A lockup latch adds
+half a cycle and no stage, so it does not count in the length.
+
+A broken link matches no delay, and a link to another chain carries that chain's pattern, so both fail. The order
+of flops inside a chain is not seen at the ports.
+
+The bad input is ``tests/cases/scan_small_swapped.v``, a small netlist with the block's ports in which chains 2 and
+3 exchange their last links. ``tests/cases/scan_small.v`` is the same netlist correctly stitched, with a lockup
+latch in chain 7, and ``tests/cases/scan_small_chains.txt`` is its record.
+
+.. code-block:: sh
+
+   make scan_shift SCAN_NETLIST=tests/cases/scan_small_swapped.v SCAN_CHAINS=tests/cases/scan_small_chains.txt
+
+Four-state reset check
+^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/reset_check_tb.sv`` runs the RTL top in the simulator in four states, with the kit's models of the cells
+that the RTL instantiates and of the SRAMs. Both resets are low from time zero with both clocks running, and are
+released at their minimum lengths from the specification, 16 ``ref_clk`` cycles and 4 ``cfg_clk`` cycles. Every
+input is held at a known value and no traffic is sent.
+
+From the release of the later reset, the testbench samples the outputs at every falling edge of ``ref_clk`` for
+600 cycles (100 ``cfg_clk`` cycles) and counts the samples in which an output is X or Z. It watches ``pl0_ready``
+to ``pl3_ready``, ``pl_sync``, ``trig_beam``, ``trig_singlet``, ``rd_valid``, ``rd_last``, ``ring_out``,
+``scan_out`` and the forwarded clocks ``fe_smp_clk``, ``trig_clk`` and ``rdo_fwd_clk``. ``rd_data`` counts only
+while ``rd_valid`` is not low. Any unknown sample fails the run through ``$error``.
+
+The simulator's command line is the make variable ``FOUR_STATE_SIM``, which ``tools/`` sets. The check fails
+when the variable is empty or the simulator is missing.
+
+The fault switch is a reset length of zero, which leaves that reset high from the start. The plusargs are kept in
+``tests/cases``. Without the core reset, the ready, trigger and readout outputs stay unknown, and without the ring
+reset ``ring_out`` does.
+
+.. code-block:: sh
+
+   make reset_check RESET_CHECK_CASE=tests/cases/reset_without_core_reset.args
+   make reset_check RESET_CHECK_CASE=tests/cases/reset_without_ring_reset.args
+
+Clock measurement
+^^^^^^^^^^^^^^^^^
+
+``clock_report`` runs four times: on the clock tree layout with parasitics estimated from placement, and on the
+final layout with the parasitics of the sign-off run, each at the slow and the fast corner. The global on-chip
+variation derates are set to one, since sign-off's slack already holds them.
+
+For each domain the sinks are every register and SRAM clock pin of that clock, and for each forwarded clock its
+own output port. The divider flops drive the divided clocks, so they count as their sources and not as sinks of
+``ref_clk``. A sink's insertion delay is its clock arrival less the arrival at the block's clock pin
+(``ref_clk`` for the reference family, ``cfg_clk`` for the ring). The table gives the minimum, maximum and mean
+insertion and the skew, which is the maximum less the minimum.
+
+Exchanging registers are found from the timing paths between ``ref_clk`` and ``smp_clk`` or ``rdo_clk``, in both
+directions. Each capturing clock pin is paired with every launching register clock pin in its fan-in, and the
+difference of their insertion delays is the skew of that pair. The forwarded clocks clock no register, so they
+have no exchanging pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - corners
+   * - mean insertion, ``ref_clk``
+     - 2.7 ns, within 0.3 ns
+     - slow
+   * - mean insertion, ``smp_clk``, ``rdo_clk``, ``fe_smp_clk``, ``trig_clk``, ``rdo_fwd_clk``
+     - 3.2 ns, within 0.3 ns
+     - slow
+   * - skew in each domain
+     - 0.6 ns
+     - slow and fast
+   * - skew of each exchanging pair, ``ref_clk`` with ``smp_clk`` and with ``rdo_clk``
+     - 0.6 ns
+     - slow and fast
+
+The insertion targets match the front-end's tree, so a difference of the mean from the target is skew between the
+block and the front-end. We allow half of the 0.6 ns skew limit on the mean, so that a sink of the block and one
+of the front-end on trees centred on their targets stay within the limit of each other. ``cfg_clk`` is reported
+with no insertion target.
+
+Insertion is judged only with extracted parasitics. On one development layout the mean of ``ref_clk`` read
+3.33 ns after the tree with estimated parasitics and 2.85 ns after routing with extracted ones, so the estimate
+would fail a tree that meets its target. After the tree the table gives the target in parentheses, and skew is
+judged there as everywhere. The final layout's run fails without its parasitics file.
+
+The bad input is ``tests/cases/clock_late_sample.sdc``, the functional constraints with a derate of 30 on the
+sample clock's mux, which delays ``smp_clk`` by about 14 ns. Its exchanging pairs with ``ref_clk`` then miss the
+skew limit after the tree, and its insertion misses the target as well on the final layout. The make variable
+``CLOCK_SDC`` gives the constraints that the measurement reads.
+
+.. code-block:: sh
+
+   make clock_cts_slow CLOCK_SDC=tests/cases/clock_late_sample.sdc
+
+Crossing report
+^^^^^^^^^^^^^^^
+
+``crossing_report`` times the final layout with the parasitics of the sign-off run in functional mode, one
+session a corner, and writes the worst setup and hold slack of every path group between ``ref_clk`` and
+``smp_clk``, ``rdo_clk``, ``fe_smp_clk``, ``trig_clk`` and ``rdo_fwd_clk``, in both directions, to
+``doc/crossing_report.rst``. That file is generated and says so in its first line. The four groups between
+``ref_clk`` and ``smp_clk`` or ``rdo_clk`` are required at both corners. The forwarded clocks time only the
+ports, so their groups with ``ref_clk`` are listed and may be empty. The check fails on a missing parasitics file,
+a missing required group or a negative slack.
+
+The report also lists every ``set_multicycle_path`` of the constraints with the comment right above it. That
+comment must name the RTL enable as ``enable u_unit.name``, where ``name`` is declared as a signal in the RTL, or
+the check fails.
+
+The bad inputs are two constraint files. ``tests/cases/crossing_false_path.sdc`` cuts the readout crossings, so
+the groups between ``ref_clk`` and ``rdo_clk`` go missing. ``tests/cases/crossing_multicycle.sdc`` holds a
+multicycle path whose comment names no enable.
+
+.. code-block:: sh
+
+   make crossing_report CROSSING_SDC=tests/cases/crossing_false_path.sdc CROSSING_REPORT=build/checks/crossing.rst
+   make crossing_report CROSSING_SDC_FILES=tests/cases/crossing_multicycle.sdc CROSSING_REPORT=build/checks/crossing.rst
+
+Clock-path slew
+^^^^^^^^^^^^^^^
+
+The requirements ask for this measurement only where the constraints limit the slew on clock paths with
+``set_max_transition -clock_path``. When no constraint file holds that command, ``clock_slew`` says so and
+passes. Otherwise it reads the final layout in both modes at both corners, records each such limit as the SDC is
+read, and reads the slew at every pin of the clock network (buffers, gates, muxes, register and SRAM clock pins,
+and the ports of the forwarded clocks). A pin over the limit of a clock that it carries fails, and so does a mode
+whose constraints set no limit once another mode does.
+
+The bad input is ``tests/cases/clock_slew_tight.sdc``, which adds a 10 ps limit on every clock to the functional
+constraints.
+
+.. code-block:: sh
+
+   make clock_slew CLOCK_SLEW_SDCS=tests/cases/clock_slew_tight.sdc
+
+TopMetal2 and utilization
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+TopMetal2 belongs to the chip. ``topmetal2_check`` reads the final GDS with KLayout and counts the shapes of the
+whole hierarchy on layer 134 in every datatype (TopMetal2) and on layer 133 (TopVia2). Any such shape fails. The
+layout must also hold TopMetal1 shapes (layer 126), which shows that the layer numbers match the stream.
+
+``tests/cases/topmetal2_fault.py`` writes a copy of a GDS with one 10 um square of TopMetal2 in its top cell:
+
+.. code-block:: sh
+
+   CHECK_GDS=build/pnr/final.gds FAULT_GDS=build/checks/fault.gds $PYTHON_EXE tests/cases/topmetal2_fault.py
+   make topmetal2_check FINAL_GDS=build/checks/fault.gds
+
+``utilization_report`` divides the area of the cells and macros by the area of the L core, fill and decap cells
+aside. The rows give the core's bounding box, and the notch is the die's bounding box less the die polygon,
+because the core keeps the same margin all round. The starting layout is the one after the scan swap, whose
+cells are those that the placer sees, as in the floorplan's own sizing. It must lie within 2 points of the 52% for
+which the outline was sized, the change that a few percent of logic makes.
+The final layout's figure is reported against it. A layout that has been placed and repaired is already outside
+that band, so giving it as the starting layout shows the check failing:
+
+.. code-block:: sh
+
+   make utilization_report START_DEF=build/pnr/5_place.def

@@ -1,0 +1,154 @@
+# SIGN-OFF INPUTS
+# The final layout is the one that the sign-off configuration names, and its parasitics are those that
+# the sign-off run extracts.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/tugela_fb.toml
+SIGNOFF_OUT ?= build/signoff/tugela_fb
+CHECK_DIR ?= build/checks
+OPENROAD ?= openroad
+START_DEF ?= $(LAYOUT_DIR)/2_scan_swap.def
+CTS_DEF ?= $(LAYOUT_DIR)/6_cts.def
+FINAL_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
+FINAL_GDS ?= $(shell sed -n 's/^gds *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(CHECK_DIR)/scan/final.v
+SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+CLOCK_SDC ?= $(FLOW_SDC)
+CROSSING_SDC ?= $(FLOW_SDC)
+CROSSING_SDC_FILES ?= $(wildcard constraints/*.sdc)
+CROSSING_REPORT ?= doc/crossing_report.rst
+CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sdc
+RESET_CHECK_CASE ?=
+
+SIGNOFF_CHECKS = scan_shift reset_check clock_report crossing_report clock_slew topmetal2_check utilization_report
+
+.PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast
+
+# SIGN-OFF
+# Every check runs even when one before it fails, and the target fails if any did.
+signoff:
+	@failed=; \
+	for target in signoff_command $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the command and every own check passed"
+
+signoff_command: gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+# SCAN SHIFT
+$(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -5 $(@D)/netlist.log; exit 1; }
+
+scan_shift: $(SCAN_NETLIST)
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan
+
+# FOUR-STATE RESET CHECK
+# The simulator's own command line comes from tools/ as FOUR_STATE_SIM, followed by the top and the sources.
+kit_models = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_CHECK_MODELS = $(kit_models)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(kit_models)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(kit_models)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(kit_models)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(kit_models)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(kit_models)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(kit_models)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+reset_check:
+	@mkdir -p $(CHECK_DIR)/reset
+	@[ -n "$(FOUR_STATE_SIM)" ] || { echo "RESET CHECK FAIL: FOUR_STATE_SIM is not set"; exit 1; }
+	@status=0; \
+	$(FOUR_STATE_SIM) reset_check_tb rtl/tugela_pkg.sv rtl/tugela_fb.sv -y rtl +libext+.sv \
+	  $(addprefix -v ,$(RESET_CHECK_MODELS)) tests/reset_check_tb.sv $(if $(RESET_CHECK_CASE),$$(cat $(RESET_CHECK_CASE))) \
+	  > $(CHECK_DIR)/reset/reset_check.log 2>&1 || status=$$?; \
+	sed -n '/^unknown samples/,/RESET CHECK/p' $(CHECK_DIR)/reset/reset_check.log; \
+	[ $$status -eq 0 ] && grep -qx 'RESET CHECK PASS' $(CHECK_DIR)/reset/reset_check.log \
+	  || { echo "RESET CHECK FAIL: exit $$status, see $(CHECK_DIR)/reset/reset_check.log"; exit 1; }
+
+# CLOCK MEASUREMENT
+# After the tree with estimated parasitics, and on the final layout with the extracted ones.
+define measure_clocks
+	@mkdir -p $(CHECK_DIR)
+	@[ -z "$(3)" ] || [ -s "$(3)" ] || { echo "CLOCK CHECK FAIL: no extracted parasitics $(3)"; exit 1; }
+	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(CLOCK_SDC) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	  > $(CHECK_DIR)/clock_$(4)_$(2).log 2>&1; \
+	sed -n '/^clock measurement/,$$p' $(CHECK_DIR)/clock_$(4)_$(2).log | grep -v '^\[WARNING'; \
+	grep -qx 'CLOCK CHECK PASS' $(CHECK_DIR)/clock_$(4)_$(2).log
+endef
+
+clock_report:
+	@failed=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock_cts_slow || failed=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock_cts_fast || failed=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock_final_slow || failed=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock_final_fast || failed=1; \
+	exit $$failed
+
+clock_cts_slow:
+	$(call measure_clocks,$(CTS_DEF),slow,,cts)
+
+clock_cts_fast:
+	$(call measure_clocks,$(CTS_DEF),fast,,cts)
+
+clock_final_slow:
+	$(call measure_clocks,$(FINAL_DEF),slow,$(SPEF_SLOW),final)
+
+clock_final_fast:
+	$(call measure_clocks,$(FINAL_DEF),fast,$(SPEF_FAST),final)
+
+# CROSSING REPORT
+# Needs the extracted parasitics of the final layout, which the sign-off run writes.
+crossing_report:
+	@mkdir -p $(CHECK_DIR)
+	@for spef in $(SPEF_SLOW) $(SPEF_FAST); do \
+	  [ -s $$spef ] || { echo "CROSSING REPORT FAIL: no extracted parasitics $$spef"; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	  spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(CROSSING_SDC) \
+	    CHECK_TABLE=$(CHECK_DIR)/crossing_$$corner.tsv \
+	    $(OPENROAD) -no_init -exit scripts/crossing_slack.tcl > $(CHECK_DIR)/crossing_$$corner.log 2>&1; \
+	  grep -qx 'CROSSING SLACK DONE' $(CHECK_DIR)/crossing_$$corner.log \
+	    || { tail -5 $(CHECK_DIR)/crossing_$$corner.log; echo "CROSSING REPORT FAIL: $$corner corner"; exit 1; }; \
+	done
+	CROSSING_TABLES="$(CHECK_DIR)/crossing_slow.tsv $(CHECK_DIR)/crossing_fast.tsv" \
+	  CROSSING_SDC_FILES="$(CROSSING_SDC_FILES)" CROSSING_REPORT=$(CROSSING_REPORT) tclsh scripts/crossing_report.tcl
+
+# CLOCK-PATH SLEW
+# Required only where the constraints limit the slew on clock paths, and then in every mode and corner.
+clock_slew:
+	@mkdir -p $(CHECK_DIR)
+	@if ! grep -qs 'set_max_transition.*-clock_path' constraints/*.sdc $(CLOCK_SLEW_SDCS); then \
+	  echo "CLOCK SLEW: the constraints set no clock-path slew limit, so there is nothing to measure"; exit 0; \
+	fi; \
+	failed=0; \
+	for sdc in $(CLOCK_SLEW_SDCS); do \
+	  for corner in slow fast; do \
+	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
+	    log=$(CHECK_DIR)/clock_slew_$$(basename $$sdc .sdc)_$$corner.log; \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	      $(OPENROAD) -no_init -exit scripts/clock_slew.tcl > $$log 2>&1; \
+	    sed -n '/^clock-path slew/,$$p' $$log | grep -v '^over'; \
+	    grep -q '^CLOCK SLEW PASS' $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# LAYOUT
+topmetal2_check:
+	@[ -n "$(PYTHON_EXE)" ] || { echo "TOPMETAL2 CHECK FAIL: PYTHON_EXE is not set"; exit 1; }
+	CHECK_GDS=$(FINAL_GDS) $(PYTHON_EXE) scripts/topmetal2_check.py
+
+utilization_report:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(START_DEF) CHECK_STAGE=start $(OPENROAD) -no_init -exit scripts/utilization_report.tcl \
+	  > $(CHECK_DIR)/utilization_start.log 2>&1; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/utilization_report.tcl \
+	  > $(CHECK_DIR)/utilization_final.log 2>&1; \
+	grep -h -E '^(stage|start|final|UTILIZATION)' $(CHECK_DIR)/utilization_start.log $(CHECK_DIR)/utilization_final.log; \
+	grep -q '^UTILIZATION PASS' $(CHECK_DIR)/utilization_start.log \
+	  && grep -q '^UTILIZATION REPORTED' $(CHECK_DIR)/utilization_final.log
