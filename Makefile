@@ -69,3 +69,17 @@ clean_layout:
 	rm -rf $(LAYOUT_DIR)
 
 include flow/backend.mk
+include scripts/signoff.mk
+
+# CONTINUOUS INTEGRATION
+# Sign-off of the sources and bench, the flow through placement with its own checks, equivalence of the
+# placed netlist with the RTL, and sign-off's early checks on the placed layout.
+SIGNOFF ?= signoff
+CI_DIR ?= build/ci
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci
+ci: check_floorplan
+	$(SIGNOFF) run signoff/tugela_fb.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/5_place.v
+	$(SIGNOFF) run signoff/tugela_fb.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early

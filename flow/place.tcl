@@ -74,6 +74,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_checkpoint 5_place
+write_verilog $results_dir/5_place.v
 
 # CONGESTION ESTIMATE
 # A global route after the checkpoint, for the report alone.
