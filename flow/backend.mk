@@ -7,8 +7,9 @@ KLAYOUT ?= klayout
 KIT_REFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 GDS_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-GDS_LEFS = $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/lef/$(master).lef)
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+GDS_LEFS = $(PLATFORM_LEFS)/sg13g2_tech.lef $(PLATFORM_LEFS)/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(PLATFORM_LEFS)/$(master).lef) $(KIT_REFS)/sg13g2_sram/lef/$(master).lef))
 GDS_CELLS = $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/gds/$(master).gds)
 BACKEND_COMMON = flow/slack_report.tcl

@@ -8,8 +8,11 @@ set thread_count $::env(THREADS)
 # KIT
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Layouts are made with the flow platform's abstracts, which sign-off reads too. Its technology LEF names
+# the TopVia rules differently from the kit's, so a DEF made with the kit's own LEF cannot be read back.
+set platform_lef_dir $platform_dir/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lef $platform_lef_dir/sg13g2_stdcell.lef
 set rc_file $platform_dir/setRC.tcl
 set site_name CoreSite
 
@@ -20,7 +23,11 @@ set sram_masters {
 }
 set sram_lefs {}
 foreach master $sram_masters {
-  lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  if {[file exists $platform_lef_dir/$master.lef]} {
+    lappend sram_lefs $platform_lef_dir/$master.lef
+  } else {
+    lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  }
 }
 
 # CORNERS

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis alone. Setup slack is the worst of the reference clock at the slow corner, hold the worst at the fast corner, both from the flow's own timing of that stage (estimated parasitics up to global route, extracted after). Sign-off's own figures are in the run records. Area is cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - CHANNELS
+     - cells (synthesis)
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - router markers
+     - area (um2)
+   * - R01
+     - 2e26fcb
+     - 48
+     - 49,410
+     - synthesis
+     - -5.52 (estimate)
+     - -5,554 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 1,982,690
+   * - R01
+     - 449910a
+     - 32 to 64
+     - 48,917 to 50,579
+     - synthesis
+     - see r01
+     -
+     -
+     -
+     -
+     - 1,975,027 to 2,055,425
+   * - R02
+     - 449910a
+     - 48
+     - 49,778
+     - 9_eco and GDS
+     - +0.727
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 2,336,659
+
+Records:
+
+- ``r01_channel_sizing.rst``: cell count against the channel count, and the choice of ``CHANNELS``.
+- ``r02_first_layout.rst``: the first run to GDS, and the layout abstracts that sign-off reads.
