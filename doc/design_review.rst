@@ -1,0 +1,145 @@
+Tugela-FB design review
+=======================
+
+The plan of Tugela-FB was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each finding below comes with the case that fails. The plan was changed wherever a fix is listed, and the specification holds the result. The architecture changes that followed were reviewed in the same way, and their findings are the last five rows.
+
+The last column names the testbench run that checks the case, by its plusargs, the flow step or script that measures it, or says that nothing covers it yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - Idle block, 48 pulses of 4 pe in one tick, open threshold 20 pe. The flash opens on the 5th pulse after the first four have passed with no slot open, so four channels read zero and a small gated flash never reaches the beam threshold.
+     - serious
+     - Accumulator delay line, and a pre-window of P ticks before the crossing pulse. The beam trigger starts from the window sum, which holds the early pulses.
+     - ``+test=early +seed=4``
+   * - DR-02
+     - W = 64, flash A at T and flash B at T + 20. The window sum never dips between them, so one record and one trigger stand for two flashes.
+     - serious
+     - Shape sum over the newest S ticks (S at most 8) drives peak, valley and split, and the window sum drives open and close.
+     - ``+test=pairs +seed=3``
+   * - DR-03
+     - Queue 0 holds 12 pulses at T and the others younger ones. A strictly ordered merge falls to 571 pulses per 1,000 cycles, since a single-port queue is read every other cycle.
+     - serious
+     - The merge takes the oldest head present and never waits. The specification bounds the disorder.
+     - ``+test=workload +seed=1``, whose phase B puts the backlog in one queue
+   * - DR-04
+     - Flash A, then silence. The sum falls only through expiry, which was never evaluated, so A closes at the 512-tick limit and a later flash B joins it.
+     - serious
+     - The segmenter also evaluates once a tick after expiry.
+     - ``+test=close +seed=5``
+   * - DR-05
+     - At 52 channels a record is 34 words and only 15 fit in the FIFO, at 64 only 12.
+     - serious
+     - Channel charges packed in floor(768/CHANNELS) bits, so a record is 32 words and 16 fit at any CHANNELS from 32 to 64.
+     - ``+test=close +seed=5`` for the 17th record, run record R01 for synthesis at every ``CHANNELS``
+   * - DR-06
+     - After an odd number of loads, ``cfg_rst_n`` alone resets the request toggle and the core takes it as a load of reset values. ``rst_n`` gives the mirror case.
+     - serious
+     - Each side sees the other's reset through a synchronizer and does not act while the sender is in reset.
+     - ``+test=ring_resets +seed=7``, ``+test=core_resets +seed=8``
+   * - DR-07
+     - Sums that expire at ``now`` - W lose every pulse older than W on arrival. W = 1 to 3 never opens a flash, and at W = 20 a third of a 48-pulse prompt flash is late.
+     - serious
+     - Expiry at ``now`` - D - W with an arrival allowance D, and D + W at most 500.
+     - ``+test=early +seed=4``
+   * - DR-08
+     - W loaded from 400 to 100 in traffic. 300 bins fall due at once, expiry takes one a tick, and the sums never return to zero.
+     - serious
+     - A load that changes W or D holds the links not ready and clears both SRAMs and the sums.
+     - ``+test=config +seed=6``
+   * - DR-09
+     - ``rst_n`` alone restarts ``now`` at 0 while the front-end's counter runs on, so every later pulse looks future and is dropped.
+     - serious
+     - Output ``pl_sync`` marks the sample edge where ``now`` restarts, and the front-end restarts its counter on it.
+     - ``+test=core_resets +seed=8``
+   * - DR-10
+     - Queue pairs in a line need 1,609 um on inner edges of 920 and 900 um, and the drawn top row was 4,410 um on a 2,300 um die.
+     - serious
+     - One mirrored queue pair per inner edge with a shared channel, the histogram pair beside them, the FIFO in the right block.
+     - floorplan stage, floorplan check (``make check_floorplan``) and the layout picture
+   * - DR-11
+     - With ref at 2.7 ns and the divided clocks at 3.2 ns, a ref SRAM clock pin at 2.45 ns and its smp ingest flop at 3.45 ns each meet their own domain's limit but sit 1.0 ns apart, against 0.6 ns.
+     - serious
+     - Exchanging sinks are balanced as a group, ref side late and divided side early within each domain's range.
+     - ``make clock_report`` on the tree and routed layouts at both corners
+   * - DR-12
+     - At one pulse a cycle the single-port geometry SRAM is read in every cycle, so a ring access waits forever.
+     - serious
+     - A ring access holds the merge for one cycle and takes that slot.
+     - ``+test=config +seed=6``
+   * - DR-13
+     - Two beam triggers in adjacent sample cycles make one pulse two cycles long.
+     - lesser
+     - At least one low cycle after each trigger pulse, and queued triggers.
+     - ``+test=pairs +seed=3``, and every run checks the low cycle after each trigger
+   * - DR-14
+     - The singlet compare was tied to the finished record, after the late window, and was lost when the FIFO was full.
+     - lesser
+     - The decision is made at close after the delay line drains, independent of FIFO room.
+     - ``+test=close +seed=5``
+   * - DR-15
+     - An asynchronous reset of the dividers can cut an exported clock to a runt pulse.
+     - lesser
+     - The dividers stop low synchronously after a full high phase.
+     - every run checks the widths of the forwarded clocks, ``+test=core_resets +seed=8`` asserts the reset in each reference cycle of the readout period
+   * - DR-16
+     - SRAM data-input hold is 1.0 to 1.2 ns at the slow corner, not 0.85 ns, so about 550 inputs need repair.
+     - lesser
+     - Hold repair sized from the data pins, and fast-corner hold at the SRAM pins read from every routed run.
+     - routed layout in the Back-end flow's results, sign-off hold at both corners
+   * - DR-17
+     - The 11-cycle beam latency was only a testbench assertion.
+     - lesser
+     - Goal ``bench_beam_latency_idle_max`` at most 11 in the locked limits.
+     - ``+test=latency +seed=2``
+   * - DR-18
+     - The locked ceiling of 62,000 cells lets the size check pass up to 93,000 cells, three times the requirement.
+     - none
+     - Not changed. The ceiling is twice the planned size because synthesis settings alone move the count by half. The size is held by ``CHANNELS``, set once to come nearest 31,000 cells, and by the cell count in the runs table at every synthesis.
+     - run record R01 and the cell count of every synthesis in the runs table
+
+Review of the changes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-19
+     - The 16-cycle delay line was too short. A 48-channel flash of 4 pe with an open threshold of 100 pe lost its first 8 pulses.
+     - serious
+     - A delay line of ``CHANNELS`` + 16 cycles, sized by pulse count, with the front-end's hit spacing that bounds it stated in the specification.
+     - ``+test=early +seed=4``
+   * - DR-20
+     - Two overlapping gated flashes. The second got no beam trigger, because the window sum crossed the beam threshold only once.
+     - serious
+     - A beam charge sum per slot, seeded from the window sum at a normal opening and from the new flash's pulses at a split.
+     - ``+test=pairs +seed=3``, ``+test=traffic`` (seeds 9 and 10) with overlapping pairs in noise
+   * - DR-21
+     - A bright first pulse stopped a flash from opening, because the sum crossed the threshold before the multiplicity reached its minimum.
+     - serious
+     - The flash opens on the rising edge of the combined condition.
+     - ``+test=early +seed=4``
+   * - DR-22
+     - The readout link had neither its clock nor its phase at the boundary.
+     - serious
+     - Forwarded readout clock ``rdo_fwd_clk``.
+     - every run takes the readout link on ``rdo_fwd_clk`` and checks its widths, and the port budgets are part of sign-off
+   * - DR-23
+     - A ring reset could fire a false configuration load through synchronizer skew between the toggle and the reset indication.
+     - serious
+     - The synchronized toggle passes two receiver flops more than the reset indication.
+     - ``+test=ring_resets +seed=7``

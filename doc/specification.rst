@@ -1,0 +1,585 @@
+Tugela-FB specification
+=======================
+
+Tugela-FB is the flash builder and prompt-fraction discriminator of the 48-channel photon-detection readout ASIC of a liquid-argon detector. It takes the pulse records of the channel front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 31,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
+
+The unit chapters give each unit's rules in full, and the interface note gives what is seen at the ports and registers. Where a figure appears both here and in a unit chapter, the unit chapter governs.
+
+Data flow
+---------
+
+Pulses arrive on four links at the sample rate of 60 MHz, one link per channel group. Each link writes a pulse queue, and the merge takes one pulse a cycle at 120 MHz from the four queue heads. The merged stream therefore carries half the links' combined peak rate, and the queues absorb bursts.
+
+Each merged pulse updates the histogram, which keeps total charge, prompt charge and hit multiplicity per sample tick over an 8.5 us window, and updates the running window sums. The segmenter sees every pulse after the histogram and decides when a flash opens, splits and closes. The pulse then passes a delay line into the accumulator, which adds it to the flash whose interval holds its timestamp. A finished flash is written to the record FIFO, and the parameterizer computes its centroid, widths and prompt fraction at 30 MHz before the readout link sends it.
+
+The merge never waits for an absent queue. It takes the oldest head that is present, so the merged stream is in timestamp order except where one queue lags behind the others. The disorder that this allows is bounded below (see Budgets), and the flash interval starts a few ticks before its opening pulse to absorb it.
+
+Units and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+     - main state
+   * - ingest (x4)
+     - smp
+     - link input register, ready, record checks
+     - 66-bit register per link
+   * - queue (x4)
+     - ref
+     - pulse queue with write and read slots, head buffer
+     - 1P 512x64 SRAM, 2-entry head buffer
+   * - merge
+     - ref
+     - oldest head present, one pulse a cycle, future pulses dropped
+     - time base ``now``
+   * - histogram
+     - ref
+     - bin update, expiry, clear, window sums, late pulses
+     - two 2P 512x32 SRAMs
+   * - segmenter
+     - ref
+     - flash open, split, close and dump, beam mark and beam sum
+     - shape sum, peak, two flash slots
+   * - accumulator
+     - ref
+     - delay line, gain, four multiply-accumulates, channel vectors, singlet decision
+     - 1P 64x64 geometry SRAM, two slots of ``CHANNELS`` charges
+   * - record FIFO
+     - ref write, rdo read
+     - 16 flash records
+     - 2P 512x32 SRAM
+   * - parameterizer
+     - rdo
+     - centroid, width, prompt fraction
+     - one iterative divider and square root
+   * - readout
+     - rdo
+     - 32-bit valid/ready link
+     - two-entry output buffer
+   * - trigger
+     - ref and smp
+     - beam and singlet-rich trigger pulses
+     - pending-trigger counters
+   * - ring
+     - cfg, with a bridge on ref
+     - configuration and status ring, geometry access
+     - shift, shadow and status registers
+   * - clocks and resets
+     - ref
+     - dividers, test muxes, forwarded clocks, reset synchronizers
+     - divider flops
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers (``sram_1p_512x64``, ``sram_2p_512x32``, ``sram_1p_64x64``, ``clock_mux``, ``sync_cell``).
+
+Time base and cycle names
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reference clock (ref) runs at 120 MHz. The sample clock (smp) and the readout clock (rdo) are ref divided by 2 and by 4, with rising edges on common ref edges. A ref edge that is also a rising smp edge is a *sample edge*, and the ref edge between two sample edges is an *odd edge*. The ref cycle that begins at a sample edge is an *even cycle* (``even_cycle`` is 1 during it), and the next one is an *odd cycle*.
+
+``now`` is the block's 22-bit count of sample ticks (16.67 ns each). It advances by one at every sample edge. After every core reset it restarts at 0 on the first sample edge, and the block marks that sample cycle on ``pl_sync`` so that the front-end restarts its own timestamp counter with it. All timestamps are compared with ``now`` modulo 2^22.
+
+Pulse record
+------------
+
+Each link carries one 64-bit pulse record per transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:42
+     - timestamp, sample ticks, modulo 2^22
+   * - 41:36
+     - channel, global number
+   * - 35:22
+     - total charge, 1/4 photoelectron
+   * - 21:8
+     - prompt charge, 1/4 photoelectron
+   * - 7:0
+     - flags, bit 0 beam gate (set by the front-end at the pulse's sample), bit 1 ADC saturation, others reserved
+
+Group ``g`` owns channels ``g*CHANNELS/4`` to ``(g+1)*CHANNELS/4 - 1``. A record whose channel lies outside its link's group, or whose prompt charge exceeds its total charge, is dropped at ingest and counted in that link's drop counter. A record whose timestamp lies in the future of ``now``, that is ``(ts - now) mod 2^22`` between 1 and 2^21 - 1, is dropped at the merge and counted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - kit macro
+     - size (um)
+     - use
+   * - queue0 to queue3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - pulse queue of one link
+   * - hist0, hist1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - histogram partial words, ping-pong by cycle parity
+   * - geom
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - per-channel position, gain and enable
+   * - recfifo
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 16 flash records of 32 words
+
+Every SRAM read lands in a flop at the macro's pins with no logic in between, because the slow-corner access time is most of the cycle (see Budgets). The DLY pins are tied to 1, the BIST pins are held off, and every memory enable is forced off while ``scan_en`` is 1.
+
+Queue schedule
+^^^^^^^^^^^^^^
+
+Each queue has one port and one access per ref edge. Writes take the odd edges and reads take the sample edges, so a link writes at most one record per sample cycle and the queue is read at most once per sample cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - access of each queue
+   * - odd edge (ends an even cycle)
+     - write of the record that ingest captured at the sample edge before
+   * - sample edge (ends an odd cycle)
+     - read of the oldest entry into the head buffer, when the buffer has room
+
+A record written at an odd edge can be read at the next sample edge, and the read word lands at the following odd edge in the fetch register at the macro's pins. ``room`` is 1 while at most 510 records are stored, because ingest samples it one sample cycle ahead and two records can still arrive after ready falls. The head buffer holds two entries (the fetch register and a spare), so a queue whose head is taken in two consecutive cycles waits until its next read. The chapter Ingest, queues, merge, time base and triggers gives the read rule.
+
+Histogram schedule
+^^^^^^^^^^^^^^^^^^
+
+A merged pulse updates hist0 when it leaves the merge register in an even cycle and hist1 when it leaves in an odd cycle. A bin's value is the sum of its two partial words, one in each SRAM. Each SRAM thus has update traffic at edges of its own parity and leaves the edges of the other parity free for expiry and clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM, port
+     - odd edges (end even cycles)
+     - sample edges (end odd cycles)
+   * - hist0, port A
+     - update read
+     - expiry read
+   * - hist0, port B
+     - update write
+     - clear write
+   * - hist1, port A
+     - expiry read
+     - update read
+   * - hist1, port B
+     - clear write
+     - update write
+
+The update of one SRAM is a read at edge ``e``, a registered read at ``e+1`` and an add whose result goes straight to the write port at ``e+2``. The next update of the same SRAM may read at ``e+2``, the very edge at which the previous result is written. The adder therefore forwards its last result when the two bins match, and the read data of that bin is not used.
+
+Expiry of tick N reads the expiring bin from hist0 in odd(N) and from hist1 in even(N+1), and clears it in odd(N+1) and even(N+2), each in a slot of the other parity. The chapter Histogram gives the order cycle by cycle.
+
+Geometry port
+^^^^^^^^^^^^^
+
+The geometry SRAM has one port. The accumulator reads it once for each pulse that leaves the delay line, at the pulse's channel. A ring access makes the merge emit one empty slot (the geometry bubble), which travels down the pipeline with the pulses, and the accumulator performs the ring's read or write in the cycle in which the bubble leaves the delay line. Pulses ahead of the bubble read the old word and pulses behind it read the new one. A ring access thus costs one merge cycle and never collides with a pulse read.
+
+Record FIFO ports
+^^^^^^^^^^^^^^^^^
+
+Port A writes the record FIFO at ref, one word a cycle, 32 words per record, and commits the record with its last word. Port B reads it at rdo, and each read word arrives two rdo cycles after the request from a flop at the macro's pins. The SRAM is divided into 16 places of 32 words. The writer starts a record only when a whole place is free, and the reader reads only committed places, so port B never reads a word that port A is writing. The counts cross between ref and rdo as ordinary synchronous paths (see the chapter Flash record, record FIFO, parameterizer and readout).
+
+Histogram and window sums
+-------------------------
+
+The histogram keeps 512 bins of one sample tick each (8.5 us), addressed by ``timestamp[8:0]``. Each partial word holds total charge (13 bits, whole photoelectrons), prompt charge (13 bits) and multiplicity (6 bits), each saturating. The window sums of total charge, prompt charge and multiplicity cover W bins behind an arrival allowance of D ticks. D is the worst age at which a pulse reaches the histogram in normal traffic, front-end latency included. W and D are set in the configuration ring.
+
+A bin expires when ``now`` has passed it by D + W ticks (the expiry depth E below). Both partial words are read in the free read slots, subtracted from the sums, and cleared in the free write slots. Expiry runs once a tick whether or not pulses arrive. The sums add exactly what the bins absorbed, saturation included, so they return to zero when the block is idle.
+
+The expiry depth is E = min(D + W, 500) ticks. A pulse whose age ``(now - ts) mod 2^22`` at the merge register is E or more is late, since its bin may already have expired. It skips the histogram and the sums, goes on to the segmenter and the accumulator, and is counted.
+
+After reset, and after a configuration load that changes W or D, the histogram is busy for 520 cycles (4.3 us). For 8 cycles the pulses already past the merge finish, then both SRAMs are cleared one bin a cycle on port B while the sums are held at zero. The merge takes nothing and the links are held not ready meanwhile. The histogram takes E from the configuration only while it is busy, so a new W or D never applies to a running histogram.
+
+Flashes
+-------
+
+The segmenter evaluates after every merged pulse and once every tick after expiry, so a falling sum is seen without traffic. It uses two sums. The window sum described above follows ``now``. The shape sum covers the newest S ticks of stream time (S at most 8, kept in flops and keyed to timestamps) and sees a valley between flashes that lie closer together than D + W. The segmenter has two flash slots, each free, open, closed or dumping.
+
+- A flash opens on the rising edge of the combined condition, that the window sum of total charge is at least the open threshold and the window multiplicity is at least the minimum multiplicity. The condition is evaluated as a whole, so a bright first pulse that passes the threshold before the multiplicity does still opens a flash when the multiplicity arrives.
+- The flash interval starts P ticks (the pre-window, at most 8) before the timestamp of the pulse that opens it, but never before the end of the previous flash, so intervals never overlap.
+- While the flash is open the segmenter tracks the peak of the shape sum. Once the shape sum has fallen to the valley fraction of that peak, a new upward crossing of the split threshold by the shape sum splits the flash. The old flash closes at the crossing pulse's timestamp and a new one opens there, with no pre-window.
+- A flash closes when the window sum falls below the close threshold, or at the 512th tick evaluation after it opened.
+- A flash is inside the beam gate when its opening pulse has the beam-gate flag.
+- A closed flash keeps its slot for the late window and still takes pulses whose timestamps lie in its interval. It is dumped to the record FIFO with the tick evaluation that ends the late window. This is why two flashes can hold slots at once. At most one slot is open, and the other is then closed or dumping.
+- An opening or a split that finds no free slot is suppressed and counted.
+
+A flash's interval is at most 512 + E + 11 ticks long, below 1,024, because its start can lie up to P ticks before a pulse whose age is below E. The chapter Segmenter gives the rules of one evaluation in their order.
+
+The accumulator takes each pulse from the segmenter's stream through a delay line of ``CHANNELS`` + 16 cycles (64 at 48 channels). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
+
+A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``floor(768/CHANNELS)`` bits (16 at 48 channels) and saturates, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
+
+Triggers
+--------
+
+Each slot keeps its own beam charge sum. At a normal opening the sum is seeded from the window sum of total charge, which already holds the pulses that came before the opening. At a split it is seeded from the charge of the crossing pulse and then adds the later pulses of the new interval, so that the second of two overlapping flashes reaches the beam threshold on its own charge. The beam trigger fires once per flash inside the gate, on the pulse that brings the slot's beam sum to the beam threshold, when ``beam_enable`` is 1.
+
+The singlet-rich trigger fires once per flash when the flash closes, after the pulses in the delay line have been added, if ``P * 256 >= Q * singlet_fraction`` on the gain-corrected prompt and total sums (8-bit fraction, compared without division). The decision does not depend on room in the FIFO, and the record carries its result whatever the configuration.
+
+Each trigger is a one-cycle pulse of the sample clock with at least one low cycle after it. Triggers that come closer together are queued in a 4-bit pending counter per kind and leave one every two sample cycles, so every flash gets its own pulse. Up to 15 triggers of a kind can be pending, which the two slots and the close and late windows keep far away.
+
+Pipeline and beam-trigger latency
+---------------------------------
+
+A beam trigger must leave within 11 sample cycles of the link input register capturing the pulse that brings the beam sum to the threshold, without contention. We count reference edges from that capture, which is a sample edge (R0). Sample edge ``Sn`` is ``R(2n)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - R0 (S0)
+     - link input register
+   * - R1
+     - queue write
+   * - R2, R3
+     - queue read, head register
+   * - R4
+     - merged pulse register
+   * - R5, R6, R7
+     - histogram read, registered read, add and write
+   * - R8
+     - running sums
+   * - R9
+     - segmenter first stage (stream time, shape sum, threshold compares)
+   * - R10
+     - segmenter decisions, slot update, beam compare (``beam_fire``)
+   * - R12 (S6)
+     - trigger unit register
+   * - R14 (S7)
+     - ``trig_beam`` output register
+
+The limit is S11 (R22), so four sample cycles are spare. They are kept for a register stage across the die if placement needs one, and for the wait of a beam event for the next sample edge. The testbench's latency run (``+test=latency``) prints the worst no-contention latency as ``FIGURE beam_latency_idle_max N`` in sample cycles, and the locked limits hold it to 11. No other run prints that figure.
+
+Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``CHANNELS`` + 16 cycles later, at R74 at 48 channels. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line. With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line and word 31 after 43 cycles. A geometry bubble's access completes two cycles after the bubble leaves the line.
+
+The testbench measures the latency of every beam trigger and matches each trigger and each record to its own flash. An implication whose consequent one trigger could satisfy twice does not count as a check, so two back-to-back flashes must each show their own trigger and record (The implication operators in PSL and SVA, section Worked example, and questions about CBV).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - MHz
+     - drives
+   * - ref_clk
+     - port ``ref_clk``
+     - 120
+     - queues, merge, histogram, segmenter, accumulator, FIFO write, dividers
+   * - smp_clk
+     - ref / 2, at the output of its test mux
+     - 60
+     - ingest, trigger output
+   * - rdo_clk
+     - ref / 4, at the output of its test mux
+     - 30
+     - FIFO read, parameterizer, readout
+   * - cfg_clk
+     - port ``cfg_clk``, asynchronous to the others
+     - 20
+     - ring, through its test mux (``ring_clk`` in the RTL)
+   * - fe_smp_clk
+     - output port ``fe_smp_clk``, forwarded smp_clk
+     - 60
+     - front-end, reference of the pulse-link budgets
+   * - trig_clk
+     - output port ``trig_clk``, forwarded smp_clk
+     - 60
+     - reference of the trigger budgets
+   * - rdo_fwd_clk
+     - output port ``rdo_fwd_clk``, forwarded rdo_clk
+     - 30
+     - readout serializer, phase of the readout link at the boundary
+
+The divided clocks come from two divider flops on ref_clk and rise on the same reference edges as each other. Each generated or selected clock leaves a test mux behind the ``clock_mux`` wrapper, and the constraints create it on that mux's output. At reset the dividers stop low, synchronously, after completing any high phase at full width, so no runt pulse reaches the front-end. Each forwarded clock has its own port buffer, so that the three ports can be balanced separately. Each port on a divided clock has that clock, or its phase, at the block's boundary. The pulse links have ``fe_smp_clk``, the triggers have ``trig_clk``, and the readout link has ``rdo_fwd_clk``, so that the serializer across the die receives the readout clock's phase with the data.
+
+ref, smp and rdo are one synchronous family. Their crossings are timed as normal paths with no synchronizer and no false path. A multicycle path, where one is needed, names the RTL enable that justifies it and has an assertion. A one-cycle ref pulse read by an smp flop could be missed between sample edges, so the ref side hands events to smp as counters or held levels.
+
+cfg crossings use a toggle synchronizer with qualified data for configuration loads, status transfers and geometry accesses. The synchronizers have three stages in the core and two in the ring. Each side sends the other a ready indication, cleared by its own reset and set only at the end of a start-up count after release (32 ref cycles in the core, 8 ring cycles in the ring). While the receiver sees the sender not ready, it copies the incoming toggle into its last-seen register and does not act, so a reset of one side never fires a transfer. The synchronized toggle passes two more receiver flops than the ready indication, so that the indication always arrives first even when the two synchronizers resolve on different edges. This order holds when a sender's toggle and indication reach the receiver within one receiver period of each other, so every path of the crossing is bounded to 5 ns, with a written reason, instead of being left unconstrained. The chapter Configuration ring gives the crossing in full.
+
+Crossing offset
+^^^^^^^^^^^^^^^
+
+The divided clocks leave their divider flops, so at the registers they arrive later than ref. With the insertion targets below the offset is 0.5 ns. On a path from ref to a divided clock the capture is late, which adds the offset to the hold requirement. On a path from a divided clock to ref the launch is late, which takes the offset from the setup budget. Hold buffers on ref to divided paths and setup margin on divided to ref paths are both reported in the crossing report, which lists every path group between ref and its divided clocks in both directions at both corners.
+
+For a divided to ref path the setup budget at the slow corner is the ref period less the offset and the setup uncertainty, 8.33 - 0.6 - 0.25 = 7.48 ns, taking the offset at its limit of 0.6 ns. For a ref to divided path the hold requirement is the offset plus the hold uncertainty, 0.6 + 0.05 = 0.65 ns beyond the capturing flop's own hold time.
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The targets match the front-end's clock tree. The insertion delay from the block's clock pin is 2.7 ns for ref_clk and 3.2 ns for the divided and forwarded clocks, at the slow corner. The mean insertion of each domain must lie within 0.3 ns of its target, half the skew limit, so that a sink of the block and one of the front-end on trees centred on their targets stay within 0.6 ns of each other. Skew is held to 0.6 ns within each domain and to 0.6 ns between ref and each divided clock at registers that exchange data.
+
+The 0.5 ns between the two targets leaves only 0.1 ns of the second limit, so the exchanging sinks are balanced as a group. Ref-side exchanging sinks, SRAM clock pins included, sit at the late end of ref's range and divided-side exchanging sinks at the early end of theirs. For example, with every domain held to 0.6 ns, ref sinks between 2.4 and 3.0 ns and divided sinks between 2.9 and 3.5 ns could sit 1.1 ns apart. Holding the ref-side exchanging sinks to 2.7 to 3.0 ns and the divided-side ones to 2.9 to 3.3 ns keeps every exchanging pair within 0.6 ns. The tree is built to these figures with short trees and the delay in buffer chains at the roots. It aims at 2.75 ns for ref and 3.15 ns for the divided clocks, so the two groups lie 0.4 ns apart and each tree's own spread of about 0.15 ns keeps every exchanging pair under 0.6 ns. The reference chain lies ahead of the dividers and is common to both sides of every crossing. A project script measures each domain and every exchanging pair at both corners (chapters Back-end flow and Verification).
+
+Setup uncertainty is 3% of each period (0.25 ns at ref, 0.5 ns at smp, 1.0 ns at rdo, 1.5 ns at cfg) and hold uncertainty is 50 ps.
+
+Modes
+-----
+
+The block has two modes, ``func`` and ``shift``.
+
+- In ``func`` the clocks are as above.
+- In ``shift``, ``test_mode`` and ``scan_en`` are 1. Every flop, the ring's included, runs on ``ref_clk`` at 25 MHz through the test muxes, and the forwarded clocks carry ``ref_clk``. The dividers and the reset synchronizers are bypassed, so ``rst_n`` and ``cfg_rst_n`` reach every flop directly, and every SRAM enable is off. The crossings between ring and core become paths on one clock and are timed as such.
+- ``test_mode`` is static in functional operation and must not change while either reset is released.
+- Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by location after a first placement, one clock domain per chain where possible. A lockup latch sits at each change of domain along a chain.
+
+Resets
+------
+
+``rst_n`` resets the core, which is the ref, smp and rdo domains. ``cfg_rst_n`` resets the ring alone. Each is asserted asynchronously and released through a two-stage synchronizer in every domain that it resets. The ref domain is released two ref edges after ``rst_n`` rises. The dividers stop low synchronously during reset and restart two ref edges after that release, and the smp and rdo domains are released at the second sample and the second readout edge after the restart. The chapter Clocks and resets gives the divider's states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it clears
+     - what it keeps
+   * - ``rst_n``
+     - ingest, queues, merge, ``now``, histogram control and sums, segmenter slots, accumulator, FIFO counts, parameterizer, readout, trigger queues, every status counter, the core's copy of the configuration
+     - the ring and its shadow registers, the contents of every SRAM (geometry included)
+   * - ``cfg_rst_n``
+     - the ring's frame, flags, captured status and last geometry read word, and the shadow, which then reads back as the reset configuration
+     - all of the core, including its configuration, its geometry SRAM and its traffic
+
+After ``rst_n`` the core's configuration returns to its reset values and is reloaded from the ring's shadow. The histogram clears, and ``now`` restarts at 0 with a ``pl_sync`` mark. A geometry access in progress is abandoned and the ring flags it. The ring keeps shifting and capturing throughout, but it refuses loads until the core is ready again and the reload has finished.
+
+After ``cfg_rst_n`` nothing is loaded into the core, which keeps its configuration until the next load. A request that the core had taken before it saw the ring's reset is completed, and one that it had not taken is dropped, so a ring reset never starts a transfer. The ring refuses loads for 8 ring cycles after its release and until it sees the core ready.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+- The links are not ready from the assertion of ``rst_n`` until the smp domain is released and the histogram's clear has finished.
+- ``rd_valid``, ``trig_beam`` and ``trig_singlet`` are 0 while their domain is in reset.
+- ``ring_load`` and ``ring_capture`` have no effect while the ring is in reset, and a load is refused while the core is in reset or reloading.
+
+Minimum lengths
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``rst_n``
+     - 16 ``ref_clk`` cycles (133 ns), with ``ref_clk`` running
+     - the divider's stop synchronizer falls within 3 edges and the divided clocks are low and known by the seventh edge, and the rest is margin
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (200 ns), with ``cfg_clk`` running
+     - every ring flop is cleared at assertion, and the release must be synchronized
+
+The crossing between ring and core needs no longer reset, because each side holds its ready indication low after its own release, the core for 32 ref cycles and the ring for 8 ring cycles, which covers the other side's synchronizer. At power-up both resets are applied together for at least 200 ns with both clocks running.
+
+Floorplan
+---------
+
+The outline is an L. The notch, at the lower-left corner, holds the channel front-end. It takes 40% of the width and half the height of the bounding box. The pulse links and the ring enter on the notch's two inner edges, and the readout and the triggers leave on the far right edge. The chapter Floorplan and power grid gives the positions, the pins and the grid as the scripts build them, and the layout picture shows them.
+
+::
+
+  y=2040 +----------------------------------------------------------+
+         | ref_clk rst_n cfg_clk test         geom (pins down)      |
+         |  queue1 (pins down)        hist1 (pins down)             |
+         |  queue channel    merge,   hist channel    accumulator   |  rd_*
+         |  queue0 (pins up)  segmenter hist0 (pins up)             |  trig_*
+  y=1020 +---------------+                   parameterizer, readout |
+         |   notch       | q2 | ch | q3                             |
+         |  front-end    | (rotated)        record FIFO (pins up)   |
+  y=0    +---------------+------------------------------------------+
+         x=0           x=1040                                      x=2600
+
+
+Sizes
+^^^^^
+
+We size the core from the macro area and the starting utilization. The macro areas follow from the kit's datasheet figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - 1P 512x64
+     - 784.48 x 191.34
+     - 150,102
+     - 4
+     - 600,410
+   * - 2P 512x32
+     - 685.49 x 219.77
+     - 150,650
+     - 3
+     - 451,950
+   * - 1P 64x64
+     - 784.48 x 64.36
+     - 50,489
+     - 1
+     - 50,489
+   * - all
+     -
+     -
+     - 8
+     - 1,102,849
+
+The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells, 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
+
+The first synthesis at 48 channels gave about 49,000 cells and 1.03 mm2 of cells after the scan swap, far above the first cut. Macros and cells then took 2.13 mm2, and the core had to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. We therefore set the outline to 2,600 x 2,040 um with a notch of 1,040 x 1,020 um, which gives a core of 4.11 mm2 after snapping to the rows. The chapter Floorplan and power grid keeps the current cell area and starting utilization, and the outline is set again when the netlist has settled.
+
+Macro placement
+^^^^^^^^^^^^^^^
+
+Every SRAM has its pins on the bottom edge of its master, so R0 faces them down and MX up, and the quarter turns R90 and R270 face them right and left.
+
+- Each inner edge has one pair of queues that face a shared channel holding the pair's ingest registers, head buffers and queue control. Queue0 (MX) and queue1 (R0) lie above the top inner edge, one halo above the notch, across a 150 um channel. Queue2 (R90) and queue3 (R270) stand beside the right inner edge across a 161 um channel.
+- The standing queues move to the nearest place where a TopMetal1 strap runs through their periphery supply band, which their Metal4 supply pins leave reachable only from above. That sets their channel to 161 um instead of 150 um.
+- Hist0 (MX) and hist1 (R0) form a second pair 300 um right of the upper queues, with tops aligned to them, so that their channel lies in line with the upper queue channel. The merge sits in the 300 um gap at the inner corner, where the two queue channels point.
+- The geometry SRAM (R0) lies in the upper right corner over the accumulator. The record FIFO (MX) lies in the lower right corner below the readout.
+- Every macro keeps a 40 um halo. Rows are cut back by the halo and a placement blockage covers the same ring.
+
+The placement fits the L as follows.
+
+- A queue with its two side halos needs 784.48 + 2 x 40 = 864.5 um along its edge. The top inner edge is 1,040 um long and the right inner edge 1,020 um, so both fit, with 175 and 155 um spare.
+- A channel of 150 um between the pin edges keeps 70 um of rows once both halos are taken out, 18 rows or 53,000 um2 along a queue. A queue pair needs about 490 flops there (two fetch and two spare registers of 64 bits, the queue pointers, and two link registers of 66 bits with their drop counters) and their logic, about 30,000 um2, so the channel is 56% full. The standing pair's 161 um channel keeps 81 um of rows, 21 rows or 62,000 um2, and is about half full.
+- The links of queue0 and queue1 pass round the right end of queue0 into their channel, because the SRAMs block Metal1 to Metal4. The links of queue2 and queue3 cross queue2 on Metal5, which the SRAMs leave free.
+- The histogram channel has 18 rows over 685 um, 47,000 um2. The histogram pipeline (the pulse carried from R5 to R8, the forwarding and increment registers and the sums) fits there, and the segmenter, whose shape entries and slots add about 600 flops, sits with the merge in the 300 um gap.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - notch, top inner edge
+     - ``ring_in``, ``ring_load``, ``ring_capture``, ``ring_out``, links 0 and 1, ``pl_sync``
+   * - notch, right inner edge
+     - links 2 and 3, ``fe_smp_clk``
+   * - far right edge
+     - readout link, ``rdo_fwd_clk``, ``trig_beam``, ``trig_singlet``, ``trig_clk``
+   * - top edge
+     - ``ref_clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, test ports
+
+Power grid and routing
+^^^^^^^^^^^^^^^^^^^^^^
+
+Signals route on Metal2 to Metal5, and Metal1 serves the cell pins and the rails. The grid uses Metal1 rails, Metal5 and TopMetal1, and nothing of the block is drawn on TopMetal2, which belongs to the chip.
+
+- Metal1 follows every row with 0.44 um rails.
+- TopMetal1 straps 2.2 um wide run upright over the whole L, one pair of VDD and VSS every 40 um. They are the block's supply pins.
+- Over each upright SRAM, Metal5 straps 2.2 um wide, one pair every 25.2 um, cross the SRAM's Metal4 supply pins and meet the TopMetal1 straps above. Over the standing queues the TopMetal1 straps cross the Metal4 pins directly.
+
+Static IR drop stays under 3% per rail, 32 mV at the slow corner's 1.08 V. This is the block's share of the chip's limit, since the drops of the chip grid and the block grid add. At about 100 mW with 10% input activity, the densest place (the segmenter's shape sum) draws 6.3e-7 A/um2. There the grid drops about 6 mV (0.6%) when each TopMetal1 strap is fed only at its ends, and about 2 mV when the chip feeds the straps along their length, most of it in the via stacks at the rail crossings. A first grid with 3.2 um straps every 80 um read near 4% in the router's own analysis, which is why the straps were set closer. The chapter Floorplan and power grid derives these figures, and sign-off measures the drop from the workload.
+
+Scan chains
+^^^^^^^^^^^
+
+The eight chains are stitched by location after a first global placement. With four clock domains, every domain gets whole chains, five for ``ref_clk`` and one each for ``rdo_clk``, the ring clock and ``smp_clk``, so no chain changes domain and no lockup latch is needed. A lockup latch would stand at each change of domain if a chain had to be shared.
+
+Budgets
+-------
+
+SRAM access
+^^^^^^^^^^^
+
+The kit's slow-corner tables give a clock-to-output of 6.42 to 6.73 ns for the 1P 512x64 queues, 6.56 to 6.86 ns for the 2P 512x32 macros and 5.15 to 5.46 ns for the 1P 64x64 geometry SRAM, across input slew and load. Against the 8.33 ns cycle, less 0.25 ns of setup uncertainty and about 0.1 ns of flop setup, a 2P read leaves about 1.1 ns for the wire to the flop and the skew. No logic can stand between a read and its flop, so every read lands in a flop at the macro's pins.
+
+The address and data pins need no setup beyond the clock edge at the slow corner (the tables give -1.3 to 0.0 ns), but they need 0.85 to 1.4 ns of hold on address pins and 1.0 to 1.2 ns on data pins. About 550 SRAM inputs therefore need hold repair with margin at both corners.
+
+Histogram update
+^^^^^^^^^^^^^^^^
+
+The update is a read, a registered read, and an add and write, at three consecutive edges of the same SRAM's pipeline (R5, R6, R7 in the latency table). The add takes the registered read word, or the forwarded previous result when the bins match, adds the pulse's three fields with saturation, and drives the write port's data pins directly. Its budget is one ref cycle, 8.33 ns less 0.25 ns of uncertainty, from the registered-read flop through two 14-bit adds side by side (one on the read word, one on the forwarded word), the forward select, a saturation select and the select between update and clear data to the SRAM data pins. The result goes to the SRAM without a register, and the bin compare that drives the forward select is registered a cycle ahead, so nothing longer may be added to this path.
+
+Beam-trigger latency
+^^^^^^^^^^^^^^^^^^^^
+
+The pipeline of the latency table gives S7 against the S11 limit. The only waits are the queue's write and read slots (R1, R2), which the link register's phase fixes, and the hand-off from ref to smp at the next sample edge after the beam compare. Contention adds the wait of a pulse in its queue and in the merge, which the limit does not cover and the latency run does not count.
+
+Merge disorder
+^^^^^^^^^^^^^^
+
+The merge takes one pulse a cycle, two a tick, while each queue is read once a tick. A queue whose head is the oldest is therefore drained at one pulse a tick, and while its head buffer waits for the next read the merge takes younger heads from the other queues. Two pulses leave the merge out of timestamp order only in this way.
+
+- When a pulse is taken at age a, every pulse merged before it has a timestamp at most a - 1 ticks after its own.
+- A pulse with n records ahead of it on its own link is taken at most n + 1 ticks after it arrives, so with links of equal latency L its age at the merge is at most L + n + 1 and the merged stream is out of order by at most n + 1 ticks.
+- Every two cycles of ``hold`` or of geometry bubbles add one tick.
+
+Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last is 11 ticks late at the link input register, and the merge then takes each of them one tick after its arrival. D must cover the largest age at the merge, which is larger than the disorder. Every sustained interval in which at least three queues hold records in their SRAMs gives one merged pulse per cycle. The chapter Ingest, queues, merge, time base and triggers proves both bounds.
+
+Configuration limits
+^^^^^^^^^^^^^^^^^^^^
+
+- D + W is at most 500 ticks. A bin is live from its tick until it expires D + W ticks later, and its address comes back 512 ticks after its tick, so at least 11 ticks remain to expire and clear it before a new pulse can use it.
+- S is 1 to 8 ticks, since the shape sum lives in eight entries of flops. The segmenter takes 0 as 1 and a value above 8 as 8.
+- P is 0 to 8 ticks, and a value above 8 is taken as 8.
+- The late window is at most 255 ticks, so a flash holds its slot for at most about 1,300 ticks.
+
+Accumulator delay line
+^^^^^^^^^^^^^^^^^^^^^^
+
+The line is ``CHANNELS`` + 16 cycles long (64 at 48 channels) and is sized by pulse count. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter's descriptors show a new flash in the same cycle as the pulse that opens it, so a pulse that entered the line k cycles ahead of the crossing pulse still meets the new interval at the exit if k is at most ``CHANNELS`` + 15.
+
+Two cases bound k.
+
+- When the stream is dense, the pulses ahead of the crossing pulse follow each other on consecutive cycles, and their number bounds k. The front-end's hit finder must emit at most one pulse per channel in any 16 ticks (267 ns). That span covers the pre-window (at most 8 ticks), the crossing tick and 7 ticks of disorder, so at most ``CHANNELS`` - 1 pulses of the flash can precede its crossing pulse. The other 16 cycles of the line hold the items that are not pulses of the flash, such as bubbles and late pulses of earlier ticks. The worst case is a flash whose pulses all lie in one tick, with the crossing pulse placed last.
+- When the stream has gaps, a pulse of the flash has a timestamp at most P ticks before the crossing pulse's and is merged at most B ticks early, where B is the merge's disorder. So k is at most 2(P + B) + 1 cycles, below 64 for B up to 23 ticks at 48 channels.
+
+A flash whose pulses meet more disorder than this, or a front-end that breaks the hit spacing, can lose its earliest pulses. They then pass the accumulator without a slot and are counted nowhere.
+
+With a line of 16 cycles alone, a 48-channel flash of 4 pe pulses in one tick and an open threshold of 100 pe crosses on its 25th pulse, by which time its earliest pulses have left the line.
+
+Flash rate
+^^^^^^^^^^
+
+The parameterizer takes 252 readout cycles per flash (header read 10, five divisions of 34, two square roots of 18, output 36), which is 8.4 us at 30 MHz. It therefore carries at most 119,000 flashes a second. The FIFO holds 16 records, so a burst of 16 flashes above that rate is absorbed, and further records are dropped whole and counted.
+
+Port budgets
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - reference
+     - budget
+     - left inside the block at the slow corner
+   * - pulse links and ``pl_sync``
+     - ``fe_smp_clk`` at its pin
+     - 7.5 ns in and out
+     - 16.67 - 7.5 - 0.5 = 8.67 ns
+   * - triggers
+     - ``trig_clk`` at its pin
+     - 8.3 ns out
+     - 16.67 - 8.3 - 0.5 = 7.87 ns
+   * - readout link
+     - rdo_clk at its registers
+     - 18.3 ns in and out
+     - 33.33 - 18.3 - 1.0 = 14.03 ns
+   * - ring
+     - cfg_clk at its registers
+     - 20 ns in and out
+     - 50 - 20 - 1.5 = 28.5 ns
+
+The pulse-link and trigger registers sit near their pins. The readout link crosses the die to its serializer, which takes ``rdo_fwd_clk`` with the data.
+
+Sizing parameter
+^^^^^^^^^^^^^^^^
+
+``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It is 48 as planned and may take any value from 32 to 64 in steps of 4 (12 channels per group at 48). It sizes the record's packing, the channel multiplexers and the delay line. We set it once, after the first synthesis, to the value whose cell count lies nearest 31,000, and record the choice and the cell count in the runs table.
+
+The first synthesis at every value from 32 to 64 gave between 48,900 and 50,600 cells (run record R01). The count hardly moves, because the record packs the channel charges into 768 bits whatever ``CHANNELS`` is, so the two charge vectors hold the same number of flops at every size, and only the delay line and the multiplexers scale.
