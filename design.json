@@ -69,9 +69,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=pairs +seed=3",
+      "+test=early +seed=4",
+      "+test=close +seed=5",
+      "+test=config +seed=6",
+      "+test=ring_resets +seed=7",
+      "+test=core_resets +seed=8",
+      "+test=traffic +seed=9",
+      "+test=traffic +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
@@ -83,7 +92,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
       "constraints/tugela_fb_func.sdc"
     ]
