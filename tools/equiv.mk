@@ -1,0 +1,51 @@
+# EQUIVALENCE SETTINGS
+EQUIV_BUDGET_S ?= 1800
+EQUIV_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIV_SYNTH_DIR := $(SYNTH_DIR)/equiv
+EQUIV_LAYOUT_NETLIST ?=
+EQUIV_LAYOUT_DIR ?= $(SYNTH_DIR)/equiv_layout
+
+# JOB FILE AND RUN
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real path of the job
+# folder with every input one level below. Only exit 0 passes.
+define equiv_job
+	sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBERTY),'$(lib)',)|; s|,]|]|" \
+	  -e "s|BUDGET|$(EQUIV_BUDGET_S)|; s|THREADS|$(THREADS)|" $(1) > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	tail -1 $(2)/equiv.log
+	touch $(2)/equiv.stamp
+endef
+
+# SCAN OUTPUTS
+# The RTL ties scan_out low and the layout drives it from the chains, so both sides of the layout check lose it.
+WITHOUT_SCAN_OUT = perl -0pe 's/(module\s+tugela_fb\s*\()(.*?)(\);)/$$1.join(",", grep { !m{^\s*scan_out\s*$$} } split(",", $$2)).$$3/se; \
+  s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/'
+
+# RTL AGAINST THE SYNTHESIZED NETLIST
+$(EQUIV_SYNTH_DIR)/equiv.stamp: $(SYNTH_STAMP) tools/equiv_rtl.yaml.in tools/equiv.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	cp $(SYNTH_NETLIST) $(@D)/in/netlist.v
+	$(SYNTH) ref --top tugela_fb $(addprefix --lib ,$(EQUIV_LIBERTY)) -o $(@D)/in/ref.v --findings $(@D)/in/findings.txt \
+	  $$(cat $(SYNTH_DIR)/sources.f) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	$(call equiv_job,tools/equiv_rtl.yaml.in,$(@D))
+
+equiv: $(EQUIV_SYNTH_DIR)/equiv.stamp
+
+# SYNTHESIZED AGAINST THE LAYOUT NETLIST
+# The layout flow names its netlist, with stitched chains, in EQUIV_LAYOUT_NETLIST. The job holds scan_en low.
+# With the check above it ties the layout to the RTL: a direct check ran out of time on cones that layout
+# buffering had renamed, while this one compares two gate netlists with the same registers.
+.SECONDEXPANSION:
+$(EQUIV_LAYOUT_DIR)/equiv.stamp: $$(EQUIV_LAYOUT_NETLIST) $(EQUIV_SYNTH_DIR)/equiv.stamp tools/equiv_netlist.yaml.in tools/equiv.mk
+	test -n "$(EQUIV_LAYOUT_NETLIST)"
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(WITHOUT_SCAN_OUT) $(SYNTH_NETLIST) > $(@D)/in/synth.v
+	$(WITHOUT_SCAN_OUT) $(EQUIV_LAYOUT_NETLIST) > $(@D)/in/netlist.v
+	$(call equiv_job,tools/equiv_netlist.yaml.in,$(@D))
+
+equiv-layout: $(EQUIV_LAYOUT_DIR)/equiv.stamp
+
+.PHONY: equiv equiv-layout
