@@ -320,10 +320,11 @@ set tree_buffers 0
 while {[llength $items] > $scan_tree_fanout} {
   set next {}
   foreach group [split_by_location $items $scan_tree_fanout] {
-    set name "scan_enable_tree_${level}_$tree_buffers"
+    # Buffer and net names differ, since a netlist reader refuses a cell named like a wire.
+    set name "${level}_$tree_buffers"
     set master [lindex $scan_tree_buffers [expr {min($level, [llength $scan_tree_buffers] - 1)}]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_enable_buffer_$name]
+    set net [odb::dbNet_create $block scan_enable_tree_$name]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
