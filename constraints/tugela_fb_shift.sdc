@@ -6,6 +6,14 @@ create_clock -name ref_clk -period 40.0 [get_ports ref_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks ref_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ref_clk]
 
+# FORWARDED CLOCKS
+# The forwarded clock ports carry the reference clock in shift mode, so they are clocks, not tester outputs.
+create_generated_clock -name fe_smp_clk -source [get_ports ref_clk] -combinational [get_ports fe_smp_clk]
+create_generated_clock -name trig_clk -source [get_ports ref_clk] -combinational [get_ports trig_clk]
+create_generated_clock -name rdo_fwd_clk -source [get_ports ref_clk] -combinational [get_ports rdo_fwd_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {fe_smp_clk trig_clk rdo_fwd_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {fe_smp_clk trig_clk rdo_fwd_clk}]
+
 # MODE
 # Every test mux selects the reference clock in shift mode.
 set_case_analysis 1 [get_ports test_mode]
@@ -24,7 +32,12 @@ source [file join $constraints ports_electrical.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival ref_clk]
 set tester_inputs [all_inputs -no_clocks]
-set tester_outputs [all_outputs]
+set tester_outputs {}
+foreach port [all_outputs] {
+  if {[lsearch -exact {fe_smp_clk trig_clk rdo_fwd_clk} [get_full_name $port]] < 0} {
+    lappend tester_outputs $port
+  }
+}
 
 set_input_delay {*}$outside -max 16.0 $tester_inputs
 set_input_delay {*}$outside -min 1.0 $tester_inputs

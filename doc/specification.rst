@@ -580,6 +580,6 @@ The pulse-link and trigger registers sit near their pins. The readout link cross
 Sizing parameter
 ^^^^^^^^^^^^^^^^
 
-``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It is 48 as planned and may take any value from 32 to 64 in steps of 4 (12 channels per group at 48). It sizes the record's packing, the channel multiplexers and the delay line. We set it once, after the first synthesis, to the value whose cell count lies nearest 31,000, and record the choice and the cell count in the runs table.
+``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It was planned at 48 and may take any value from 32 to 64 in steps of 4. It sizes the record's packing, the channel multiplexers and the delay line. We set it once, after the first synthesis, to the value whose cell count lies nearest 31,000, and record the choice and the cell count in the runs table.
 
-The first synthesis at every value from 32 to 64 gave between 48,900 and 50,600 cells (run record R01). The count hardly moves, because the record packs the channel charges into 768 bits whatever ``CHANNELS`` is, so the two charge vectors hold the same number of flops at every size, and only the delay line and the multiplexers scale.
+The first synthesis at every value from 32 to 64 gave between 48,900 and 50,600 cells (run record R01). The count hardly moves, because the record packs the channel charges into 768 bits whatever ``CHANNELS`` is, so the two charge vectors hold the same number of flops at every size, and only the delay line and the multiplexers scale. The value nearest 31,000 is 32, at 48,917 cells, so ``CHANNELS`` is 32 (8 channels a group, 24 bits a packed channel charge, a delay line of 48 cycles). No value brings the block near the planned size, and the runs table carries the count at every synthesis.

@@ -141,3 +141,15 @@ scheme = "qualified"
 from = ["u_ring.u_bridge.snapshot", "u_ring.u_bridge.read_data"]
 to = ["u_ring.u_chain.status", "u_ring.u_chain.read_copy"]
 reason = "status snapshot and geometry read word held from the acknowledge toggle; the ring copies them on the synchronized toggle"
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out; every run does the same.
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "static"
+from = ["u_clocks.u_ring_reset.u_sync.stage[1]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the ring domain's scan chain ends on the ring reset synchronizer's last stage; scan_out is read only in shift mode, where every flop runs on ref_clk"
