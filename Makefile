@@ -69,6 +69,7 @@ clean_layout:
 	rm -rf $(LAYOUT_DIR)
 
 include flow/backend.mk
+include flow/frontend.mk
 include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION

@@ -34,3 +34,9 @@ Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-d
      - dividers, forwarded clocks, reset synchronizers, minimum reset lengths
    * - Configuration ring
      - frame, flags, load, capture, geometry access, crossings
+   * - Integration notes
+     - hand-off views, outline and notch, supplies, clocks, resets, scan and routing layers for chip integration
+   * - Front-end timing model
+     - setup, hold and clock-to-output of the pulse links against the exported sample clock (generated)
+   * - Crossing report
+     - worst setup and hold between the reference clock and its divided clocks at both corners (generated)
