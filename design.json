@@ -80,7 +80,8 @@
       "+test=ring_resets +seed=7",
       "+test=core_resets +seed=8",
       "+test=traffic +seed=9",
-      "+test=traffic +seed=10"
+      "+test=traffic +seed=10",
+      "+test=counters +seed=11 +watchdog_us=5000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,6 +183,7 @@ module tugela_fb_tb;
   int         offer_percent;
   bit         ready_in_reset_seen;
   bit         hold_seen;           // every link not ready with nothing queued, a clear
+  logic [3:0] alone_not_ready;     // one link not ready while the other three are
   longint     hold_cycles;
   longint     hold_longest;
   bit         first_ready_after_reset;
@@ -413,6 +414,12 @@ module tugela_fb_tb;
     if (verbose && ready_now !== ready_sample) note($sformatf("ready %b", ready_now));
     ready_sample = ready_now;
     if (monitors_on && core_in_reset && ready_now !== 4'b0000) ready_in_reset_seen = 1'b1;
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] pattern;
+      pattern = 4'b1111;
+      pattern[g] = 1'b0;
+      if (!core_in_reset && ready_now === pattern) alone_not_ready[g] = 1'b1;
+    end
     if (model_running && !first_ready_after_reset && ready_now !== 4'b0000) begin
       first_ready_after_reset = 1'b1;
       model.busy_until = model.cycle;
@@ -430,7 +437,8 @@ module tugela_fb_tb;
     else hold_cycles = 0;
 
     // READOUT TRANSFER AT THE READOUT EDGE JUST PASSED
-    if (new_rdo) begin
+    // Words count only once the reset has acted, since a random start state may show anything before.
+    if (new_rdo && monitors_on) begin
       if (rd_valid_sample === 1'b1 && rd_ready) begin
         assembling[32*word_count +: 32] = rd_data_sample;
         word_count++;
@@ -874,6 +882,7 @@ module tugela_fb_tb;
   task automatic test_pairs();
     config_t value;
     longint  base;
+    longint  flashes_before;
     note("pairs: flashes 20 ticks apart, split, adjacent triggers, overlapping gated flashes");
     value = default_config();
     value.window = 64;
@@ -924,6 +933,24 @@ module tugela_fb_tb;
     flash_at(base, 0, CHANNELS < 40 ? CHANNELS : 40, 16, 4, 1'b1, 2);
     flash_at(base + 40, GROUP_CHANNELS, 30, 16, 4, 1'b1, 2);
     drain(3000);
+
+    // Late pulses of 4,095 pe, one a tick on link 2, come with the tick evaluations and must reach neither the
+    // shape sum nor its entries. A flash, its valley and a second flash 40 ticks later still split. The second
+    // flash reaches the merge about D + 2 ticks old, so its pulses leave the stream time to the ticks, and its
+    // second pulse makes the split crossing.
+    value.shape = 8;
+    value.split_threshold = 15;
+    value.valley_fraction = 128;
+    load_config(value);
+    flashes_before = model.counters.flashes;
+    base = fe_tick + 8;
+    for (int t = 0; t < 100; t++)
+      fe_send_link(2, make_pulse(base + 4 + t - 200, 2 * GROUP_CHANNELS + t % GROUP_CHANNELS, 16383, 0, 8'h00), 201);
+    flash_at(base, 0, 12, 24, 6, 1'b0, 2);
+    flash_at(base + 40, 0, 12, 32, 6, 1'b0, value.allowance - 2);
+    for (int g = 0; g < 4; g++) send_queue[g].sort() with (item.release_tick);
+    drain(3000);
+    if (model.counters.flashes != flashes_before + 2) fail("pairs: a flash, a valley and a second flash did not split");
     check_counters("pairs");
   endtask
 
@@ -931,9 +958,12 @@ module tugela_fb_tb;
   // CHANNELS pulses of 4 pe at one tick cross the open threshold on an inner pulse; the pulses merged before it
   // must still join the record through the delay line and the pre-window. Then a bright first pulse that passes
   // the threshold before the multiplicity does, and a prompt flash at the specified D with a short W.
+  localparam int BRIGHT_PULSES = (1 << 17) / 4095 + 4;
+
   task automatic test_early();
     config_t value;
     longint  base;
+    longint  beams_before;
     note("early: pre-window and delay line, bright first pulse, short window");
     value = default_config();
     value.beam_threshold = 16'(4 * CHANNELS - 2);
@@ -962,18 +992,59 @@ module tugela_fb_tb;
       fe_send(make_pulse(base + 1 + i / 4, GROUP_CHANNELS * (i % 4) + i / 4 + 1, 80, 30, 8'h01), 2);
     drain(3000);
 
-    // Prompt flash of CHANNELS pulses at D = 32 and W = 4: nothing late, and the beam fires three quarters in
+    // Prompt flash of CHANNELS pulses at W = 4: nothing late, and the beam fires three quarters in. The merge
+    // takes the last pulse about CHANNELS / 2 ticks after the first, so D covers that and the latency with margin.
     value = default_config();
     value.window = 4;
-    value.allowance = 32;
+    value.allowance = 9'(CHANNELS / 2 + 8);
     value.beam_threshold = 16'(3 * CHANNELS);
     load_config(value);
     wait_links_ready();
     base = fe_tick + 8;
     flash_at(base, 0, CHANNELS, 16, 14, 1'b1, 4);
     drain(3000);
-    check_counters("early");
     if (model.counters.late != 0) fail("early: the model counts late pulses at W = 4");
+
+    // A gated flash passes 2^17 pe with the beam disabled, and a load that enables the beam while the flash is
+    // open makes it fire. The frame takes 381 ring cycles, 1,143 ticks, to shift in, and the light comes about
+    // 40 ticks before its end, so that the load edge right after it finds the flash open and above 2^17 pe.
+    value = default_config();
+    value.window = 200;
+    value.beam_enable = 1'b0;
+    value.beam_threshold = 16'hFFFF;
+    load_config(value);
+    wait_links_ready();
+    value.beam_enable = 1'b1;
+    beams_before = model.counters.beams;
+    base = fe_tick + 1100;
+    for (int i = 0; i < BRIGHT_PULSES; i++)
+      fe_send(make_pulse(base + i / CHANNELS, i % CHANNELS, 16383, 100, 8'h01), 2);
+    exact = 1'b0;
+    trigger_slack = 64;
+    ring_exchange(make_frame(value, 2'b00, 0, '0));
+    if (fe_tick < base + 30) fail("early: the frame was shifted in before the bright flash was merged");
+    ring_edge(1'b0, 1'b1, 1'b0);
+    ring_idle(12);
+    shadow = value;
+    core_config = value;
+    model.cfg = value;
+    drain(3000);
+    trigger_slack = 0;
+    exact = 1'b1;
+    if (model.counters.beams != beams_before + 1) fail("early: the flash above 2^17 pe did not fire once the beam was enabled");
+
+    // A flash opened by ungated pulses never fires, even when later pulses carry the gate and its charge passes
+    // the beam threshold
+    value = default_config();
+    load_config(value);
+    wait_links_ready();
+    beams_before = model.counters.beams;
+    base = fe_tick + 8;
+    for (int g = 0; g < 3; g++) fe_send(make_pulse(base, g * GROUP_CHANNELS, 32, 8, 8'h00), 2);
+    flash_at(base + 2, 1, 20, 32, 8, 1'b1, 2);
+    drain(3000);
+    if (model.counters.beams != beams_before) fail("early: a flash opened by ungated pulses fired");
+    check_counters("early");
   endtask
 
   // TEST: CLOSE, FULL FIFO
@@ -1010,16 +1081,33 @@ module tugela_fb_tb;
     flash_at(base + value.window + 4, 12, 12, 24, 10, 1'b0, 30);
     drain(2000);
 
+    // The same with sub-photoelectron pulses merged in every cycle around A's close. They are old enough to
+    // leave the stream time alone, so the evaluations just after the close still see it one tick before A's
+    // end, and A's end must still hold B's start.
+    base = fe_tick + 8;
+    flash_at(base, 0, 12, 24, 10, 1'b0, 2);
+    flash_at(base + value.window + 4, 12, 12, 24, 10, 1'b0, 30);
+    for (int t = 0; t < 16; t++) begin
+      fe_send_link(0, make_pulse(base + 6 + t, GROUP_CHANNELS - 1, 3, 1, 8'h00), 28);
+      fe_send_link(3, make_pulse(base + 6 + t, CHANNELS - 1, 3, 1, 8'h00), 28);
+    end
+    for (int g = 0; g < 4; g++) send_queue[g].sort() with (item.release_tick);
+    drain(2000);
+
     // light for 600 ticks keeps the window sum up, so the flash closes at its 512-tick limit
     base = fe_tick + 8;
     for (int i = 0; i < 150; i++) fe_send(make_pulse(base + 4 * i, i % 24, 24, 6, 8'h00), 2);
     drain(2000);
 
-    // three flashes 60 ticks apart with a long late window: the third finds both slots busy
+    // Three flashes 60 ticks apart with a long late window: the third finds both slots busy. The second takes
+    // slot 1 and gets two pulses on each of 24 channels, so every entry of slot 1 is read back and added to.
     value.late_window = 200;
     load_config(value);
     base = fe_tick + 8;
-    for (int i = 0; i < 3; i++) flash_at(base + 60 * i, 4 * i, 8, 28, 6, 1'b0, 2);
+    flash_at(base, 0, 8, 28, 6, 1'b0, 2);
+    flash_at(base + 60, 0, 24, 28, 6, 1'b0, 2);
+    flash_at(base + 66, 0, 24, 28, 6, 1'b0, 2);
+    flash_at(base + 120, 8, 8, 28, 6, 1'b0, 2);
     drain(2000);
     if (model.counters.suppressed == 0) fail("close: no opening was suppressed");
     value.late_window = 8;
@@ -1062,6 +1150,25 @@ module tugela_fb_tb;
     fe_send_link(3, make_pulse(base, 3 * GROUP_CHANNELS, 20, 4, 8'h00), 2);
     drain(1000);
     check_counters("config, ingest checks");
+
+    // Each queue in turn fills to its limit. Its link carries pulses 600 ticks old and the other links pulses
+    // 1,200 ticks old, so the merge, which takes the oldest head, leaves the young queue alone until its link
+    // must stop. Every pulse is late, so the late counter shows any pulse that a full queue lost.
+    if (fe_tick < 1300) fail("config: the time base is too young for pulses 1,200 ticks old");
+    for (int link = 0; link < 4; link++) begin
+      alone_not_ready = '0;
+      base = fe_tick + 8;
+      for (int t = 0; t < 640; t++) begin
+        for (int g = 0; g < 4; g++) begin
+          int age;
+          age = g == link ? 600 : 1200;
+          fe_send_link(g, make_pulse(base + t - age, g * GROUP_CHANNELS + t % GROUP_CHANNELS, 6, 2, 8'h00), age + 1);
+        end
+      end
+      drain(4000);
+      if (!alone_not_ready[link]) fail($sformatf("config: link %0d stayed ready with its queue full", link));
+    end
+    check_counters("config, full queues");
 
     // W from 64 to 16 in noise; the clear's start against the pulses in flight is set by the ring's clock, which
     // the specification leaves free, so the model's late count may differ by the pulses in flight then.
@@ -1226,14 +1333,19 @@ module tugela_fb_tb;
       hold_seen = 1'b1;
       load_config(first);
     end
-    // W + D above 500 keeps the old W and D and sets config_rejected
-    second = first;
-    second.window = 400;
-    second.allowance = 200;
-    load_config(second);
-    ring_exchange(make_frame(shadow, 2'b00, 0, '0));
-    if (image[FLAG_REJECTED] !== 1'b1 || image[35:18] !== {first.window, first.allowance})
-      fail("ring: a load with W + D above 500 was not rejected");
+    // W + D above 500 keeps the old W and D and sets config_rejected, and W + D of exactly 500 is taken
+    for (int span = 0; span < 3; span++) begin
+      second = first;
+      second.window = 400;
+      second.allowance = span == 0 ? 200 : span == 1 ? 102 : 100;
+      load_config(second);
+      ring_exchange(make_frame(shadow, 2'b00, 0, '0));
+      if (span < 2 && (image[FLAG_REJECTED] !== 1'b1 || image[35:18] !== {first.window, first.allowance}))
+        fail($sformatf("ring: a load with W + D of %0d was not rejected", 400 + second.allowance));
+      if (span == 2 && (image[FLAG_REJECTED] !== 1'b0 || image[35:18] !== {second.window, second.allowance}))
+        fail("ring: a load with W + D of 500 was rejected");
+    end
+    load_config(first);
 
     // a capture right after a load shows busy and the new shadow, and a good load clears config_rejected
     ring_exchange(make_frame(first, 2'b00, 0, '0));
@@ -1305,6 +1417,13 @@ module tugela_fb_tb;
     geometry_read_check(3);
     check_counters("ring resets");
   endtask
+
+  // A close marker that the segmenter has just put into the accumulator's delay line
+  function automatic bit close_entering();
+    foreach (model.line[i])
+      if (model.line[i].close != 0 && model.line[i].exit_cycle - model.cycle >= DELAY_CYCLES - 2) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // TEST: CORE RESETS
   // rst_n alone in traffic, at its minimum length, asserted in each reference cycle of the readout period and at
@@ -1380,6 +1499,27 @@ module tugela_fb_tb;
         if (image[FLAG_LOAD_LOST] !== 1'b0 || image[FLAG_BUSY] !== 1'b0) fail("the first load after rst_n was lost");
       end
     end
+
+    // rst_n while a close marker has just entered the accumulator's delay line: the marker must not act after
+    // the reset, where it would give a singlet trigger of no flash
+    base = fe_tick + 6;
+    flash_at(base, 0, 12, 16, 6, 1'b0, 2);
+    begin
+      int waited;
+      waited = 0;
+      while (!close_entering()) begin
+        @(posedge ref_clk);
+        waited++;
+        if (waited > 4000) begin
+          fail("core resets: no close marker entered the delay line");
+          break;
+        end
+      end
+    end
+    core_reset(16, 0);
+    wait_links_ready();
+    wait_ticks(DELAY_CYCLES);
+    check_counters("core resets, close marker in the delay line");
 
     // Both resets together at their minimum lengths: the reset configuration and an empty shadow
     base = fe_tick + 6;
@@ -1490,10 +1630,51 @@ module tugela_fb_tb;
     check_counters("traffic");
   endtask
 
+  // TEST: COUNTERS
+  // Short gated singlet-rich flashes, each on one channel of every link, until the 16-bit flash, trigger and
+  // FIFO drop counters pass 4,096. A flash holds its slot for about DELAY_CYCLES / 2 + 35 ticks, so with two
+  // slots one flash every DELAY_CYCLES / 4 + 24 ticks never finds both busy. The readout is held off, so all
+  // flashes after the first 16 are dropped.
+  localparam int COUNTED_FLASHES = 4150;
+
+  task automatic test_counters();
+    config_t value;
+    longint  base;
+    int      spacing;
+    note("counters: short flashes until the status counters pass 4,096");
+    value = default_config();
+    value.window = 2;
+    value.allowance = 8;
+    value.prewindow = 0;
+    value.shape = 1;
+    value.late_window = 0;
+    value.beam_threshold = 20;
+    load_config(value);
+    wait_links_ready();
+    for (int g = 0; g < 4; g++) geometry_write(g * GROUP_CHANNELS, geometry_word(g * GROUP_CHANNELS, 1'b1));
+
+    rd_hold_off = 1'b1;
+    spacing = DELAY_CYCLES / 4 + 24;
+    base = fe_tick + 8;
+    for (int flash = 0; flash < COUNTED_FLASHES; flash++) begin
+      for (int g = 0; g < 4; g++)
+        fe_send(make_pulse(base + spacing * flash, g * GROUP_CHANNELS, 32, 32, 8'h01), 2);
+    end
+    wait_ticks(spacing * COUNTED_FLASHES + 100);
+    rd_hold_off = 1'b0;
+    drain(12000);
+    if (model.counters.flashes < 4096 || model.counters.beams < 4096 || model.counters.singlets < 4096 ||
+        model.counters.fifo_drops < 4096 || model.counters.suppressed != 0)
+      fail($sformatf("counters: %0d flashes, %0d beam, %0d singlet, %0d dropped, %0d suppressed", model.counters.flashes,
+                     model.counters.beams, model.counters.singlets, model.counters.fifo_drops, model.counters.suppressed));
+    check_counters("counters");
+  endtask
+
   // TEST: WORKLOAD
   // A realistic phase of random flashes and noise, then four bursts that measure the merge. Each burst offers
-  // three pulses a tick on four links, one pulse per channel per 16 ticks, against a merge of two a tick, so
-  // every queue holds data from the first ticks until well after the beam compare. All pulses of a burst carry
+  // three pulses a tick over the four links, each link taking its group's channels in turn, against a merge of
+  // two a tick, so every queue holds data from the first ticks until well after the beam compare. A burst has 720
+  // pulses at any CHANNELS, and every channel number lies in its link's group. All pulses of a burst carry
   // the same charge q, none is late or expired, and no split is possible, so the beam sum reaches the threshold
   // on exactly the n-th merged pulse with n = ceil(threshold / q), whatever the merge order. The pad pulse leaves
   // a fixed latency after that pulse is merged. Two bursts with n = 300 and n = 600, started at the same phase,
@@ -1612,8 +1793,7 @@ module tugela_fb_tb;
     string tests [$];
     string name;
 
-    // Both resets fall just after time zero, so that every asynchronous reset sees an edge even where a random
-    // start state left its flop at 1.
+    // Both resets start high and fall once the clocks have run, so that every asynchronous reset sees an edge.
     failed = 1'b0;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1637,6 +1817,7 @@ module tugela_fb_tb;
     offer_percent = 100;
     ready_in_reset_seen = 1'b0;
     hold_seen = 1'b1;
+    alone_not_ready = '0;
     hold_cycles = 0;
     hold_longest = 0;
     first_ready_after_reset = 1'b0;
@@ -1708,10 +1889,12 @@ module tugela_fb_tb;
       end
     end
     note($sformatf("tests %s, seed %0d, reference period %0.3f ns", test_list, seed, period_ns));
-    #1;
+    // The clocks run with both resets high first, as after power-up, so the divided clocks are running and
+    // every reset net has a falling edge to act on, whatever the random start state held.
+    clocks_started = 1'b1;
+    repeat (24) @(posedge ref_clk);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    clocks_started = 1'b1;
 
     // POWER-UP
     // Both resets together for longer than either minimum. Outputs are judged only once the reset has acted,
@@ -1743,6 +1926,7 @@ module tugela_fb_tb;
         "core_resets": test_core_resets();
         "workload":    test_workload();
         "traffic":     test_traffic();
+        "counters":    test_counters();
         default:       fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (failed) break;
