@@ -13,6 +13,26 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # GLOBAL PLACEMENT
 # Ports get a buffer each, and tie cells one per load, before the cells take their places.
 buffer_ports
+
+# The forwarded clocks already leave through their own buffer cells, so the port buffers on them go again.
+foreach port_name {fe_smp_clk trig_clk rdo_fwd_clk} {
+  set port_term [[ord::get_db_block] findBTerm $port_name]
+  set port_net [$port_term getNet]
+  set port_buffer "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL" || [string match u_clocks* [$port_buffer getName]]} {
+    continue
+  }
+  set feed_net [[$port_buffer findITerm A] getNet]
+  odb::dbInst_destroy $port_buffer
+  $port_term disconnect
+  $port_term connect $feed_net
+  odb::dbNet_destroy $port_net
+}
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 

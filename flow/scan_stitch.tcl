@@ -264,26 +264,32 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts $chain_file "  [$flop getName] [dict get $clock_names [dict get $domain_of [$flop getName]]]"
   }
 
-  # The port was tied low until now; the tie goes when nothing else uses it.
+  # The port was tied low until now, through a port buffer from synthesis. The buffer and the tie go
+  # when nothing else uses them.
   set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
   set old_net [$out_term getNet]
   $out_term disconnect
   $out_term connect $shift_net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads 0
+    set driver "NULL"
     foreach iterm [$old_net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    if {$loads == 0} {
-      foreach iterm [$old_net getITerms] {
-        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      odb::dbNet_destroy $old_net
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
     }
+    set next_net "NULL"
+    if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      set next_net [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
   }
 }
 close $chain_file
