@@ -77,7 +77,7 @@ include scripts/signoff.mk
 # placed netlist with the RTL, and sign-off's early checks on the placed layout.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
 ci: check_floorplan

@@ -1,6 +1,46 @@
 Verification
 ============
 
+Testbench
+---------
+
+The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/tugela_model.sv`` were written from the specification and the unit chapters, not from the RTL. The model steps cycle by cycle through the queues, merge, histogram, segmenter, accumulator, record writer, trigger unit and parameterizer arithmetic, and predicts every record, trigger and status counter. Each expected trigger and record is consumed once, so one trigger cannot answer two flashes (The implication operators in PSL and SVA; questions about CBV). While the bench was written, its author read parts of four RTL files (the trigger and time base, a search of the clocks unit and a few lines of the readout) to chase a failure. The model's trigger unit was then rewritten from the revised trigger chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=workload +seed=1``
+     - sustained flashes and noise on all links, a phase with the backlog in one queue, ``FIGURE pulses_per_kcycle``, the power workload
+   * - ``+test=latency +seed=2``
+     - gated flashes without contention, crossing pulse on each link and parity, ``FIGURE beam_latency_idle_max`` (only this run prints it)
+   * - ``+test=pairs +seed=3``
+     - back-to-back and overlapping flashes, each with its own beam trigger, singlet decision and record; triggers one tick apart
+   * - ``+test=early +seed=4``
+     - early pulses joining the record, ``CHANNELS`` pulses of 4 pe at open threshold 100 pe, a bright first pulse, short W with no late pulse, beam sum past 2^17 pe
+   * - ``+test=close +seed=5``
+     - lone flash closing in time, A, a gap and B, the 512-tick close, a suppressed opening, 16 waiting records with the 17th dropped and counted, singlet with the FIFO full
+   * - ``+test=config +seed=6``
+     - record checks, future pulses, W changed in traffic, each queue filled alone, geometry access during sustained traffic
+   * - ``+test=ring_resets +seed=7``
+     - ring shift, ``cfg_rst_n`` alone after odd and even loads, a ring reset racing a load, rejected W + D, lost loads, load with capture
+   * - ``+test=core_resets +seed=8``
+     - ``rst_n`` alone at every reference phase of the readout period, during loads, first access after reset, both resets together, forwarded clock widths around reset
+   * - ``+test=traffic`` (seeds 9 and 10)
+     - random configuration, flashes and overlapping pairs, throttled links and readout, disabled and saturated channels
+   * - ``+test=counters +seed=11``
+     - 4,150 short flashes that carry the status counters past 4,096
+
+The eleven runs take about 15 s together in Verilator and also pass in the four-state simulator. Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). The bench catches 28 of 30 drawn mutants and 19 of 20 in control logic. The three survivors all sit in the readout domain's reset release (``rd_ready`` of the record FIFO never reset, and the test bypass of the readout reset synchronizer stuck either way). We found no functional test that tells them apart, since the readout logic is idle and its FIFO empty for the two readout edges that they move.
+
+Weaknesses that we know of:
+
+- The divided clocks stop while ``rst_n`` is low. A simulation that starts from a random state with a reset net already low never sees that net fall, so a flop of the sample or readout domain keeps its start value until its clock runs again. Silicon resets on the level. The bench therefore runs the clocks with both resets high before it asserts them, and judges no output until the reset has acted.
+- The model does not see geometry bubbles or the exact start of a clear that a load starts in traffic. Those phases compare records and counters exactly and triggers within 64 sample edges.
+- Not covered: a 16th pending trigger of one kind, saturation of the 32-bit and 42-bit sums, a ring reset during a geometry access or a status transfer, shift mode in the bench (the scan shift simulation below covers the chains), and the FIFO room when full while the readout runs.
+- The merge-disorder bound of the ingest chapter (a pulse with n records ahead of it on its link is taken within n + 1 ticks) does not hold when all four links are full. It was seen at 64 channels, where the short-W case then needed a larger D.
+
 Own sign-off checks
 -------------------
 

@@ -8,8 +8,8 @@ CHECK_DIR ?= build/checks
 OPENROAD ?= openroad
 START_DEF ?= $(LAYOUT_DIR)/2_scan_swap.def
 CTS_DEF ?= $(LAYOUT_DIR)/6_cts.def
-FINAL_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
-FINAL_GDS ?= $(shell sed -n 's/^gds *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
+FINAL_DEF ?= $(LAYOUT_DIR)/9_eco.def
+FINAL_GDS ?= $(LAYOUT_DIR)/tugela_fb.gds
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_NETLIST ?= $(CHECK_DIR)/scan/final.v
 SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
@@ -36,7 +36,7 @@ signoff:
 	echo "make signoff: the command and every own check passed"
 
 signoff_command: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --out $(SIGNOFF_OUT)
 
 # SCAN SHIFT
 $(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
