@@ -1061,7 +1061,7 @@ module tugela_fb_tb;
     value.late_window = 8;
     load_config(value);
     wait_links_ready();
-    geometry_setup(0, 23);
+    geometry_setup(0, CHANNELS - 1);
 
     // the lone flash ends at the tick evaluation that follows the expiry of its bin, P + W + 3 ticks long
     base = fe_tick + 8;
@@ -1889,10 +1889,18 @@ module tugela_fb_tb;
       end
     end
     note($sformatf("tests %s, seed %0d, reference period %0.3f ns", test_list, seed, period_ns));
-    // The clocks run with both resets high first, as after power-up, so the divided clocks are running and
-    // every reset net has a falling edge to act on, whatever the random start state held.
+    // A first reset falls just after time zero, so that every asynchronous reset of a known or unknown start
+    // sees an edge. From a random start the divided domains may still miss it, because their clocks stop in
+    // reset and their reset nets may already be low. The clocks then run, and a second reset, the one that
+    // the checks follow, finds every reset net high and gives each a falling edge.
+    #1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     clocks_started = 1'b1;
     repeat (24) @(posedge ref_clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (48) @(posedge ref_clk);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
 
