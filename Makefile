@@ -84,3 +84,8 @@ ci: check_floorplan
 	$(SIGNOFF) run signoff/tugela_fb.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/5_place.v
 	$(SIGNOFF) run signoff/tugela_fb.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early
+
+# HAND-OFF
+# GDS, abstract, Liberty at both corners, netlist, parasitics, constraints and the front-end timing model.
+.PHONY: handoff
+handoff: gds views frontend_model

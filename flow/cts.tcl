@@ -144,10 +144,11 @@ proc mean_latency {clock} {
 # ROOT DELAYS
 # The tree alone is faster than the specification's insertion delays, so a chain of buffers at each root
 # delays the whole domain. The reference chain is inserted ahead of the dividers, the divided ones behind
-# their muxes. Targets lie 0.05 ns inside each figure, the reference late and the divided clocks early,
-# so that registers that exchange data across the two stay within the 0.6 ns skew limit.
+# their muxes. The reference target lies 0.05 ns late and the divided ones 0.1 ns early, so that registers
+# that exchange data across the two stay within the 0.6 ns skew limit already at the tree stage, where the
+# estimate reads the reference and readout trees 0.2 ns late (run R04).
 set delay_buffer sg13g2_buf_4
-set latency_targets {ref_clk 2.75 smp_clk 3.15 rdo_clk 3.15}
+set latency_targets {ref_clk 2.75 smp_clk 3.10 rdo_clk 3.10}
 
 # Placement estimates read each tree 0.1 to 0.2 ns later than extraction after routing, so each target is
 # raised by the gap that the routed layout showed. It is measured again after a change of floorplan.

@@ -4,6 +4,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/tugela_fb.toml
 SIGNOFF_OUT ?= build/signoff/tugela_fb
+SIGNOFF_RUN_ARGS ?=
 CHECK_DIR ?= build/checks
 OPENROAD ?= openroad
 START_DEF ?= $(LAYOUT_DIR)/2_scan_swap.def
@@ -35,8 +36,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed"
 
-signoff_command: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --out $(SIGNOFF_OUT)
+signoff_command: gds views frontend_model
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)
 
 # SCAN SHIFT
 $(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
