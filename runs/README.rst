@@ -50,8 +50,45 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,336,659
+   * - R03
+     - 467fb50
+     - 32
+     - 48,876
+     - sign-off, FAIL (5 checks)
+     - +0.524
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 2,276,084
+   * - R04
+     - 7fd48fd
+     - 32
+     - 48,876
+     - sign-off, OPEN (gatesim)
+     - +0.598
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 2,273,865
+   * - R05
+     - b90bb58
+     - 32
+     - 48,876
+     - sign-off, SIGNOFF_R05
+     - +0.598
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 2,273,865
+
+From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
 Records:
 
 - ``r01_channel_sizing.rst``: cell count against the channel count, and the choice of ``CHANNELS``.
 - ``r02_first_layout.rst``: the first run to GDS, and the layout abstracts that sign-off reads.
+- ``r03_first_signoff.rst``: the first complete sign-off and the fixes it led to.
+- ``r04_signoff_release.rst``: the recorded sign-off run, the gate-level misses from random starts, and the run that passed.

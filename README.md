@@ -11,11 +11,62 @@ with eight SRAMs, signed off at 120 MHz at the slow corner (1.08 V, 125 C) and f
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from sign-off run R05 (`runs/`) on the layout of commit 7fd48fd, with the testbench of commit
+b90bb58, and from the project's own checks on the same layout with that run's parasitics. Slow is 1.08 V and
+125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
+
+| target | limit | measured |
+|---|---|---|
+| reference clock, setup at the slow corner, functional mode | 8.333 ns, slack >= 0 | +0.598 ns |
+| hold, functional mode, slow and fast corners | slack >= 0 | +0.385 ns and +0.134 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +14.52 ns and +0.086 ns (fast) |
+| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +0.731 ns setup, +0.163 ns hold at worst ([crossing report](doc/crossing_report.rst)) |
+| merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 |
+| beam-trigger latency without contention | <= 11 sample cycles | 7 |
+| insertion delay at the slow corner, ref_clk | 2.7 ns | 2.85 ns mean (2.76 to 2.91) |
+| insertion delay, smp_clk, rdo_clk | 3.2 ns | 3.27 ns and 3.26 ns mean |
+| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk | 3.2 ns | 3.26, 3.25 and 3.19 ns |
+| skew within each domain | <= 0.6 ns | 0.16 ns at most |
+| skew between ref_clk and a divided clock at exchanging registers | <= 0.6 ns | 0.39 ns (slow), 0.45 ns (fast) on the routed layout |
+| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.04 % |
+| starting utilization of the L core | 52 % | 51.8 % (55.4 % after routing) |
+| size | about 31,000 cells (locked ceiling 62,000) | 48,876 cells after synthesis at CHANNELS = 32 |
+| DRC (main rules), LVS, routing, antennas | clean | 0 markers, pass, 0 violations, pass |
+| signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | Metal2 to Metal5, TopMetal1 straps, nothing on TopMetal2 |
+| line and branch coverage | >= 90 % | 99.0 % and 95.8 % |
+| mutants caught, all and control | >= 85 % and >= 70 % | 93.3 % and 95.0 % |
+| power on the workload | | 72.8 mW |
 
 ## Status
 
-STATUS_TEXT
+The RTL is frozen at commit 467fb50 with `CHANNELS` = 32. The outline at freeze is an L of 2,599.68 x
+2,041.20 um with the notch of 1,040.16 x 1,020.60 um at the lower left, a core of 4.11 mm2, which 52 % starting
+utilization of cells and macros gives (51.8 % measured). Later RTL changes need a reason from a report, a review or
+a failing test.
+
+Closed:
+
+- Sign-off run R05 passes every check of the command that the design reaches, with the gate-level simulations
+  included. RESULT_LINE
+- The project's own checks pass on the routed layout: scan shift through all eight chains, the four-state reset
+  check, insertion delay and skew at both corners, the crossing report, TopMetal2 and the starting utilization.
+- CI (`.ci/run`, about 10 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
+  placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks.
+
+Open, with their reasons in `signoff/pending` and in the documents:
+
+- Size. The block has 48,876 cells against the planned 31,000. The record packs the channel charges into 768 bits
+  at every channel count, so `CHANNELS` moves the count by under 4 % over its whole range (run R01), and 32 is the
+  value nearest the plan. The locked ceiling of 62,000 cells is met.
+- After the clock tree, with parasitics estimated from placement, the ref_clk to rdo_clk exchanging pairs read
+  0.604 ns of skew against 0.6 ns. The routed layout reads 0.39 ns.
+- The locked limits list no clock named `rdo_fwd_clk`, the forwarded readout clock that the requirements' rule on
+  divided-clock ports asks for, so sign-off holds its period and uncertainty to no limit. The constraints give it
+  those of `rdo_clk`.
+- A simulation of the RTL from a random start state lets the sample and readout domains run unreset between the two
+  power-up resets of the bench, and one of the readout assertions can fire there (seen with random start 7). The
+  gate-level runs of sign-off pass.
+- The three surviving mutants sit in the readout domain's reset release (doc/verification.rst).
 
 ## Building
 
@@ -28,7 +79,7 @@ lives in `tools/`.
 |---|---|
 | `make ci` | sign-off of the sources and testbench, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
-| `make gds views` | the rest of the flow to GDS and the hand-off views (LEF, Liberty at slow and fast corner, netlist, SPEF, SDC) in `build/pnr/` |
+| `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty at slow and fast corner, netlist, SPEF, SDC, the front-end timing model) in `build/pnr/` |
 | `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, clock insertion and skew, crossing report, TopMetal2, utilization) |
 | `make image` | the layout picture in `doc/` |
 
