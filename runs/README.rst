@@ -76,7 +76,7 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - b90bb58
      - 32
      - 48,876
-     - sign-off, SIGNOFF_R05
+     - sign-off, PASS
      - +0.598
      - 0
      - +0.134

@@ -47,7 +47,7 @@ a failing test.
 Closed:
 
 - Sign-off run R05 passes every check of the command that the design reaches, with the gate-level simulations
-  included. RESULT_LINE
+  included. The verdict is SIGNOFF PASS, with 30 checks passed and frozen, rebuilt, levels and faults not applicable.
 - The project's own checks pass on the routed layout: scan shift through all eight chains, the four-state reset
   check, insertion delay and skew at both corners, the crossing report, TopMetal2 and the starting utilization.
 - CI (`.ci/run`, about 10 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
