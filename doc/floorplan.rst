@@ -26,8 +26,10 @@ Total                                         2,166,096
 Core needed at 52%                            4,165,569
 =======================================  ==============
 
-The cell area is that of the synthesized netlist at 48 channels (48,838 cells, 11,203 flops). The
-scan swap adds 162,907 um2 to the 900,340 um2 of synthesis.
+The outline was derived from the synthesized netlist at 48 channels (48,838 cells, 11,203 flops), where
+the scan swap adds 162,907 um2 to the 900,340 um2 of synthesis. At the frozen 32 channels (48,876 cells,
+10,496 flops) the cells take 1,025,345 um2 after the scan swap, and the same outline starts at 51.8%
+(``make utilization_report``).
 
 We keep the proportions of the first cut. The bounding box keeps the aspect of 2,300 to 1,800, and the
 notch takes 40% of the width and half of the height. With a core margin ``m`` on every edge the L
@@ -39,9 +41,7 @@ core is
           = 0.8 W H - 2m (W + H) + 4 m^2
 
 which gives the outline below once rounded to 20 um. The floorplan script snaps the core to the
-0.48 um site and the 3.78 um row. The outline was set from an earlier netlist with 3% less cell
-area, so it now starts at 52.7%. We keep it until the netlist settles, since a new outline moves
-every macro and pin.
+0.48 um site and the 3.78 um row. The outline is kept at the frozen RTL, where it starts at 51.8%.
 
 ===================  =============  ===============
 Variable             Setting (um)   After snapping
@@ -52,7 +52,7 @@ Variable             Setting (um)   After snapping
 ``notch_height``     1,020          1,020.60
 ``core_margin``      15             14.88 x, 15.12 y
 L core area          4,104,900      4,106,419 um2
-Start utilization    52.0%          52.7%
+Start utilization    52.0%          51.8%
 ===================  =============  ===============
 
 The notch still holds the queues' edges. A queue is 784.48 um long, which fits within the 1,040 um

@@ -45,8 +45,9 @@ trees and put the delay at their roots.
   the tree until the pin is nearest its target, passing nets that are already full.
 
 The targets lie inside the specification's figures, the reference clock at 2.75 ns and the divided
-clocks at 3.15 ns, so the mean distance between the two groups is 0.4 ns and each tree's own spread
-of about 0.15 ns keeps every exchanging pair under 0.6 ns. The latency is the mean of early and late
+clocks at 3.10 ns, so the mean distance between the two groups is about 0.35 ns and each tree's own
+spread of about 0.15 ns keeps every exchanging pair under 0.6 ns, also on the placement estimate at
+the tree stage, which reads the reference and readout trees 0.2 ns late. The latency is the mean of early and late
 arrival over every fourth register clock pin, SRAM clock pins included.
 
 Placement estimates read each tree later than extraction after routing. Each target is raised by the
@@ -131,8 +132,9 @@ through unchanged.
 Results
 -------
 
-The full netlist at 48 channels, placed by the front half of the flow, went through every stage. The
-notch pins were moved inside the die for this run (see the floorplan notes). Setup is read at the slow
+The full netlist at 48 channels, placed by the front half of the flow, went through every stage, with
+the notch pins inside the die as the floorplan now places them. The run records in ``runs/`` carry the
+figures of the frozen design. Setup is read at the slow
 corner and hold at the fast one, each in a session of its own corner for the last row.
 
 ========  ==========  ========  =========  =======  ==========  ========

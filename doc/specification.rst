@@ -322,7 +322,7 @@ Insertion delay and skew
 
 The targets match the front-end's clock tree. The insertion delay from the block's clock pin is 2.7 ns for ref_clk and 3.2 ns for the divided and forwarded clocks, at the slow corner. The mean insertion of each domain must lie within 0.3 ns of its target, half the skew limit, so that a sink of the block and one of the front-end on trees centred on their targets stay within 0.6 ns of each other. Skew is held to 0.6 ns within each domain and to 0.6 ns between ref and each divided clock at registers that exchange data.
 
-The 0.5 ns between the two targets leaves only 0.1 ns of the second limit, so the exchanging sinks are balanced as a group. Ref-side exchanging sinks, SRAM clock pins included, sit at the late end of ref's range and divided-side exchanging sinks at the early end of theirs. For example, with every domain held to 0.6 ns, ref sinks between 2.4 and 3.0 ns and divided sinks between 2.9 and 3.5 ns could sit 1.1 ns apart. Holding the ref-side exchanging sinks to 2.7 to 3.0 ns and the divided-side ones to 2.9 to 3.3 ns keeps every exchanging pair within 0.6 ns. The tree is built to these figures with short trees and the delay in buffer chains at the roots. It aims at 2.75 ns for ref and 3.15 ns for the divided clocks, so the two groups lie 0.4 ns apart and each tree's own spread of about 0.15 ns keeps every exchanging pair under 0.6 ns. The reference chain lies ahead of the dividers and is common to both sides of every crossing. A project script measures each domain and every exchanging pair at both corners (chapters Back-end flow and Verification).
+The 0.5 ns between the two targets leaves only 0.1 ns of the second limit, so the exchanging sinks are balanced as a group. Ref-side exchanging sinks, SRAM clock pins included, sit at the late end of ref's range and divided-side exchanging sinks at the early end of theirs. For example, with every domain held to 0.6 ns, ref sinks between 2.4 and 3.0 ns and divided sinks between 2.9 and 3.5 ns could sit 1.1 ns apart. Holding the ref-side exchanging sinks to 2.7 to 3.0 ns and the divided-side ones to 2.9 to 3.3 ns keeps every exchanging pair within 0.6 ns. The tree is built to these figures with short trees and the delay in buffer chains at the roots. It aims at 2.75 ns for ref and 3.10 ns for the divided clocks, so the two groups lie about 0.35 ns apart and each tree's own spread of about 0.15 ns keeps every exchanging pair under 0.6 ns. The reference chain lies ahead of the dividers and is common to both sides of every crossing. A project script measures each domain and every exchanging pair at both corners (chapters Back-end flow and Verification).
 
 Setup uncertainty is 3% of each period (0.25 ns at ref, 0.5 ns at smp, 1.0 ns at rdo, 1.5 ns at cfg) and hold uncertainty is 50 ps.
 

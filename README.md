@@ -7,7 +7,7 @@ charge vector and position moments for each flash, and sends one parameterized r
 readout link. A beam trigger and a singlet-rich trigger leave on the side. It is one flat block in IHP SG13G2
 with eight SRAMs, signed off at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner.
 
-![Layout of the placed block](doc/layout.png)
+![Routed layout of the block](doc/layout.png)
 
 ## Targets and results
 
