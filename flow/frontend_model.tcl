@@ -163,7 +163,8 @@ foreach line [split $annotation "\n"] {
 }
 set model_drivers $link_inputs
 foreach port [list fe_smp_clk {*}$outputs] {
-  lappend model_drivers [get_full_name [get_pins -of_objects [get_nets $port] -filter "direction == output"]]
+  set port_net [get_nets -of_objects [get_ports $port]]
+  lappend model_drivers [get_full_name [get_pins -of_objects $port_net -filter "direction == output"]]
 }
 foreach driver $model_drivers {
   if {[lsearch -exact $unannotated $driver] >= 0} {
