@@ -83,6 +83,17 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,273,865
+   * - R06
+     - 16134fb
+     - 32
+     - 48,876
+     - make signoff from a clean checkout, PASS
+     - +0.600
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 2,274,534
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -92,3 +103,4 @@ Records:
 - ``r02_first_layout.rst``: the first run to GDS, and the layout abstracts that sign-off reads.
 - ``r03_first_signoff.rst``: the first complete sign-off and the fixes it led to.
 - ``r04_signoff_release.rst``: the recorded sign-off run, the gate-level misses from random starts, and the run that passed.
+- ``r06_clean_signoff.rst``: the divided trees landed earlier, and ``make signoff`` from a clean checkout.

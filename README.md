@@ -11,23 +11,23 @@ with eight SRAMs, signed off at 120 MHz at the slow corner (1.08 V, 125 C) and f
 
 ## Targets and results
 
-Figures come from sign-off run R05 (`runs/`) on the layout of commit 7fd48fd, with the testbench of commit
-b90bb58, and from the project's own checks on the same layout with that run's parasitics. Slow is 1.08 V and
-125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
+Figures come from run R06 (`runs/`): `make signoff` from a clean checkout of commit 16134fb, which built the
+layout, ran the sign-off command and the project's own checks on it, and gave SIGNOFF PASS with every own check
+passing. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
 
 | target | limit | measured |
 |---|---|---|
-| reference clock, setup at the slow corner, functional mode | 8.333 ns, slack >= 0 | +0.598 ns |
-| hold, functional mode, slow and fast corners | slack >= 0 | +0.385 ns and +0.134 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +14.52 ns and +0.086 ns (fast) |
-| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +0.731 ns setup, +0.163 ns hold at worst ([crossing report](doc/crossing_report.rst)) |
+| reference clock, setup at the slow corner, functional mode | 8.333 ns, slack >= 0 | +0.600 ns |
+| hold, functional mode, slow and fast corners | slack >= 0 | +0.343 ns and +0.138 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +15.28 ns and +0.090 ns (fast) |
+| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +0.921 ns setup, +0.151 ns hold at worst ([crossing report](doc/crossing_report.rst)) |
 | merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 |
 | beam-trigger latency without contention | <= 11 sample cycles | 7 |
-| insertion delay at the slow corner, ref_clk | 2.7 ns | 2.85 ns mean (2.76 to 2.91) |
-| insertion delay, smp_clk, rdo_clk | 3.2 ns | 3.27 ns and 3.26 ns mean |
-| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk | 3.2 ns | 3.26, 3.25 and 3.19 ns |
+| insertion delay at the slow corner, ref_clk | 2.7 ns | 2.85 ns mean (2.76 to 2.92) |
+| insertion delay, smp_clk, rdo_clk | 3.2 ns | 3.11 ns and 3.11 ns mean |
+| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk | 3.2 ns | 3.27, 3.25 and 3.28 ns |
 | skew within each domain | <= 0.6 ns | 0.16 ns at most |
-| skew between ref_clk and a divided clock at exchanging registers | <= 0.6 ns | 0.39 ns (slow), 0.45 ns (fast) on the routed layout |
+| skew between ref_clk and a divided clock at exchanging registers | <= 0.6 ns | 0.39 ns (slow), 0.14 ns (fast) on the routed layout, 0.48 ns after the tree on the placement estimate |
 | static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.04 % |
 | starting utilization of the L core | 52 % | 51.8 % (55.4 % after routing) |
 | size | about 31,000 cells (locked ceiling 62,000) | 48,876 cells after synthesis at CHANNELS = 32 |
@@ -36,6 +36,10 @@ b90bb58, and from the project's own checks on the same layout with that run's pa
 | line and branch coverage | >= 90 % | 99.0 % and 95.8 % |
 | mutants caught, all and control | >= 85 % and >= 70 % | 93.3 % and 95.0 % |
 | power on the workload | | 72.8 mW |
+
+The insertion-delay targets are met within the 0.3 ns tolerance of the clock check (half the skew limit), with
+the divided trees landing 0.09 ns early and the reference tree 0.15 ns late on purpose, so that exchanging
+registers stay within the skew limit.
 
 ## Status
 
@@ -46,20 +50,19 @@ a failing test.
 
 Closed:
 
-- Sign-off run R05 passes every check of the command that the design reaches, with the gate-level simulations
-  included. The verdict is SIGNOFF PASS, with 30 checks passed and frozen, rebuilt, levels and faults not applicable.
+- `make signoff` from a clean checkout (run R06) gives SIGNOFF PASS: 29 checks passed, and frozen, rebuilt,
+  levels, faults and record not applicable (the run wrote `runs/signoff.csv` with `--record`). R05 had passed
+  all 30, record included, on the layout before the last clock-tree change.
 - The project's own checks pass on the routed layout: scan shift through all eight chains, the four-state reset
   check, insertion delay and skew at both corners, the crossing report, TopMetal2 and the starting utilization.
 - CI (`.ci/run`, about 10 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
   placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks.
 
-Open, with their reasons in `signoff/pending` and in the documents:
+Open, with their reasons in the documents (nothing stands in `signoff/pending`):
 
 - Size. The block has 48,876 cells against the planned 31,000. The record packs the channel charges into 768 bits
   at every channel count, so `CHANNELS` moves the count by under 4 % over its whole range (run R01), and 32 is the
   value nearest the plan. The locked ceiling of 62,000 cells is met.
-- After the clock tree, with parasitics estimated from placement, the ref_clk to rdo_clk exchanging pairs read
-  0.604 ns of skew against 0.6 ns. The routed layout reads 0.39 ns.
 - The locked limits list no clock named `rdo_fwd_clk`, the forwarded readout clock that the requirements' rule on
   divided-clock ports asks for, so sign-off holds its period and uncertainty to no limit. The constraints give it
   those of `rdo_clk`.
