@@ -44,4 +44,4 @@ R05 ran the same layout with the bench of commit b90bb58.
      - 0.040 %
      - 0.040 %
 
-The project's own checks on this layout with R04's parasitics all pass on the routed layout. The clock check also reads the tree stage with placement-estimated parasitics, where the ref_clk to rdo_clk exchanging pairs come out at 0.602 and 0.604 ns against 0.6 ns. That figure stays listed in ``signoff/pending``. The estimate reads the trees 0.1 to 0.2 ns late, and the routed layout gives 0.39 ns at the slow corner and 0.45 ns at the fast one.
+The project's own checks on this layout with R04's parasitics all pass on the routed layout. The clock check also reads the tree stage with placement-estimated parasitics, where the ref_clk to rdo_clk exchanging pairs come out at 0.602 and 0.604 ns against 0.6 ns. That figure stood in ``signoff/pending`` until R06. The estimate reads the trees 0.1 to 0.2 ns late, and the routed layout gives 0.56 ns at the slow corner (the smp_clk pairs) and 0.21 ns at the fast one.
