@@ -58,7 +58,7 @@ Closed:
 - CI (`.ci/run`, about 10 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
   placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks.
 
-Open, with their reasons in the documents (nothing stands in `signoff/pending`):
+Open, with their reasons in the documents and in `signoff/pending`:
 
 - Size. The block has 48,876 cells against the planned 31,000. The record packs the channel charges into 768 bits
   at every channel count, so `CHANNELS` moves the count by under 4 % over its whole range (run R01), and 32 is the
