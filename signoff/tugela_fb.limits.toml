@@ -1,7 +1,7 @@
 # Tugela-FB, flat block: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                       # ceiling: twice the planned 31,000 cells
+cells = 62000                       # twice the first planned 31,000; first synthesis gave 48,876
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -38,6 +38,12 @@ uncertainty_ns = [0.05, 0.5]
 
 [[timing.clock]]
 name = "rdo_clk"
+modes = ["func"]
+period_ns = 33.333
+uncertainty_ns = [0.05, 1.0]
+
+[[timing.clock]]
+name = "rdo_fwd_clk"
 modes = ["func"]
 period_ns = 33.333
 uncertainty_ns = [0.05, 1.0]
@@ -113,3 +119,9 @@ min = 1000
 [[goal]]
 figure = "bench_beam_latency_idle_max"
 max = 11
+
+# OUTLINE AT RTL FREEZE
+# L core from 52% starting utilization; the figure counts the 2,599.68 x 2,041.20 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 5306500
