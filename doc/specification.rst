@@ -1,7 +1,7 @@
 Tugela-FB specification
 =======================
 
-Tugela-FB is the flash builder and prompt-fraction discriminator of the 48-channel photon-detection readout ASIC of a liquid-argon detector. It takes the pulse records of the channel front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 31,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
+Tugela-FB is the flash builder and prompt-fraction discriminator of the 48-channel photon-detection readout ASIC of a liquid-argon detector. It takes the pulse records of the channel front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 49,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
 
 The unit chapters give each unit's rules in full, and the interface note gives what is seen at the ports and registers. Where a figure appears both here and in a unit chapter, the unit chapter governs.
 
@@ -435,9 +435,9 @@ We size the core from the macro area and the starting utilization. The macro are
      - 8
      - 1,102,849
 
-The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells, 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
+The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells from the first estimate of 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
 
-The first synthesis at 48 channels gave about 49,000 cells and 1.03 mm2 of cells after the scan swap, far above the first cut. Macros and cells then took 2.13 mm2, and the core had to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. We therefore set the outline to 2,600 x 2,040 um with a notch of 1,040 x 1,020 um, which gives a core of 4.11 mm2 after snapping to the rows. The chapter Floorplan and power grid keeps the current cell area and starting utilization, and the outline is set again when the netlist has settled.
+Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization.
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -580,6 +580,32 @@ The pulse-link and trigger registers sit near their pins. The readout link cross
 Sizing parameter
 ^^^^^^^^^^^^^^^^
 
-``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It was planned at 48 and may take any value from 32 to 64 in steps of 4. It sizes the record's packing, the channel multiplexers and the delay line. We set it once, after the first synthesis, to the value whose cell count lies nearest 31,000, and record the choice and the cell count in the runs table.
+``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It was planned at 48 and may take any value from 32 to 64 in steps of 4. It sizes the record's packing, the channel multiplexers and the delay line. We set it once, after the first synthesis, to the value whose cell count lay nearest the first estimate of 31,000 cells, and the runs table carries the cell count of every synthesis.
 
-The first synthesis at every value from 32 to 64 gave between 48,900 and 50,600 cells (run record R01). The count hardly moves, because the record packs the channel charges into 768 bits whatever ``CHANNELS`` is, so the two charge vectors hold the same number of flops at every size, and only the delay line and the multiplexers scale. The value nearest 31,000 is 32, at 48,917 cells, so ``CHANNELS`` is 32 (8 channels a group, 24 bits a packed channel charge, a delay line of 48 cycles). No value brings the block near the planned size, and the runs table carries the count at every synthesis.
+The planned size is about 49,000 cells at ``CHANNELS`` = 32. The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 cells (run R01), so no value comes near the first estimate. The nearest is 32, at 48,917 cells, which sets ``CHANNELS`` to 32 (8 channels a group, 24 bits a packed channel charge, a delay line of 48 cycles). The frozen RTL gives 48,876 cells after synthesis (run R06).
+
+At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. Most of the registers sit in a few stores, and only one of them scales with the channel count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - registers at 32 channels
+     - scales with ``CHANNELS``
+   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 48 stages
+     - 2,544
+     - 53 a channel
+   * - charge vectors of the two slots, packed into 768 bits each
+     - 1,536
+     - no
+   * - ring frame of 380 bits and its two status copies (R01)
+     - about 1,300
+     - no
+   * - four link channels, about 245 each (see Macro placement)
+     - about 980
+     - no
+   * - all registers (R01)
+     - 10,504
+     -
+
+The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
