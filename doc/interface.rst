@@ -181,7 +181,35 @@ A record crosses link g on a rising edge of ``fe_smp_clk`` at which ``plg_valid`
 - The histogram is clearing, after a reset or a load that changed W or D.
 - The queue of link g holds 511 or more records. Two more records can still cross after ``plg_ready`` falls, and the queue takes them.
 
-A record that crosses is checked, and it is dropped and counted in ``ingest_drops[g]`` when its channel is not in group g or its prompt charge exceeds its total charge. A record from the future of ``now`` is dropped at the merge and counted in ``future_count``. Flags are not checked.
+A record that crosses is checked, and it is dropped and counted in ``ingest_drops[g]`` when its channel is not in group g (Channel groups below) or its prompt charge exceeds its total charge. A dropped record reaches no queue, histogram, flash or trigger, and nothing but the counter shows it. A record from the future of ``now`` is dropped at the merge and counted in ``future_count``. Flags are not checked.
+
+Channel groups
+^^^^^^^^^^^^^^
+
+The ``channel`` field is the global channel number. Link g carries group g, which holds channels ``g*CHANNELS/4`` to ``(g+1)*CHANNELS/4 - 1``. This build has ``CHANNELS`` = 32, so it serves channels 0 to 31, and group g takes channels 8g to 8g+7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - channels taken
+     - drops counted in
+   * - 0
+     - 0 to 7
+     - ``ingest_drops[0]``, frame bits 211:196
+   * - 1
+     - 8 to 15
+     - ``ingest_drops[1]``, frame bits 227:212
+   * - 2
+     - 16 to 23
+     - ``ingest_drops[2]``, frame bits 243:228
+   * - 3
+     - 24 to 31
+     - ``ingest_drops[3]``, frame bits 259:244
+
+A record of any other channel on a link is dropped as above, and channels 32 to 63, which the 6-bit field can carry, are dropped on every link. The front-end must therefore give each channel that it sends a fixed number from 0 to 31 and send channel c on link c / 8 (integer division) only. The same number addresses the channel's geometry word and places its charge in the flash record (chapter Flash record, record FIFO, parameterizer and readout).
+
+A front-end of 48 channels numbered as the 48-channel plan has them, 12 a link, does not fit this build. Of its channels only 0 to 7 on link 0 and 12 to 15 on link 1 would pass, and the other 36 would be dropped and counted.
 
 Time base
 ^^^^^^^^^

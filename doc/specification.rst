@@ -1,7 +1,9 @@
 Tugela-FB specification
 =======================
 
-Tugela-FB is the flash builder and prompt-fraction discriminator of the 48-channel photon-detection readout ASIC of a liquid-argon detector. It takes the pulse records of the channel front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 49,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
+Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-detection readout ASIC of a liquid-argon detector, whose channel front-end has 48 channels. It takes the pulse records of the front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 49,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
+
+This build has ``CHANNELS`` = 32, so it serves channels 0 to 31 only, 8 on each link. The interface note gives the channels of each link, what becomes of a record of any other channel, and the numbering that the front-end must use (Tugela-FB interface, Channel groups).
 
 The unit chapters give each unit's rules in full, and the interface note gives what is seen at the ports and registers. Where a figure appears both here and in a unit chapter, the unit chapter governs.
 
@@ -103,7 +105,7 @@ Each link carries one 64-bit pulse record per transfer.
    * - 7:0
      - flags, bit 0 beam gate (set by the front-end at the pulse's sample), bit 1 ADC saturation, others reserved
 
-Group ``g`` owns channels ``g*CHANNELS/4`` to ``(g+1)*CHANNELS/4 - 1``. A record whose channel lies outside its link's group, or whose prompt charge exceeds its total charge, is dropped at ingest and counted in that link's drop counter. A record whose timestamp lies in the future of ``now``, that is ``(ts - now) mod 2^22`` between 1 and 2^21 - 1, is dropped at the merge and counted.
+Each link carries one group of ``CHANNELS``/4 channels, and ingest checks the channel of every record against its link's group (Tugela-FB interface, Channel groups). A record whose prompt charge exceeds its total charge is dropped at ingest and counted in the link's drop counter. A record whose timestamp lies in the future of ``now``, that is ``(ts - now) mod 2^22`` between 1 and 2^21 - 1, is dropped at the merge and counted.
 
 Memories
 --------
@@ -215,9 +217,9 @@ The segmenter evaluates after every merged pulse and once every tick after expir
 
 A flash's interval is at most 512 + E + 11 ticks long, below 1,024, because its start can lie up to P ticks before a pulse whose age is below E. The chapter Segmenter gives the rules of one evaluation in their order.
 
-The accumulator takes each pulse from the segmenter's stream through a delay line of ``CHANNELS`` + 16 cycles (64 at 48 channels). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
+The accumulator takes each pulse from the segmenter's stream through a delay line of ``CHANNELS`` + 16 cycles (48 in this build, 64 at 48 channels). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
 
-A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``floor(768/CHANNELS)`` bits (16 at 48 channels) and saturates, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
+A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``floor(768/CHANNELS)`` bits (24 in this build, 16 at 48 channels) and saturates, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
 
 Triggers
 --------
@@ -261,7 +263,7 @@ A beam trigger must leave within 11 sample cycles of the link input register cap
 
 The limit is S11 (R22), so four sample cycles are spare. They are kept for a register stage across the die if placement needs one, and for the wait of a beam event for the next sample edge. The testbench's latency run (``+test=latency``) prints the worst no-contention latency as ``FIGURE beam_latency_idle_max N`` in sample cycles, and the locked limits hold it to 11. No other run prints that figure.
 
-Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``CHANNELS`` + 16 cycles later, at R74 at 48 channels. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line. With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line and word 31 after 43 cycles. A geometry bubble's access completes two cycles after the bubble leaves the line.
+Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``CHANNELS`` + 16 cycles later, at R58 in this build (R74 at 48 channels). Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line. With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line and word 31 after 43 cycles. A geometry bubble's access completes two cycles after the bubble leaves the line.
 
 The testbench measures the latency of every beam trigger and matches each trigger and each record to its own flash. An implication whose consequent one trigger could satisfy twice does not count as a check, so two back-to-back flashes must each show their own trigger and record (The implication operators in PSL and SVA, section Worked example, and questions about CBV).
 
@@ -532,12 +534,12 @@ Configuration limits
 Accumulator delay line
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The line is ``CHANNELS`` + 16 cycles long (64 at 48 channels) and is sized by pulse count. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter's descriptors show a new flash in the same cycle as the pulse that opens it, so a pulse that entered the line k cycles ahead of the crossing pulse still meets the new interval at the exit if k is at most ``CHANNELS`` + 15.
+The line is ``CHANNELS`` + 16 cycles long (48 in this build, 64 at 48 channels) and is sized by pulse count. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter's descriptors show a new flash in the same cycle as the pulse that opens it, so a pulse that entered the line k cycles ahead of the crossing pulse still meets the new interval at the exit if k is at most ``CHANNELS`` + 15.
 
 Two cases bound k.
 
-- When the stream is dense, the pulses ahead of the crossing pulse follow each other on consecutive cycles, and their number bounds k. The front-end's hit finder must emit at most one pulse per channel in any 16 ticks (267 ns). That span covers the pre-window (at most 8 ticks), the crossing tick and 7 ticks of disorder, so at most ``CHANNELS`` - 1 pulses of the flash can precede its crossing pulse. The other 16 cycles of the line hold the items that are not pulses of the flash, such as bubbles and late pulses of earlier ticks. The worst case is a flash whose pulses all lie in one tick, with the crossing pulse placed last.
-- When the stream has gaps, a pulse of the flash has a timestamp at most P ticks before the crossing pulse's and is merged at most B ticks early, where B is the merge's disorder. So k is at most 2(P + B) + 1 cycles, below 64 for B up to 23 ticks at 48 channels.
+- When the stream is dense, the pulses ahead of the crossing pulse follow each other on consecutive cycles, and their number bounds k. The front-end's hit finder must emit at most one pulse per channel in any 16 ticks (267 ns). That span covers the pre-window (at most 8 ticks), the crossing tick and 7 ticks of disorder, so at most ``CHANNELS`` - 1 pulses of the flash can precede its crossing pulse, since ingest passes no channel outside the groups. The other 16 cycles of the line hold the items that are not pulses of the flash, such as bubbles and late pulses of earlier ticks. The worst case is a flash whose pulses all lie in one tick, with the crossing pulse placed last.
+- When the stream has gaps, a pulse of the flash has a timestamp at most P ticks before the crossing pulse's and is merged at most B ticks early, where B is the merge's disorder. So k is at most 2(P + B) + 1 cycles, below 48 for B up to 15 ticks in this build (below 64 for B up to 23 ticks at 48 channels).
 
 A flash whose pulses meet more disorder than this, or a front-end that breaks the hit spacing, can lose its earliest pulses. They then pass the accumulator without a slot and are counted nowhere.
 
