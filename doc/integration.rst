@@ -37,10 +37,12 @@ the sign-off command's SDC helper for the mean clock arrivals, while the written
 Outline and abstract
 --------------------
 
-The bounding box is 2,599.68 by 2,041.20 um and the notch is 1,040.16 by 1,020.60 um at the origin.
-The LEF abstract is the bounding rectangle, and the notch is covered by an obstruction on every layer
-from GatPoly to TopMetal2. As written, the abstract therefore keeps the front-end out of the notch and
-the chip's TopMetal2 off it.
+The die is an L with its corners at (0, 1,020.60), (0, 2,041.20), (2,599.68, 2,041.20),
+(2,599.68, 0), (1,040.16, 0) and (1,040.16, 1,020.60) um. The bounding box is 2,599.68 by
+2,041.20 um, the notch is 1,040.16 by 1,020.60 um at the origin, and the core keeps a margin of
+14.88 um in x and 15.12 um in y. The LEF abstract is the bounding rectangle, and the notch is covered
+by an obstruction on every layer from GatPoly to TopMetal2. As written, the abstract therefore keeps
+the front-end out of the notch and the chip's TopMetal2 off it.
 
 Integration must cut the notch out of a copy of the abstract before it places the front-end:
 
@@ -56,64 +58,97 @@ the whole L.
 Pins
 ----
 
-Each group is spread evenly along its stretch of edge, measured from the lower or left end.
+Every signal pin is 1.0 um long and two minimum widths wide, on the routing tracks. Each group is
+spread evenly over its stretch in the order given, and the ports of a bus in dictionary order of
+their names (``pl0_data[0]`` to ``pl0_data[63]``, then ``pl0_ready`` and ``pl0_valid``). The
+coordinates are pin centres. The notch pins sit one track (0.42 um) inside the die, because the
+router takes the notch for an obstruction.
 
-=========================  ============  ========  ===============================================================
-Edge                       Stretch       Layer     Ports
-=========================  ============  ========  ===============================================================
-Notch, top inner edge      0.30 to 0.98  Metal4    ``ring_in``, ``ring_load``, ``ring_capture``, ``ring_out``,
-                                                   ``pl0_*``, ``pl1_*``, ``pl_sync``
-Notch, right inner edge    0.30 to 0.98  Metal3    ``pl2_*``, ``pl3_*``, ``fe_smp_clk``
-Far right edge             0.20 to 0.50  Metal3    ``rd_*``, ``rdo_fwd_clk``, ``trig_*``
-Top edge                   0.38 to 0.58  Metal4    ``ref_clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``test_mode``,
-                                                   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-=========================  ============  ========  ===============================================================
+=========================  ===============  ==========================  =======  ====  ==============================================
+Edge                       Line (um)        Stretch (um)                Layer    Pins  Ports, from the lower or left end
+=========================  ===============  ==========================  =======  ====  ==============================================
+Notch, top inner edge      y = 1,020.60     x = 312.00 to 1,019.52      Metal4   137   ``ring_in``, ``ring_load``, ``ring_capture``,
+                                                                                       ``ring_out``, ``pl0_*``, ``pl1_*``, ``pl_sync``
+Notch, right inner edge    x = 1,040.16     y = 306.18 to 1,000.02      Metal3   133   ``pl2_*``, ``pl3_*``, ``fe_smp_clk``
+Far right edge             x = 2,599.68     y = 408.24 to 1,020.60      Metal3   39    ``rd_data[31:0]``, ``rd_last``, ``rd_ready``,
+                                                                                       ``rd_valid``, ``rdo_fwd_clk``, ``trig_beam``,
+                                                                                       ``trig_clk``, ``trig_singlet``
+Top edge                   y = 2,041.20     x = 987.84 to 1,507.68      Metal4   22    ``ref_clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
+                                                                                       ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+                                                                                       ``scan_out[7:0]``
+=========================  ===============  ==========================  =======  ====  ==============================================
 
-Supplies and routing layers
----------------------------
+The pulse links, ``pl_sync``, ``fe_smp_clk`` and the ring meet the front-end in the notch. The
+readout link and ``rdo_fwd_clk`` go across the die to the serializer, and the triggers and
+``trig_clk`` to the trigger pads.
 
-``VDD`` and ``VSS`` are the block's TopMetal1 straps. They are 2.2 um wide and run upright over the
-whole L, one VDD and one VSS strap in every 40 um, with VDD first at 20 um from the core's left
-edge and VSS 20 um to its right. The chip joins them from its TopMetal2 grid through TopVia2 wherever
-its straps cross them.
+Supplies
+--------
 
-Inside the block, signals route on Metal1 to Metal5, and the grid uses Metal1, Metal5 and TopMetal1.
-Nothing of the block lies on TopMetal2, which belongs to the chip. The chip may route over the L on
-TopMetal2 only, and keeps there the kit's spacing of 5 um between TopMetal2 lines wider than 5 um
-that run side by side for more than 50 um.
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, which are its only supply pins. They are 2.2 um
+wide and run upright, one VDD and one VSS strap in every 40 um, with VDD centred 20 um from the
+core's left edge (x = 34.88 um) and VSS 20 um to its right. Over the upper arm of the L they start
+at y = 1,022.24 um and right of the notch at y = 14.90 um, and they end near the core's top edge at
+y = 2,026.3 um. The abstract holds 65 VDD and 64 VSS shapes, among them a short VDD strap at
+x = 1,060.74 to 1,062.94 um that ends at y = 843.57 um beside the standing queues. The chip joins
+the straps from its TopMetal2 grid through TopVia2 wherever its straps cross them.
+
+Inside the block, signals route on Metal2 to Metal5 with Metal1 for the cell pins, and the grid uses
+Metal1, Metal5 and TopMetal1.
 
 IR drop
 -------
 
-The block is held to a static drop of 3% per rail, 32 mV at 1.08 V, counted from its TopMetal1
-straps. In the chip the drop of the chip's grid down to the straps adds to the block's own, so the
-chip's grid must keep its share within what its own limit leaves after the block's 3%. The floorplan
-estimate gives about 0.6% in the block when each strap is fed only at its ends and about 0.2% when the
-straps are fed along their length, so we ask the chip to join every strap at each TopMetal2 crossing.
-Sign-off measures the block's drop from the workload.
+The block's share of the chip's static IR-drop budget is 3% a rail, 32 mV at 1.08 V, counted from its
+TopMetal1 straps. The drop of the chip's grid down to the straps adds to the block's own, so the
+chip's grid must keep within what the chip's limit leaves after the block's share.
+
+- Sign-off measured 0.040% on the workload (about 0.4 mV), with the TopMetal1 pins as the supply, in
+  run R05. The record of R06 gives no drop figure.
+- The floorplan estimate is 0.6% when each strap is fed only at its ends and 0.2% when the straps are
+  fed along their length, so we ask the chip to join every strap at each TopMetal2 crossing.
+
+TopMetal2
+---------
+
+Nothing of the block lies on TopMetal2 or TopVia2, which the project's TopMetal2 check confirmed on
+the GDS of run R06. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
+
+The chip's own TopMetal2 lines over the block must keep the kit's TM2.bR spacing: 5 um between two
+TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
+in power straps and rings too. The block's checks skip that rule, because the block draws
+nothing on TopMetal2, so the chip's DRC must check it over the block.
 
 Clocks
 ------
 
 The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the ring. The block
-builds the sample and readout clocks and drives three forwarded clocks out. The insertion delays are
-counted from the block's ``ref_clk`` pin at the slow corner.
+builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
+from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
+target. The measured means are those of the project's clock check on the routed layout of run R06.
 
-===============  =====  =====  ==================================================  =====================
-Port             Dir    MHz    Insertion target                                    Receiver
-===============  =====  =====  ==================================================  =====================
-``ref_clk``      in     120    2.7 ns to the registers                             block
-``fe_smp_clk``   out    60     3.2 ns to the pin                                   channel front-end
-``trig_clk``     out    60     3.2 ns to the pin                                   trigger pads
-``rdo_fwd_clk``  out    30     3.2 ns to the pin                                   readout serializer
-``cfg_clk``      in     20     none, asynchronous to ``ref_clk``                   block
-===============  =====  =====  ==================================================  =====================
+===============  ========  =====  ==================  ======================  ===================
+Clock            Port      MHz    Insertion target    Measured mean (R06)     Receiver
+===============  ========  =====  ==================  ======================  ===================
+``ref_clk``      in        120    2.7 ns, registers   2.85 ns (2.76 to 2.92)  block
+``smp_clk``      internal  60     3.2 ns, registers   3.11 ns                 ingest, triggers
+``rdo_clk``      internal  30     3.2 ns, registers   3.11 ns                 readout side
+``fe_smp_clk``   out       60     3.2 ns, pin         3.27 ns                 channel front-end
+``trig_clk``     out       60     3.2 ns, pin         3.25 ns                 trigger pads
+``rdo_fwd_clk``  out       30     3.2 ns, pin         3.28 ns                 readout serializer
+``cfg_clk``      in        20     none, asynchronous  not judged              ring
+===============  ========  =====  ==================  ======================  ===================
 
-On the routed layout ``fe_smp_clk`` reaches its pin 3.00 to 3.35 ns after ``ref_clk`` at the slow
-corner and 1.27 to 1.42 ns at the fast corner. The front-end builds its own tree from the block's
-``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so the
-front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
-The back-end flow notes give the measured insertion of the other clocks.
+The reference tree lands late and the divided trees early on purpose, so that registers that
+exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R06 the
+skew was at most 0.16 ns within a domain, and 0.39 ns at the slow corner and 0.14 ns at the fast
+corner between exchanging registers. Sign-off's own mean arrivals at the registers in R06 were 2.82,
+3.09 and 3.09 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``.
+
+On the routed layout of R06 ``fe_smp_clk`` reaches its pin 2.97 to 3.32 ns after ``ref_clk`` at the
+slow corner and 1.25 to 1.41 ns at the fast corner. The front-end builds its own tree from the
+block's ``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so
+the front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
 Front-end timing model
 ----------------------
@@ -130,55 +165,140 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- At the slow corner the worst setup is 1.68 ns and the latest clock to output 1.13 ns, which leaves
-  the front-end about 15 ns of the 16.67 ns period on each side, against its 7.5 ns budget.
+- On the layout of R06 the worst setup at the slow corner is 1.71 ns (``pl1``) and the latest clock
+  to output 0.93 ns (``pl0_ready``), which leaves the front-end about 15 ns of the 16.67 ns period on
+  each side, against its 7.5 ns budget.
 
 Resets
 ------
 
 Both resets are active low and asynchronous. Assertion acts at once and each domain releases through
-its own synchronizer, so the chip may release them at any time. The raw inputs are bounded to one
-reference period inside the block.
+its own synchronizer, so the chip may release them at any time and in either order. The raw inputs
+are bounded to one reference period inside the block.
 
-================================  ==================================================
-Reset                             Minimum low time
-================================  ==================================================
-``rst_n`` alone                   16 ``ref_clk`` cycles, with ``ref_clk`` running
-``cfg_rst_n`` alone               4 ``cfg_clk`` cycles (200 ns), with ``cfg_clk`` running
-Both together, as at power-up     200 ns, with both clocks running
-================================  ==================================================
+==============  ==========================  ==============================  =============================================
+Reset           Resets                      Minimum low time                Release inside the block
+==============  ==========================  ==============================  =============================================
+``rst_n``       core (ref, smp, rdo)        16 ``ref_clk`` cycles (133 ns)  ref 2 edges after the rise, smp and rdo at
+                                                                            their second edge after the dividers restart
+``cfg_rst_n``   ring                        4 ``cfg_clk`` cycles (200 ns)   2 or 3 ``cfg_clk`` edges after the rise
+both            whole block, at power-up    200 ns together                 as above
+==============  ==========================  ==============================  =============================================
 
-The clocks must run during reset, because the release is synchronized and the dividers stop only on
-reference edges. After ``rst_n`` the links stay not ready until the histogram has cleared, 520
-reference cycles after release, and ``pl_sync`` marks the restart of the time base for the front-end.
+Each clock must run while its reset is low, because the release is synchronized and the dividers
+stop only on reference edges. What each reset does alone is in the specification (Resets).
+
+At power-up:
+
+1. Hold ``test_mode`` and ``scan_en`` at 0 and both resets low.
+2. Start ``ref_clk`` and ``cfg_clk`` and keep both resets low together for at least 200 ns.
+3. Release the resets. The forwarded clocks start with aligned rising edges, ``pl_sync`` marks the
+   restart of the time base for the front-end, and the links stay not ready until the histogram has
+   cleared, 520 reference cycles after release.
+4. The ring takes its first shift at the third or fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises,
+   and refuses loads until it shows ``core_ready`` and the core's reload has finished.
+5. Load the configuration and write the geometry word of every channel in use. Neither reset clears
+   the geometry SRAM, so its content is unknown after power-up.
 
 Configuration ring
 ------------------
 
-The ring passes through the front-end and the block. The block's element is a 380-bit frame between
-``ring_in`` and ``ring_out``, clocked by ``cfg_clk`` at 20 MHz and sampled on its rising edge. The
+The ring passes through the front-end and the block, and the block's ring ports face the front-end
+on the notch's top inner edge. The block's element is one 380-bit shift register, the frame, clocked
+by ``cfg_clk`` at 20 MHz and sampled on its rising edge. ``ring_in`` enters frame bit 379 and
+``ring_out`` is frame bit 0 from a flop, so the element adds 380 ``cfg_clk`` cycles to the ring and
+frames travel least significant bit first.
+
+===============  ============================================  =====================
+Frame bits       Contents                                      On ``ring_load``
+===============  ============================================  =====================
+0 to 123         configuration, ``config_t`` packed            applied
+124 to 195       geometry command, address and data            starts the access
+196 to 371       eleven status counters of 16 bits             ignored
+372 to 379       flags                                         ignored
+===============  ============================================  =====================
+
+``ring_capture`` fills the frame with the status image, which ``ring_out`` shows from bit 0 at the
+next edges. The fields and their reset values are in the interface note (Configuration ring). The
 ring ports have 20 ns input and output budgets against the mean arrival of ``cfg_clk`` at the ring's
-registers. After ``cfg_rst_n`` rises the first shift is taken at the third or fourth ``cfg_clk``
-edge, and loads are refused until the core is ready.
+registers.
 
 Scan
 ----
 
-Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. With ``test_mode`` and ``scan_en``
-at 1 every flop runs on ``ref_clk`` at 25 MHz, the dividers and reset synchronizers are bypassed, the
-forwarded clocks carry ``ref_clk`` and every SRAM is disabled. ``test_mode`` is static in functional
-operation and must not change while either reset is released.
+Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location with one
+clock domain a chain, so no chain holds a lockup latch. The lengths below are those of the flow's
+chain record of the current layout (``scan_chains.txt`` in the layout folder), which also gives the
+order of the flops. In R06 the scan shift simulation passed on all eight chains at their recorded
+lengths.
 
-======  =============  ======
-Chain   Domain         Flops
-======  =============  ======
-0 to 4  ``ref_clk``    1,680 or 1,681
-5       ``rdo_clk``    896
-6       ring clock     850
-7       ``smp_clk``    348
-======  =============  ======
+======  ====================  ======
+Chain   Domain                Flops
+======  ====================  ======
+0       ``ref_clk``           1,680
+1       ``ref_clk``           1,680
+2       ``ref_clk``           1,681
+3       ``ref_clk``           1,680
+4       ``ref_clk``           1,681
+5       ``rdo_clk``           896
+6       ring clock            850
+7       ``smp_clk``           348
+all                           10,496
+======  ====================  ======
 
-The tester and its pads may take 16 ns of each 40 ns shift cycle on each side of the block, against
-the mean arrival of ``ref_clk`` at the registers, and change the inputs no sooner than 1 ns after the
-reference edge at the block's pin. A full load of the longest chain takes 1,681 cycles, or 67.2 us.
-The chain order is written to ``scan_chains.txt`` in the layout folder.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
+
+1. With both resets low, set ``test_mode`` to 1. Every clock mux then selects ``ref_clk``, the dividers
+   and the reset synchronizers are bypassed, and the forwarded clocks carry ``ref_clk``.
+2. Release ``rst_n`` and ``cfg_rst_n`` and hold them high throughout, because in test mode each reset
+   reaches its flops directly.
+3. Set ``scan_en`` to 1. Every scan flop takes its scan input, and every SRAM is disabled.
+4. Clock ``ref_clk`` at 25 MHz. The tester and its pads may take 16 ns of each 40 ns cycle on each
+   side of the block, against the mean arrival of ``ref_clk`` at the registers, and change the inputs
+   no sooner than 1 ns after the reference edge at the block's pin. A full load of the longest chain
+   takes 1,681 cycles, or 67.2 us.
+5. To leave test mode, assert both resets, set ``scan_en`` and ``test_mode`` to 0, and follow the
+   power-up order under Resets.
+
+While shifting, the front-end, the trigger pads and the serializer see 25 MHz on the forwarded
+clocks, and the link, trigger, readout and ring ports have no function. The constraints time the
+shift alone, with ``scan_en`` held at 1, where R06 left +15.28 ns of setup and +0.090 ns of hold
+(fast corner). A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
+patterns have been generated or simulated.
+
+Needs from the front-end
+------------------------
+
+=============================================================  ===================================================
+Need                                                           Given in
+=============================================================  ===================================================
+Link signals launched and sampled on ``fe_smp_clk`` within     Tugela-FB interface, Ports and Pulse links; Front-end
+7.5 ns of its pin on each side                                 timing model
+A clock tree from the ``fe_smp_clk`` pin that matches its      Clocks above
+insertion
+Timestamps restarted on ``pl_sync``, and no sample sent that   Tugela-FB interface, Time base
+was captured before it
+The channel numbering of this build, 32 channels, 8 a link     Tugela-FB interface, Channel groups
+The hit spacing and the timestamp order on each link, which    Tugela-FB interface, Hit spacing; specification,
+bound the accumulator's delay line (48 cycles in this build)   Accumulator delay line
+Prompt charge never above total, beam-gate flag set at the     specification, Pulse record
+pulse's sample
+A front-end latency that the arrival allowance D covers        specification, Histogram and window sums
+=============================================================  ===================================================
+
+Known limits
+------------
+
+- This build serves 32 of the front-end's 48 channels (Tugela-FB interface, Channel groups).
+- The block has 48,876 cells after synthesis (run R06), the planned size at ``CHANNELS`` = 32
+  (specification, Sizing parameter), within the locked ceiling of 62,000.
+- In R06 the locked limits listed no clock named ``rdo_fwd_clk``, so sign-off held its period and
+  uncertainty to no limit. The constraints give it those of ``rdo_clk``, and the limits now list it.
+- An RTL simulation from a random start state lets the sample and readout domains run unreset
+  between the two power-up resets of the testbench, and one readout assertion can fire there. The
+  gate-level runs of sign-off pass. A reset net that starts low in a random start state never falls,
+  so the testbench releases a first reset, runs the clocks for 48 reference cycles and then asserts
+  the reset that its checks follow. A chip testbench that starts from random states needs the same.
+- Three mutants in the readout domain's reset release survive the testbench (Verification).
+- The kit's extra DRC rules were not run, and the TopMetal2 spacing rule has nothing to measure in
+  the block (see TopMetal2).
