@@ -35,7 +35,7 @@ Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-d
    * - Configuration ring
      - frame, flags, load, capture, geometry access, crossings
    * - Integration notes
-     - hand-off views, outline and notch, supplies, clocks, resets, scan and routing layers for chip integration
+     - hand-off views, outline and pins, supplies and IR-drop share, TopMetal2, clocks, resets, ring, scan, the front-end's needs and the known limits
    * - Front-end timing model
      - setup, hold and clock-to-output of the pulse links against the exported sample clock (generated)
    * - Crossing report
