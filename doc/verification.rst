@@ -90,6 +90,10 @@ seen to fail once on the bad input given in its section, and the command there r
      - ``scripts/utilization_report.tcl``
      - layout after the scan swap and final layout
      - the starting utilization lies within 2 points of 52%
+   * - ``path_report``
+     - ``scripts/path_report.tcl``
+     - final layout with extracted parasitics, both corners
+     - it finds the worst setup paths of ``ref_clk`` at the slow corner and the worst hold paths at the fast corner
 
 The checks share these make variables. Paths are relative to the repository.
 
@@ -298,3 +302,17 @@ that band, so giving it as the starting layout shows the check failing:
 .. code-block:: sh
 
    make utilization_report START_DEF=build/pnr/5_place.def
+
+Worst paths
+^^^^^^^^^^^
+
+``path_report`` lists the five worst setup paths of the ``ref_clk`` group at the slow corner and the five worst
+hold paths over every clock's group at the fast corner, from the final layout with the parasitics of the sign-off
+run. Each line gives the start and end pins, the clocks, the slack, the arrival at the start pin (clock insertion
+and clock to output), the data delay, the required time, the number of cell stages and of buffers among them, and
+the largest stage. Recovery and removal lie in the asynchronous group, which sign-off's own timing reports cover.
+The run records quote these lines. A missing parasitics file or a corner with no path fails:
+
+.. code-block:: sh
+
+   make path_report SPEF_FAST=build/none.spef

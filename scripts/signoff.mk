@@ -22,7 +22,7 @@ CROSSING_REPORT ?= doc/crossing_report.rst
 CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sdc
 RESET_CHECK_CASE ?=
 
-SIGNOFF_CHECKS = scan_shift reset_check clock_report crossing_report clock_slew topmetal2_check utilization_report
+SIGNOFF_CHECKS = scan_shift reset_check clock_report crossing_report clock_slew topmetal2_check utilization_report path_report
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast
 
@@ -153,3 +153,19 @@ utilization_report:
 	grep -h -E '^(stage|start|final|UTILIZATION)' $(CHECK_DIR)/utilization_start.log $(CHECK_DIR)/utilization_final.log; \
 	grep -q '^UTILIZATION PASS' $(CHECK_DIR)/utilization_start.log \
 	  && grep -q '^UTILIZATION REPORTED' $(CHECK_DIR)/utilization_final.log
+
+# WORST PATHS
+# The run record lists the worst setup paths of ref_clk at the slow corner and the worst hold paths at the
+# fast corner, from the final layout with the parasitics of the sign-off run.
+PATH_COUNT ?= 5
+
+path_report:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(FLOW_SDC) PATH_COUNT=$(PATH_COUNT) \
+	    $(OPENROAD) -no_init -exit scripts/path_report.tcl > $(CHECK_DIR)/paths_$$corner.log 2>&1; \
+	  sed -n '/^worst/,/^PATH REPORT/p' $(CHECK_DIR)/paths_$$corner.log | grep -v '^PATH REPORT'; \
+	  grep -qx 'PATH REPORT DONE' $(CHECK_DIR)/paths_$$corner.log \
+	    || { grep -h 'FAIL\|Error' $(CHECK_DIR)/paths_$$corner.log; echo "PATH REPORT FAIL: $$corner corner"; exit 1; }; \
+	done
