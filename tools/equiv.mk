@@ -49,3 +49,14 @@ $(EQUIV_LAYOUT_DIR)/equiv.stamp: $$(EQUIV_LAYOUT_NETLIST) $(EQUIV_SYNTH_DIR)/equ
 equiv-layout: $(EQUIV_LAYOUT_DIR)/equiv.stamp
 
 .PHONY: equiv equiv-layout
+
+# FINAL NETLIST AGAINST THE SYNTHESIZED NETLIST
+# The netlist of the hand-off views goes through the same check in a folder of its own, so the placed
+# netlist of continuous integration and the final one keep their own stamps.
+EQUIV_FINAL_NETLIST ?= $(LAYOUT_DIR)/views/tugela_fb.v
+EQUIV_FINAL_DIR ?= $(SYNTH_DIR)/equiv_final
+
+equiv-final:
+	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_LAYOUT_DIR=$(EQUIV_FINAL_DIR)
+
+.PHONY: equiv-final
