@@ -7,16 +7,18 @@ and a final timing ECO, and then writes the GDS and the hand-off views. Each sta
 the stages from the one that changed. The make rules in ``flow/backend.mk`` use the same content
 stamps as the front half.
 
-=============  ==================  ===========================================================
-Stage          Script              Work
-=============  ==================  ===========================================================
-``6_cts``      ``cts.tcl``         clock generator, trees, root delays, timing repair
-``7_route``    ``route.tcl``       global route, repair on global routes, antennas, detailed route
-``8_finish``   ``finish.tcl``      fill, final checks, extraction, final netlist and SPEF
-``9_eco``      ``eco.tcl``         setup and hold repair on extracted wires, local reroute
-``views``      ``finish.tcl``      Liberty views at the slow and fast corners, abstract, copies
-``gds``        ``gds.py``          KLayout stream of the last DEF with the kit's cell layouts
-=============  ==================  ===========================================================
+=============  ======================  ===========================================================
+Stage          Script                  Work
+=============  ======================  ===========================================================
+``6_cts``      ``cts.tcl``             clock generator, trees, root delays, timing repair
+``7_route``    ``route.tcl``           global route, repair on global routes, antennas, detailed route
+``8_finish``   ``finish.tcl``          fill, final checks, extraction, final netlist and SPEF
+``9_eco``      ``eco.tcl``             setup and hold repair on extracted wires, local reroute
+``views``      ``corner_spef.tcl``,    parasitics of each corner, Liberty views at the slow and
+               ``views.tcl``,          fast corners, abstract, netlist, constraints of both modes
+               ``mode_sdc.tcl``
+``gds``        ``gds.py``              KLayout stream of the last DEF with the kit's cell layouts
+=============  ======================  ===========================================================
 
 Options that only the router takes are kept in hook files under ``tools/hooks``, which the scripts
 source through the variables ``CTS_TREE_HOOK``, ``ROUTE_ARGS_HOOK`` and ``FINISH_CHECK_HOOK``.
@@ -109,10 +111,25 @@ stage checks placement, antennas, the power grid, shapes on TopMetal2 and, throu
 router's own check and a trace of the wiring. It writes the database and DEF before extraction,
 which drops the router's patches, then the netlist without fill cells and the SPEF.
 
-The hand-off views come from the last stage. Each Liberty view is written in a session that has only
-its own corner loaded, from the final constraints without the driving cells, because with both
+The hand-off views come from the last stage, and ``make handoff`` builds them with the GDS and the
+front-end model. Each corner gets its own SPEF, because one file from the nominal rules is only an
+estimate at either corner. The platform's extraction rules hold a single nominal model, and the kit
+gives corner rules only in another extractor's form, so OpenROAD extracts the last DEF with the
+nominal rules and scales the capacitance, to ground and between nets, by 1.12 for the slow corner
+(maximum RC) and by 0.88 for the fast one (minimum RC), keeping the resistance. These are the factors
+that sign-off applies to its own extraction, and the two files match its parasitics net for net.
+
+Each Liberty view is then written by the router in a session that has only its own corner loaded,
+with that corner's SPEF and the final constraints without the driving cells, because with both
 corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The
-abstract, netlist, SPEF and constraints are copied beside them.
+abstract and the netlist are written in the slow session. The abstract obstructs each layer with the
+block's own shapes, since a full cover of every occupied layer would also close TopMetal2 over the L.
+
+The constraints of the functional and the shift mode are read by OpenROAD on the last DEF with both
+corners' parasitics and the clocks propagated, after the clock tree as in sign-off, and written back
+with ``write_sdc``. The repository's constraints source the sign-off command's helper for the mean
+clock arrivals, and the written files hold the resulting reference pins and values, so they source
+nothing. The hand-off read-back in the verification notes reads every view back.
 
 The GDS is streamed by KLayout from the last DEF, with every LEF file named in full so that the vias
 do not depend on the folder of the DEF. The kit's layouts of the standard cells and SRAMs then replace
@@ -148,5 +165,6 @@ Stage     Setup (ns)  TNS (ns)  Hold (ns)  Markers  Area (um2)  Time (s)
 
 Area counts cells and macros. Global routing ended without overflow. Every path between the reference
 clock and a divided clock met setup and hold at both corners, the tightest being hold from the sample
-clock into the reference clock at the fast corner (0.19 ns). The extraction uses the platform's nominal
-rules for both corners, so these figures are estimates until sign-off extracts each corner.
+clock into the reference clock at the fast corner (0.19 ns). The extraction of the stages uses the
+platform's nominal rules for both corners, so these figures are estimates until sign-off extracts each
+corner. Only the hand-off views carry parasitics of each corner.

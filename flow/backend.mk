@@ -32,21 +32,44 @@ eco: finish
 	$(call run_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_finish.stamp $(FLOW_SDC) $(BACKEND_COMMON))
 
 # HAND-OFF VIEWS
-# Liberty views are written in one session a corner, from the last stage, with the abstract, netlist,
-# parasitics and constraints beside them. The stamp follows the same content hash as the stages.
+# OpenROAD extracts each corner from the last DEF. The router then writes the abstract, the netlist and the
+# Liberty view of each corner from the last stage, one session a corner, and OpenROAD writes the
+# constraints of each mode on the last DEF with both corners' parasitics. The stamp follows the same
+# content hash as the stages.
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEW_FILES = $(VIEWS_DIR)/tugela_fb.lef $(VIEWS_DIR)/tugela_fb.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tugela_fb_$(corner).lib $(VIEWS_DIR)/tugela_fb_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/tugela_fb_$(mode).sdc)
+
 views: $(FINAL_TARGET)
-	@hash=$$(cat $(FLOW_COMMON) flow/finish.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).stamp | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
-	if [ -f $(LAYOUT_DIR)/views/tugela_fb_fast.lib ] && [ "$$(cat $(LAYOUT_DIR)/views.stamp 2>/dev/null)" = "$$hash" ]; then \
+	@hash=$$(cat $(FLOW_COMMON) flow/corner_spef.tcl flow/views.tcl flow/mode_sdc.tcl $(FLOW_SDC_FILES) $(LAYOUT_DIR)/$(FINAL_STAGE).stamp \
+	  | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
+	if ls $(VIEW_FILES) > /dev/null 2>&1 && [ "$$(cat $(LAYOUT_DIR)/views.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "views: up to date"; \
 	else \
-	  rm -f $(LAYOUT_DIR)/views.stamp; \
-	  for corner in slow fast; do \
+	  rm -f $(LAYOUT_DIR)/views.stamp $(VIEW_FILES) $(VIEWS_DIR)/tugela_fb.sdc $(VIEWS_DIR)/tugela_fb.spef; \
+	  for corner in $(VIEW_CORNERS); do \
+	    echo "views: $$corner parasitics, log in $(LAYOUT_DIR)/views_$${corner}_spef.log"; \
+	    if ! VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) $(OPENROAD) -no_init -exit flow/corner_spef.tcl \
+	      > $(LAYOUT_DIR)/views_$${corner}_spef.log 2>&1 || [ ! -s $(VIEWS_DIR)/tugela_fb_$$corner.spef ]; then \
+	      tail -20 $(LAYOUT_DIR)/views_$${corner}_spef.log; exit 1; \
+	    fi; \
 	    echo "views: $$corner corner, log in $(LAYOUT_DIR)/views_$$corner.log"; \
-	    if ! VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/finish.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 \
-	      || [ ! -f $(LAYOUT_DIR)/views/tugela_fb_$$corner.lib ]; then \
+	    if ! VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 \
+	      || [ ! -f $(VIEWS_DIR)/tugela_fb_$$corner.lib ]; then \
 	      tail -20 $(LAYOUT_DIR)/views_$$corner.log; exit 1; \
 	    fi; \
 	  done; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode constraints, log in $(LAYOUT_DIR)/views_$$mode.log"; \
+	    if ! VIEW_MODE=$$mode VIEW_STAGE=$(FINAL_STAGE) $(OPENROAD) -no_init -exit flow/mode_sdc.tcl > $(LAYOUT_DIR)/views_$$mode.log 2>&1 \
+	      || [ ! -f $(VIEWS_DIR)/tugela_fb_$$mode.sdc ]; then \
+	      tail -20 $(LAYOUT_DIR)/views_$$mode.log; exit 1; \
+	    fi; \
+	  done; \
+	  ls $(VIEW_FILES) > /dev/null || exit 1; \
 	  echo $$hash > $(LAYOUT_DIR)/views.stamp; \
 	fi
 

@@ -3,43 +3,7 @@ source flow/checkpoint.tcl
 source flow/slack_report.tcl
 set_thread_count $thread_count
 
-set views_dir $results_dir/views
-file mkdir $views_dir
 set rc_rules $platform_dir/rcx_patterns.rules
-
-# HAND-OFF VIEWS
-# The views are written from the last stage of the flow, in one session a corner: with both corners loaded,
-# the fast Liberty view took the slow clock-to-output and hid hold misses at the top. The view's
-# constraints leave out the driving cells, which would otherwise count into every arc of the clock port.
-if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
-  set corner $::env(VIEW_CORNER)
-  set stage $::env(VIEW_STAGE)
-  define_corners $corner
-  foreach lib [set ${corner}_libs] {
-    read_liberty -corner $corner $lib
-  }
-  read_db $results_dir/$stage.odb
-
-  set handle [open $results_dir/$stage.sdc]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set handle [open $views_dir/${design_top}_view.sdc w]
-  puts $handle [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] "\n"]
-  close $handle
-  read_sdc $views_dir/${design_top}_view.sdc
-  source $rc_file
-  set_propagated_clock [all_clocks]
-  read_spef $results_dir/$stage.spef
-
-  write_timing_model -corner $corner -library_name ${design_top}_$corner $views_dir/${design_top}_$corner.lib
-  report_clock_latency -digits 3
-
-  write_abstract_lef $views_dir/$design_top.lef
-  file copy -force $results_dir/$stage.v $views_dir/$design_top.v
-  file copy -force $results_dir/$stage.spef $views_dir/$design_top.spef
-  file copy -force $results_dir/$stage.sdc $views_dir/$design_top.sdc
-  exit
-}
 
 source flow/libraries.tcl
 set ::clock_tree_built 1

@@ -1,12 +1,16 @@
 # FRONT-END MODEL
-# The timing model of the pulse links is measured on the last stage in one session a corner, like the
-# hand-off views, and a third session joins both corners into the table of doc/frontend_timing.rst.
+# The timing model of the pulse links is measured on the last stage with the parasitics of the hand-off
+# views, in one session a corner, and a third session joins both corners into the table of
+# doc/frontend_timing.rst. The table names the sign-off run in RUN_NAME, or else the commit.
 FRONTEND_TABLE ?= doc/frontend_timing.rst
+RUN_NAME ?=
+FRONTEND_RUN = $(if $(RUN_NAME),run $(RUN_NAME),the build of commit $(shell git rev-parse --short HEAD))
 
 .PHONY: frontend_model
 
-frontend_model: $(FINAL_TARGET)
-	@hash=$$(cat $(FLOW_COMMON) flow/frontend_model.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).stamp | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
+frontend_model: views
+	@hash=$$( { echo '$(FRONTEND_RUN)'; cat $(FLOW_COMMON) flow/frontend_model.tcl $(LAYOUT_DIR)/views.stamp; } \
+	  | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
 	if [ -f $(LAYOUT_DIR)/views/tugela_fb_frontend_fast.lib ] && [ -f $(FRONTEND_TABLE) ] \
 	  && [ "$$(cat $(LAYOUT_DIR)/frontend_model.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "frontend_model: up to date"; \
@@ -20,10 +24,10 @@ frontend_model: $(FINAL_TARGET)
 	      tail -20 $(LAYOUT_DIR)/frontend_$$corner.log; exit 1; \
 	    fi; \
 	  done; \
-	  if ! FRONTEND_CORNER= FRONTEND_TABLE=$(FRONTEND_TABLE) $(PNR) -exit flow/frontend_model.tcl \
+	  if ! FRONTEND_CORNER= FRONTEND_TABLE=$(FRONTEND_TABLE) FRONTEND_RUN='$(FRONTEND_RUN)' $(PNR) -exit flow/frontend_model.tcl \
 	    > $(LAYOUT_DIR)/frontend_table.log 2>&1; then \
 	    tail -20 $(LAYOUT_DIR)/frontend_table.log; exit 1; \
 	  fi; \
-	  grep -h -A12 "^group" $(LAYOUT_DIR)/frontend_slow.log $(LAYOUT_DIR)/frontend_fast.log; \
+	  grep -h -B3 -A12 "^group" $(LAYOUT_DIR)/frontend_slow.log $(LAYOUT_DIR)/frontend_fast.log; \
 	  echo $$hash > $(LAYOUT_DIR)/frontend_model.stamp; \
 	fi

@@ -8,6 +8,7 @@ set setup_uncertainty 0.5
 set hold_uncertainty 0.05
 set links {pl0 pl1 pl2 pl3}
 set outputs {pl0_ready pl1_ready pl2_ready pl3_ready pl_sync}
+set forwarded_clocks {fe_smp_clk trig_clk rdo_fwd_clk}
 
 # DOCUMENT TABLE
 # Without a corner the script only joins the rows that the two corner sessions wrote into the document.
@@ -55,8 +56,8 @@ if {![info exists ::env(FRONTEND_CORNER)] || $::env(FRONTEND_CORNER) eq ""} {
     }
     close $handle
   }
-  if {[llength $clock_rows] != 2 || [llength $input_rows] != 8 || [llength $output_rows] != 10} {
-    error "expected 2 clock, 8 input and 10 output rows in the corner figures"
+  if {[llength $clock_rows] != 6 || [llength $input_rows] != 8 || [llength $output_rows] != 10} {
+    error "expected 6 clock, 8 input and 10 output rows in the corner figures"
   }
 
   set handle [open $document w]
@@ -65,12 +66,14 @@ if {![info exists ::env(FRONTEND_CORNER)] || $::env(FRONTEND_CORNER) eq ""} {
   puts $handle "Front-end timing model\n======================\n"
   puts $handle "These are the figures of the Liberty views ``${model_name}_slow.lib`` and ``${model_name}_fast.lib``,"
   puts $handle "which describe the pulse links for the front-end relative to the rising edge of ``fe_smp_clk`` at"
-  puts $handle "the block's pin. They are measured on the routed layout with its extracted parasitics, with 5%"
-  puts $handle "variation derates and without clock uncertainty. Each figure is the worst over the ports of the"
-  puts $handle "group and over both data edges.\n"
+  puts $handle "the block's pin. They are measured on the routed layout with the parasitics of the hand-off views"
+  puts $handle "at each corner, with 5% variation derates and without clock uncertainty. Each figure is the worst"
+  puts $handle "over the ports of the group and over both data edges. The figures belong to $::env(FRONTEND_RUN).\n"
 
-  puts $handle "The insertion delay of ``fe_smp_clk`` counts from the ``ref_clk`` pin to the ``fe_smp_clk`` pin.\n"
-  write_table $handle {Corner {Insertion min (ns)} {Insertion max (ns)} {Period (ns)}} $clock_rows
+  puts $handle "The insertion delay of each forwarded clock counts from the ``ref_clk`` pin to the clock's own pin."
+  puts $handle "``fe_smp_clk`` serves the front-end, ``trig_clk`` the trigger pads and ``rdo_fwd_clk`` the readout"
+  puts $handle "serializer.\n"
+  write_table $handle {Clock Corner {Insertion min (ns)} {Insertion max (ns)} {Period (ns)}} [lsort -index 0 $clock_rows]
 
   puts $handle "For an input the window is the time after the clock edge at the pin by which the data must be"
   puts $handle "at the pin. The setup margin is the window less the budget of $budget ns and the constraints'"
@@ -102,7 +105,7 @@ if {![info exists ::env(FRONTEND_CORNER)] || $::env(FRONTEND_CORNER) eq ""} {
 set corner $::env(FRONTEND_CORNER)
 set stage $::env(FRONTEND_STAGE)
 set layout_file $results_dir/$stage.odb
-set spef_file $results_dir/$stage.spef
+set spef_file $views_dir/${design_top}_$corner.spef
 set stage_sdc $results_dir/$stage.sdc
 foreach file [list $layout_file $spef_file $stage_sdc] {
   if {![file exists $file]} {
@@ -146,8 +149,10 @@ foreach port [list ref_clk fe_smp_clk {*}$outputs] {
     error "port $port is missing"
   }
 }
-if {[llength [get_clocks -quiet fe_smp_clk]] != 1} {
-  error "no clock fe_smp_clk in $stage_sdc"
+foreach clock $forwarded_clocks {
+  if {[llength [get_ports -quiet $clock]] != 1 || [llength [get_clocks -quiet $clock]] != 1} {
+    error "no port or no clock $clock in $stage_sdc"
+  }
 }
 
 # Every net of the model must carry extracted parasitics, so a driver left unannotated stops the model.
@@ -162,7 +167,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 set model_drivers $link_inputs
-foreach port [list fe_smp_clk {*}$outputs] {
+foreach port [list {*}$forwarded_clocks {*}$outputs] {
   set port_net [get_nets -of_objects [get_ports $port]]
   lappend model_drivers [get_full_name [get_pins -of_objects $port_net -filter "direction == output"]]
 }
@@ -218,11 +223,16 @@ foreach port $outputs {
     dict set figures $port slew_$edge [get_property $object slew_max_$edge]
   }
 }
-set insertion_min [get_property [get_ports fe_smp_clk] arrival_min_rise]
-set insertion_max [get_property [get_ports fe_smp_clk] arrival_max_rise]
-if {$insertion_min eq {} || $insertion_max eq {}} {
-  error "no arrival of fe_smp_clk at its pin"
+set insertion [dict create]
+foreach clock $forwarded_clocks {
+  set early [get_property [get_ports $clock] arrival_min_rise]
+  set late [get_property [get_ports $clock] arrival_max_rise]
+  if {$early eq {} || $late eq {}} {
+    error "no arrival of $clock at its pin"
+  }
+  dict set insertion $clock [list $early $late [get_property [get_clocks $clock] period]]
 }
+lassign [dict get $insertion fe_smp_clk] insertion_min insertion_max
 
 # LIBERTY VIEW
 proc scalar {name value} {
@@ -341,7 +351,12 @@ proc worst {ports key combine} {
   return [tcl::mathfunc::$combine {*}$values]
 }
 
-set rows [list [format "clock %s %.3f %.3f %.3f" $corner $insertion_min $insertion_max $period]]
+set rows {}
+dict for {clock figures_of_clock} $insertion {
+  lassign $figures_of_clock early late clock_period
+  lappend rows [format "clock %s %s %.3f %.3f %.3f" $clock $corner $early $late $clock_period]
+  puts [format "%s insertion from ref_clk at the %s corner: %.3f to %.3f ns" $clock $corner $early $late]
+}
 puts [format "%-10s %-6s %9s %9s %9s %9s %9s" group corner setup hold min max window]
 foreach link $links {
   set ports [lsearch -all -inline -glob $link_inputs ${link}_*]
@@ -358,8 +373,6 @@ foreach port $outputs {
   lappend rows [format "output %s %s %.3f %.3f %.3f" $port $corner $earliest $latest $window]
   puts [format "%-10s %-6s %9s %9s %9.3f %9.3f %9.3f" $port $corner - - $earliest $latest $window]
 }
-puts [format "fe_smp_clk insertion from ref_clk at the %s corner: %.3f to %.3f ns, budget %.1f ns on each side" \
-  $corner $insertion_min $insertion_max $budget]
 
 set handle [open $views_dir/${model_name}_$corner.rows w]
 puts $handle [join $rows "\n"]
