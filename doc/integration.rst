@@ -9,30 +9,54 @@ top edge. These notes give what chip integration needs beyond the interface and 
 Hand-off views
 --------------
 
-Every view is built by make from the last stage of the layout flow, in ``build/pnr`` unless
-``LAYOUT_DIR`` names another folder.
+Every view is built by ``make handoff`` from the last stage of the layout flow (``9_eco``), in
+``build/pnr`` unless ``LAYOUT_DIR`` names another folder, and ``make handoff_check`` reads each one
+back with a tool. ``make signoff`` runs that read-back too.
 
-=====================  ============================================  ========================  =========================================
-View                   File                                          Target                    Contents
-=====================  ============================================  ========================  =========================================
-GDS                    ``tugela_fb.gds``                             ``make gds``              routed layout with the kit's cell and SRAM layouts
-LEF abstract           ``views/tugela_fb.lef``                       ``make views``            pins, supply straps and obstructions
-Liberty, slow          ``views/tugela_fb_slow.lib``                  ``make views``            1.08 V, 125 C, every port against ``ref_clk``
-Liberty, fast          ``views/tugela_fb_fast.lib``                  ``make views``            1.32 V, -40 C, every port against ``ref_clk``
-Netlist                ``views/tugela_fb.v``                         ``make views``            final netlist without fill cells
-Parasitics             ``views/tugela_fb.spef``                      ``make views``            extraction of the final layout
-SDC, functional        ``views/tugela_fb.sdc``                       ``make views``            constraints as the last stage wrote them
-SDC, both modes        ``constraints/tugela_fb_func.sdc``,           in the repository         functional and scan shift constraints
-                       ``constraints/tugela_fb_shift.sdc``
-Front-end model        ``views/tugela_fb_frontend_slow.lib``,        ``make frontend_model``   pulse links against ``fe_smp_clk`` at its pin
-                       ``views/tugela_fb_frontend_fast.lib``
-=====================  ============================================  ========================  =========================================
+.. list-table::
+   :header-rows: 1
 
-Each Liberty view is written in a session with only its own corner loaded, from constraints without
-the driving cells. The clock trees are inside the block, so the block's own views relate every port
-to ``ref_clk``. The SPEF comes from the platform's nominal extraction rules, so timing read with it at
-either corner is an estimate until sign-off extracts each corner. The repository's constraints source
-the sign-off command's SDC helper for the mean clock arrivals, while the written SDC holds the values.
+   * - View
+     - File
+     - Target
+     - Read back by
+   * - GDS
+     - ``tugela_fb.gds``
+     - ``make gds``
+     - KLayout, no shape of the block on TopMetal2 or TopVia2 (``topmetal2_check``)
+   * - LEF abstract
+     - ``views/tugela_fb.lef``
+     - ``make views``
+     - OpenROAD ``read_lef`` after the technology LEF, pins on their planned edges and layers, supply pins on TopMetal1, obstructions up to TopMetal1 (``handoff_lef``)
+   * - Liberty, slow and fast
+     - ``views/tugela_fb_slow.lib``, ``views/tugela_fb_fast.lib``
+     - ``make views``
+     - OpenSTA ``read_liberty``, arcs of every port, pulse links against the front-end model (``handoff_liberty``)
+   * - Netlist
+     - ``views/tugela_fb.v``
+     - ``make views``
+     - equivalence with the synthesized netlist, and through it with the RTL (``equiv-final``)
+   * - SPEF, slow and fast
+     - ``views/tugela_fb_slow.spef``, ``views/tugela_fb_fast.spef``
+     - ``make views``
+     - OpenROAD ``read_spef`` on the final layout, every loaded net annotated (``handoff_spef``)
+   * - SDC, functional and shift
+     - ``views/tugela_fb_func.sdc``, ``views/tugela_fb_shift.sdc``
+     - ``make views``
+     - OpenROAD ``read_sdc`` on the hand-off netlist in a fresh session, no error or warning and nothing sourced (``handoff_sdc``)
+   * - Front-end model
+     - ``views/tugela_fb_frontend_slow.lib``, ``views/tugela_fb_frontend_fast.lib``
+     - ``make frontend_model``
+     - OpenSTA ``read_liberty`` as it is written, and compared with the block's Liberty views (``handoff_liberty``)
+
+Each Liberty view is written in a session with only its own corner loaded, with
+that corner's SPEF and the constraints without the driving cells. The clock trees are inside the
+block, so the views relate every port to ``ref_clk`` or ``cfg_clk``, and the forwarded clocks are
+clock pins without arcs. Their insertion delays are given at both corners in the document Front-end
+timing model. The slow SPEF carries maximum and the fast SPEF minimum capacitance, the nominal
+extraction scaled by 1.12 and 0.88 as in sign-off, with the resistance kept. The repository's
+constraints source the sign-off command's SDC helper for the mean clock arrivals, while the written
+SDC files hold the resulting reference pins and values and source nothing.
 
 Outline and abstract
 --------------------

@@ -90,6 +90,10 @@ seen to fail once on the bad input given in its section, and the command there r
      - ``scripts/utilization_report.tcl``
      - layout after the scan swap and final layout
      - the starting utilization lies within 2 points of 52%
+   * - ``handoff_check``
+     - ``topmetal2_check`` and ``scripts/handoff_*.tcl``, ``equiv-final`` of ``tools/``
+     - every hand-off view in ``build/pnr/views``, the GDS and the final DEF
+     - each view reads back into its tool and has the properties listed under Hand-off read-back
 
 The checks share these make variables. Paths are relative to the repository.
 
@@ -276,7 +280,8 @@ constraints.
 TopMetal2 and utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-TopMetal2 belongs to the chip. ``topmetal2_check`` reads the final GDS with KLayout and counts the shapes of the
+TopMetal2 belongs to the chip. ``make signoff`` runs ``topmetal2_check`` through the hand-off read-back below.
+It reads the final GDS with KLayout and counts the shapes of the
 whole hierarchy on layer 134 in every datatype (TopMetal2) and on layer 133 (TopVia2). Any such shape fails. The
 layout must also hold TopMetal1 shapes (layer 126), which shows that the layer numbers match the stream.
 
@@ -298,3 +303,76 @@ that band, so giving it as the starting layout shows the check failing:
 .. code-block:: sh
 
    make utilization_report START_DEF=build/pnr/5_place.def
+
+Hand-off read-back
+^^^^^^^^^^^^^^^^^^
+
+``handoff_check`` reads every view that ``make handoff`` wrote back into a tool, runs each read-back even after
+one has failed, and fails if any did. Each read-back is a make target of its own, and its log is kept in
+``build/checks/handoff``. The make variables ``HANDOFF_LEF``, ``HANDOFF_LIB_SLOW``, ``HANDOFF_LIB_FAST``,
+``HANDOFF_SPEF_SLOW``, ``HANDOFF_SPEF_FAST``, ``HANDOFF_SDCS`` and ``HANDOFF_NETLIST`` name the files, by default
+those in ``build/pnr/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - read by
+     - passes when
+   * - ``topmetal2_check``
+     - KLayout, the merged GDS
+     - no shape lies on TopMetal2 or TopVia2
+   * - ``handoff_lef``
+     - OpenROAD ``read_lef`` after the technology LEF
+     - the macro has the outline of the final DEF and a pin for each of its ports, every signal pin lies on the
+       layer and the stretch of edge of the pin plan in ``flow/config.tcl``, the supply pins lie on TopMetal1 only,
+       Metal1 to TopMetal1 all carry obstructions and TopMetal2 is obstructed only over the notch
+   * - ``handoff_liberty``
+     - OpenSTA ``read_liberty``, each corner
+     - every port of the final DEF is a pin with its direction, the clock inputs and forwarded clocks are clock
+       pins, every other input has setup and hold against a clock pin and every output a clock-to-output arc,
+       and the pulse-link figures agree with the front-end model (below)
+   * - ``handoff_spef``
+     - OpenROAD ``read_spef`` on the final DEF, each corner
+     - every driver of a loaded net is annotated in full
+   * - ``handoff_sdc``
+     - OpenROAD ``read_sdc`` on the hand-off netlist, each mode
+     - no command of the file reads another file, nothing is sourced while it is read, it loads without a warning
+       or an error, and it defines a clock
+   * - ``equiv-final``
+     - the equivalence tool (``tools/``)
+     - the hand-off netlist is proved equal to the synthesized netlist, which is proved equal to the RTL
+
+The Liberty read-back takes the classes of ports from the written functional constraints. The ports that case
+analysis holds (``test_mode``, ``scan_en``) must have no arc. The resets, whose hold check the constraints cut
+with ``set_false_path -hold``, carry only their setup bound. The forwarded clocks are clock pins without arcs,
+because write_timing_model gives no arc to a generated clock on an output, so their insertion delays come from
+the front-end model.
+
+The block's view relates the pulse links to the ``ref_clk`` pin, and the front-end model relates them to the
+``fe_smp_clk`` pin, which the clock reaches between its earliest and latest insertion. A Liberty arc cannot hold
+the credit for the common part of the two clock paths, so the two agree only up to that credit. The check moves
+each figure of the view (setup and hold at no input slew, the early and late clock-to-output at the 10 fF load)
+by the earliest and by the latest insertion of the model and requires the model's figure to lie between the two,
+within 1 ps of rounding. On the current layout the model stood 0.017 to 0.278 ns above the lower bound at the
+slow corner and 0.008 to 0.118 ns at the fast corner, within insertion spreads of 0.360 and 0.157 ns.
+
+The bad inputs are written from the views by scripts in ``tests/cases``: an abstract with ``pl0_valid`` moved
+from the notch to the top edge, a slow Liberty view without the hold arc of ``rd_ready``, a slow SPEF without
+its first net (``cfg_clk``), and a netlist with one AND gate made an OR gate. ``tests/cases/sdc_sources.sdc``
+sources the sign-off helper. Each command below failed on its case.
+
+.. code-block:: sh
+
+   tests/cases/lef_pin_moved.sh build/pnr/views/tugela_fb.lef build/checks/pin_moved.lef
+   make handoff_lef HANDOFF_LEF=build/checks/pin_moved.lef
+   tests/cases/lib_arc_removed.sh build/pnr/views/tugela_fb_slow.lib build/checks/arc_removed.lib
+   make handoff_liberty HANDOFF_LIB_SLOW=build/checks/arc_removed.lib
+   tests/cases/spef_net_removed.sh build/pnr/views/tugela_fb_slow.spef build/checks/net_removed.spef
+   make handoff_spef HANDOFF_SPEF_SLOW=build/checks/net_removed.spef
+   make handoff_sdc HANDOFF_SDCS=tests/cases/sdc_sources.sdc
+   tests/cases/netlist_gate_swapped.sh build/pnr/views/tugela_fb.v build/checks/gate_swapped.v
+   make equiv-final EQUIV_FINAL_NETLIST=build/checks/gate_swapped.v EQUIV_FINAL_DIR=build/checks/equiv_fault
+
+On the layout of the current commit ``handoff_check`` passed in 54 s, the equivalence stamp being current. The
+final netlist's proof took 39 s with the check against the RTL run again.

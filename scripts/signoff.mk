@@ -22,9 +22,11 @@ CROSSING_REPORT ?= doc/crossing_report.rst
 CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sdc
 RESET_CHECK_CASE ?=
 
-SIGNOFF_CHECKS = scan_shift reset_check clock_report crossing_report clock_slew topmetal2_check utilization_report
+HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
+SIGNOFF_CHECKS = scan_shift reset_check clock_report crossing_report clock_slew utilization_report handoff_check
 
-.PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast
+.PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
+  topmetal2_check $(HANDOFF_CHECKS)
 
 # SIGN-OFF
 # Every check runs even when one before it fails, and the target fails if any did.
@@ -153,3 +155,71 @@ utilization_report:
 	grep -h -E '^(stage|start|final|UTILIZATION)' $(CHECK_DIR)/utilization_start.log $(CHECK_DIR)/utilization_final.log; \
 	grep -q '^UTILIZATION PASS' $(CHECK_DIR)/utilization_start.log \
 	  && grep -q '^UTILIZATION REPORTED' $(CHECK_DIR)/utilization_final.log
+
+# HAND-OFF READ-BACK
+# Each view of the hand-off is read back by a tool: the GDS by the TopMetal2 check above, the abstract by the
+# placer, the Liberty views and constraints by the timer, the parasitics onto the final layout and the
+# netlist by the equivalence check. Every read-back runs even when one before it fails.
+HANDOFF_DIR ?= $(LAYOUT_DIR)/views
+HANDOFF_LEF ?= $(HANDOFF_DIR)/tugela_fb.lef
+HANDOFF_LIB_SLOW ?= $(HANDOFF_DIR)/tugela_fb_slow.lib
+HANDOFF_LIB_FAST ?= $(HANDOFF_DIR)/tugela_fb_fast.lib
+HANDOFF_SPEF_SLOW ?= $(HANDOFF_DIR)/tugela_fb_slow.spef
+HANDOFF_SPEF_FAST ?= $(HANDOFF_DIR)/tugela_fb_fast.spef
+HANDOFF_SDCS ?= $(HANDOFF_DIR)/tugela_fb_func.sdc $(HANDOFF_DIR)/tugela_fb_shift.sdc
+HANDOFF_NETLIST ?= $(HANDOFF_DIR)/tugela_fb.v
+HANDOFF_LOGS = $(CHECK_DIR)/handoff
+
+handoff_check:
+	@failed=; \
+	for target in topmetal2_check $(HANDOFF_CHECKS) equiv-final; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target EQUIV_FINAL_NETLIST=$(HANDOFF_NETLIST) \
+	    || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECK PASS"
+
+handoff_lef:
+	@mkdir -p $(HANDOFF_LOGS)
+	@CHECK_LEF=$(HANDOFF_LEF) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -exit scripts/handoff_lef.tcl \
+	  > $(HANDOFF_LOGS)/lef.log 2>&1; \
+	sed -n '/^abstract read-back/,$$p' $(HANDOFF_LOGS)/lef.log; grep -q '^HANDOFF LEF FAIL' $(HANDOFF_LOGS)/lef.log && exit 1; \
+	grep -qx 'HANDOFF LEF PASS' $(HANDOFF_LOGS)/lef.log || { tail -5 $(HANDOFF_LOGS)/lef.log; echo "HANDOFF LEF FAIL: no result"; exit 1; }
+
+handoff_liberty:
+	@mkdir -p $(HANDOFF_LOGS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  lib=$(HANDOFF_LIB_SLOW); [ $$corner = fast ] && lib=$(HANDOFF_LIB_FAST); \
+	  log=$(HANDOFF_LOGS)/liberty_$$corner.log; \
+	  CHECK_LIB=$$lib CHECK_CORNER=$$corner CHECK_MODEL=$(HANDOFF_DIR)/tugela_fb_frontend_$$corner.lib \
+	    CHECK_SDC=$(firstword $(HANDOFF_SDCS)) CHECK_DEF=$(FINAL_DEF) \
+	    $(OPENROAD) -no_init -exit scripts/handoff_liberty.tcl > $$log 2>&1; \
+	  sed -n '/^Liberty read-back/,$$p' $$log; \
+	  grep -qx 'HANDOFF LIBERTY PASS' $$log || { grep -q '^HANDOFF LIBERTY FAIL' $$log || tail -5 $$log; failed=1; }; \
+	done; \
+	exit $$failed
+
+handoff_spef:
+	@mkdir -p $(HANDOFF_LOGS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  spef=$(HANDOFF_SPEF_SLOW); [ $$corner = fast ] && spef=$(HANDOFF_SPEF_FAST); \
+	  log=$(HANDOFF_LOGS)/spef_$$corner.log; \
+	  CHECK_SPEF=$$spef CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) \
+	    $(OPENROAD) -no_init -exit scripts/handoff_spef.tcl > $$log 2>&1; \
+	  sed -n '/^parasitics read-back/,$$p' $$log; \
+	  grep -qx 'HANDOFF SPEF PASS' $$log || { grep -q '^HANDOFF SPEF FAIL' $$log || tail -5 $$log; failed=1; }; \
+	done; \
+	exit $$failed
+
+handoff_sdc:
+	@mkdir -p $(HANDOFF_LOGS)
+	@failed=0; \
+	for sdc in $(HANDOFF_SDCS); do \
+	  log=$(HANDOFF_LOGS)/sdc_$$(basename $$sdc .sdc).log; \
+	  CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF_NETLIST) $(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $$log 2>&1; \
+	  sed -n '/^constraints read-back/,$$p' $$log; \
+	  grep -qx 'HANDOFF SDC PASS' $$log || { grep -q '^HANDOFF SDC FAIL' $$log || tail -5 $$log; failed=1; }; \
+	done; \
+	exit $$failed
