@@ -84,8 +84,9 @@ lives in `tools/`.
 |---|---|
 | `make ci` | sign-off of the sources and testbench, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
-| `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty at slow and fast corner, netlist, SPEF, SDC, the front-end timing model) in `build/pnr/` |
-| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, clock insertion and skew, crossing report, TopMetal2, utilization) |
+| `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty and SPEF at the slow and fast corners, netlist, SDC of both modes, the front-end timing model) in `build/pnr/` |
+| `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
+| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, clock insertion and skew, crossing report, utilization, and the hand-off read-back with TopMetal2 and the final netlist's equivalence) |
 | `make image` | the layout picture in `doc/` |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp with the hash of its inputs, so it runs
