@@ -289,7 +289,7 @@ layout must also hold TopMetal1 shapes (layer 126), which shows that the layer n
 
 .. code-block:: sh
 
-   CHECK_GDS=build/pnr/final.gds FAULT_GDS=build/checks/fault.gds $PYTHON_EXE tests/cases/topmetal2_fault.py
+   CHECK_GDS=build/pnr/tugela_fb.gds FAULT_GDS=build/checks/fault.gds $PYTHON_EXE tests/cases/topmetal2_fault.py
    make topmetal2_check FINAL_GDS=build/checks/fault.gds
 
 ``utilization_report`` divides the area of the cells and macros by the area of the L core, fill and decap cells
