@@ -113,11 +113,14 @@ which drops the router's patches, then the netlist without fill cells and the SP
 
 The hand-off views come from the last stage, and ``make handoff`` builds them with the GDS and the
 front-end model. Each corner gets its own SPEF, because one file from the nominal rules is only an
-estimate at either corner. The platform's extraction rules hold a single nominal model, and the kit
-gives corner rules only in another extractor's form, so OpenROAD extracts the last DEF with the
-nominal rules and scales the capacitance, to ground and between nets, by 1.12 for the slow corner
-(maximum RC) and by 0.88 for the fast one (minimum RC), keeping the resistance. These are the factors
-that sign-off applies to its own extraction, and the two files match its parasitics net for net.
+estimate at either corner. Both rule files of the platform (``rcx_patterns.rules``, which the stages
+use, and ``IHP_rcx_patterns.rules``, which sign-off reads) hold a single nominal model. The kit also
+ships minimum and maximum rules derived from another extractor, which its own flow configuration
+leaves unused. In the tables we compared they move capacitance by about 11% and resistance by about
+17%. We follow sign-off instead. OpenROAD extracts the last DEF with ``IHP_rcx_patterns.rules`` and
+scales the capacitance, to ground and between nets, by 1.12 for the slow corner (maximum RC) and by
+0.88 for the fast one (minimum RC), keeping the resistance. The total capacitance of every net then
+equals that of sign-off's own corner files within the rounding of the written values.
 
 Each Liberty view is then written by the router in a session that has only its own corner loaded,
 with that corner's SPEF and the final constraints without the driving cells, because with both
