@@ -134,6 +134,10 @@ with ``write_sdc``. The repository's constraints source the sign-off command's h
 clock arrivals, and the written files hold the resulting reference pins and values, so they source
 nothing. The hand-off read-back in the verification notes reads every view back.
 
+The front-end model is measured with the corner parasitics of the views. Its document names the run
+given in ``RUN_NAME`` (``make frontend_model RUN_NAME=R07``), or else the commit of the build, so it is
+written again whenever either changes.
+
 The GDS is streamed by KLayout from the last DEF, with every LEF file named in full so that the vias
 do not depend on the folder of the DEF. The kit's layouts of the standard cells and SRAMs then replace
 their LEF views. The script stops if a cell has no layout or if the block's own cell holds a shape on
