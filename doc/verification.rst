@@ -321,6 +321,7 @@ The run records quote these lines. A missing parasitics file or a corner with no
 .. code-block:: sh
 
    make path_report SPEF_FAST=build/none.spef
+
 Hand-off read-back
 ^^^^^^^^^^^^^^^^^^
 
