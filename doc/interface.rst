@@ -703,4 +703,6 @@ Resets
      - 200 ns, both clocks running
      - as at power-up, the core holds the reset configuration and the shadow is empty
 
+Until ``rst_n`` is first asserted the core's outputs and the exported clocks may take any value, and so may ``ring_out`` until ``cfg_rst_n`` is first asserted. The rows above hold from the eighth ``ref_clk`` edge of the first assertion of ``rst_n``, and for the ring from the assertion of ``cfg_rst_n`` (chapter Clocks and resets, section Before the first reset).
+
 No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset ends is not accepted either. The first link transfer comes after the histogram's clear, the first readout word after a record has been built, and the first ring shift at the third or fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises.

@@ -36,7 +36,7 @@ The eleven runs take about 15 s together in Verilator and also pass in the four-
 
 Weaknesses that we know of:
 
-- The divided clocks stop while ``rst_n`` is low. A simulation that starts from a random state with a reset net already low never sees that net fall, so a flop of the sample or readout domain keeps its start value until its clock runs again. Silicon resets on the level. The bench therefore runs the clocks with both resets high before it asserts them, and judges no output until the reset has acted.
+- The divided clocks stop while ``rst_n`` is low, and the simulator clears a flop only at a falling edge of its reset or at a clock edge while the reset is low. From a random start state in which the reference reset is already low, the first assertion of ``rst_n`` gives the sample and readout synchronizers neither, so they keep their start values, and a divided domain can be released an edge early or not reset at all when the clocks restart. Silicon clears them on the level (chapter Clocks and resets, section Before the first reset). Random start 7 showed it between the bench's first two resets, where the readout's stall assertion failed on the start value of ``rd_valid`` (run record R07). The bench's power-up therefore holds both resets low for 24 reference edges and then releases ``rst_n`` for 2 edges, which lets the reference reset rise and fall again before the dividers restart and so clears every divided synchronizer with an edge. After 24 more edges both resets are released for 48 edges, in which the divided domains are reset at their first clock edges as in silicon, and the reset that the checks follow then meets every reset net high. Outputs are judged from its eighth reference edge. ``make random_start`` repeats the case from eight random starts.
 - The model does not see geometry bubbles or the exact start of a clear that a load starts in traffic. Those phases compare records and counters exactly and triggers within 64 sample edges.
 - Not covered: a 16th pending trigger of one kind, saturation of the 32-bit and 42-bit sums, a ring reset during a geometry access or a status transfer, shift mode in the bench (the scan shift simulation below covers the chains), and the FIFO room when full while the readout runs.
 - The merge-disorder bound of the ingest chapter (a pulse with n records ahead of it on its link is taken within n + 1 ticks) does not hold when all four links are full. It was seen at 64 channels, where the short-W case then needed a larger D.
@@ -70,6 +70,10 @@ seen to fail once on the bad input given in its section, and the command there r
      - ``tests/reset_check_tb.sv``
      - RTL, kit cell and SRAM models
      - no control output is unknown after both resets of minimum length
+   * - ``random_start``
+     - ``tb/tugela_fb_tb.sv``, ``tb/tugela_model.sv``
+     - RTL, kit cell and SRAM models, random start states 1 to 8
+     - the core resets run passes from every start, with no failed assertion
    * - ``clock_report``
      - ``scripts/clock_report.tcl``
      - clock tree layout and final layout, slow and fast corners
@@ -175,6 +179,24 @@ reset ``ring_out`` does.
 
    make reset_check RESET_CHECK_CASE=tests/cases/reset_without_core_reset.args
    make reset_check RESET_CHECK_CASE=tests/cases/reset_without_ring_reset.args
+
+Random-start run
+^^^^^^^^^^^^^^^^
+
+``random_start`` runs the testbench's core resets run (``+test=core_resets +seed=8``) in the simulator with the
+block started from a random state, once for each start in ``RANDOM_START_STARTS`` (1 to 8), with the models of
+the reset check. The bench is four-state and the block two-state, so every flop of the block starts at 0 or 1.
+A start fails when the simulator exits non-zero, which a failed assertion of the RTL or the bench causes, or when
+the log lacks ``BENCH PASS``. The simulator's command line is the make variable ``RANDOM_START_SIM``, which
+``tools/`` sets and which takes the start number. The eight starts take about 70 s.
+
+The bad input is ``tests/cases/random_start_judge_first_reset.args``, which judges the outputs from the eighth to the
+24th edge of the bench's first reset, before the simulator has seen that reset act in the divided domains. Starts 6, 7
+and 8 then fail with a trigger high in reset.
+
+.. code-block:: sh
+
+   make random_start RANDOM_START_CASE=tests/cases/random_start_judge_first_reset.args
 
 Clock measurement
 ^^^^^^^^^^^^^^^^^

@@ -22,7 +22,7 @@ CROSSING_REPORT ?= doc/crossing_report.rst
 CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sdc
 RESET_CHECK_CASE ?=
 
-SIGNOFF_CHECKS = scan_shift reset_check clock_report crossing_report clock_slew topmetal2_check utilization_report
+SIGNOFF_CHECKS = scan_shift reset_check random_start clock_report crossing_report clock_slew topmetal2_check utilization_report
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast
 
@@ -69,6 +69,34 @@ reset_check:
 	sed -n '/^unknown samples/,/RESET CHECK/p' $(CHECK_DIR)/reset/reset_check.log; \
 	[ $$status -eq 0 ] && grep -qx 'RESET CHECK PASS' $(CHECK_DIR)/reset/reset_check.log \
 	  || { echo "RESET CHECK FAIL: exit $$status, see $(CHECK_DIR)/reset/reset_check.log"; exit 1; }
+
+# RANDOM-START RUN
+# The bench from random start states of the block in the four-state simulator. The simulator's command line
+# comes from tools/ as RANDOM_START_SIM, called with the start number and followed by the top and the sources.
+RANDOM_START_STARTS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_TEST ?= +test=core_resets +seed=8
+RANDOM_START_CASE ?=
+
+random_start:
+	@mkdir -p $(CHECK_DIR)/random_start
+	@[ -n "$(call RANDOM_START_SIM,1)" ] || { echo "RANDOM START FAIL: RANDOM_START_SIM is not set"; exit 1; }
+	@failed=; \
+	for start in $(RANDOM_START_STARTS); do \
+	  log=$(CHECK_DIR)/random_start/start_$$start.log; \
+	  status=0; \
+	  $(call RANDOM_START_SIM,$$start) tugela_fb_tb rtl/tugela_pkg.sv rtl/tugela_fb.sv -y rtl +libext+.sv \
+	    $(addprefix -v ,$(RESET_CHECK_MODELS)) tb/tugela_model.sv tb/tugela_fb_tb.sv $(RANDOM_START_TEST) \
+	    $(if $(RANDOM_START_CASE),$$(cat $(RANDOM_START_CASE))) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log; then \
+	    echo "random start $$start: pass"; \
+	  else \
+	    echo "random start $$start: FAIL, exit $$status, see $$log"; \
+	    grep -m 4 -E '^(ERROR|BENCH FAIL)' $$log; \
+	    failed="$$failed $$start"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "RANDOM START FAIL: starts$$failed"; exit 1; }; \
+	echo "RANDOM START PASS"
 
 # CLOCK MEASUREMENT
 # After the tree with estimated parasitics, and on the final layout with the extracted ones.

@@ -1889,14 +1889,26 @@ module tugela_fb_tb;
       end
     end
     note($sformatf("tests %s, seed %0d, reference period %0.3f ns", test_list, seed, period_ns));
-    // A first reset falls just after time zero, so that every asynchronous reset of a known or unknown start
-    // sees an edge. From a random start the divided domains may still miss it, because their clocks stop in
-    // reset and their reset nets may already be low. The clocks then run, and a second reset, the one that
-    // the checks follow, finds every reset net high and gives each a falling edge.
+    // A first reset falls just after time zero, so that rst_n and cfg_rst_n give every synchronizer an edge.
+    // The simulator clears a flop only at an edge, so from a random start the divided domains can still miss
+    // this reset, because their clocks stop in reset and the reference reset may already be low. A release of
+    // two reference edges lets the reference reset rise and fall again before the dividers restart, and that
+    // fall clears every divided synchronizer. After a full release, in which the divided domains are reset at
+    // their first clock edges, the reset that the checks follow finds every reset net high.
     #1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     clocks_started = 1'b1;
+    // +judge_first_reset judges the outputs in this reset, which the simulator may not have seen act.
+    repeat (8) @(posedge ref_clk);
+    monitors_on = $test$plusargs("judge_first_reset");
+    repeat (16) @(posedge ref_clk);
+    monitors_on = 1'b0;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    repeat (2) @(posedge ref_clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
     repeat (24) @(posedge ref_clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1905,8 +1917,8 @@ module tugela_fb_tb;
     cfg_rst_n = 1'b0;
 
     // POWER-UP
-    // Both resets together for longer than either minimum. Outputs are judged only once the reset has acted,
-    // since a random start state may drive anything before.
+    // Both resets together for longer than either minimum. Outputs are judged from the eighth reference edge,
+    // when the clocking chapter's rule for the first reset holds in the simulator too.
     repeat (8) @(posedge ref_clk);
     monitors_on = 1'b1;
     width_check = 1'b1;

@@ -152,6 +152,15 @@ Minimum lengths
 
 At power-up both resets are applied together for at least the longer of the two lengths, with both clocks running.
 
+Before the first reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+From power-up until ``rst_n`` is first asserted, every flop of the core, the divider and ``run`` included, holds an arbitrary value. Every core output may then take any value, and the exported clocks may run at either rate or stand still. The same holds for ``ring_out`` until ``cfg_rst_n`` is first asserted.
+
+The first assertion acts in every core domain at once, whatever the start state, because each ``reset_sync`` clears on the level of its input and the sample and readout synchronizers take ``ref_rst_n``, which is low while ``rst_n`` is low. This needs no edge of the divided clocks. ``run`` is 0 within 3 reference edges, and from any of its four states the divider is at 0 within 2 more, so the divided clocks are low well before the seventh edge of section Minimum lengths. From the eighth reference edge of the first assertion the outputs are those of a core in reset, and from then on they follow the rules of this chapter and of the interface chapter. The ring's outputs follow their rules from the assertion of ``cfg_rst_n``.
+
+A simulator clears a flop only at a falling edge of its reset or at an edge of its clock while the reset is low, so in simulation the first reset has acted in a domain only once one of these has happened there. A simulation from a random start state in which ``ref_rst_n`` starts low sees no such edge in the sample and readout domains during the first assertion of ``rst_n``, since their clocks are stopped. Their synchronizers keep their start values, and a domain may then be released early, or not reset at all, when the clocks restart. A testbench therefore applies the rule above from the first reset that the simulator has seen act in every domain, which the chapter Verification describes.
+
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -55,6 +55,9 @@ Closed:
   all 30, record included, on the layout before the last clock-tree change.
 - The project's own checks pass on the routed layout: scan shift through all eight chains, the four-state reset
   check, insertion delay and skew at both corners, the crossing report, TopMetal2 and the starting utilization.
+- The bench passes from random start states 1 to 8 of the RTL (`make random_start`, run R07). Random start 7 had
+  failed a readout assertion, because the simulator missed the first reset in the divided domains, which silicon
+  cannot do, and the bench's power-up now gives every divided synchronizer a reset edge.
 - CI (`.ci/run`, about 10 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
   placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks.
 
@@ -66,9 +69,6 @@ Open, with their reasons in the documents and in `signoff/pending`:
 - The locked limits list no clock named `rdo_fwd_clk`, the forwarded readout clock that the requirements' rule on
   divided-clock ports asks for, so sign-off holds its period and uncertainty to no limit. The constraints give it
   those of `rdo_clk`.
-- A simulation of the RTL from a random start state lets the sample and readout domains run unreset between the two
-  power-up resets of the bench, and one of the readout assertions can fire there (seen with random start 7). The
-  gate-level runs of sign-off pass.
 - The three surviving mutants sit in the readout domain's reset release (doc/verification.rst).
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
   false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
@@ -85,7 +85,7 @@ lives in `tools/`.
 | `make ci` | sign-off of the sources and testbench, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
 | `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty at slow and fast corner, netlist, SPEF, SDC, the front-end timing model) in `build/pnr/` |
-| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, clock insertion and skew, crossing report, TopMetal2, utilization) |
+| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, clock insertion and skew, crossing report, TopMetal2, utilization) |
 | `make image` | the layout picture in `doc/` |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp with the hash of its inputs, so it runs
