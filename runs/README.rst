@@ -104,3 +104,4 @@ Records:
 - ``r03_first_signoff.rst``: the first complete sign-off and the fixes it led to.
 - ``r04_signoff_release.rst``: the recorded sign-off run, the gate-level misses from random starts, and the run that passed.
 - ``r06_clean_signoff.rst``: the divided trees landed earlier, and ``make signoff`` from a clean checkout.
+- ``r07_random_start.rst``: the readout assertion from random start 7, a simulator effect of the first reset, and the random-start run.
