@@ -52,4 +52,4 @@ The clocking chapter now says what the outputs may do before the first reset has
      - pass
      - FAIL, trigger high in reset
 
-Each start ran the core resets run (``+test=core_resets +seed=8``) with the kit's cell and SRAM models, about 9 s a start. After the change the sign-off command passed its bench (15 of 15 items, Verilator), coverage (3 of 3) and mutants (2 of 2, with the three survivors of the verification chapter) checks, and its gate-level check passed 22 of 22 items on the synthesized and routed netlists of R06 from three random starts and from all ones. The eleven bench runs also passed in the four-state simulator. Only the core resets run was taken from random starts, and only starts 1 to 8. The power-up is 26 reference cycles longer, and the traffic window that the workload prints for the power estimate moves by 200 ns (its start from 702,686 to 702,886 ns in Verilator), so ``runs/signoff.csv`` keeps the figures of R06 until the next sign-off run.
+Each start ran the core resets run (``+test=core_resets +seed=8``) with the kit's cell and SRAM models, about 9 s a start. After the change the sign-off command passed its bench (15 of 15 items, Verilator), coverage (3 of 3) and mutants (2 of 2, with the three survivors of the verification chapter) checks, and its gate-level check passed 22 of 22 items from three random starts and from all ones, on the synthesized netlist and routed layout of the last flow build at 32 channels (``signoff run signoff/tugela_fb.toml --only gatesim`` with that build's ``synth_dir`` and ``layout_dir``). The whole sign-off was not run again. The eleven bench runs also passed in the four-state simulator. Only the core resets run was taken from random starts, and only starts 1 to 8. The power-up is 26 reference cycles longer, and the traffic window that the workload prints for the power estimate moves by 200 ns (its start from 702,686 to 702,886 ns in Verilator), so ``runs/signoff.csv`` keeps the figures of R06 until the next sign-off run.
