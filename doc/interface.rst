@@ -522,7 +522,7 @@ Load and geometry access
 
 A load is accepted at an edge with ``ring_load`` at 1 while ``busy`` is 0. The ring is busy while the core is in reset or starting (``core_ready`` at 0), while a configuration transfer or a reload is on its way, and while a geometry access is in progress. An accepted load copies the configuration into the shadow, sets ``config_loaded`` and sends it to the core, whether or not it changed. With a write or read command it also starts a geometry access. A refused load changes nothing but ``load_lost``.
 
-- The core's configuration changes within 2 ring cycles of the accepting edge, with the histogram idle.
+- The core's configuration changes within 2 ring cycles of the accepting edge, with the histogram idle. A geometry request is taken by the core within the same 2 ring cycles, so a ring reset asserted later than that finds the load applied or the access started.
 - When W or D changed, the histogram clears (520 reference cycles) and the links are not ready meanwhile.
 - ``busy`` falls within 10 ring cycles for a load without a geometry command, and within 10 ring cycles of the access's end with one.
 - A geometry access takes one merge cycle. A write stores the data at the address, and a read replaces the geometry data of the capture image when it completes.
@@ -577,9 +577,11 @@ Geometry SRAM
    * - ring read after a ring write
      - order of the loads, the read returns the written word
    * - core reset during an access
-     - abandoned, ``geometry_aborted`` set, the write may or may not have taken place
+     - abandoned, ``geometry_aborted`` set, the write may or may not have taken place, a read leaves the geometry data of the image as it was
+   * - core reset after the ring took the acknowledge
+     - the access is complete, ``geometry_aborted`` stays clear, a write has taken effect and a read has replaced the geometry data of the image
    * - ring reset during an access
-     - an access that the core had started completes (a write takes effect) and is not acknowledged, one not yet started is dropped
+     - an access that the core had started completes (a write takes effect) and is not acknowledged, one not yet started is dropped, the geometry data of the image reads 0 until the next completed read
 
 Record FIFO and records
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -681,6 +683,12 @@ Ring
      - the core applies the shadow whole if it took the transfer before it saw the ring's reset, else ignores it, and never applies reset values
    * - ring reset during a status transfer
      - dropped, the status register reads 0 until the next transfer
+   * - core reset during a status transfer
+     - dropped, the status register keeps its last snapshot until the ring sees the core ready, and the next transfer brings the cleared counters
+   * - both resets during any transfer
+     - as at power-up, a geometry write may or may not have taken place
+   * - load or capture in the first ring cycles after ``cfg_rst_n`` rises
+     - ignored up to the third or fourth edge after the release. From then until ``core_ready`` a load is refused and sets ``load_lost``, and a capture gives the reset configuration, geometry data and status 0, ``busy`` at 1 and every other flag 0
 
 Resets
 ------
@@ -702,5 +710,7 @@ Resets
    * - both together
      - 200 ns, both clocks running
      - as at power-up, the core holds the reset configuration and the shadow is empty
+
+When the shadow holds a W or D other than the reset values, the reload after ``rst_n`` clears the histogram a second time, right after the first clear, so the links stay not ready for a further 520 reference cycles. They can be ready for one sample cycle between the two clears.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset ends is not accepted either. The first link transfer comes after the histogram's clear, the first readout word after a record has been built, and the first ring shift at the third or fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises.

@@ -1056,4 +1056,115 @@ package tugela_model_pkg;
     endfunction
   endclass
 
+  // RING ELEMENT AS THE HOST SEES IT
+  // Shadow, flags, image geometry data and status register, with the outcome of a reset that meets a transfer.
+  // The bench tells it which loads the ring accepted, how far the reset lay from the accepting edge and what the
+  // next image showed, and asks whether that outcome is allowed.
+  typedef enum int {RESET_RING, RESET_CORE, RESET_BOTH} reset_kind_t;
+
+  localparam int RING_TAKE_CYCLES = 2;         // the core takes a request within 2 ring cycles of the accepting edge
+  localparam int STATUS_FIRST_CYCLES = 20;     // first status transfer complete after cfg_rst_n rises: 3 + 8 + 9
+  localparam int IMAGE_BUSY = 372;
+  localparam int IMAGE_CORE_READY = 373;
+  localparam int IMAGE_REJECTED = 374;
+  localparam int IMAGE_LOAD_LOST = 375;
+  localparam int IMAGE_ABORTED = 376;
+  localparam int IMAGE_LOADED = 377;
+
+  class tugela_ring_model;
+    config_t     shadow;
+    bit          loaded;
+    logic [63:0] read_data;                   // geometry data of the image
+
+    function new();
+      ring_reset();
+    endfunction
+
+    function void ring_reset();
+      shadow = tugela_model::reset_config();
+      loaded = 1'b0;
+      read_data = '0;
+    endfunction
+
+    function void accept(config_t value);
+      shadow = value;
+      loaded = 1'b1;
+    endfunction
+
+    function void read_completed(logic [63:0] word);
+      read_data = word;
+    endfunction
+
+    // A transfer accepted this many ring cycles before the reset asserted must have been taken by the core
+    static function bit taken(real ring_cycles);
+      return ring_cycles >= real'(RING_TAKE_CYCLES);
+    endfunction
+
+    // The configuration that the core runs after a reset met a load of value over previous. took says whether
+    // the core took the load, as its histogram clear showed.
+    function bit config_allowed(reset_kind_t kind, real ring_cycles, config_t previous, config_t value, bit took,
+                                output config_t running);
+      case (kind)
+        RESET_RING: begin
+          running = took ? value : previous;
+          return took || !taken(ring_cycles);
+        end
+        RESET_CORE: begin
+          running = shadow;
+          return 1'b1;
+        end
+        default: begin
+          running = tugela_model::reset_config();
+          return 1'b1;
+        end
+      endcase
+    endfunction
+
+    // The word at the address after a reset met a write of word over previous, aborted as the first image after
+    // the reset showed it
+    static function bit write_allowed(reset_kind_t kind, real ring_cycles, bit aborted, logic [63:0] previous,
+                                      logic [63:0] word, logic [63:0] seen);
+      if (seen !== word && seen !== previous) return 1'b0;
+      case (kind)
+        RESET_RING: return seen === word || !taken(ring_cycles);
+        RESET_CORE: return seen === word || aborted;
+        default:    return 1'b1;
+      endcase
+    endfunction
+
+    // The first image after a reset, captured while the ring still sees the core not ready. Bits set in free
+    // may take either value. status holds the counters that the core had before a core reset, quiet for 20 ring
+    // cycles. A read that met a core reset completes exactly when geometry_aborted stays clear, so for it the
+    // geometry data follows the aborted bit of the image and is checked by read_after_reset.
+    function void image_after_reset(reset_kind_t kind, bit geometry_access, bit read_access, logic [175:0] status,
+                                    output logic [379:0] expected, output logic [379:0] free);
+      expected = '0;
+      free = '0;
+      if (kind != RESET_CORE) ring_reset();
+      expected[123:0] = shadow;
+      expected[195:132] = read_data;
+      expected[IMAGE_BUSY] = 1'b1;
+      expected[IMAGE_LOADED] = loaded;
+      free[IMAGE_LOAD_LOST] = 1'b1;
+      if (kind == RESET_CORE) begin
+        expected[371:196] = status;
+        expected[IMAGE_LOAD_LOST] = 1'b1;
+        free[IMAGE_LOAD_LOST] = 1'b0;
+        free[IMAGE_ABORTED] = geometry_access;
+        if (read_access) free[195:132] = '1;
+      end
+    endfunction
+
+    // A core reset keeps the last snapshot, which is 0 while the first transfer after a ring reset is on its way
+    static function bit status_allowed(real ring_cycles_since_release, logic [175:0] counters, logic [175:0] seen);
+      return seen === counters || (seen === '0 && ring_cycles_since_release < real'(STATUS_FIRST_CYCLES));
+    endfunction
+
+    function bit read_after_reset(reset_kind_t kind, bit aborted, logic [63:0] word, logic [63:0] seen);
+      if (kind != RESET_CORE) return seen === read_data;
+      if (!aborted) read_data = word;
+      return seen === read_data;
+    endfunction
+  endclass
+
 endpackage
