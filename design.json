@@ -81,7 +81,8 @@
       "+test=core_resets +seed=8",
       "+test=traffic +seed=9",
       "+test=traffic +seed=10",
-      "+test=counters +seed=11 +watchdog_us=5000"
+      "+test=counters +seed=11 +watchdog_us=5000",
+      "+test=transfer_resets +seed=12 +watchdog_us=20000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1767,6 +1767,365 @@ module tugela_fb_tb;
     check_counters("workload");
   endtask
 
+  // TEST: RESETS IN EVERY CYCLE OF A TRANSFER
+  // Each reset alone and both together, at minimum length, asserted in each reference cycle of the first two ring
+  // cycles after the accepting edge and then in later ring cycles, during a load, a geometry write, a geometry
+  // read and the continuous status transfer. The load in flight changes W, so the clear shows whether the core
+  // took it, and a flash after the reset shows that it runs the whole old or the whole new configuration.
+  // After every reset the ring is asked for a load from its first cycle and captured, then the next transfer of
+  // the same kind runs undisturbed and a second capture checks its result with exact counters.
+  typedef enum int {TRANSFER_CONFIG, TRANSFER_WRITE, TRANSFER_READ, TRANSFER_STATUS} transfer_t;
+
+  localparam int TRANSFER_WRITE_CHANNEL = 20;  // outside the flash, so an open outcome does not reach a record
+  localparam int TRANSFER_READ_CHANNEL = 5;    // inside the flash, so each rewrite shows in a record
+
+  tugela_ring_model transfer_ring;
+  config_t          transfer_config [3];
+  int               transfer_running;          // index of the configuration that the core runs
+  logic [63:0]      transfer_word [3];
+  int               transfer_write_index;      // word at the write channel
+  int               transfer_write_next;
+  int               transfer_read_index;       // word at the read channel
+  realtime          transfer_reset_time;
+  bit               transfer_core_done;
+  int               transfer_outcomes [string];   // cases by outcome, printed at the end
+
+  function automatic logic [175:0] transfer_counters();
+    logic [175:0] packed_counters;
+    packed_counters = {16'(model.counters.singlets), 16'(model.counters.beams), 16'(model.counters.fifo_drops),
+                       16'(model.counters.suppressed), 16'(model.counters.flashes), 16'(model.counters.future),
+                       16'(model.counters.late), 16'(model.counters.drops[3]), 16'(model.counters.drops[2]),
+                       16'(model.counters.drops[1]), 16'(model.counters.drops[0])};
+    return packed_counters;
+  endfunction
+
+  function automatic frame_t transfer_frame(transfer_t transfer);
+    case (transfer)
+      TRANSFER_CONFIG: return make_frame(transfer_config[(transfer_running + 1) % 3], 2'b00, 0, '0);
+      TRANSFER_WRITE:  return make_frame(core_config, 2'b01, TRANSFER_WRITE_CHANNEL, transfer_word[transfer_write_next]);
+      TRANSFER_READ:   return make_frame(core_config, 2'b10, TRANSFER_READ_CHANNEL, '0);
+      default:         return make_frame(core_config, 2'b00, 0, '0);
+    endcase
+  endfunction
+
+  function automatic frame_t transfer_check_frame(transfer_t transfer);
+    case (transfer)
+      TRANSFER_CONFIG: return make_frame(transfer_config[(transfer_running + 2) % 3], 2'b00, 0, '0);
+      TRANSFER_WRITE:  return make_frame(transfer_config[transfer_running], 2'b10, TRANSFER_WRITE_CHANNEL, '0);
+      TRANSFER_READ:   return make_frame(transfer_config[transfer_running], 2'b01, TRANSFER_READ_CHANNEL,
+                                         transfer_word[(transfer_read_index + 1) % 3]);
+      default:         return make_frame(transfer_config[transfer_running], 2'b00, 0, '0);
+    endcase
+  endfunction
+
+  // Eight pulses of 7 pe at one tick, gated: under each configuration another pre-window, close, late window and
+  // beam decision, so the record and trigger show which configuration the core runs
+  task automatic transfer_flash();
+    longint base;
+    wait_links_ready_now();
+    base = fe_tick + 6;
+    flash_at(base, 0, 8, 28, 8, 1'b1, 2);
+    drain_now(2000);
+  endtask
+
+  task automatic transfer_ring_reset_assert();
+    cfg_rst_n = 1'b0;
+    transfer_reset_time = $realtime;
+    shadow = tugela_model::reset_config();
+    shadow_loaded = 1'b0;
+    read_data = '0;
+    transfer_ring.ring_reset();
+  endtask
+
+  // The reset asserts a quarter reference cycle after a rising edge and lasts its minimum: 16 reference cycles,
+  // 200 ns, or 200 ns for both
+  task automatic transfer_reset(reset_kind_t kind);
+    case (kind)
+      RESET_CORE: begin
+        fork
+          core_reset(16, 0);
+          begin
+            @(posedge ref_clk);
+            #(period_ns / 4.0);
+            transfer_reset_time = $realtime;
+          end
+        join
+      end
+      RESET_RING: begin
+        @(posedge ref_clk);
+        #(period_ns / 4.0);
+        transfer_ring_reset_assert();
+        #200.0;
+        cfg_rst_n = 1'b1;
+      end
+      default: begin
+        fork
+          core_reset(24, 0);
+          begin
+            @(posedge ref_clk);
+            #(period_ns / 4.0);
+            transfer_ring_reset_assert();
+            #200.0;
+            cfg_rst_n = 1'b1;
+          end
+        join
+      end
+    endcase
+  endtask
+
+  // The frame shifts at every idle edge and cannot be held without a load, so it is shifted in again until the
+  // core side is done. The image of the first capture is kept.
+  task automatic transfer_exchange(frame_t frame);
+    frame_t first;
+    ring_exchange(frame);
+    first = image;
+    while (!transfer_core_done) begin
+      transfer_outcomes["frame shifted in again"]++;
+      ring_exchange(frame);
+    end
+    image = first;
+  endtask
+
+  task automatic transfer_image_check(frame_t expected, frame_t free, string when);
+    frame_t wrong;
+    wrong = (image ^ expected) & ~free;
+    for (int k = 0; k < 380; k++) begin
+      if (wrong[k] !== 1'b0) begin
+        fail($sformatf("%s: image bit %0d is %b, expected %b", when, k, image[k], expected[k]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic transfer_reset_case(transfer_t transfer, reset_kind_t kind, int fine, int coarse);
+    string        when;
+    realtime      accept_time;
+    real          ring_cycles;
+    config_t      previous;
+    config_t      loaded;
+    config_t      running;
+    logic [175:0] status;
+    logic [63:0]  write_previous;
+    frame_t       expected;
+    frame_t       free;
+    frame_t       check;
+    bit           took;
+    bit           aborted;
+    bit           clears;
+    when = $sformatf("%0s reset during %0s, %0s %0d", kind == RESET_RING ? "ring" : kind == RESET_CORE ? "core" : "both",
+                     transfer == TRANSFER_CONFIG ? "a load" : transfer == TRANSFER_WRITE ? "a geometry write" :
+                     transfer == TRANSFER_READ ? "a geometry read" : "the status transfer",
+                     fine >= 0 ? "reference cycle" : "ring cycle", fine >= 0 ? fine : coarse);
+    if (verbose) note(when);
+    previous = core_config;
+    loaded = transfer_config[(transfer_running + 1) % 3];
+    write_previous = transfer_word[transfer_write_index];
+    status = transfer_counters();
+    hold_seen = 1'b0;
+
+    // the transfer, and the reset at its offset from the accepting edge. Status transfers run all the time, so
+    // a ring reset first restarts them from the ring's start-up, and the tenth ring edge after its release, about
+    // where the first one begins, stands in for the accepting edge.
+    if (transfer == TRANSFER_STATUS) begin
+      @(negedge cfg_clk);
+      transfer_ring_reset_assert();
+      repeat (4) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      repeat (10) @(posedge cfg_clk);
+    end
+    else begin
+      ring_edge(1'b0, 1'b1, 1'b0);
+      transfer_ring.accept(transfer == TRANSFER_CONFIG ? loaded : core_config);
+      shadow = transfer_ring.shadow;
+      shadow_loaded = 1'b1;
+    end
+    accept_time = $realtime;
+    fork
+      begin
+        @(negedge cfg_clk);
+        ring_load = 1'b0;
+      end
+      begin
+        if (fine >= 0) repeat (fine) @(posedge ref_clk);
+        else begin
+          repeat (coarse) @(posedge cfg_clk);
+          repeat (coarse % 6) @(posedge ref_clk);
+        end
+        transfer_reset(kind);
+      end
+    join
+    ring_cycles = (transfer_reset_time - accept_time) / cfg_period_ns;
+
+    // From the first ring cycle after the release the bench asks for loads and then captures while the ring
+    // still sees the core not ready, and shifts in the frame of the next transfer of this kind. The core runs a
+    // flash meanwhile.
+    check = transfer_check_frame(transfer);
+    transfer_core_done = 1'b0;
+    fork
+      begin
+        repeat (3) begin
+          @(negedge cfg_clk);
+          ring_load = 1'b1;
+        end
+        transfer_exchange(check);
+      end
+      begin
+        #(2.0 * cfg_period_ns);
+        if (transfer == TRANSFER_CONFIG) begin
+          took = hold_seen;
+          if (!transfer_ring.config_allowed(kind, ring_cycles, previous, loaded, took, running))
+            fail($sformatf("%s: the core dropped a load accepted %0.2f ring cycles before", when, ring_cycles));
+          if (kind == RESET_RING) begin
+            model.cfg = running;
+            core_config = running;
+            transfer_outcomes[took ? "ring reset, load applied" : "ring reset, load dropped"]++;
+          end
+        end
+        else if (kind == RESET_RING && hold_seen) fail($sformatf("%s: a clear, a false load", when));
+        // after a core reset the reload of another W or D clears the histogram a second time, right after the first
+        wait_links_ready_now();
+        repeat (16) @(posedge ref_clk);
+        wait_links_ready_now();
+        hold_seen = 1'b0;
+        transfer_flash();
+        transfer_core_done = 1'b1;
+      end
+    join
+    if (hold_seen) fail($sformatf("%s: a clear after the reset with no load", when));
+    transfer_ring.image_after_reset(kind, transfer == TRANSFER_WRITE || transfer == TRANSFER_READ,
+                                    transfer == TRANSFER_READ, status, expected, free);
+    if (transfer == TRANSFER_STATUS && kind == RESET_CORE) begin
+      free[371:196] = '1;
+      if (!tugela_ring_model::status_allowed(ring_cycles + 10.0, status, image[371:196]))
+        fail($sformatf("%s: status %h after the core reset, last snapshot %h", when, image[371:196], status));
+      transfer_outcomes[image[371:196] === status ? "core reset, status snapshot kept" : "core reset, status still 0"]++;
+    end
+    if (verbose) note($sformatf("first capture %h, check frame %h", image, check));
+    transfer_image_check(expected, free, {when, ", first capture"});
+    aborted = image[FLAG_ABORTED];
+    if (kind == RESET_CORE && (transfer == TRANSFER_WRITE || transfer == TRANSFER_READ))
+      transfer_outcomes[aborted ? "core reset, access aborted" : "core reset, access complete"]++;
+    if (transfer == TRANSFER_READ &&
+        !transfer_ring.read_after_reset(kind, aborted, transfer_word[transfer_read_index], image[195:132]))
+      fail($sformatf("%s: geometry data %h with geometry_aborted %b", when, image[195:132], aborted));
+
+    // the next transfer of this kind, undisturbed
+    ring_edge(1'b0, 1'b1, 1'b0);
+    transfer_ring.accept(check[123:0]);
+    shadow = transfer_ring.shadow;
+    shadow_loaded = 1'b1;
+    clears = shadow.window != core_config.window || shadow.allowance != core_config.allowance;
+    hold_seen = 1'b0;
+    ring_idle(12);
+    model.cfg = shadow;
+    core_config = shadow;
+    if (transfer == TRANSFER_CONFIG) transfer_running = (transfer_running + 2) % 3;
+    ring_idle(18);
+    if (transfer == TRANSFER_READ) begin
+      transfer_read_index = (transfer_read_index + 1) % 3;
+      geometry[TRANSFER_READ_CHANNEL] = transfer_word[transfer_read_index];
+      model.geometry[TRANSFER_READ_CHANNEL] = geometry[TRANSFER_READ_CHANNEL];
+    end
+    if (transfer == TRANSFER_WRITE)
+      transfer_write_next = 3 - transfer_write_index - transfer_write_next;
+
+    // its result and exact counters in the next capture, while the frame of the next case goes in and a flash
+    // starts after the capture edge
+    status = transfer_counters();
+    transfer_core_done = 1'b0;
+    fork
+      transfer_exchange(transfer_frame(transfer));
+      begin
+        transfer_flash();
+        transfer_core_done = 1'b1;
+      end
+    join
+    if (hold_seen !== clears) fail($sformatf("%s: the load after the reset %s", when, clears ? "did not clear" : "cleared"));
+    if (image[371:196] !== status) fail($sformatf("%s: counters %h after the next transfer, model %h", when, image[371:196], status));
+    if (image[123:0] !== shadow || image[FLAG_LOADED] !== 1'b1)
+      fail($sformatf("%s: readback or config_loaded wrong after the next transfer", when));
+    if (image[FLAG_BUSY] !== 1'b0 || image[FLAG_CORE_READY] !== 1'b1 || image[FLAG_LOAD_LOST] !== 1'b0 ||
+        image[FLAG_ABORTED] !== 1'b0 || image[FLAG_REJECTED] !== 1'b0)
+      fail($sformatf("%s: flags %b after the next transfer", when, image[379:372]));
+    if (transfer == TRANSFER_WRITE) begin
+      int seen_index;
+      seen_index = image[195:132] === transfer_word[0] ? 0 : image[195:132] === transfer_word[1] ? 1 :
+                   image[195:132] === transfer_word[2] ? 2 : -1;
+      if (!tugela_ring_model::write_allowed(kind, ring_cycles, aborted, write_previous,
+                                            transfer_word[3 - transfer_write_index - transfer_write_next],
+                                            image[195:132]))
+        fail($sformatf("%s: the write channel holds %h after a write of %h over %h, geometry_aborted %b", when,
+                       image[195:132], transfer_word[3 - transfer_write_index - transfer_write_next],
+                       write_previous, aborted));
+      else begin
+        transfer_outcomes[$sformatf("%0s reset, write %0s", kind == RESET_RING ? "ring" : kind == RESET_CORE ? "core" : "both",
+                                    seen_index == transfer_write_index ? "dropped" : "done")]++;
+        transfer_write_index = seen_index;
+        geometry[TRANSFER_WRITE_CHANNEL] = transfer_word[seen_index];
+        model.geometry[TRANSFER_WRITE_CHANNEL] = geometry[TRANSFER_WRITE_CHANNEL];
+        transfer_ring.read_completed(image[195:132]);
+      end
+    end
+    else if (image[195:132] !== transfer_ring.read_data)
+      fail($sformatf("%s: geometry data %h after the next transfer, expected %h", when, image[195:132],
+                     transfer_ring.read_data));
+  endtask
+
+  task automatic transfer_sweep(transfer_t transfer, reset_kind_t kind);
+    int last;
+    last = transfer == TRANSFER_CONFIG ? 10 : transfer == TRANSFER_STATUS ? 12 : 26;
+    ring_exchange(transfer_frame(transfer));
+    for (int fine = 0; fine < 12; fine += kind == RESET_BOTH ? 2 : 1) begin
+      transfer_reset_case(transfer, kind, fine, 0);
+      if (failed) return;
+    end
+    for (int coarse = 2; coarse <= last; coarse += kind == RESET_BOTH ? 3 : coarse >= 14 ? 4 : 1) begin
+      transfer_reset_case(transfer, kind, -1, coarse);
+      if (failed) return;
+    end
+  endtask
+
+  task automatic test_transfer_resets();
+    note("transfer resets: each reset in each cycle of a load, a geometry write, a geometry read and a status transfer");
+    transfer_ring = new();
+    transfer_ring.read_data = read_data;
+    for (int i = 0; i < 3; i++) begin
+      transfer_config[i] = default_config();
+      transfer_config[i].window = 9'(24 + 8 * i);
+      transfer_config[i].allowance = 9'(16 + 4 * i);
+      transfer_config[i].open_threshold = 16'(30 + 10 * i);
+      transfer_config[i].close_threshold = 16'(10 + 2 * i);
+      transfer_config[i].beam_threshold = 16'(i == 1 ? 60 : 40 + 5 * i);
+      transfer_config[i].prewindow = 4'(2 + 2 * i);
+      transfer_config[i].late_window = 8'(8 + 4 * i);
+      transfer_word[i] = geometry_word(TRANSFER_WRITE_CHANNEL + i, i != 2);
+    end
+    transfer_running = 0;
+    load_config(transfer_config[0]);
+    transfer_ring.accept(transfer_config[0]);
+    wait_links_ready();
+    geometry_setup(0, 7);
+    geometry_write(TRANSFER_READ_CHANNEL, transfer_word[0]);
+    geometry_write(TRANSFER_WRITE_CHANNEL, transfer_word[0]);
+    transfer_read_index = 0;
+    transfer_write_index = 0;
+    transfer_write_next = 1;
+    transfer_flash();
+
+    for (int transfer = 0; transfer < 4; transfer++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        transfer_sweep(transfer_t'(transfer), reset_kind_t'(kind));
+        if (failed) return;
+      end
+      // back to a configuration of the set after the cases with both resets
+      if (core_config != transfer_config[transfer_running]) load_config(transfer_config[transfer_running]);
+      transfer_ring.accept(core_config);
+    end
+    read_data = transfer_ring.read_data;
+    check_counters("transfer resets");
+    foreach (transfer_outcomes[outcome]) note($sformatf("transfer resets: %0s in %0d cases", outcome, transfer_outcomes[outcome]));
+  endtask
+
   // WATCHDOG
   realtime watchdog_ns;
 
@@ -1935,6 +2294,7 @@ module tugela_fb_tb;
         "workload":    test_workload();
         "traffic":     test_traffic();
         "counters":    test_counters();
+        "transfer_resets": test_transfer_resets();
         default:       fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (failed) break;
