@@ -31,15 +31,68 @@ The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/
      - random configuration, flashes and overlapping pairs, throttled links and readout, disabled and saturated channels
    * - ``+test=counters +seed=11``
      - 4,150 short flashes that carry the status counters past 4,096
+   * - ``+test=transfer_resets +seed=12``
+     - ``cfg_rst_n`` alone, ``rst_n`` alone and both together, each at its minimum length, in every reference cycle of the first two ring cycles after the accepting edge and in later ring cycles, during a load, a geometry write, a geometry read and the status transfer; a load and a capture from the first ring cycle after each reset, and the next transfer of the same kind
 
-The eleven runs take about 15 s together in Verilator and also pass in the four-state simulator. Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). The bench catches 28 of 30 drawn mutants and 19 of 20 in control logic. The three survivors all sit in the readout domain's reset release (``rd_ready`` of the record FIFO never reset, and the test bypass of the readout reset synchronizer stuck either way). We found no functional test that tells them apart, since the readout logic is idle and its FIFO empty for the two readout edges that they move.
+The twelve runs take about 26 s together in Verilator, of which ``transfer_resets`` takes 11 s (sum of the run times in the sign-off bench run of commit ab2876b). The first eleven also pass in the four-state simulator, and ``transfer_resets`` was run there as well (below). Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). The bench catches 28 of 30 drawn mutants and 19 of 20 in control logic. The three survivors all sit in the readout domain's reset release (``rd_ready`` of the record FIFO never reset, and the test bypass of the readout reset synchronizer stuck either way). We found no functional test that tells them apart, since the readout logic is idle and its FIFO empty for the two readout edges that they move.
 
 Weaknesses that we know of:
 
 - The divided clocks stop while ``rst_n`` is low. A simulation that starts from a random state with a reset net already low never sees that net fall, so a flop of the sample or readout domain keeps its start value until its clock runs again. Silicon resets on the level. The bench therefore runs the clocks with both resets high before it asserts them, and judges no output until the reset has acted.
 - The model does not see geometry bubbles or the exact start of a clear that a load starts in traffic. Those phases compare records and counters exactly and triggers within 64 sample edges.
-- Not covered: a 16th pending trigger of one kind, saturation of the 32-bit and 42-bit sums, a ring reset during a geometry access or a status transfer, shift mode in the bench (the scan shift simulation below covers the chains), and the FIFO room when full while the readout runs.
+- Not covered: a 16th pending trigger of one kind, saturation of the 32-bit and 42-bit sums, shift mode in the bench (the scan shift simulation below covers the chains), and the FIFO room when full while the readout runs.
 - The merge-disorder bound of the ingest chapter (a pulse with n records ahead of it on its link is taken within n + 1 ticks) does not hold when all four links are full. It was seen at 64 channels, where the short-W case then needed a larger D.
+- The transfer-reset cases below run with the core idle between flashes, so that every capture reads exact counters. Resets in traffic are the cases of ``ring_resets`` and ``core_resets``.
+- A geometry write that a ring reset drops in its first 2 ring cycles, and that the core then performs late when it sees the ring ready again, looks at the ports like one that completed. Only the rule that the new word is there from 2 ring cycles on is checked, so such a false write is not seen.
+- Six reference periods are 2 ps shorter than a ring period, so ``cfg_clk`` and ``ref_clk`` keep nearly one phase through a run and each seed sees one sub-cycle phase between them. The transfer resets run with seed 12 only.
+
+Resets during ring transfers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The run ``transfer_resets`` asserts each reset at its minimum length a quarter reference cycle after a reference edge: ``cfg_rst_n`` for 200 ns, ``rst_n`` for 16 reference cycles, and both together for 200 ns. For a load, a geometry write and a geometry read the reset falls in each of the first 12 reference cycles after the ring edge that accepted the transfer, and then 2 to 10 ring cycles after it for a load, and 2 to 14, 18, 22 and 26 ring cycles after it for a geometry access. That spans the request, the core's access, the acknowledge and the fall of ``busy``. Status transfers run all the time, so a ring reset first restarts them from the ring's start-up, and the offsets count from the tenth ring edge after its release, about where the first transfer begins, up to 12 ring cycles. Both resets together take every second reference cycle and every third ring cycle. The run has 249 cases.
+
+Each case is checked against the outcome rules of the interface note (Requests that meet, Geometry SRAM and Ring), which the model's ring element (``tugela_ring_model``) holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - how the outcome is seen
+     - allowed
+   * - load
+     - Three configurations with different W, D, thresholds, pre-window, late window and beam decision take turns, so every load changes W and its clear shows whether the core took it. A gated flash after the reset then gives a record and triggers that the model predicts exactly for the configuration that the core should run, so a load applied in part changes the record.
+     - ring reset: the new configuration, or the old one when the reset came less than 2 ring cycles after the accepting edge. Core reset: the shadow. Both: the reset configuration. A clear without a load fails.
+   * - geometry write
+     - The next transfer reads the channel back (it lies outside the flash).
+     - the old or the new word, the new one when a ring reset came 2 ring cycles or more after the accepting edge or when a core reset left ``geometry_aborted`` clear
+   * - geometry read
+     - The first capture after the reset shows the geometry data.
+     - 0 after a ring reset. After a core reset the read word when ``geometry_aborted`` is clear, else the data of the previous read.
+   * - status transfer
+     - The first capture after the reset shows the status register.
+     - 0 after a ring reset. After a core reset the counters of the quiet core before the reset, or 0 while the first transfer after the restarting ring reset may still be on its way (20 ring cycles from its release).
+
+After every reset the bench asks for a load at the first three ring edges after the release and captures at the fourth, while the ring still sees the core not ready. That capture must show the image of the interface note: after a ring reset the reset configuration, status and geometry data 0 and ``busy`` alone set, and after a core reset the shadow, ``busy`` and ``load_lost`` set and ``core_ready`` clear. The capture also shifts in the next transfer of the same kind (another load, a read of the written channel, a write of the read channel, or a plain load), which then runs undisturbed. The capture after it must show the result, exact counters, ``busy`` 0, ``core_ready`` 1 and no ``load_lost`` or ``geometry_aborted``. The read channel lies in the flash, so each write of it is checked in a record.
+
+The run of commit ab2876b took 9.1 s in Verilator alone (11.0 s inside the sign-off bench run, beside the other runs) and passed. It also passed in the four-state simulator (35 s) and from random starts of the block with N = 1, 2 and 3. Its outcomes show that both sides of each rule were met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset and transfer
+     - outcomes
+   * - ring reset during a load
+     - applied 19, dropped 2 (reference cycles 0 and 1)
+   * - ring reset during a geometry write
+     - done 26, dropped 2
+   * - core reset during a geometry access
+     - aborted 46, complete 10 (write done 8, dropped 20)
+   * - both resets during a geometry write
+     - done 6, dropped 9
+   * - core reset during the status transfer
+     - snapshot kept 9, still 0 14
+
+We checked that the checks bite by breaking the model's rules one at a time: a ring reset that never lets a load through, a core reset that clears the kept snapshot, a ring reset that always drops a write, and a core-reset read that completes even with ``geometry_aborted`` set. Each made the run fail.
 
 Own sign-off checks
 -------------------
