@@ -34,7 +34,7 @@ The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/
    * - ``+test=transfer_resets +seed=12``
      - ``cfg_rst_n`` alone, ``rst_n`` alone and both together, each at its minimum length, in every reference cycle of the first two ring cycles after the accepting edge and in later ring cycles, during a load, a geometry write, a geometry read and the status transfer; a load and a capture from the first ring cycle after each reset, and the next transfer of the same kind
 
-The twelve runs take about 26 s together in Verilator, of which ``transfer_resets`` takes 11 s (sum of the run times in the sign-off bench run of commit ab2876b). The first eleven also pass in the four-state simulator, and ``transfer_resets`` was run there as well (below). Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). The bench catches 28 of 30 drawn mutants and 19 of 20 in control logic. The three survivors all sit in the readout domain's reset release (``rd_ready`` of the record FIFO never reset, and the test bypass of the readout reset synchronizer stuck either way). We found no functional test that tells them apart, since the readout logic is idle and its FIFO empty for the two readout edges that they move.
+The twelve runs take about 26 s together in Verilator, of which ``transfer_resets`` takes 11 s (sum of the run times in the sign-off bench run of commit ab2876b). The first eleven also pass in the four-state simulator, and ``transfer_resets`` was run there as well (below). Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). With the twelve runs the sign-off coverage check of commit 70c997f gives 99.1% of lines (1,252 of 1,263) and 96.3% of branches (544 of 565), with no uncovered line or branch in the ring units. The bench catches 28 of 30 drawn mutants and 19 of 20 in control logic. The three survivors all sit in the readout domain's reset release (``rd_ready`` of the record FIFO never reset, and the test bypass of the readout reset synchronizer stuck either way). We found no functional test that tells them apart, since the readout logic is idle and its FIFO empty for the two readout edges that they move.
 
 Weaknesses that we know of:
 
