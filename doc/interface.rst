@@ -597,6 +597,8 @@ Record FIFO and records
      - the parameterizer sees the record one to four reference cycles after its last word is written
    * - release and room
      - a place freed by the readout is writable two reference cycles after the releasing readout edge
+   * - release and room with ``rd_ready`` held at 1
+     - the releasing readout edge has a fixed lead over the edge at which the record's 32nd word crosses, so a dump that the writer takes 7 reference cycles before that crossing is written into the freed place and one taken 9 cycles before is dropped
    * - dumps of both slots queued
      - the one queued first is written first, slot 0 when both were queued in the same cycle
    * - singlet decision with the FIFO full

@@ -254,6 +254,12 @@ module tugela_fb_tb;
   bit core_in_reset;
   bit monitors_on;
 
+  // With release_lead at 0 or more, the model frees the next place that many reference cycles before the
+  // expected last word of the next record, which comes release_period reference cycles after this one.
+  int     release_lead;
+  longint release_period;
+  longint receipt_cycles [$];
+
   // RECORD CHECK
   // Records leave in the order the accumulator writes them, which the model predicts, so each received record
   // is matched with the next expected one and consumed once.
@@ -276,6 +282,8 @@ module tugela_fb_tb;
       end
     end
     model.record_released();
+    if (release_lead >= 0 && model.fifo_used >= 2) model.release_cycles.push_back(model.cycle + release_period - release_lead);
+    receipt_cycles.push_back(model.cycle);
   endtask
 
   // TRIGGER CHECK
@@ -1044,7 +1052,38 @@ module tugela_fb_tb;
     flash_at(base + 2, 1, 20, 32, 8, 1'b1, 2);
     drain(3000);
     if (model.counters.beams != beams_before) fail("early: a flash opened by ungated pulses fired");
+    saturated_sums();
     check_counters("early");
+  endtask
+
+  // SATURATED MOMENTS
+  // Q and P cannot reach 2^32 - 1, since a pulse adds at most 65,531 and a flash holds far fewer than 65,540
+  // pulses. SY, SZ, SYY and SZZ can: 300 full-scale pulses at the highest gain on channels at y = 511 cm and
+  // z = -512 cm pass 2^31 in SY and SZ after 66 pulses and 2^42 in SYY and SZZ after 258. The pulses come one a
+  // tick over 16 channels, so each channel keeps the front-end's hit spacing.
+  task automatic saturated_sums();
+    longint    base;
+    geometry_t corner;
+    note("early: saturated moments");
+    for (int ch = 0; ch < 16; ch++) begin
+      corner = '0;
+      corner.enable = 1'b1;
+      corner.gain = 16'hFFFF;
+      corner.y = 10'sd511;
+      corner.z = -10'sd512;
+      geometry_write(ch, 64'(corner));
+    end
+    rd_hold_off = 1'b1;
+    base = fe_tick + 8;
+    for (int i = 0; i < 300; i++) fe_send(make_pulse(base + i, i % 16, 16383, 100, 8'h00), 2);
+    wait_ticks(300 + 200);
+    if (model.records.size() != 1) fail($sformatf("early: %0d records of the saturating flash, 1 expected", model.records.size()));
+    else if (model.records[0].words[4*32 +: 128] !== {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h8000_0000, 32'h7FFF_FFFF} ||
+             !model.records[0].words[14])
+      fail("early: the saturating flash does not hold the clamped moments and the sum saturation flag");
+    rd_hold_off = 1'b0;
+    drain(3000);
+    if (!received[$][14]) fail("early: the record of the saturating flash lacks the sum saturation flag");
   endtask
 
   // TEST: CLOSE, FULL FIFO
@@ -1054,6 +1093,8 @@ module tugela_fb_tb;
   task automatic test_close();
     config_t value;
     longint  base;
+    longint  fill_cycle;
+    longint  fill_tick;
     note("close: lone flash, A gap B, full FIFO");
     value = default_config();
     value.window = 16;
@@ -1115,6 +1156,8 @@ module tugela_fb_tb;
 
     // 17 flashes with the readout held off; the last is singlet-rich
     rd_hold_off = 1'b1;
+    fill_cycle = model.cycle;
+    fill_tick = fe_tick;
     base = fe_tick + 8;
     for (int i = 0; i < 17; i++) flash_at(base + 90 * i, (i * 5) % 16, 8, 28, i == 16 ? 27 : 6, 1'b0, 2);
     wait_ticks(90 * 17 + 120);
@@ -1122,8 +1165,60 @@ module tugela_fb_tb;
     check_counters("close, FIFO full");
     // 16 records at 252 readout cycles each
     rd_hold_off = 1'b0;
+    room_at_release(fill_cycle - 2 * fill_tick, base + 90 * 16);
     drain(9000);
     check_counters("close");
+  endtask
+
+  // FIFO ROOM WHILE THE READOUT RUNS
+  // The FIFO holds 16 records and the readout drains it at one record a flash time. Each flash time gets one
+  // flash whose dump lands some cycles after the place frees, which fills the FIFO again, and one whose dump
+  // sweeps across the freeing in steps of two reference cycles, so it is dropped while it comes too early and
+  // written from the cycle at which the place is writable. The specification fixes the releasing edge only as the
+  // read of word 31, so the lead of that edge over the 32nd word at the port is RELEASE_LEAD, as measured.
+  localparam int RELEASE_LEAD = 7;
+
+  task automatic room_at_release(longint cycle_origin, longint last_ts);
+    longint offset;
+    longint first;
+    longint period;
+    longint target;
+    int     takes_before;
+    int     first_written;
+
+    // take cycle of the last dump against its flash's timestamp
+    offset = model.take_cycles[$] - (cycle_origin + 2 * last_ts);
+    receipt_cycles.delete();
+    wait (receipt_cycles.size() > 1);
+    first = receipt_cycles[1];
+    period = receipt_cycles[1] - receipt_cycles[0];
+    release_period = period;
+    release_lead = RELEASE_LEAD;
+    model.release_cycles.push_back(first + period - RELEASE_LEAD);
+    takes_before = model.take_cycles.size();
+
+    // a refill 300 cycles after every release, two after the first, and a sweeping dump before every later one
+    for (int m = 0; m < 26; m++) begin
+      target = first + period * m + 300;
+      flash_at((target - offset - cycle_origin) / 2, (m * 5) % 16, 8, 28, 6, 1'b0, 2);
+      if (m == 0) flash_at((target - offset - cycle_origin) / 2 + 75, 8, 8, 28, 6, 1'b0, 2);
+      if (m > 0 && m < 25) begin
+        target = first + period * m - 24 + 2 * m;
+        flash_at((target - offset - cycle_origin) / 2, (m * 5 + 8) % 16, 8, 28, 6, 1'b0, 2);
+      end
+    end
+    for (int g = 0; g < 4; g++) send_queue[g].sort() with (item.release_tick);
+    wait_ticks(26 * period / 2);
+    release_lead = -1;
+    // takes alternate after the first two refills, the sweeping one first
+    first_written = -1;
+    for (int m = 1; m < 25; m++) begin
+      if (first_written < 0 && model.take_written[takes_before + 2 * m]) first_written = m;
+      if (first_written >= 0 && !model.take_written[takes_before + 2 * m]) first_written = 99;
+    end
+    note($sformatf("close: a dump finds room from sweep step %0d on", first_written));
+    if (first_written < 2 || first_written > 23)
+      fail($sformatf("close: the sweep across the freeing place gave no clean edge (%0d)", first_written));
   endtask
 
   // TEST: CONFIGURATION IN TRAFFIC
@@ -1538,6 +1633,110 @@ module tugela_fb_tb;
     drain(2000);
     offer_in_reset = 1'b0;
     check_counters("core resets");
+    test_mode_phase();
+  endtask
+
+  // TEST MODE RESET
+  // With test_mode at 1 every domain runs on ref_clk and leaves reset with rst_n itself. The phase enters the
+  // mode with two records waiting in the record FIFO. Both resets fall just after a readout edge, so the readout
+  // domain sees no clock edge before its divider stops, and test_mode rises in a low phase of ref_clk with the
+  // resets released within that phase. The reset has emptied the FIFO, so no readout word may come before a
+  // record built after the release, and a flash sent after the clear must reach the readout.
+  longint test_cycles;
+  int     test_words;
+  bit     test_last_wrong;
+
+  always @(negedge ref_clk) if (test_mode === 1'b1) begin
+    test_cycles++;
+    if (rd_valid === 1'b1 && rd_ready) begin
+      test_words++;
+      if (rd_last !== (test_words % 32 == 0)) test_last_wrong = 1'b1;
+    end
+  end
+
+  task automatic test_mode_phase();
+    longint base;
+    longint ready_cycle;
+    note("core resets: reset release in test mode");
+    rd_hold_off = 1'b1;
+    base = fe_tick + 6;
+    flash_at(base, 0, 12, 16, 6, 1'b0, 2);
+    flash_at(base + 150, 2, 12, 16, 6, 1'b0, 2);
+    wait_ticks(400);
+    if (model.records.size() < 2) fail("test mode: fewer than two records wait before the reset");
+
+    // ENTRY
+    @(posedge rdo_fwd_clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    model_running = 1'b0;
+    fe_synced = 1'b0;
+    for (int g = 0; g < 4; g++) send_queue[g].delete();
+    monitors_on = 1'b0;
+    width_check = 1'b0;
+    repeat (40) @(posedge ref_clk);
+    @(negedge ref_clk);
+    #1;
+    test_mode = 1'b1;
+    #1;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    test_cycles = 0;
+    test_words = 0;
+    test_last_wrong = 1'b0;
+    rd_ready = 1'b1;
+
+    // CLEAR WITHOUT READOUT
+    ready_cycle = -1;
+    while (test_cycles < 600) begin
+      @(negedge ref_clk);
+      if (ready_cycle < 0 && ready_now === 4'b1111) ready_cycle = test_cycles;
+    end
+    if (test_words != 0) fail("test mode: a readout word came after the reset without a record");
+    if (ready_cycle < 0 || !fe_synced) fail("test mode: links not ready 600 cycles after the release");
+    else if (ready_cycle < 512) fail($sformatf("test mode: links ready %0d cycles after the release, within the clear", ready_cycle));
+
+    // FLASH IN TEST MODE
+    // The tick still advances every second reference cycle, while the front-end counts every edge.
+    base = fe_tick / 2 - 2;
+    flash_at(base, 0, 12, 40, 6, 1'b0, 1);
+    while (test_cycles < 3000 && test_words < 32) @(negedge ref_clk);
+    if (test_words != 32 || test_last_wrong)
+      fail($sformatf("test mode: %0d readout words of a flash sent after the reset, 32 expected", test_words));
+    for (int g = 0; g < 4; g++) send_queue[g].delete();
+
+    // BACK TO FUNCTIONAL MODE
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    fe_synced = 1'b0;
+    repeat (40) @(posedge ref_clk);
+    @(negedge ref_clk);
+    #1;
+    test_mode = 1'b0;
+    rd_hold_off = 1'b0;
+    shadow = tugela_model::reset_config();
+    shadow_loaded = 1'b0;
+    read_data = '0;
+    repeat (8) @(posedge ref_clk);
+    monitors_on = 1'b1;
+    width_check = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(posedge ref_clk);
+    #(period_ns / 4.0);
+    word_count = 0;
+    model.records.delete();
+    core_reset_end();
+    wait_links_ready();
+    ring_idle(16);
+    base = fe_tick + 6;
+    flash_at(base, 0, 12, 16, 6, 1'b1, 2);
+    drain(2000);
+    check_counters("after test mode");
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -1841,6 +2040,7 @@ module tugela_fb_tb;
     rd_last_held = 1'b0;
     rd_ready_percent = 100;
     rd_hold_off = 1'b0;
+    release_lead = -1;
     core_in_reset = 1'b1;
     monitors_on = 1'b0;
     width_check = 1'b0;

@@ -197,6 +197,10 @@ package tugela_model_pkg;
     longint           writer_free;
     longint           dump_done_at [2];
     int               fifo_used;
+    longint           release_cycles [$];  // places that the readout frees ahead of its last word
+    int               released_early;
+    longint           take_cycles [$];     // writer takes and their outcome, for the bench
+    bit               take_written [$];
 
     // TRIGGERS
     longint           beam_fires [$];
@@ -303,6 +307,8 @@ package tugela_model_pkg;
       dumps.delete();
       writer_free = 0;
       fifo_used = 0;
+      release_cycles.delete();
+      released_early = 0;
       beam_fires.delete();
       beam_capture.delete();
       beam_number.delete();
@@ -817,6 +823,11 @@ package tugela_model_pkg;
       end
 
       // RECORD WRITER
+      while (release_cycles.size() > 0 && release_cycles[0] <= cycle) begin
+        void'(release_cycles.pop_front());
+        if (fifo_used > 0) fifo_used--;
+        released_early++;
+      end
       if (dumps.size() > 0 && dumps[0].ready <= cycle && writer_free <= cycle) begin
         int k;
         k = dumps[0].slot;
@@ -825,6 +836,8 @@ package tugela_model_pkg;
         flashes[k].start = d.start[k];
         flashes[k].stop = d.stop[k];
         flashes[k].beam = d.beam[k];
+        take_cycles.push_back(cycle);
+        take_written.push_back(fifo_used < 16);
         if (fifo_used < 16) begin
           record_t entry;
           logic [31:0] words [32];
@@ -851,7 +864,8 @@ package tugela_model_pkg;
 
     // The readout released a record
     function void record_released();
-      if (fifo_used > 0) fifo_used--;
+      if (released_early > 0) released_early--;
+      else if (fifo_used > 0) fifo_used--;
     endfunction
 
     // TRIGGER UNIT

@@ -163,3 +163,10 @@ Shift mode
 ----------
 
 With ``test_mode`` and ``scan_en`` at 1, every flop runs on ``ref_clk`` at 25 MHz, the dividers are bypassed and the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through. The crossings between the ring and the core then become synchronous paths on one clock, which the shift mode times as such. ``test_mode`` is static in functional operation and must not change while either reset is released.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, as in the capture cycles of a scan test, the block still runs with every flop on ``ref_clk``.
+
+- Every domain, the readout domain included, leaves reset at the first ``ref_clk`` edge after ``rst_n`` rises, since the synchronizers are bypassed.
+- A core reset empties the record FIFO as in functional mode, so ``rd_valid`` stays 0 until a record built after the release has been committed.
+- The divider flops and ``even_cycle`` keep running, so ``now`` advances at every second reference edge, while ``pl_sync``, ingest and the front-end's count of ``fe_smp_clk`` edges take every edge. A pulse on time has the timestamp of half that count.
+- The links are not ready during the histogram's clear of 520 cycles, and a flash sent after it is built and sent on the readout link. Its content is not specified, because ingest presents each record for one reference cycle and a queue writes only those presented in an even cycle.
