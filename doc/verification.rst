@@ -4,7 +4,7 @@ Verification
 Testbench
 ---------
 
-The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/tugela_model.sv`` were written from the specification and the unit chapters, not from the RTL. The model steps cycle by cycle through the queues, merge, histogram, segmenter, accumulator, record writer, trigger unit and parameterizer arithmetic, and predicts every record, trigger and status counter. Each expected trigger and record is consumed once, so one trigger cannot answer two flashes (The implication operators in PSL and SVA; questions about CBV). While the bench was written, its author read parts of four RTL files (the trigger and time base, a search of the clocks unit and a few lines of the readout) to chase a failure. The model's trigger unit was then rewritten from the revised trigger chapter.
+The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/tugela_model.sv`` were written from the specification and the unit chapters, not from the RTL. The model steps cycle by cycle through the queues, merge, histogram, segmenter, accumulator, record writer, trigger unit and parameterizer arithmetic, and predicts every record, trigger and status counter. Each expected trigger and record is consumed once, so one trigger cannot answer two flashes (The implication operators in PSL and SVA; questions about CBV). While the bench was written, its author read parts of four RTL files (the trigger and time base, a search of the clocks unit and a few lines of the readout) to chase a failure. The model's trigger unit was then rewritten from the revised trigger chapter. For the three mutant survivors below, the author of their tests read the reset synchronizer and the record FIFO (``rtl/reset_sync.sv``, ``rtl/record_fifo.sv``) and the mutated netlist of the sign-off run, to see what each mutant changes. The checks follow the chapter Clocks and resets and the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -18,27 +18,42 @@ The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/
    * - ``+test=pairs +seed=3``
      - back-to-back and overlapping flashes, each with its own beam trigger, singlet decision and record; triggers one tick apart
    * - ``+test=early +seed=4``
-     - early pulses joining the record, ``CHANNELS`` pulses of 4 pe at open threshold 100 pe, a bright first pulse, short W with no late pulse, beam sum past 2^17 pe
+     - early pulses joining the record, ``CHANNELS`` pulses of 4 pe at open threshold 100 pe, a bright first pulse, short W with no late pulse, beam sum past 2^17 pe, ``SY``, ``SZ``, ``SYY`` and ``SZZ`` saturated
    * - ``+test=close +seed=5``
-     - lone flash closing in time, A, a gap and B, the 512-tick close, a suppressed opening, 16 waiting records with the 17th dropped and counted, singlet with the FIFO full
+     - lone flash closing in time, A, a gap and B, the 512-tick close, a suppressed opening, 16 waiting records with the 17th dropped and counted, singlet with the FIFO full, the FIFO kept full while the readout runs with dumps swept across the freeing of a place
    * - ``+test=config +seed=6``
      - record checks, future pulses, W changed in traffic, each queue filled alone, geometry access during sustained traffic
    * - ``+test=ring_resets +seed=7``
      - ring shift, ``cfg_rst_n`` alone after odd and even loads, a ring reset racing a load, rejected W + D, lost loads, load with capture
    * - ``+test=core_resets +seed=8``
-     - ``rst_n`` alone at every reference phase of the readout period, during loads, first access after reset, both resets together, forwarded clock widths around reset
+     - ``rst_n`` alone at every reference phase of the readout period, during loads, first access after reset, both resets together, forwarded clock widths around reset, release in test mode with two records waiting, a flash in test mode, the return to functional mode
    * - ``+test=traffic`` (seeds 9 and 10)
      - random configuration, flashes and overlapping pairs, throttled links and readout, disabled and saturated channels
    * - ``+test=counters +seed=11``
      - 4,150 short flashes that carry the status counters past 4,096
 
-The eleven runs take about 15 s together in Verilator and also pass in the four-state simulator. Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). The bench catches 28 of 30 drawn mutants and 19 of 20 in control logic. The three survivors all sit in the readout domain's reset release (``rd_ready`` of the record FIFO never reset, and the test bypass of the readout reset synchronizer stuck either way). We found no functional test that tells them apart, since the readout logic is idle and its FIFO empty for the two readout edges that they move.
+The eleven runs take 14.8 s together in Verilator (the bench check of sign-off, against 12.5 s in R06 before the test-mode, saturation and FIFO room cases) and pass in the four-state simulator. Line coverage is 98.7% and branch coverage 95.4% (sign-off run of R03). The sign-off mutants check with this bench (``signoff run signoff/tugela_fb.toml --only mutants``, same draw as R06) catches 29 of 30 drawn mutants and 20 of 20 in control logic, 96.7% and 100%.
+
+Survivors of the reset release
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three mutants of the draw of R06 survived, all in the readout domain's reset release. Two are now caught by the test-mode phase of ``+test=core_resets``, and we argue that the third is equivalent.
+
+- ``rd_ready`` of the record FIFO never reset (mutant 17). In functional mode the readout clock stops during the reset, and the flop reloads 0 at the first readout edge after the restart, while the readout domain is still held in reset, so the change cannot be seen there. The phase enters test mode with two records waiting. Both resets fall just after a readout edge, so the divider stops before the next one, and ``test_mode`` rises in a low phase of ``ref_clk`` with both resets released within that phase. The flop then still holds 1 when the parameterizer leaves reset, and the parameterizer sends a record from a FIFO that the reset has emptied. The phase fails on any readout word in the 600 cycles after the release.
+- The test bypass of the readout synchronizer with its reset input stuck at 0 (mutant 104) holds the readout domain in reset whenever ``test_mode`` is 1. The phase sends a flash after the histogram's clear and fails unless a record of 32 words, with ``rd_last`` on the last, reaches the link.
+- The test select of the readout synchronizer stuck at 1 (mutant 24) takes the bypass in functional mode as well, so the readout domain is released with the reference domain, two reference edges after ``rst_n`` rises, instead of at the second readout edge after the divider restarts. The readout clock is stopped at that release, so the change is two readout edges at which the readout domain runs instead of being held in reset. Every release of the readout domain follows a core reset, which has cleared the write side's counts, and a record is committed no earlier than ``DELAY_CYCLES`` + 43 reference cycles after a dump marker enters the delay line, long after those two edges. With no committed record ``rd_ready`` stays 0, the parameterizer stays idle and the link sends nothing, so the domain keeps its reset state through those two edges. In test mode the mutant selects what the design selects anyway. The equivalence proof of sign-off did not finish within its time, so this is an argument and not a proof. The traces of ``rd_valid``, ``rd_last`` and ``rd_data`` in ``+test=core_resets`` are the same with and without the mutant.
+
+Each kill was seen on a rerun of the sign-off run's mutated netlist with this bench (``+test=core_resets +seed=8``, ``+signoff_mutant=17`` and ``104``): mutant 17 fails with "a readout word came after the reset without a record" and mutant 104 with "0 readout words of a flash sent after the reset, 32 expected", while mutant 24 and the unmutated design pass. The mutants check itself lists both as caught by that run.
 
 Weaknesses that we know of:
 
 - The divided clocks stop while ``rst_n`` is low. A simulation that starts from a random state with a reset net already low never sees that net fall, so a flop of the sample or readout domain keeps its start value until its clock runs again. Silicon resets on the level. The bench therefore runs the clocks with both resets high before it asserts them, and judges no output until the reset has acted.
 - The model does not see geometry bubbles or the exact start of a clear that a load starts in traffic. Those phases compare records and counters exactly and triggers within 64 sample edges.
-- Not covered: a 16th pending trigger of one kind, saturation of the 32-bit and 42-bit sums, a ring reset during a geometry access or a status transfer, shift mode in the bench (the scan shift simulation below covers the chains), and the FIFO room when full while the readout runs.
+- Not covered: a ring reset during a geometry access or a status transfer, and shift mode in the bench (the scan shift simulation below covers the chains). Test mode with ``scan_en`` at 0 is covered for its reset release and for one flash reaching the link, whose content is not compared.
+- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested. It needs 16 accepted fires of one kind within about 30 sample cycles. Each flash fires each kind at most once, and a new flash needs a free slot. A closed slot is free again only after its dump marker has passed the delay line and the writer, more than ``DELAY_CYCLES`` + 10 reference cycles (58 at 32 channels). With two slots a new flash can therefore come at most once in about 29 sample cycles after the first two, while the pads send one trigger every two. The queue never holds more than two of a kind, which ``+test=pairs`` reaches.
+- ``Q`` and ``P`` cannot saturate, because a pulse adds at most 65,531 and 2^32 takes 65,540 pulses, far more than a flash can hold. Only ``SY``, ``SZ``, ``SYY`` and ``SZZ`` are saturated in the bench (``+test=early``, where the model's record holds 0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF twice, with the sum saturation flag).
+- The lead of the releasing readout edge over the 32nd word at the port, given in the interface note (Record FIFO and records), was measured on the RTL, since the specification places that edge only at the read of word 31. The FIFO room case of ``+test=close`` therefore checks that room follows the release at the same point of every record and that the written and dropped records match the model, not the lead itself.
+- The same case shows the readout sending one record every 251 readout cycles (1,004 reference cycles) with the link ready, one cycle less than the 252 of the record chapter's table. No run checks that figure.
 - The merge-disorder bound of the ingest chapter (a pulse with n records ahead of it on its link is taken within n + 1 ticks) does not hold when all four links are full. It was seen at 64 channels, where the short-W case then needed a larger D.
 
 Own sign-off checks

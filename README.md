@@ -69,7 +69,8 @@ Open, with their reasons in the documents and in `signoff/pending`:
 - A simulation of the RTL from a random start state lets the sample and readout domains run unreset between the two
   power-up resets of the bench, and one of the readout assertions can fire there (seen with random start 7). The
   gate-level runs of sign-off pass.
-- The three surviving mutants sit in the readout domain's reset release (doc/verification.rst).
+- One mutant survives, the readout reset synchronizer's test select stuck at 1, which doc/verification.rst argues is
+  equivalent. The other two survivors of R06 are now caught in test mode.
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
   false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
 
