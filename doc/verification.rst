@@ -43,7 +43,7 @@ Three mutants of the draw of R06 survived, all in the readout domain's reset rel
 - The test bypass of the readout synchronizer with its reset input stuck at 0 (mutant 104) holds the readout domain in reset whenever ``test_mode`` is 1. The phase sends a flash after the histogram's clear and fails unless a record of 32 words, with ``rd_last`` on the last, reaches the link.
 - The test select of the readout synchronizer stuck at 1 (mutant 24) takes the bypass in functional mode as well, so the readout domain is released with the reference domain, two reference edges after ``rst_n`` rises, instead of at the second readout edge after the divider restarts. The readout clock is stopped at that release, so the change is two readout edges at which the readout domain runs instead of being held in reset. Every release of the readout domain follows a core reset, which has cleared the write side's counts, and a record is committed no earlier than ``DELAY_CYCLES`` + 43 reference cycles after a dump marker enters the delay line, long after those two edges. With no committed record ``rd_ready`` stays 0, the parameterizer stays idle and the link sends nothing, so the domain keeps its reset state through those two edges. In test mode the mutant selects what the design selects anyway. The equivalence proof of sign-off did not finish within its time, so this is an argument and not a proof. The traces of ``rd_valid``, ``rd_last`` and ``rd_data`` in ``+test=core_resets`` are the same with and without the mutant.
 
-Each kill was seen on a rerun of the sign-off run's mutated netlist with this bench (``+test=core_resets +seed=8``, ``+signoff_mutant=17`` and ``104``): mutant 17 fails with "a readout word came after the reset without a record" and mutant 104 with "0 readout words of a flash sent after the reset, 32 expected", while mutant 24 and the unmutated design pass. The mutants check itself lists both as caught by that run.
+Each kill was seen on a rerun of the sign-off run's mutated netlist with this bench (``+test=core_resets +seed=8``, ``+signoff_mutant=17`` and ``104``): mutant 17 fails with "a readout word came after the reset without a record" and mutant 104 with "0 readout words of a flash sent after the reset, 32 expected", while mutant 24 and the unmutated design pass. The mutants check itself lists both as caught by that run. The changed runs (``early``, ``close`` and ``core_resets``) also pass on the synthesized and the routed netlist of R06, from all ones and from three random starts, in the gate-level benches that sign-off builds.
 
 Weaknesses that we know of:
 
