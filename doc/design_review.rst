@@ -104,7 +104,7 @@ Plan review
    * - DR-18
      - The locked ceiling of 62,000 cells lets the size check pass up to 93,000 cells, three times the requirement.
      - none
-     - Not changed. The ceiling is twice the planned size because synthesis settings alone move the count by half. The size is held by ``CHANNELS``, set once to come nearest 31,000 cells, and by the cell count in the runs table at every synthesis.
+     - Not changed. The ceiling is twice the planned size because synthesis settings alone move the count by half. The size is held by ``CHANNELS``, set once to come nearest the first estimate of 31,000 cells, and by the cell count in the runs table at every synthesis. No channel count came near that estimate, so the plan now gives about 49,000 cells at ``CHANNELS`` = 32 (specification, section Sizing parameter).
      - run record R01 and the cell count of every synthesis in the runs table
 
 Review of the changes
