@@ -94,6 +94,17 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,274,534
+   * - R08
+     - 94501f5
+     - 32
+     - 48,876
+     - make signoff from a clean checkout under the updated limits, PASS
+     - +0.600
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 2,274,534
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -105,3 +116,4 @@ Records:
 - ``r04_signoff_release.rst``: the recorded sign-off run, the gate-level misses from random starts, and the run that passed.
 - ``r06_clean_signoff.rst``: the divided trees landed earlier, and ``make signoff`` from a clean checkout.
 - ``r07_random_start.rst``: the readout assertion from random start 7, a simulator effect of the first reset, and the random-start run.
+- ``r08_closing_signoff.rst``: ``make signoff`` from a clean checkout under the updated limits, with the worst paths, the clock insertion and the crossing report.
