@@ -76,8 +76,8 @@ Integration must cut the notch out of a copy of the abstract before it places th
 - check the cut abstract against the GDS, whose boundary (prBoundary) is already the L and which
   holds nothing in the notch
 
-Over the L the abstract obstructs Metal1 to TopMetal1 outside the pins. TopMetal2 is left free over
-the whole L.
+Over the L the abstract carries the block's own shapes on Metal1 to Metal5, merged into rectangles, as
+obstructions, and its TopMetal1 straps as the supply pins. TopMetal2 is left free over the whole L.
 
 Pins
 ----
@@ -127,8 +127,8 @@ The block's share of the chip's static IR-drop budget is 3% a rail, 32 mV at 1.0
 TopMetal1 straps. The drop of the chip's grid down to the straps adds to the block's own, so the
 chip's grid must keep within what the chip's limit leaves after the block's share.
 
-- Sign-off measured 0.040% on the workload (about 0.4 mV), with the TopMetal1 pins as the supply, in
-  run R05. The record of R06 gives no drop figure.
+- Sign-off measured 0.042% on the workload (0.50 mV) on the worse rail, with the TopMetal1 pins as the
+  supply, in run R08.
 - The floorplan estimate is 0.6% when each strap is fed only at its ends and 0.2% when the straps are
   fed along their length, so we ask the chip to join every strap at each TopMetal2 crossing.
 
@@ -136,7 +136,7 @@ TopMetal2
 ---------
 
 Nothing of the block lies on TopMetal2 or TopVia2, which the project's TopMetal2 check confirmed on
-the GDS of run R06. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
+the GDS of run R08. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
 
 The chip's own TopMetal2 lines over the block must keep the kit's TM2.bR spacing: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
@@ -149,10 +149,10 @@ Clocks
 The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the ring. The block
 builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
 from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
-target. The measured means are those of the project's clock check on the routed layout of run R06.
+target. The measured means are those of the project's clock check on the routed layout of run R08.
 
 ===============  ========  =====  ==================  ======================  ===================
-Clock            Port      MHz    Insertion target    Measured mean (R06)     Receiver
+Clock            Port      MHz    Insertion target    Measured mean (R08)     Receiver
 ===============  ========  =====  ==================  ======================  ===================
 ``ref_clk``      in        120    2.7 ns, registers   2.85 ns (2.76 to 2.92)  block
 ``smp_clk``      internal  60     3.2 ns, registers   3.11 ns                 ingest, triggers
@@ -164,13 +164,15 @@ Clock            Port      MHz    Insertion target    Measured mean (R06)     Re
 ===============  ========  =====  ==================  ======================  ===================
 
 The reference tree lands late and the divided trees early on purpose, so that registers that
-exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R06 the
+exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R08 the
 skew was at most 0.16 ns within a domain, and 0.39 ns at the slow corner and 0.14 ns at the fast
-corner between exchanging registers. Sign-off's own mean arrivals at the registers in R06 were 2.82,
+corner between exchanging registers. Sign-off's own mean arrivals at the registers in R08 were 2.82,
 3.09 and 3.09 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``.
 
-On the routed layout of R06 ``fe_smp_clk`` reaches its pin 2.97 to 3.32 ns after ``ref_clk`` at the
-slow corner and 1.25 to 1.41 ns at the fast corner. The front-end builds its own tree from the
+On the routed layout of R08 ``fe_smp_clk`` reaches its pin 3.04 to 3.40 ns after ``ref_clk`` at the
+slow corner and 1.27 to 1.42 ns at the fast corner, with the 5% variation derates of the constraints.
+``trig_clk`` reaches its pin 3.02 to 3.38 and 1.30 to 1.46 ns after ``ref_clk``, and ``rdo_fwd_clk``
+3.04 to 3.41 and 1.31 to 1.48 ns. The front-end builds its own tree from the
 block's ``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so
 the front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
@@ -189,8 +191,8 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- On the layout of R06 the worst setup at the slow corner is 1.71 ns (``pl1``) and the latest clock
-  to output 0.93 ns (``pl0_ready``), which leaves the front-end about 15 ns of the 16.67 ns period on
+- On the layout of R08 the worst setup at the slow corner is 1.89 ns (``pl1``) and the latest clock
+  to output 0.97 ns (``pl0_ready``), which leaves the front-end about 14.8 ns of the 16.67 ns period on
   each side, against its 7.5 ns budget.
 
 Resets
@@ -253,7 +255,7 @@ Scan
 Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location with one
 clock domain a chain, so no chain holds a lockup latch. The lengths below are those of the flow's
 chain record of the current layout (``scan_chains.txt`` in the layout folder), which also gives the
-order of the flops. In R06 the scan shift simulation passed on all eight chains at their recorded
+order of the flops. In R08 the scan shift simulation passed on all eight chains at their recorded
 lengths.
 
 ======  ====================  ======
@@ -286,7 +288,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
 
 While shifting, the front-end, the trigger pads and the serializer see 25 MHz on the forwarded
 clocks, and the link, trigger, readout and ring ports have no function. The constraints time the
-shift alone, with ``scan_en`` held at 1, where R06 left +15.28 ns of setup and +0.090 ns of hold
+shift alone, with ``scan_en`` held at 1, where R08 left +15.28 ns of setup and +0.090 ns of hold
 (fast corner). A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
 patterns have been generated or simulated.
 
@@ -314,15 +316,21 @@ Known limits
 ------------
 
 - This build serves 32 of the front-end's 48 channels (Tugela-FB interface, Channel groups).
-- The block has 48,876 cells after synthesis (run R06), the planned size at ``CHANNELS`` = 32
+- The block has 48,876 cells after synthesis (run R08), the planned size at ``CHANNELS`` = 32
   (specification, Sizing parameter), within the locked ceiling of 62,000.
-- In R06 the locked limits listed no clock named ``rdo_fwd_clk``, so sign-off held its period and
-  uncertainty to no limit. The constraints give it those of ``rdo_clk``, and the limits now list it.
-- An RTL simulation from a random start state lets the sample and readout domains run unreset
-  between the two power-up resets of the testbench, and one readout assertion can fire there. The
-  gate-level runs of sign-off pass. A reset net that starts low in a random start state never falls,
-  so the testbench releases a first reset, runs the clocks for 48 reference cycles and then asserts
-  the reset that its checks follow. A chip testbench that starts from random states needs the same.
-- Three mutants in the readout domain's reset release survive the testbench (Verification).
-- The kit's extra DRC rules were not run, and the TopMetal2 spacing rule has nothing to measure in
-  the block (see TopMetal2).
+- The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
+  delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from
+  ``ref_clk``, so it holds the clock path that the link shares with ``fe_smp_clk``, and the front-end
+  model, which counts from the ``fe_smp_clk`` pin, is the view to time the links with.
+- The written SDC files hold no comments, so the written reason of each timing exception stands only
+  in the repository's constraints.
+- After a core reset with a loaded W or D other than the reset values, the links can be ready for one
+  sample cycle between the reset's clear of the histogram and the reload's (Tugela-FB interface,
+  Resets).
+- A chip testbench that starts from random states must give the sample and readout reset
+  synchronizers a falling edge of the reference reset in the first reset, as this block's testbench
+  does (chapter Clocks and resets, section Before the first reset). Silicon needs nothing of the kind.
+- One mutant of the readout reset release survives the testbench, argued equivalent in the
+  verification notes.
+- The kit's extra DRC rules and its density rules were not run, and the TopMetal2 spacing rule has
+  nothing to measure in the block (see TopMetal2).

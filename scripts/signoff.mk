@@ -41,6 +41,15 @@ signoff:
 signoff_command: gds views frontend_model
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)
 
+# RELEASE
+# The release bars on the layout that make signoff built, in a folder of their own, so that the parasitics of the
+# sign-off run stay for the project's checks.
+SIGNOFF_RELEASE_OUT ?= build/signoff/release
+
+.PHONY: release
+release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release --out $(SIGNOFF_RELEASE_OUT)
+
 # SCAN SHIFT
 $(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
 	@mkdir -p $(@D)
