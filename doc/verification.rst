@@ -34,7 +34,7 @@ The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/
    * - ``+test=transfer_resets +seed=12``
      - ``cfg_rst_n`` alone, ``rst_n`` alone and both together, each at its minimum length, in every reference cycle of the first two ring cycles after the accepting edge and in later ring cycles, during a load, a geometry write, a geometry read and the status transfer; a load and a capture from the first ring cycle after each reset, and the next transfer of the same kind
 
-The twelve runs take about 30 s together in Verilator (sum of the run times in the sign-off bench run of commit 16adc01, with the machine loaded), of which ``transfer_resets`` takes about 11 s. Every run also passes in the four-state simulator. With the twelve runs the sign-off coverage check of commit 70c997f gives 99.1% of lines (1,252 of 1,263) and 96.3% of branches (544 of 565), with no uncovered line or branch in the ring units. The sign-off mutants check with the test-mode, saturation and FIFO room cases but before ``transfer_resets`` (``signoff run signoff/tugela_fb.toml --only mutants``, same draw as R06) catches 29 of 30 drawn mutants and 20 of 20 in control logic, 96.7% and 100%.
+The twelve runs take 32.1 s together in Verilator (sum of the run times in the sign-off bench check of run R08), of which ``transfer_resets`` takes about 11 s. All twelve runs of the bench of commit 94501f5 also pass in the four-state simulator, with the kit's cell and SRAM models. In R08 the sign-off coverage check gives 99.3% of lines and 97.0% of branches, with no uncovered line or branch in the ring units, and the mutants check catches 29 of 30 drawn mutants and 20 of 20 in control logic, 96.7% and 100%, on the draw of R06. The one survivor is mutant 24 below.
 
 Survivors of the reset release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
