@@ -4,7 +4,7 @@ Verification
 Testbench
 ---------
 
-The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/tugela_model.sv`` were written from the specification and the unit chapters, not from the RTL. The model steps cycle by cycle through the queues, merge, histogram, segmenter, accumulator, record writer, trigger unit and parameterizer arithmetic, and predicts every record, trigger and status counter. Each expected trigger and record is consumed once, so one trigger cannot answer two flashes (The implication operators in PSL and SVA; questions about CBV). While the bench was written, its author read parts of four RTL files (the trigger and time base, a search of the clocks unit and a few lines of the readout) to chase a failure. The model's trigger unit was then rewritten from the revised trigger chapter. For the three mutant survivors below, the author of their tests read the reset synchronizer and the record FIFO (``rtl/reset_sync.sv``, ``rtl/record_fifo.sv``) and the mutated netlist of the sign-off run, to see what each mutant changes. The checks follow the chapter Clocks and resets and the interface note.
+The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/tugela_model.sv`` were written from the specification and the unit chapters, not from the RTL. The model steps cycle by cycle through the queues, merge, histogram, segmenter, accumulator, record writer, trigger unit and parameterizer arithmetic, and predicts every record, trigger and status counter. Each expected trigger and record is consumed once, so one trigger cannot answer two flashes (The implication operators in PSL and SVA; questions about CBV). While the bench was written, parts of four RTL files (the trigger and time base, a search of the clocks unit and a few lines of the readout) were read to chase a failure. The model's trigger unit was then rewritten from the revised trigger chapter. For the three mutant survivors below, the reset synchronizer and the record FIFO (``rtl/reset_sync.sv``, ``rtl/record_fifo.sv``) and the mutated netlist of the sign-off run were read to see what each mutant changes. The checks follow the chapter Clocks and resets and the interface note.
 
 .. list-table::
    :header-rows: 1
