@@ -2,9 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of Tugela-FB is built from commit 94501f5 with ``CHANNELS`` = 32. It serves channels 0 to 31 of the
-front-end, 8 on each of the four pulse links, and has 48,876 cells and eight SRAMs in an L of 2,599.68 by
-2,041.20 um. ``make signoff`` from a clean checkout of that commit (run R08) gave SIGNOFF PASS with every project
-check passing, and the sign-off command's release bars on the same build (run R09, the command of ``make release``) gave
+front-end, 8 on each of the four pulse links, and has 48,876 cells and eight SRAMs in an L of 2,599.68 by 2,041.20
+um. ``make signoff`` from a clean checkout of that commit (run R08) gave SIGNOFF PASS with every project check
+passing, and the sign-off command's release bars on the same build (run R09, the command of ``make release``) gave
 SIGNOFF PASS. Nothing stands in ``signoff/pending``.
 
 Views
