@@ -13,6 +13,9 @@ This is release 1.0, built from commit 94501f5 (runs R08 and R09). The release n
 
 ![Routed layout of the block](doc/layout.png)
 
+The picture is the routed layout of run R08 (`make image IMAGE_STAGE=9_eco`), with the channel front-end's notch at
+the lower left.
+
 ## Targets and results
 
 Figures come from run R08 (`runs/`): `make signoff` from a clean checkout of commit 94501f5 under the current
