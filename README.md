@@ -64,7 +64,7 @@ Closed:
 
 - `make signoff` from a clean checkout (run R08) gives SIGNOFF PASS: 29 checks passed, and frozen, rebuilt,
   levels, faults and record not applicable (the run wrote `runs/signoff.csv` with `--record`). The release run of
-  the sign-off command on that build (run R09) gives SIGNOFF PASS as well.
+  the sign-off command on that build (run R09) gives SIGNOFF PASS with 30 checks passed, record included.
 - The project's own checks pass on the routed layout: scan shift through all eight chains, the four-state reset
   check, the random-start run, insertion delay and skew at both corners, the crossing report, TopMetal2, the
   starting utilization, the worst-path report, and the read-back of every hand-off view, with the final netlist
@@ -81,7 +81,7 @@ Closed:
   cannot do, and the bench's power-up now gives every divided synchronizer a reset edge.
 - Two of the three mutant survivors of R06 are caught by the test-mode phase of `+test=core_resets`, and sum
   saturation and the FIFO room while the readout drains are tested.
-- CI (`.ci/run`, about 15 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
+- CI (`.ci/run`, about 12 minutes) runs sign-off of the sources, bench, coverage and mutants, the flow through
   placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks.
 
 Open, with their reasons in the verification and integration notes:
