@@ -94,7 +94,10 @@ Open, with their reasons in the verification and integration notes:
 - The FIFO's release lead that the interface note gives was measured on the RTL, and the readout sends a record
   every 251 readout cycles against the 252 of the record chapter's table. No run checks either figure.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
-  the front-end timing model, which is the view to time the pulse links with.
+  the front-end timing model, which is the view to time the pulse links with. The block's pulse-link arcs count
+  from `ref_clk`, so they agree with that model only within the spread of the `fe_smp_clk` insertion (0.36 ns
+  slow, 0.16 ns fast), not within rounding, and the read-back checks that bound (verification notes, Hand-off
+  read-back).
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
   false`), the kit's density rules, and the TopMetal2 spacing rule, which has nothing to measure since the block
   draws nothing there.
