@@ -7,6 +7,7 @@
     "rtl/acc_slot.sv",
     "rtl/accumulator.sv",
     "rtl/clock_buffer.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_mux.sv",
     "rtl/clocks_resets.sv",
