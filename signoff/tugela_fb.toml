@@ -42,6 +42,12 @@ reason = "scan flops, chains and lockup latches are inserted after the floorplan
 mode = "func"
 workload = "test=workload,seed=1"
 
+# POWER GOAL OF RELEASE 1.1
+# 28% below the 72.8 mW of release 1.0 on the same workload, from clock gating
+[[goal]]
+figure = "power_mw"
+max = 52
+
 # PORTS OUTSIDE THE LOCKED BUDGETS
 [[timing.port]]
 name = "ref_clk"
