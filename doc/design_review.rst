@@ -1,7 +1,7 @@
 Tugela-FB design review
 =======================
 
-The plan of Tugela-FB was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each finding below comes with the case that fails. The plan was changed wherever a fix is listed, and the specification holds the result. The architecture changes that followed were reviewed in the same way, and their findings are the last five rows.
+The plan of Tugela-FB was reviewed before any design work, by working concrete cases through it and recomputing its budgets. Each finding below comes with the case that fails. The plan was changed wherever a fix is listed, and the specification holds the result. The architecture changes that followed were reviewed in the same way, and their findings stand in the later tables.
 
 The last column names the testbench run that checks the case, by its plusargs, the flow step or script that measures it, or says that nothing covers it yet.
 
@@ -143,3 +143,32 @@ Review of the changes
      - serious
      - The synchronized toggle passes two receiver flops more than the reset indication.
      - ``+test=ring_resets +seed=7``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds clock gates to lower the power. The plan of that change was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-24
+     - A delay line of ``CHANNELS`` + 16 gated rows, with the row about to be overwritten read into an output register, delays by one cycle more than the shift register of release 1.0. Pulse A written at edge 1 reaches the output register at edge ``CHANNELS`` + 17. A last pulse can then be added after the singlet decision (total 400, prompt 110, fraction 72, last pulse 20/20), so release 1.0 fires and the longer line does not. The testbench times only the beam trigger exactly.
+     - serious
+     - ``CHANNELS`` + 15 gated rows and an ungated output register as the last stage, read through a one-hot AND-OR multiplexer from the write pointer's row decode. The delay is exactly ``CHANNELS`` + 16 stages and the flop count is unchanged.
+     - ``make delay_line_check`` (the line against a shift register of ``CHANNELS`` + 16 stages, random valid bits and data, a reset in mid-stream), and every testbench run on the RTL and on both netlists
+   * - DR-25
+     - The expected saving was summed as 26 mW where its table adds up to 28 mW, and the cells that the gating adds and that switch every cycle were left out: about 140 gate latches, the registered one-hot entry enables and the delay line's read multiplexer.
+     - lesser
+     - Gross saving 28 mW, about 2 mW of overhead, net about 26 mW. The target of at most 52 mW stands (specification, section Power).
+     - sign-off's power on the workload, with the per-instance table by kind before and after (run records R10 and R11)
+   * - DR-26
+     - A channel disabled in its geometry word. An entry gate opened on channel and slot match alone lets the adder's output into the entry, where release 1.0 skips the add.
+     - lesser
+     - The entry enable is derived from the slot's add, which already carries the channel enable.
+     - ``+test=traffic +seed=9`` and ``+test=traffic +seed=10``, which disable channels, and the mutants of the entry enables
