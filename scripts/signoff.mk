@@ -50,6 +50,17 @@ SIGNOFF_RELEASE_OUT ?= build/signoff/release
 release:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release --out $(SIGNOFF_RELEASE_OUT)
 
+# POWER
+# The workload's power is the sign-off run's. The idle window is the same workload run from the end of its
+# configuration load to its first pulse, analysed alone from a configuration of its own.
+IDLE_CONFIG ?= signoff/tugela_fb_idle.toml
+IDLE_POWER_OUT ?= build/signoff/idle_power
+
+.PHONY: idle_power
+
+idle_power:
+	$(SIGNOFF) run $(IDLE_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --only power --out $(IDLE_POWER_OUT)
+
 # SCAN SHIFT
 $(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
 	@mkdir -p $(@D)
