@@ -52,14 +52,22 @@ release:
 
 # POWER
 # The workload's power is the sign-off run's. The idle window is the same workload run from the end of its
-# configuration load to its first pulse, analysed alone from a configuration of its own.
+# configuration load to its first pulse, analysed alone from a configuration of its own. The tables split both
+# by kind, register group and clock tree of the final layout.
 IDLE_CONFIG ?= signoff/tugela_fb_idle.toml
 IDLE_POWER_OUT ?= build/signoff/idle_power
+POWER_TABLE ?= $(CHECK_DIR)/power_tables.rst
+POWER_RUN = $(if $(RUN_NAME),run $(RUN_NAME),the build of commit $(shell git rev-parse --short HEAD))
 
-.PHONY: idle_power
+.PHONY: idle_power power_table
 
 idle_power:
 	$(SIGNOFF) run $(IDLE_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --only power --out $(IDLE_POWER_OUT)
+
+power_table:
+	@mkdir -p $(dir $(POWER_TABLE))
+	python3 scripts/power_table.py --workload $(SIGNOFF_OUT) --idle $(IDLE_POWER_OUT) --def $(FINAL_DEF) \
+	  --run "$(POWER_RUN)" --out $(POWER_TABLE)
 
 # SCAN SHIFT
 $(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
