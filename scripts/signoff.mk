@@ -59,7 +59,7 @@ IDLE_POWER_OUT ?= build/signoff/idle_power
 POWER_TABLE ?= $(CHECK_DIR)/power_tables.rst
 POWER_RUN = $(if $(RUN_NAME),run $(RUN_NAME),the build of commit $(shell git rev-parse --short HEAD))
 
-.PHONY: idle_power power_table
+.PHONY: idle_power power_table clock_levels
 
 idle_power:
 	$(SIGNOFF) run $(IDLE_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --only power --out $(IDLE_POWER_OUT)
@@ -68,6 +68,15 @@ power_table:
 	@mkdir -p $(dir $(POWER_TABLE))
 	python3 scripts/power_table.py --workload $(SIGNOFF_OUT) --idle $(IDLE_POWER_OUT) --def $(FINAL_DEF) \
 	  --run "$(POWER_RUN)" --out $(POWER_TABLE)
+
+# Arrival of each clock at every level of its tree, slow corner, extracted parasitics.
+clock_levels:
+	@mkdir -p $(CHECK_DIR)
+	@[ -s "$(SPEF_SLOW)" ] || { echo "CLOCK LEVELS FAIL: no extracted parasitics $(SPEF_SLOW)"; exit 1; }
+	@CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=slow CHECK_SPEF=$(SPEF_SLOW) CHECK_SDC=$(CLOCK_SDC) \
+	  $(OPENROAD) -no_init -exit scripts/clock_levels.tcl > $(CHECK_DIR)/clock_levels_slow.log 2>&1; \
+	sed -n '/^clock  /,$$p' $(CHECK_DIR)/clock_levels_slow.log; \
+	grep -qx 'CLOCK LEVELS DONE' $(CHECK_DIR)/clock_levels_slow.log
 
 # SCAN SHIFT
 $(CHECK_DIR)/scan/final.v: $(FINAL_DEF)
