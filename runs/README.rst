@@ -116,6 +116,17 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,274,534
+   * - R10
+     - 94501f5
+     - 32
+     - 48,876
+     - power of the R08 build on the workload and with the links idle, by kind, register group and tree level
+     - +0.600
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 2,274,534
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -129,3 +140,4 @@ Records:
 - ``r07_random_start.rst``: the readout assertion from random start 7, a simulator effect of the first reset, and the random-start run.
 - ``r08_closing_signoff.rst``: ``make signoff`` from a clean checkout under the updated limits, with the worst paths, the clock insertion and the crossing report.
 - ``r09_release.rst``: the release bars of sign-off on the build of R08, for release 1.0.
+- ``r10_power_baseline.rst``: where the power of release 1.0 goes, on the workload and with the links idle, and its clock tree by level.
