@@ -56,6 +56,7 @@ module accumulator
   ) u_line (
     .clk         (ref_clk),
     .rst_n       (ref_rst_n),
+    .scan_en     (scan_en),
     .in_control  ({in_valid, in_geom, in_close, in_dump}),
     .in_data     ({in_pulse.ts[STAMP_BITS-1:0], in_pulse.channel, in_pulse.total, in_pulse.prompt,
                    in_pulse.flags[FLAG_SATURATED]}),
