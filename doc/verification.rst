@@ -142,6 +142,10 @@ seen to fail once on the bad input given in its section, and the command there r
      - ``tb/tugela_fb_tb.sv``, ``tb/tugela_model.sv``
      - RTL, kit cell and SRAM models, random start states 1 to 8
      - the core resets run passes from every start, with no failed assertion
+   * - ``delay_line_check``
+     - ``tests/delay_line_tb.sv``
+     - the accumulator's delay line alone, kit cell models, seeds 1 to 3
+     - the line equals a shift register of ``DELAY_CYCLES`` stages in every cycle, through resets in mid-stream
    * - ``clock_report``
      - ``scripts/clock_report.tcl``
      - clock tree layout and final layout, slow and fast corners
@@ -273,6 +277,32 @@ and 8 then fail with a trigger high in reset.
 .. code-block:: sh
 
    make random_start RANDOM_START_CASE=tests/cases/random_start_judge_first_reset.args
+
+Delay line check
+^^^^^^^^^^^^^^^^
+
+The accumulator's delay line is built from ``DELAY_CYCLES`` - 1 gated rows, written in turn by a pointer, and an
+ungated output register that takes the row being overwritten. Everything timed to the line's length depends on
+its delay being exactly the ``DELAY_CYCLES`` stages of a shift register, and a line one stage longer or shorter
+passes most bench runs. ``tests/delay_line_tb.sv`` therefore runs the line alone, at ``DELAY_CYCLES`` (48) and the
+accumulator's widths of 6 control and 47 data bits, beside a shift register of ``DELAY_CYCLES`` stages written in
+the testbench, in the four-state simulator with the kit's model of the clock gate cell.
+
+Data changes every cycle. The share of words with a control bit set is drawn every 500 cycles from 0, 10, 50, 90
+and 100%. The reset falls between edges every 30 to 400 cycles, and is held either for a fraction of a cycle
+without an edge or for 1 to 4 edges, and released in mid-cycle. At every falling clock edge the control bits must
+equal those of the shift register, unknown values included. The data bits must be equal whenever a control bit
+is set, and in every cycle once ``DELAY_CYCLES`` edges have passed since the last reset. Before that a word with no
+control bit may still hold data from before the reset, which neither line resets. A run of 40,000 cycles passes only
+with no mismatch, more than 20,000 data words compared and more than 10 resets. ``delay_line_check`` runs seeds 1
+to 3 (``DELAY_LINE_SEEDS``) in about 2 s, and its command line is ``DELAY_LINE_SIM`` from ``tools/``.
+
+The bad input is ``tests/cases/delay_line_short.args``, which builds the line one stage short. Every seed then
+fails on its first words.
+
+.. code-block:: sh
+
+   make delay_line_check DELAY_LINE_CASE=tests/cases/delay_line_short.args
 
 Clock measurement
 ^^^^^^^^^^^^^^^^^

@@ -23,7 +23,7 @@ CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sd
 RESET_CHECK_CASE ?=
 
 HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
-SIGNOFF_CHECKS = scan_shift reset_check random_start clock_report crossing_report clock_slew utilization_report handoff_check path_report
+SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report clock_slew utilization_report handoff_check path_report
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
   topmetal2_check $(HANDOFF_CHECKS)
@@ -108,6 +108,35 @@ random_start:
 	done; \
 	[ -z "$$failed" ] || { echo "RANDOM START FAIL: starts$$failed"; exit 1; }; \
 	echo "RANDOM START PASS"
+
+# DELAY LINE CHECK
+# The accumulator's delay line alone against a shift register of DELAY_CYCLES stages, in the four-state
+# simulator. The command line comes from tools/ as DELAY_LINE_SIM, called with the seed.
+DELAY_LINE_SEEDS ?= 1 2 3
+DELAY_LINE_CASE ?=
+DELAY_LINE_MODELS = $(kit_models)/sg13g2_stdcell/verilog/sg13g2_udp.v $(kit_models)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+delay_line_check:
+	@mkdir -p $(CHECK_DIR)/delay_line
+	@[ -n "$(call DELAY_LINE_SIM,1)" ] || { echo "DELAY LINE CHECK FAIL: DELAY_LINE_SIM is not set"; exit 1; }
+	@failed=; \
+	for seed in $(DELAY_LINE_SEEDS); do \
+	  log=$(CHECK_DIR)/delay_line/seed_$$seed.log; \
+	  status=0; \
+	  $(call DELAY_LINE_SIM,$$seed) delay_line_tb rtl/tugela_pkg.sv rtl/acc_delay_line.sv rtl/clock_gate.sv \
+	    $(addprefix -v ,$(DELAY_LINE_MODELS)) tests/delay_line_tb.sv \
+	    $(if $(DELAY_LINE_CASE),$$(cat $(DELAY_LINE_CASE))) > $$log 2>&1 || status=$$?; \
+	  grep -m 1 '^delay line:' $$log; \
+	  if [ $$status -eq 0 ] && grep -qx 'DELAY LINE CHECK PASS' $$log; then \
+	    echo "seed $$seed: pass"; \
+	  else \
+	    echo "seed $$seed: FAIL, exit $$status, see $$log"; \
+	    grep -m 3 '^ERROR' $$log; \
+	    failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "DELAY LINE CHECK FAIL: seeds$$failed"; exit 1; }; \
+	echo "DELAY LINE CHECK PASS"
 
 # CLOCK MEASUREMENT
 # After the tree with estimated parasitics, and on the final layout with the extracted ones.
