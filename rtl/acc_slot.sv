@@ -4,9 +4,11 @@ module acc_slot
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             clear,
 
   // READ STAGE
+  input  logic                             read_add,
   input  logic [5:0]                       read_channel,
 
   // CHARGE STAGE
@@ -76,6 +78,44 @@ module acc_slot
   assign entry_clamped = entry_sum > ENTRY_MAX;
   assign entry_next = entry_clamped ? CHARGE_BITS'(ENTRY_MAX) : entry_sum[CHARGE_BITS-1:0];
 
+  // ENTRY ENABLES
+  // The add is decoded one stage ahead into a registered one-hot, so that every entry gate takes its
+  // enable from a flop. The add already carries the channel enable of the geometry word.
+  logic [CHANNELS-1:0] entry_add;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_add <= '0;
+    end else begin
+      for (int i = 0; i < CHANNELS; i++) begin
+        entry_add[i] <= read_add && read_channel == 6'(i);
+      end
+    end
+  end
+
+  // CHANNEL ENTRIES
+  for (genvar i = 0; i < CHANNELS; i++) begin : g_entry
+    logic                   entry_clk;
+    logic [CHARGE_BITS-1:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_add[i] | clear),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= clear ? '0 : entry_next;
+      end
+    end
+
+    assign vector[i*CHARGE_BITS +: CHARGE_BITS] = value;
+  end
+
   // CHARGE SUMS
   // Q, P, SYY and SZZ only grow, so each wraps in its own register and a sticky overflow bit
   // reads it as full scale from then on. This gives the saturated sum with no clamp in the loop.
@@ -142,7 +182,6 @@ module acc_slot
   // STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector <= '0;
       charge_value <= '0;
       prompt_value <= '0;
       charge_overflow <= 1'b0;
@@ -151,7 +190,6 @@ module acc_slot
       flag_adc <= 1'b0;
       flag_channel <= 1'b0;
     end else if (clear) begin
-      vector <= '0;
       charge_value <= '0;
       prompt_value <= '0;
       charge_overflow <= 1'b0;
@@ -160,11 +198,6 @@ module acc_slot
       flag_adc <= 1'b0;
       flag_channel <= 1'b0;
     end else if (add_charge) begin
-      for (int i = 0; i < CHANNELS; i++) begin
-        if (channel == 6'(i)) begin
-          vector[i*CHARGE_BITS +: CHARGE_BITS] <= entry_next;
-        end
-      end
       charge_value <= charge_sum[31:0];
       prompt_value <= prompt_sum[31:0];
       charge_overflow <= charge_overflow | charge_sum[32];

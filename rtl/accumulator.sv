@@ -393,7 +393,9 @@ module accumulator
     acc_slot u_slot (
       .clk              (ref_clk),
       .rst_n            (ref_rst_n),
+      .scan_en          (scan_en),
       .clear            (clear[k]),
+      .read_add         (s3_add[k]),
       .read_channel     (s3_channel),
       .add_charge       (s4_add[k]),
       .channel          (s4_channel),
