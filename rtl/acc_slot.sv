@@ -179,8 +179,17 @@ module acc_slot
   assign yy_sum = {1'b0, yy_value} + 43'(square_y);
   assign zz_sum = {1'b0, zz_value} + 43'(square_z);
 
-  // STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CHARGE GROUP
+  logic charge_clk;
+
+  clock_gate u_charge_gate (
+    .clk         (clk),
+    .enable      (add_charge | clear),
+    .test_enable (scan_en),
+    .gated_clk   (charge_clk)
+  );
+
+  always_ff @(posedge charge_clk or negedge rst_n) begin
     if (!rst_n) begin
       charge_value <= '0;
       prompt_value <= '0;
@@ -197,7 +206,7 @@ module acc_slot
       count <= '0;
       flag_adc <= 1'b0;
       flag_channel <= 1'b0;
-    end else if (add_charge) begin
+    end else begin
       charge_value <= charge_sum[31:0];
       prompt_value <= prompt_sum[31:0];
       charge_overflow <= charge_overflow | charge_sum[32];
@@ -208,7 +217,18 @@ module acc_slot
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // MOMENT GROUP
+  logic moment_clk;
+  logic moment_clamped;
+
+  clock_gate u_moment_gate (
+    .clk         (clk),
+    .enable      (add_moment | clear),
+    .test_enable (scan_en),
+    .gated_clk   (moment_clk)
+  );
+
+  always_ff @(posedge moment_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_y <= '0;
       sum_z <= '0;
@@ -216,6 +236,7 @@ module acc_slot
       zz_value <= '0;
       yy_overflow <= 1'b0;
       zz_overflow <= 1'b0;
+      moment_clamped <= 1'b0;
     end else if (clear) begin
       sum_y <= '0;
       sum_z <= '0;
@@ -223,13 +244,15 @@ module acc_slot
       zz_value <= '0;
       yy_overflow <= 1'b0;
       zz_overflow <= 1'b0;
-    end else if (add_moment) begin
+      moment_clamped <= 1'b0;
+    end else begin
       sum_y <= y_next;
       sum_z <= z_next;
       yy_value <= yy_sum[41:0];
       zz_value <= zz_sum[41:0];
       yy_overflow <= yy_overflow | yy_sum[42];
       zz_overflow <= zz_overflow | zz_sum[42];
+      moment_clamped <= moment_clamped | y_clamped | z_clamped;
     end
   end
 
@@ -238,20 +261,6 @@ module acc_slot
   assign sum_prompt = prompt_value | {32{prompt_overflow}};
   assign sum_yy = yy_value | {42{yy_overflow}};
   assign sum_zz = zz_value | {42{zz_overflow}};
-
-  // SUM SATURATION FLAG
-  logic moment_clamped;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      moment_clamped <= 1'b0;
-    end else if (clear) begin
-      moment_clamped <= 1'b0;
-    end else if (add_moment && (y_clamped || z_clamped)) begin
-      moment_clamped <= 1'b1;
-    end
-  end
-
   assign flag_sum = charge_overflow | prompt_overflow | yy_overflow | zz_overflow | moment_clamped;
 
   // SINGLET FLAG
