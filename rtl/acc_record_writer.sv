@@ -4,6 +4,7 @@ module acc_record_writer
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // DUMP REQUESTS
   input  logic [1:0]                           dump,
@@ -166,10 +167,17 @@ module acc_record_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active) begin
-      slot_word <= slot_data;
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    slot_word <= slot_data;
   end
 
   // FIFO WORDS
@@ -183,10 +191,17 @@ module acc_record_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      fifo_wr_data <= slot_word[word_slot];
-    end
+  logic fifo_clk;
+
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    fifo_wr_data <= slot_word[word_slot];
   end
 
   // CHECKS

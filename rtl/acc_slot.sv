@@ -65,7 +65,16 @@ module acc_slot
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_add),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (add_charge && channel == read_channel) begin
       entry_read <= entry_next;
     end else begin

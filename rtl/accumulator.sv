@@ -146,7 +146,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s1_clk;
+
+  clock_gate u_s1_gate (
+    .clk         (ref_clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_channel <= line_channel;
     s1_total <= line_total;
     s1_prompt <= line_prompt;
@@ -164,8 +173,25 @@ module accumulator
   logic [13:0] s2_prompt;
   logic        s2_adc;
 
-  // The read word lands here straight from the macro's pins.
+  // The read word lands here straight from the macro's pins. The macro's output changes only after an
+  // access, so the register is clocked in the cycle after each one and holds the same word as when it
+  // was clocked every cycle. The access bit has no reset, so that an access just before a reset is
+  // still taken, as before.
+  logic s1_access;
+  logic geometry_clk;
+
   always_ff @(posedge ref_clk) begin
+    s1_access <= geom_enable;
+  end
+
+  clock_gate u_geometry_gate (
+    .clk         (ref_clk),
+    .enable      (s1_access),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
     geometry <= geometry_t'(geom_word);
   end
 
@@ -183,7 +209,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (ref_clk),
+    .enable      (s1_take != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_channel <= s1_channel;
     s2_total <= s1_total;
     s2_prompt <= s1_prompt;
@@ -222,7 +257,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (ref_clk),
+    .enable      (s2_take != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_channel <= s2_channel;
     s3_adc <= s2_adc;
     s3_total_low <= s2_total * geometry.gain[7:0];
@@ -268,7 +312,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk         (ref_clk),
+    .enable      (s3_add != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_channel <= s3_channel;
     s4_adc <= s3_adc;
     s4_charge <= total_charge;
@@ -314,7 +367,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s5_clk;
+
+  clock_gate u_s5_gate (
+    .clk         (ref_clk),
+    .enable      (s4_add != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_y_low <= s4_charge * s4_y[4:0];
     s5_y_high <= y_high_product;
     s5_z_low <= s4_charge * s4_z[4:0];
@@ -351,7 +413,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s6_clk;
+
+  clock_gate u_s6_gate (
+    .clk         (ref_clk),
+    .enable      (s5_add != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
     s6_moment_y <= moment_y;
     s6_moment_z <= moment_z;
     s6_square_y <= square_y;
@@ -446,7 +517,16 @@ module accumulator
   end
 
   // The fraction is copied next to the multiplier, because the ring bridge lies far away.
-  always_ff @(posedge ref_clk) begin
+  logic s6_singlet_clk;
+
+  clock_gate u_s6_singlet_gate (
+    .clk         (ref_clk),
+    .enable      (s5_close != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (s6_singlet_clk)
+  );
+
+  always_ff @(posedge s6_singlet_clk) begin
     s6_singlet_charge <= sum_charge[s5_close[1]];
     s6_singlet_prompt <= sum_prompt[s5_close[1]];
     s6_singlet_nonzero <= sum_charge[s5_close[1]] != '0;
@@ -471,7 +551,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s7_singlet_clk;
+
+  clock_gate u_s7_singlet_gate (
+    .clk         (ref_clk),
+    .enable      (s6_singlet),
+    .test_enable (scan_en),
+    .gated_clk   (s7_singlet_clk)
+  );
+
+  always_ff @(posedge s7_singlet_clk) begin
     s7_limit_low <= s6_singlet_charge * singlet_fraction[3:0];
     s7_limit_high <= s6_singlet_charge * singlet_fraction[7:4];
     s7_singlet_prompt <= s6_singlet_prompt;
@@ -495,7 +584,16 @@ module accumulator
     end
   end
 
-  always_ff @(posedge ref_clk) begin
+  logic s8_singlet_clk;
+
+  clock_gate u_s8_singlet_gate (
+    .clk         (ref_clk),
+    .enable      (s7_singlet),
+    .test_enable (scan_en),
+    .gated_clk   (s8_singlet_clk)
+  );
+
+  always_ff @(posedge s8_singlet_clk) begin
     s8_limit <= {s7_limit_high, 4'd0} + 40'(s7_limit_low);
     s8_singlet_prompt <= s7_singlet_prompt;
     s8_singlet_nonzero <= s7_singlet_nonzero;
@@ -521,6 +619,7 @@ module accumulator
   acc_record_writer u_writer (
     .clk          (ref_clk),
     .rst_n        (ref_rst_n),
+    .scan_en      (scan_en),
     .dump         (s8_dump),
     .slot_start   (slot_start),
     .slot_end     (slot_end),
