@@ -31,7 +31,10 @@ module ring
   input  logic [COUNT_BITS-1:0] suppressed_count,
   input  logic [COUNT_BITS-1:0] fifo_drop_count,
   input  logic [COUNT_BITS-1:0] beam_count,
-  input  logic [COUNT_BITS-1:0] singlet_count
+  input  logic [COUNT_BITS-1:0] singlet_count,
+
+  // TEST
+  input  logic                  scan_en
 );
 
   // RESET CONFIGURATION
@@ -106,6 +109,7 @@ module ring
   ) u_bridge (
     .ref_clk          (ref_clk),
     .ref_rst_n        (ref_rst_n),
+    .scan_en          (scan_en),
     .ring_active      (ring_active),
     .config_request   (config_request),
     .shadow           (shadow),

@@ -6,6 +6,7 @@ module ring_bridge
 ) (
   input  logic                  ref_clk,
   input  logic                  ref_rst_n,
+  input  logic                  scan_en,
 
   // FROM THE RING
   input  logic                  ring_active,
@@ -136,38 +137,55 @@ module ring_bridge
   // CONFIGURATION
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
-      cfg <= DEFAULT_CONFIG;
       hist_clear <= 1'b0;
       config_ack <= 1'b0;
     end else begin
       hist_clear <= 1'b0;
       if (config_event) begin
-        cfg <= shadow;
         hist_clear <= (shadow.window != cfg.window) || (shadow.allowance != cfg.allowance);
         config_ack <= !config_ack;
       end
     end
   end
 
+  // The configuration copy sees a clock edge only on a load. Its reset stays asynchronous, and the
+  // reload after a core reset is an ordinary load, so the gate needs no opening of its own.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (ref_clk),
+    .enable      (config_event),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      cfg <= DEFAULT_CONFIG;
+    end else begin
+      cfg <= shadow;
+    end
+  end
+
   // GEOMETRY ACCESS
+  logic read_event;
+
+  assign read_event = geometry_finish && ring_ready && !geometry_aborted;
+
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       geom_start <= 1'b0;
-      geom_write <= 1'b0;
-      geom_addr <= 6'd0;
       geometry_waiting <= 1'b0;
       geometry_aborted <= 1'b0;
       geometry_ack <= 1'b0;
     end else begin
       geom_start <= geometry_event;
       if (geometry_event) begin
-        geom_write <= request_write;
-        geom_addr <= request_address;
         geometry_waiting <= 1'b1;
         geometry_aborted <= 1'b0;
       end else if (geometry_finish) begin
         geometry_waiting <= 1'b0;
-        if (ring_ready && !geometry_aborted) begin
+        if (read_event) begin
           geometry_ack <= !geometry_ack;
         end
       end else if (geometry_waiting && !ring_ready) begin
@@ -176,26 +194,58 @@ module ring_bridge
     end
   end
 
-  // Write data is held with geom_write and needs no reset of its own.
-  always_ff @(posedge ref_clk) begin
-    if (geometry_event) begin
-      geom_wdata <= request_data;
+  // ACCESS WORDS
+  logic geometry_clk;
+
+  clock_gate u_geometry_gate (
+    .clk         (ref_clk),
+    .enable      (geometry_event),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      geom_write <= 1'b0;
+      geom_addr <= 6'd0;
+    end else begin
+      geom_write <= request_write;
+      geom_addr <= request_address;
     end
+  end
+
+  // Write data is held with geom_write and needs no reset of its own.
+  always_ff @(posedge geometry_clk) begin
+    geom_wdata <= request_data;
   end
 
   // RETURNED DATA
   // Qualified data towards the ring: unchanged from its acknowledge until the ring's next request.
-  always_ff @(posedge ref_clk) begin
-    if (geometry_finish && ring_ready && !geometry_aborted) begin
-      read_data <= geom_rdata;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (ref_clk),
+    .enable      (read_event),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= geom_rdata;
   end
 
   // STATUS SNAPSHOT
-  always_ff @(posedge ref_clk) begin
-    if (status_event) begin
-      snapshot <= counters;
-    end
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk         (ref_clk),
+    .enable      (status_event),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= counters;
   end
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin

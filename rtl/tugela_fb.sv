@@ -135,7 +135,8 @@ module tugela_fb
     .suppressed_count (suppressed_count),
     .fifo_drop_count  (fifo_drop_count),
     .beam_count       (beam_count),
-    .singlet_count    (singlet_count)
+    .singlet_count    (singlet_count),
+    .scan_en          (scan_en)
   );
 
   // INGEST AND QUEUES
