@@ -83,6 +83,7 @@ module ring
   ) u_chain (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),
+    .scan_en          (scan_en),
     .ring_in          (ring_in),
     .ring_load        (ring_load),
     .ring_capture     (ring_capture),

@@ -6,6 +6,7 @@ module ring_chain
 ) (
   input  logic                  ring_clk,
   input  logic                  ring_rst_n,
+  input  logic                  scan_en,
 
   // RING PORT
   input  logic                  ring_in,
@@ -187,13 +188,24 @@ module ring_chain
 
   // SHADOW
   // Qualified data of the configuration transfer: no reset, so that a ring reset never changes it under the core.
-  always_ff @(posedge ring_clk) begin
-    if (load_accept) begin
-      shadow <= checked_config;
-    end
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (ring_clk),
+    .enable      (load_accept),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow <= checked_config;
   end
 
   // GEOMETRY TRANSFER
+  logic geometry_accept;
+
+  assign geometry_accept = load_accept && (command_write || command_read);
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       geometry_request <= 1'b0;
@@ -201,7 +213,7 @@ module ring_chain
       geometry_read <= 1'b0;
     end else if (core_lost) begin
       geometry_outstanding <= 1'b0;
-    end else if (load_accept && (command_write || command_read)) begin
+    end else if (geometry_accept) begin
       geometry_request <= !geometry_request;
       geometry_outstanding <= 1'b1;
       geometry_read <= command_read;
@@ -211,12 +223,19 @@ module ring_chain
   end
 
   // Qualified data of the geometry transfer, without reset for the same reason as the shadow.
-  always_ff @(posedge ring_clk) begin
-    if (load_accept && (command_write || command_read)) begin
-      request_write <= command_write;
-      request_address <= frame[ADDRESS_LOW +: 6];
-      request_data <= frame[DATA_LOW +: 64];
-    end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (ring_clk),
+    .enable      (geometry_accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= command_write;
+    request_address <= frame[ADDRESS_LOW +: 6];
+    request_data <= frame[DATA_LOW +: 64];
   end
 
   // STATUS TRANSFER
@@ -237,18 +256,39 @@ module ring_chain
   // RETURNED DATA
   logic [STATUS_BITS-1:0] status;
   logic [63:0]            read_copy;
+  logic                   read_done;
+  logic                   status_clk;
+  logic                   read_clk;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  assign read_done = geometry_done && geometry_read;
+
+  clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_done),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (ring_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status <= '0;
+    end else begin
+      status <= snapshot;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       read_copy <= '0;
     end else begin
-      if (status_done) begin
-        status <= snapshot;
-      end
-      if (geometry_done && geometry_read) begin
-        read_copy <= read_data;
-      end
+      read_copy <= read_data;
     end
   end
 
