@@ -2,6 +2,7 @@
 module param_sqrt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] radicand,
   output logic        done,
@@ -48,12 +49,25 @@ module param_sqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // DATA PATH
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = start || busy;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       shifter <= radicand;
       remainder <= '0;
       root <= '0;
-    end else if (busy) begin
+    end else begin
       shifter <= {shifter[29:0], 2'b00};
       remainder <= fits ? difference[15:0] : partial[15:0];
       root <= {root[14:0], fits};

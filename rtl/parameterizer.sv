@@ -2,6 +2,7 @@
 module parameterizer (
   input  logic        rdo_clk,
   input  logic        rdo_rst_n,
+  input  logic        scan_en,
 
   // RECORD FIFO
   input  logic        rec_ready,
@@ -83,10 +84,23 @@ module parameterizer (
     end
   end
 
-  always_ff @(posedge rdo_clk) begin
-    if (push) begin
-      queue[queue_write] <= push_word;
+  // One gate per entry, opened by the push that writes it.
+  for (genvar k = 0; k < 4; k++) begin : g_queue_entry
+    logic        entry_clk;
+    logic [32:0] entry;
+
+    clock_gate u_gate (
+      .clk         (rdo_clk),
+      .enable      (push && queue_write == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_word;
     end
+
+    assign queue[k] = entry;
   end
 
   // HEADER WORDS
@@ -98,10 +112,22 @@ module parameterizer (
   logic [31:0]      sum_yy;
   logic [31:0]      sum_zz;
 
-  always_ff @(posedge rdo_clk) begin
-    if (state == HEADER && read_valid_2) begin
-      header[read_word_2[2:0]] <= rec_rd_data;
+  for (genvar k = 0; k < 8; k++) begin : g_header_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk         (rdo_clk),
+      .enable      (state == HEADER && read_valid_2 && read_word_2[2:0] == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= rec_rd_data;
     end
+
+    assign header[k] = word;
   end
 
   assign sum_charge = header[2];
@@ -124,6 +150,7 @@ module parameterizer (
   param_divider u_divider (
     .clk      (rdo_clk),
     .rst_n    (rdo_rst_n),
+    .scan_en  (scan_en),
     .start    (divide_start),
     .dividend (dividend),
     .divisor  (sum_charge),
@@ -134,6 +161,7 @@ module parameterizer (
   param_sqrt u_sqrt (
     .clk      (rdo_clk),
     .rst_n    (rdo_rst_n),
+    .scan_en  (scan_en),
     .start    (root_start),
     .radicand (radicand),
     .done     (root_done),
@@ -189,30 +217,60 @@ module parameterizer (
     end
   end
 
-  always_ff @(posedge rdo_clk) begin
-    if (state == COMPUTE_START && step == 3'd0 && sum_charge == '0) begin
-      centroid_y <= '0;
-      centroid_z <= '0;
-      fraction <= '0;
-      width_y <= '0;
-      width_z <= '0;
-    end
-    if (divide_done) begin
-      case (step)
-        3'd0: centroid_y <= centroid;
-        3'd1: centroid_z <= centroid;
-        3'd2: mean_square_y <= quotient;
-        3'd3: mean_square_z <= quotient;
-        default: fraction <= quotient;
-      endcase
-    end
-    if (root_done) begin
-      if (step == 3'd5) begin
-        width_y <= root;
-      end else begin
-        width_z <= root;
-      end
-    end
+  // RESULT REGISTERS
+  // One gate per register, opened by its own result or by the clear of a record without charge.
+  logic       zero_charge;
+  logic [6:0] result_taken;
+  logic [6:0] result_load;
+  logic [6:0] result_clk;
+
+  assign zero_charge = state == COMPUTE_START && step == 3'd0 && sum_charge == '0;
+
+  assign result_taken[0] = divide_done && step == 3'd0;   // centroid_y
+  assign result_taken[1] = divide_done && step == 3'd1;   // centroid_z
+  assign result_taken[2] = divide_done && step == 3'd2;   // mean_square_y
+  assign result_taken[3] = divide_done && step == 3'd3;   // mean_square_z
+  assign result_taken[4] = divide_done && step >= 3'd4;   // fraction
+  assign result_taken[5] = root_done && step == 3'd5;     // width_y
+  assign result_taken[6] = root_done && step != 3'd5;     // width_z
+
+  assign result_load = result_taken | {zero_charge, zero_charge, zero_charge, 2'b00, zero_charge, zero_charge};
+
+  for (genvar k = 0; k < 7; k++) begin : g_result
+    clock_gate u_gate (
+      .clk         (rdo_clk),
+      .enable      (result_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk[k])
+    );
+  end
+
+  always_ff @(posedge result_clk[0]) begin
+    centroid_y <= result_taken[0] ? centroid : '0;
+  end
+
+  always_ff @(posedge result_clk[1]) begin
+    centroid_z <= result_taken[1] ? centroid : '0;
+  end
+
+  always_ff @(posedge result_clk[2]) begin
+    mean_square_y <= quotient;
+  end
+
+  always_ff @(posedge result_clk[3]) begin
+    mean_square_z <= quotient;
+  end
+
+  always_ff @(posedge result_clk[4]) begin
+    fraction <= result_taken[4] ? quotient : '0;
+  end
+
+  always_ff @(posedge result_clk[5]) begin
+    width_y <= result_taken[5] ? root : '0;
+  end
+
+  always_ff @(posedge result_clk[6]) begin
+    width_z <= result_taken[6] ? root : '0;
   end
 
   // PARAMETER WORDS

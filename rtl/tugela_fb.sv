@@ -361,6 +361,7 @@ module tugela_fb
   parameterizer u_parameterizer (
     .rdo_clk        (rdo_clk),
     .rdo_rst_n      (rdo_rst_n),
+    .scan_en        (scan_en),
     .rec_ready      (rec_ready),
     .rec_rd_en      (rec_rd_en),
     .rec_rd_word    (rec_rd_word),
