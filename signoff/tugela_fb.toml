@@ -128,19 +128,19 @@ reason = "request and acknowledge toggles of the ring handshakes, and each side'
 scheme = "qualified"
 from = ["u_ring.u_chain.shadow"]
 to = ["u_ring.u_bridge.cfg", "u_ring.u_bridge.hist_clear"]
-reason = "shadow registers held from the configuration request toggle until its acknowledge; the core loads them on the synchronized toggle"
+reason = "shadow registers, clocked only on an accepted load, held from the configuration request toggle until its acknowledge; cfg is clocked through a gate whose enable is the load event of the synchronized toggle, and hist_clear takes its comparison on that event"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_chain.request_write", "u_ring.u_chain.request_data", "u_ring.u_chain.request_address"]
 to = ["u_ring.u_bridge.geom_write", "u_ring.u_bridge.geom_wdata", "u_ring.u_bridge.geom_addr"]
-reason = "geometry request held from its toggle until the acknowledge; the bridge takes it on the synchronized toggle"
+reason = "geometry request words, clocked only on an accepted command, held from the toggle until the acknowledge; the bridge's access words are clocked through a gate whose enable is the access event of the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_bridge.snapshot", "u_ring.u_bridge.read_data"]
 to = ["u_ring.u_chain.status", "u_ring.u_chain.read_copy"]
-reason = "status snapshot and geometry read word held from the acknowledge toggle; the ring copies them on the synchronized toggle"
+reason = "status snapshot and geometry read word, each clocked only on its own load, held from the acknowledge toggle until the next request; the ring's status and read copies are clocked through gates whose enables are the completions of the synchronized acknowledge toggles"
 
 # DECKS
 # Over 10,000 cells a release leaves the kit's extra rules out; every run does the same.
