@@ -67,8 +67,31 @@ set_design_rules -same_polarity
 read_rtl -top tugela_fb $sources
 read_sdc -read_dir /opt/signoff $setting(SDC)
 
+# CLOCK GATES
+# Every gate stands in the RTL as an instance of the kit's gate cell, and synthesis adds none of its own. The
+# instances are held, so that a gate whose enable is constant still stays.
+set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set_clock_gating -off
+proc gate_cells {masters} {
+  set cells {}
+  foreach master $masters {
+    lappend cells {*}[get_cells -quiet -hierarchical -filter "ref_name == $master" *]
+  }
+  return $cells
+}
+set rtl_gates [gate_cells $gate_masters]
+if {[llength $rtl_gates]} {
+  set_dont_touch $rtl_gates
+}
+
 # SYNTHESIS
 synthesize -stages [file join $out stages]
+
+# The netlist must hold exactly the gates of the RTL.
+set netlist_gates [gate_cells $gate_masters]
+if {[llength $netlist_gates] != [llength $rtl_gates]} {
+  error "the RTL has [llength $rtl_gates] clock gates and the netlist [llength $netlist_gates]"
+}
 
 # REPORTS
 report_results > [file join $out results.txt]
@@ -97,11 +120,12 @@ foreach cell [get_cells *] {
   if {[get_property $cell is_macro]} { incr count(macros) }
 }
 set count(registers) [llength [all_registers -cells]]
+set count(clock_gates) [llength $netlist_gates]
 set count(logic) [expr {$count(cells) - $count(buffers) - $count(ties)}]
 
 set handle [open [file join $out cell_count.txt] w]
 puts $handle "channels $setting(CHANNELS)"
-foreach kind {cells logic buffers inverters ties registers macros} {
+foreach kind {cells logic buffers inverters ties registers clock_gates macros} {
   puts $handle "$kind $count($kind)"
 }
 puts $handle "area_um2 [format %.0f $area]"
