@@ -209,7 +209,9 @@ Scan shift
 ^^^^^^^^^^
 
 The netlist of the final layout is written from its DEF and simulated in Verilator with cell models that Yosys
-builds from the kit's Liberty file. The SRAMs are empty boxes, which shifting never reads. The testbench holds
+builds from the kit's Liberty file. The SRAMs are empty boxes, which shifting never reads. The Liberty reader
+leaves the clock gate ``sg13g2_slgcp_1`` without a function, so ``scripts/models/sg13g2_slgcp_1.v`` models it: the
+enable or the test enable passes a latch while the clock is low, and the gated clock is the clock AND that latch. The testbench holds
 ``test_mode``, ``scan_en``, ``rst_n`` and ``cfg_rst_n`` high, starts every flop from a random value, and clocks
 ``ref_clk`` at 25 MHz while it drives an independent random bit into each ``scan_in`` every cycle.
 
@@ -220,15 +222,20 @@ lengths must add up to the scan flops in the netlist, so every flop sits in exac
 half a cycle and no stage, so it does not count in the length.
 
 A broken link matches no delay, and a link to another chain carries that chain's pattern, so both fail. The order
-of flops inside a chain is not seen at the ports.
+of flops inside a chain is not seen at the ports. A gated flop shifts only if its gate is open for every shift
+edge, so a gate that ``scan_en`` does not open breaks its chain the same way. The check prints the number of
+gates in the netlist.
 
-The bad input is ``tests/cases/scan_small_swapped.v``, a small netlist with the block's ports in which chains 2 and
-3 exchange their last links. ``tests/cases/scan_small.v`` is the same netlist correctly stitched, with a lockup
-latch in chain 7, and ``tests/cases/scan_small_chains.txt`` is its record.
+The bad inputs are small netlists with the block's ports. In ``tests/cases/scan_small_swapped.v`` chains 2 and 3
+exchange their last links, and in ``tests/cases/scan_small_gate_shut.v`` the gate in chain 5 has its test enable
+tied low. ``tests/cases/scan_small.v`` is the same netlist correctly stitched, with a lockup latch in chain 7 and
+two flops of chain 5 behind a gate whose enable is low and whose test enable is ``scan_en``, and
+``tests/cases/scan_small_chains.txt`` is its record. The first fails chains 2 and 3, the second chain 5.
 
 .. code-block:: sh
 
    make scan_shift SCAN_NETLIST=tests/cases/scan_small_swapped.v SCAN_CHAINS=tests/cases/scan_small_chains.txt
+   make scan_shift SCAN_NETLIST=tests/cases/scan_small_gate_shut.v SCAN_CHAINS=tests/cases/scan_small_chains.txt
 
 Four-state reset check
 ^^^^^^^^^^^^^^^^^^^^^^

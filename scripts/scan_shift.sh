@@ -6,7 +6,8 @@ out=$3
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # INPUTS
-for file in "$netlist" "$record" tests/scan_shift_tb.sv; do
+gate_model=scripts/models/sg13g2_slgcp_1.v
+for file in "$netlist" "$record" tests/scan_shift_tb.sv "$gate_model"; do
   [ -s "$file" ] || { echo "SCAN SHIFT FAIL: $file is missing or empty"; exit 1; }
 done
 for tool in yosys verilator; do
@@ -23,6 +24,8 @@ lengths=$(awk '
   END { if (bad || count != 8) exit 1 }' "$record") || { echo "SCAN SHIFT FAIL: cannot read $record"; exit 1; }
 flops=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]+ ' "$netlist" || true)
 [ "$flops" -gt 0 ] || { echo "SCAN SHIFT FAIL: no scan flops in $netlist"; exit 1; }
+gates=$(grep -cE '^ *sg13g2_slgcp_[0-9]+ ' "$netlist" || true)
+echo "clock gates in the netlist: $gates"
 
 # INSTANCE NAMES
 # The layout writer may give a buffer the name of its output net, which Verilator refuses, so every
@@ -32,7 +35,9 @@ sed -E -e 's/^( +)(sg13g2_[a-z0-9_]+|RM_IHPSG13_[A-Za-z0-9_]+) \\/\1\2 \\cell_/'
 
 # CELL MODELS
 # Cells take their function from the Liberty file and the SRAMs stay empty boxes, which shifting never reads.
+# The reader leaves the clock gate without a function, so its own model stands in for it.
 yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
+  delete sg13g2_slgcp_1;
   write_verilog -noattr $out/cells.v;
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib;
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib;
@@ -41,7 +46,7 @@ yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $kit/sg13g2_stdc
 
 # BUILD
 verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \
-  --top-module scan_shift_tb -Mdir "$out/obj" -o scan_shift "$out/cells.v" "$out/macros.v" "$out/netlist.v" tests/scan_shift_tb.sv \
+  --top-module scan_shift_tb -Mdir "$out/obj" -o scan_shift "$out/cells.v" "$gate_model" "$out/macros.v" "$out/netlist.v" tests/scan_shift_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN SHIFT FAIL: build failed"; exit 1; }
 
 # SHIFT

@@ -65,8 +65,10 @@ module tugela_fb (
   wire chain5_q1;
   wire chain5_q2;
   sg13g2_sdfrbpq_1 chain5_flop0 (.CLK(ref_clk), .RESET_B(rst_n), .D(1'b0), .SCD(scan_in[5]), .SCE(scan_en), .Q(chain5_q0));
-  sg13g2_sdfrbpq_1 chain5_flop1 (.CLK(ref_clk), .RESET_B(rst_n), .D(1'b0), .SCD(chain5_q0), .SCE(scan_en), .Q(chain5_q1));
-  sg13g2_sdfrbpq_1 chain5_flop2 (.CLK(ref_clk), .RESET_B(rst_n), .D(1'b0), .SCD(chain5_q1), .SCE(scan_en), .Q(chain5_q2));
+  wire chain5_gated_clk;
+  sg13g2_slgcp_1 chain5_gate (.CLK(ref_clk), .GATE(1'b0), .SCE(scan_en), .GCLK(chain5_gated_clk));
+  sg13g2_sdfrbpq_1 chain5_flop1 (.CLK(chain5_gated_clk), .RESET_B(rst_n), .D(1'b0), .SCD(chain5_q0), .SCE(scan_en), .Q(chain5_q1));
+  sg13g2_sdfrbpq_1 chain5_flop2 (.CLK(chain5_gated_clk), .RESET_B(rst_n), .D(1'b0), .SCD(chain5_q1), .SCE(scan_en), .Q(chain5_q2));
   assign scan_out[5] = chain5_q2;
 
   // CHAIN 6
