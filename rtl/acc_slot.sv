@@ -4,9 +4,11 @@ module acc_slot
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             clear,
 
   // READ STAGE
+  input  logic                             read_add,
   input  logic [5:0]                       read_channel,
 
   // CHARGE STAGE
@@ -63,7 +65,16 @@ module acc_slot
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_add),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (add_charge && channel == read_channel) begin
       entry_read <= entry_next;
     end else begin
@@ -75,6 +86,44 @@ module acc_slot
   assign entry_sum = ENTRY_SUM_BITS'(entry_read) + ENTRY_SUM_BITS'(charge);
   assign entry_clamped = entry_sum > ENTRY_MAX;
   assign entry_next = entry_clamped ? CHARGE_BITS'(ENTRY_MAX) : entry_sum[CHARGE_BITS-1:0];
+
+  // ENTRY ENABLES
+  // The add is decoded one stage ahead into a registered one-hot, so that every entry gate takes its
+  // enable from a flop. The add already carries the channel enable of the geometry word.
+  logic [CHANNELS-1:0] entry_add;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_add <= '0;
+    end else begin
+      for (int i = 0; i < CHANNELS; i++) begin
+        entry_add[i] <= read_add && read_channel == 6'(i);
+      end
+    end
+  end
+
+  // CHANNEL ENTRIES
+  for (genvar i = 0; i < CHANNELS; i++) begin : g_entry
+    logic                   entry_clk;
+    logic [CHARGE_BITS-1:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_add[i] | clear),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= clear ? '0 : entry_next;
+      end
+    end
+
+    assign vector[i*CHARGE_BITS +: CHARGE_BITS] = value;
+  end
 
   // CHARGE SUMS
   // Q, P, SYY and SZZ only grow, so each wraps in its own register and a sticky overflow bit
@@ -139,10 +188,18 @@ module acc_slot
   assign yy_sum = {1'b0, yy_value} + 43'(square_y);
   assign zz_sum = {1'b0, zz_value} + 43'(square_z);
 
-  // STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CHARGE GROUP
+  logic charge_clk;
+
+  clock_gate u_charge_gate (
+    .clk         (clk),
+    .enable      (add_charge | clear),
+    .test_enable (scan_en),
+    .gated_clk   (charge_clk)
+  );
+
+  always_ff @(posedge charge_clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector <= '0;
       charge_value <= '0;
       prompt_value <= '0;
       charge_overflow <= 1'b0;
@@ -151,7 +208,6 @@ module acc_slot
       flag_adc <= 1'b0;
       flag_channel <= 1'b0;
     end else if (clear) begin
-      vector <= '0;
       charge_value <= '0;
       prompt_value <= '0;
       charge_overflow <= 1'b0;
@@ -159,12 +215,7 @@ module acc_slot
       count <= '0;
       flag_adc <= 1'b0;
       flag_channel <= 1'b0;
-    end else if (add_charge) begin
-      for (int i = 0; i < CHANNELS; i++) begin
-        if (channel == 6'(i)) begin
-          vector[i*CHARGE_BITS +: CHARGE_BITS] <= entry_next;
-        end
-      end
+    end else begin
       charge_value <= charge_sum[31:0];
       prompt_value <= prompt_sum[31:0];
       charge_overflow <= charge_overflow | charge_sum[32];
@@ -175,7 +226,18 @@ module acc_slot
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // MOMENT GROUP
+  logic moment_clk;
+  logic moment_clamped;
+
+  clock_gate u_moment_gate (
+    .clk         (clk),
+    .enable      (add_moment | clear),
+    .test_enable (scan_en),
+    .gated_clk   (moment_clk)
+  );
+
+  always_ff @(posedge moment_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_y <= '0;
       sum_z <= '0;
@@ -183,6 +245,7 @@ module acc_slot
       zz_value <= '0;
       yy_overflow <= 1'b0;
       zz_overflow <= 1'b0;
+      moment_clamped <= 1'b0;
     end else if (clear) begin
       sum_y <= '0;
       sum_z <= '0;
@@ -190,13 +253,15 @@ module acc_slot
       zz_value <= '0;
       yy_overflow <= 1'b0;
       zz_overflow <= 1'b0;
-    end else if (add_moment) begin
+      moment_clamped <= 1'b0;
+    end else begin
       sum_y <= y_next;
       sum_z <= z_next;
       yy_value <= yy_sum[41:0];
       zz_value <= zz_sum[41:0];
       yy_overflow <= yy_overflow | yy_sum[42];
       zz_overflow <= zz_overflow | zz_sum[42];
+      moment_clamped <= moment_clamped | y_clamped | z_clamped;
     end
   end
 
@@ -205,20 +270,6 @@ module acc_slot
   assign sum_prompt = prompt_value | {32{prompt_overflow}};
   assign sum_yy = yy_value | {42{yy_overflow}};
   assign sum_zz = zz_value | {42{zz_overflow}};
-
-  // SUM SATURATION FLAG
-  logic moment_clamped;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      moment_clamped <= 1'b0;
-    end else if (clear) begin
-      moment_clamped <= 1'b0;
-    end else if (add_moment && (y_clamped || z_clamped)) begin
-      moment_clamped <= 1'b1;
-    end
-  end
-
   assign flag_sum = charge_overflow | prompt_overflow | yy_overflow | zz_overflow | moment_clamped;
 
   // SINGLET FLAG

@@ -135,7 +135,8 @@ module tugela_fb
     .suppressed_count (suppressed_count),
     .fifo_drop_count  (fifo_drop_count),
     .beam_count       (beam_count),
-    .singlet_count    (singlet_count)
+    .singlet_count    (singlet_count),
+    .scan_en          (scan_en)
   );
 
   // INGEST AND QUEUES
@@ -360,6 +361,7 @@ module tugela_fb
   parameterizer u_parameterizer (
     .rdo_clk        (rdo_clk),
     .rdo_rst_n      (rdo_rst_n),
+    .scan_en        (scan_en),
     .rec_ready      (rec_ready),
     .rec_rd_en      (rec_rd_en),
     .rec_rd_word    (rec_rd_word),
