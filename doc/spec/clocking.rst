@@ -99,6 +99,99 @@ Forwarded clocks
 
 ``fe_smp_clk`` and ``trig_clk`` are copies of ``smp_clk``, and ``rdo_fwd_clk`` is a copy of ``rdo_clk``. Each is driven to its port by its own ``sg13g2_buf_4`` behind the ``clock_buffer`` wrapper (``u_fe_smp_buffer``, ``u_trig_buffer``, ``u_rdo_fwd_buffer``), so that the three ports can be balanced separately and a load on one port does not move the others. The readout serializer receives ``rdo_fwd_clk`` because a port on a divided clock must carry that clock or its phase at the boundary. In shift mode the forwarded clocks carry ``ref_clk``.
 
+Clock gates
+-----------
+
+Release 1.1 gates the clocks of registers that load in few cycles. Every gate is an instance of the ``clock_gate`` wrapper, which holds one ``sg13g2_slgcp_1``. That cell latches its enable while the clock is low and passes the clock's high phase when the latched enable is 1. Its test enable ``SCE`` is ``scan_en``, so every gate is open in shift and the scan chains see every edge. In capture and in functional operation each gate follows its own enable. Synthesis adds no gate of its own, so every gate stands in the RTL and in the equivalence proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - clock
+     - gates
+     - flops
+     - enable
+   * - accumulator
+     - delay line rows
+     - ``ref_clk``
+     - 47
+     - 47 x 53
+     - the write pointer's decode of that row
+   * - accumulator
+     - slot channel entries
+     - ``ref_clk``
+     - 64
+     - 64 x 24
+     - the registered one-hot of the slot's add to that channel, or the slot's clear
+   * - accumulator
+     - slot charge sums, count and flags
+     - ``ref_clk``
+     - 2
+     - 2 x 78
+     - the slot's charge add or clear
+   * - accumulator
+     - slot moment sums and their flag
+     - ``ref_clk``
+     - 2
+     - 2 x 151
+     - the slot's moment add or clear
+   * - accumulator
+     - slot entry read
+     - ``ref_clk``
+     - 2
+     - 2 x 24
+     - the slot's add in the read stage
+   * - accumulator
+     - pipeline data of stages 1 to 6, geometry word
+     - ``ref_clk``
+     - 7
+     - 670
+     - the stage's valid, take or add bits, and the registered geometry access
+   * - accumulator
+     - singlet stages 6 to 8
+     - ``ref_clk``
+     - 3
+     - 251
+     - a close marker, then the decision's valid bit
+   * - record writer
+     - record word and FIFO data
+     - ``ref_clk``
+     - 2
+     - 96
+     - ``active`` and ``word_valid``
+   * - ring bridge
+     - configuration copy, geometry request, read word, status snapshot
+     - ``ref_clk``
+     - 4
+     - 435
+     - the synchronized load, geometry and status events
+   * - ring chain
+     - shadow, request words, status copy, read copy
+     - ``ring_clk``
+     - 4
+     - 435
+     - the accepted load and geometry access, and the finished status and read transfers
+   * - parameterizer
+     - divider, square root, header words, results, output queue
+     - ``rdo_clk``
+     - 23
+     - 740
+     - each group's load or step condition
+
+That is 160 gates in front of about 7,160 of the 10,575 flops of the synthesized design.
+
+The rules for gated logic are these:
+
+- The enable of a group is exactly its load condition, and no register behind a gate holds its value through a multiplexer. A stuck enable then changes what the group holds.
+- An enable comes from a flop or from a short cone of logic. The gate's clock pin sees the clock earlier than its flops by the delay of the branch below it, so the enable must settle that much earlier. The gating check, setup and hold of the enable at the gate's rising clock edge, is timed at both corners in both modes.
+- Groups of fewer than about 8 flops, the dividers, the test muxes, the forwarded clocks and every synchronizer are not gated.
+- Asynchronous resets stay on their flops, so a reset clears a gated flop whatever its gate does. A group that must load in the first cycles after a reset (a slot's clear, a configuration reload) has its enable raised by that load, as in any other cycle.
+- A gate's latch starts unknown. Every enable is a function of flops that the reset defines, of the geometry access bit that follows them a cycle later, or of a port, so each latch is known from the second clock cycle of a reset.
+
+Gates are nodes of their domain's tree. The insertion targets and skew limits of section Clocks hold for the flops behind a gate as for every other flop, and the back-end flow places each gate by its flops (Back-end flow, section Clock tree).
+
 Resets
 ------
 
