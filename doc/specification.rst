@@ -611,3 +611,52 @@ At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 c
      -
 
 The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
+
+Power
+-----
+
+Release 1.0 draws 72.8 mW on the workload run at the typical corner, and 73.1 mW with the links idle (run R10). Of the 72.8 mW, 44.7 mW are the flops, almost all of it internal power at their clock pins, 16.3 mW the clock tree, of which 12.1 mW in the leaf buffers that drive the flops, 10.8 mW the SRAMs and 1.1 mW the other logic. Data switching is small beside the clock, so the power follows the number of flops clocked in a cycle. Release 1.1 gates the clocks of the groups that load in few cycles (chapter Clocks and resets, section Clock gates), and the power is expected to fall by what those flops and their leaf buffers draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops and leaf buffers in R10 (mW)
+     - clocked after gating
+     - expected saving (mW)
+   * - accumulator delay line
+     - 12.48 + 3.27
+     - one row and the output register, 2 of 48 stages
+     - 15.1
+   * - slot channel entries
+     - 7.87 + 2.03
+     - an entry at each add to it, 1.4 % of cycles
+     - 9.7
+   * - slot sums, flags and entry read
+     - 2.60 + 0.69
+     - at each add and clear
+     - 3.1
+   * - accumulator pipeline and record writer
+     - 5.77 + 1.52
+     - the 136 flops that stay ungated, and the rest in 3 % of cycles
+     - 6.3
+   * - ring bridge
+     - 2.33 + 0.66
+     - the 34 flops that stay ungated, and the snapshot in 2.8 % of cycles
+     - 2.7
+   * - ring chain
+     - 0.75 + 0.20
+     - the frame of 380 bits and the toggles, every ring cycle
+     - 0.5
+   * - parameterizer
+     - 0.95 + 0.26
+     - its groups while a flash is computed, 8.9 % of readout cycles
+     - 1.0
+   * - gross saving
+     -
+     -
+     - 38.4
+
+The gates themselves cost about 2 mW back: 160 gate latches clocked every cycle of their domain, 71 new flops clocked every cycle (the line's pointer, the 64 one-hot entry enables and the geometry access bit), and the line's read multiplexer, whose select changes every cycle. The net saving is then about 36 mW, which gives about 37 mW on the workload. That figure assumes that the leaf buffers stand behind the gates. Where the tree places a gate behind its leaf buffers, those buffers keep switching, and up to 8 mW of the saving is lost, which still leaves about 45 mW. The target of release 1.1 is at most 52 mW on sign-off's workload figure, 28 % below release 1.0. The power with the links idle is reported for both releases and has no target.
+
+The two histogram SRAMs draw 9.8 mW, almost all of it for the expiry, which reads and clears a bin every tick whether the bin holds anything or not. Each port's enable is high only in cycles with an access (R10), so gating their clocks would save nothing.
