@@ -36,6 +36,25 @@ The self-checking testbench ``tb/tugela_fb_tb.sv`` and the reference model ``tb/
 
 The twelve runs take 32.1 s together in Verilator (sum of the run times in the sign-off bench check of run R08), of which ``transfer_resets`` takes about 11 s. All twelve runs of the bench of commit 94501f5 also pass in the four-state simulator, with the kit's cell and SRAM models. In R08 the sign-off coverage check gives 99.3% of lines and 97.0% of branches, with no uncovered line or branch in the ring units, and the mutants check catches 29 of 30 drawn mutants and 20 of 20 in control logic, 96.7% and 100%, on the draw of R06. The one survivor is mutant 24 below.
 
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1 changes how the clocks reach the registers and nothing at the ports, so it is checked by the testbench and model of release 1.0 (commit 94501f5), unchanged. The sign-off command compares both files with their locked copies. A run that the gated design failed would stay in and be listed as a miss. A mutant that survived in the gating logic would get its test in an extra bench of the same top, declared under ``[[extra_bench]]`` in the sign-off configuration, and such a bench counts for coverage and mutants while we work but not at a release. No extra bench exists, because no drawn mutant survived in the new logic.
+
+Beside the bench, the gates are covered by these checks:
+
+- ``delay_line_check`` compares the gated delay line with a shift register of ``DELAY_CYCLES`` stages (below).
+- ``reset_check`` and ``random_start`` run with the kit's model of the gate cell, whose latch starts unknown.
+- ``scan_shift`` passes each chain through the gates, which shift opens, and fails on a gate that stays shut.
+- The equivalence proofs of sign-off and of ``make handoff_check`` see every gate, since synthesis adds none and keeps all 160.
+
+The gates slow the simulation, since every gated clock is a clock of its own. The twelve runs of commit 422994f took 58 s together in Verilator in a sign-off bench check, on a machine that ran other jobs, against 32.1 s for release 1.0. Sign-off notes that this is over its 40 s aim, which makes its gate-level and mutant runs slower, and passes the check.
+
+Weaknesses of the gated design that we know of:
+
+- An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The 129 enables of the accumulator were not forced one by one.
+- The entry read of a slot forwards the result of an add to the same channel in the cycle before. No bench run adds two pulses of one channel into one slot on consecutive cycles, so the forwarding branch is not taken. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too.
+
 Survivors of the reset release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
