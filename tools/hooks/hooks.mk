@@ -3,3 +3,4 @@
 CTS_TREE_HOOK ?= tools/hooks/cts_tree.tcl
 ROUTE_ARGS_HOOK ?= tools/hooks/route_args.tcl
 FINISH_CHECK_HOOK ?= tools/hooks/finish_checks.tcl
+HOLD_REPAIR_HOOK ?= tools/hooks/hold_repair.tcl
