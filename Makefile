@@ -5,15 +5,16 @@ include tools/tools.mk
 SYNTH_TARGET ?= synth
 SYNTH_NETLIST ?= build/syn/tugela_fb.v
 FLOW_SDC ?= constraints/tugela_fb_func.sdc
+FLOW_SHIFT_SDC ?= constraints/tugela_fb_shift.sdc
 LAYOUT_DIR ?= build/pnr
 IMAGE_STAGE ?= 5_place
 IMAGE_WIDTH ?= 640
 CHECK_FAULT ?=
 
-export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR THREADS
+export SYNTH_NETLIST FLOW_SDC FLOW_SHIFT_SDC LAYOUT_DIR THREADS
 
 FLOW_COMMON = flow/config.tcl flow/checkpoint.tcl flow/libraries.tcl
-FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 .PHONY: floorplan scan_swap pdn scan_stitch place image check_floorplan clean_layout
 
@@ -50,7 +51,7 @@ scan_stitch: pdn
 	$(call run_stage,4_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_pdn.stamp $(FLOW_SDC_FILES))
 
 place: scan_stitch
-	$(call run_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_scan_stitch.stamp $(FLOW_SDC_FILES))
+	$(call run_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_scan_stitch.stamp $(FLOW_SDC_FILES) $(HOLD_REPAIR_HOOK))
 
 # PICTURE
 image: place

@@ -14,22 +14,22 @@ GDS_CELLS = $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/gds/$(master).gds)
 BACKEND_COMMON = flow/slack_report.tcl
 
-export CTS_TREE_HOOK ROUTE_ARGS_HOOK FINISH_CHECK_HOOK
+export CTS_TREE_HOOK ROUTE_ARGS_HOOK FINISH_CHECK_HOOK HOLD_REPAIR_HOOK
 
 .PHONY: cts route finish eco views gds
 
 # STAGES
 cts: place
-	$(call run_stage,6_cts,flow/cts.tcl,$(LAYOUT_DIR)/5_place.stamp $(FLOW_SDC) $(BACKEND_COMMON) $(CTS_TREE_HOOK))
+	$(call run_stage,6_cts,flow/cts.tcl,$(LAYOUT_DIR)/5_place.stamp $(FLOW_SDC_FILES) $(BACKEND_COMMON) $(CTS_TREE_HOOK) $(HOLD_REPAIR_HOOK))
 
 route: cts
-	$(call run_stage,7_route,flow/route.tcl,$(LAYOUT_DIR)/6_cts.stamp $(FLOW_SDC) $(BACKEND_COMMON) $(ROUTE_ARGS_HOOK))
+	$(call run_stage,7_route,flow/route.tcl,$(LAYOUT_DIR)/6_cts.stamp $(FLOW_SDC_FILES) $(BACKEND_COMMON) $(ROUTE_ARGS_HOOK) $(HOLD_REPAIR_HOOK))
 
 finish: route
-	$(call run_stage,8_finish,flow/finish.tcl,$(LAYOUT_DIR)/7_route.stamp $(FLOW_SDC) $(BACKEND_COMMON) $(FINISH_CHECK_HOOK))
+	$(call run_stage,8_finish,flow/finish.tcl,$(LAYOUT_DIR)/7_route.stamp $(FLOW_SDC_FILES) $(BACKEND_COMMON) $(FINISH_CHECK_HOOK))
 
 eco: finish
-	$(call run_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_finish.stamp $(FLOW_SDC) $(BACKEND_COMMON))
+	$(call run_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_finish.stamp $(FLOW_SDC_FILES) $(BACKEND_COMMON) $(HOLD_REPAIR_HOOK))
 
 # HAND-OFF VIEWS
 # OpenROAD extracts each corner from the last DEF. The router then writes the abstract, the netlist and the

@@ -16,12 +16,54 @@ proc open_checkpoint {name} {
 # CONSTRAINTS
 # A constraint that matches nothing stops the stage.
 proc read_constraints {} {
+  read_mode_constraints func $::sdc_file
+}
+
+proc read_mode_constraints {mode file} {
   with_output_to_variable messages {
-    read_sdc $::sdc_file
+    read_sdc -mode $mode $file
   }
   puts -nonewline $messages
   if {[regexp {not found|does nothing} $messages]} {
-    error "constraints in $::sdc_file match nothing"
+    error "constraints in $file match nothing"
+  }
+}
+
+# SHIFT MODE
+# Behind the tree, the shift constraints join as a second mode, timed at both corners. The chains and the ring
+# registers' exchanges with the reference domain are timed only there, where the gated trees had left hold
+# 0.17 ns short. Shift hold gets a repair of its own with a smaller margin, because with the functional margin
+# every chain link that meets hold narrowly took a buffer, about 5,000 in all. The shift scenes exist before
+# their constraints are read, so that the port budgets find the tree's arrival. Commands go back to the
+# functional mode.
+proc read_shift_constraints {} {
+  set_mode shift
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach corner {slow fast} {
+    if {"shift_$corner" ni $scenes} {
+      define_scene shift_$corner -mode shift -liberty [set ::${corner}_libs]
+    }
+  }
+  read_mode_constraints shift $::shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+proc repair_shift_hold {} {
+  repair_timing -hold -hold_margin $::shift_hold_margin {*}$::hold_repair_args
+}
+
+proc shift_mode_loaded {} {
+  return [expr {"shift_fast" in [lmap scene [sta::scenes] {$scene name}]}]
+}
+
+proc read_corner_spef {file} {
+  set scenes {slow fast}
+  if {[shift_mode_loaded]} {
+    lappend scenes shift_slow shift_fast
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene $file
   }
 }
 

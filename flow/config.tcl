@@ -2,6 +2,7 @@
 set design_top tugela_fb
 set netlist_file $::env(SYNTH_NETLIST)
 set sdc_file $::env(FLOW_SDC)
+set shift_sdc_file $::env(FLOW_SHIFT_SDC)
 set results_dir $::env(LAYOUT_DIR)
 set thread_count $::env(THREADS)
 
@@ -132,5 +133,10 @@ set place_density 0.60
 set place_timing_driven 1
 set setup_margin 0.0
 set hold_margin 0.1
+set shift_hold_margin 0.05
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_HOOK)] && $::env(HOLD_REPAIR_HOOK) ne ""} {
+  source $::env(HOLD_REPAIR_HOOK)
+}
 set util_band {0.48 0.60}
 set ref_clock_wns_limit -0.42

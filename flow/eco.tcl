@@ -16,16 +16,28 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc extracted_timing {name} {
   extract_parasitics -ext_model_file $::rc_rules
   write_spef $::results_dir/$name.spef
-  read_spef -corner slow $::results_dir/$name.spef
-  read_spef -corner fast $::results_dir/$name.spef
+  read_corner_spef $::results_dir/$name.spef
 }
 
 remove_fillers
 extracted_timing 9_eco_before
-write_slack_report 9_eco_before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+proc shift_hold {} {
+  set worst {}
+  foreach scene {shift_slow shift_fast} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -sort_by_slack -group_path_count 1]
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
 
 # CELL RECORD
 # Master and place of every instance, so that the nets of new, resized and moved cells can be found.
@@ -40,13 +52,35 @@ proc cell_record {} {
 # REPAIR
 # Repairs run on the extracted wires, and only the nets of cells that changed are routed again. Unchanged
 # cells are locked, so that only new and resized cells move in legalization. Hold under its margin counts
-# as a miss, because sign-off reads the fast corner on minimum wires, which extraction here does not.
+# as a miss, because sign-off reads the fast corner on minimum wires, which extraction here does not. The
+# shift mode joins after the functional repair, with its own margin. Its parasitics come from the same
+# extraction, so the nets of cells that the functional repair added are timed without wires there.
+set before [cell_record]
+global_route -start_incremental
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
-  set before [cell_record]
-  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+}
+read_shift_constraints
+read_corner_spef $results_dir/9_eco_before.spef
+write_slack_report 9_eco_before
+set shift_hold_before [shift_hold]
+puts [format "eco: before, shift hold %.3f ns" $shift_hold_before]
+if {$shift_hold_before < $shift_hold_margin} {
+  repair_shift_hold
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    set changed 1
+    break
+  }
+}
 
+if {!$changed} {
+  global_route -end_incremental
+} else {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]

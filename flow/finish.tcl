@@ -9,6 +9,7 @@ source flow/libraries.tcl
 set ::clock_tree_built 1
 open_checkpoint 7_route
 set_propagated_clock [all_clocks]
+read_shift_constraints
 
 # FILL
 # Plain fill cells only, because decap cells break the kit's Metal1 spacing rule (M1.b).
@@ -72,8 +73,7 @@ if {$faults ne {}} {
 write_verilog -remove_cells $fill_cells $results_dir/8_finish.v
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results_dir/8_finish.spef
-read_spef -corner slow $results_dir/8_finish.spef
-read_spef -corner fast $results_dir/8_finish.spef
+read_corner_spef $results_dir/8_finish.spef
 
 # REPORTS
 write_slack_report 8_finish

@@ -27,7 +27,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+read_shift_constraints
+estimate_parasitics -global_routing
+repair_shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/7_route.congestion_repair.rpt
 
