@@ -82,8 +82,146 @@ foreach clock $divided_clocks {
 }
 detailed_placement
 
+# GATE PLACES
+# Each clock gate moves to the centroid of its sinks, so that the branch below it is short. Placement
+# left the delay line's row gates up to 120 um from their rows.
+set gate_pattern sg13g2_slgcp_*
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock gate [$gate getName] drives nothing"
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+puts "clock gates: [llength $gates] placed at their sinks"
+
+# CLOCK TRUNKS
+# Built as one tree, a domain with gates had its free branches slowed by extra leaf levels to wait for the
+# gated ones (2,185 buffers where 1,654 served without gates). So each root with gates is split into a gated
+# trunk and a free trunk, each built on its own, and the trunks are balanced below with root delays. The
+# reference domain also gets a root of its own below the port, apart from the test muxes and dividers.
+set trunk_buffer sg13g2_buf_16
+set clock_pin_names {CLK GATE_N A_CLK B_CLK}
+set divider_insts [dict values $dividers]
+
+proc sink_iterms {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $::clock_pin_names
+        && [$iterm getInst] ni $::divider_insts} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Loads that a trunk takes over: all but the test muxes and the dividers, so forwarded clock buffers too.
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $::divider_insts
+        && ![string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_location {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [expr {[$box yMin] - round($::generator_depth * 1000)}]]
+}
+
+proc trunk {iterms name location} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [$iterm getName]]
+  }
+  set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $pins -buffer_name $name -net_name $name \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]]
+  return [get_full_name $buffer]
+}
+
+# Nets are found again from their drivers, as inserted buffers can replace them.
+proc output_net {driver} {
+  lassign $driver name pin
+  return [[[$::block findInst $name] findITerm $pin] getNet]
+}
+
+set reference_domain [trunk [tree_loads $reference_net] reference_domain [net_location $reference_net]]
+set domain_roots [dict create $reference_clock [list $reference_domain X]]
+foreach clock $divided_clocks {
+  dict set domain_roots $clock [list [[dict get $muxes $clock] getName] X]
+}
+
+# Every other net with sinks is a root too: the ring clock's mux output and the nets behind the gates.
+set tree_nets {}
+set trunks [dict create]
+foreach net [$block getNets] {
+  set sinks [sink_iterms $net]
+  if {$sinks eq {} || $net eq $reference_net} {
+    continue
+  }
+  set gated {}
+  set free {}
+  foreach iterm [tree_loads $net] {
+    if {[string match $gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+      lappend gated $iterm
+    } else {
+      lappend free $iterm
+    }
+  }
+  set domain_clock {}
+  dict for {clock root} $domain_roots {
+    if {[output_net $root] eq $net} {
+      set domain_clock $clock
+    }
+  }
+  if {$gated eq {} || ($domain_clock eq {} && [llength $free] == 0)} {
+    lappend tree_nets [$net getName]
+    continue
+  }
+  if {$domain_clock eq {}} {
+    set domain_clock [get_name [lindex [get_property [get_pins [[lindex $sinks 0] getName]] clocks] 0]]
+    set driver [net_driver $net]
+    dict set domain_roots $domain_clock [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  }
+  set location [net_location $net]
+  set gated_trunk [list [trunk $gated ${domain_clock}_gated $location] X]
+  set free_trunk [list [trunk $free ${domain_clock}_free $location] X]
+  lappend tree_nets [[output_net $gated_trunk] getName] [[output_net $free_trunk] getName]
+  dict set trunks $domain_clock [list $gated_trunk $free_trunk]
+}
+detailed_placement
+puts "clock trunks: [dict keys $trunks] split, [llength $tree_nets] tree roots"
+
 # CLOCK TREE
-# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold eight sinks at most.
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold eight sinks at most. The branches
+# behind the gates are built first and the trunks then, so that the gated trunks count the delay behind each
+# gate. Built in one call, the gates' clock pins came out within 0.2 ns of each other whatever their
+# branches, and the gated registers spread over 0.5 ns.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
@@ -91,22 +229,35 @@ set tree_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_
 if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   source $::env(CTS_TREE_HOOK)
 }
-clock_tree_synthesis {*}$tree_args
+set branch_nets {}
+foreach gate $gates {
+  lappend branch_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set trunk_nets {}
+foreach net $tree_nets {
+  if {$net ni $branch_nets} {
+    lappend trunk_nets $net
+  }
+}
+if {$branch_nets ne {}} {
+  clock_tree_synthesis {*}$tree_args -clk_nets $branch_nets
+}
+clock_tree_synthesis {*}$tree_args -clk_nets $trunk_nets
 
 # DIVIDERS AT THE ROOT
-# The tree made the dividers leaves of the reference tree. They move to its root net, so that the divided
-# clocks start before the reference tree and the root delay below is common to both.
+# The dividers stay on the reference root net, ahead of every trunk, so that the divided clocks start before
+# the reference tree and the common part of the root delay below serves all domains.
 foreach clock $divided_clocks {
   unset_dont_touch [get_cells [[dict get $muxes $clock] getName]]
-  set clock_pin [[dict get $dividers $clock] findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $reference_net
+  if {[[[dict get $dividers $clock] findITerm CLK] getNet] ne $reference_net} {
+    error "the divider of $clock left the reference root net"
+  }
 }
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival of the tree, so the constraints are read again behind it.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -116,8 +267,8 @@ set latency_sample 4
 
 # A register clocked by a generated clock is also listed under its master, so pins without an arrival of
 # the clock itself are skipped.
-proc arrival_mid {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+proc arrival_mid {pin clock {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
   if {[regexp "\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
@@ -141,18 +292,40 @@ proc mean_latency {clock} {
   return [expr {$sum / $count}]
 }
 
-# ROOT DELAYS
-# The tree alone is faster than the specification's insertion delays, so a chain of buffers at each root
-# delays the whole domain. The reference chain is inserted ahead of the dividers, the divided ones behind
-# their muxes. The reference target lies 0.05 ns late and the divided ones 0.1 ns early, so that registers
-# that exchange data across the two stay within the 0.6 ns skew limit already at the tree stage, where the
-# estimate reads the reference and readout trees 0.2 ns late (run R04).
-set delay_buffer sg13g2_buf_4
-set latency_targets {ref_clk 2.75 smp_clk 3.10 rdo_clk 3.10}
+proc mean_of_pins {pins clock {scene slow}} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [arrival_mid $pin $clock $scene]
+    if {$arrival ne {}} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no arrival of $clock at [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
 
-# Placement estimates read each tree 0.1 to 0.2 ns later than extraction after routing, so each target is
-# raised by the gap that the routed layout showed. It is measured again after a change of floorplan.
-set extraction_allowance {ref_clk 0.20 smp_clk 0.10 rdo_clk 0.19 fe_smp_clk 0.14 trig_clk 0.15 rdo_fwd_clk 0.22}
+# Sink pins below a trunk, through the buffers of the tree and the gates.
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend pins {*}[tree_sinks [[[$iterm getInst] findITerm X] getNet]]
+    } elseif {[string match $::gate_pattern $master]} {
+      lappend pins {*}[tree_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
+    } elseif {[[$iterm getMTerm] getName] in $::clock_pin_names} {
+      lappend pins [$iterm getName]
+    }
+  }
+  return $pins
+}
 
 # The last buffer is taken out again where the chain lands nearer the target without it.
 proc remove_delay_buffer {name} {
@@ -167,45 +340,119 @@ proc remove_delay_buffer {name} {
   odb::dbNet_destroy $output_net
 }
 
-proc delay_root {clock net target name} {
+# TRUNK BALANCE
+# The gated trunk of a domain reaches its sinks earlier than the free one by the gate and the branch below
+# it. Delay buffers go on the earlier trunk while they bring the two means nearer.
+set delay_buffer sg13g2_buf_4
+
+proc trunk_means {clock gated_trunk free_trunk} {
+  set free_pins [tree_sinks [output_net $free_trunk]]
+  set sample {}
+  for {set index 0} {$index < [llength $free_pins]} {incr index $::latency_sample} {
+    lappend sample [lindex $free_pins $index]
+  }
+  return [list [mean_of_pins [tree_sinks [output_net $gated_trunk]] $clock] [mean_of_pins $sample $clock]]
+}
+
+# The branches below the gates are long and thin, and extraction after routing read them later against the
+# free sinks than the placement estimate does, so the gated trunk aims early by that gap. It is measured again
+# after a change of the gated groups.
+set gated_allowance {ref_clk 0.14}
+
+proc balance_trunks {clock gated_trunk free_trunk} {
+  set allowance [expr {[dict exists $::gated_allowance $clock] ? [dict get $::gated_allowance $clock] : 0.0}]
+  lassign [trunk_means $clock $gated_trunk $free_trunk] gated free
   set added 0
-  set latency [mean_latency $clock]
-  while {$latency < $target} {
-    set driver [net_driver $net]
-    if {$driver ne "NULL"} {
-      lassign [[$driver getInst] getLocation] x y
-    } else {
-      set box [[lindex [$net getBTerms] 0] getBBox]
-      lassign [list [$box xMin] [$box yMin]] x y
+  while {$added < 30} {
+    set early [output_net [expr {$gated + $allowance < $free ? $gated_trunk : $free_trunk}]]
+    set gap [expr {abs($gated + $allowance - $free)}]
+    lassign [net_location $early] x y
+    set buffer [insert_buffer -buffer_cell $::delay_buffer -net [$early getName] -buffer_name ${clock}_trunk_delay \
+      -net_name ${clock}_trunk_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    estimate_parasitics -placement
+    lassign [trunk_means $clock $gated_trunk $free_trunk] new_gated new_free
+    if {abs($new_gated + $allowance - $new_free) >= $gap} {
+      remove_delay_buffer [get_full_name $buffer]
+      estimate_parasitics -placement
+      break
     }
+    set gated $new_gated
+    set free $new_free
+    incr added
+  }
+  puts [format "trunk balance %s: %d buffers, gated sinks %.3f ns, free sinks %.3f ns, allowance %.2f ns" \
+    $clock $added $gated $free $allowance]
+}
+
+foreach clock [dict keys $trunks] {
+  balance_trunks $clock {*}[dict get $trunks $clock]
+}
+
+# ROOT DELAYS
+# The tree alone is faster than the specification's insertion delays, so chains of buffers at the roots
+# delay the domains. A common chain on the reference root net, ahead of the dividers, grows until the first
+# domain would pass its target, and each domain then gets its own chain on its own root: the reference
+# domain's below the port, the divided ones behind their muxes. The common part keeps the derates of the
+# exchanging paths small. The reference target lies 0.05 ns late and the divided ones 0.1 ns early, so that
+# registers that exchange data across the two stay within the 0.6 ns skew limit already at the tree stage,
+# where the estimate reads the reference and readout trees 0.2 ns late (run R04).
+set latency_targets {ref_clk 2.75 smp_clk 3.10 rdo_clk 3.10}
+
+# Placement estimates read each tree 0.1 to 0.2 ns later than extraction after routing, so each target is
+# raised by the gap that the routed layout showed. It is measured again after a change of floorplan.
+set extraction_allowance {ref_clk 0.20 smp_clk 0.10 rdo_clk 0.19 fe_smp_clk 0.14 trig_clk 0.15 rdo_fwd_clk 0.22}
+
+# The chain stops below the target of the clock that lies nearest to it, and its last buffer is taken out
+# again where that clock lands nearer the target without it.
+proc delay_root {net targets name} {
+  set added 0
+  set latencies [dict map {clock target} $targets {mean_latency $clock}]
+  while {1} {
+    set binding {}
+    dict for {clock target} $targets {
+      set room [expr {$target - [dict get $latencies $clock]}]
+      if {$binding eq {} || $room < $binding_room} {
+        set binding $clock
+        set binding_room $room
+      }
+    }
+    if {$binding_room <= 0} {
+      break
+    }
+    lassign [net_location $net] x y
     set buffer [insert_buffer -buffer_cell $::delay_buffer -net [$net getName] -buffer_name ${name}_delay \
       -net_name ${name}_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
     estimate_parasitics -placement
-    set before $latency
-    set latency [mean_latency $clock]
+    set before $latencies
+    set latencies [dict map {clock target} $targets {mean_latency $clock}]
     incr added
-    if {$latency - $target > $target - $before} {
+    set target [dict get $targets $binding]
+    if {[dict get $latencies $binding] - $target > $target - [dict get $before $binding]} {
       remove_delay_buffer [get_full_name $buffer]
       estimate_parasitics -placement
-      set latency $before
+      set latencies $before
       incr added -1
       break
     }
     if {$added > 60} {
-      error "$clock: root delay of 60 buffers still under $target ns"
+      error "$name: root delay of 60 buffers still under its targets"
     }
   }
-  puts [format "root delay %s: %d buffers, mean latency %.3f ns, target %.3f ns" $clock $added $latency $target]
+  set figures {}
+  dict for {clock target} $targets {
+    lappend figures [format "%s %.3f ns for %.3f" $clock [dict get $latencies $clock] $target]
+  }
+  puts "root delay $name: $added buffers, [join $figures {, }]"
 }
 
 proc placed_target {targets clock} {
   return [expr {[dict get $targets $clock] + [dict get $::extraction_allowance $clock]}]
 }
 
-delay_root $reference_clock $reference_net [placed_target $latency_targets $reference_clock] reference_root
-foreach clock $divided_clocks {
-  set mux_output [[dict get $muxes $clock] findITerm X]
-  delay_root $clock [$mux_output getNet] [placed_target $latency_targets $clock] ${clock}_root
+set placed_targets [dict map {clock target} $latency_targets {placed_target $latency_targets $clock}]
+delay_root $reference_net $placed_targets common_root
+foreach clock [dict keys $latency_targets] {
+  delay_root [output_net [dict get $domain_roots $clock]] [dict create $clock [dict get $placed_targets $clock]] ${clock}_root
 }
 detailed_placement
 
@@ -301,6 +548,10 @@ foreach {clock target} $forwarded_targets {
   puts $report [format "%-12s %10.3f %10.3f %10.2f" $clock [port_latency $clock] $target \
     [dict get $extraction_allowance $clock]]
 }
+dict for {clock pair} $trunks {
+  lassign [trunk_means $clock {*}$pair] gated free
+  puts $report [format "%-12s gated sinks %.3f ns, free sinks %.3f ns" $clock $gated $free]
+}
 close $report
 report_clock_latency -scenes slow -digits 3
 
@@ -309,7 +560,63 @@ report_clock_latency -scenes slow -digits 3
 # corner is 1.0 to 1.2 ns.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+detailed_placement
+
+# RING CLOCK IN SHIFT MODE
+# The shift mode joins here, behind the functional repair. In shift mode the ring's test mux passes the
+# reference clock, and the ring's registers exchange data with the reference domain on that one clock. The
+# ring's own tree is short, so the reference reached them 0.6 ns early and shift hold failed by 0.15 ns. Delay
+# buffers ahead of the mux's test input bring the ring's registers to the mean of the reference domain in shift
+# mode, while they bring them nearer. Functional mode does not see them.
+set ring_clock cfg_clk
+set ring_mux {}
+foreach iterm [[[$block findBTerm [get_full_name [source_object $ring_clock]]] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+    set ring_mux [$iterm getInst]
+  }
+}
+if {$ring_mux eq {}} {
+  error "no test mux on the $ring_clock port"
+}
+set ring_test_pin [get_pins [[$ring_mux findITerm A1] getName]]
+
+proc shift_means {} {
+  set reference_pins [tree_sinks [output_net [dict get $::domain_roots $::reference_clock]]]
+  set sample {}
+  for {set index 0} {$index < [llength $reference_pins]} {incr index $::latency_sample} {
+    lappend sample [lindex $reference_pins $index]
+  }
+  set ring_pins [tree_sinks [[$::ring_mux findITerm X] getNet]]
+  set_mode shift
+  set means [list [mean_of_pins $ring_pins $::reference_clock shift_slow] \
+    [mean_of_pins $sample $::reference_clock shift_slow]]
+  set_mode func
+  return $means
+}
+
+read_shift_constraints
+lassign [shift_means] ring reference
+set added 0
+while {$ring < $reference && $added < 20} {
+  lassign [$ring_mux getLocation] x y
+  set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $ring_test_pin -buffer_name ring_shift_delay \
+    -net_name ring_shift_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+  estimate_parasitics -placement
+  lassign [shift_means] new_ring reference
+  if {abs($new_ring - $reference) >= $reference - $ring} {
+    remove_delay_buffer [get_full_name $buffer]
+    estimate_parasitics -placement
+    break
+  }
+  set ring $new_ring
+  incr added
+}
+puts [format "ring clock in shift mode: %d buffers, ring registers %.3f ns, reference %.3f ns" $added $ring $reference]
+
+# SHIFT HOLD REPAIR
+repair_shift_hold
+
 detailed_placement
 check_placement -verbose
 
