@@ -35,6 +35,14 @@ foreach clock {smp_clk rdo_clk} {
 }
 set dividers [lsort -unique $dividers]
 
+# Clock pins behind each clock gate, with the gate's name.
+set gate_of [dict create]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *] {
+  foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat -endpoints_only] {
+    dict set gate_of [get_full_name $pin] [get_full_name $gate]
+  }
+}
+
 set arrival [dict create]
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
   if {[get_full_name $pin] in $dividers} {
@@ -54,17 +62,20 @@ set extremes {}
 set latency [dict create]
 puts "clock measurement, $corner corner, $layout_def, parasitics $parasitics"
 puts "divider flops, not counted as sinks: [join $dividers {, }]"
-puts [format "%-12s %6s %8s %8s %8s %8s %8s  %s" clock sinks min_ns max_ns mean_ns target skew_ns result]
+puts "clock gates: [llength [lsort -unique [dict values $gate_of]]], with [dict size $gate_of] clock pins behind them"
+puts [format "%-12s %6s %6s %8s %8s %8s %8s %8s  %s" clock sinks gated min_ns max_ns mean_ns target skew_ns result]
 foreach domain $domains {
   if {![dict exists $arrival $domain]} {
     lappend failures "$domain has no sinks"
-    puts [format "%-12s %6d  FAIL, no sinks" $domain 0]
+    puts [format "%-12s %6d %6d  FAIL, no sinks" $domain 0 0]
     continue
   }
   set root [expr {[dict exists $root_of $domain] ? [dict get $root_of $domain] : "ref_clk"}]
   set origin [port_arrival $root]
   set times {}
+  set gated 0
   foreach sink [dict get $arrival $domain] {
+    incr gated [dict exists $gate_of [lindex $sink 0]]
     set time [expr {[lindex $sink 1] - $origin}]
     lappend times $time
     dict set latency $domain [lindex $sink 0] $time
@@ -89,7 +100,8 @@ foreach domain $domains {
       lappend failures "$domain mean insertion [format %.3f $mean] ns against $target"
     }
   }
-  puts [format "%-12s %6d %8.3f %8.3f %8.3f %8s %8.3f  %s" $domain [llength $times] $low $high $mean $target $skew $result]
+  puts [format "%-12s %6d %6d %8.3f %8.3f %8.3f %8s %8.3f  %s" $domain [llength $times] $gated $low $high $mean $target \
+    $skew $result]
   lappend extremes "$domain earliest [lindex $ranked 0 0], latest [lindex $ranked end 0]"
 }
 puts ""
@@ -100,6 +112,7 @@ puts [join $extremes "\n"]
 # register clock pin in its fan-in.
 puts ""
 puts [format "%-8s %-8s %6s %10s %10s %10s  %s" launch capture pairs min_ns max_ns worst_ns result]
+set gated_pairs {}
 foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_clk ref_clk} {
   set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1000000 \
     -endpoint_path_count 1]
@@ -112,7 +125,11 @@ foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_cl
     set capture_time [dict get $latency $capture [get_full_name $capture_pin]]
     foreach start [get_fanin -to [get_property $path endpoint] -startpoints_only -flat] {
       if {[dict exists $latency $launch [get_full_name $start]]} {
-        lappend differences [expr {$capture_time - [dict get $latency $launch [get_full_name $start]]}]
+        set launch_time [dict get $latency $launch [get_full_name $start]]
+        lappend differences [expr {$capture_time - $launch_time}]
+        if {[dict exists $gate_of [get_full_name $start]] || [dict exists $gate_of [get_full_name $capture_pin]]} {
+          lappend gated_pairs [list $launch [get_full_name $start] $launch_time $capture [get_full_name $capture_pin] $capture_time]
+        }
       }
     }
   }
@@ -130,6 +147,21 @@ foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_cl
     lappend failures "$launch to $capture skew [format %.3f $worst] ns"
   }
   puts [format "%-8s %-8s %6d %10.3f %10.3f %10.3f  %s" $launch $capture [llength $differences] $low $high $worst $result]
+}
+
+# GATED REGISTERS THAT EXCHANGE DATA
+# Every pair above in which either register sits behind a clock gate, with the gate and both arrivals. Its
+# difference is judged with the pairs above.
+puts ""
+puts "gated registers that exchange data with a divided clock: [llength $gated_pairs] pairs"
+puts [join {launch_clock launch_register launch_gate launch_ns capture_clock capture_register capture_gate capture_ns \
+  difference_ns} "\t"]
+foreach pair [lsort -index 4 [lsort -index 1 $gated_pairs]] {
+  lassign $pair launch start launch_time capture end capture_time
+  set launch_gate [expr {[dict exists $gate_of $start] ? [dict get $gate_of $start] : "-"}]
+  set capture_gate [expr {[dict exists $gate_of $end] ? [dict get $gate_of $end] : "-"}]
+  puts [join [list $launch $start $launch_gate [format %.3f $launch_time] $capture $end $capture_gate \
+    [format %.3f $capture_time] [format %.3f [expr {$capture_time - $launch_time}]]] "\t"]
 }
 
 # VERDICT

@@ -1,5 +1,6 @@
 set check_name "PATH REPORT"
 source scripts/read_layout.tcl
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 
 # PATH FIGURES
 # The arrival at the start pin (clock latency and clock to output), the data path with its stages, the
@@ -69,9 +70,36 @@ if {[llength $found] == 0} {
   puts "PATH REPORT FAIL: no $delay paths found"
   exit 1
 }
-puts "worst $delay paths at the $corner corner, parasitics $parasitics"
-puts [join {start end launch capture slack start_arrival data_delay required stages buffers largest_stage largest_cell} "\t"]
-foreach line $found {
-  puts [join $line "\t"]
+set columns {start end launch capture slack start_arrival data_delay required stages buffers largest_stage largest_cell}
+if {$mode eq "func"} {
+  puts "worst $delay paths at the $corner corner, parasitics $parasitics"
+  puts [join $columns "\t"]
+  foreach line $found {
+    puts [join $line "\t"]
+  }
+}
+
+# GATING CHECKS
+# The enable's setup before the rising clock edge at each clock gate, and its hold after it, in this mode and
+# corner. A design with gates and no gating path fails, as a check that found nothing.
+set gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *] {
+  lappend gate_pins [get_pins [get_full_name $gate]/GATE]
+}
+if {$gate_pins ne {}} {
+  foreach check {max min} {
+    set paths [find_timing_paths -to $gate_pins -path_delay $check -group_path_count $count -endpoint_path_count 1 \
+      -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts "PATH REPORT FAIL: no gating $check paths to [llength $gate_pins] clock gates in mode $mode"
+      exit 1
+    }
+    puts "worst gating [dict get {max setup min hold} $check] checks in mode $mode at the $corner corner,\
+      [llength $gate_pins] gates, parasitics $parasitics"
+    puts [join $columns "\t"]
+    foreach path $paths {
+      puts [join [path_line $path] "\t"]
+    }
+  }
 }
 puts "PATH REPORT DONE"

@@ -224,18 +224,23 @@ utilization_report:
 
 # WORST PATHS
 # The run record lists the worst setup paths of ref_clk at the slow corner and the worst hold paths at the
-# fast corner, from the final layout with the parasitics of the sign-off run.
+# fast corner, and the worst gating checks of each mode at both corners, from the final layout with the
+# parasitics of the sign-off run.
 PATH_COUNT ?= 5
+PATH_MODES ?= func shift
 
 path_report:
 	@mkdir -p $(CHECK_DIR)
-	@for corner in slow fast; do \
-	  spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(FLOW_SDC) PATH_COUNT=$(PATH_COUNT) \
-	    $(OPENROAD) -no_init -exit scripts/path_report.tcl > $(CHECK_DIR)/paths_$$corner.log 2>&1; \
-	  sed -n '/^worst/,/^PATH REPORT/p' $(CHECK_DIR)/paths_$$corner.log | grep -v '^PATH REPORT'; \
-	  grep -qx 'PATH REPORT DONE' $(CHECK_DIR)/paths_$$corner.log \
-	    || { grep -h 'FAIL\|Error' $(CHECK_DIR)/paths_$$corner.log; echo "PATH REPORT FAIL: $$corner corner"; exit 1; }; \
+	@for mode in $(PATH_MODES); do \
+	  for corner in slow fast; do \
+	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
+	    log=$(CHECK_DIR)/paths_$${mode}_$$corner.log; \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=constraints/tugela_fb_$$mode.sdc \
+	      CHECK_MODE=$$mode PATH_COUNT=$(PATH_COUNT) $(OPENROAD) -no_init -exit scripts/path_report.tcl > $$log 2>&1; \
+	    sed -n '/^worst/,/^PATH REPORT/p' $$log | grep -v '^PATH REPORT'; \
+	    grep -qx 'PATH REPORT DONE' $$log \
+	      || { grep -h 'FAIL\|Error' $$log; echo "PATH REPORT FAIL: $$mode mode, $$corner corner"; exit 1; }; \
+	  done; \
 	done
 
 # HAND-OFF READ-BACK
