@@ -67,6 +67,22 @@ proc read_corner_spef {file} {
   }
 }
 
+# PORT NETS
+# The nets between the ports and their buffers are kept from timing repair, which once put a reset input's
+# synchronizer ahead of its buffer while rebuffering the port. Antenna repair needs them free for its diodes.
+proc hold_port_nets {hold} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+      continue
+    }
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      $port_net setDoNotTouch $hold
+    }
+  }
+}
+
 # SUPPLIES
 # Cells that a stage adds get their supply pins here, and a pin on no net stops the stage.
 proc connect_supplies {} {

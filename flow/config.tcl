@@ -133,7 +133,7 @@ set place_density 0.60
 set place_timing_driven 1
 set setup_margin 0.0
 set hold_margin 0.1
-set shift_hold_margin 0.05
+set shift_hold_margin 0.1
 set hold_repair_args {}
 if {[info exists ::env(HOLD_REPAIR_HOOK)] && $::env(HOLD_REPAIR_HOOK) ne ""} {
   source $::env(HOLD_REPAIR_HOOK)

@@ -357,7 +357,7 @@ proc trunk_means {clock gated_trunk free_trunk} {
 # The branches below the gates are long and thin, and extraction after routing read them later against the
 # free sinks than the placement estimate does, so the gated trunk aims early by that gap. It is measured again
 # after a change of the gated groups.
-set gated_allowance {ref_clk 0.14}
+set gated_allowance {ref_clk 0.08}
 
 proc balance_trunks {clock gated_trunk free_trunk} {
   set allowance [expr {[dict exists $::gated_allowance $clock] ? [dict get $::gated_allowance $clock] : 0.0}]
@@ -369,6 +369,7 @@ proc balance_trunks {clock gated_trunk free_trunk} {
     lassign [net_location $early] x y
     set buffer [insert_buffer -buffer_cell $::delay_buffer -net [$early getName] -buffer_name ${clock}_trunk_delay \
       -net_name ${clock}_trunk_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    detailed_placement
     estimate_parasitics -placement
     lassign [trunk_means $clock $gated_trunk $free_trunk] new_gated new_free
     if {abs($new_gated + $allowance - $new_free) >= $gap} {
@@ -393,14 +394,17 @@ foreach clock [dict keys $trunks] {
 # delay the domains. A common chain on the reference root net, ahead of the dividers, grows until the first
 # domain would pass its target, and each domain then gets its own chain on its own root: the reference
 # domain's below the port, the divided ones behind their muxes. The common part keeps the derates of the
-# exchanging paths small. The reference target lies 0.05 ns late and the divided ones 0.1 ns early, so that
-# registers that exchange data across the two stay within the 0.6 ns skew limit already at the tree stage,
-# where the estimate reads the reference and readout trees 0.2 ns late (run R04).
-set latency_targets {ref_clk 2.75 smp_clk 3.10 rdo_clk 3.10}
+# exchanging paths small. The reference target lies 0.12 ns late and the divided ones 0.15 and 0.2 ns early,
+# so that registers that exchange data across the two stay within the 0.6 ns skew limit already at the tree
+# stage, where the estimate of the clock check reads the divided trees up to 0.3 ns later against the
+# reference tree than extraction does.
+set latency_targets {ref_clk 2.82 smp_clk 3.05 rdo_clk 3.00}
 
-# Placement estimates read each tree 0.1 to 0.2 ns later than extraction after routing, so each target is
-# raised by the gap that the routed layout showed. It is measured again after a change of floorplan.
-set extraction_allowance {ref_clk 0.20 smp_clk 0.10 rdo_clk 0.19 fe_smp_clk 0.14 trig_clk 0.15 rdo_fwd_clk 0.22}
+# Placement estimates read each tree later than the sign-off extraction of the routed layout, so each target
+# is raised by the gap that the routed layout showed. With the gated trunks the gap came to 0.05 to 0.19 ns,
+# where the ungated tree had shown 0.10 to 0.22 ns. It is measured again after a change of floorplan, of the
+# gated groups or of the tree's structure.
+set extraction_allowance {ref_clk 0.06 smp_clk 0.06 rdo_clk 0.10 fe_smp_clk 0.05 trig_clk 0.19 rdo_fwd_clk 0.17}
 
 # The chain stops below the target of the clock that lies nearest to it, and its last buffer is taken out
 # again where that clock lands nearer the target without it.
@@ -422,6 +426,7 @@ proc delay_root {net targets name} {
     lassign [net_location $net] x y
     set buffer [insert_buffer -buffer_cell $::delay_buffer -net [$net getName] -buffer_name ${name}_delay \
       -net_name ${name}_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    detailed_placement
     estimate_parasitics -placement
     set before $latencies
     set latencies [dict map {clock target} $targets {mean_latency $clock}]
@@ -581,6 +586,12 @@ if {$ring_mux eq {}} {
 }
 set ring_test_pin [get_pins [[$ring_mux findITerm A1] getName]]
 
+# The common chain of the root delays took the test input along, so it goes back to the port net, and the
+# ring's own chain below sets it alone.
+set ring_test_input [$ring_mux findITerm A1]
+$ring_test_input disconnect
+$ring_test_input connect [$reference_port getNet]
+
 proc shift_means {} {
   set reference_pins [tree_sinks [output_net [dict get $::domain_roots $::reference_clock]]]
   set sample {}
@@ -596,6 +607,7 @@ proc shift_means {} {
 }
 
 read_shift_constraints
+estimate_parasitics -placement
 lassign [shift_means] ring reference
 set added 0
 while {$ring < $reference && $added < 20} {

@@ -56,6 +56,7 @@ proc cell_record {} {
 # shift mode joins after the functional repair, with its own margin. Its parasitics come from the same
 # extraction, so the nets of cells that the functional repair added are timed without wires there.
 set before [cell_record]
+hold_port_nets 1
 global_route -start_incremental
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   repair_timing -setup -setup_margin $setup_margin
@@ -117,6 +118,7 @@ if {!$changed} {
 
   # ROUTE AND ANTENNAS
   # Rerouted long nets can break the antenna rules again, so repair and route alternate up to three times.
+  hold_port_nets 0
   set antenna_diode sg13g2_antennanp
   detailed_route -droute_end_iter 64 -output_drc $results_dir/9_eco.drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer

@@ -36,18 +36,7 @@ foreach port_name {fe_smp_clk trig_clk rdo_fwd_clk} {
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
-# The nets between the ports and their buffers are kept from repair, which once put a reset input's
-# synchronizer ahead of its buffer while rebuffering the port.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set port_net [$bterm getNet]
-  if {$port_net eq "NULL"} {
-    continue
-  }
-  set iterms [$port_net getITerms]
-  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    $port_net setDoNotTouch 1
-  }
-}
+hold_port_nets 1
 
 if {$place_timing_driven} {
   global_placement -incremental -timing_driven -density $place_density

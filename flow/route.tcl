@@ -38,6 +38,7 @@ global_route -end_incremental -congestion_report_file $results_dir/7_route.conge
 # The margin keeps nets clear of the limit once detailed routing has moved their wires.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
+hold_port_nets 0
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
