@@ -36,6 +36,8 @@ foreach port_name {fe_smp_clk trig_clk rdo_fwd_clk} {
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
+hold_port_nets 1
+
 if {$place_timing_driven} {
   global_placement -incremental -timing_driven -density $place_density
 } else {
@@ -53,7 +55,7 @@ optimize_mirroring
 # Both corners are loaded, so setup is repaired at the slow one and hold at both.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -27,7 +27,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+read_shift_constraints
+estimate_parasitics -global_routing
+repair_shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/7_route.congestion_repair.rpt
 
@@ -35,6 +38,7 @@ global_route -end_incremental -congestion_report_file $results_dir/7_route.conge
 # The margin keeps nets clear of the limit once detailed routing has moved their wires.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
+hold_port_nets 0
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
