@@ -200,7 +200,7 @@ def tree_levels(domain):
 # The first pattern that matches a register's name gives its group.
 GROUPS = [
     ("accumulator delay line", r"u_accumulator\.u_line\."),
-    ("slot channel entries", r"u_accumulator\.g_slot\[\d\]\.u_slot\.vector\["),
+    ("slot channel entries", r"u_accumulator\.g_slot\[\d\]\.u_slot\.(vector|g_entry)\["),
     ("slot sums, flags and entry read", r"u_accumulator\.g_slot\[\d\]\.u_slot\."),
     ("record writer", r"u_accumulator\.u_writer\."),
     ("accumulator pipeline", r"u_accumulator\."),
@@ -257,6 +257,8 @@ LOAD_CONDITIONS = [
     ("slot sums, flags and entry read", "moment add, each slot (s6_add)", "duty",
      ["u_accumulator.s6_add[0]", "u_accumulator.s6_add[1]"]),
     ("accumulator pipeline", "valid entry at the line output", "duty", ["u_accumulator.u_line.control[287]"]),
+    ("accumulator pipeline", "valid entry at the output register of the gated line", "duty",
+     ["u_accumulator.u_line.out_control[5]"]),
     ("record writer", "writer active", "duty", ["u_accumulator.u_writer.active"]),
     ("shape stage", "evaluate (tick or counted pulse)", "duty", ["u_segmenter.evaluate_r9"]),
     ("segmenter", "evaluate (tick or counted pulse)", "duty", ["u_segmenter.evaluate_r9"]),
