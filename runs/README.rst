@@ -127,6 +127,17 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,274,534
+   * - R11
+     - f3ac32b
+     - 32
+     - 43,206
+     - make signoff from a clean checkout of the gated design (release 1.1), PASS, 35.4 mW
+     - +0.594
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 2,307,066
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -141,3 +152,4 @@ Records:
 - ``r08_closing_signoff.rst``: ``make signoff`` from a clean checkout under the updated limits, with the worst paths, the clock insertion and the crossing report.
 - ``r09_release.rst``: the release bars of sign-off on the build of R08, for release 1.0.
 - ``r10_power_baseline.rst``: where the power of release 1.0 goes, on the workload and with the links idle, and its clock tree by level.
+- ``r11_gated_signoff.rst``: ``make signoff`` of release 1.1 with clock gates, against release 1.0, with the worst paths and gating checks.
