@@ -168,8 +168,9 @@ seen to fail once on the bad input given in its section, and the command there r
      - the starting utilization lies within 2 points of 52%
    * - ``path_report``
      - ``scripts/path_report.tcl``
-     - final layout with extracted parasitics, both corners
-     - it finds the worst setup paths of ``ref_clk`` at the slow corner and the worst hold paths at the fast corner
+     - final layout with extracted parasitics, both corners, both modes
+     - it finds the worst setup paths of ``ref_clk`` at the slow corner, the worst hold paths at the fast corner
+       and the worst gating checks of each mode at both corners
    * - ``handoff_check``
      - ``topmetal2_check`` and ``scripts/handoff_*.tcl``, ``equiv-final`` of ``tools/``
      - every hand-off view in ``build/pnr/views``, the GDS and the final DEF
@@ -214,7 +215,8 @@ Scan shift
 
 The netlist of the final layout is written from its DEF and simulated in Verilator with cell models that Yosys
 builds from the kit's Liberty file. The SRAMs are empty boxes, which shifting never reads. The Liberty reader
-leaves the clock gate ``sg13g2_slgcp_1`` without a function, so ``scripts/models/sg13g2_slgcp_1.v`` models it: the
+leaves out the clock gate ``sg13g2_slgcp_1``, whose function is a state table, so ``scripts/models/sg13g2_slgcp_1.v``
+models it: the
 enable or the test enable passes a latch while the clock is low, and the gated clock is the clock AND that latch. The testbench holds
 ``test_mode``, ``scan_en``, ``rst_n`` and ``cfg_rst_n`` high, starts every flop from a random value, and clocks
 ``ref_clk`` at 25 MHz while it drives an independent random bit into each ``scan_in`` every cycle.
@@ -328,6 +330,11 @@ Exchanging registers are found from the timing paths between ``ref_clk`` and ``s
 directions. Each capturing clock pin is paired with every launching register clock pin in its fan-in, and the
 difference of their insertion delays is the skew of that pair. The forwarded clocks clock no register, so they
 have no exchanging pairs.
+
+The clock pins behind each clock gate are found from the gate's output through the tree. The domain table gives
+how many sinks of each domain are gated, and every exchanging pair in which either register is gated is listed
+apart, with both registers, the gate of each, both insertion delays and their difference. These pairs are judged
+with all the others against the 0.6 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +450,11 @@ hold paths over every clock's group at the fast corner, from the final layout wi
 run. Each line gives the start and end pins, the clocks, the slack, the arrival at the start pin (clock insertion
 and clock to output), the data delay, the required time, the number of cell stages and of buffers among them, and
 the largest stage. Recovery and removal lie in the asynchronous group, which sign-off's own timing reports cover.
-The run records quote these lines. A missing parasitics file or a corner with no path fails:
+
+It then lists the worst clock-gating checks, the setup and the hold of each gate's enable against the gate's
+rising clock edge, with the worst five of each clock's group, in the functional and the shift mode at both
+corners. A design with clock gates and no gating path in a mode fails. The run records quote these lines. A
+missing parasitics file or a corner with no path fails:
 
 .. code-block:: sh
 

@@ -35,9 +35,8 @@ sed -E -e 's/^( +)(sg13g2_[a-z0-9_]+|RM_IHPSG13_[A-Za-z0-9_]+) \\/\1\2 \\cell_/'
 
 # CELL MODELS
 # Cells take their function from the Liberty file and the SRAMs stay empty boxes, which shifting never reads.
-# The reader leaves the clock gate without a function, so its own model stands in for it.
+# The reader leaves out the clock gate, whose function is a state table, so a model of its own stands in.
 yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
-  delete sg13g2_slgcp_1;
   write_verilog -noattr $out/cells.v;
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib;
   read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib;
