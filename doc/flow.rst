@@ -10,7 +10,7 @@ stamps as the front half.
 =============  ======================  ===========================================================
 Stage          Script                  Work
 =============  ======================  ===========================================================
-``6_cts``      ``cts.tcl``             clock generator, trees, root delays, timing repair
+``6_cts``      ``cts.tcl``             clock generator, gates, trunks, trees, root delays, repair
 ``7_route``    ``route.tcl``           global route, repair on global routes, antennas, detailed route
 ``8_finish``   ``finish.tcl``          fill, final checks, extraction, final netlist and SPEF
 ``9_eco``      ``eco.tcl``             setup and hold repair on extracted wires, local reroute
@@ -21,7 +21,8 @@ Stage          Script                  Work
 =============  ======================  ===========================================================
 
 Options that only the router takes are kept in hook files under ``tools/hooks``, which the scripts
-source through the variables ``CTS_TREE_HOOK``, ``ROUTE_ARGS_HOOK`` and ``FINISH_CHECK_HOOK``.
+source through the variables ``CTS_TREE_HOOK``, ``ROUTE_ARGS_HOOK``, ``FINISH_CHECK_HOOK`` and
+``HOLD_REPAIR_HOOK``.
 Without them the scripts run plain OpenROAD commands.
 
 Clock tree
@@ -31,62 +32,72 @@ The specification asks for an insertion delay of 2.7 ns on the reference clock a
 divided and forwarded clocks, measured from the block's clock pin at the slow corner. The skew limit
 is 0.6 ns in each domain and 0.6 ns between the reference clock and each divided clock at registers
 that exchange data. A tree built for the lowest latency reaches neither figure, so we build short
-trees and put the delay at their roots.
+trees and put the delay at their roots. The clock gates of the RTL are nodes of their domain's tree.
 
 * The two dividers and their test muxes are moved next to the reference pin before the tree is built,
   and each divider drives its mux alone, its other loads sitting behind a buffer. In the first trial
   the divider drove its mux over 600 um with a 1 ns slew, and the divided clocks came 1 ns late.
-* The tree builder builds the reference tree and one tree behind each mux, with at most eight sinks a
-  leaf buffer, because the kit's fanout limit of 8 binds clock nets too. A skew bound keeps it from
-  spending skew on data paths.
-* The dividers are then moved from their leaves to the reference root net. A chain of buffers is
-  inserted at that root until the mean reference latency reaches its target, and one chain behind each
-  mux for the divided clocks. The reference chain lies ahead of the dividers, so it is common to both
-  sides of every crossing and costs no variation pessimism there.
+* Each clock gate moves to the centroid of its sinks, so that the branch below it is short. The delay
+  line's row gates then sit with their rows.
+* The reference domain gets a root buffer of its own below the port, apart from the test muxes and
+  the dividers, which stay on the port net. Each root with gates below it (the reference domain, the
+  readout clock behind its mux and the ring clock behind its mux) is split into a gated trunk, which
+  takes the gates, and a free trunk, which takes every other sink.
+* The tree builder first builds the branch behind every gate and then the trunks and the other roots,
+  with at most eight sinks a leaf buffer, because the kit's fanout limit of 8 binds clock nets too. A
+  skew bound keeps it from spending skew on data paths.
+* Delay buffers go on the earlier trunk of each split domain until the mean of the gated sinks and
+  that of the free ones lie as close as the buffer step allows, the gated trunk aiming 0.08 ns early
+  on the reference domain (``gated_allowance`` in ``cts.tcl``).
+* A common chain of buffers grows on the reference port net, ahead of the dividers, until the first
+  domain would pass its target, and each domain then gets a chain of its own on its root: the
+  reference domain's below the port, the divided ones behind their muxes. The common part costs no
+  variation pessimism on the crossings.
 * Each forwarded clock leaves through its own buffer at a leaf of its tree. The buffer's input climbs
   the tree until the pin is nearest its target, passing nets that are already full.
+* In shift mode the ring's test mux passes the reference clock, and the ring registers exchange data
+  with the reference domain on that one clock. Its test input is taken back to the port net and gets
+  a chain of its own, until the ring registers reach the mean of the reference domain in shift mode.
 
-The targets lie inside the specification's figures, the reference clock at 2.75 ns and the divided
-clocks at 3.10 ns, so the mean distance between the two groups is about 0.35 ns and each tree's own
-spread of about 0.15 ns keeps every exchanging pair under 0.6 ns, also on the placement estimate at
-the tree stage, which reads the reference and readout trees 0.2 ns late. The latency is the mean of early and late
-arrival over every fourth register clock pin, SRAM clock pins included.
+We tried three other ways before this one. Built as one tree with the gates inside it, the builder
+slowed the free branches with an extra level of leaf buffers to wait for the gated ones, which took
+2,185 buffers where 1,654 had served without gates. Ignoring the delay behind the gates left the gated
+registers 1.7 ns late. With the trunks but all branches built in one call, the gates' clock pins came
+out within 0.2 ns of each other whatever their branches, and the gated registers spread over 0.5 ns.
+Each delay buffer is legalized before the chain measures it, because the buffers are stacked at the
+root and legalization had moved the reference domain 0.13 ns later than the chain had measured.
 
-Placement estimates read each tree later than extraction after routing. Each target is raised by the
-gap that a routed layout showed (``extraction_allowance`` in ``cts.tcl``), 0.1 to 0.2 ns, which is
-measured again whenever the floorplan changes. A chain lands within half a buffer delay of its target,
-about 0.07 ns, because a buffer is taken out again where the chain comes nearer without it.
+The targets lie inside the specification's figures, the reference clock at 2.82 ns and the divided
+clocks at 3.05 ns (sample) and 3.00 ns (readout). The clock check after the tree reads the divided trees
+up to 0.3 ns later against the reference tree than extraction does, so the groups are drawn close
+enough that every exchanging pair stays under 0.6 ns there too. The latency is the mean of early and
+late arrival over every fourth register clock pin, SRAM clock pins included.
 
-The table gives the mean latency of the placed and of the extracted routed layout of the full netlist
-on the outline of 2,600 by 2,040 um, at the slow corner.
-
-============  ===========  ============  =============  ===============
-Clock         Target (ns)  Placed (ns)   Routed (ns)    Routed range
-============  ===========  ============  =============  ===============
-ref_clk       2.70         2.98          2.80           2.74 to 2.87
-smp_clk       3.20         3.28          3.09           3.05 to 3.13
-rdo_clk       3.20         3.40          3.16           3.12 to 3.19
-fe_smp_clk    3.20         3.47          3.24           at the pin
-trig_clk      3.20         3.38          3.14           at the pin
-rdo_fwd_clk   3.20         3.47          3.20           at the pin
-============  ===========  ============  =============  ===============
-
-The widest pair of registers that exchange data across the reference and a divided clock stood 0.41 ns
-apart. Without the allowances, on the first outline, the reference tree came out at 2.62 ns and the
-widest pair at 0.60 ns, right at the limit.
+Placement estimates read each tree later than the sign-off extraction of the routed layout. Each target
+is raised by the gap that a routed layout showed (``extraction_allowance`` in ``cts.tcl``), 0.05 to
+0.19 ns with the gated trunks, which is measured again whenever the floorplan, the gated groups or the
+tree's structure change. A chain lands within half a buffer delay of its target, about 0.07 ns,
+because a buffer is taken out again where the chain comes nearer without it.
 
 Timing repair
 -------------
 
 Setup is repaired at the slow corner and hold at both, after the tree and again on global routes,
 with a hold margin of 0.1 ns. The margin is sized for the SRAM inputs, whose hold at the slow corner
-is 0.85 ns on address pins and 1.0 to 1.2 ns on data pins.
+is 0.85 ns on address pins and 1.0 to 1.2 ns on data pins. Only ends under the margin are padded
+(through the hook ``HOLD_REPAIR_HOOK``). The router's default also pads ends that already meet it,
+which with the clock gates came to some 5,400 hold buffers where about 2,000 had served.
+
+Behind the tree the shift constraints join as a second mode, timed at both corners, and shift hold
+gets a repair of its own with the same margin. The scan chains and the ring registers' exchanges with
+the reference domain are timed only in shift mode, where the ring's own short tree had left hold
+0.17 ns short. The functional repair runs before the shift mode is read, so it sees only its own
+mode. The nets between the ports and their buffers are kept from timing repair, which once put the
+ring reset's synchronizer ahead of its port buffer, and freed again for antenna repair.
 
 Both corners are loaded in one session. There, a divided clock takes the slow corner's latency up to
 its divider at the fast corner too, so the flow repairs some hold that a session of one corner does
-not see. We accept the extra buffers and judge hold in sessions of one corner. On the routed layout,
-the 533 SRAM inputs with a hold check kept at least 0.14 ns at the fast corner and 0.36 ns at the slow
-one.
+not see. We accept the extra buffers and judge hold in sessions of one corner.
 
 Routing
 -------
@@ -148,7 +159,9 @@ ECO
 
 The ECO stage opens the finished database, removes the fill, extracts the wires and repairs the setup
 and hold misses that remain. Hold under the 0.1 ns margin counts as a miss, because sign-off reads the
-fast corner on minimum wires, which the extraction here does not. Unchanged cells are locked during legalization, and only the nets of new,
+fast corner on minimum wires, which the extraction here does not. The shift mode joins after the
+functional repair, with the same extraction, and its hold is repaired the same way. Unchanged cells are
+locked during legalization, and only the nets of new,
 resized or moved cells lose their wires and are routed again. Antenna repair and routing then
 alternate up to three times before the fill goes back in. A layout that meets setup and hold passes
 through unchanged.
