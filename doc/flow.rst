@@ -79,6 +79,28 @@ is raised by the gap that a routed layout showed (``extraction_allowance`` in ``
 tree's structure change. A chain lands within half a buffer delay of its target, about 0.07 ns,
 because a buffer is taken out again where the chain comes nearer without it.
 
+The table gives the mean latency of the placed layout (the flow's report after the tree) and of the routed
+layout with the parasitics of sign-off's slow corner, for the gated netlist at 32 channels built from commit
+d9b59d4.
+
+============  ===========  ============  =============  ===============
+Clock         Target (ns)  Placed (ns)   Routed (ns)    Routed range
+============  ===========  ============  =============  ===============
+ref_clk       2.70         2.91          2.84           2.73 to 2.93
+smp_clk       3.20         3.07          3.01           2.98 to 3.04
+rdo_clk       3.20         3.15          3.04           3.00 to 3.13
+fe_smp_clk    3.20         3.20          3.16           at the pin
+trig_clk      3.20         3.39          3.20           at the pin
+rdo_fwd_clk   3.20         3.36          3.20           at the pin
+============  ===========  ============  =============  ===============
+
+The widest pair of registers that exchange data across the reference and a divided clock stood 0.25 ns
+apart, and 0.55 ns in the clock check after the tree. The reference domain's skew was 0.21 ns, with 5,985
+of its 8,481 sinks behind gates. The tree holds 2,061 buffers and 160 gates: 705 buffers ahead of the
+gates, which switch every cycle, against 1,672 in the ungated tree of release 1.0, and 1,356 behind them.
+Before the allowances were measured again for the gated trunks, the reference domain came out at
+3.05 ns and failed its insertion limit.
+
 Timing repair
 -------------
 
@@ -169,22 +191,23 @@ through unchanged.
 Results
 -------
 
-The full netlist at 48 channels, placed by the front half of the flow, went through every stage, with
-the notch pins inside the die as the floorplan now places them. The run records in ``runs/`` carry the
-figures of the frozen design. Setup is read at the slow
-corner and hold at the fast one, each in a session of its own corner for the last row.
+The gated netlist at 32 channels (160 clock gates) went through every stage from commit d9b59d4. Setup is
+read at the slow corner and hold at the fast one on the reference clock's group, in the functional and
+the shift mode. The stages time their own estimates, and the last two rows their own extraction with the
+nominal rules.
 
-========  ==========  ========  =========  =======  ==========  ========
-Stage     Setup (ns)  TNS (ns)  Hold (ns)  Markers  Area (um2)  Time (s)
-========  ==========  ========  =========  =======  ==========  ========
-6_cts     0.597       0         0.100      n/a      2,307,620   78
-7_route   0.658       0         0.101      0        2,315,195   61
-8_finish  0.687       0         0.062      0        2,315,195   21
-9_eco     0.687       0         0.130      0        2,320,364   39
-========  ==========  ========  =========  =======  ==========  ========
+========  ==========  ========  ===========  ============  =======  ==========  ========
+Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  Time (s)
+========  ==========  ========  ===========  ============  =======  ==========  ========
+6_cts     0.377       0         0.100        0.100         n/a      2,298,189   110
+7_route   0.360       0         0.100        0.100         0        2,305,662   36
+8_finish  0.467       0         0.039        0.049         0        2,305,662   13
+9_eco     0.467       0         0.100        0.100         0        2,307,066   24
+========  ==========  ========  ===========  ============  =======  ==========  ========
 
-Area counts cells and macros. Global routing ended without overflow. Every path between the reference
-clock and a divided clock met setup and hold at both corners, the tightest being hold from the sample
-clock into the reference clock at the fast corner (0.19 ns). The extraction of the stages uses the
-platform's nominal rules for both corners, so these figures are estimates until sign-off extracts each
-corner. Only the hand-off views carry parasitics of each corner.
+Area counts cells and macros. Global routing ended without overflow (60 gcell edges over the adjusted
+capacity, all with free tracks). Sign-off's own extraction of the same layout read setup at +0.594 ns, hold at
++0.084 ns in the functional mode and +0.109 ns in shift mode at the fast corner, and the worst gating check at
++2.861 ns of setup and +0.253 ns of hold. Every path between the reference clock and a divided clock met setup
+and hold at both corners, the tightest being setup from the sample clock into the reference clock at the slow
+corner (0.615 ns). The hand-off views alone carry parasitics of each corner.
