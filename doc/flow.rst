@@ -206,8 +206,9 @@ Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 
 Area counts cells and macros. Global routing ended without overflow (60 gcell edges over the adjusted
-capacity, all with free tracks). Sign-off's own extraction of the same layout read setup at +0.594 ns, hold at
-+0.084 ns in the functional mode and +0.109 ns in shift mode at the fast corner, and the worst gating check at
-+2.861 ns of setup and +0.253 ns of hold. Every path between the reference clock and a divided clock met setup
-and hold at both corners, the tightest being setup from the sample clock into the reference clock at the slow
-corner (0.615 ns). The hand-off views alone carry parasitics of each corner.
+capacity, all with free tracks). Sign-off's timing of the same layout read setup at +0.594 ns, and hold at
++0.084 ns in the functional mode and +0.109 ns in shift mode at the fast corner. On its parasitics the
+worst-path report gave the worst gating check at +2.861 ns of setup and +0.253 ns of hold, and the crossing
+report found every path between the reference clock and a divided clock met at both corners, the tightest
+being setup from the sample clock into the reference clock at the slow corner (0.615 ns). The hand-off views
+alone carry parasitics of each corner.
