@@ -454,11 +454,14 @@ the largest stage. Recovery and removal lie in the asynchronous group, which sig
 It then lists the worst clock-gating checks, the setup and the hold of each gate's enable against the gate's
 rising clock edge, with the worst five of each clock's group, in the functional and the shift mode at both
 corners. A design with clock gates and no gating path in a mode fails. The run records quote these lines. A
-missing parasitics file or a corner with no path fails:
+missing parasitics file or a corner with no path fails, and so do the functional constraints with a false path
+to every gate's enable (``tests/cases/gating_checks_cut.sdc``, which ``PATH_SDC`` names in place of each mode's
+constraints):
 
 .. code-block:: sh
 
    make path_report SPEF_FAST=build/none.spef
+   make path_report PATH_MODES=func PATH_SDC=tests/cases/gating_checks_cut.sdc
 
 Hand-off read-back
 ^^^^^^^^^^^^^^^^^^

@@ -228,14 +228,15 @@ utilization_report:
 # parasitics of the sign-off run.
 PATH_COUNT ?= 5
 PATH_MODES ?= func shift
+PATH_SDC ?=
 
 path_report:
 	@mkdir -p $(CHECK_DIR)
-	@for mode in $(PATH_MODES); do \
+	@PATH_SDC=$(PATH_SDC); for mode in $(PATH_MODES); do \
 	  for corner in slow fast; do \
 	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
 	    log=$(CHECK_DIR)/paths_$${mode}_$$corner.log; \
-	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=constraints/tugela_fb_$$mode.sdc \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$${PATH_SDC:-constraints/tugela_fb_$$mode.sdc} \
 	      CHECK_MODE=$$mode PATH_COUNT=$(PATH_COUNT) $(OPENROAD) -no_init -exit scripts/path_report.tcl > $$log 2>&1; \
 	    sed -n '/^worst/,/^PATH REPORT/p' $$log | grep -v '^PATH REPORT'; \
 	    grep -qx 'PATH REPORT DONE' $$log \
