@@ -40,5 +40,5 @@ Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-d
      - setup, hold and clock-to-output of the pulse links against the exported sample clock (generated)
    * - Crossing report
      - worst setup and hold between the reference clock and its divided clocks at both corners (generated)
-   * - Release 1.0
-     - version, commit, views and the figures of the release run
+   * - Releases
+     - version, commit, views and the figures of the release runs of 1.1 and 1.0

@@ -1,5 +1,104 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Tugela-FB lowers the power with clock gating and changes nothing at the ports. It is built from
+commit f3ac32b with ``CHANNELS`` = 32, in the outline, pin placement, macro placement and power grid of release
+1.0. It puts 160 latch-based clock gates, each behind the ``clock_gate`` wrapper, in front of 7,160 of the 10,567
+flops, and builds the accumulator's delay line from gated rows (specification, section Power, and chapter Clocks
+and resets, section Clock gates). The testbench and model are those of release 1.0, unchanged.
+
+``make signoff`` from a clean checkout of that commit (run R11) gave SIGNOFF PASS with every project check
+passing, and the sign-off command's release bars on the same build (run R12, ``make release``) gave SIGNOFF PASS.
+Nothing stands in ``signoff/pending`` or ``tb/pending``. ``make handoff`` builds the same views as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or goal
+     - 1.0 (R08)
+     - 1.1 (R11)
+   * - power on the workload, typical corner
+     - at most 52 mW in 1.1
+     - 72.8 mW
+     - 35.4 mW
+   * - power with the links idle
+     -
+     - 73.1 mW (R10)
+     - 34.4 mW
+   * - setup slack of ``ref_clk``, functional mode, slow corner
+     - >= 0 at 8.333 ns
+     - +0.600 ns
+     - +0.594 ns
+   * - hold slack, functional mode, slow and fast corners
+     - >= 0
+     - +0.343 and +0.138 ns
+     - +0.254 and +0.084 ns
+   * - setup and hold slack, shift mode at 25 MHz
+     - >= 0
+     - +15.28 and +0.090 ns
+     - +13.81 and +0.109 ns
+   * - worst gating check, setup and hold
+     - >= 0
+     - no gates
+     - +2.861 and +0.253 ns
+   * - worst crossing slack, setup and hold
+     - >= 0
+     - +0.921 and +0.151 ns
+     - +0.615 and +0.073 ns
+   * - insertion at the slow corner, ``ref_clk``, ``smp_clk``, ``rdo_clk`` mean
+     - 2.7, 3.2, 3.2 ns
+     - 2.85, 3.11, 3.11 ns
+     - 2.84, 3.01, 3.04 ns
+   * - skew within a domain, between exchanging registers
+     - <= 0.6 ns
+     - 0.16 and 0.39 ns
+     - 0.21 and 0.25 ns
+   * - merged pulses per 1000 reference cycles, beam latency
+     - >= 1000, <= 11
+     - 1000, 7
+     - 1000, 7
+   * - static IR drop, worse rail
+     - <= 3 %
+     - 0.042 %
+     - 0.060 %
+   * - die area
+     - <= 5,306,500 um2
+     - 5,306,467 um2
+     - 5,306,467 um2
+   * - cells after synthesis
+     - <= 62,000
+     - 48,876
+     - 43,206
+   * - DRC markers (main rules), LVS, router markers
+     - 0, pass, 0
+     - 0, pass, 0
+     - 0, pass, 0
+   * - coverage, lines and branches
+     - >= 90 %
+     - 99.3 and 97.0 %
+     - 99.1 and 96.7 %
+   * - mutants caught, all and control
+     - >= 85 and 70 %
+     - 96.7 and 100 %
+     - 96.7 and 100 %
+
+Known limits of release 1.1 are those of release 1.0, and these:
+
+- The bench takes 76.5 s in Verilator against 32.1 s for 1.0, since every gated clock is a clock of its own to
+  the simulator.
+- Six enables of the ring and parameterizer stuck at 1 change nothing at the ports, and the 129 enables of the
+  accumulator were not forced one by one. The slot's forwarding of back-to-back adds on one channel is not taken
+  by the bench (verification notes, Release 1.1).
+- Hold at the fast corner is 54 ps smaller than in 1.0, at SRAM inputs held to the repair margin.
+
+Release 1.0 stays buildable: a checkout of commit 94501f5 and ``make signoff`` rebuild it.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Tugela-FB is built from commit 94501f5 with ``CHANNELS`` = 32. It serves channels 0 to 31 of the
 front-end, 8 on each of the four pulse links, and has 48,876 cells and eight SRAMs in an L of 2,599.68 by 2,041.20
@@ -7,8 +106,8 @@ um. ``make signoff`` from a clean checkout of that commit (run R08) gave SIGNOFF
 passing, and the sign-off command's release bars on the same build (run R09, the command of ``make release``) gave
 SIGNOFF PASS. Nothing stands in ``signoff/pending``.
 
-Views
------
+Views of release 1.0
+^^^^^^^^^^^^^^^^^^^^
 
 ``make handoff`` builds every view from the last stage of the layout flow into ``build/pnr``, and
 ``make handoff_check`` reads each one back (Integration notes, Hand-off views).
@@ -36,8 +135,8 @@ Views
    * - crossing report
      - the document Crossing report
 
-Figures
--------
+Figures of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^
 
 The figures of the release run R09 equal those of R08, on which they were measured.
 
@@ -84,8 +183,8 @@ The figures of the release run R09 equal those of R08, on which they were measur
      -
      - 72.8 mW
 
-Known limits
-------------
+Known limits of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The integration notes list the known limits (section Known limits). The kit's extra DRC rules and its density rules
 were not run, one mutant of the readout reset release survives with a written argument that it is equivalent, and
