@@ -127,8 +127,8 @@ The block's share of the chip's static IR-drop budget is 3% a rail, 32 mV at 1.0
 TopMetal1 straps. The drop of the chip's grid down to the straps adds to the block's own, so the
 chip's grid must keep within what the chip's limit leaves after the block's share.
 
-- Sign-off measured 0.042% on the workload (0.50 mV) on the worse rail, with the TopMetal1 pins as the
-  supply, in run R08.
+- Sign-off measured 0.060% on the workload (0.72 mV) on the worse rail, with the TopMetal1 pins as the
+  supply, in run R11.
 - The floorplan estimate is 0.6% when each strap is fed only at its ends and 0.2% when the straps are
   fed along their length, so we ask the chip to join every strap at each TopMetal2 crossing.
 
@@ -136,7 +136,7 @@ TopMetal2
 ---------
 
 Nothing of the block lies on TopMetal2 or TopVia2, which the project's TopMetal2 check confirmed on
-the GDS of run R08. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
+the GDS of run R11. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
 
 The chip's own TopMetal2 lines over the block must keep the kit's TM2.bR spacing: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
@@ -149,30 +149,31 @@ Clocks
 The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the ring. The block
 builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
 from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
-target. The measured means are those of the project's clock check on the routed layout of run R08.
+target. The measured means are those of the project's clock check on the routed layout of run R11.
 
 ===============  ========  =====  ==================  ======================  ===================
-Clock            Port      MHz    Insertion target    Measured mean (R08)     Receiver
+Clock            Port      MHz    Insertion target    Measured mean (R11)     Receiver
 ===============  ========  =====  ==================  ======================  ===================
-``ref_clk``      in        120    2.7 ns, registers   2.85 ns (2.76 to 2.92)  block
-``smp_clk``      internal  60     3.2 ns, registers   3.11 ns                 ingest, triggers
-``rdo_clk``      internal  30     3.2 ns, registers   3.11 ns                 readout side
-``fe_smp_clk``   out       60     3.2 ns, pin         3.27 ns                 channel front-end
-``trig_clk``     out       60     3.2 ns, pin         3.25 ns                 trigger pads
-``rdo_fwd_clk``  out       30     3.2 ns, pin         3.28 ns                 readout serializer
+``ref_clk``      in        120    2.7 ns, registers   2.84 ns (2.73 to 2.93)  block
+``smp_clk``      internal  60     3.2 ns, registers   3.01 ns                 ingest, triggers
+``rdo_clk``      internal  30     3.2 ns, registers   3.04 ns                 readout side
+``fe_smp_clk``   out       60     3.2 ns, pin         3.16 ns                 channel front-end
+``trig_clk``     out       60     3.2 ns, pin         3.20 ns                 trigger pads
+``rdo_fwd_clk``  out       30     3.2 ns, pin         3.20 ns                 readout serializer
 ``cfg_clk``      in        20     none, asynchronous  not judged              ring
 ===============  ========  =====  ==================  ======================  ===================
 
 The reference tree lands late and the divided trees early on purpose, so that registers that
-exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R08 the
-skew was at most 0.16 ns within a domain, and 0.39 ns at the slow corner and 0.14 ns at the fast
-corner between exchanging registers. Sign-off's own mean arrivals at the registers in R08 were 2.82,
-3.09 and 3.09 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``.
+exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R11 the
+skew was at most 0.21 ns within a domain, and 0.25 ns at the slow corner and 0.12 ns at the fast
+corner between exchanging registers, gated registers included. Sign-off's own mean arrivals at the
+registers in R11 were 2.81, 2.99 and 3.01 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates
+of release 1.1 are inside the block's trees and change nothing at its clock pins.
 
-On the routed layout of R08 ``fe_smp_clk`` reaches its pin 3.04 to 3.40 ns after ``ref_clk`` at the
-slow corner and 1.27 to 1.42 ns at the fast corner, with the 5% variation derates of the constraints.
-``trig_clk`` reaches its pin 3.02 to 3.38 and 1.30 to 1.46 ns after ``ref_clk``, and ``rdo_fwd_clk``
-3.04 to 3.41 and 1.31 to 1.48 ns. The front-end builds its own tree from the
+On the routed layout of R11 ``fe_smp_clk`` reaches its pin 2.91 to 3.26 ns after ``ref_clk`` at the
+slow corner and 1.23 to 1.39 ns at the fast corner, with the 5% variation derates of the constraints.
+``trig_clk`` reaches its pin 2.95 to 3.30 and 1.24 to 1.39 ns after ``ref_clk``, and ``rdo_fwd_clk``
+2.93 to 3.30 and 1.26 to 1.43 ns. The front-end builds its own tree from the
 block's ``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so
 the front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
@@ -191,8 +192,8 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- On the layout of R08 the worst setup at the slow corner is 1.89 ns (``pl1``) and the latest clock
-  to output 0.97 ns (``pl0_ready``), which leaves the front-end about 14.8 ns of the 16.67 ns period on
+- On the layout of R11 the worst setup at the slow corner is 1.19 ns (``pl3``) and the latest clock
+  to output 1.66 ns (``pl3_ready``), which leaves the front-end about 15.0 ns of the 16.67 ns period on
   each side, against its 7.5 ns budget.
 
 Resets
@@ -255,21 +256,22 @@ Scan
 Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location with one
 clock domain a chain, so no chain holds a lockup latch. The lengths below are those of the flow's
 chain record of the current layout (``scan_chains.txt`` in the layout folder), which also gives the
-order of the flops. In R08 the scan shift simulation passed on all eight chains at their recorded
-lengths.
+order of the flops. In R11 the scan shift simulation passed on all eight chains at their recorded
+lengths. Every clock gate is open in shift, since its test enable is ``scan_en``, so a gated flop shifts
+like any other.
 
 ======  ====================  ======
 Chain   Domain                Flops
 ======  ====================  ======
-0       ``ref_clk``           1,680
-1       ``ref_clk``           1,680
-2       ``ref_clk``           1,681
-3       ``ref_clk``           1,680
-4       ``ref_clk``           1,681
+0       ``ref_clk``           1,694
+1       ``ref_clk``           1,695
+2       ``ref_clk``           1,694
+3       ``ref_clk``           1,695
+4       ``ref_clk``           1,695
 5       ``rdo_clk``           896
 6       ring clock            850
 7       ``smp_clk``           348
-all                           10,496
+all                           10,567
 ======  ====================  ======
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
@@ -288,7 +290,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
 
 While shifting, the front-end, the trigger pads and the serializer see 25 MHz on the forwarded
 clocks, and the link, trigger, readout and ring ports have no function. The constraints time the
-shift alone, with ``scan_en`` held at 1, where R08 left +15.28 ns of setup and +0.090 ns of hold
+shift alone, with ``scan_en`` held at 1, where R11 left +13.81 ns of setup and +0.109 ns of hold
 (fast corner). A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
 patterns have been generated or simulated.
 
@@ -316,8 +318,9 @@ Known limits
 ------------
 
 - This build serves 32 of the front-end's 48 channels (Tugela-FB interface, Channel groups).
-- The block has 48,876 cells after synthesis (run R08), the planned size at ``CHANNELS`` = 32
-  (specification, Sizing parameter), within the locked ceiling of 62,000.
+- The block has 43,206 cells after synthesis (run R11), against 48,876 in release 1.0, because the
+  clock gates replace the load multiplexers in front of the gated flops. The size stays within the
+  locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
   delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from
   ``ref_clk``, so it holds the clock path that the link shares with ``fe_smp_clk``, and the front-end
