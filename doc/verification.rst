@@ -48,7 +48,7 @@ Beside the bench, the gates are covered by these checks:
 - ``scan_shift`` passes each chain through the gates, which shift opens, and fails on a gate that stays shut.
 - The equivalence proofs of sign-off and of ``make handoff_check`` see every gate, since synthesis adds none and keeps all 160.
 
-The gates slow the simulation, since every gated clock is a clock of its own. The twelve runs of commit 422994f took 58 s together in Verilator in a sign-off bench check, on a machine that ran other jobs, against 32.1 s for release 1.0. Sign-off notes that this is over its 40 s aim, which makes its gate-level and mutant runs slower, and passes the check.
+The gates slow the simulation, since every gated clock is a clock of its own. In the sign-off run of R11 the twelve runs took 76.5 s together in Verilator, on a machine that ran other jobs, against 32.1 s for release 1.0 in R08. Sign-off notes that this is over its 40 s aim, which makes its gate-level and mutant runs slower, and passes the bench, gate-level and mutant checks. In R11 coverage was 99.1% of lines and 96.7% of branches, and the mutants check caught 29 of 30 drawn mutants and 20 of 20 in control logic, with mutant 25, the readout reset synchronizer's test select stuck at 1 (mutant 24 of the draw of R06), as the one survivor.
 
 Weaknesses of the gated design that we know of:
 
