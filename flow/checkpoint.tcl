@@ -32,10 +32,9 @@ proc read_mode_constraints {mode file} {
 # SHIFT MODE
 # Behind the tree, the shift constraints join as a second mode, timed at both corners. The chains and the ring
 # registers' exchanges with the reference domain are timed only there, where the gated trees had left hold
-# 0.17 ns short. Shift hold gets a repair of its own with a smaller margin, because with the functional margin
-# every chain link that meets hold narrowly took a buffer, about 5,000 in all. The shift scenes exist before
-# their constraints are read, so that the port budgets find the tree's arrival. Commands go back to the
-# functional mode.
+# 0.17 ns short. Shift hold gets a repair of its own after the functional one, with a margin of its own, so
+# that each mode's margin can be set apart. The shift scenes exist before their constraints are read, so that
+# the port budgets find the tree's arrival. Commands go back to the functional mode.
 proc read_shift_constraints {} {
   set_mode shift
   set scenes [lmap scene [sta::scenes] {$scene name}]
