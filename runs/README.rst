@@ -138,6 +138,17 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,307,066
+   * - R12
+     - f3ac32b
+     - 32
+     - 43,206
+     - release bars of sign-off on the build of R11, for release 1.1, PASS
+     - +0.594
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 2,307,066
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -153,3 +164,4 @@ Records:
 - ``r09_release.rst``: the release bars of sign-off on the build of R08, for release 1.0.
 - ``r10_power_baseline.rst``: where the power of release 1.0 goes, on the workload and with the links idle, and its clock tree by level.
 - ``r11_gated_signoff.rst``: ``make signoff`` of release 1.1 with clock gates, against release 1.0, with the worst paths and gating checks.
+- ``r12_release.rst``: the release bars of sign-off on the build of R11, for release 1.1.

@@ -64,7 +64,8 @@ Closed:
 
 - `make signoff` from a clean checkout of f3ac32b (run R11) gives SIGNOFF PASS: 29 checks passed, and frozen,
   rebuilt, levels, faults and record not applicable. The power goal of at most 52 mW holds with 35.4 mW.
-  RELEASE_LINE
+  The release run of the sign-off command on that build (run R12, `make release`) gives SIGNOFF PASS with 30
+  checks passed, record included.
 - The project's own checks pass on the routed layout: scan shift through all eight chains and every gate, the
   four-state reset check, the random-start run, the delay line against a shift register of `DELAY_CYCLES` stages,
   insertion delay and skew at both corners with every gated register that exchanges data with a divided clock,
