@@ -35,6 +35,7 @@ maximum RC, fast 1.32 V and -40 C with minimum RC, and power is taken at the typ
 | scan shift at 25 MHz, setup and hold | slack >= 0 | +15.28 and +0.090 ns | +13.81 and +0.109 ns |
 | clock-gating checks, both modes and corners, setup and hold | slack >= 0 | no gates | +2.861 and +0.253 ns |
 | crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +0.921 and +0.151 ns | +0.615 and +0.073 ns ([crossing report](doc/crossing_report.rst)) |
+| pulse links against the exported sample clock, both corners | 7.5 ns a side | 6.77 ns of setup and 0.15 ns of hold margin left at worst | 7.01 and 0.12 ns ([front-end timing model](doc/frontend_timing.rst)) |
 | merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 | 1000 |
 | beam-trigger latency without contention | <= 11 sample cycles | 7 | 7 |
 | insertion delay at the slow corner, ref_clk | 2.7 ns | 2.85 ns mean | 2.84 ns mean (2.73 to 2.93) |
@@ -57,7 +58,9 @@ worst setup and hold paths, the gating checks and what limits them are in the re
 
 Release 1.1 is built from commit f3ac32b. Its RTL is that of release 1.0 with the clock gates and the gated delay
 line, and its testbench and model are those of release 1.0, unchanged and compared with their locked copies by the
-sign-off command. The outline is the L of release 1.0, 2,599.68 x 2,041.20 um with the notch of 1,040.16 x
+sign-off command. Later commits on main change documents, run records, comments of the layout scripts, a test
+case of the worst-path report and the scan shift script, and none changes the RTL, the constraints or the flow's
+settings (run record R12). The outline is the L of release 1.0, 2,599.68 x 2,041.20 um with the notch of 1,040.16 x
 1,020.60 um at the lower left. `signoff/pending` is empty and there is no `tb/pending`.
 
 Closed:
