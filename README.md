@@ -78,7 +78,8 @@ Closed:
   idle (run R10), and the same tables are given for release 1.1 (R11).
 - The review findings of the gating plan (DR-24 to DR-26) are fixed and covered (design review).
 - CI (`.ci/run`) runs sign-off of the sources, bench, coverage and mutants, the flow through placement with the
-  floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks.
+  floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks. It passed on
+  commit 617d660 with an empty HOME in about 9 minutes.
 
 Open, with their reasons in the verification and integration notes and the record of R11:
 
