@@ -53,7 +53,7 @@ The gates slow the simulation, since every gated clock is a clock of its own. In
 Weaknesses of the gated design that we know of:
 
 - An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The 129 enables of the accumulator were not forced one by one.
-- Synthesis stops when its netlist holds a different number of clock gates than the RTL, and that check has not been seen to fail on a bad input. The equivalence proofs, which see every gate, would fail on a lost one as well.
+- Synthesis stops when its netlist holds a different number of clock gates than the RTL, and that check has not been seen to fail on a bad input. A trial that freed the gate cell and turned synthesis's own clock gating on still gave the 160 gates of the RTL, so it did not reach the check. The equivalence proofs, which see every gate, would fail on a lost one as well.
 - The entry read of a slot forwards the result of an add to the same channel in the cycle before. No bench run adds two pulses of one channel into one slot on consecutive cycles, so the forwarding branch is not taken. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too.
 
 Survivors of the reset release
