@@ -2,7 +2,7 @@
 package tugela_pkg;
 
   // SIZING
-  parameter int CHANNELS = 32;                  // 32 to 64 in steps of 4
+  parameter int CHANNELS = 48;                  // 32 to 64 in steps of 4
   parameter int GROUP_CHANNELS = CHANNELS / 4;
   parameter int CHARGE_BITS = 768 / CHANNELS;   // packed channel charge in a record
   parameter int DELAY_CYCLES = CHANNELS + 16;   // accumulator delay line

@@ -11,7 +11,8 @@ module delay_line_tb;
   localparam int CYCLES = 40000;
   localparam real PERIOD = 10.0;
 
-  parameter int LINE_DEPTH = DEPTH;    // the line under test, DEPTH unless a bad case shortens it
+  parameter int SHORTEN = 0;           // stages taken off the line under test by a bad case
+  localparam int LINE_DEPTH = DEPTH - SHORTEN;
 
   logic                    clk = 1'b0;
   logic                    rst_n;
