@@ -224,8 +224,8 @@ At power-up:
    cleared, 520 reference cycles after release.
 4. The ring takes its first shift at the third or fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises,
    and refuses loads until it shows ``core_ready`` and the core's reload has finished.
-5. Load the configuration and write the geometry word of every channel in use. Neither reset clears
-   the geometry SRAM, so its content is unknown after power-up.
+5. Load the configuration and write the geometry words 0 to 47, with the enable set for every
+   channel in use. Neither reset clears the geometry SRAM, so its content is unknown after power-up.
 
 Configuration ring
 ------------------
@@ -306,20 +306,31 @@ A clock tree from the ``fe_smp_clk`` pin that matches its      Clocks above
 insertion
 Timestamps restarted on ``pl_sync``, and no sample sent that   Tugela-FB interface, Time base
 was captured before it
-The channel numbering of this build, 32 channels, 8 a link     Tugela-FB interface, Channel groups
-The hit spacing and the timestamp order on each link, which    Tugela-FB interface, Hit spacing; specification,
-bound the accumulator's delay line (48 cycles in this build)   Accumulator delay line
+The channel map of this build, 48 channels, 12 a link: link    Tugela-FB interface, Channel groups
+g carries channels 12g to 12g+11, and a record of any other
+channel is dropped and counted
+At most one pulse per channel in any ``CHANNELS``/2 = 24       Tugela-FB interface, Hit spacing; specification,
+ticks (400 ns), and each link in timestamp order, which        Offered rate and backlog, Accumulator delay line
+bound the queue backlog, the ages at the merge and the
+accumulator's delay line (64 stages)
+One front-end latency L on every link, and an arrival          Tugela-FB interface, Hit spacing; specification,
+allowance D of at least L + 25 ticks with a few ticks of       Histogram and window sums
+margin
 Prompt charge never above total, beam-gate flag set at the     specification, Pulse record
 pulse's sample
-A front-end latency that the arrival allowance D covers        specification, Histogram and window sums
+Geometry words 0 to 47 written through the ring, with the      Tugela-FB interface, Geometry word
+enable set for every channel in use
 =============================================================  ===================================================
 
 Known limits
 ------------
 
-- This build serves 32 of the front-end's 48 channels (Tugela-FB interface, Channel groups).
-- The block has 43,206 cells after synthesis (run R11), against 48,876 in release 1.0, because the
-  clock gates replace the load multiplexers in front of the gated flops. The size stays within the
+- The accumulator's delay line has no cycle to spare in the worst flash that the hit spacing allows, so
+  a geometry access whose bubble falls inside such a flash can cost it its earliest pulse
+  (specification, Accumulator delay line). A front-end that breaks the hit spacing can lose the
+  earliest pulses of a flash without any count.
+- The block has 44,846 cells after synthesis at 48 channels (run R13), against 43,206 for release 1.1
+  at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no clock gates. The size stays within the
   locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
   delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from

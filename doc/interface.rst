@@ -186,7 +186,7 @@ A record that crosses is checked, and it is dropped and counted in ``ingest_drop
 Channel groups
 ^^^^^^^^^^^^^^
 
-The ``channel`` field is the global channel number. Link g carries group g, which holds channels ``g*CHANNELS/4`` to ``(g+1)*CHANNELS/4 - 1``. This build has ``CHANNELS`` = 32, so it serves channels 0 to 31, and group g takes channels 8g to 8g+7.
+The ``channel`` field is the global channel number. Link g carries group g, which holds channels ``g*GROUP_CHANNELS`` to ``g*GROUP_CHANNELS + GROUP_CHANNELS - 1``. This build has ``CHANNELS`` = 48 and ``GROUP_CHANNELS`` = 12, so it serves channels 0 to 47 and link g takes channels 12g to 12g+11, the numbering of the front-end.
 
 .. list-table::
    :header-rows: 1
@@ -195,21 +195,21 @@ The ``channel`` field is the global channel number. Link g carries group g, whic
      - channels taken
      - drops counted in
    * - 0
-     - 0 to 7
+     - 0 to 11
      - ``ingest_drops[0]``, frame bits 211:196
    * - 1
-     - 8 to 15
+     - 12 to 23
      - ``ingest_drops[1]``, frame bits 227:212
    * - 2
-     - 16 to 23
+     - 24 to 35
      - ``ingest_drops[2]``, frame bits 243:228
    * - 3
-     - 24 to 31
+     - 36 to 47
      - ``ingest_drops[3]``, frame bits 259:244
 
-A record of any other channel on a link is dropped as above, and channels 32 to 63, which the 6-bit field can carry, are dropped on every link. The front-end must therefore give each channel that it sends a fixed number from 0 to 31 and send channel c on link c / 8 (integer division) only. The same number addresses the channel's geometry word and places its charge in the flash record (chapter Flash record, record FIFO, parameterizer and readout).
+A record of any other channel on a link is dropped as above, and channels 48 to 63, which the 6-bit field can carry, are dropped on every link. The front-end must therefore send channel c on link c / 12 (integer division) only. The same number addresses the channel's geometry word and places its charge in the flash record (chapter Flash record, record FIFO, parameterizer and readout), so geometry words 0 to 47 must be written and enabled through the ring for every channel in use, and words 48 to 63 are never read by a pulse.
 
-A front-end of 48 channels numbered as the 48-channel plan has them, 12 a link, does not fit this build. Of its channels only 0 to 7 on link 0 and 12 to 15 on link 1 would pass, and the other 36 would be dropped and counted.
+Releases 1.0 and 1.1 were built with ``CHANNELS`` = 32 and 8 channels a link. With a front-end that numbers 12 a link they take only channels 0 to 7 on link 0 and 12 to 15 on link 1, and drop and count the other 36. Release 2.0 takes every channel of that front-end, channels 32 to 47 included.
 
 Time base
 ^^^^^^^^^
@@ -219,7 +219,13 @@ Time base
 Hit spacing
 ^^^^^^^^^^^
 
-The front-end's hit finder emits at most one pulse per channel in any 16 ticks, and each link sends its records in timestamp order. The accumulator's delay line is sized on these rules (specification, Accumulator delay line).
+The front-end must keep three rules, on which the histogram's allowance and the accumulator's delay line are sized (specification, sections Offered rate and backlog and Accumulator delay line).
+
+- Its hit finder emits at most one pulse per channel in any ``CHANNELS``/2 ticks, 24 ticks (400 ns) at 48 channels. Releases 1.0 and 1.1 stated 16 ticks, which is the same rule at 32 channels.
+- Each link sends its records in timestamp order.
+- Every link has the same front-end latency L, from the capture of a pulse's first sample to the sample edge at which the link input register takes it. The allowance D must cover L + 25 ticks, the largest age at the merge under the first rule, and a few ticks more for geometry bubbles.
+
+The block does not check the spacing. A front-end that breaks it can fill the queues, which then hold the links not ready, can make pulses late, and can lose the earliest pulses of a flash that opens behind a backlog, which are then counted nowhere.
 
 Triggers
 --------
@@ -472,7 +478,7 @@ Geometry word
    * - 9:0
      - y, signed, cm
 
-The geometry SRAM is not cleared by either reset, and its content is unknown after power-up until the host writes every channel in use.
+The geometry SRAM is not cleared by either reset, and its content is unknown after power-up until the host writes every channel in use. At 48 channels a pulse reads words 0 to 47, and a word of a channel that is not in use should be written with its enable at 0.
 
 Status counters
 ^^^^^^^^^^^^^^^

@@ -1,9 +1,9 @@
 Tugela-FB specification
 =======================
 
-Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-detection readout ASIC of a liquid-argon detector, whose channel front-end has 48 channels. It takes the pulse records of the front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 49,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
+Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-detection readout ASIC of a liquid-argon detector, whose channel front-end has 48 channels. It takes the pulse records of the front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 45,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
 
-This build has ``CHANNELS`` = 32, so it serves channels 0 to 31 only, 8 on each link. The interface note gives the channels of each link, what becomes of a record of any other channel, and the numbering that the front-end must use (Tugela-FB interface, Channel groups).
+This build has ``CHANNELS`` = 48, 12 on each link, and serves every channel of the front-end. Releases 1.0 and 1.1 were built with 32 channels and stay buildable from their commits (94501f5 and f3ac32b). The interface note gives the channels of each link, what becomes of a record of any other channel, and the numbering that the front-end must use (Tugela-FB interface, Channel groups).
 
 The unit chapters give each unit's rules in full, and the interface note gives what is seen at the ports and registers. Where a figure appears both here and in a unit chapter, the unit chapter governs.
 
@@ -105,7 +105,7 @@ Each link carries one 64-bit pulse record per transfer.
    * - 7:0
      - flags, bit 0 beam gate (set by the front-end at the pulse's sample), bit 1 ADC saturation, others reserved
 
-Each link carries one group of ``CHANNELS``/4 channels, and ingest checks the channel of every record against its link's group (Tugela-FB interface, Channel groups). A record whose prompt charge exceeds its total charge is dropped at ingest and counted in the link's drop counter. A record whose timestamp lies in the future of ``now``, that is ``(ts - now) mod 2^22`` between 1 and 2^21 - 1, is dropped at the merge and counted.
+Each link carries one group of ``GROUP_CHANNELS`` = ``CHANNELS``/4 channels (12), and ingest checks the channel of every record against its link's group (Tugela-FB interface, Channel groups). A record whose prompt charge exceeds its total charge is dropped at ingest and counted in the link's drop counter. A record whose timestamp lies in the future of ``now``, that is ``(ts - now) mod 2^22`` between 1 and 2^21 - 1, is dropped at the merge and counted.
 
 Memories
 --------
@@ -217,9 +217,9 @@ The segmenter evaluates after every merged pulse and once every tick after expir
 
 A flash's interval is at most 512 + E + 11 ticks long, below 1,024, because its start can lie up to P ticks before a pulse whose age is below E. The chapter Segmenter gives the rules of one evaluation in their order.
 
-The accumulator takes each pulse from the segmenter's stream through a delay line of ``CHANNELS`` + 16 cycles (48 in this build, 64 at 48 channels). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
+The accumulator takes each pulse from the segmenter's stream through a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 16 stages (64). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
 
-A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``floor(768/CHANNELS)`` bits (24 in this build, 16 at 48 channels) and saturates, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
+A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``CHARGE_BITS`` = ``floor(768/CHANNELS)`` = 16 bits, two channels a record word, and saturates at 65,535, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
 
 Triggers
 --------
@@ -263,7 +263,7 @@ A beam trigger must leave within 11 sample cycles of the link input register cap
 
 The limit is S11 (R22), so four sample cycles are spare. They are kept for a register stage across the die if placement needs one, and for the wait of a beam event for the next sample edge. The testbench's latency run (``+test=latency``) prints the worst no-contention latency as ``FIGURE beam_latency_idle_max N`` in sample cycles, and the locked limits hold it to 11. No other run prints that figure.
 
-Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``CHANNELS`` + 16 cycles later, at R58 in this build (R74 at 48 channels). Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line. With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line and word 31 after 43 cycles. A geometry bubble's access completes two cycles after the bubble leaves the line.
+Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``DELAY_CYCLES`` = 64 cycles later, at R74. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line. With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line and word 31 after 43 cycles. A geometry bubble's access completes two cycles after the bubble leaves the line.
 
 The testbench measures the latency of every beam trigger and matches each trigger and each record to its own flash. An implication whose consequent one trigger could satisfy twice does not count as a check, so two back-to-back flashes must each show their own trigger and record (The implication operators in PSL and SVA, section Worked example, and questions about CBV).
 
@@ -439,7 +439,7 @@ We size the core from the macro area and the starting utilization. The macro are
 
 The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells from the first estimate of 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
 
-Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization.
+Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. Its first synthesis at 48 channels gives 44,846 cells (run R13), 1,640 more than release 1.1, and the review of release 2.0 judged the starting utilization that results (Tugela-FB design review, DR-30).
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -523,6 +523,24 @@ The merge takes one pulse a cycle, two a tick, while each queue is read once a t
 
 Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last is 11 ticks late at the link input register, and the merge then takes each of them one tick after its arrival. D must cover the largest age at the merge, which is larger than the disorder. Every sustained interval in which at least three queues hold records in their SRAMs gives one merged pulse per cycle. The chapter Ingest, queues, merge, time base and triggers proves both bounds.
 
+Offered rate and backlog
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The merge takes at most two pulses a tick, and each link and each queue carries at most one. What the links offer is set by the front-end's hit spacing, at most one pulse per channel in any ``CHANNELS``/2 ticks, which is 24 ticks (400 ns) at 48 channels (Tugela-FB interface, Hit spacing). Averaged over 24 ticks the 48 channels then offer at most two pulses a tick, the merge's rate. At 32 channels the same rule gives 16 ticks, so releases 1.0 and 1.1 are unchanged by it.
+
+Releases 1.0 and 1.1 stated the spacing as 16 ticks, which at 48 channels lets the links offer three pulses a tick against the merge's two.
+
+- A flash at that rate for T ticks brings 3T pulses while the merge takes 2T, so T pulses are left in the queues. The four queues hold 4 x 512 records, so they fill after about 2,000 ticks (34 us), and the links then go not ready.
+- The merge takes the oldest head, so the backlog spreads over the queues by age and drains at two a tick. The last pulse of the flash waits about T/2 ticks, and its age at the merge is about L + 12 + T/2, where L is the front-end latency and 12 ticks (``GROUP_CHANNELS``) cover one tick's pulses of a link crossing it one a tick.
+- D must cover that age for no pulse to be late, and D + W is at most 500. Even with D at its largest for W = 64, 436 ticks, and L = 4, a flash of more than about 840 ticks (14 us) at the full rate has late pulses.
+- The delay line's argument fails as well (section Accumulator delay line).
+
+Release 2.0 therefore tightens the rule to ``CHANNELS``/2 ticks. The worst case under it is a burst of all 48 channels in one tick. Each link carries its 12 pulses over 12 ticks, so four arrive a tick, and the merge takes them at two a tick from the tick after the first arrivals. The last pulse of the burst is taken at age L + 25, 48 cycles after the first, with ``CHANNELS`` - 1 = 47 pulses ahead of it (the chapter Ingest, queues, merge, time base and triggers counts the cycles). No channel can fire again within 24 ticks, so the burst has drained before it can recur, and bursts every 24 ticks give the same largest age. We take this burst as the worst case of the rule. That is argued from the case and not proved for every pattern of traffic, and the extra bench's worst-flash case drives it on the RTL.
+
+D must cover the largest age at the merge. We advise D of at least L + 25, and a few ticks more (L + 28, for instance) so that geometry bubbles during the burst, one tick for every two, do not make its last pulses late. The reset value of D, 32 ticks, suits a front-end latency of up to 4 ticks.
+
+A front-end that breaks the rule is not refused. A flash at three pulses a tick builds a backlog of one pulse a tick, the block takes every pulse while the queues have room, and the ages at the merge grow by about half a tick a tick. A pulse older than D + W is late, skips the histogram and the sums, and is counted in ``late_count``. A flash that opens behind a backlog can lose its earliest pulses in the delay line, and those are counted nowhere.
+
 Configuration limits
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -534,14 +552,19 @@ Configuration limits
 Accumulator delay line
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The line is ``CHANNELS`` + 16 cycles long (48 in this build, 64 at 48 channels) and is sized by pulse count. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter's descriptors show a new flash in the same cycle as the pulse that opens it, so a pulse that entered the line k cycles ahead of the crossing pulse still meets the new interval at the exit if k is at most ``CHANNELS`` + 15.
+The line has ``DELAY_CYCLES`` = ``CHANNELS`` + 16 = 64 stages. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter shows a new flash in its descriptors from the cycle in which the crossing pulse x leaves it (R10), and every item is tested for slot membership ``DELAY_CYCLES`` cycles after it left the segmenter (R74). A pulse f that left the segmenter k cycles before x therefore meets the new interval if k is at most ``DELAY_CYCLES``.
 
-Two cases bound k.
+Let f be the earliest pulse of the flash's interval, with a timestamp of at least c - P, where c is the timestamp of x. The line moves every cycle, with an empty item where there is no pulse, so k is set by time and not by the number of pulses between f and x. The pipeline from the merge to the segmenter's output has a fixed length, so k is also the number of cycles between their takes at the merge.
 
-- When the stream is dense, the pulses ahead of the crossing pulse follow each other on consecutive cycles, and their number bounds k. The front-end's hit finder must emit at most one pulse per channel in any 16 ticks (267 ns). That span covers the pre-window (at most 8 ticks), the crossing tick and 7 ticks of disorder, so at most ``CHANNELS`` - 1 pulses of the flash can precede its crossing pulse, since ingest passes no channel outside the groups. The other 16 cycles of the line hold the items that are not pulses of the flash, such as bubbles and late pulses of earlier ticks. The worst case is a flash whose pulses all lie in one tick, with the crossing pulse placed last.
-- When the stream has gaps, a pulse of the flash has a timestamp at most P ticks before the crossing pulse's and is merged at most B ticks early, where B is the merge's disorder. So k is at most 2(P + B) + 1 cycles, below 48 for B up to 15 ticks in this build (below 64 for B up to 23 ticks at 48 channels).
+- f is taken no earlier than at age L + 1 (links of equal latency L), in the odd cycle of that tick, since a head lands at the odd edge.
+- x is taken at age L + 1 + B, where B is its lag at the merge, at the latest in the odd cycle of that tick.
+- So k is at most 2(P + B), and the line keeps f when 2(P + B) <= ``DELAY_CYCLES``, that is for B up to 24 ticks at P = 8.
 
-A flash whose pulses meet more disorder than this, or a front-end that breaks the hit spacing, can lose its earliest pulses. They then pass the accumulator without a slot and are counted nowhere.
+Under the 16-tick spacing of releases 1.0 and 1.1, 48 channels can build a backlog that only the queues' depth bounds. Take a crossing pulse in a queue behind an old backlog. That queue's old heads win the merge every other cycle, the flash's fresh pulses on the other links take the cycles between at their least age, f among them, and x waits behind its own queue's backlog at one record a tick. B is then that backlog, up to hundreds of ticks, so no line of a sensible length covers every case and the argument fails.
+
+Under the ``CHANNELS``/2 rule the largest lag is that of the burst of all 48 channels in one tick, whose last pulse is taken at age L + 25 (section Offered rate and backlog), so B is at most 24 ticks. Then k is at most 2(8 + 24) = 64 = ``DELAY_CYCLES``, and the line holds. The count of items gives the same length of 64: the crossing pulse, the ``CHANNELS`` - 1 = 47 pulses of the 24 ticks up to its own that can be ahead of it, and 16 cycles, two a tick, for the pre-window. The worst case we know is one pulse at c - 8 on link 2 and the other 47 channels at c, with the crossing pulse the last of them (channel 47). Its earliest pulse is taken 64 cycles before the crossing pulse.
+
+That case leaves no cycle to spare. A geometry bubble during the burst delays the crossing pulse by a cycle, and f is then lost. Releases 1.0 and 1.1 have the same margin, since the same argument gives B up to 16 ticks at 32 channels and k up to 2(8 + 16) = 48 against their 48 stages. A front-end that breaks the rule can lose the earliest pulses of a flash that opens behind a backlog. Those pulses pass the accumulator without a slot and are counted nowhere.
 
 With a line of 16 cycles alone, a 48-channel flash of 4 pe pulses in one tick and an open threshold of 100 pe crosses on its 25th pulse, by which time its earliest pulses have left the line.
 
@@ -582,20 +605,51 @@ The pulse-link and trigger registers sit near their pins. The readout link cross
 Sizing parameter
 ^^^^^^^^^^^^^^^^
 
-``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It was planned at 48 and may take any value from 32 to 64 in steps of 4. It sizes the record's packing, the channel multiplexers and the delay line. We set it once, after the first synthesis, to the value whose cell count lay nearest the first estimate of 31,000 cells, and the runs table carries the cell count of every synthesis.
+``CHANNELS`` sets the size of the block and nothing else, since the throughput does not depend on it. It may take any value from 32 to 64 in steps of 4, and the package derives every size from it (``GROUP_CHANNELS``, ``CHARGE_BITS``, ``DELAY_CYCLES``). It sizes the record's packing, the channel multiplexers, the slot entries and the delay line. The runs table carries the cell count of every synthesis.
 
-The planned size is about 49,000 cells at ``CHANNELS`` = 32. The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 cells (run R01), so no value comes near the first estimate. The nearest is 32, at 48,917 cells, which sets ``CHANNELS`` to 32 (8 channels a group, 24 bits a packed channel charge, a delay line of 48 cycles). The frozen RTL gives 48,876 cells after synthesis (run R06).
+The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 cells (run R01), far above the first estimate of 31,000, because the record packing fixes the number of charge-vector flops. We then chose the value nearest that estimate, 32, at 48,917 cells, and releases 1.0 and 1.1 were built with it (8 channels a group, 24-bit packed charges, a delay line of 48 stages). Release 2.0 sets the planned value of 48, which the front-end has, and main builds only that block.
 
-At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. Most of the registers sit in a few stores, and only one of them scales with the channel count.
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - 48 channels (release 2.0)
+     - 32 channels (releases 1.0, 1.1)
+   * - channels a link (``GROUP_CHANNELS``)
+     - 12
+     - 8
+   * - packed charge a channel (``CHARGE_BITS``), saturating at
+     - 16 bits, 65,535
+     - 24 bits, 16,777,215
+   * - delay line (``DELAY_CYCLES``)
+     - 64 stages, 63 gated rows and the output register
+     - 48 stages, 47 gated rows and the output register
+   * - slot channel entries
+     - 2 x 48 of 16 bits
+     - 2 x 32 of 24 bits
+   * - geometry words used
+     - 0 to 47
+     - 0 to 31
+   * - clock gates
+     - 208
+     - 160
+   * - registers after synthesis
+     - 11,439 (R13)
+     - 10,575 (synthesis of release 1.1)
+   * - cells after synthesis
+     - 44,846 (R13)
+     - 43,206 (R11), 48,876 without gates (R06)
+
+At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
 
 .. list-table::
    :header-rows: 1
 
    * - store
-     - registers at 32 channels
+     - registers at 48 channels
      - scales with ``CHANNELS``
-   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 48 stages
-     - 2,544
+   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 64 stages
+     - 3,392
      - 53 a channel
    * - charge vectors of the two slots, packed into 768 bits each
      - 1,536
@@ -606,11 +660,11 @@ At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 c
    * - four link channels, about 245 each (see Macro placement)
      - about 980
      - no
-   * - all registers (R01)
-     - 10,504
+   * - all registers (R13)
+     - 11,439
      -
 
-The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
+The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. From 32 to 48 channels the gated design adds 864 registers: 848 in the line's 16 extra stages, 32 in the registered one-hot entry enables, and 16 fewer in the slots' entry read registers, which follow ``CHARGE_BITS``. Its cells grow by 1,640, with the line's wider read multiplexer and the 48 extra gates. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
 
 Power
 -----

@@ -54,9 +54,9 @@ The ``now`` input is not used, because every item carries its own timestamp. ``s
 Delay line
 ----------
 
-Every item of the segmenter's stream enters a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 16 stages (48 at 32 channels). An item is a pulse, a geometry bubble, close and dump markers, or a pulse with markers. Items leave in the order they entered, one per cycle, and an empty cycle travels as an empty item.
+Every item of the segmenter's stream enters a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 16 stages, 64 at 48 channels (48 in releases 1.0 and 1.1). An item is a pulse, a geometry bubble, close and dump markers, or a pulse with markers. Items leave in the order they entered, one per cycle, and an empty cycle travels as an empty item.
 
-The segmenter's descriptors show a new flash in the same cycle as the pulse that opens it, so a pulse that entered the line up to ``DELAY_CYCLES`` - 1 cycles before the crossing pulse still meets the new interval at the exit. In the worst opening case (48 pulses of 4 pe in one tick, open threshold 100 pe) the crossing pulse is the 25th, and the merge may place the other 47 pulses of that tick ahead of it. We add 16 cycles for the pulses of the P = 8 ticks of the pre-window at one pulse a cycle, which gives ``CHANNELS`` + 16.
+The segmenter's descriptors show a new flash from the cycle in which the crossing pulse leaves the segmenter, and an item is tested against the slots ``DELAY_CYCLES`` cycles after it left the segmenter. A pulse that left the segmenter up to ``DELAY_CYCLES`` cycles before the crossing pulse therefore still meets the new interval at the exit. The line moves every cycle, so that span is a time, two cycles a tick. The specification derives the length from the front-end's hit spacing of ``CHANNELS``/2 ticks (section Accumulator delay line). There the crossing pulse is taken at the merge at most 24 ticks later than the least age, and the earliest pulse of the interval lies at most P = 8 ticks before it, which gives 2(8 + 24) = 64 cycles. In cycles, that is the crossing pulse, up to ``CHANNELS`` - 1 pulses ahead of it, and 16 cycles for the pre-window.
 
 To save flops the line keeps only the fields that the accumulator uses.
 
@@ -94,11 +94,11 @@ To save flops the line keeps only the fields that the accumulator uses.
      - 1
      - ``in_pulse.flags[1]``
 
-That is 53 bits a stage, 2,544 flops at 32 channels.
+That is 53 bits a stage, 3,392 flops at 48 channels.
 
-The line is built as ``DELAY_CYCLES`` - 1 rows of 53 bits and an output register of 53 bits, which is the last stage. A write pointer of 6 bits counts through the rows, one a reference edge, and is 0 after reset. At each edge the row that the pointer selects takes the new item, and the output register takes the item that the same row held, which was written ``DELAY_CYCLES`` - 1 edges earlier. An item therefore reaches the output register at the ``DELAY_CYCLES``-th edge after it entered, exactly as at the last stage of a shift register of ``DELAY_CYCLES`` stages, and the flop count is that of the shift register. The output register reads the rows through a one-hot AND-OR multiplexer driven by the decode of the pointer, which is also the enable of each row's clock gate. Only one row and the output register are clocked in a cycle (chapter Clocks and resets, section Clock gates).
+The line is built as ``DELAY_CYCLES`` - 1 rows of 53 bits (63 at 48 channels) and an output register of 53 bits, which is the last stage. A write pointer of 6 bits counts through the rows, one a reference edge, and is 0 after reset. At each edge the row that the pointer selects takes the new item, and the output register takes the item that the same row held, which was written ``DELAY_CYCLES`` - 1 edges earlier. An item therefore reaches the output register at the ``DELAY_CYCLES``-th edge after it entered, exactly as at the last stage of a shift register of ``DELAY_CYCLES`` stages, and the flop count is that of the shift register. The output register reads the rows through a one-hot AND-OR multiplexer, 63 to 1 at 48 channels, driven by the decode of the pointer, which is also the enable of each row's clock gate. Only one row and the output register are clocked in a cycle (chapter Clocks and resets, section Clock gates).
 
-A reset clears the pointer, the control bits of every row and those of the output register, so the line leaves reset empty. It then gives the same items as the shift register, whatever the reset's timing. A line of one stage more would move every decision that is timed to the line's length by a cycle, so the line alone is compared with a shift register of ``DELAY_CYCLES`` stages in the verification notes.
+A reset clears the pointer, the control bits of every row and those of the output register, so the line leaves reset empty. It then gives the same items as the shift register, whatever the reset's timing. A line of one stage more or less would move every decision that is timed to the line's length by a cycle, and one stage less would lose the earliest pulse of the worst flash. The line alone is therefore compared with a shift register of ``DELAY_CYCLES`` stages in the verification notes, and the check is seen to fail on a line of ``DELAY_CYCLES`` - 1 stages.
 
 Slot membership
 ---------------
@@ -140,7 +140,7 @@ A pulse is added only when its slot takes it, the channel enable is 1, and ``cha
 
 The gain-corrected charges are rounded half up.
 
-- ``c = (total * gain + 8192) >> 14`` (16 bits, 1/4 pe, at most 65531)
+- ``c = (total * gain + 8192) >> 14`` (16 bits, 1/4 pe, at most 65,531)
 - ``p = (prompt * gain + 8192) >> 14`` (16 bits, 1/4 pe)
 
 Because ``prompt <= total``, ``p <= c`` for every pulse.

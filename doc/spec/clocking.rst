@@ -116,14 +116,14 @@ Release 1.1 gates the clocks of registers that load in few cycles. Every gate is
    * - accumulator
      - delay line rows
      - ``ref_clk``
-     - 47
-     - 47 x 53
+     - 63
+     - 63 x 53
      - the write pointer's decode of that row
    * - accumulator
      - slot channel entries
      - ``ref_clk``
-     - 64
-     - 64 x 24
+     - 96
+     - 96 x 16
      - the registered one-hot of the slot's add to that channel, or the slot's clear
    * - accumulator
      - slot charge sums, count and flags
@@ -141,7 +141,7 @@ Release 1.1 gates the clocks of registers that load in few cycles. Every gate is
      - slot entry read
      - ``ref_clk``
      - 2
-     - 2 x 24
+     - 2 x 16
      - the slot's add in the read stage
    * - accumulator
      - pipeline data of stages 1 to 6, geometry word
@@ -180,7 +180,7 @@ Release 1.1 gates the clocks of registers that load in few cycles. Every gate is
      - 740
      - each group's load or step condition
 
-That is 160 gates in front of about 7,160 of the 10,575 flops of the synthesized design.
+That is 208 gates, as synthesis counts them at 48 channels (run R13), in front of 7,992 of the 11,439 flops that it gives. The delay line has ``DELAY_CYCLES`` - 1 row gates and the slots 2 x ``CHANNELS`` entry gates, so release 1.1 at 32 channels has 160 gates in front of 7,160 of its 10,575 flops.
 
 The rules for gated logic are these:
 

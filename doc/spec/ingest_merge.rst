@@ -68,7 +68,7 @@ The link input register is 66 bits. It holds ``link_valid``, the 64 data bits, a
 
 A record that crosses the link is checked in the sample cycle after R0, from the input register. It passes when both hold:
 
-- ``channel`` lies in ``GROUP * CHANNELS/4`` to ``GROUP * CHANNELS/4 + CHANNELS/4 - 1`` (0 to 11 for link 0 at 48 channels),
+- ``channel`` lies in ``GROUP * GROUP_CHANNELS`` to ``GROUP * GROUP_CHANNELS + GROUP_CHANNELS - 1`` (12g to 12g+11 on link g at 48 channels),
 - ``prompt <= total``.
 
 A record that passes is presented on ``rec_valid`` and ``rec_data`` for that sample cycle. A record that fails is dropped and ``drops`` is incremented at the next sample edge, saturating at 65,535. Flags are not checked. A transfer in flight when ``hold`` rises is still accepted and queued.
@@ -165,6 +165,19 @@ Disorder
   Let every link deliver its records in timestamp order. When the merge takes a pulse p while an older pulse q waits in queue g, the head buffer of g is empty in that cycle, since its head would be at least as old as q and would win. A pulse taken while its queue lags is therefore overtaken only by pulses that are younger than itself by less than its own age. For q taken at age a (``now`` of the take cycle minus ``ts``), every pulse merged before it has a timestamp at most a - 1 ticks after ``ts`` of q. This holds whenever every record's timestamp is not after ``now`` at the link input register.
 
   A queue that holds the oldest head in every cycle (the queue that lags) drains one record per tick, with no stall for the other queues. A pulse q with n records ahead of it in its own queue at its arrival (records accepted on the same link and not yet taken, in the SRAM, the head buffer or the ingest register) is then taken at most n + 1 ticks after the sample edge at which it arrived. Its age when taken is at most L + n + 1, and with links of equal latency L the merged stream is out of timestamp order by at most n + 1 ticks. Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last of them is already 11 ticks late at the link input register. The merge takes each of them one tick after its arrival and adds no further delay. ``hold`` cycles and geometry bubbles add one tick of delay for every two such cycles. The histogram's allowance D must cover the largest age at the merge, which is larger than the disorder.
+
+Backlog
+  The links offer at most the merge's two pulses a tick on average, because the front-end emits at most one pulse per channel in any ``CHANNELS``/2 ticks (Tugela-FB interface, Hit spacing). Over a shorter span they can offer more, up to one pulse a link and tick, and the queues hold the excess. The largest backlog follows a burst of every channel in one tick, which we count here at 48 channels with every link at latency L.
+
+  - Link g carries its 12 pulses over 12 ticks, so they arrive at ages L to L + 11, four a tick.
+  - The first four heads land at the odd edge of the tick after their arrival, so the merge takes one pulse at age L + 1 and then one in every cycle.
+  - The burst's pulses have equal ages, so the lowest link wins. Queues 0 and 1 are taken as their pulses land and are done at age L + 13, while queues 2 and 3 keep full head buffers and stop reading.
+  - Queues 2 and 3 then drain one record a tick each. As they take over, the read schedule leaves one cycle without a head, because their reads stopped while their head buffers were full.
+  - The last pulse, channel 47, is taken at age L + 25, 48 cycles after the first, with 47 pulses ahead of it.
+
+  No channel fires again within 24 ticks, and the merge has taken the whole burst by then, so a second burst starts on empty queues and ages do not build up. With one pulse at c - 8 on link 2 and the other 47 channels at c, link 2 carries 11 pulses of the burst, the read schedule leaves two cycles without a head, and the last pulse is again taken at age L + 25, 64 cycles after the early one. That case sets the accumulator's delay line (specification, Accumulator delay line).
+
+  A front-end that breaks the spacing, with three pulses a tick over 48 channels, leaves one pulse a tick in the queues. The queues take every record while they have room (2,048 records and the head buffers), and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches the expiry depth is late (chapter Histogram).
 
 Triggers
 --------
