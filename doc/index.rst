@@ -21,7 +21,7 @@ Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-d
    * - Verification
      - the project's own sign-off checks and how each is seen to fail
    * - Ingest, queues, merge, time base and triggers
-     - link protocol, queue schedule, merge order and disorder, trigger pulses
+     - link protocol, queue schedule, merge order, disorder and backlog, trigger pulses
    * - Histogram
      - bins, late pulses, update pipeline, expiry, window sums, clear
    * - Segmenter

@@ -314,7 +314,7 @@ ticks (400 ns), and each link in timestamp order, which        Offered rate and 
 bound the queue backlog, the ages at the merge and the
 accumulator's delay line (64 stages)
 One front-end latency L on every link, and an arrival          Tugela-FB interface, Hit spacing; specification,
-allowance D of at least L + 25 ticks with a few ticks of       Histogram and window sums
+allowance D of at least L + 25 ticks with a few ticks of       Offered rate and backlog
 margin
 Prompt charge never above total, beam-gate flag set at the     specification, Pulse record
 pulse's sample

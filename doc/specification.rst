@@ -194,7 +194,7 @@ Port A writes the record FIFO at ref, one word a cycle, 32 words per record, and
 Histogram and window sums
 -------------------------
 
-The histogram keeps 512 bins of one sample tick each (8.5 us), addressed by ``timestamp[8:0]``. Each partial word holds total charge (13 bits, whole photoelectrons), prompt charge (13 bits) and multiplicity (6 bits), each saturating. The window sums of total charge, prompt charge and multiplicity cover W bins behind an arrival allowance of D ticks. D is the worst age at which a pulse reaches the histogram in normal traffic, front-end latency included. W and D are set in the configuration ring.
+The histogram keeps 512 bins of one sample tick each (8.5 us), addressed by ``timestamp[8:0]``. Each partial word holds total charge (13 bits, whole photoelectrons), prompt charge (13 bits) and multiplicity (6 bits), each saturating. The window sums of total charge, prompt charge and multiplicity cover W bins behind an arrival allowance of D ticks. D is the worst age at which a pulse reaches the histogram in normal traffic, front-end latency included, and section Offered rate and backlog gives its least value. W and D are set in the configuration ring.
 
 A bin expires when ``now`` has passed it by D + W ticks (the expiry depth E below). Both partial words are read in the free read slots, subtracted from the sums, and cleared in the free write slots. Expiry runs once a tick whether or not pulses arrive. The sums add exactly what the bins absorbed, saturation included, so they return to zero when the block is idle.
 

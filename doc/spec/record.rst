@@ -65,7 +65,7 @@ The header takes words 0 to 7. All values are those of the slot when the record'
 
 The second moments are kept in 42 bits and sent without their 10 low bits, so they saturate only above 1.7e7 pe at the edge of a 511 cm detector. The truncation adds at most 1024/``Q`` cm^2 to the mean square, which is 0.26 cm^2 for a flash of 1,000 pe.
 
-Words 8 to 31 hold the channel vector. Channel ``i`` occupies bits ``[i*CHARGE_BITS +: CHARGE_BITS]`` of a 768-bit string, bits above ``CHANNELS*CHARGE_BITS`` are 0, and word ``8+j`` is bits ``[32*j +: 32]`` of that string. At 48 channels each word holds two channels of 16 bits, the lower channel number in bits 15:0. Each entry is the channel's gain-corrected charge in 1/4 pe, saturating at ``2^CHARGE_BITS - 1``.
+Words 8 to 31 hold the channel vector. Channel ``i`` occupies bits ``[i*CHARGE_BITS +: CHARGE_BITS]`` of a 768-bit string, bits above ``CHANNELS*CHARGE_BITS`` are 0, and word ``8+j`` is bits ``[32*j +: 32]`` of that string. At 48 channels each word holds two channels of 16 bits, the lower channel number in bits 15:0. Each entry is the channel's gain-corrected charge in 1/4 pe, saturating at ``2^CHARGE_BITS - 1`` (65,535 at 48 channels).
 
 Record FIFO
 -----------
