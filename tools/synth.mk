@@ -1,5 +1,4 @@
 # SYNTHESIS SETTINGS
-CHANNELS ?= $(shell sed -n 's/.*parameter int CHANNELS = \([0-9]*\);.*/\1/p' rtl/tugela_pkg.sv)
 SYNTH_DIR ?= build/syn
 SYNTH_SDC ?= constraints/tugela_fb_func.sdc
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -13,13 +12,13 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl design
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@hash=$$( { echo 'CHANNELS=$(CHANNELS) SDC=$(SYNTH_SDC) THREADS=$(THREADS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { echo 'SDC=$(SYNTH_SDC) THREADS=$(THREADS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(SYNTH_NETLIST) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
 	  echo "synth: up to date"; \
 	else \
 	  rm -f $@; \
 	  echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
-	  $(SYNTH) tools/synth.tcl OUT=$(SYNTH_DIR) CHANNELS=$(CHANNELS) THREADS=$(THREADS) SDC=$(SYNTH_SDC) \
+	  $(SYNTH) tools/synth.tcl OUT=$(SYNTH_DIR) THREADS=$(THREADS) SDC=$(SYNTH_SDC) \
 	    $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  grep -q '^logic [0-9]' $(SYNTH_DIR)/cell_count.txt; \
 	  cat $(SYNTH_DIR)/cell_count.txt; \

@@ -13,22 +13,16 @@ file mkdir $out
 set_thread_count $setting(THREADS)
 
 # SIZING
-# CHANNELS is a package parameter, which no tool sets from outside, so a trial size reads a copy of the package.
+# The channel count is the package's own, so the cell count names the size that was built.
 set package [lsearch -inline -glob $sources *tugela_pkg.sv]
-set channel_pattern {parameter int CHANNELS = [0-9]+;}
+if {$package eq ""} {
+  error "no package among the sources"
+}
 set handle [open $package]
 set text [read $handle]
 close $handle
-if {![regexp $channel_pattern $text]} {
+if {![regexp {parameter int CHANNELS = ([0-9]+);} $text -> channels]} {
   error "no CHANNELS parameter in $package"
-}
-if {[regsub $channel_pattern $text "parameter int CHANNELS = $setting(CHANNELS);" sized] && $sized ne $text} {
-  set copy [file join $out tugela_pkg.sv]
-  set handle [open $copy w]
-  puts -nonewline $handle $sized
-  close $handle
-  set index [lsearch -exact $sources $package]
-  set sources [lreplace $sources $index $index $copy]
 }
 set handle [open [file join $out sources.f] w]
 puts $handle [join $sources "\n"]
@@ -124,7 +118,7 @@ set count(clock_gates) [llength $netlist_gates]
 set count(logic) [expr {$count(cells) - $count(buffers) - $count(ties)}]
 
 set handle [open [file join $out cell_count.txt] w]
-puts $handle "channels $setting(CHANNELS)"
+puts $handle "channels $channels"
 foreach kind {cells logic buffers inverters ties registers clock_gates macros} {
   puts $handle "$kind $count($kind)"
 }
