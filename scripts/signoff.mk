@@ -23,7 +23,8 @@ CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sd
 RESET_CHECK_CASE ?=
 
 HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
-SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report clock_slew utilization_report handoff_check path_report
+SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report clock_slew utilization_report handoff_check path_report \
+  gating_check
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
   topmetal2_check $(HANDOFF_CHECKS)
@@ -59,7 +60,9 @@ IDLE_POWER_OUT ?= build/signoff/idle_power
 POWER_TABLE ?= $(CHECK_DIR)/power_tables.rst
 POWER_RUN = $(if $(RUN_NAME),run $(RUN_NAME),the build of commit $(shell git rev-parse --short HEAD))
 
-.PHONY: idle_power power_table clock_levels
+POWER_PACKAGE ?= rtl/tugela_pkg.sv
+
+.PHONY: idle_power power_table gating_check clock_levels
 
 idle_power:
 	$(SIGNOFF) run $(IDLE_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --only power --out $(IDLE_POWER_OUT)
@@ -67,7 +70,16 @@ idle_power:
 power_table:
 	@mkdir -p $(dir $(POWER_TABLE))
 	python3 scripts/power_table.py --workload $(SIGNOFF_OUT) --idle $(IDLE_POWER_OUT) --def $(FINAL_DEF) \
-	  --run "$(POWER_RUN)" --out $(POWER_TABLE)
+	  --package $(POWER_PACKAGE) --run "$(POWER_RUN)" --out $(POWER_TABLE)
+
+# Every gate's open fraction on the workload of the sign-off run against the bound of its group.
+GATING_RUN ?= $(SIGNOFF_OUT)
+GATING_TABLE ?= $(CHECK_DIR)/gating_table.rst
+
+gating_check:
+	@mkdir -p $(dir $(GATING_TABLE))
+	@python3 scripts/gating_table.py --workload $(GATING_RUN) --def $(FINAL_DEF) --package $(POWER_PACKAGE) \
+	  --run "$(POWER_RUN)" --out $(GATING_TABLE)
 
 # Arrival of each clock at every level of its tree, slow corner, extracted parasitics.
 clock_levels:
