@@ -659,4 +659,43 @@ Release 1.0 draws 72.8 mW on the workload run at the typical corner, and 73.1 mW
 
 The gates themselves cost about 2 mW back: 160 gate latches clocked every cycle of their domain, 71 new flops clocked every cycle (the line's pointer, the 64 one-hot entry enables and the geometry access bit), and the line's read multiplexer, whose select changes every cycle. The net saving is then about 36 mW, which gives about 37 mW on the workload. That figure assumes that the leaf buffers stand behind the gates. Where the tree places a gate behind its leaf buffers, those buffers keep switching, and up to 8 mW of the saving is lost, which still leaves about 45 mW. The target of release 1.1 is at most 52 mW on sign-off's workload figure, 28 % below release 1.0. The power with the links idle is reported for both releases and has no target.
 
+Each gate is open in the cycles in which its enable is 1, and its load condition bounds how often that can be on the workload. The table gives, for each group, the largest share of its clock's cycles in which one gate may be open. A bound that depends on how often the workload loads the group is taken from an ungated register or port of the same run that lies ahead of the gate, so an enable that is stuck at 1, or that opens in cycles where its group does not load, lies above its bound even where the ports show nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - load condition
+     - largest open fraction of one gate on the workload
+   * - delay line rows
+     - the write pointer at that row
+     - 1 / (``DELAY_CYCLES`` - 1), plus the share of the run in core reset, in which the pointer stays at row 0
+   * - slot channel entries
+     - an add to that entry, or the slot's clear
+     - 1/32, since the hit finder sends at most one pulse a channel in 16 ticks (32 reference cycles) and a pulse adds to one slot, plus the share of the slot's clear
+   * - slot sums, flags and entry read
+     - the slot's add, or its clear
+     - the share of merged pulses, plus that of the slot's clear
+   * - accumulator pipeline stages 1 to 6 and geometry word
+     - a pulse or a geometry access in the stage
+     - the share of merged pulses, plus one cycle for each geometry request of the ring
+   * - singlet stages 6 to 8
+     - a close marker, then the decision
+     - one cycle for each close marker of the segmenter
+   * - record writer
+     - a record being written
+     - one cycle for each record word (32) of each dump marker of the segmenter
+   * - ring bridge
+     - the synchronized load, geometry and status events
+     - one cycle for each request of that kind from the ring (a geometry read word for each geometry request)
+   * - ring chain, shadow and request words
+     - an accepted load or geometry access
+     - the share of ring cycles with ``ring_load`` high
+   * - ring chain, status and read copies
+     - a finished status transfer or geometry read
+     - one ring cycle for each acknowledge of that kind from the bridge
+   * - parameterizer
+     - each group's load or step condition
+     - the share of readout cycles in which the parameterizer is not idle, taken as the sum of the shares of its state bits
+
 The two histogram SRAMs draw 9.8 mW, almost all of it for the expiry, which reads and clears a bin every tick whether the bin holds anything or not. Each port's enable is high only in cycles with an access (R10), so gating their clocks would save nothing.

@@ -47,13 +47,14 @@ Beside the bench, the gates are covered by these checks:
 - ``reset_check`` and ``random_start`` run with the kit's model of the gate cell, whose latch starts unknown.
 - ``scan_shift`` passes each chain through the gates, which shift opens, and fails on a gate that stays shut.
 - The equivalence proofs of sign-off and of ``make handoff_check`` see every gate, since synthesis adds none and keeps all 160.
+- ``gating_check`` holds the open fraction of every gate on the workload to the bound of its group (below).
 
 The gates slow the simulation, since every gated clock is a clock of its own. In the sign-off run of R11 the twelve runs took 76.5 s together in Verilator, on a machine that ran other jobs, against 32.1 s for release 1.0 in R08. Sign-off notes that this is over its 40 s aim, which makes its gate-level and mutant runs slower, and passes the bench, gate-level and mutant checks. In R11 coverage was 99.1% of lines and 96.7% of branches, and the mutants check caught 29 of 30 drawn mutants and 20 of 20 in control logic, with mutant 25, the readout reset synchronizer's test select stuck at 1 (mutant 24 of the draw of R06), as the one survivor.
 
 Weaknesses of the gated design that we know of:
 
-- An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The 129 enables of the accumulator were not forced one by one.
-- Synthesis stops when its netlist holds a different number of clock gates than the RTL, and that check has not been seen to fail on a bad input. A trial that freed the gate cell and turned synthesis's own clock gating on still gave the 160 gates of the RTL, so it did not reach the check. The equivalence proofs, which see every gate, would fail on a lost one as well.
+- An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The gate open-fraction check of sign-off (below) sees such an enable on the workload's activity instead, and was seen to fail on the first of them. The 129 enables of the accumulator were not forced one by one.
+- Synthesis stops when its netlist holds a different number of clock gates than the RTL, and no bad input has made that check fire. At 48 channels we freed the gate cell and turned synthesis's own clock gating on with that cell named, for sets of at least 8 bits and then of 1 bit. Synthesis found no enable register that it could gate, since every register is kept under its RTL name (the message is quoted in ``tools/README.rst``), so the netlist held the 208 gates of the RTL and the check passed. On a small design with the same register settings, not kept in the repository, synthesis did add 6 gates to the 1 of the RTL, so the condition can arise. Because synthesis holds every gate of the RTL, a gate whose output drives nothing, a gate with a constant enable, a gate with its clock tied low, a gate with an undriven enable and two equal gates in two instances of one module all stayed in that small design, and only without the hold were the two unloaded gates removed. The equivalence proofs, which see every gate, would fail on a lost or added one as well.
 - The entry read of a slot forwards the result of an add to the same channel in the cycle before. No bench run adds two pulses of one channel into one slot on consecutive cycles, so the forwarding branch is not taken. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too.
 
 Survivors of the reset release
@@ -191,6 +192,11 @@ seen to fail once on the bad input given in its section, and the command there r
      - final layout with extracted parasitics, both corners, both modes
      - it finds the worst setup paths of ``ref_clk`` at the slow corner, the worst hold paths at the fast corner
        and the worst gating checks of each mode at both corners
+   * - ``gating_check``
+     - ``scripts/gating_table.py``
+     - workload activity of the sign-off run, final DEF, ``rtl/tugela_pkg.sv``
+     - every clock gate has an activity entry and a group, and no gate is open in more cycles than the bound of
+       its group
    * - ``handoff_check``
      - ``topmetal2_check`` and ``scripts/handoff_*.tcl``, ``equiv-final`` of ``tools/``
      - every hand-off view in ``build/pnr/views``, the GDS and the final DEF
@@ -482,6 +488,91 @@ constraints):
 
    make path_report SPEF_FAST=build/none.spef
    make path_report PATH_MODES=func PATH_SDC=tests/cases/gating_checks_cut.sdc
+
+Gate open fractions
+^^^^^^^^^^^^^^^^^^^
+
+``gating_check`` reads the static probability of the GATE pin of every clock gate of the final layout from the
+activity of sign-off's workload run (``activity/activity.tcl`` in the sign-off output, the file that ``make
+power_table`` reads), which is the share of the run in which the gate's enable is 1. It compares each gate with
+the bound of its group from the specification (section Power), computed from the package and from ungated
+registers and ports of the same run. A gate passes within 0.1 % of its bound, which covers the six digits of the
+activity file, since several enables equal their load condition exactly. The check fails when a gate lies over
+its bound, when a gate has no activity entry or matches no group, when a register or port that a bound needs is
+missing, or when the number of row or entry gates differs from ``DELAY_CYCLES`` - 1 and the slots times
+``CHANNELS`` of the package. It writes its table to ``build/checks/gating_table.rst``, and ``make power_table``
+adds the same table to the power tables. ``POWER_PACKAGE`` names the package and ``GATING_RUN`` the sign-off
+output, by default ``rtl/tugela_pkg.sv`` and that of ``make signoff``.
+
+On the layout and workload of run R11 (release 1.1, 32 channels, read with the package of commit f3ac32b) all 160
+gates pass. The largest fraction of each group and its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - largest open fraction
+     - its bound
+   * - delay line rows
+     - 47
+     - 0.022083 (row 0)
+     - 0.022094
+   * - slot channel entries
+     - 64
+     - 0.001048
+     - 0.031389
+   * - slot sums and entry read
+     - 6
+     - 0.027827
+     - 0.029904
+   * - pipeline stages 1 to 6 and geometry word
+     - 7
+     - 0.030043
+     - 0.030043
+   * - singlet stages
+     - 3
+     - 0.000139
+     - 0.000139
+   * - record writer
+     - 2
+     - 0.004433
+     - 0.004433
+   * - ring bridge (configuration, geometry, read word, snapshot)
+     - 4
+     - 0.000294, 0.000277, 0.000277, 0.027731
+     - 0.000294, 0.000277, 0.000277, 0.027731
+   * - ring chain (shadow, request, status copy, read copy)
+     - 4
+     - 0.000883, 0.000831, 0.166323, 0
+     - 0.001766, 0.001766, 0.166377, 0.001662
+   * - parameterizer
+     - 23
+     - 0.091428 (divider step)
+     - 0.271443
+
+Slot 1 was never used on that workload, so its gates show 0. The delay line, the pipeline, the writer and the
+ring bridge lie on their bounds, because their enables are exactly the events that the bounds count. The entry
+and parameterizer bounds are loose, so an entry or parameterizer gate that opens a few cycles too often passes,
+while one stuck at 1 fails.
+
+The bad inputs are copies of the sign-off output written by scripts in ``tests/cases``:
+``activity_gate_open.sh`` holds the enable of the ring bridge's geometry request gate at 1, one of the enables
+that a stuck-at-1 fault leaves unseen at the ports, and ``activity_gate_missing.sh`` leaves out the activity of
+the divider's divisor gate. Both failed on the R11 data, the first with ``over its bound:
+u_ring.u_bridge.u_geometry_gate.u_cell: open 1.000000 of the cycles, bound 0.000277`` and ``GATING CHECK FAIL:
+gates over their bound: 1``, the second with ``GATING CHECK FAIL: no activity for
+u_parameterizer.u_divider.u_divisor_gate.u_cell.GATE``. The same layout read with the 48-channel package fails on
+47 row gates against 63.
+
+.. code-block:: sh
+
+   tests/cases/activity_gate_open.sh build/signoff/tugela_fb build/checks/gate_open
+   make gating_check GATING_RUN=build/checks/gate_open
+   tests/cases/activity_gate_missing.sh build/signoff/tugela_fb build/checks/gate_missing
+   make gating_check GATING_RUN=build/checks/gate_missing
+
+The check has not yet run on a 48-channel sign-off build.
 
 Hand-off read-back
 ^^^^^^^^^^^^^^^^^^

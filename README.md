@@ -89,8 +89,8 @@ Open, with their reasons in the verification and integration notes and the recor
   is a clock of its own to the simulator. It passes, and so do the gate-level and mutant runs.
 - Six enables of the ring and parameterizer stuck at 1 cannot be seen at the ports, and the accumulator's enables
   were not forced one by one. The slot's forwarding of back-to-back adds on one channel is not taken by the bench.
-- Synthesis fails when its netlist holds fewer clock gates than the RTL, but that check has not yet been seen to
-  fail on a bad input. The equivalence proofs, which see every gate, stand beside it.
+- Synthesis fails when its netlist holds a different number of clock gates than the RTL, but no bad input has
+  made that check fire (verification notes). The equivalence proofs, which see every gate, stand beside it.
 - `make path_report` reads setup 0.29 ns and hold 0.02 ns worse than sign-off on the same ends, for a reason not
   found. Sign-off's figures govern.
 - One mutant survives, the readout reset synchronizer's test select stuck at 1, which the verification notes
@@ -118,7 +118,7 @@ lives in `tools/`.
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
 | `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty and SPEF at the slow and fast corners, netlist, SDC of both modes, the front-end timing model) in `build/pnr/` |
 | `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
-| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, crossing report, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, and the worst-path report with the gating checks) |
+| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, crossing report, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and every gate's open fraction on the workload) |
 | `make release` | the sign-off command's release bars on the build of `make signoff`, into `build/signoff/release` |
 | `make idle_power`, `make power_table` | sign-off's power check over the idle window of the workload run, and the power tables by kind, register group and clock tree |
 | `make image` | the layout picture in `doc/` |
