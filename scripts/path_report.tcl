@@ -1,6 +1,8 @@
 set check_name "PATH REPORT"
+set signoff_cells 1
 source scripts/read_layout.tcl
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set views "parasitics $parasitics, cells $cell_library"
 
 # PATH FIGURES
 # The arrival at the start pin (clock latency and clock to output), the data path with its stages, the
@@ -72,11 +74,24 @@ if {[llength $found] == 0} {
 }
 set columns {start end launch capture slack start_arrival data_delay required stages buffers largest_stage largest_cell}
 if {$mode eq "func"} {
-  puts "worst $delay paths at the $corner corner, parasitics $parasitics"
+  puts "worst $delay paths at the $corner corner, $views"
   puts [join $columns "\t"]
   foreach line $found {
     puts [join $line "\t"]
   }
+}
+
+# WORST OF EACH CLOCK
+puts "worst $delay path of each clock's group in mode $mode at the $corner corner, $views"
+puts [join $columns "\t"]
+foreach clock [all_clocks] {
+  set group [get_name $clock]
+  if {[catch {find_timing_paths -path_group $group -path_delay $delay -group_path_count 1 -endpoint_path_count 1} paths]
+      || [llength $paths] == 0} {
+    puts "$group: no $delay path"
+    continue
+  }
+  puts [join [path_line [lindex $paths 0]] "\t"]
 }
 
 # GATING CHECKS
@@ -95,7 +110,7 @@ if {$gate_pins ne {}} {
       exit 1
     }
     puts "worst gating [dict get {max setup min hold} $check] checks in mode $mode at the $corner corner,\
-      [llength $gate_pins] gates, parasitics $parasitics"
+      [llength $gate_pins] gates, $views"
     puts [join $columns "\t"]
     foreach path $paths {
       puts [join [path_line $path] "\t"]

@@ -10,6 +10,16 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 }
 set libraries [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
 
+# A caller that quotes sign-off's slack sets signoff_cells, and then times the standard cells with the flow
+# platform's Liberty, which sign-off reads. The kit's newer release, which the flow builds with, gives each
+# input pin a capacitance range that the timer takes at its top on late paths and its bottom on early ones.
+if {[info exists signoff_cells] && $signoff_cells} {
+  set libraries [lmap lib $libraries {
+    expr {[string match sg13g2_stdcell_* [file tail $lib]] ? "$platform_dir/lib/[file tail $lib]" : $lib}
+  }]
+}
+set cell_library [lsearch -inline -glob $libraries *sg13g2_stdcell_*]
+
 foreach file [list $layout_def $sdc_file {*}$libraries] {
   if {![file readable $file]} {
     puts "$check_name FAIL: cannot read $file"

@@ -252,8 +252,8 @@ utilization_report:
 
 # WORST PATHS
 # The run record lists the worst setup paths of ref_clk at the slow corner and the worst hold paths at the
-# fast corner, and the worst gating checks of each mode at both corners, from the final layout with the
-# parasitics of the sign-off run.
+# fast corner, the worst path of each clock's group and the worst gating checks of each mode at both corners,
+# from the final layout with the parasitics of the sign-off run.
 PATH_COUNT ?= 5
 PATH_MODES ?= func shift
 PATH_SDC ?=
