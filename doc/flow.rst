@@ -205,10 +205,31 @@ Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  
 9_eco     0.467       0         0.100        0.100         0        2,307,066   24
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 
-Area counts cells and macros. Global routing ended without overflow (60 gcell edges over the adjusted
-capacity, all with free tracks). Sign-off's timing of the same layout read setup at +0.594 ns, and hold at
-+0.084 ns in the functional mode and +0.109 ns in shift mode at the fast corner. On its parasitics the
-worst-path report gave the worst gating check at +2.861 ns of setup and +0.253 ns of hold, and the crossing
-report found every path between the reference clock and a divided clock met at both corners, the tightest
-being setup from the sample clock into the reference clock at the slow corner (0.615 ns). The hand-off views
-alone carry parasitics of each corner.
+Area counts cells and macros. Global routing ended without overflow (60 gcell edges over the adjusted capacity,
+all with free tracks). Sign-off's timing of the same layout read setup at +0.594 ns, and hold at +0.084 ns in the
+functional mode and +0.109 ns in shift mode at the fast corner. On its parasitics the worst-path report, with the
+standard-cell views that sign-off reads (section Worst-path report), gave the worst gating check at +2.993 ns of
+setup and +0.275 ns of hold, and the crossing report found every path between the reference clock and a divided
+clock met at both corners, the tightest being setup from the sample clock into the reference clock at the slow
+corner (0.615 ns). The hand-off views alone carry parasitics of each corner.
+
+Worst-path report
+-----------------
+
+In R11 the worst-path report read setup 0.29 ns and hold 0.02 ns worse than sign-off on the same ends, from the
+same layout and parasitics (+0.387 ns against +0.672 ns into ``shape_copy[11]``, +0.062 ns against +0.084 ns on a
+histogram SRAM's address). The cause is the standard-cell Liberty. The flow and the project's checks read the
+kit's release of the slow and fast views (revision 0.1.4), and sign-off reads the flow platform's copy (revision
+0.1.3). The newer release gives every input pin a capacitance range, typically 10% under to 9% over the nominal
+value at the slow corner, where the older one holds the nominal value alone. The timer loads each net with the top
+of the range on late paths and the bottom on early ones, so the 39 cells of the shape stage took 6.898 ns against
+sign-off's 6.638 ns. A copy of the kit's slow view with the ranges deleted gave sign-off's slack on the five worst
+setup ends within 1 ps, so the few delay tables that also differ between the releases play no part there. The
+corner handling was not at fault. Each session loads one corner with its own SPEF, propagates every clock and
+applies the constraints' 5% derates with reconvergence pessimism removed, as sign-off does.
+
+The report now times the standard cells with the platform's views (``signoff_cells`` in
+``scripts/read_layout.tcl``) and keeps the kit's SRAM views, whose tables are those of the platform. On the layout
+and parasitics of R11 it read every listed end within 1 ps of sign-off, in both modes and at both corners. The
+flow's repair and the other checks still read the kit's views, so their setup and hold figures can lie below
+sign-off's, the crossing report's among them.

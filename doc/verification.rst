@@ -470,6 +470,14 @@ hold paths over every clock's group at the fast corner, from the final layout wi
 run. Each line gives the start and end pins, the clocks, the slack, the arrival at the start pin (clock insertion
 and clock to output), the data delay, the required time, the number of cell stages and of buffers among them, and
 the largest stage. Recovery and removal lie in the asynchronous group, which sign-off's own timing reports cover.
+The report times the standard cells with the flow platform's Liberty, as sign-off does, and names that file in
+each heading (Back-end flow, section Worst-path report). The other timing checks of these notes keep the kit's
+Liberty.
+
+The worst path of each clock's group follows, in both modes, setup at the slow corner and hold at the fast one,
+so that each can be set beside sign-off's figure for that group. A forwarded clock that captures nothing is
+listed as having no path. Run on the layout and parasitics of R11, the report read the slack of every end that it
+lists within 1 ps of sign-off's timing of that run, in both modes.
 
 It then lists the worst clock-gating checks, the setup and the hold of each gate's enable against the gate's
 rising clock edge, with the worst five of each clock's group, in the functional and the shift mode at both
