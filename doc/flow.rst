@@ -231,5 +231,6 @@ applies the constraints' 5% derates with reconvergence pessimism removed, as sig
 The report now times the standard cells with the platform's views (``signoff_cells`` in
 ``scripts/read_layout.tcl``) and keeps the kit's SRAM views, whose tables are those of the platform. On the layout
 and parasitics of R11 it read every listed end within 1 ps of sign-off, in both modes and at both corners. The
-flow's repair and the other checks still read the kit's views, so their setup and hold figures can lie below
-sign-off's, the crossing report's among them.
+crossing report reads the same views from release 2.0 on, so its slack is sign-off's too. The flow's repair and
+the clock checks still read the kit's views, so the flow repairs against slightly pessimistic loads and its own slack
+figures can lie below sign-off's.

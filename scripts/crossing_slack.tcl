@@ -1,11 +1,12 @@
 set check_name "CROSSING REPORT"
+set signoff_cells 1
 source scripts/read_layout.tcl
 
 # PATH GROUPS
 # One line per group in both directions between ref_clk and each clock divided from it, with the
 # endpoint count and worst slack for setup and hold. A group without paths gets "none".
 set table [open $::env(CHECK_TABLE) w]
-puts $table "# The $corner corner was read from $layout_def with parasitics $parasitics."
+puts $table "# The $corner corner was read from $layout_def with parasitics $parasitics and cells $cell_library."
 foreach divided {smp_clk rdo_clk fe_smp_clk trig_clk rdo_fwd_clk} {
   foreach {launch capture} [list ref_clk $divided $divided ref_clk] {
     set line [list $launch $capture $corner]
