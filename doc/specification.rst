@@ -548,7 +548,7 @@ With a line of 16 cycles alone, a 48-channel flash of 4 pe pulses in one tick an
 Flash rate
 ^^^^^^^^^^
 
-The parameterizer takes 252 readout cycles per flash (header read 10, five divisions of 34, two square roots of 18, output 36), which is 8.4 us at 30 MHz. It therefore carries at most 119,000 flashes a second. The FIFO holds 16 records, so a burst of 16 flashes above that rate is absorbed, and further records are dropped whole and counted.
+The parameterizer takes 251 readout cycles per flash (idle check and header read 11, five divisions of 34, two square roots of 18, output 34), which is 8.37 us at 30 MHz. It therefore carries at most 119,500 flashes a second. The FIFO holds 16 records, so a burst of 16 flashes above that rate is absorbed, and further records are dropped whole and counted.
 
 Port budgets
 ^^^^^^^^^^^^

@@ -185,11 +185,11 @@ With ``rd_ready`` high and the link always ready, one flash takes a fixed number
    * - two square roots, 18 cycles each
      - 36
    * - 8 parameter words, then 24 channel reads and their latency
-     - 35
+     - 34
    * - total
-     - 252
+     - 251
 
-At 30 MHz that is 8.4 us, so the parameterizer carries at most 119,000 flashes a second. A record with ``Q`` = 0 skips the computation and takes 47 cycles. A faster flash rate fills the FIFO, and the accumulator then drops whole records and counts them. The output of one flash may still drain through the link while the next header is read.
+At 30 MHz that is 8.37 us, so the parameterizer carries at most 119,500 flashes a second. A record with ``Q`` = 0 skips the computation and takes 46 cycles. A faster flash rate fills the FIFO, and the accumulator then drops whole records and counts them. The output of one flash may still drain through the link while the next header is read.
 
 Readout link
 ------------
