@@ -37,6 +37,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched by location"
 
+# EXTRA BENCH
+# Cases at 48 channels that the locked bench does not take; it does not count at a release.
+[[extra_bench]]
+top = "flash_rate_tb"
+files = ["tests/flash_rate_tb.sv"]
+plusargs = [
+  "+test=burst +seed=1",
+  "+test=burst +seed=2",
+  "+test=forward +seed=3",
+  "+test=period +seed=4",
+  "+test=release +seed=5",
+]
+
 # POWER
 [power]
 mode = "func"
