@@ -767,7 +767,6 @@ module flash_rate_tb;
     int tests = 10;
     int test_flash [16];
     int filler_flash [16];
-    int test_take [16];
     int test_end [16];
     bit written [MAX_FLASHES];
     int number;

@@ -1,0 +1,26 @@
+#!/bin/sh
+# Writes a copy of the design with the delay line one stage short and the slot's entry forwarding
+# removed, and a sign-off configuration whose bench is the extra bench's burst and forward runs.
+set -e
+out=${1:-build/cases/flash_rate_bad}
+mkdir -p "$out"
+
+sed 's/\.DEPTH        (DELAY_CYCLES),/.DEPTH        (DELAY_CYCLES - 1),/' rtl/accumulator.sv > "$out/accumulator.sv"
+grep -q '(DELAY_CYCLES - 1)' "$out/accumulator.sv"
+sed "s/if (add_charge \&\& channel == read_channel) begin/if (1'b0 \&\& add_charge \&\& channel == read_channel) begin/" rtl/acc_slot.sv > "$out/acc_slot.sv"
+grep -q "1'b0 && add_charge" "$out/acc_slot.sv"
+
+python3 - "$out" <<'PY'
+import json, sys
+out = sys.argv[1]
+design = json.load(open("design.json"))
+design["files"] = [out + "/" + f.split("/")[-1] if f in ("rtl/accumulator.sv", "rtl/acc_slot.sv") else f
+                   for f in design["files"]]
+design["bench"] = {"top": "flash_rate_tb", "files": ["tests/flash_rate_tb.sv"], "inc": [], "data": [],
+                   "seconds": 40, "timescale": "1ns/1ps",
+                   "plusargs": ["+test=burst +seed=1", "+test=forward +seed=3"]}
+json.dump(design, open(out + "/design.json", "w"), indent=2)
+open(out + "/flash_rate_bad.toml", "w").write(
+    'include = "signoff/tugela_fb.limits.toml"\ndesign = "%s/design.json"\n' % out)
+PY
+echo "signoff run $out/flash_rate_bad.toml --only design,bench --out build/signoff/flash_rate_bad"
