@@ -39,7 +39,7 @@ The twelve runs take 32.1 s together in Verilator (sum of the run times in the s
 Release 1.1
 ^^^^^^^^^^^
 
-Release 1.1 changes how the clocks reach the registers and nothing at the ports, so it is checked by the testbench and model of release 1.0 (commit 94501f5), unchanged. The sign-off command compares both files with their locked copies. A run that the gated design failed would stay in and be listed as a miss. A mutant that survived in the gating logic would get its test in an extra bench of the same top, declared under ``[[extra_bench]]`` in the sign-off configuration, and such a bench counts for coverage and mutants while we work but not at a release. No extra bench exists, because no drawn mutant survived in the new logic.
+Release 1.1 changes how the clocks reach the registers and nothing at the ports, so it is checked by the testbench and model of release 1.0 (commit 94501f5), unchanged. The sign-off command compares both files with their locked copies. A run that the gated design failed would stay in and be listed as a miss. A mutant that survived in the gating logic would get its test in an extra bench of the same top, declared under ``[[extra_bench]]`` in the sign-off configuration, and such a bench counts for coverage and mutants while we work but not at a release. No mutant of the gating logic needed one. Release 2.0 adds an extra bench for the 48-channel cases that the locked bench cannot take (Extra bench below).
 
 Beside the bench, the gates are covered by these checks:
 
@@ -54,7 +54,7 @@ Weaknesses of the gated design that we know of:
 
 - An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The 129 enables of the accumulator were not forced one by one.
 - Synthesis stops when its netlist holds a different number of clock gates than the RTL, and that check has not been seen to fail on a bad input. A trial that freed the gate cell and turned synthesis's own clock gating on still gave the 160 gates of the RTL, so it did not reach the check. The equivalence proofs, which see every gate, would fail on a lost one as well.
-- The entry read of a slot forwards the result of an add to the same channel in the cycle before. No bench run adds two pulses of one channel into one slot on consecutive cycles, so the forwarding branch is not taken. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too.
+- The entry read of a slot forwards the result of an add to the same channel in the cycle before. No run of the locked bench adds two pulses of one channel into one slot on consecutive cycles, so it does not take the forwarding branch. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too. The run ``forward`` of the extra bench takes it (below).
 
 Survivors of the reset release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -74,8 +74,8 @@ Weaknesses that we know of:
 - Not covered: shift mode in the bench (the scan shift simulation below covers the chains). Test mode with ``scan_en`` at 0 is covered for its reset release and for one flash reaching the link, whose content is not compared.
 - A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested. It needs 16 accepted fires of one kind within about 30 sample cycles. Each flash fires each kind at most once, and a new flash needs a free slot. A closed slot is free again only after its dump marker has passed the delay line and the writer, more than ``DELAY_CYCLES`` + 10 reference cycles (58 at 32 channels). With two slots a new flash can therefore come at most once in about 29 sample cycles after the first two, while the pads send one trigger every two. The queue never holds more than two of a kind, which ``+test=pairs`` reaches.
 - ``Q`` and ``P`` cannot saturate, because a pulse adds at most 65,531 and 2^32 takes 65,540 pulses, far more than a flash can hold. Only ``SY``, ``SZ``, ``SYY`` and ``SZZ`` are saturated in the bench (``+test=early``, where the model's record holds 0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF twice, with the sum saturation flag).
-- The lead of the releasing readout edge over the 32nd word at the port, given in the interface note (Record FIFO and records), was measured on the RTL, since the specification places that edge only at the read of word 31. The FIFO room case of ``+test=close`` therefore checks that room follows the release at the same point of every record and that the written and dropped records match the model, not the lead itself.
-- The same case shows the readout sending one record every 251 readout cycles (1,004 reference cycles) with the link ready, one cycle less than the 252 of the record chapter's table. No run checks that figure.
+- The lead of the releasing readout edge over the 32nd word at the port, given in the interface note (Record FIFO and records), was measured on the RTL, since the specification places that edge only at the read of word 31. The FIFO room case of ``+test=close`` therefore checks that room follows the release at the same point of every record and that the written and dropped records match the model, not the lead itself. The run ``release`` of the extra bench measures the lead at the ports (below).
+- The same case shows the readout sending one record every 251 readout cycles (1,004 reference cycles) with the link ready. The record chapter's table gave 252, with 35 cycles for the output step of 8 parameter words, 24 channel reads and 2 cycles of latency, which are 34. The table now gives 251, and 46 for a record with ``Q`` = 0, and the run ``period`` of the extra bench checks both.
 - The merge-disorder bound of the ingest chapter (a pulse with n records ahead of it on its link is taken within n + 1 ticks) does not hold when all four links are full. It was seen at 64 channels, where the short-W case then needed a larger D.
 - The transfer-reset cases below run with the core idle between flashes, so that every capture reads exact counters. Resets in traffic are the cases of ``ring_resets`` and ``core_resets``.
 - A geometry write that a ring reset drops in its first 2 ring cycles, and that the core then performs late when it sees the ring ready again, looks at the ports like one that completed. Only the rule that the new word is there from 2 ring cycles on is checked, so such a false write is not seen.
@@ -128,6 +128,78 @@ The run of commit ab2876b took 9.1 s in Verilator alone (11.0 s inside the sign-
      - snapshot kept 9, still 0 14
 
 We checked that the checks bite by breaking the model's rules one at a time: a ring reset that never lets a load through, a core reset that clears the kept snapshot, a ring reset that always drops a write, and a core-reset read that completes even with ``geometry_aborted`` set. Each made the run fail.
+
+Extra bench
+^^^^^^^^^^^
+
+``tests/flash_rate_tb.sv`` (top ``flash_rate_tb``) is a second bench of the same top, written from the specification, the unit chapters and the interface note, and sharing nothing with the locked bench. It is declared under ``[[extra_bench]]`` in ``signoff/tugela_fb.toml``. Sign-off runs it beside the locked bench in the coverage and mutants checks, but an extra bench does not count at a release. It takes every count from the package (``CHANNELS``, ``GROUP_CHANNELS``, ``CHARGE_BITS``, ``DELAY_CYCLES``).
+
+The bench drives the links as a front-end with a latency of 4 ticks, one record a sample edge on each link, with timestamps restarted by ``pl_sync``. It loads the configuration and the geometry word of every channel that a run uses through the ring, checks each load in the next capture, reads the readout link and the singlet pad, and reads the status counters in a capture at the end. It has no model. Each case is fixed, and the bench predicts every word of its record from the accumulator and record chapters: the gain-corrected charges, the 16-bit saturating channel entries, the sums, the parameter arithmetic, the open time and the length W + 3 + P of a flash whose pulses lie in one tick. Every run also checks that ``late_count``, ``future_count``, ``suppressed_count`` and the ingest drops are 0 and that ``flash_count`` and ``fifo_drop_count`` match.
+
+The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. A close threshold of 1 pe, a split threshold of 65,535 pe and a valley fraction of 0 leave each flash whole, and the beam trigger is off. In the burst cases the open threshold is the whole charge of the flash, so the pulse merged last crosses it. By the merge rules of the ingest chapter the largest age at the merge in these cases is L + 25 = 29 ticks, below E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=burst`` (seeds 1 and 2)
+     - The worst flashes of the hit-spacing rule of one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line ``DELAY_CYCLES`` - 1 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line ``DELAY_CYCLES`` cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
+   * - ``+test=forward +seed=3``
+     - Back-to-back adds. Links 0 and 1 hold the merge while links 2 and 3 fill their head buffers, so the first two records of each of those links, both of one channel (24 and 36), leave the merge and reach the slot on consecutive cycles. This breaks the hit spacing on purpose. Three flashes take the pairs 12,000 and 12,000 (channel 36 at a gain of 60,000 saturates), 400 and 900, and 16,383 and 4.
+   * - ``+test=period +seed=4``
+     - The parameterizer's time per flash at the readout port, with the link always ready. Seven small flashes come faster than the readout, one of them with only a disabled channel (``Q`` = 0). The 32nd words of two records that follow each other lie the later record's time per flash apart, which must be 251 readout cycles, and 46 for the record with ``Q`` = 0 (``FIGURE record_period_rdo`` and ``FIGURE record_period_empty_rdo``).
+   * - ``+test=release +seed=5``
+     - The FIFO's release lead at the ports. The link is always ready and the FIFO is kept full. Near the end of each of ten records a test flash is dumped, one tick later in the record each time, and a filler flash 150 ticks after it, so that exactly one of the two takes the freed place. The writer's take cycle is found from the flash's singlet pulse, which rises 5 reference edges after its fire, and the take comes 2 (late window + 1) cycles after the fire. A dump taken 7 or fewer reference cycles before the record's 32nd word crosses must be written and one taken 9 or more before must be dropped, as the interface note gives (``FIGURE fifo_room_lead_written_max`` and ``FIGURE fifo_room_lead_dropped_min``).
+
+Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit 184ad2c (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. That check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone. A plain build of the bench of commit 146ce5e outside sign-off (``--binary --timing``, the kit's SRAM models), which differs from it by one unused variable, took 9.2 s for the five runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+     - figures
+   * - ``+test=burst +seed=1``
+     - BENCH PASS, 7 records
+     - 3.6 s
+     -
+   * - ``+test=burst +seed=2``
+     - BENCH PASS, 7 records
+     - 3.4 s
+     -
+   * - ``+test=forward +seed=3``
+     - BENCH PASS, 3 records
+     - 1.5 s
+     -
+   * - ``+test=period +seed=4``
+     - BENCH PASS, 7 records
+     - 3.0 s
+     - ``record_period_rdo`` 251, ``record_period_empty_rdo`` 46
+   * - ``+test=release +seed=5``
+     - BENCH PASS, 28 records of 40 flashes, 12 dropped
+     - 0.9 s
+     - ``fifo_room_lead_written_max`` 7, ``fifo_room_lead_dropped_min`` 9
+
+What the runs show:
+
+- The parameterizer takes 251 readout cycles a flash, 46 with ``Q`` = 0. The record chapter and the specification gave 252 and 47, because the output step of the record chapter's table was counted as 35 cycles for 8 parameter words, 24 channel reads and 2 cycles of latency. Both now give 251 (8.37 us, at most 119,500 flashes a second) and 46.
+- Dumps taken 5 and 7 reference cycles before the 32nd word were written and those taken 9 to 15 cycles before were dropped, so the lead of the interface note holds. The take cycles have one parity, so 8 does not occur.
+- At 48 channels the last channel of link 2 in the pre-window enters the delay line ``DELAY_CYCLES`` (64) cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. The line reaches one cycle further than the accumulator chapter states (``DELAY_CYCLES`` - 1): the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The worst case therefore meets the line with no cycle to spare.
+- The forwarding branch of the slot's entry read is taken by ``forward``, which a probe of the simulator outside the bench showed on six adds (channels 24 and 36 in each flash). The probe is not kept.
+
+Known limits of the extra bench:
+
+- Its cases are fixed, and the seeds change only the charges of the burst runs. It does not take links of different latency. By the same merge rules, a pre-window pulse on a link whose latency is 4 ticks below the others enters the line up to 72 cycles ahead of the crossing pulse.
+- The release lead is measured with the link always ready, as the interface note states it, and the take cycle rests on the pipeline figures of the trigger and accumulator chapters.
+
+The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line one stage short and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``burst +seed=1`` and ``forward +seed=3`` of the extra bench. Both runs fail on it. The burst run loses the pulse that enters the line ``DELAY_CYCLES`` cycles ahead (channel 35 of its fifth flash), and the forward run gets the charges of channels 24 and 36 wrong in every flash and misses the channel saturation flag of the first. The two runs took 44 s on it with their build.
+
+.. code-block:: sh
+
+   tests/cases/flash_rate_bad_rtl.sh build/cases/flash_rate_bad
+   signoff run build/cases/flash_rate_bad/flash_rate_bad.toml --only design,bench --out build/signoff/flash_rate_bad
 
 Own sign-off checks
 -------------------

@@ -20,7 +20,9 @@ design["bench"] = {"top": "flash_rate_tb", "files": ["tests/flash_rate_tb.sv"], 
                    "seconds": 40, "timescale": "1ns/1ps",
                    "plusargs": ["+test=burst +seed=1", "+test=forward +seed=3"]}
 json.dump(design, open(out + "/design.json", "w"), indent=2)
-open(out + "/flash_rate_bad.toml", "w").write(
-    'include = "signoff/tugela_fb.limits.toml"\ndesign = "%s/design.json"\n' % out)
+config = 'include = "signoff/tugela_fb.limits.toml"\ndesign = "%s/design.json"\n' % out
+for macro in design["macros"]:
+    config += '\n[[macro]]\nname = "%s"\n' % macro
+open(out + "/flash_rate_bad.toml", "w").write(config)
 PY
 echo "signoff run $out/flash_rate_bad.toml --only design,bench --out build/signoff/flash_rate_bad"
