@@ -208,6 +208,19 @@ module flash_rate_tb;
     repeat (30) @(negedge cfg_clk);
   endtask
 
+  // Shifts a frame in and loads it at the edge that follows the last shift.
+  task automatic ring_shift_load(input logic [FRAME_BITS-1:0] frame);
+    @(negedge cfg_clk);
+    for (int j = 0; j < FRAME_BITS; j++) begin
+      ring_in = frame[j];
+      @(negedge cfg_clk);
+    end
+    ring_load = 1'b1;
+    @(negedge cfg_clk);
+    ring_load = 1'b0;
+    load_pending = 1;
+  endtask
+
   task automatic read_status();
     logic [FRAME_BITS-1:0] frame;
     frame = config_frame();
@@ -651,6 +664,46 @@ module flash_rate_tb;
     check_counters(0, expected_records);
   endtask
 
+  // GEOMETRY BUBBLE IN A WORST FLASH
+  // A ring access rewrites the geometry word of channel 0 while the merge works through the
+  // burst, so its bubble lies between the pre-window pulse and the crossing pulse. With the last
+  // channel of link 3 ahead the pulse enters the line DELAY_CYCLES cycles ahead of the crossing
+  // pulse, with that of link 2 one cycle more.
+  task automatic run_bubble();
+    int ts;
+    int f;
+    int early [$];
+    int all_channels [$];
+    logic [FRAME_BITS-1:0] frame;
+    real load_time;
+    burst_charges();
+    cfg_open = burst_threshold();
+    for (int channel = 0; channel < CHANNELS; channel++) all_channels.push_back(channel);
+    setup_core(all_channels);
+    frame = config_frame();
+    frame[125:124] = 2'b01;
+    frame[131:126] = 6'd0;
+    frame[195:132] = geometry_word(0);
+    for (int variant = 0; variant < 2; variant++) begin
+      @(negedge fe_smp_clk);
+      ts = now_tick() + 1400;
+      load_time = $realtime + (ts + LINK_LATENCY + 12 - now_tick()) * 2.0 * ref_period;
+      early = {};
+      early.push_back(variant == 0 ? CHANNELS - 1 : 3 * GROUP_CHANNELS - 1);
+      f = new_flash(ts - cfg_prewindow, isolated_length());
+      burst(ts, f, early, cfg_prewindow);
+      $display("burst %0d at tick %0d with a geometry access, channel %0d in the pre-window", f, ts, early[0]);
+      while ($realtime < load_time - (FRAME_BITS + 1) * 50.0) @(negedge cfg_clk);
+      ring_shift_load(frame);
+      wait_tick(ts + 100);
+      read_status();
+      if (image[376]) fail("the geometry access was aborted");
+    end
+    wait_records(2);
+    for (int r = 0; r < records; r++) check_record(r, r, $sformatf("burst %0d with a bubble", r));
+    check_counters(0, 2);
+  endtask
+
   // FORWARDED ADDS
   // Links 0 and 1 keep the merge busy while links 2 and 3 fill their head buffers, so each of
   // those links then gives its first two records on consecutive cycles. Those are two pulses of
@@ -859,6 +912,7 @@ module flash_rate_tb;
     wait (time_known);
     case (test_name)
       "burst": run_bursts();
+      "bubble": run_bubble();
       "forward": run_forward();
       "period": run_period();
       "release": run_release();
