@@ -145,6 +145,8 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
      - covers
    * - ``+test=burst`` (seeds 1 and 2)
      - The worst flashes of the hit-spacing rule of one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line ``DELAY_CYCLES`` - 1 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line ``DELAY_CYCLES`` cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
+   * - ``+test=bubble +seed=6``
+     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line ``DELAY_CYCLES`` cycles ahead of the crossing pulse and joins. With the last channel of link 2 ahead it enters 66 cycles ahead and is lost, so the second flash fails. This run is a listed miss and is not in the sign-off configuration's list (below).
    * - ``+test=forward +seed=3``
      - Back-to-back adds. Links 0 and 1 hold the merge while links 2 and 3 fill their head buffers, so the first two records of each of those links, both of one channel (24 and 36), leave the merge and reach the slot on consecutive cycles. This breaks the hit spacing on purpose. Three flashes take the pairs 12,000 and 12,000 (channel 36 at a gain of 60,000 saturates), 400 and 900, and 16,383 and 4.
    * - ``+test=period +seed=4``
@@ -187,7 +189,16 @@ What the runs show:
 - The parameterizer takes 251 readout cycles a flash, 46 with ``Q`` = 0. The record chapter and the specification gave 252 and 47, because the output step of the record chapter's table was counted as 35 cycles for 8 parameter words, 24 channel reads and 2 cycles of latency. Both now give 251 (8.37 us, at most 119,500 flashes a second) and 46.
 - Dumps taken 5 and 7 reference cycles before the 32nd word were written and those taken 9 to 15 cycles before were dropped, so the lead of the interface note holds. The take cycles have one parity, so 8 does not occur.
 - At 48 channels the last channel of link 2 in the pre-window enters the delay line ``DELAY_CYCLES`` (64) cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. The line reaches one cycle further than the accumulator chapter states (``DELAY_CYCLES`` - 1): the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The worst case therefore meets the line with no cycle to spare.
+- A ring access during such a flash puts a bubble into the merge, and a bubble costs the crossing pulse up to two cycles. The run ``bubble`` loses the pulse of link 2 in the pre-window, which then enters the line 66 cycles ahead (counted with a probe of the simulator outside the bench, and the same by the merge rules). The accumulator chapter counts bubbles among the 16 cycles of the line that are not pulses of the flash, but at 48 channels with the rule of 24 ticks the merge's backlog takes all of them. A geometry access needs a whole frame of 380 ring cycles, so at most one bubble falls within a flash's merge, and by the merge rules the line then needs to reach 66 cycles, ``CHANNELS`` + 18 stages, or the rule must change. Until then the run ``bubble`` fails.
 - The forwarding branch of the slot's entry read is taken by ``forward``, which a probe of the simulator outside the bench showed on six adds (channels 24 and 36 in each flash). The probe is not kept.
+
+The run ``bubble`` fails, and a failing run of an extra bench stops sign-off's coverage and mutants checks, which then judge nothing (seen in a coverage run with it in the list). It is therefore left out of the list in ``signoff/tugela_fb.toml`` until the line or the rule is changed, and is run by hand:
+
+.. code-block:: sh
+
+   signoff run signoff/tugela_fb.toml --only design,coverage --out build/signoff/coverage   # after adding "+test=bubble +seed=6" to the list
+
+In a plain build of the bench of commit 3c6df7a it took 2.3 s and failed with 7 errors, all on the second flash: no charge on channel 35, 47 pulses counted instead of 48, and sums and parameters without that pulse.
 
 Known limits of the extra bench:
 
