@@ -154,7 +154,7 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
    * - ``+test=release +seed=5``
      - The FIFO's release lead at the ports. The link is always ready and the FIFO is kept full. Near the end of each of ten records a test flash is dumped, one tick later in the record each time, and a filler flash 150 ticks after it, so that exactly one of the two takes the freed place. The writer's take cycle is found from the flash's singlet pulse, which rises 5 reference edges after its fire, and the take comes 2 (late window + 1) cycles after the fire. A dump taken 7 or fewer reference cycles before the record's 32nd word crosses must be written and one taken 9 or more before must be dropped, as the interface note gives (``FIGURE fifo_room_lead_written_max`` and ``FIGURE fifo_room_lead_dropped_min``).
 
-Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit 184ad2c (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. That check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone. A plain build of the bench of commit 146ce5e outside sign-off (``--binary --timing``, the kit's SRAM models), which differs from it by one unused variable, took 9.2 s for the five runs.
+Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit dcfed6b (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. The five runs took 10.3 s together there. That check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone. A plain build of the bench of commit 146ce5e outside sign-off (``--binary --timing``, the kit's SRAM models), which differs from it by one unused variable, took 9.2 s for the five runs.
 
 .. list-table::
    :header-rows: 1
@@ -165,23 +165,23 @@ Sign-off's bench check runs only the bench that ``design.json`` names. The resul
      - figures
    * - ``+test=burst +seed=1``
      - BENCH PASS, 7 records
-     - 3.6 s
+     - 3.2 s
      -
    * - ``+test=burst +seed=2``
      - BENCH PASS, 7 records
-     - 3.4 s
+     - 2.7 s
      -
    * - ``+test=forward +seed=3``
      - BENCH PASS, 3 records
-     - 1.5 s
+     - 1.3 s
      -
    * - ``+test=period +seed=4``
      - BENCH PASS, 7 records
-     - 3.0 s
+     - 1.9 s
      - ``record_period_rdo`` 251, ``record_period_empty_rdo`` 46
    * - ``+test=release +seed=5``
      - BENCH PASS, 28 records of 40 flashes, 12 dropped
-     - 0.9 s
+     - 1.3 s
      - ``fifo_room_lead_written_max`` 7, ``fifo_room_lead_dropped_min`` 9
 
 What the runs show:
