@@ -2,6 +2,20 @@
 SYNTH_DIR ?= build/syn
 SYNTH_SDC ?= constraints/tugela_fb_func.sdc
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_GATING ?= 0
+SYNTH_CASE_RTL ?=
+
+# TEST CASE
+# A test-case source takes the place of the source that defines the module of the same name.
+ifneq ($(SYNTH_CASE_RTL),)
+SYNTH_CASE_MODULE := $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SYNTH_CASE_RTL))
+SYNTH_CASE_ORIGINAL := $(shell grep -l '^module $(SYNTH_CASE_MODULE)\b' $(SYNTH_RTL))
+ifneq ($(words $(SYNTH_CASE_MODULE) $(SYNTH_CASE_ORIGINAL)),2)
+$(error $(SYNTH_CASE_RTL) must define one module that exactly one source defines)
+endif
+SYNTH_RTL := $(patsubst $(SYNTH_CASE_ORIGINAL),$(SYNTH_CASE_RTL),$(SYNTH_RTL))
+endif
+
 SYNTH_NETLIST := $(SYNTH_DIR)/tugela_fb.v
 SYNTH_STAMP := $(SYNTH_DIR)/synth.stamp
 
@@ -12,13 +26,13 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl design
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@hash=$$( { echo 'SDC=$(SYNTH_SDC) THREADS=$(THREADS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { echo 'SDC=$(SYNTH_SDC) THREADS=$(THREADS) GATING=$(SYNTH_GATING)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(SYNTH_NETLIST) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
 	  echo "synth: up to date"; \
 	else \
 	  rm -f $@; \
 	  echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
-	  $(SYNTH) tools/synth.tcl OUT=$(SYNTH_DIR) THREADS=$(THREADS) SDC=$(SYNTH_SDC) \
+	  $(SYNTH) tools/synth.tcl OUT=$(SYNTH_DIR) THREADS=$(THREADS) SDC=$(SYNTH_SDC) GATING=$(SYNTH_GATING) \
 	    $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  grep -q '^logic [0-9]' $(SYNTH_DIR)/cell_count.txt; \
 	  cat $(SYNTH_DIR)/cell_count.txt; \

@@ -37,6 +37,18 @@ set barred {
   sg13g2_IOPad* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_dlygate4sd* sg13g2_sighold
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sdf*
 }
+
+# GATING=1 frees the gate cell and lets synthesis gate enable registers of its own. It exists only for the bad
+# input of the gate-count check (tests/cases/reset_sync_no_bypass.sv), since the design allows no such gate.
+if {![info exists setting(GATING)]} {
+  set setting(GATING) 0
+}
+if {$setting(GATING) ni {0 1}} {
+  error "GATING must be 0 or 1, not '$setting(GATING)'"
+}
+if {$setting(GATING)} {
+  set barred [lsearch -all -inline -not $barred sg13g2_slgcp_*]
+}
 read_liberty -dont_use $barred $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
@@ -65,7 +77,11 @@ read_sdc -read_dir /opt/signoff $setting(SDC)
 # Every gate stands in the RTL as an instance of the kit's gate cell, and synthesis adds none of its own. The
 # instances are held, so that a gate whose enable is constant still stays.
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
-set_clock_gating -off
+if {$setting(GATING)} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+} else {
+  set_clock_gating -off
+}
 proc gate_cells {masters} {
   set cells {}
   foreach master $masters {
