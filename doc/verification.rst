@@ -48,14 +48,42 @@ Beside the bench, the gates are covered by these checks:
 - ``scan_shift`` passes each chain through the gates, which shift opens, and fails on a gate that stays shut.
 - The equivalence proofs of sign-off and of ``make handoff_check`` see every gate, since synthesis adds none and keeps all 160.
 - ``gating_check`` holds the open fraction of every gate on the workload to the bound of its group (below).
+- Synthesis stops unless its netlist holds exactly the clock gates of the RTL (below).
 
 The gates slow the simulation, since every gated clock is a clock of its own. In the sign-off run of R11 the twelve runs took 76.5 s together in Verilator, on a machine that ran other jobs, against 32.1 s for release 1.0 in R08. Sign-off notes that this is over its 40 s aim, which makes its gate-level and mutant runs slower, and passes the bench, gate-level and mutant checks. In R11 coverage was 99.1% of lines and 96.7% of branches, and the mutants check caught 29 of 30 drawn mutants and 20 of 20 in control logic, with mutant 25, the readout reset synchronizer's test select stuck at 1 (mutant 24 of the draw of R06), as the one survivor.
 
 Weaknesses of the gated design that we know of:
 
 - An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The gate open-fraction check of sign-off (below) sees such an enable on the workload's activity instead, and was seen to fail on the first of them. The 129 enables of the accumulator were not forced one by one.
-- Synthesis stops when its netlist holds a different number of clock gates than the RTL, and no bad input has made that check fire. At 48 channels we freed the gate cell and turned synthesis's own clock gating on with that cell named, for sets of at least 8 bits and then of 1 bit. Synthesis found no enable register that it could gate, since every register is kept under its RTL name (the message is quoted in ``tools/README.rst``), so the netlist held the 208 gates of the RTL and the check passed. On a small design with the same register settings, not kept in the repository, synthesis did add 6 gates to the 1 of the RTL, so the condition can arise. Because synthesis holds every gate of the RTL, a gate whose output drives nothing, a gate with a constant enable, a gate with its clock tied low, a gate with an undriven enable and two equal gates in two instances of one module all stayed in that small design, and only without the hold were the two unloaded gates removed. The equivalence proofs, which see every gate, would fail on a lost or added one as well.
 - The entry read of a slot forwards the result of an add to the same channel in the cycle before. No bench run adds two pulses of one channel into one slot on consecutive cycles, so the forwarding branch is not taken. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too.
+
+Gate count in synthesis
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis stops when its netlist holds a different number of clock gates than the RTL instantiates, so a gate
+that it adds or drops ends the run. Its own clock gating is off in the flow. ``SYNTH_GATING=1`` turns it on for
+sets of 8 bits or more, and exists only for the bad input of this check. On the sources of the design it still
+adds no gate, because synthesis keeps the enable multiplexer of every register whose enable reads a register
+cleared through the test bypass of a reset synchronizer, and every domain reset of the design comes through one. A
+divisor register of the parameterizer written as a plain enable register got no gate for this reason.
+
+The bad input ``tests/cases/reset_sync_no_bypass.sv`` is the reset synchronizer without its test bypass. It is
+read in place of ``rtl/reset_sync.sv`` through ``SYNTH_CASE_RTL`` and built in its own folder. Synthesis then
+gates 1,037 bits of enable registers with 147 gates of its own, and the run fails with
+"the RTL has 208 clock gates and the netlist 355".
+
+.. code-block:: sh
+
+   make synth SYNTH_DIR=build/syn_case SYNTH_CASE_RTL=tests/cases/reset_sync_no_bypass.sv SYNTH_GATING=1 THREADS=4
+
+The same case without ``SYNTH_GATING`` passes with 208 gates, and ``make synth THREADS=4`` on the sources of the
+design passes with 208 gates and 44,846 cells, as before the setting was added. The trials behind the cause are
+listed in the Tools notes (section Synthesis).
+
+A lost gate is not covered by a bad input of the design. Synthesis holds every gate of the RTL, and in a small
+trial design, not kept in the repository, a gate whose output drives nothing, a gate with a constant enable, a
+gate with its clock tied low, a gate with an undriven enable and two equal gates in two instances of one module
+all stayed. Only without the hold were the two unloaded gates removed.
 
 Survivors of the reset release
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -89,8 +89,6 @@ Open, with their reasons in the verification and integration notes and the recor
   is a clock of its own to the simulator. It passes, and so do the gate-level and mutant runs.
 - Six enables of the ring and parameterizer stuck at 1 cannot be seen at the ports, and the accumulator's enables
   were not forced one by one. The slot's forwarding of back-to-back adds on one channel is not taken by the bench.
-- Synthesis fails when its netlist holds a different number of clock gates than the RTL, but no bad input has
-  made that check fire (verification notes). The equivalence proofs, which see every gate, stand beside it.
 - `make path_report` reads setup 0.29 ns and hold 0.02 ns worse than sign-off on the same ends, for a reason not
   found. Sign-off's figures govern.
 - One mutant survives, the readout reset synchronizer's test select stuck at 1, which the verification notes
