@@ -48,6 +48,7 @@ plusargs = [
   "+test=forward +seed=3",
   "+test=period +seed=4",
   "+test=release +seed=5",
+  "+test=bubble +seed=6",
 ]
 
 # POWER
