@@ -234,7 +234,7 @@ Known limits of the extra bench:
 - Its cases are fixed, and the seeds change only the charges of the burst runs. It does not take links of different latency. By the same merge rules, a pre-window pulse on a link whose latency is 4 ticks below the others enters the line up to 72 cycles ahead of the crossing pulse.
 - The release lead is measured with the link always ready, as the interface note states it, and the take cycle rests on the pipeline figures of the trigger and accumulator chapters.
 
-The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line one stage short and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``burst +seed=1`` and ``forward +seed=3`` of the extra bench. Both runs fail on it. The burst run loses the pulse that enters the line ``DELAY_CYCLES`` cycles ahead (channel 35 of its fifth flash), and the forward run gets the charges of channels 24 and 36 wrong in every flash and misses the channel saturation flag of the first. The two runs took 44 s on it with their build.
+The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line one stage short and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``bubble +seed=6`` and ``forward +seed=3`` of the extra bench. Both runs fail on it. The bubble run loses the pulse that enters the line ``DELAY_CYCLES`` cycles ahead of its crossing pulse (channel 35 of its second flash, record 1 word 1 is 0bc100fd against 0c0100fd), and the forward run gets the charge of its first flash wrong (record 0 word 0 is 00000813 against 00002813). The two runs took 46 s on it with their build.
 
 .. code-block:: sh
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Writes a copy of the design with the delay line one stage short and the slot's entry forwarding
-# removed, and a sign-off configuration whose bench is the extra bench's burst and forward runs.
+# removed, and a sign-off configuration whose bench is the extra bench's bubble and forward runs.
 set -e
 out=${1:-build/cases/flash_rate_bad}
 mkdir -p "$out"
@@ -18,7 +18,7 @@ design["files"] = [out + "/" + f.split("/")[-1] if f in ("rtl/accumulator.sv", "
                    for f in design["files"]]
 design["bench"] = {"top": "flash_rate_tb", "files": ["tests/flash_rate_tb.sv"], "inc": [], "data": [],
                    "seconds": 40, "timescale": "1ns/1ps",
-                   "plusargs": ["+test=burst +seed=1", "+test=forward +seed=3"]}
+                   "plusargs": ["+test=bubble +seed=6", "+test=forward +seed=3"]}
 json.dump(design, open(out + "/design.json", "w"), indent=2)
 config = 'include = "signoff/tugela_fb.limits.toml"\ndesign = "%s/design.json"\n' % out
 for macro in design["macros"]:
