@@ -312,10 +312,14 @@ channel is dropped and counted
 At most one pulse per channel in any ``CHANNELS``/2 = 24       Tugela-FB interface, Hit spacing; specification,
 ticks (400 ns), and each link in timestamp order, which        Offered rate and backlog, Accumulator delay line
 bound the queue backlog, the ages at the merge and the
-accumulator's delay line (64 stages)
-One front-end latency L on every link, and an arrival          Tugela-FB interface, Hit spacing; specification,
-allowance D of at least L + 25 ticks with a few ticks of       Offered rate and backlog
-margin
+accumulator's delay line (66 stages)
+One front-end latency L on every link, on which the delay      Tugela-FB interface, Hit spacing; specification,
+line's length rests, and an arrival allowance D of at least    Offered rate and backlog, Accumulator delay line
+L + 25 ticks with a few ticks of margin
+Geometry writes of the ring during traffic, each of which      Tugela-FB interface, Hit spacing; specification,
+costs one merge cycle (a geometry bubble), with one allowed    Accumulator delay line
+for inside the merge of a flash, since each access needs a
+whole ring frame
 Prompt charge never above total, beam-gate flag set at the     specification, Pulse record
 pulse's sample
 Geometry words 0 to 47 written through the ring, with the      Tugela-FB interface, Geometry word
@@ -325,11 +329,13 @@ enable set for every channel in use
 Known limits
 ------------
 
-- The accumulator's delay line has no cycle to spare in the worst flash that the hit spacing allows, so
-  a geometry access whose bubble falls inside such a flash can cost it its earliest pulse
-  (specification, Accumulator delay line). A front-end that breaks the hit spacing can lose the
-  earliest pulses of a flash without any count.
-- The block has 44,846 cells after synthesis at 48 channels (run R13), against 43,206 for release 1.1
+- The accumulator's delay line keeps the earliest pulse of the worst flash that the hit spacing allows
+  with one geometry bubble inside it, and a second bubble cannot fall there (specification,
+  Accumulator delay line). The sizing does not cover links of unequal latency, where by the merge
+  rules a pre-window pulse on a link 4 ticks faster than the others can enter the line up to 72
+  cycles ahead of the crossing pulse, nor a histogram clear inside a flash. A front-end that breaks
+  the hit spacing can lose the earliest pulses of a flash without any count.
+- The block has 45,257 cells after synthesis at 48 channels (run R13), against 43,206 for release 1.1
   at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no clock gates. The size stays within the
   locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion

@@ -223,7 +223,9 @@ The front-end must keep three rules, on which the histogram's allowance and the 
 
 - Its hit finder emits at most one pulse per channel in any ``CHANNELS``/2 ticks, 24 ticks (400 ns) at 48 channels. Releases 1.0 and 1.1 stated 16 ticks, which is the same rule at 32 channels.
 - Each link sends its records in timestamp order.
-- Every link has the same front-end latency L, from the capture of a pulse's first sample to the sample edge at which the link input register takes it. The allowance D must cover L + 25 ticks, the largest age at the merge under the first rule, and a few ticks more for geometry bubbles.
+- Every link has the same front-end latency L, from the capture of a pulse's first sample to the sample edge at which the link input register takes it. The allowance D must cover L + 25 ticks, the largest age at the merge under the first rule, and a few ticks more for geometry bubbles. The delay line's length rests on equal latencies too. By the merge rules, a pre-window pulse on a link with 4 ticks less latency than the others can enter the line up to 72 cycles ahead of the crossing pulse, beyond its 66, and is then lost.
+
+Geometry reads and writes of the ring may come during traffic. Each costs one merge cycle, the geometry bubble, which can delay a flash's crossing pulse by up to two cycles. The delay line allows for one bubble inside the merge of a flash, and no more can fall there, because every access needs a ring frame of its own.
 
 The block does not check the spacing. A front-end that breaks it can fill the queues, which then hold the links not ready, can make pulses late, and can lose the earliest pulses of a flash that opens behind a backlog, which are then counted nowhere.
 

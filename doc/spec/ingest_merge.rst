@@ -175,7 +175,7 @@ Backlog
   - Queues 2 and 3 then drain one record a tick each. As they take over, the read schedule leaves one cycle without a head, because their reads stopped while their head buffers were full.
   - The last pulse, channel 47, is taken at age L + 25, 48 cycles after the first, with 47 pulses ahead of it.
 
-  No channel fires again within 24 ticks, and the merge has taken the whole burst by then, so a second burst starts on empty queues and ages do not build up. With one pulse at c - 8 on link 2 and the other 47 channels at c, link 2 carries 11 pulses of the burst, the read schedule leaves two cycles without a head, and the last pulse is again taken at age L + 25, 64 cycles after the early one. That case sets the accumulator's delay line (specification, Accumulator delay line).
+  No channel fires again within 24 ticks, and the merge has taken the whole burst by then, so a second burst starts on empty queues and ages do not build up. With one pulse at c - 8 on link 2 and the other 47 channels at c, link 2 carries 11 pulses of the burst, the read schedule leaves two cycles without a head, and the last pulse is again taken at age L + 25, 64 cycles after the early one. A geometry bubble during that burst takes the last pulse up to two cycles later, 66 cycles after the early one, and this case with one bubble sets the accumulator's delay line (specification, Accumulator delay line).
 
   A front-end that breaks the spacing, with three pulses a tick over 48 channels, leaves one pulse a tick in the queues. The queues take every record while they have room (2,048 records and the head buffers), and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches the expiry depth is late (chapter Histogram).
 
