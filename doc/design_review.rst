@@ -195,16 +195,16 @@ Release 2.0 sets ``CHANNELS`` to 48 and keeps the ports, outline, macros, grid, 
      - The channel count set by a define for each block. Synthesis takes ``CHANNELS`` from the package's own literal, so a define leaves it failing or building 32 channels, and the reset, random-start and delay-line checks compile the package without the define, so a run meant for 48 channels checks 32 without a word. The delay line's bad case had a fixed depth of 47, 17 stages short at 48 channels, so it no longer showed a line that is one stage off.
      - serious
      - One block in main, with ``CHANNELS`` set in the package only. Every check of the project takes the count from the package, and the bad case is the line at ``DELAY_CYCLES`` - 1 stages (``-GSHORTEN=1``).
-     - ``make delay_line_check DELAY_LINE_CASE=tests/cases/delay_line_short.args`` fails at 48 channels on a line of 63 stages, and the run record gives the cell count and ``DELAY_CYCLES`` of the 48-channel netlist
+     - ``make delay_line_check DELAY_LINE_CASE=tests/cases/delay_line_short.args`` fails at 48 channels on a line of ``DELAY_CYCLES`` - 1 = 65 stages, and the run record gives the cell count and ``DELAY_CYCLES`` of the 48-channel netlist
    * - DR-29
-     - With the 16-tick hit spacing, 48 channels offer 3 pulses a tick against the merge's 2. A long bright flash leaves one pulse a tick in the queues, ages at the merge grow with it, and the guidance on D and the delay line's length rest on a stream that never lags. A crossing pulse behind an old backlog in one queue can lag far more than the 24 ticks that a line of 64 stages allows.
+     - With the 16-tick hit spacing, 48 channels offer 3 pulses a tick against the merge's 2. A long bright flash leaves one pulse a tick in the queues, ages at the merge grow with it, and the guidance on D and the delay line's length rest on a stream that never lags. A crossing pulse behind an old backlog in one queue can lag far more than the 24 ticks that the delay line allows.
      - lesser
-     - The front-end's hit spacing becomes one pulse per channel in any ``CHANNELS``/2 ticks, 24 ticks at 48 channels and the old 16 at 32. The links then offer at most 2 pulses a tick on average, the largest age at the merge is L + 25, D is advised from it, and the line of 64 stages keeps the earliest pulse of the worst flash, with no cycle to spare (specification, sections Offered rate and backlog and Accumulator delay line).
-     - the worst-flash case of the extra bench ``tests/flash_rate_tb.sv``
+     - The front-end's hit spacing becomes one pulse per channel in any ``CHANNELS``/2 ticks, 24 ticks at 48 channels and the old 16 at 32. The links then offer at most 2 pulses a tick on average, the largest age at the merge is L + 25, and D is advised from it. The worst flash under the rule puts its earliest pulse 64 cycles ahead of the crossing pulse, and one ring geometry access during it delays the crossing pulse by up to 2 cycles, which lost that pulse with a line of ``CHANNELS`` + 16 = 64 stages. The line grew to ``CHANNELS`` + 18 = 66 stages, which keeps that pulse with one bubble, the most that can fall in a flash's merge (specification, sections Offered rate and backlog and Accumulator delay line).
+     - the runs ``burst`` (seeds 1 and 2) and ``bubble +seed=6`` of the extra bench ``tests/flash_rate_tb.sv``
    * - DR-30
      - The first estimate of 44,500 cells added R01's 861 cells of an ungated line to the 43,206 of release 1.1, and scaled the utilization with the growth of the whole area, macros included.
      - lesser
      - About 45,500 to 46,000 cells and about 52.5 % starting utilization, within two points of the 52 % of the requirements.
-     - run R13, the first synthesis at 48 channels (44,846 cells), and its placement: starting utilization [FIGURE TO BE ENTERED FROM R13]
+     - run R13, the first synthesis and placement at 48 channels: 45,257 cells (43,148 logic cells, 2,107 buffers and 2 tie cells), 11,546 registers, 210 clock gates, 1,996,947 um2 of cell area with the SRAMs, and starting utilization [UTILIZATION OF R13]. Its first synthesis, with the line of 64 stages, gave 44,846 cells.
 
-The review also worked through the ingest groups of 12, the 16-bit packing and its saturation, the line of 63 rows with its 6-bit pointer, the entry and row gates, channels 48 to 63, timing, hold, power and the locked limits at 48 channels, and found no fault there.
+The review also worked through the ingest groups of 12, the 16-bit packing and its saturation, the line of 63 rows with its 6-bit pointer as it then stood (65 rows and 7 bits since the fix of DR-29), the entry and row gates, channels 48 to 63, timing, hold, power and the locked limits at 48 channels, and found no fault there.
