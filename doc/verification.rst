@@ -69,15 +69,16 @@ divisor register of the parameterizer written as a plain enable register got no 
 
 The bad input ``tests/cases/reset_sync_no_bypass.sv`` is the reset synchronizer without its test bypass. It is
 read in place of ``rtl/reset_sync.sv`` through ``SYNTH_CASE_RTL`` and built in its own folder. Synthesis then
-gates 1,037 bits of enable registers with 147 gates of its own, and the run fails with
-"the RTL has 208 clock gates and the netlist 355".
+gates 1,037 bits of enable registers with 147 gates of its own, and the run, made with the line of 64 stages,
+fails with "the RTL has 208 clock gates and the netlist 355".
 
 .. code-block:: sh
 
    make synth SYNTH_DIR=build/syn_case SYNTH_CASE_RTL=tests/cases/reset_sync_no_bypass.sv SYNTH_GATING=1 THREADS=4
 
 The same case without ``SYNTH_GATING`` passes with 208 gates, and ``make synth THREADS=4`` on the sources of the
-design passes with 208 gates and 44,846 cells, as before the setting was added. The trials behind the cause are
+design passed with 208 gates and 44,846 cells, as before the setting was added. With the line of 66 stages
+synthesis passes with 210 gates and 45,257 cells (R13). The trials behind the cause are
 listed in the Tools notes (section Synthesis).
 
 A lost gate is not covered by a bad input of the design. Synthesis holds every gate of the RTL, and in a small
@@ -101,7 +102,7 @@ Weaknesses that we know of:
 - The divided clocks stop while ``rst_n`` is low, and the simulator clears a flop only at a falling edge of its reset or at a clock edge while the reset is low. From a random start state in which the reference reset is already low, the first assertion of ``rst_n`` gives the sample and readout synchronizers neither, so they keep their start values, and a divided domain can be released an edge early or not reset at all when the clocks restart. Silicon clears them on the level (chapter Clocks and resets, section Before the first reset). Random start 7 showed it between the bench's first two resets, where the readout's stall assertion failed on the start value of ``rd_valid`` (run record R07). The bench's power-up therefore holds both resets low for 24 reference edges and then releases ``rst_n`` for 2 edges, which lets the reference reset rise and fall again before the dividers restart and so clears every divided synchronizer with an edge. After 24 more edges both resets are released for 48 edges, in which the divided domains are reset at their first clock edges as in silicon, and the reset that the checks follow then meets every reset net high. Outputs are judged from its eighth reference edge. ``make random_start`` repeats the case from eight random starts.
 - The model does not see geometry bubbles or the exact start of a clear that a load starts in traffic. Those phases compare records and counters exactly and triggers within 64 sample edges.
 - Not covered: shift mode in the bench (the scan shift simulation below covers the chains). Test mode with ``scan_en`` at 0 is covered for its reset release and for one flash reaching the link, whose content is not compared.
-- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested. It needs 16 accepted fires of one kind within about 30 sample cycles. Each flash fires each kind at most once, and a new flash needs a free slot. A closed slot is free again only after its dump marker has passed the delay line and the writer, more than ``DELAY_CYCLES`` + 10 reference cycles (58 at 32 channels). With two slots a new flash can therefore come at most once in about 29 sample cycles after the first two, while the pads send one trigger every two. The queue never holds more than two of a kind, which ``+test=pairs`` reaches.
+- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested. It needs 16 accepted fires of one kind within about 30 sample cycles. Each flash fires each kind at most once, and a new flash needs a free slot. A closed slot is free again only after its dump marker has passed the delay line and the writer, more than ``DELAY_CYCLES`` + 10 reference cycles (76 at 48 channels, 58 at 32). With two slots a new flash can therefore come at most once in about 38 sample cycles after the first two (29 at 32 channels), while the pads send one trigger every two. The queue never holds more than two of a kind, which ``+test=pairs`` reaches.
 - ``Q`` and ``P`` cannot saturate, because a pulse adds at most 65,531 and 2^32 takes 65,540 pulses, far more than a flash can hold. Only ``SY``, ``SZ``, ``SYY`` and ``SZZ`` are saturated in the bench (``+test=early``, where the model's record holds 0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF twice, with the sum saturation flag).
 - The lead of the releasing readout edge over the 32nd word at the port, given in the interface note (Record FIFO and records), was measured on the RTL, since the specification places that edge only at the read of word 31. The FIFO room case of ``+test=close`` therefore checks that room follows the release at the same point of every record and that the written and dropped records match the model, not the lead itself. The run ``release`` of the extra bench measures the lead at the ports (below).
 - The same case shows the readout sending one record every 251 readout cycles (1,004 reference cycles) with the link ready. The record chapter's table gave 252, with 35 cycles for the output step of 8 parameter words, 24 channel reads and 2 cycles of latency, which are 34. The table now gives 251, and 46 for a record with ``Q`` = 0, and the run ``period`` of the extra bench checks both.
@@ -173,9 +174,9 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
    * - run
      - covers
    * - ``+test=burst`` (seeds 1 and 2)
-     - The worst flashes of the hit-spacing rule of one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line ``DELAY_CYCLES`` - 1 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line ``DELAY_CYCLES`` cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
+     - The worst flashes of the hit-spacing rule of one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line 63 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line 64 cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
    * - ``+test=bubble +seed=6``
-     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line ``DELAY_CYCLES`` cycles ahead of the crossing pulse and joins. With the last channel of link 2 ahead it enters 66 cycles ahead and is lost, so the second flash fails. This run is a listed miss and is not in the sign-off configuration's list (below).
+     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line 64 cycles ahead of the crossing pulse, and with the last channel of link 2 ahead 66 cycles, ``DELAY_CYCLES``, ahead. Both must join their flashes.
    * - ``+test=forward +seed=3``
      - Back-to-back adds. Links 0 and 1 hold the merge while links 2 and 3 fill their head buffers, so the first two records of each of those links, both of one channel (24 and 36), leave the merge and reach the slot on consecutive cycles. This breaks the hit spacing on purpose. Three flashes take the pairs 12,000 and 12,000 (channel 36 at a gain of 60,000 saturates), 400 and 900, and 16,383 and 4.
    * - ``+test=period +seed=4``
@@ -183,7 +184,7 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
    * - ``+test=release +seed=5``
      - The FIFO's release lead at the ports. The link is always ready and the FIFO is kept full. Near the end of each of ten records a test flash is dumped, one tick later in the record each time, and a filler flash 150 ticks after it, so that exactly one of the two takes the freed place. The writer's take cycle is found from the flash's singlet pulse, which rises 5 reference edges after its fire, and the take comes 2 (late window + 1) cycles after the fire. A dump taken 7 or fewer reference cycles before the record's 32nd word crosses must be written and one taken 9 or more before must be dropped, as the interface note gives (``FIGURE fifo_room_lead_written_max`` and ``FIGURE fifo_room_lead_dropped_min``).
 
-Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit dcfed6b (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. The five runs took 10.3 s together there. That check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone. A plain build of the bench of commit 146ce5e outside sign-off (``--binary --timing``, the kit's SRAM models), which differs from it by one unused variable, took 9.2 s for the five runs.
+Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit dcfed6b (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. The five runs took 10.3 s together there. That check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone. A plain build of the bench of commit 146ce5e outside sign-off (``--binary --timing``, the kit's SRAM models), which differs from it by one unused variable, took 9.2 s for the five runs. Those builds had the line of 64 stages and left ``bubble`` out. With the line of 66 stages (commit 9f27b04) both benches pass every run, ``bubble +seed=6`` included, and that run's time is not recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -217,24 +218,16 @@ What the runs show:
 
 - The parameterizer takes 251 readout cycles a flash, 46 with ``Q`` = 0. The record chapter and the specification gave 252 and 47, because the output step of the record chapter's table was counted as 35 cycles for 8 parameter words, 24 channel reads and 2 cycles of latency. Both now give 251 (8.37 us, at most 119,500 flashes a second) and 46.
 - Dumps taken 5 and 7 reference cycles before the 32nd word were written and those taken 9 to 15 cycles before were dropped, so the lead of the interface note holds. The take cycles have one parity, so 8 does not occur.
-- At 48 channels the last channel of link 2 in the pre-window enters the delay line ``DELAY_CYCLES`` (64) cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. The line reaches one cycle further than the accumulator chapter states (``DELAY_CYCLES`` - 1): the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The worst case therefore meets the line with no cycle to spare.
-- A ring access during such a flash puts a bubble into the merge, and a bubble costs the crossing pulse up to two cycles. The run ``bubble`` loses the pulse of link 2 in the pre-window, which then enters the line 66 cycles ahead (counted with a probe of the simulator outside the bench, and the same by the merge rules). The accumulator chapter counts bubbles among the 16 cycles of the line that are not pulses of the flash, but at 48 channels with the rule of 24 ticks the merge's backlog takes all of them. A geometry access needs a whole frame of 380 ring cycles, so at most one bubble falls within a flash's merge, and by the merge rules the line then needs to reach 66 cycles, ``CHANNELS`` + 18 stages, or the rule must change. Until then the run ``bubble`` fails.
+- At 48 channels the last channel of link 2 in the pre-window enters the delay line 64 cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. The run shows that the line reaches ``DELAY_CYCLES`` cycles ahead, one cycle further than the accumulator chapter of releases 1.0 and 1.1 stated, because the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The chapter and the specification give that exit condition.
+- The run ``bubble`` found that a ring access inside such a flash, whose bubble costs the crossing pulse up to two cycles, put the pre-window pulse of link 2 66 cycles ahead, so the line of 64 stages lost it (channel 35 missing, 47 pulses counted instead of 48). The line then grew to ``CHANNELS`` + 18 = 66 stages (commit 9f27b04), and the run passes and is in the sign-off configuration's list.
 - The forwarding branch of the slot's entry read is taken by ``forward``, which a probe of the simulator outside the bench showed on six adds (channels 24 and 36 in each flash). The probe is not kept.
-
-The run ``bubble`` fails, and a failing run of an extra bench stops sign-off's coverage and mutants checks, which then judge nothing (seen in a coverage run with it in the list). It is therefore left out of the list in ``signoff/tugela_fb.toml`` until the line or the rule is changed, and is run by hand:
-
-.. code-block:: sh
-
-   signoff run signoff/tugela_fb.toml --only design,coverage --out build/signoff/coverage   # after adding "+test=bubble +seed=6" to the list
-
-In a plain build of the bench of commit 3c6df7a it took 2.3 s and failed with 7 errors, all on the second flash: no charge on channel 35, 47 pulses counted instead of 48, and sums and parameters without that pulse.
 
 Known limits of the extra bench:
 
 - Its cases are fixed, and the seeds change only the charges of the burst runs. It does not take links of different latency. By the same merge rules, a pre-window pulse on a link whose latency is 4 ticks below the others enters the line up to 72 cycles ahead of the crossing pulse.
 - The release lead is measured with the link always ready, as the interface note states it, and the take cycle rests on the pipeline figures of the trigger and accumulator chapters.
 
-The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line one stage short and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``bubble +seed=6`` and ``forward +seed=3`` of the extra bench. Both runs fail on it. The bubble run loses the pulse that enters the line ``DELAY_CYCLES`` cycles ahead of its crossing pulse (channel 35 of its second flash, record 1 word 1 is 0bc100fd against 0c0100fd), and the forward run gets the charge of its first flash wrong (record 0 word 0 is 00000813 against 00002813). The two runs took 46 s on it with their build.
+The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line one stage short and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``bubble +seed=6`` and ``forward +seed=3`` of the extra bench. Both runs fail on it. On that line of 65 stages the bubble run loses the pulse that enters the line ``DELAY_CYCLES`` = 66 cycles ahead of its crossing pulse (channel 35 of its second flash, record 1 word 1 is 0bc100fd against 0c0100fd), and the forward run gets the charge of its first flash wrong (record 0 word 0 is 00000813 against 00002813). The two runs took 46 s on it with their build.
 
 .. code-block:: sh
 
@@ -430,7 +423,7 @@ Delay line check
 The accumulator's delay line is built from ``DELAY_CYCLES`` - 1 gated rows, written in turn by a pointer, and an
 ungated output register that takes the row being overwritten. Everything timed to the line's length depends on
 its delay being exactly the ``DELAY_CYCLES`` stages of a shift register, and a line one stage longer or shorter
-passes most bench runs. ``tests/delay_line_tb.sv`` therefore runs the line alone, at ``DELAY_CYCLES`` (48) and the
+passes most bench runs. ``tests/delay_line_tb.sv`` therefore runs the line alone, at ``DELAY_CYCLES`` (66 at 48 channels) and the
 accumulator's widths of 6 control and 47 data bits, beside a shift register of ``DELAY_CYCLES`` stages written in
 the testbench, in the four-state simulator with the kit's model of the clock gate cell.
 
@@ -443,8 +436,8 @@ control bit may still hold data from before the reset, which neither line resets
 with no mismatch, more than 20,000 data words compared and more than 10 resets. ``delay_line_check`` runs seeds 1
 to 3 (``DELAY_LINE_SEEDS``) in about 2 s, and its command line is ``DELAY_LINE_SIM`` from ``tools/``.
 
-The bad input is ``tests/cases/delay_line_short.args``, which builds the line one stage short. Every seed then
-fails on its first words.
+The bad input is ``tests/cases/delay_line_short.args``, which builds the line one stage short, 65 stages at 48
+channels. Every seed then fails on its first words.
 
 .. code-block:: sh
 
@@ -681,8 +674,8 @@ that a stuck-at-1 fault leaves unseen at the ports, and ``activity_gate_missing.
 the divider's divisor gate. Both failed on the R11 data, the first with ``over its bound:
 u_ring.u_bridge.u_geometry_gate.u_cell: open 1.000000 of the cycles, bound 0.000277`` and ``GATING CHECK FAIL:
 gates over their bound: 1``, the second with ``GATING CHECK FAIL: no activity for
-u_parameterizer.u_divider.u_divisor_gate.u_cell.GATE``. The same layout read with the 48-channel package fails on
-47 row gates against 63.
+u_parameterizer.u_divider.u_divisor_gate.u_cell.GATE``. The same layout read with the 48-channel package of the
+64-stage line failed on 47 row gates against 63, and the current package asks for 65.
 
 .. code-block:: sh
 
