@@ -76,7 +76,7 @@ fails with "the RTL has 208 clock gates and the netlist 355".
 
    make synth SYNTH_DIR=build/syn_case SYNTH_CASE_RTL=tests/cases/reset_sync_no_bypass.sv SYNTH_GATING=1 THREADS=4
 
-The same case without ``SYNTH_GATING`` passes with 208 gates, and ``make synth THREADS=4`` on the sources of the
+The same case without ``SYNTH_GATING`` passed with 208 gates, and ``make synth THREADS=4`` on the sources of the
 design passed with 208 gates and 44,846 cells, as before the setting was added. With the line of 66 stages
 synthesis passes with 210 gates and 45,257 cells (R13). The trials behind the cause are
 listed in the Tools notes (section Synthesis).
