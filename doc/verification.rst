@@ -69,16 +69,16 @@ divisor register of the parameterizer written as a plain enable register got no 
 
 The bad input ``tests/cases/reset_sync_no_bypass.sv`` is the reset synchronizer without its test bypass. It is
 read in place of ``rtl/reset_sync.sv`` through ``SYNTH_CASE_RTL`` and built in its own folder. Synthesis then
-gates 1,037 bits of enable registers with 147 gates of its own, and the run, made with the line of 64 stages,
-fails with "the RTL has 208 clock gates and the netlist 355".
+gates 1,021 bits of enable registers with 145 gates of its own, and the run fails with "the RTL has 210 clock
+gates and the netlist 355".
 
 .. code-block:: sh
 
    make synth SYNTH_DIR=build/syn_case SYNTH_CASE_RTL=tests/cases/reset_sync_no_bypass.sv SYNTH_GATING=1 THREADS=4
 
-The same case without ``SYNTH_GATING`` passed with 208 gates, and ``make synth THREADS=4`` on the sources of the
-design passed with 208 gates and 44,846 cells, as before the setting was added. With the line of 66 stages
-synthesis passes with 210 gates and 45,257 cells (R13). The trials behind the cause are
+The same case without ``SYNTH_GATING`` passes with the 210 gates of the RTL, and ``make synth THREADS=4`` on the
+sources of the design passes with 210 gates and 45,257 cells (R13). On the line of 64 stages the same runs gave
+208 against 355 and 208 gates. The trials behind the cause are
 listed in the Tools notes (section Synthesis).
 
 A lost gate is not covered by a bad input of the design. Synthesis holds every gate of the RTL, and in a small
