@@ -205,6 +205,6 @@ Release 2.0 sets ``CHANNELS`` to 48 and keeps the ports, outline, macros, grid, 
      - The first estimate of 44,500 cells added R01's 861 cells of an ungated line to the 43,206 of release 1.1, and scaled the utilization with the growth of the whole area, macros included.
      - lesser
      - About 45,500 to 46,000 cells and about 52.5 % starting utilization, within two points of the 52 % of the requirements.
-     - run R13, the first synthesis and placement at 48 channels: 45,257 cells (43,148 logic cells, 2,107 buffers and 2 tie cells), 11,546 registers, 210 clock gates, 1,996,947 um2 of cell area with the SRAMs, and starting utilization [UTILIZATION OF R13]. Its first synthesis, with the line of 64 stages, gave 44,846 cells.
+     - run R13, the first synthesis and placement at 48 channels: 45,257 cells (43,148 logic cells, 2,107 buffers and 2 tie cells), 11,546 registers, 210 clock gates, 1,996,947 um2 of cell area with the SRAMs, and starting utilization 52.7% (52.5% with the line of 64 stages). Its first synthesis, with the line of 64 stages, gave 44,846 cells.
 
 The review also worked through the ingest groups of 12, the 16-bit packing and its saturation, the line of 63 rows with its 6-bit pointer as it then stood (65 rows and 7 bits since the fix of DR-29), the entry and row gates, channels 48 to 63, timing, hold, power and the locked limits at 48 channels, and found no fault there.
