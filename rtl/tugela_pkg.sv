@@ -5,7 +5,7 @@ package tugela_pkg;
   parameter int CHANNELS = 48;                  // 32 to 64 in steps of 4
   parameter int GROUP_CHANNELS = CHANNELS / 4;
   parameter int CHARGE_BITS = 768 / CHANNELS;   // packed channel charge in a record
-  parameter int DELAY_CYCLES = CHANNELS + 32;   // accumulator delay line, sized for the merge lag of a burst
+  parameter int DELAY_CYCLES = CHANNELS + 30;   // accumulator delay line, sized for the merge lag of a burst
   parameter int TS_BITS = 22;
   parameter int SUM_BITS = 24;                  // window sums of charge, whole photoelectrons
   parameter int MULT_BITS = 16;                 // window sum of multiplicity
