@@ -49,6 +49,7 @@ plusargs = [
   "+test=period +seed=4",
   "+test=release +seed=5",
   "+test=bubble +seed=6",
+  "+test=drain +seed=7",
 ]
 
 # POWER

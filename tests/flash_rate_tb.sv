@@ -273,11 +273,13 @@ module flash_rate_tb;
   int          link_due [4][$];
   int          next_edge = 0;                      // timestamp of the coming sample edge
   bit          time_known = 0;
+  int          sync_edge = 0;                      // reference edge of tick 0
 
   always @(negedge fe_smp_clk) begin
     if (pl_sync) begin
       next_edge = 1;
       time_known = 1;
+      sync_edge = ref_count;
     end else begin
       next_edge = next_edge + 1;
     end
@@ -328,6 +330,7 @@ module flash_rate_tb;
   bit         sum_saturated [MAX_FLASHES];
   int         flash_start [MAX_FLASHES];
   int         flash_length [MAX_FLASHES];
+  bit         flash_beam [MAX_FLASHES];
 
   function automatic int new_flash(input int start, input int length);
     int f = flashes;
@@ -344,6 +347,7 @@ module flash_rate_tb;
     sum_saturated[f] = 0;
     flash_start[f] = start;
     flash_length[f] = length;
+    flash_beam[f] = 0;
     return f;
   endfunction
 
@@ -424,7 +428,7 @@ module flash_rate_tb;
     yy = 32'(sum_yy[f] >>> 10);
     zz = 32'(sum_zz[f] >>> 10);
     singlet = (q != 0) && (64'(p) * 256 >= 64'(q) * 64'(cfg_singlet_fraction));
-    words[0] = {16'(number), 1'b0, sum_saturated[f], channel_saturated[f], 1'b0, singlet, 1'b0, 10'(flash_length[f])};
+    words[0] = {16'(number), 1'b0, sum_saturated[f], channel_saturated[f], 1'b0, singlet, flash_beam[f], 10'(flash_length[f])};
     words[1] = {10'(count[f]), 22'(flash_start[f])};
     words[2] = q;
     words[3] = p;
@@ -455,14 +459,20 @@ module flash_rate_tb;
   endfunction
 
   // PULSES
-  function automatic logic [63:0] pulse_record(input int ts, input int channel, input int total, input int prompt);
-    return {22'(ts), 6'(channel), 14'(total), 14'(prompt), 8'd0};
+  function automatic logic [63:0] pulse_record(input int ts, input int channel, input int total, input int prompt,
+                                               input logic [7:0] flags);
+    return {22'(ts), 6'(channel), 14'(total), 14'(prompt), flags};
+  endfunction
+
+  function automatic void send_flagged(input int link, input int ts, input int channel, input int total, input int prompt,
+                                       input int f, input logic [7:0] flags);
+    link_record[link].push_back(pulse_record(ts, channel, total, prompt, flags));
+    link_due[link].push_back(ts + LINK_LATENCY);
+    add_to_flash(f, channel, total, prompt);
   endfunction
 
   function automatic void send(input int link, input int ts, input int channel, input int total, input int prompt, input int f);
-    link_record[link].push_back(pulse_record(ts, channel, total, prompt));
-    link_due[link].push_back(ts + LINK_LATENCY);
-    add_to_flash(f, channel, total, prompt);
+    send_flagged(link, ts, channel, total, prompt, f, 8'd0);
   endfunction
 
   function automatic int isolated_length();
@@ -510,6 +520,15 @@ module flash_rate_tb;
   always @(negedge trig_clk) begin
     if (trig_singlet && !singlet_before) singlet_edges.push_back(ref_count - 1);
     singlet_before = trig_singlet;
+  end
+
+  // BEAM PULSES
+  int beam_edges [$];
+  bit beam_before = 0;
+
+  always @(negedge trig_clk) begin
+    if (trig_beam && !beam_before) beam_edges.push_back(ref_count);
+    beam_before = trig_beam;
   end
 
   // RECORD CHECK
@@ -702,6 +721,98 @@ module flash_rate_tb;
     wait_records(2);
     for (int r = 0; r < records; r++) check_record(r, r, $sformatf("burst %0d with a bubble", r));
     check_counters(0, 2);
+  endtask
+
+  // DRAIN THROUGH ONE QUEUE
+  // Link 2 sends its channels over the pre-window, so that queue 2 holds older records and the
+  // lowest-link rule empties queues 0 to 2 first. Queue 3 then drains its last records alone, one
+  // a tick, and its last channel, the crossing pulse, is taken at age L + 28, 70 cycles after the
+  // pre-window pulse of link 2. All pulses carry the beam-gate flag, so the beam pulse at the pad
+  // gives the crossing pulse's merge lag against that of a lone pulse.
+  function automatic int drain_offset(input int channel);
+    int j = channel - 2 * GROUP_CHANNELS;
+    if (j == 0) return 8;
+    if (j == 3 || j == 8 || j == 10) return 3;
+    if (j == 5 || j == 6 || j == 7) return 2;
+    if (j == 1) return 1;
+    return 0;
+  endfunction
+
+  localparam int DRAIN_TOTAL = 4 * 5;              // 5 pe on every channel
+
+  task automatic run_drain();
+    int ts [2];
+    int lone;
+    int f;
+    int all_channels [$];
+    int lag [3];
+    logic [FRAME_BITS-1:0] frame;
+    real load_time;
+    cfg_allowance = 40;
+    cfg_open = CHANNELS * DRAIN_TOTAL / 4;
+    cfg_beam = cfg_open;
+    cfg_beam_enable = 1;
+    for (int channel = 0; channel < CHANNELS; channel++) all_channels.push_back(channel);
+    setup_core(all_channels);
+    frame = config_frame();
+    frame[125:124] = 2'b01;
+    frame[131:126] = 6'd0;
+    frame[195:132] = geometry_word(0);
+
+    // Lone pulse of the whole charge, for the beam latency without contention
+    @(negedge fe_smp_clk);
+    lone = now_tick() + 40;
+    f = new_flash(lone - cfg_prewindow, isolated_length());
+    flash_beam[f] = 1;
+    send_flagged(0, lone, 0, CHANNELS * DRAIN_TOTAL, CHANNELS * DRAIN_TOTAL / 2, f, 8'h01);
+    wait_tick(lone + 100);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      @(negedge fe_smp_clk);
+      ts[variant] = now_tick() + 1400;
+      load_time = $realtime + (ts[variant] + LINK_LATENCY + 12 - now_tick()) * 2.0 * ref_period;
+      f = new_flash(ts[variant] - cfg_prewindow, isolated_length());
+      flash_beam[f] = 1;
+      for (int g = 0; g < 4; g++) begin
+        for (int offset = cfg_prewindow; offset >= 0; offset--) begin
+          for (int j = 0; j < GROUP_CHANNELS; j++) begin
+            int channel = g * GROUP_CHANNELS + j;
+            if (drain_offset(channel) == offset) begin
+              send_flagged(g, ts[variant] - offset, channel, DRAIN_TOTAL, DRAIN_TOTAL / 2, f, 8'h01);
+            end
+          end
+        end
+      end
+      if (variant == 0) $display("drain flash %0d at tick %0d", f, ts[variant]);
+      else $display("drain flash %0d at tick %0d with a geometry access", f, ts[variant]);
+      if (variant == 1) begin
+        while ($realtime < load_time - (FRAME_BITS + 1) * 50.0) @(negedge cfg_clk);
+        ring_shift_load(frame);
+      end
+      wait_tick(ts[variant] + 100);
+      read_status();
+      if (image[376]) fail("the geometry access was aborted");
+    end
+    wait_records(3);
+    for (int r = 0; r < records; r++) check_record(r, r, $sformatf("drain %0d", r));
+
+    // Merge lag at the ports, from each beam pulse's distance to its crossing tick
+    if (beam_edges.size() != 3) begin
+      fail($sformatf("%0d beam pulses for 3 flashes", beam_edges.size()));
+    end else begin
+      lag[0] = beam_edges[0] - (sync_edge + 2 * lone);
+      lag[1] = beam_edges[1] - (sync_edge + 2 * ts[0]);
+      lag[2] = beam_edges[2] - (sync_edge + 2 * ts[1]);
+      $display("beam pulse %0d ref edges after the lone pulse's tick", lag[0]);
+      for (int variant = 0; variant < 2; variant++) begin
+        int ticks = (lag[variant + 1] - lag[0]) / 2;
+        $display("drain flash %0d: crossing pulse taken %0d ticks late, at age %0d, %0d cycles after the pre-window pulse",
+                 variant + 1, ticks, LINK_LATENCY + 1 + ticks, 2 * (cfg_prewindow + ticks));
+        if (variant == 0) $display("FIGURE drain_lag_ticks %0d", ticks);
+        else $display("FIGURE drain_lag_ticks_bubble %0d", ticks);
+      end
+    end
+    check_counters(0, 3);
   endtask
 
   // FORWARDED ADDS
@@ -913,6 +1024,7 @@ module flash_rate_tb;
     case (test_name)
       "burst": run_bursts();
       "bubble": run_bubble();
+      "drain": run_drain();
       "forward": run_forward();
       "period": run_period();
       "release": run_release();
