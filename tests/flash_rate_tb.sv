@@ -622,7 +622,7 @@ module flash_rate_tb;
   endfunction
 
   // At 48 channels and by the merge rules, the pulse in the pre-window enters the delay line
-  // DELAY_CYCLES - 1 cycles ahead of the crossing pulse in variant 1 and DELAY_CYCLES in variant 4.
+  // 63 cycles ahead of the crossing pulse in variant 1 and 64 in variant 4.
   task automatic run_bursts();
     int ts;
     int first;
@@ -686,8 +686,8 @@ module flash_rate_tb;
   // GEOMETRY BUBBLE IN A WORST FLASH
   // A ring access rewrites the geometry word of channel 0 while the merge works through the
   // burst, so its bubble lies between the pre-window pulse and the crossing pulse. With the last
-  // channel of link 3 ahead the pulse enters the line DELAY_CYCLES cycles ahead of the crossing
-  // pulse, with that of link 2 one cycle more.
+  // channel of link 3 ahead the pulse enters the line 64 cycles ahead of the crossing pulse, and
+  // with that of link 2 66 cycles ahead.
   task automatic run_bubble();
     int ts;
     int f;
