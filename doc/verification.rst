@@ -166,7 +166,7 @@ Extra bench
 
 The bench drives the links as a front-end with a latency of 4 ticks, one record a sample edge on each link, with timestamps restarted by ``pl_sync``. It loads the configuration and the geometry word of every channel that a run uses through the ring, checks each load in the next capture, reads the readout link and the singlet pad, and reads the status counters in a capture at the end. It has no model. Each case is fixed, and the bench predicts every word of its record from the accumulator and record chapters: the gain-corrected charges, the 16-bit saturating channel entries, the sums, the parameter arithmetic, the open time and the length W + 3 + P of a flash whose pulses lie in one tick. Every run also checks that ``late_count``, ``future_count``, ``suppressed_count`` and the ingest drops are 0 and that ``flash_count`` and ``fifo_drop_count`` match.
 
-The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. A close threshold of 1 pe, a split threshold of 65,535 pe and a valley fraction of 0 leave each flash whole, and the beam trigger is off. In the burst cases the open threshold is the whole charge of the flash, so the pulse merged last crosses it. By the merge rules of the ingest chapter the largest age at the merge in these cases is L + 25 = 29 ticks, below E.
+The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. A close threshold of 1 pe, a split threshold of 65,535 pe and a valley fraction of 0 leave each flash whole, and the beam trigger is off. In the burst cases the open threshold is the whole charge of the flash, so the pulse merged last crosses it. By the merge rules of the ingest chapter the largest age at the merge in these cases is L + 25 = 29 ticks, below E. The run ``drain`` sets D = 40 (E = 48), because its crossing pulse is taken at age L + 28 = 32 ticks, and one tick later when a geometry bubble falls on its take.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,9 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
    * - ``+test=burst`` (seeds 1 and 2)
      - The worst flashes of the hit-spacing rule of one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line 63 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line 64 cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
    * - ``+test=bubble +seed=6``
-     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line 64 cycles ahead of the crossing pulse, and with the last channel of link 2 ahead 66 cycles, ``DELAY_CYCLES``, ahead. Both must join their flashes.
+     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line 64 cycles ahead of the crossing pulse, and with the last channel of link 2 ahead 66 cycles ahead, the whole line of 66 stages. Both must join their flashes.
+   * - ``+test=drain +seed=7``
+     - A flash whose crossing pulse drains through one queue. Link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 36 channels fire at c. Every pulse has 5 pe, and the open and beam thresholds are the whole charge of 240 pe, so channel 47, the last of link 3, crosses. Queue 2's older records and the lowest-link rule empty queues 0 to 2 first, and queue 3 then drains its last 10 records alone, one a tick, so the merge idles in 9 of the last 19 cycles. By the merge rules channel 24 is taken at age L + 1 and channel 47 at age L + 28, 70 cycles later. The flash comes twice, 1,400 ticks apart, the second time with a ring access that rewrites the geometry word of channel 0 during its merge, as in ``bubble``. A lone pulse of 240 pe on channel 0 comes first. All three records are checked word for word, and no pulse may be late. Every pulse carries the beam-gate flag, so each flash sends a beam pulse. The distance from a drain flash's tick c to its beam pulse, less that of the lone pulse, is the crossing pulse's lag at the merge (``FIGURE drain_lag_ticks`` and ``drain_lag_ticks_bubble``).
    * - ``+test=forward +seed=3``
      - Back-to-back adds. Links 0 and 1 hold the merge while links 2 and 3 fill their head buffers, so the first two records of each of those links, both of one channel (24 and 36), leave the merge and reach the slot on consecutive cycles. This breaks the hit spacing on purpose. Three flashes take the pairs 12,000 and 12,000 (channel 36 at a gain of 60,000 saturates), 400 and 900, and 16,383 and 4.
    * - ``+test=period +seed=4``
@@ -184,7 +186,7 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
    * - ``+test=release +seed=5``
      - The FIFO's release lead at the ports. The link is always ready and the FIFO is kept full. Near the end of each of ten records a test flash is dumped, one tick later in the record each time, and a filler flash 150 ticks after it, so that exactly one of the two takes the freed place. The writer's take cycle is found from the flash's singlet pulse, which rises 5 reference edges after its fire, and the take comes 2 (late window + 1) cycles after the fire. A dump taken 7 or fewer reference cycles before the record's 32nd word crosses must be written and one taken 9 or more before must be dropped, as the interface note gives (``FIGURE fifo_room_lead_written_max`` and ``FIGURE fifo_room_lead_dropped_min``).
 
-Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit dcfed6b (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. The five runs took 10.3 s together there. That check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone. A plain build of the bench of commit 146ce5e outside sign-off (``--binary --timing``, the kit's SRAM models), which differs from it by one unused variable, took 9.2 s for the five runs. Those builds had the line of 64 stages and left ``bubble`` out. With the line of 66 stages (commit 9f27b04) both benches pass every run, ``bubble +seed=6`` included, and that run's time is not recorded here.
+Sign-off's bench check runs only the bench that ``design.json`` names. The results below come from the coverage check of commit 8c317db (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage``), whose runs are built with coverage counters. It has the line of 80 stages, and every run of both benches gives BENCH PASS there, the twelve of the locked bench and the seven of the extra bench. The seven took 23.5 s together, on a machine that ran other jobs. The check gave 99.30% of lines and 96.89% of branches with both benches, against 99.1% and 96.7% with the locked bench alone, the same figures as the check of commit dcfed6b on the line of 64 stages, in which the first five runs took 10.3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -195,31 +197,42 @@ Sign-off's bench check runs only the bench that ``design.json`` names. The resul
      - figures
    * - ``+test=burst +seed=1``
      - BENCH PASS, 7 records
-     - 3.2 s
+     - 4.9 s
      -
    * - ``+test=burst +seed=2``
      - BENCH PASS, 7 records
-     - 2.7 s
+     - 4.0 s
      -
+   * - ``+test=bubble +seed=6``
+     - BENCH PASS, 2 records
+     - 3.6 s
+     -
+   * - ``+test=drain +seed=7``
+     - BENCH PASS, 3 records
+     - 4.0 s
+     - ``drain_lag_ticks`` 27, ``drain_lag_ticks_bubble`` 27
    * - ``+test=forward +seed=3``
      - BENCH PASS, 3 records
-     - 1.3 s
+     - 1.9 s
      -
    * - ``+test=period +seed=4``
      - BENCH PASS, 7 records
-     - 1.9 s
+     - 3.4 s
      - ``record_period_rdo`` 251, ``record_period_empty_rdo`` 46
    * - ``+test=release +seed=5``
      - BENCH PASS, 28 records of 40 flashes, 12 dropped
-     - 1.3 s
+     - 1.6 s
      - ``fifo_room_lead_written_max`` 7, ``fifo_room_lead_dropped_min`` 9
 
 What the runs show:
 
 - The parameterizer takes 251 readout cycles a flash, 46 with ``Q`` = 0. The record chapter and the specification gave 252 and 47, because the output step of the record chapter's table was counted as 35 cycles for 8 parameter words, 24 channel reads and 2 cycles of latency. Both now give 251 (8.37 us, at most 119,500 flashes a second) and 46.
 - Dumps taken 5 and 7 reference cycles before the 32nd word were written and those taken 9 to 15 cycles before were dropped, so the lead of the interface note holds. The take cycles have one parity, so 8 does not occur.
-- At 48 channels the last channel of link 2 in the pre-window enters the delay line 64 cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. The run shows that the line reaches ``DELAY_CYCLES`` cycles ahead, one cycle further than the accumulator chapter of releases 1.0 and 1.1 stated, because the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The chapter and the specification give that exit condition.
+- At 48 channels the last channel of link 2 in the pre-window enters the delay line 64 cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. On the line of 64 stages the run showed that the line reaches ``DELAY_CYCLES`` cycles ahead, one cycle further than the accumulator chapter of releases 1.0 and 1.1 stated, because the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The chapter and the specification give that exit condition.
 - The run ``bubble`` found that a ring access inside such a flash, whose bubble costs the crossing pulse up to two cycles, put the pre-window pulse of link 2 66 cycles ahead, so the line of 64 stages lost it (channel 35 missing, 47 pulses counted instead of 48). The line then grew to ``CHANNELS`` + 18 = 66 stages (commit 9f27b04), and the run passes and is in the sign-off configuration's list.
+- The run ``drain`` measured a lag of 27 ticks at the beam pad in both flashes, so channel 47 was taken at age L + 28 = 32 ticks and, with both takes in odd cycles, 70 cycles after channel 24, as the merge rules give. A line of 70 stages passes the run and one of 69 stages fails it, losing channel 24 of both flashes (47 pulses counted), so the RTL's reach is exactly 70 cycles in both flashes. These two lines were built only for this trial and are not kept. The line of 66 stages lost channel 24 (bad input below), and the line of 80 stages keeps it with 10 stages to spare.
+- The geometry access of the second drain flash did not lengthen its lag. By the merge rules a bubble in this flash adds a cycle only when it falls in the take cycle of channel 47, because the merge idles in 9 of the last 19 cycles and absorbs an earlier bubble there. The bench aims the access at the burst's merge and cannot place it to the cycle, so the 71 cycles of that case were not reached on the RTL.
+- No run puts a pulse exactly ``DELAY_CYCLES`` = 80 cycles ahead of its crossing pulse. The farthest is the drain run's 70 cycles, so a line of 70 to 79 stages passes every run of the extra bench, a line one stage short included. The exact length is covered by ``delay_line_check``, which compares the line with a shift register of ``DELAY_CYCLES`` stages.
 - The forwarding branch of the slot's entry read is taken by ``forward``, which a probe of the simulator outside the bench showed on six adds (channels 24 and 36 in each flash). The probe is not kept.
 
 Known limits of the extra bench:
@@ -227,7 +240,12 @@ Known limits of the extra bench:
 - Its cases are fixed, and the seeds change only the charges of the burst runs. It does not take links of different latency. By the same merge rules, a pre-window pulse on a link whose latency is 4 ticks below the others enters the line up to 72 cycles ahead of the crossing pulse.
 - The release lead is measured with the link always ready, as the interface note states it, and the take cycle rests on the pipeline figures of the trigger and accumulator chapters.
 
-The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line one stage short and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``bubble +seed=6`` and ``forward +seed=3`` of the extra bench. Both runs fail on it. On that line of 65 stages the bubble run loses the pulse that enters the line ``DELAY_CYCLES`` = 66 cycles ahead of its crossing pulse (channel 35 of its second flash, record 1 word 1 is 0bc100fd against 0c0100fd), and the forward run gets the charge of its first flash wrong (record 0 word 0 is 00000813 against 00002813). The two runs took 46 s on it with their build.
+The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line at ``CHANNELS`` + 18 = 66 stages and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``drain +seed=7`` and ``forward +seed=3`` of the extra bench. The line of 66 stages is the previous length, which the drain pattern defeats. A line one stage short, as the case built before, would pass at 80 stages (above). Both runs fail on the case, as seen on the sources of commit 4dd6ad8:
+
+- ``drain`` loses channel 24 of both drain flashes, which enters the line 70 cycles ahead of its crossing pulse. Record 1 word 1 is 0bc0f734 against 0c00f734 (47 pulses instead of 48), and word 20, which holds the entry of channel 24, is 00100000 against 0010001a. The lone flash's record is right.
+- ``forward`` gets the charge of its first flash wrong (record 0 word 0 is 00000813 against 00002813).
+
+The two runs took 62 s on it with their build.
 
 .. code-block:: sh
 
