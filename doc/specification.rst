@@ -217,7 +217,7 @@ The segmenter evaluates after every merged pulse and once every tick after expir
 
 A flash's interval is at most 512 + E + 11 ticks long, below 1,024, because its start can lie up to P ticks before a pulse whose age is below E. The chapter Segmenter gives the rules of one evaluation in their order.
 
-The accumulator takes each pulse from the segmenter's stream through a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 18 stages (66). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
+The accumulator takes each pulse from the segmenter's stream through a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 32 stages (80). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
 
 A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``CHARGE_BITS`` = ``floor(768/CHANNELS)`` = 16 bits, two channels a record word, and saturates at 65,535, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
 
@@ -263,7 +263,7 @@ A beam trigger must leave within 11 sample cycles of the link input register cap
 
 The limit is S11 (R22), so four sample cycles are spare. They are kept for a register stage across the die if placement needs one, and for the wait of a beam event for the next sample edge. The testbench's latency run (``+test=latency``) prints the worst no-contention latency as ``FIGURE beam_latency_idle_max N`` in sample cycles, and the locked limits hold it to 11. No other run prints that figure.
 
-Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``DELAY_CYCLES`` = 66 cycles later, at R76. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line. With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line and word 31 after 43 cycles. A geometry bubble's access completes two cycles after the bubble leaves the line.
+Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``DELAY_CYCLES`` = 80 cycles later, at R90. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line (R99). With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line (R102) and word 31 after 43 cycles (R133). A geometry bubble's access completes two cycles after the bubble leaves the line (R92), 88 cycles after the bubble stood in the merge register.
 
 The testbench measures the latency of every beam trigger and matches each trigger and each record to its own flash. An implication whose consequent one trigger could satisfy twice does not count as a check, so two back-to-back flashes must each show their own trigger and record (The implication operators in PSL and SVA, section Worked example, and questions about CBV).
 
@@ -439,7 +439,7 @@ We size the core from the macro area and the starting utilization. The macro are
 
 The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells from the first estimate of 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
 
-Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. Its first synthesis at 48 channels gives 45,257 cells (run R13), 2,051 more than release 1.1, and the review of release 2.0 judged the starting utilization that results (Tugela-FB design review, DR-30).
+Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. At 48 channels synthesis gives [CELLS OF R13] cells with the line of 80 stages (run R13), against 45,257 with the line of 66 stages, and the starting utilization is [UTILIZATION OF R13]. The review of release 2.0 judged that utilization (Tugela-FB design review, DR-30).
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -518,28 +518,31 @@ Merge disorder
 The merge takes one pulse a cycle, two a tick, while each queue is read once a tick. A queue whose head is the oldest is therefore drained at one pulse a tick, and while its head buffer waits for the next read the merge takes younger heads from the other queues. Two pulses leave the merge out of timestamp order only in this way.
 
 - When a pulse is taken at age a, every pulse merged before it has a timestamp at most a - 1 ticks after its own.
-- A pulse with n records ahead of it on its own link is taken at most n + 1 ticks after it arrives, so with links of equal latency L its age at the merge is at most L + n + 1 and the merged stream is out of order by at most n + 1 ticks.
+- A queue that holds the oldest head in every cycle drains one record a tick, so a pulse in it with n records ahead of it on its own link is taken at most n + 1 ticks after it arrives.
 - Every two cycles of ``hold`` or of geometry bubbles add one tick.
 
-Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last is 11 ticks late at the link input register, and the merge then takes each of them one tick after its arrival. D must cover the largest age at the merge, which is larger than the disorder. Every sustained interval in which at least three queues hold records in their SRAMs gives one merged pulse per cycle. The chapter Ingest, queues, merge, time base and triggers proves both bounds.
+Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last is 11 ticks late at the link input register, and the merge then takes each of them one tick after its arrival. When several links are busy the merge shares its two takes a tick among them, and a pulse can wait longer than its own queue explains (section Offered rate and backlog). Every sustained interval in which at least three queues hold records in their SRAMs gives one merged pulse per cycle. The chapter Ingest, queues, merge, time base and triggers proves the disorder and throughput bounds.
 
 Offered rate and backlog
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The merge takes at most two pulses a tick, and each link and each queue carries at most one. What the links offer is set by the front-end's hit spacing, at most one pulse per channel in any ``CHANNELS``/2 ticks, which is 24 ticks (400 ns) at 48 channels (Tugela-FB interface, Hit spacing). Averaged over 24 ticks the 48 channels then offer at most two pulses a tick, the merge's rate. At 32 channels the same rule gives 16 ticks, so releases 1.0 and 1.1 are unchanged by it.
+The merge takes at most two pulses a tick, and each link and each queue carries at most one. What the links offer is set by the front-end's hit spacing, at most one pulse per channel in any ``CHANNELS``/2 + 1 ticks, which is 25 ticks (417 ns) at 48 channels (Tugela-FB interface, Front-end obligations). The 48 channels then offer at most 48/25 = 1.92 pulses a tick. Full-rate traffic therefore leaves the merge at least 2 idle cycles in every 25 ticks, and a cycle taken by a geometry bubble is made up within one spacing period.
 
-Releases 1.0 and 1.1 stated the spacing as 16 ticks, which at 48 channels lets the links offer three pulses a tick against the merge's two.
+Two earlier rules do not hold at 48 channels.
 
-- A flash at that rate for T ticks brings 3T pulses while the merge takes 2T, so T pulses are left in the queues. The four queues hold 4 x 512 records, so they fill after about 2,000 ticks (34 us), and the links then go not ready.
-- The merge takes the oldest head, so the backlog spreads over the queues by age and drains at two a tick. The last pulse of the flash waits about T/2 ticks, and its age at the merge is about L + 12 + T/2, where L is the front-end latency and 12 ticks (``GROUP_CHANNELS``) cover one tick's pulses of a link crossing it one a tick.
-- D must cover that age for no pulse to be late, and D + W is at most 500. Even with D at its largest for W = 64, 436 ticks, and L = 4, a flash of more than about 840 ticks (14 us) at the full rate has late pulses.
-- The delay line's argument fails as well (section Accumulator delay line).
+- Releases 1.0 and 1.1 stated the spacing as 16 ticks, which at 48 channels offers three pulses a tick. A flash at that rate for T ticks leaves T pulses in the queues, which fill after about 2,000 ticks (34 us) and then hold the links not ready. The last pulse of such a flash waits about T/2 ticks, so even with D at its largest for W = 64 (436 ticks) and L = 4 a flash longer than about 840 ticks (14 us) has late pulses.
+- The first rule of release 2.0, ``CHANNELS``/2 = 24 ticks, offers exactly two pulses a tick. The merge then has no idle cycle in sustained traffic, every geometry bubble adds a pulse of backlog that never drains, and repeated ring accesses during full-rate traffic make the ages grow without limit. At 32 channels the 16 ticks of releases 1.0 and 1.1 are this same exact rate, and those releases keep that weakness.
 
-Release 2.0 therefore tightens the rule to ``CHANNELS``/2 ticks. The worst case under it is a burst of all 48 channels in one tick. Each link carries its 12 pulses over 12 ticks, so four arrive a tick, and the merge takes them at two a tick from the tick after the first arrivals. The last pulse of the burst is taken at age L + 25, 48 cycles after the first, with ``CHANNELS`` - 1 = 47 pulses ahead of it (the chapter Ingest, queues, merge, time base and triggers counts the cycles). No channel can fire again within 24 ticks, so the burst has drained before it can recur, and bursts every 24 ticks give the same largest age. We take this burst as the worst case of the rule. That is argued from the case and not proved for every pattern of traffic, and the extra bench's worst-flash case drives it on the RTL.
+We count ages against the front-end's latency L, the least latency from a pulse's first sample to the sample edge at which the link input register takes it. The front-end sends on each link with no idle sample cycle while a record waits and ready is high, so a record's latency is at most L plus the number of records ahead of it on its link. A pulse is taken at the merge no earlier than at age L + 1, and we call B its lag, the ticks by which its take age exceeds L + 1. A pulse taken in an odd cycle stands in the merge register in the next even cycle, one tick later, and the histogram tests lateness there (chapter Histogram, section Late pulses). D is the worst age at which a pulse reaches the histogram, so it is counted at the merge register, at most one tick after the take.
 
-D must cover the largest age at the merge. We advise D of at least L + 25, and a few ticks more (L + 28, for instance) so that geometry bubbles during the burst, one tick for every two, do not make its last pulses late. The reset value of D, 32 ticks, suits a front-end latency of up to 4 ticks.
+- One-tick burst. All 48 channels fire in one tick. Each link carries its 12 pulses over 12 ticks, at latencies L to L + 11, and the merge takes them at two a tick from the tick after the first arrivals. The last pulse, channel 47, is taken at age L + 25 (B = 24), 48 cycles after the first, and stands in the merge register at age L + 26.
+- Drain case, the worst found. Let L = 4 and P = 8. Link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 40 channels fire at c. The older records of queue 2 and the lowest-link rule for equal ages let queues 0 to 2 empty first. Queue 3 then drains its last 10 records alone at one a tick, and the merge is idle in 9 of the last 19 cycles. Channel 24 is taken at age L + 1, and channel 47, which crosses the open threshold, at age L + 28 (B = 27), 70 cycles after channel 24. It stands in the merge register at age L + 29.
 
-A front-end that breaks the rule is not refused. A flash at three pulses a tick builds a backlog of one pulse a tick, the block takes every pulse while the queues have room, and the ages at the merge grow by about half a tick a tick. A pulse older than D + W is late, skips the histogram and the sums, and is counted in ``late_count``. A flash that opens behind a backlog can lose its earliest pulses in the delay line, and those are counted nowhere.
+The bound on B is argued by counting. Ahead of a crossing pulse x at most the 47 other pulses of its spacing window can be taken, one a channel, and at most 11 of them are on the link of x. The 36 pulses of the other links take at most 18 ticks at two a tick, and the queue of x drains its at most 11 records ahead of x, and x itself, at one a tick. So B is at most 18 + 11 + 1 = 30 ticks. This is argued and not proved for every pattern of traffic. A random and hill-climbing search on a cycle-level model of the queues and the merge as specified here, made for the review of this change (Tugela-FB design review, DR-31), found no lag above 27 ticks.
+
+D must therefore be at least L + 32 ticks, from the least take age L + 1, a lag of 30 ticks and the tick to the merge register. A geometry bubble inside the flash can add one tick more, which every W of 2 or more covers, since a pulse is late only at an age of D + W or more. The reset value of D, 32 ticks, suits only L = 0. With the 25-tick rule the review's model keeps the age at the merge register at L + 26 under repeated bubbles in sustained full-rate traffic, where under the 24-tick rule it grew with every bubble.
+
+A front-end that breaks its obligations is not refused, and the block does not check them. A flash at three pulses a tick leaves one pulse a tick in the queues, the block takes every pulse while the queues have room, and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches D + W is late, skips the histogram and the sums, and is counted in ``late_count``. A flash that opens behind a backlog can lose its earliest pulses in the delay line, and those are counted nowhere.
 
 Configuration limits
 ^^^^^^^^^^^^^^^^^^^^
@@ -552,28 +555,44 @@ Configuration limits
 Accumulator delay line
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The line has ``DELAY_CYCLES`` = ``CHANNELS`` + 18 = 66 stages, ``CHANNELS`` + 16 for the crossing tick and the pre-window and 2 for one geometry bubble. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter shows a new flash in its descriptors from the cycle in which the crossing pulse x leaves it (R10). Every item is tested for slot membership in the cycle in which it stands in the line's output register, which it reaches at the ``DELAY_CYCLES``-th edge after it left the segmenter (R76). A pulse f that left the segmenter k cycles before x therefore meets the new interval if k is at most ``DELAY_CYCLES``, not ``DELAY_CYCLES`` - 1, because at k = ``DELAY_CYCLES`` f stands in the output register in the cycle in which x brings the new slot.
+The line has ``DELAY_CYCLES`` = ``CHANNELS`` + 32 = 80 stages. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter shows a new flash in its descriptors from the cycle in which the crossing pulse x leaves it (R10). Every item is tested for slot membership in the cycle in which it stands in the line's output register, which it reaches at the ``DELAY_CYCLES``-th edge after it left the segmenter (R90). A pulse f that left the segmenter k cycles before x therefore meets the new interval if k is at most ``DELAY_CYCLES``, not ``DELAY_CYCLES`` - 1, because at k = ``DELAY_CYCLES`` f stands in the output register in the cycle in which x brings the new slot.
 
 Let f be the earliest pulse of the flash's interval, with a timestamp of at least c - P, where c is the timestamp of x. The line moves every cycle, with an empty item where there is no pulse, so k is set by time and not by the number of pulses between f and x. The pipeline from the merge to the segmenter's output has a fixed length, so k is also the number of cycles between their takes at the merge.
 
-- f is taken no earlier than at age L + 1 (links of equal latency L), in the odd cycle of that tick, since a head lands at the odd edge.
-- x is taken at age L + 1 + B, where B is its lag at the merge, at the latest in the odd cycle of that tick.
+- f is taken no earlier than at age L + 1, in the odd cycle of that tick, since a head lands at the odd edge.
+- x is taken at age L + 1 + B, at the latest in the odd cycle of that tick.
 - A geometry bubble between the two takes delays x by up to 2 cycles. At most one bubble falls there, because every geometry access needs a whole ring frame of 380 ring cycles (19 us), and the takes of f and x lie less than 1 us apart.
-- So k is at most 2(P + B) + 2, and the line keeps f when 2(P + B) + 2 <= ``DELAY_CYCLES``, that is for B up to 24 ticks at P = 8.
+- So k is at most 2(P + B) + 2, and the line keeps f when 2(P + B) + 2 <= ``DELAY_CYCLES``.
 
-Under the 16-tick spacing of releases 1.0 and 1.1, 48 channels can build a backlog that only the queues' depth bounds. Take a crossing pulse in a queue behind an old backlog. That queue's old heads win the merge every other cycle, the flash's fresh pulses on the other links take the cycles between at their least age, f among them, and x waits behind its own queue's backlog at one record a tick. B is then that backlog, up to hundreds of ticks, so no line of a sensible length covers every case and the argument fails.
+With P = 8 and the bound B <= 30 of section Offered rate and backlog, k is at most 2(8 + 30) + 2 = 78, so a line of ``CHANNELS`` + 32 = 80 stages keeps f with 2 cycles to spare.
 
-Under the ``CHANNELS``/2 rule the largest lag is that of the burst of all 48 channels in one tick, whose last pulse is taken at age L + 25 (section Offered rate and backlog), so B is at most 24 ticks. Then k is at most 2(8 + 24) + 2 = 66 = ``DELAY_CYCLES``, and the line holds. The count of items gives the same length. The crossing pulse, the ``CHANNELS`` - 1 = 47 pulses of the 24 ticks up to its own that can be ahead of it, and 16 cycles, two a tick, for the pre-window make 64 cycles, and a geometry bubble adds 2, which makes 66. The worst case we know is one pulse at c - 8 on link 2 and the other 47 channels at c, with the crossing pulse the last of them (channel 47). Its earliest pulse is taken 64 cycles before the crossing pulse, and 66 cycles before it when a ring access falls in the burst.
+The cases above give these spans.
 
-A line of ``CHANNELS`` + 16 = 64 stages meets that case only without a bubble. With one ring access during the burst it lost the earliest pulse (verification notes, Extra bench), so the line has two stages more. Releases 1.0 and 1.1 keep ``CHANNELS`` + 16 = 48 stages. The same argument gives them B up to 16 ticks at 32 channels and k up to 2(8 + 16) = 48 with no allowance for a bubble, so a geometry access inside their worst flash can cost it its earliest pulse.
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - k without a bubble
+     - k with one bubble
+   * - one-tick burst of the other 47 channels, channel 35 of link 2 at c - 8
+     - 64
+     - 66
+   * - drain case, channel 24 at c - 8
+     - 70
+     - 71
+   * - counting bound, B = 30
+     - 76
+     - 78
+
+The line of ``CHANNELS`` + 18 = 66 stages of the first plan of release 2.0 was sized from the one-tick burst, counting the crossing pulse, the 47 pulses that can be ahead of it and 16 cycles for the pre-window, with 2 cycles for a bubble. That count misses the cycles in which the merge stands idle while one queue drains alone, so by the merge rules the drain case loses its earliest pulse on that line, with k = 70. The extra bench's run ``drain`` drives the drain case on the RTL, and its bad case builds the line of 66 stages (verification notes, Extra bench).
+
+Releases 1.0 and 1.1 keep ``CHANNELS`` + 16 = 48 stages at 32 channels, sized for their one-tick burst (B up to 16 ticks, k up to 48) with no allowance for a bubble. The same count gives them B up to 12 + 7 + 1 = 20 ticks and k up to 56, so a flash that drains through one queue, or a geometry access inside their worst flash, can cost them its earliest pulse.
 
 The argument does not cover these cases:
 
-- Links of unequal latency. The specification assumes one latency L on every link, and the front-end must keep it (Tugela-FB interface, Hit spacing). By the merge rules, and not in any bench, a pre-window pulse on a link with 4 ticks less latency than the others enters the line up to 72 cycles ahead of the crossing pulse.
 - A hold of the merge inside a flash, which a histogram clear after a load that changes W or D brings.
-- A front-end that breaks the rule. It can lose the earliest pulses of a flash that opens behind a backlog, and those pulses pass the accumulator without a slot and are counted nowhere.
-
-More than one geometry access inside the merge of one flash cannot occur, since each access takes a ring frame of its own.
+- A front-end that breaks its obligations. A front-end that sends in order and keeps the spacing, but sends on link 3 only one record in 3 ticks while records wait, gives k = 82 in the review's model. Pulses lost in this way pass the accumulator without a slot and are counted nowhere.
+- The bound B <= 30 itself, which is argued by counting and not proved. The search that found 27 is the only check of it beyond the cases of the extra bench.
 
 With a line of 16 cycles alone, a 48-channel flash of 4 pe pulses in one tick and an open threshold of 100 pe crosses on its 25th pulse, by which time its earliest pulses have left the line.
 
@@ -631,7 +650,7 @@ The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 
      - 16 bits, 65,535
      - 24 bits, 16,777,215
    * - delay line (``DELAY_CYCLES``)
-     - 66 stages, 65 gated rows and the output register
+     - 80 stages, 79 gated rows and the output register
      - 48 stages, 47 gated rows and the output register
    * - slot channel entries
      - 2 x 48 of 16 bits
@@ -640,16 +659,16 @@ The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 
      - 0 to 47
      - 0 to 31
    * - clock gates
-     - 210
+     - 224
      - 160
    * - registers after synthesis
-     - 11,546 (R13)
+     - [REGISTERS OF R13]
      - 10,575 (synthesis of release 1.1)
    * - cells after synthesis
-     - 45,257 (R13)
+     - [CELLS OF R13]
      - 43,206 (R11), 48,876 without gates (R06)
 
-At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. At 48 channels synthesis counts 2,107 buffers and 2 tie cells among the 45,257 cells of R13, and 43,148 other cells, registers and SRAMs included. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
+At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. At 48 channels with the line of 66 stages, synthesis counted 2,107 buffers and 2 tie cells among the 45,257 cells of R13, and 43,148 other cells, registers and SRAMs included. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +676,8 @@ At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 c
    * - store
      - registers at 48 channels
      - scales with ``CHANNELS``
-   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 66 stages
-     - 3,498
+   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 80 stages
+     - 4,240
      - 53 a channel
    * - charge vectors of the two slots, packed into 768 bits each
      - 1,536
@@ -670,10 +689,10 @@ At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 c
      - about 980
      - no
    * - all registers (R13)
-     - 11,546
+     - [REGISTERS OF R13]
      -
 
-The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. From 32 to 48 channels the gated design adds 971 registers: 954 in the line's 18 extra stages, one in its wider write pointer, 32 in the registered one-hot entry enables, and 16 fewer in the slots' entry read registers, which follow ``CHARGE_BITS``. Its cells grow by 2,051, with the line's wider read multiplexer and the 50 extra gates. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
+The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. From 32 to 48 channels the gated design adds 1,713 registers by count: 1,696 in the line's 32 extra stages, one in its wider write pointer, 32 in the registered one-hot entry enables, and 16 fewer in the slots' entry read registers, which follow ``CHARGE_BITS``. That gives 12,288 registers, and synthesis gives [REGISTERS OF R13]. With the line of 66 stages the same count gave 971 more registers, exactly the 11,546 of R13, and the cells grew by 2,051 with the line's wider read multiplexer and 50 extra gates. The line of 80 stages has 64 gates more than release 1.1. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
 
 Power
 -----
@@ -735,7 +754,7 @@ Each gate is open in the cycles in which its enable is 1, and its load condition
      - 1 / (``DELAY_CYCLES`` - 1), plus the share of the run in core reset, in which the pointer stays at row 0
    * - slot channel entries
      - an add to that entry, or the slot's clear
-     - 1/32, since the hit finder sends at most one pulse a channel in 16 ticks (32 reference cycles) and a pulse adds to one slot, plus the share of the slot's clear
+     - 1/32, since a channel gets at most one pulse in 16 ticks (32 reference cycles), which the spacing of releases 1.0 and 1.1 and the 25 ticks of release 2.0 both keep, and a pulse adds to one slot, plus the share of the slot's clear
    * - slot sums, flags and entry read
      - the slot's add, or its clear
      - the share of merged pulses, plus that of the slot's clear
