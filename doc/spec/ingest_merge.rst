@@ -27,7 +27,7 @@ The front-end reads ``pl_sync`` on each rising edge of ``fe_smp_clk``, which is 
 
 A sample captured on edge Ek therefore has timestamp k, which is the value of ``now`` in the sample cycle that begins at Ek. The age of a pulse, ``(now - ts) mod 2^22``, is the number of sample edges since its first sample was captured. Samples captured before E1 belong to the time base before the reset and must not be sent. The links are held not ready after every reset while the histogram clears, which takes far longer than one sample tick, so the front-end has restarted its counter before the first record is accepted.
 
-A record on a link whose front-end latency is L ticks (from the capture of its first sample to the sample edge at which the link input register takes it) has age L at that edge.
+A record's front-end latency is its age at the sample edge at which the link input register takes it, counted from the capture of its first sample. L is the least latency of the front-end. Because each link sends with no idle sample cycle while a record waits and ready is high, a record's latency is at most L plus the number of records ahead of it on its link (Tugela-FB interface, Front-end obligations).
 
 Ingest
 ------
@@ -164,20 +164,28 @@ Throughput
 Disorder
   Let every link deliver its records in timestamp order. When the merge takes a pulse p while an older pulse q waits in queue g, the head buffer of g is empty in that cycle, since its head would be at least as old as q and would win. A pulse taken while its queue lags is therefore overtaken only by pulses that are younger than itself by less than its own age. For q taken at age a (``now`` of the take cycle minus ``ts``), every pulse merged before it has a timestamp at most a - 1 ticks after ``ts`` of q. This holds whenever every record's timestamp is not after ``now`` at the link input register.
 
-  A queue that holds the oldest head in every cycle (the queue that lags) drains one record per tick, with no stall for the other queues. A pulse q with n records ahead of it in its own queue at its arrival (records accepted on the same link and not yet taken, in the SRAM, the head buffer or the ingest register) is then taken at most n + 1 ticks after the sample edge at which it arrived. Its age when taken is at most L + n + 1, and with links of equal latency L the merged stream is out of timestamp order by at most n + 1 ticks. Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last of them is already 11 ticks late at the link input register. The merge takes each of them one tick after its arrival and adds no further delay. ``hold`` cycles and geometry bubbles add one tick of delay for every two such cycles. The histogram's allowance D must cover the largest age at the merge, which is larger than the disorder.
+  A queue that holds the oldest head in every cycle (the queue that lags) drains one record per tick, with no stall for the other queues. A pulse q with n records ahead of it in its own queue at its arrival (records accepted on the same link and not yet taken, in the SRAM, the head buffer or the ingest register) is then taken at most n + 1 ticks after the sample edge at which it arrived. Its age when taken is then at most L + m + 1, where m counts the records ahead of it on its link at its first sample, in the front-end or in the block, and the merged stream is out of timestamp order by at most m + 1 ticks. This holds only while the queue of q keeps the oldest head. When other queues hold heads of the same or greater age, the merge shares its two takes a tick among them, and q can wait longer (Backlog below). Twelve pulses with one timestamp on one link, as a prompt flash gives, cross the link one per tick, so the last of them is already 11 ticks late at the link input register. The merge takes each of them one tick after its arrival and adds no further delay. ``hold`` cycles and geometry bubbles add one tick of delay for every two such cycles. The histogram's allowance D must cover the largest age at the merge register, which is larger than the disorder.
 
 Backlog
-  The links offer at most the merge's two pulses a tick on average, because the front-end emits at most one pulse per channel in any ``CHANNELS``/2 ticks (Tugela-FB interface, Hit spacing). Over a shorter span they can offer more, up to one pulse a link and tick, and the queues hold the excess. The largest backlog follows a burst of every channel in one tick, which we count here at 48 channels with every link at latency L.
+  The front-end emits at most one pulse per channel in any ``CHANNELS``/2 + 1 ticks, 25 ticks at 48 channels (Tugela-FB interface, Front-end obligations), so the links offer at most 48/25 = 1.92 pulses a tick on average, below the merge's two. Over a shorter span they can offer more, up to one pulse a link and tick, and the queues hold the excess. We count ages here at the take. A pulse taken in an odd cycle stands in the merge register one tick older, and its lag B is the ticks by which its take age exceeds L + 1.
+
+  A burst of every channel in one tick runs as follows at 48 channels, with each record's latency L plus the records ahead of it on its link.
 
   - Link g carries its 12 pulses over 12 ticks, so they arrive at ages L to L + 11, four a tick.
   - The first four heads land at the odd edge of the tick after their arrival, so the merge takes one pulse at age L + 1 and then one in every cycle.
   - The burst's pulses have equal ages, so the lowest link wins. Queues 0 and 1 are taken as their pulses land and are done at age L + 13, while queues 2 and 3 keep full head buffers and stop reading.
   - Queues 2 and 3 then drain one record a tick each. As they take over, the read schedule leaves one cycle without a head, because their reads stopped while their head buffers were full.
-  - The last pulse, channel 47, is taken at age L + 25, 48 cycles after the first, with 47 pulses ahead of it.
+  - The last pulse, channel 47, is taken at age L + 25 (B = 24), 48 cycles after the first, with 47 pulses ahead of it.
 
-  No channel fires again within 24 ticks, and the merge has taken the whole burst by then, so a second burst starts on empty queues and ages do not build up. With one pulse at c - 8 on link 2 and the other 47 channels at c, link 2 carries 11 pulses of the burst, the read schedule leaves two cycles without a head, and the last pulse is again taken at age L + 25, 64 cycles after the early one. A geometry bubble during that burst takes the last pulse up to two cycles later, 66 cycles after the early one, and this case with one bubble sets the accumulator's delay line (specification, Accumulator delay line).
+  With one pulse at c - 8 on link 2 and the other 47 channels at c, link 2 carries 11 pulses of the burst, the read schedule leaves two cycles without a head, and the last pulse is again taken at age L + 25, 64 cycles after the early one.
 
-  A front-end that breaks the spacing, with three pulses a tick over 48 channels, leaves one pulse a tick in the queues. The queues take every record while they have room (2,048 records and the head buffers), and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches the expiry depth is late (chapter Histogram).
+  The burst is not the worst case. Older records on one link can let three queues empty first and leave the fourth to drain alone. With L = 4 and P = 8, link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 40 channels fire at c. The older heads of queue 2 win the merge, and the lowest-link rule then favours queues 0 and 1 over queue 3 among equal ages. Queues 0 to 2 empty first, queue 3 drains its last 10 records alone at one a tick, and the merge is idle in 9 of the last 19 cycles. Channel 47 is taken at age L + 28 (B = 27), 70 cycles after channel 24, which was taken at age L + 1. This drain case is the largest lag found.
+
+  The lag is bounded by counting. Ahead of a pulse x at most the 47 other pulses of its spacing window can be taken, one a channel, and at most 11 of them are on its own link. The 36 of the other links take at most 18 ticks at two a tick, and the queue of x drains its at most 11 records ahead of x, and x itself, at one a tick, so B is at most 18 + 11 + 1 = 30 ticks and the age at the take at most L + 31. This is argued and not proved for every pattern. The specification takes the allowance D and the accumulator's delay line from it (sections Offered rate and backlog and Accumulator delay line).
+
+  The rule leaves the merge at least 2 idle cycles in every 25 ticks of full-rate traffic, so a queue backlog drains before the channels can fire again, and a cycle lost to a geometry bubble or to ``hold`` is made up. Under a spacing of exactly ``CHANNELS``/2 ticks, two pulses a tick, the merge has no idle cycle, and every bubble leaves a pulse of backlog that never drains.
+
+  A front-end that breaks the spacing, with three pulses a tick over 48 channels, leaves one pulse a tick in the queues. The queues take every record while they have room (2,048 records and the head buffers), and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches the expiry depth is late (chapter Histogram). The block does not check the spacing.
 
 Triggers
 --------
