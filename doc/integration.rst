@@ -309,15 +309,22 @@ was captured before it
 The channel map of this build, 48 channels, 12 a link: link    Tugela-FB interface, Channel groups
 g carries channels 12g to 12g+11, and a record of any other
 channel is dropped and counted
-At most one pulse per channel in any ``CHANNELS``/2 = 24       Tugela-FB interface, Hit spacing; specification,
-ticks (400 ns), and each link in timestamp order, which        Offered rate and backlog, Accumulator delay line
-bound the queue backlog, the ages at the merge and the
-accumulator's delay line (66 stages)
-One front-end latency L on every link, on which the delay      Tugela-FB interface, Hit spacing; specification,
-line's length rests, and an arrival allowance D of at least    Offered rate and backlog, Accumulator delay line
-L + 25 ticks with a few ticks of margin
-Geometry writes of the ring during traffic, each of which      Tugela-FB interface, Hit spacing; specification,
-costs one merge cycle (a geometry bubble), with one allowed    Accumulator delay line
+At most one pulse per channel in any ``CHANNELS``/2 + 1 = 25   Tugela-FB interface, Front-end obligations;
+ticks (417 ns), and each link in timestamp order, which        specification, Offered rate and backlog,
+bound the queue backlog, the ages at the merge and the         Accumulator delay line
+accumulator's delay line (80 stages). The block does not
+check them, and a breach shows only as late pulses in
+``late_count`` and as flashes that lose their earliest
+pulses. The rules are to be agreed with the front-end at
+chip integration
+Each link sending with no idle sample cycle while a record     Tugela-FB interface, Front-end obligations;
+waits and ready is high, so that a record's latency is at      specification, Offered rate and backlog
+most the least latency L plus the records ahead of it on
+its link, and an arrival allowance D of at least L + 32
+ticks, loaded by the host since the reset value suits only
+L = 0
+Geometry accesses of the ring during traffic, each of which    Tugela-FB interface, Front-end obligations;
+costs one merge cycle (a geometry bubble), with one allowed    specification, Accumulator delay line
 for inside the merge of a flash, since each access needs a
 whole ring frame
 Prompt charge never above total, beam-gate flag set at the     specification, Pulse record
@@ -329,14 +336,18 @@ enable set for every channel in use
 Known limits
 ------------
 
-- The accumulator's delay line keeps the earliest pulse of the worst flash that the hit spacing allows
-  with one geometry bubble inside it, and a second bubble cannot fall there (specification,
-  Accumulator delay line). The sizing does not cover links of unequal latency, where by the merge
-  rules a pre-window pulse on a link 4 ticks faster than the others can enter the line up to 72
-  cycles ahead of the crossing pulse, nor a histogram clear inside a flash. A front-end that breaks
-  the hit spacing can lose the earliest pulses of a flash without any count.
-- The block has 45,257 cells after synthesis at 48 channels (run R13), against 43,206 for release 1.1
-  at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no clock gates. The size stays within the
+- The accumulator's delay line of 80 stages keeps the earliest pulse of a flash when the crossing
+  pulse lags by at most 30 ticks at the merge, with one geometry bubble inside the flash, and a
+  second bubble cannot fall there (specification, Accumulator delay line). That bound is argued by
+  counting and not proved for every pattern, and the worst case found lags by 27 ticks. The sizing
+  does not cover a histogram clear inside a flash.
+- The block does not check the front-end's hit spacing, order or latency. A front-end that breaks
+  them shows it only as late pulses in ``late_count`` and as flashes that lose their earliest pulses
+  without any count. A check at ingest with a tick counter per channel was not added in release 2.0,
+  which changes only the channel count and the delay line.
+- The block has [CELLS OF R13] cells after synthesis at 48 channels with the line of 80 stages (run
+  R13), against 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which
+  has no clock gates. The size stays within the
   locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
   delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from

@@ -216,18 +216,19 @@ Time base
 
 ``pl_sync`` is 1 for exactly one sample cycle after each core reset, the first sample cycle in which the sample domain is out of reset. It is 0 at every other time, during reset included. The front-end gives timestamp 1 to the sample captured on the ``fe_smp_clk`` edge at which it sees ``pl_sync`` at 1, and adds one at every later edge, modulo 2^22. It must not send records whose samples were captured before that edge. The links stay not ready until the histogram's clear has finished, 520 reference cycles after release, so the front-end has restarted before any record is accepted.
 
-Hit spacing
-^^^^^^^^^^^
+Front-end obligations
+^^^^^^^^^^^^^^^^^^^^^
 
-The front-end must keep three rules, on which the histogram's allowance and the accumulator's delay line are sized (specification, sections Offered rate and backlog and Accumulator delay line).
+The histogram's allowance and the accumulator's delay line are sized on these rules of the front-end (specification, sections Offered rate and backlog and Accumulator delay line). They are obligations of the front-end, to be agreed with it at chip integration.
 
-- Its hit finder emits at most one pulse per channel in any ``CHANNELS``/2 ticks, 24 ticks (400 ns) at 48 channels. Releases 1.0 and 1.1 stated 16 ticks, which is the same rule at 32 channels.
+- Its hit finder emits at most one pulse per channel in any ``CHANNELS``/2 + 1 ticks, 25 ticks (417 ns) at 48 channels. Releases 1.0 and 1.1 stated 16 ticks at 32 channels.
 - Each link sends its records in timestamp order.
-- Every link has the same front-end latency L, from the capture of a pulse's first sample to the sample edge at which the link input register takes it. The allowance D must cover L + 25 ticks, the largest age at the merge under the first rule, and a few ticks more for geometry bubbles. The delay line's length rests on equal latencies too. By the merge rules, a pre-window pulse on a link with 4 ticks less latency than the others can enter the line up to 72 cycles ahead of the crossing pulse, beyond its 66, and is then lost.
+- Each link sends with no idle sample cycle while a record waits and ``plg_ready`` is high. L is the least front-end latency, from the capture of a pulse's first sample to the sample edge at which the link input register takes it, so a record's latency is at most L plus the number of records ahead of it on its link. A link with a longer fixed latency than the others breaks this rule.
+- The allowance D is at least L + 32 ticks, the largest age at which a pulse can reach the histogram under these rules. The reset value of D, 32 ticks, suits only L = 0, so the host loads D for any other latency.
 
 Geometry reads and writes of the ring may come during traffic. Each costs one merge cycle, the geometry bubble, which can delay a flash's crossing pulse by up to two cycles. The delay line allows for one bubble inside the merge of a flash, and no more can fall there, because every access needs a ring frame of its own.
 
-The block does not check the spacing. A front-end that breaks it can fill the queues, which then hold the links not ready, can make pulses late, and can lose the earliest pulses of a flash that opens behind a backlog, which are then counted nowhere.
+The block does not check the spacing, the order or the latency. A front-end that breaks them can fill the queues, which then hold the links not ready, and can make pulses late, which ``late_count`` shows. It can also lose the earliest pulses of a flash in the delay line, and those are counted nowhere.
 
 Triggers
 --------
