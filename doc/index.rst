@@ -11,7 +11,7 @@ Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-d
    * - Tugela-FB specification
      - data flow, units and clocks, memories and their port schedules, pipeline and latency, clocks, modes, resets, floorplan, budgets
    * - Tugela-FB interface
-     - every port and ring register, and the outcome wherever requests meet
+     - every port and ring register, the front-end's obligations, and the outcome wherever requests meet
    * - Tugela-FB design review
      - the review findings, their fixes and the runs that cover them
    * - Floorplan and power grid

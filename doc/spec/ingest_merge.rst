@@ -183,7 +183,7 @@ Backlog
 
   The lag is bounded by counting. Ahead of a pulse x at most the 47 other pulses of its spacing window can be taken, one a channel, and at most 11 of them are on its own link. The 36 of the other links take at most 18 ticks at two a tick, and the queue of x drains its at most 11 records ahead of x, and x itself, at one a tick, so B is at most 18 + 11 + 1 = 30 ticks and the age at the take at most L + 31. This is argued and not proved for every pattern. The specification takes the allowance D and the accumulator's delay line from it (sections Offered rate and backlog and Accumulator delay line).
 
-  The rule leaves the merge at least 2 idle cycles in every 25 ticks of full-rate traffic, so a queue backlog drains before the channels can fire again, and a cycle lost to a geometry bubble or to ``hold`` is made up. Under a spacing of exactly ``CHANNELS``/2 ticks, two pulses a tick, the merge has no idle cycle, and every bubble leaves a pulse of backlog that never drains.
+  The rule leaves the merge at least 2 idle cycles in every 25 ticks of full-rate traffic, so a queue backlog drains over time, and a cycle lost to a geometry bubble or to ``hold`` is made up. Under a spacing of exactly ``CHANNELS``/2 ticks, two pulses a tick, the merge has no idle cycle, and every bubble leaves a pulse of backlog that never drains.
 
   A front-end that breaks the spacing, with three pulses a tick over 48 channels, leaves one pulse a tick in the queues. The queues take every record while they have room (2,048 records and the head buffers), and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches the expiry depth is late (chapter Histogram). The block does not check the spacing.
 
