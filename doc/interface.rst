@@ -224,7 +224,7 @@ The histogram's allowance and the accumulator's delay line are sized on these ru
 - Its hit finder emits at most one pulse per channel in any ``CHANNELS``/2 + 1 ticks, 25 ticks (417 ns) at 48 channels. Releases 1.0 and 1.1 stated 16 ticks at 32 channels.
 - Each link sends its records in timestamp order.
 - Each link sends with no idle sample cycle while a record waits and ``plg_ready`` is high. L is the least front-end latency, from the capture of a pulse's first sample to the sample edge at which the link input register takes it, so a record's latency is at most L plus the number of records ahead of it on its link. A link with a longer fixed latency than the others breaks this rule.
-- The allowance D is at least L + 32 ticks, the largest age at which a pulse can reach the histogram under these rules. The reset value of D, 32 ticks, suits only L = 0, so the host loads D for any other latency.
+- The allowance D must be at least L + 32 ticks, the largest age at which a pulse can reach the histogram under these rules. The reset value of D, 32 ticks, suits only L = 0, so D must be loaded for any other latency.
 
 Geometry reads and writes of the ring may come during traffic. Each costs one merge cycle, the geometry bubble, which can delay a flash's crossing pulse by up to two cycles. The delay line allows for one bubble inside the merge of a flash, and no more can fall there, because every access needs a ring frame of its own.
 
