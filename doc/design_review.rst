@@ -199,15 +199,15 @@ Release 2.0 sets ``CHANNELS`` to 48 and keeps the ports, outline, macros, grid, 
    * - DR-29
      - With the 16-tick hit spacing, 48 channels offer 3 pulses a tick against the merge's 2. A long bright flash leaves one pulse a tick in the queues, ages at the merge grow with it, and the guidance on D and the delay line's length rest on a stream that never lags. A crossing pulse behind an old backlog in one queue can lag far more than the 24 ticks that the delay line allows.
      - lesser
-     - The front-end's hit spacing becomes one pulse per channel in any ``CHANNELS``/2 + 1 ticks, 25 ticks at 48 channels, so the links offer at most 1.92 pulses a tick and the merge keeps spare cycles. D is advised from the largest age at the merge register. The delay line becomes ``CHANNELS`` + 32 = 80 stages, sized by a counting bound of 30 ticks on the crossing pulse's lag at the merge, with one geometry bubble, the most that can fall in a flash's merge (specification, sections Offered rate and backlog and Accumulator delay line). The first fix, a rule of ``CHANNELS``/2 ticks and a line of ``CHANNELS`` + 18 = 66 stages, did not survive its own review (DR-31 to DR-35).
+     - The front-end's hit spacing becomes one pulse per channel in any ``CHANNELS``/2 + 1 ticks, 25 ticks at 48 channels, so the links offer at most 1.92 pulses a tick and the merge keeps spare cycles. D is advised from the largest age at the merge register. The delay line becomes ``CHANNELS`` + 30 = 78 stages, sized by a counting bound of 30 ticks on the crossing pulse's lag at the merge, with one geometry bubble, the most that can fall in a flash's merge (specification, sections Offered rate and backlog and Accumulator delay line). The first fix, a rule of ``CHANNELS``/2 ticks and a line of ``CHANNELS`` + 18 = 66 stages, did not survive its own review (DR-31 to DR-35).
      - the runs ``burst`` (seeds 1 and 2), ``bubble +seed=6`` and ``drain +seed=7`` of the extra bench ``tests/flash_rate_tb.sv``
    * - DR-30
      - The first estimate of 44,500 cells added R01's 861 cells of an ungated line to the 43,206 of release 1.1, and scaled the utilization with the growth of the whole area, macros included.
      - lesser
      - About 45,500 to 46,000 cells and about 52.5 % starting utilization, within two points of the 52 % of the requirements.
-     - run R13, synthesis and placement at 48 channels with the line of 80 stages: [CELLS OF R13] cells, [REGISTERS OF R13] registers, 224 clock gates and starting utilization [UTILIZATION OF R13]. With the line of 66 stages R13 gave 45,257 cells (43,148 logic cells, 2,107 buffers and 2 tie cells), 11,546 registers, 210 clock gates, 1,996,947 um2 of cell area with the SRAMs and 52.7%, and with the line of 64 stages 44,846 cells and 52.5%.
+     - run R13, synthesis and placement at 48 channels: 46,532 cells (44,361 logic cells, 2,169 buffers and 2 tie cells), 12,182 registers, 222 clock gates and 53.8% starting utilization with the line of 78 stages, the release's line. The other lines gave 44,846 cells and 52.5% with 64 stages, 45,257 cells and 52.7% with 66, and 46,569 cells and 54.0% with 80, over the limit.
 
-The review also worked through the ingest groups of 12, the 16-bit packing and its saturation, the line of 63 rows with its 6-bit pointer as it then stood (79 rows and 7 bits since the fixes of DR-29 and DR-31), the entry and row gates, channels 48 to 63, timing, hold, power and the locked limits at 48 channels, and found no fault there.
+The review also worked through the ingest groups of 12, the 16-bit packing and its saturation, the line of 63 rows with its 6-bit pointer as it then stood (77 rows and 7 bits since the fixes of DR-29 and DR-31), the entry and row gates, channels 48 to 63, timing, hold, power and the locked limits at 48 channels, and found no fault there.
 
 Review of the release 2.0 traffic change
 ----------------------------------------
@@ -225,7 +225,7 @@ The first fix of DR-29 set the hit spacing to ``CHANNELS``/2 ticks and the delay
    * - DR-31
      - A pattern within the 24-tick rule loses the earliest pulse of its flash with no bubble at all. With L = 4 and P = 8, link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29 to 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 40 channels fire at c. The older records of queue 2 and the lowest-link rule let queues 0 to 2 empty first, and queue 3 then drains its last 10 records alone at one a tick while the merge is idle in 9 of the last 19 cycles. Channel 24 is taken at age L + 1 and the crossing pulse, channel 47, at age L + 28, a lag of 27 ticks and 70 cycles after channel 24 (71 with a bubble), beyond the 66 stages.
      - serious
-     - The line is sized by counting. At most the 47 other pulses of the crossing pulse's spacing window can be taken ahead of it, one a channel, and at most 11 of them on its own link. The 36 of the other links take at most 18 ticks at two a tick, and its own queue drains the 11 and the crossing pulse at one a tick, so the lag is at most 18 + 11 + 1 = 30 ticks. That is argued and not proved for every pattern, and a random and hill-climbing search of the model found at most 27. With P = 8 and one bubble the span is at most 2(8 + 30) + 2 = 78 cycles, and ``DELAY_CYCLES`` = ``CHANNELS`` + 32 = 80 leaves 2 cycles spare.
+     - The line is sized by counting. At most the 47 other pulses of the crossing pulse's spacing window can be taken ahead of it, one a channel, and at most 11 of them on its own link. The 36 of the other links take at most 18 ticks at two a tick, and its own queue drains the 11 and the crossing pulse at one a tick, so the lag is at most 18 + 11 + 1 = 30 ticks. That is argued and not proved for every pattern, and a random and hill-climbing search of the model found at most 27. With P = 8 and one bubble the span is at most 2(8 + 30) + 2 = 78 cycles, and ``DELAY_CYCLES`` = ``CHANNELS`` + 30 = 78 meets that bound exactly, 8 cycles beyond the worst case found (70 cycles without a bubble).
      - ``drain +seed=7`` of the extra bench ``tests/flash_rate_tb.sv``, and its bad case, which builds the line of 66 stages
    * - DR-32
      - The guidance on D counted ages at the merge's take, but lateness is tested at the merge register one cycle later, and D is the worst age at which a pulse reaches the histogram. The one-tick burst stands in the register at age L + 26 and the drain case of DR-31 at L + 29, above the advised L + 25 and its margin to L + 28.

@@ -312,7 +312,7 @@ channel is dropped and counted
 At most one pulse per channel in any ``CHANNELS``/2 + 1 = 25   Tugela-FB interface, Front-end obligations;
 ticks (417 ns), and each link in timestamp order, which        specification, Offered rate and backlog,
 bound the queue backlog, the ages at the merge and the         Accumulator delay line
-accumulator's delay line (80 stages). The block does not
+accumulator's delay line (78 stages). The block does not
 check them, and a breach shows only as late pulses in
 ``late_count`` and as flashes that lose their earliest
 pulses. The rules are to be agreed with the front-end at
@@ -336,19 +336,19 @@ enable set for every channel in use
 Known limits
 ------------
 
-- The accumulator's delay line of 80 stages keeps the earliest pulse of a flash when the crossing
+- The accumulator's delay line of 78 stages keeps the earliest pulse of a flash when the crossing
   pulse lags by at most 30 ticks at the merge, with one geometry bubble inside the flash, and a
-  second bubble cannot fall there (specification, Accumulator delay line). That bound is argued by
-  counting and not proved for every pattern, and the worst case found lags by 27 ticks. The sizing
-  does not cover a histogram clear inside a flash.
+  second bubble cannot fall there (specification, Accumulator delay line). The line meets that bound
+  exactly, with no cycle to spare. The bound is argued by counting and not proved for every pattern,
+  and the worst case found lags by 27 ticks, with its earliest pulse 70 cycles ahead of the crossing
+  pulse. The sizing does not cover a histogram clear inside a flash.
 - The block does not check the front-end's hit spacing, order or latency. A front-end that breaks
   them shows it only as late pulses in ``late_count`` and as flashes that lose their earliest pulses
   without any count. A check at ingest with a tick counter per channel was not added in release 2.0,
   which changes only the channel count and the delay line.
-- The block has [CELLS OF R13] cells after synthesis at 48 channels with the line of 80 stages (run
-  R13), against 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which
-  has no clock gates. The size stays within the
-  locked ceiling of 62,000.
+- The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (run R13),
+  against 43,214 by the same count for release 1.1 at 32 channels (R11) and 48,876 for release 1.0
+  (R08), which has no clock gates. The size stays within the locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
   delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from
   ``ref_clk``, so it holds the clock path that the link shares with ``fe_smp_clk``, and the front-end

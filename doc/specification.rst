@@ -217,7 +217,7 @@ The segmenter evaluates after every merged pulse and once every tick after expir
 
 A flash's interval is at most 512 + E + 11 ticks long, below 1,024, because its start can lie up to P ticks before a pulse whose age is below E. The chapter Segmenter gives the rules of one evaluation in their order.
 
-The accumulator takes each pulse from the segmenter's stream through a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 32 stages (80). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
+The accumulator takes each pulse from the segmenter's stream through a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 30 stages (78). The pulses merged just before an opening are still in the line when the slot's interval becomes known, so they join the flash. Each pulse goes to the slot whose interval holds its timestamp, or to none. The accumulator reads the geometry word of the pulse's channel (y, z, gain and channel enable), forms the gain-corrected charge, and adds it to the slot's channel vector and to the slot's sums of charge, prompt charge, charge*y, charge*z, charge*y^2 and charge*z^2. Pulses on one channel and slot in consecutive cycles are forwarded, so the accumulator never stalls the merge. The chapter Accumulator gives the sums, their widths and their pipeline.
 
 A record is 32 words, 8 header words (flash number, open time, length, flags and the raw sums) and 24 words of channel charges. Each channel is packed in ``CHARGE_BITS`` = ``floor(768/CHANNELS)`` = 16 bits, two channels a record word, and saturates at 65,535, so the FIFO holds 16 records at any ``CHANNELS`` from 32 to 64. A dump that finds no room for a whole record drops the record and counts it, and records are never cut. The parameterizer reads the header, computes centroids, widths and the prompt fraction with one shared iterative divider and square root, and the readout sends 8 parameter words followed by the 24 channel words, with ``rd_last`` on the last word. The chapter Flash record, record FIFO, parameterizer and readout gives the record layout and the arithmetic.
 
@@ -263,7 +263,7 @@ A beam trigger must leave within 11 sample cycles of the link input register cap
 
 The limit is S11 (R22), so four sample cycles are spare. They are kept for a register stage across the die if placement needs one, and for the wait of a beam event for the next sample edge. The testbench's latency run (``+test=latency``) prints the worst no-contention latency as ``FIGURE beam_latency_idle_max N`` in sample cycles, and the locked limits hold it to 11. No other run prints that figure.
 
-Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``DELAY_CYCLES`` = 80 cycles later, at R90. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line (R99). With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line (R102) and word 31 after 43 cycles (R133). A geometry bubble's access completes two cycles after the bubble leaves the line (R92), 88 cycles after the bubble stood in the merge register.
+Behind the segmenter every item enters the accumulator's delay line at R10 and leaves it ``DELAY_CYCLES`` = 78 cycles later, at R88. Counted from the cycle in which an item leaves the line, the accumulator updates the channel vector, the charge sums, the pulse count and the flags four cycles later and the four moments six cycles later. A close marker fires ``singlet_fire`` nine cycles after it leaves the line (R97). With the writer idle, a dump marker puts word 0 of its record on the FIFO port 12 cycles after it leaves the line (R100) and word 31 after 43 cycles (R131). A geometry bubble's access completes two cycles after the bubble leaves the line (R90), 86 cycles after the bubble stood in the merge register.
 
 The testbench measures the latency of every beam trigger and matches each trigger and each record to its own flash. An implication whose consequent one trigger could satisfy twice does not count as a check, so two back-to-back flashes must each show their own trigger and record (The implication operators in PSL and SVA, section Worked example, and questions about CBV).
 
@@ -439,7 +439,7 @@ We size the core from the macro area and the starting utilization. The macro are
 
 The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells from the first estimate of 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
 
-Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. At 48 channels synthesis gives [CELLS OF R13] cells with the line of 80 stages (run R13), against 45,257 with the line of 66 stages, and the starting utilization is [UTILIZATION OF R13]. The review of release 2.0 judged that utilization (Tugela-FB design review, DR-30).
+Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. At 48 channels synthesis gives 46,532 cells with the line of 78 stages (run R13), against 45,257 with the line of 66 stages, and the starting utilization is 53.8%. The review of release 2.0 judged that utilization (Tugela-FB design review, DR-30).
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -555,7 +555,7 @@ Configuration limits
 Accumulator delay line
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The line has ``DELAY_CYCLES`` = ``CHANNELS`` + 32 = 80 stages. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter shows a new flash in its descriptors from the cycle in which the crossing pulse x leaves it (R10). Every item is tested for slot membership in the cycle in which it stands in the line's output register, which it reaches at the ``DELAY_CYCLES``-th edge after it left the segmenter (R90). A pulse f that left the segmenter k cycles before x therefore meets the new interval if k is at most ``DELAY_CYCLES``, not ``DELAY_CYCLES`` - 1, because at k = ``DELAY_CYCLES`` f stands in the output register in the cycle in which x brings the new slot.
+The line has ``DELAY_CYCLES`` = ``CHANNELS`` + 30 = 78 stages. The interval of a new flash must be known before the first pulse that belongs to it leaves the line. The segmenter shows a new flash in its descriptors from the cycle in which the crossing pulse x leaves it (R10). Every item is tested for slot membership in the cycle in which it stands in the line's output register, which it reaches at the ``DELAY_CYCLES``-th edge after it left the segmenter (R88). A pulse f that left the segmenter k cycles before x therefore meets the new interval if k is at most ``DELAY_CYCLES``, not ``DELAY_CYCLES`` - 1, because at k = ``DELAY_CYCLES`` f stands in the output register in the cycle in which x brings the new slot.
 
 Let f be the earliest pulse of the flash's interval, with a timestamp of at least c - P, where c is the timestamp of x. The line moves every cycle, with an empty item where there is no pulse, so k is set by time and not by the number of pulses between f and x. The pipeline from the merge to the segmenter's output has a fixed length, so k is also the number of cycles between their takes at the merge.
 
@@ -564,7 +564,7 @@ Let f be the earliest pulse of the flash's interval, with a timestamp of at leas
 - A geometry bubble between the two takes delays x by up to 2 cycles. At most one bubble falls there, because every geometry access needs a whole ring frame of 380 ring cycles (19 us), and the takes of f and x lie less than 1 us apart.
 - So k is at most 2(P + B) + 2, and the line keeps f when 2(P + B) + 2 <= ``DELAY_CYCLES``.
 
-With P = 8 and the bound B <= 30 of section Offered rate and backlog, k is at most 2(8 + 30) + 2 = 78, so a line of ``CHANNELS`` + 32 = 80 stages keeps f with 2 cycles to spare.
+With P = 8 and the bound B <= 30 of section Offered rate and backlog, k is at most 2(8 + 30) + 2 = 78, so a line of ``CHANNELS`` + 30 = 78 stages keeps f and meets the bound exactly. That is 8 cycles beyond the worst case found without a bubble (70 cycles) and 7 beyond it with one (71). A line of 80 stages was tried first and gave a starting utilization of 54.0%, over the 2 points allowed above 52% (run R13), so the line was set at the bound itself.
 
 The cases above give these spans.
 
@@ -592,7 +592,7 @@ The argument does not cover these cases:
 
 - A hold of the merge inside a flash, which a histogram clear after a load that changes W or D brings.
 - A front-end that breaks its obligations. A front-end that sends in order and keeps the spacing, but sends on link 3 only one record in 3 ticks while records wait, gives k = 82 in the review's model. Pulses lost in this way pass the accumulator without a slot and are counted nowhere.
-- The bound B <= 30 itself, which is argued by counting and not proved. The search that found 27 is the only check of it beyond the cases of the extra bench.
+- The bound B <= 30 itself, which is argued by counting and not proved. The search that found 27 is the only check of it beyond the cases of the extra bench. The line has no cycle beyond the bound, so a lag of 31 ticks with a bubble in the flash would lose f.
 
 With a line of 16 cycles alone, a 48-channel flash of 4 pe pulses in one tick and an open threshold of 100 pe crosses on its 25th pulse, by which time its earliest pulses have left the line.
 
@@ -650,7 +650,7 @@ The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 
      - 16 bits, 65,535
      - 24 bits, 16,777,215
    * - delay line (``DELAY_CYCLES``)
-     - 80 stages, 79 gated rows and the output register
+     - 78 stages, 77 gated rows and the output register
      - 48 stages, 47 gated rows and the output register
    * - slot channel entries
      - 2 x 48 of 16 bits
@@ -659,16 +659,16 @@ The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 
      - 0 to 47
      - 0 to 31
    * - clock gates
-     - 224
+     - 222
      - 160
    * - registers after synthesis
-     - [REGISTERS OF R13]
+     - 12,182 (R13)
      - 10,575 (synthesis of release 1.1)
    * - cells after synthesis
-     - [CELLS OF R13]
+     - 46,532 (R13)
      - 43,206 (R11), 48,876 without gates (R06)
 
-At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. At 48 channels with the line of 66 stages, synthesis counted 2,107 buffers and 2 tie cells among the 45,257 cells of R13, and 43,148 other cells, registers and SRAMs included. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
+At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. At 48 channels synthesis counts 2,169 buffers and 2 tie cells among the 46,532 cells of R13, and 44,361 other cells, registers and SRAMs included. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
 
 .. list-table::
    :header-rows: 1
@@ -676,8 +676,8 @@ At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 c
    * - store
      - registers at 48 channels
      - scales with ``CHANNELS``
-   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 80 stages
-     - 4,240
+   * - accumulator delay line, 53 bits a stage (chapter Accumulator) over 78 stages
+     - 4,134
      - 53 a channel
    * - charge vectors of the two slots, packed into 768 bits each
      - 1,536
@@ -689,10 +689,10 @@ At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 c
      - about 980
      - no
    * - all registers (R13)
-     - [REGISTERS OF R13]
+     - 12,182
      -
 
-The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. From 32 to 48 channels the gated design adds 1,713 registers by count: 1,696 in the line's 32 extra stages, one in its wider write pointer, 32 in the registered one-hot entry enables, and 16 fewer in the slots' entry read registers, which follow ``CHARGE_BITS``. That gives 12,288 registers, and synthesis gives [REGISTERS OF R13]. With the line of 66 stages the same count gave 971 more registers, exactly the 11,546 of R13, and the cells grew by 2,051 with the line's wider read multiplexer and 50 extra gates. The line of 80 stages has 64 gates more than release 1.1. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
+The record packs the channel charges into 768 bits at every channel count, so the charge vectors hold the same number of flops at every size. The delay line is the one large store that scales. Its 53 flops a channel predict 1,696 more registers from 32 to 64 channels, and R01 counted 1,672 more registers and 1,662 more cells, under 4 % of the block. From 32 to 48 channels the gated design adds 1,607 registers by count: 1,590 in the line's 30 extra stages, one in its wider write pointer, 32 in the registered one-hot entry enables, and 16 fewer in the slots' entry read registers, which follow ``CHARGE_BITS``. That gives the 12,182 registers of R13 exactly. The cells grow by 3,318 with the line's wider read multiplexer and its 62 extra gates, counted by the synthesis script, which gives 43,214 cells for release 1.1 where the sign-off size check gives 43,206. The delay line, the charge vectors and the ring frame together hold over half of the registers at every channel count.
 
 Power
 -----

@@ -54,11 +54,11 @@ The ``now`` input is not used, because every item carries its own timestamp. ``s
 Delay line
 ----------
 
-Every item of the segmenter's stream enters a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 32 stages, 80 at 48 channels. Releases 1.0 and 1.1 have ``CHANNELS`` + 16, 48 stages at 32 channels. An item is a pulse, a geometry bubble, close and dump markers, or a pulse with markers. Items leave in the order they entered, one per cycle, and an empty cycle travels as an empty item.
+Every item of the segmenter's stream enters a delay line of ``DELAY_CYCLES`` = ``CHANNELS`` + 30 stages, 78 at 48 channels. Releases 1.0 and 1.1 have ``CHANNELS`` + 16, 48 stages at 32 channels. An item is a pulse, a geometry bubble, close and dump markers, or a pulse with markers. Items leave in the order they entered, one per cycle, and an empty cycle travels as an empty item.
 
 The segmenter's descriptors show a new flash from the cycle in which the crossing pulse leaves the segmenter, and an item is tested against the slots in the cycle in which it stands in the line's last stage, the output register, ``DELAY_CYCLES`` edges after it left the segmenter. A pulse that left the segmenter up to ``DELAY_CYCLES`` cycles before the crossing pulse therefore still meets the new interval at the exit. At exactly ``DELAY_CYCLES`` cycles it stands in the output register in the cycle in which the crossing pulse brings the new slot. The line moves every cycle, so that span is a time, two cycles a tick.
 
-The specification derives the length from the front-end's hit spacing of ``CHANNELS``/2 + 1 ticks and its latency rule (section Accumulator delay line). There the crossing pulse is taken at the merge at most 30 ticks later than the least age, a bound argued by counting the pulses that can be taken ahead of it. The earliest pulse of the interval lies at most P = 8 ticks before it, and one geometry bubble between the two delays the crossing pulse by up to 2 cycles, which gives 2(8 + 30) + 2 = 78 cycles, 2 less than the line. The number of pulses ahead of the crossing pulse does not bound the span, because the merge can stand idle while one queue drains alone. In the worst case found the earliest pulse enters the line 70 cycles ahead of the crossing pulse, 71 with a bubble. A ring access needs a whole ring frame, so no second bubble falls inside one flash's merge.
+The specification derives the length from the front-end's hit spacing of ``CHANNELS``/2 + 1 ticks and its latency rule (section Accumulator delay line). There the crossing pulse is taken at the merge at most 30 ticks later than the least age, a bound argued by counting the pulses that can be taken ahead of it. The earliest pulse of the interval lies at most P = 8 ticks before it, and one geometry bubble between the two delays the crossing pulse by up to 2 cycles, which gives 2(8 + 30) + 2 = 78 cycles, exactly the line's length. The number of pulses ahead of the crossing pulse does not bound the span, because the merge can stand idle while one queue drains alone. In the worst case found the earliest pulse enters the line 70 cycles ahead of the crossing pulse, 71 with a bubble, 8 and 7 cycles short of the line's length. A ring access needs a whole ring frame, so no second bubble falls inside one flash's merge.
 
 To save flops the line keeps only the fields that the accumulator uses.
 
@@ -96,11 +96,11 @@ To save flops the line keeps only the fields that the accumulator uses.
      - 1
      - ``in_pulse.flags[1]``
 
-That is 53 bits a stage, 80 x 53 = 4,240 flops at 48 channels.
+That is 53 bits a stage, 78 x 53 = 4,134 flops at 48 channels.
 
-The line is built as ``DELAY_CYCLES`` - 1 rows of 53 bits (79 at 48 channels) and an output register of 53 bits, which is the last stage. A write pointer of 7 bits counts through the rows, one a reference edge, and is 0 after reset. At each edge the row that the pointer selects takes the new item, and the output register takes the item that the same row held, which was written ``DELAY_CYCLES`` - 1 edges earlier. An item therefore reaches the output register at the ``DELAY_CYCLES``-th edge after it entered, exactly as at the last stage of a shift register of ``DELAY_CYCLES`` stages, and the flop count is that of the shift register. The output register reads the rows through a one-hot AND-OR multiplexer, 79 to 1 at 48 channels, driven by the decode of the pointer, which is also the enable of each row's clock gate. Only one row and the output register are clocked in a cycle (chapter Clocks and resets, section Clock gates).
+The line is built as ``DELAY_CYCLES`` - 1 rows of 53 bits (77 at 48 channels) and an output register of 53 bits, which is the last stage. A write pointer of 7 bits counts through the rows, one a reference edge, and is 0 after reset. At each edge the row that the pointer selects takes the new item, and the output register takes the item that the same row held, which was written ``DELAY_CYCLES`` - 1 edges earlier. An item therefore reaches the output register at the ``DELAY_CYCLES``-th edge after it entered, exactly as at the last stage of a shift register of ``DELAY_CYCLES`` stages, and the flop count is that of the shift register. The output register reads the rows through a one-hot AND-OR multiplexer, 77 to 1 at 48 channels, driven by the decode of the pointer, which is also the enable of each row's clock gate. Only one row and the output register are clocked in a cycle (chapter Clocks and resets, section Clock gates).
 
-A reset clears the pointer, the control bits of every row and those of the output register, so the line leaves reset empty. It then gives the same items as the shift register, whatever the reset's timing. A line of one stage more or less would move every decision that is timed to the line's length by a cycle. The line alone is therefore compared with a shift register of ``DELAY_CYCLES`` stages, and the check's bad case is a line of ``DELAY_CYCLES`` - 1 stages, 79 at 48 channels (verification notes, which give the runs).
+A reset clears the pointer, the control bits of every row and those of the output register, so the line leaves reset empty. It then gives the same items as the shift register, whatever the reset's timing. A line of one stage more or less would move every decision that is timed to the line's length by a cycle. The line alone is therefore compared with a shift register of ``DELAY_CYCLES`` stages, and the check's bad case is a line of ``DELAY_CYCLES`` - 1 stages, 77 at 48 channels (verification notes, which give the runs).
 
 Slot membership
 ---------------

@@ -116,8 +116,8 @@ Release 1.1 gates the clocks of registers that load in few cycles. Every gate is
    * - accumulator
      - delay line rows
      - ``ref_clk``
-     - 79
-     - 79 x 53
+     - 77
+     - 77 x 53
      - the write pointer's decode of that row
    * - accumulator
      - slot channel entries
@@ -180,7 +180,7 @@ Release 1.1 gates the clocks of registers that load in few cycles. Every gate is
      - 740
      - each group's load or step condition
 
-That is 224 gates at 48 channels, in front of 8,840 flops by the table, of the [REGISTERS OF R13] that synthesis gives with the line of 80 stages (run R13). With the line of 66 stages R13 counted 210 gates in front of 8,098 of 11,546 flops, and the 14 rows more add 14 gates and 742 gated flops. The delay line has ``DELAY_CYCLES`` - 1 row gates and the slots 2 x ``CHANNELS`` entry gates, so release 1.1, with a line of ``CHANNELS`` + 16 stages at 32 channels, has 160 gates in front of 7,160 of its 10,575 flops.
+That is 222 gates at 48 channels, in front of 8,734 flops by the table, of the 12,182 that synthesis gives with the line of 78 stages (run R13). With the line of 66 stages R13 counted 210 gates in front of 8,098 of 11,546 flops, and the 12 rows more add 12 gates and 636 gated flops. The delay line has ``DELAY_CYCLES`` - 1 row gates and the slots 2 x ``CHANNELS`` entry gates, so release 1.1, with a line of ``CHANNELS`` + 16 stages at 32 channels, has 160 gates in front of 7,160 of its 10,575 flops.
 
 The rules for gated logic are these:
 
