@@ -223,7 +223,7 @@ The first fix of DR-29 set the hit spacing to ``CHANNELS``/2 ticks and the delay
      - fix, or reason for none
      - covered by
    * - DR-31
-     - A pattern within the 24-tick rule loses the earliest pulse of its flash with no bubble at all. With L = 4 and P = 8, link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29 to 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 40 channels fire at c. The older records of queue 2 and the lowest-link rule let queues 0 to 2 empty first, and queue 3 then drains its last 10 records alone at one a tick while the merge is idle in 9 of the last 19 cycles. Channel 24 is taken at age L + 1 and the crossing pulse, channel 47, at age L + 28, a lag of 27 ticks and 70 cycles after channel 24 (71 with a bubble), beyond the 66 stages.
+     - A pattern within the 24-tick rule loses the earliest pulse of its flash with no bubble at all. With L = 4 and P = 8, link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29 to 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 36 channels fire at c. The older records of queue 2 and the lowest-link rule let queues 0 to 2 empty first, and queue 3 then drains its last 10 records alone at one a tick while the merge is idle in 9 of the last 19 cycles. Channel 24 is taken at age L + 1 and the crossing pulse, channel 47, at age L + 28, a lag of 27 ticks and 70 cycles after channel 24 (71 with a bubble), beyond the 66 stages.
      - serious
      - The line is sized by counting. At most the 47 other pulses of the crossing pulse's spacing window can be taken ahead of it, one a channel, and at most 11 of them on its own link. The 36 of the other links take at most 18 ticks at two a tick, and its own queue drains the 11 and the crossing pulse at one a tick, so the lag is at most 18 + 11 + 1 = 30 ticks. That is argued and not proved for every pattern, and a random and hill-climbing search of the model found at most 27. With P = 8 and one bubble the span is at most 2(8 + 30) + 2 = 78 cycles, and ``DELAY_CYCLES`` = ``CHANNELS`` + 30 = 78 meets that bound exactly, 8 cycles beyond the worst case found (70 cycles without a bubble).
      - ``drain +seed=7`` of the extra bench ``tests/flash_rate_tb.sv``, and its bad case, which builds the line of 66 stages

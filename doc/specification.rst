@@ -536,7 +536,7 @@ Two earlier rules do not hold at 48 channels.
 We count ages against the front-end's latency L, the least latency from a pulse's first sample to the sample edge at which the link input register takes it. The front-end sends on each link with no idle sample cycle while a record waits and ready is high, so a record's latency is at most L plus the number of records ahead of it on its link. A pulse is taken at the merge no earlier than at age L + 1, and we call B its lag, the ticks by which its take age exceeds L + 1. A pulse taken in an odd cycle stands in the merge register in the next even cycle, one tick later, and the histogram tests lateness there (chapter Histogram, section Late pulses). D is the worst age at which a pulse reaches the histogram, so it is counted at the merge register, at most one tick after the take.
 
 - One-tick burst. All 48 channels fire in one tick. Each link carries its 12 pulses over 12 ticks, at latencies L to L + 11, and the merge takes them at two a tick from the tick after the first arrivals. The last pulse, channel 47, is taken at age L + 25 (B = 24), 48 cycles after the first, and stands in the merge register at age L + 26.
-- Drain case, the worst found. Let L = 4 and P = 8. Link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 40 channels fire at c. The older records of queue 2 and the lowest-link rule for equal ages let queues 0 to 2 empty first. Queue 3 then drains its last 10 records alone at one a tick, and the merge is idle in 9 of the last 19 cycles. Channel 24 is taken at age L + 1, and channel 47, which crosses the open threshold, at age L + 28 (B = 27), 70 cycles after channel 24. It stands in the merge register at age L + 29.
+- Drain case, the worst found. Let L = 4 and P = 8. Link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 36 channels fire at c. The older records of queue 2 and the lowest-link rule for equal ages let queues 0 to 2 empty first. Queue 3 then drains its last 10 records alone at one a tick, and the merge is idle in 9 of the last 19 cycles. Channel 24 is taken at age L + 1, and channel 47, which crosses the open threshold, at age L + 28 (B = 27), 70 cycles after channel 24. It stands in the merge register at age L + 29.
 
 The bound on B is argued by counting. Ahead of a crossing pulse x at most the 47 other pulses of its spacing window can be taken, one a channel, and at most 11 of them are on the link of x. The 36 pulses of the other links take at most 18 ticks at two a tick, and the queue of x drains its at most 11 records ahead of x, and x itself, at one a tick. So B is at most 18 + 11 + 1 = 30 ticks. This is argued and not proved for every pattern of traffic. A random and hill-climbing search on a cycle-level model of the queues and the merge as specified here, made for the review of this change (Tugela-FB design review, DR-31), found no lag above 27 ticks.
 

@@ -179,7 +179,7 @@ Backlog
 
   With one pulse at c - 8 on link 2 and the other 47 channels at c, link 2 carries 11 pulses of the burst, the read schedule leaves two cycles without a head, and the last pulse is again taken at age L + 25, 64 cycles after the early one.
 
-  The burst is not the worst case. Older records on one link can let three queues empty first and leave the fourth to drain alone. With L = 4 and P = 8, link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 40 channels fire at c. The older heads of queue 2 win the merge, and the lowest-link rule then favours queues 0 and 1 over queue 3 among equal ages. Queues 0 to 2 empty first, queue 3 drains its last 10 records alone at one a tick, and the merge is idle in 9 of the last 19 cycles. Channel 47 is taken at age L + 28 (B = 27), 70 cycles after channel 24, which was taken at age L + 1. This drain case is the largest lag found.
+  The burst is not the worst case. Older records on one link can let three queues empty first and leave the fourth to drain alone. With L = 4 and P = 8, link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 36 channels fire at c. The older heads of queue 2 win the merge, and the lowest-link rule then favours queues 0 and 1 over queue 3 among equal ages. Queues 0 to 2 empty first, queue 3 drains its last 10 records alone at one a tick, and the merge is idle in 9 of the last 19 cycles. Channel 47 is taken at age L + 28 (B = 27), 70 cycles after channel 24, which was taken at age L + 1. This drain case is the largest lag found.
 
   The lag is bounded by counting. Ahead of a pulse x at most the 47 other pulses of its spacing window can be taken, one a channel, and at most 11 of them are on its own link. The 36 of the other links take at most 18 ticks at two a tick, and the queue of x drains its at most 11 records ahead of x, and x itself, at one a tick, so B is at most 18 + 11 + 1 = 30 ticks and the age at the take at most L + 31. This is argued and not proved for every pattern. The specification takes the allowance D and the accumulator's delay line from it (sections Offered rate and backlog and Accumulator delay line).
 
