@@ -69,16 +69,16 @@ divisor register of the parameterizer written as a plain enable register got no 
 
 The bad input ``tests/cases/reset_sync_no_bypass.sv`` is the reset synchronizer without its test bypass. It is
 read in place of ``rtl/reset_sync.sv`` through ``SYNTH_CASE_RTL`` and built in its own folder. Synthesis then
-gates 1,021 bits of enable registers with 145 gates of its own, and the run fails with "the RTL has 210 clock
-gates and the netlist 355".
+gates 1,085 bits of enable registers with 153 gates of its own, and the run fails with "the RTL has 222 clock
+gates and the netlist 375".
 
 .. code-block:: sh
 
    make synth SYNTH_DIR=build/syn_case SYNTH_CASE_RTL=tests/cases/reset_sync_no_bypass.sv SYNTH_GATING=1 THREADS=4
 
-The same case without ``SYNTH_GATING`` passes with the 210 gates of the RTL, and ``make synth THREADS=4`` on the
-sources of the design passes with 210 gates and 45,257 cells (R13). On the line of 64 stages the same runs gave
-208 against 355 and 208 gates. The trials behind the cause are
+The same case without ``SYNTH_GATING`` passes with the 222 gates of the RTL, and ``make synth THREADS=4`` on the
+sources of the design passes with 222 gates and 46,532 cells (R13). On the lines of 64 and 66 stages the same runs
+gave 208 against 355 and 210 against 355. The trials behind the cause are
 listed in the Tools notes (section Synthesis).
 
 A lost gate is not covered by a bad input of the design. Synthesis holds every gate of the RTL, and in a small
@@ -102,7 +102,7 @@ Weaknesses that we know of:
 - The divided clocks stop while ``rst_n`` is low, and the simulator clears a flop only at a falling edge of its reset or at a clock edge while the reset is low. From a random start state in which the reference reset is already low, the first assertion of ``rst_n`` gives the sample and readout synchronizers neither, so they keep their start values, and a divided domain can be released an edge early or not reset at all when the clocks restart. Silicon clears them on the level (chapter Clocks and resets, section Before the first reset). Random start 7 showed it between the bench's first two resets, where the readout's stall assertion failed on the start value of ``rd_valid`` (run record R07). The bench's power-up therefore holds both resets low for 24 reference edges and then releases ``rst_n`` for 2 edges, which lets the reference reset rise and fall again before the dividers restart and so clears every divided synchronizer with an edge. After 24 more edges both resets are released for 48 edges, in which the divided domains are reset at their first clock edges as in silicon, and the reset that the checks follow then meets every reset net high. Outputs are judged from its eighth reference edge. ``make random_start`` repeats the case from eight random starts.
 - The model does not see geometry bubbles or the exact start of a clear that a load starts in traffic. Those phases compare records and counters exactly and triggers within 64 sample edges.
 - Not covered: shift mode in the bench (the scan shift simulation below covers the chains). Test mode with ``scan_en`` at 0 is covered for its reset release and for one flash reaching the link, whose content is not compared.
-- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested. It needs 16 accepted fires of one kind within about 30 sample cycles. Each flash fires each kind at most once, and a new flash needs a free slot. A closed slot is free again only after its dump marker has passed the delay line and the writer, more than ``DELAY_CYCLES`` + 10 reference cycles (76 at 48 channels, 58 at 32). With two slots a new flash can therefore come at most once in about 38 sample cycles after the first two (29 at 32 channels), while the pads send one trigger every two. The queue never holds more than two of a kind, which ``+test=pairs`` reaches.
+- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested. It needs 16 accepted fires of one kind within about 30 sample cycles. Each flash fires each kind at most once, and a new flash needs a free slot. A closed slot is free again only after its dump marker has passed the delay line and the writer, more than ``DELAY_CYCLES`` + 10 reference cycles (88 at 48 channels, 58 at 32). With two slots a new flash can therefore come at most once in about 44 sample cycles after the first two (29 at 32 channels), while the pads send one trigger every two. The queue never holds more than two of a kind, which ``+test=pairs`` reaches.
 - ``Q`` and ``P`` cannot saturate, because a pulse adds at most 65,531 and 2^32 takes 65,540 pulses, far more than a flash can hold. Only ``SY``, ``SZ``, ``SYY`` and ``SZZ`` are saturated in the bench (``+test=early``, where the model's record holds 0x7FFFFFFF, 0x80000000 and 0xFFFFFFFF twice, with the sum saturation flag).
 - The lead of the releasing readout edge over the 32nd word at the port, given in the interface note (Record FIFO and records), was measured on the RTL, since the specification places that edge only at the read of word 31. The FIFO room case of ``+test=close`` therefore checks that room follows the release at the same point of every record and that the written and dropped records match the model, not the lead itself. The run ``release`` of the extra bench measures the lead at the ports (below).
 - The same case shows the readout sending one record every 251 readout cycles (1,004 reference cycles) with the link ready. The record chapter's table gave 252, with 35 cycles for the output step of 8 parameter words, 24 channel reads and 2 cycles of latency, which are 34. The table now gives 251, and 46 for a record with ``Q`` = 0, and the run ``period`` of the extra bench checks both.
@@ -174,9 +174,9 @@ The runs use W = 8, D = 32 (E = 40), P = 8, S = 4 and a late window of 4 ticks. 
    * - run
      - covers
    * - ``+test=burst`` (seeds 1 and 2)
-     - The worst flashes of the hit-spacing rule of one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line 63 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line 64 cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
+     - The worst flashes of the first hit-spacing rule of release 2.0, one pulse a channel in ``CHANNELS``/2 ticks, at 48 channels. Its stretch offers the merge's full rate of 2 pulses a tick, a little beyond the rule of ``CHANNELS``/2 + 1 ticks that replaced it. Five flashes 160 ticks apart: all 48 channels in one tick, 12 a link, crossing on the last pulse of link 3; the last channel of link 3 moved to 8 ticks before the others, so that it enters the delay line 63 cycles ahead of the crossing pulse; the last channel of every link moved so; the last two of link 3 moved so; the last channel of link 2 moved so, which enters the line 64 cycles ahead. Then a stretch of 12 such bursts 24 ticks apart, every channel every 24 ticks, 2 pulses a tick, the merge's rate. It forms one flash, whose first burst has the last channel of link 3 (seed 1) or link 2 (seed 2) in the pre-window, and whose channel 5 saturates at 65,535 with the channel saturation flag. A lone burst of all channels follows. Each record is checked word for word.
    * - ``+test=bubble +seed=6``
-     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line 64 cycles ahead of the crossing pulse, and with the last channel of link 2 ahead 66 cycles ahead, the whole line of 66 stages. Both must join their flashes.
+     - Two of the worst flashes above, each with a ring access that rewrites the geometry word of channel 0 while the merge works through the burst, so that its bubble lies between the pre-window pulse and the crossing pulse. With the last channel of link 3 ahead, that pulse then enters the line 64 cycles ahead of the crossing pulse, and with the last channel of link 2 ahead 66 cycles ahead, the whole reach of the line of 66 stages that the run was written for. Both must join their flashes.
    * - ``+test=drain +seed=7``
      - A flash whose crossing pulse drains through one queue. Link 2 sends channel 24 at c - 8, channels 27, 32 and 34 at c - 3, channels 29, 30 and 31 at c - 2, channel 25 at c - 1 and channels 26, 28, 33 and 35 at c, and the other 36 channels fire at c. Every pulse has 5 pe, and the open and beam thresholds are the whole charge of 240 pe, so channel 47, the last of link 3, crosses. Queue 2's older records and the lowest-link rule empty queues 0 to 2 first, and queue 3 then drains its last 10 records alone, one a tick, so the merge idles in 9 of the last 19 cycles. By the merge rules channel 24 is taken at age L + 1 and channel 47 at age L + 28, 70 cycles later. The flash comes twice, 1,400 ticks apart, the second time with a ring access that rewrites the geometry word of channel 0 during its merge, as in ``bubble``. A lone pulse of 240 pe on channel 0 comes first. All three records are checked word for word, and no pulse may be late. Every pulse carries the beam-gate flag, so each flash sends a beam pulse. The distance from a drain flash's tick c to its beam pulse, less that of the lone pulse, is the crossing pulse's lag at the merge (``FIGURE drain_lag_ticks`` and ``drain_lag_ticks_bubble``).
    * - ``+test=forward +seed=3``
@@ -230,9 +230,9 @@ What the runs show:
 - Dumps taken 5 and 7 reference cycles before the 32nd word were written and those taken 9 to 15 cycles before were dropped, so the lead of the interface note holds. The take cycles have one parity, so 8 does not occur.
 - At 48 channels the last channel of link 2 in the pre-window enters the delay line 64 cycles ahead of the crossing pulse, and it still joins its flash. We searched the merge rules for every placement of one or two channels 1 to 8 ticks ahead of a burst of the others, with equal link latencies, and none enters the line earlier than this. On the line of 64 stages the run showed that the line reaches ``DELAY_CYCLES`` cycles ahead, one cycle further than the accumulator chapter of releases 1.0 and 1.1 stated, because the pulse is in the line's output register in the cycle in which the crossing pulse leaves the segmenter with the new slot. The chapter and the specification give that exit condition.
 - The run ``bubble`` found that a ring access inside such a flash, whose bubble costs the crossing pulse up to two cycles, put the pre-window pulse of link 2 66 cycles ahead, so the line of 64 stages lost it (channel 35 missing, 47 pulses counted instead of 48). The line then grew to ``CHANNELS`` + 18 = 66 stages (commit 9f27b04), and the run passes and is in the sign-off configuration's list.
-- The run ``drain`` measured a lag of 27 ticks at the beam pad in both flashes, so channel 47 was taken at age L + 28 = 32 ticks and, with both takes in odd cycles, 70 cycles after channel 24, as the merge rules give. A line of 70 stages passes the run and one of 69 stages fails it, losing channel 24 of both flashes (47 pulses counted), so the RTL's reach is exactly 70 cycles in both flashes. These two lines were built only for this trial and are not kept. The line of 66 stages lost channel 24 (bad input below), and the line of 80 stages keeps it with 10 stages to spare.
+- The run ``drain`` measured a lag of 27 ticks at the beam pad in both flashes, so channel 47 was taken at age L + 28 = 32 ticks and, with both takes in odd cycles, 70 cycles after channel 24, as the merge rules give. A line of 70 stages passes the run and one of 69 stages fails it, losing channel 24 of both flashes (47 pulses counted), so the RTL's reach is exactly 70 cycles in both flashes. These two lines were built only for this trial and are not kept. The line of 66 stages lost channel 24 (bad input below), and the line of 78 stages keeps it with 8 stages to spare.
 - The geometry access of the second drain flash did not lengthen its lag. By the merge rules a bubble in this flash adds a cycle only when it falls in the take cycle of channel 47, because the merge idles in 9 of the last 19 cycles and absorbs an earlier bubble there. The bench aims the access at the burst's merge and cannot place it to the cycle, so the 71 cycles of that case were not reached on the RTL.
-- No run puts a pulse exactly ``DELAY_CYCLES`` = 80 cycles ahead of its crossing pulse. The farthest is the drain run's 70 cycles, so a line of 70 to 79 stages passes every run of the extra bench, a line one stage short included. The exact length is covered by ``delay_line_check``, which compares the line with a shift register of ``DELAY_CYCLES`` stages.
+- No run puts a pulse exactly ``DELAY_CYCLES`` = 78 cycles ahead of its crossing pulse. The farthest is the drain run's 70 cycles, so a line of 70 to 77 stages passes every run of the extra bench, a line one stage short included. The exact length is covered by ``delay_line_check``, which compares the line with a shift register of ``DELAY_CYCLES`` stages.
 - The forwarding branch of the slot's entry read is taken by ``forward``, which a probe of the simulator outside the bench showed on six adds (channels 24 and 36 in each flash). The probe is not kept.
 
 Known limits of the extra bench:
@@ -240,7 +240,7 @@ Known limits of the extra bench:
 - Its cases are fixed, and the seeds change only the charges of the burst runs. It does not take links of different latency. By the same merge rules, a pre-window pulse on a link whose latency is 4 ticks below the others enters the line up to 72 cycles ahead of the crossing pulse.
 - The release lead is measured with the link always ready, as the interface note states it, and the take cycle rests on the pipeline figures of the trigger and accumulator chapters.
 
-The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line at ``CHANNELS`` + 18 = 66 stages and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``drain +seed=7`` and ``forward +seed=3`` of the extra bench. The line of 66 stages is the previous length, which the drain pattern defeats. A line one stage short, as the case built before, would pass at 80 stages (above). Both runs fail on the case, as seen on the sources of commit 4dd6ad8:
+The bad input of the extra bench is ``tests/cases/flash_rate_bad_rtl.sh``, which writes a copy of the design with the delay line at ``CHANNELS`` + 18 = 66 stages and the slot's entry forwarding removed, and a sign-off configuration whose bench is the runs ``drain +seed=7`` and ``forward +seed=3`` of the extra bench. The line of 66 stages is the previous length, which the drain pattern defeats. A line one stage short, as the case built before, would pass at 78 stages (above). Both runs fail on the case, as seen on the sources of commit 4dd6ad8:
 
 - ``drain`` loses channel 24 of both drain flashes, which enters the line 70 cycles ahead of its crossing pulse. Record 1 word 1 is 0bc0f734 against 0c00f734 (47 pulses instead of 48), and word 20, which holds the entry of channel 24, is 00100000 against 0010001a. The lone flash's record is right.
 - ``forward`` gets the charge of its first flash wrong (record 0 word 0 is 00000813 against 00002813).
@@ -441,7 +441,7 @@ Delay line check
 The accumulator's delay line is built from ``DELAY_CYCLES`` - 1 gated rows, written in turn by a pointer, and an
 ungated output register that takes the row being overwritten. Everything timed to the line's length depends on
 its delay being exactly the ``DELAY_CYCLES`` stages of a shift register, and a line one stage longer or shorter
-passes most bench runs. ``tests/delay_line_tb.sv`` therefore runs the line alone, at ``DELAY_CYCLES`` (66 at 48 channels) and the
+passes most bench runs. ``tests/delay_line_tb.sv`` therefore runs the line alone, at ``DELAY_CYCLES`` (78 at 48 channels) and the
 accumulator's widths of 6 control and 47 data bits, beside a shift register of ``DELAY_CYCLES`` stages written in
 the testbench, in the four-state simulator with the kit's model of the clock gate cell.
 
@@ -454,7 +454,7 @@ control bit may still hold data from before the reset, which neither line resets
 with no mismatch, more than 20,000 data words compared and more than 10 resets. ``delay_line_check`` runs seeds 1
 to 3 (``DELAY_LINE_SEEDS``) in about 2 s, and its command line is ``DELAY_LINE_SIM`` from ``tools/``.
 
-The bad input is ``tests/cases/delay_line_short.args``, which builds the line one stage short, 65 stages at 48
+The bad input is ``tests/cases/delay_line_short.args``, which builds the line one stage short, 77 stages at 48
 channels. Every seed then fails on its first words.
 
 .. code-block:: sh
