@@ -62,27 +62,49 @@ flash puts that pulse 64 cycles ahead, exactly the reach of a 64-stage line. We 
 
 Synthesis of the 66-stage line gave 45,257 cells, 11,546 registers and 210 clock gates, and a starting
 utilization of 52.7%. Its flow on main ended with a setup slack of +0.706 ns and a hold slack of +0.100 ns in the
-flow's own timing, which reads the kit's cell views, and with 0 markers.
+flow's own timing, which reads the kit's cell views, and with 0 markers. A clean-checkout sign-off of it was
+started and stopped after 15 minutes, when the review below came in.
+
+A review of the traffic change (design review, DR-31 to DR-35) found a pattern within the rule that drains the
+crossing pulse's queue alone after the other three have emptied, so the crossing pulse lags 27 ticks and the
+flash's earliest pulse enters the line 70 cycles ahead of it, beyond the 66 stages. We sized the line from the
+counting bound of 30 ticks of lag instead. ``CHANNELS`` + 32 = 80 stages (commit 28c0e79) gave 46,569 cells and a
+starting utilization of 54.0%, over the two points allowed, and the flow was stopped at the tree stage.
+``CHANNELS`` + 30 = 78 stages (commit 5a93db6), the bound itself with one geometry bubble, gave 46,532 cells,
+12,182 registers, 222 clock gates and 53.8%. The extra bench's run ``drain`` passes on it and fails on the line of
+66 stages. Its flow on main ended with +0.795 ns and +0.100 ns in the flow's own timing and 0 markers. A trial
+sign-off of that build was stopped after 12 minutes to start R14 from a clean checkout, with the first checks
+(lock, design, size, placement, structure, grid, bench, antenna) passed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.1 (R11)
-     - 64 stages (R13)
-     - 66 stages (R13)
+     - 64 stages
+     - 66 stages
+     - 80 stages
+     - 78 stages
    * - cells after synthesis, registers, clock gates
      - 43,214, 10,575, 160
      - 44,846, 11,439, 208
      - 45,257, 11,546, 210
+     - 46,569, 12,288, 224
+     - 46,532, 12,182, 222
    * - starting utilization
      - 50.9%
      - 52.5%
      - 52.7%
+     - 54.0%
+     - 53.8%
    * - flow setup and hold slack after the ECO stage
      - +0.467, +0.100 ns
      - +0.276, +0.100 ns
      - +0.706, +0.100 ns
+     - not reached
+     - +0.795, +0.100 ns
 
-Not run on the 66-stage build in R13: the sign-off command and the project's checks, which R14 runs from a clean
+The counts are those of the synthesis script. The cells of the 80- and 78-stage syntheses differ by 37 only,
+against 106 registers, for a reason we did not look into. Not run on the
+78-stage build in R13: the rest of the sign-off command and the project's checks, which R14 runs from a clean
 checkout.
