@@ -170,7 +170,7 @@ extra_rules = false
 
 [[crossing]]
 scheme = "static"
-from = ["u_clocks.u_ring_reset.u_sync.stage[1]"]
+from = ["u_ring.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the ring domain's scan chain ends on the ring reset synchronizer's last stage; scan_out is read only in shift mode, where every flop runs on ref_clk"
+reason = "the ring domain's scan chain ends on a flop of the ring unit, which the stitch by location picks and which is never a synchronizer's first stage; scan_out is read only in shift mode, where every flop runs on ref_clk"
