@@ -150,6 +150,51 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 2,307,066
 
+   * - R13
+     - 924f183
+     - 48
+     - 44,846
+     - 64-stage line: synthesis, placement (52.5%), global route (overflow 10, cleared), GDS, and a trial make signoff, FAIL on record only (figures of R11 recorded)
+     - +0.536
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 2,392,563
+   * - R13
+     - 9f27b04
+     - 48
+     - 45,257
+     - 66-stage line: synthesis, placement (52.7%), flow to GDS; a clean-checkout sign-off stopped after 16 minutes for the review of DR-31
+     - +0.706 (flow)
+     - 0
+     - +0.100 (flow)
+     - 0
+     - 0
+     - not kept
+   * - R13
+     - 28c0e79
+     - 48
+     - 46,569
+     - 80-stage line: synthesis and placement, starting utilization 54.0%, over the 2 points allowed; stopped at the clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R13
+     - 5a93db6
+     - 48
+     - 46,532
+     - 78-stage line: synthesis, placement (53.8%), flow to GDS; a trial sign-off stopped after 12 minutes
+     - +0.795 (flow)
+     - 0
+     - +0.101 (flow)
+     - 0
+     - 0
+     - 2,457,841
+
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
 Records:
@@ -165,3 +210,4 @@ Records:
 - ``r10_power_baseline.rst``: where the power of release 1.0 goes, on the workload and with the links idle, and its clock tree by level.
 - ``r11_gated_signoff.rst``: ``make signoff`` of release 1.1 with clock gates, against release 1.0, with the worst paths and gating checks.
 - ``r12_release.rst``: the release bars of sign-off on the build of R11, for release 1.1.
+- ``r13_first_48_channels.rst``: the first syntheses, placements and trial sign-off at 48 channels, and how the delay line came to 78 stages.
