@@ -29,7 +29,10 @@ Core needed at 52%                            4,165,569
 The outline was derived from the synthesized netlist at 48 channels (48,838 cells, 11,203 flops), where
 the scan swap adds 162,907 um2 to the 900,340 um2 of synthesis. At the frozen 32 channels (48,876 cells,
 10,496 flops) the cells take 1,025,345 um2 after the scan swap, and the same outline starts at 51.8%
-(``make utilization_report``).
+(``make utilization_report``). In run R14, at 48 channels with the delay line of 78 stages (46,532 cells,
+12,174 scan flops), the cells take 1,108,417 um2 after the scan swap. The L core then starts at 53.8%,
+within 2 points of the 52% target, and holds 59.9% on the final layout, where the cells take
+1,354,992 um2 with the clock tree and the buffers of timing repair.
 
 We keep the proportions of the first cut. The bounding box keeps the aspect of 2,300 to 1,800, and the
 notch takes 40% of the width and half of the height. With a core margin ``m`` on every edge the L
@@ -182,10 +185,12 @@ is built. After a first global placement a second script stitches eight chains b
   buffers in four levels. Its nets are kept from placement repair, which otherwise rebuilt it as
   buffer chains 26 to 35 deep.
 
+The chains of run R14 hold 12,174 flops.
+
 ==========  ============  ======
 Chains      Domain        Flops
 ==========  ============  ======
-0 to 4      ``ref_clk``   1,821 or 1,822
+0 to 4      ``ref_clk``   2,016 each
 5           ``rdo_clk``   896
 6           ring clock    850
 7           ``smp_clk``   348
@@ -199,24 +204,25 @@ Placement
 Global placement is timing driven at a target density of 0.6. Ports get a buffer each and tie
 cells one per load. Design repair then fixes slew, capacitance and fanout, and timing repair works
 on setup at the slow corner and on hold at both corners with a 0.1 ns margin, as the SRAM inputs
-need. Both corners load the kit's slow and fast Liberty for the cells and for the SRAMs.
+need. Both corners load the kit's slow and fast Liberty for the cells and for the SRAMs. The table gives
+the placement of run R14.
 
 =====================================  ======================
-Result at placement                    Value
+Result at placement (R14)              Value
 =====================================  ======================
-Utilization of the L core              55.5%
-Setup slack, ``ref_clk``               0.72 ns
-Setup slack, ``smp_clk``               5.73 ns
-Setup slack, ``rdo_clk``               6.07 ns
-Setup slack, ``cfg_clk``               19.67 ns
+Utilization of the L core              57.1%
+Setup slack, ``ref_clk``               0.79 ns
+Setup slack, ``smp_clk``               4.81 ns
+Setup slack, ``rdo_clk``               5.76 ns
+Setup slack, ``cfg_clk``               16.32 ns
 Hold slack, worst of both corners      0.10 ns
-Global route overflow                  10 edges, 10 tracks
+Global route overflow                  81 edges, 137 tracks
 =====================================  ======================
 
 Setup slack is taken at the slow corner with ideal clocks and placement parasitics. The reference
-clock meets its placement target of -0.42 ns with 1.1 ns to spare.
+clock meets its placement target of -0.42 ns with 1.2 ns to spare.
 
-The five stages take about 65 s on eight threads, most of it in placement, and synthesis adds
+In R14 the five stages took 35 s on eight threads, 27 s of it in placement, and synthesis adds
 about 35 s.
 
 Every stage stops on a constraint that matches nothing, and from the grid on, on a supply pin

@@ -70,8 +70,9 @@ root and legalization had moved the reference domain 0.13 ns later than the chai
 The targets lie inside the specification's figures, the reference clock at 2.82 ns and the divided
 clocks at 3.05 ns (sample) and 3.00 ns (readout). The clock check after the tree reads the divided trees
 up to 0.3 ns later against the reference tree than extraction does, so the groups are drawn close
-enough that every exchanging pair stays under 0.6 ns there too. The latency is the mean of early and
-late arrival over every fourth register clock pin, SRAM clock pins included.
+enough that every exchanging pair should stay under 0.6 ns there too, which R14 missed by 3 ps (see
+below). The latency is the mean of early and late arrival over every fourth register clock pin, SRAM
+clock pins included.
 
 Placement estimates read each tree later than the sign-off extraction of the routed layout. Each target
 is raised by the gap that a routed layout showed (``extraction_allowance`` in ``cts.tcl``), 0.05 to
@@ -80,24 +81,39 @@ tree's structure change. A chain lands within half a buffer delay of its target,
 because a buffer is taken out again where the chain comes nearer without it.
 
 The table gives the mean latency of the placed layout (the flow's report after the tree) and of the routed
-layout with the parasitics of sign-off's slow corner, for the gated netlist at 32 channels built from commit
-d9b59d4.
+layout with the parasitics of sign-off's slow corner, for the netlist at 48 channels with the delay line
+of 78 stages, built from commit 46e36ee in run R14. The routed figures are those of the project's clock
+check on the final layout.
 
 ============  ===========  ============  =============  ===============
 Clock         Target (ns)  Placed (ns)   Routed (ns)    Routed range
 ============  ===========  ============  =============  ===============
-ref_clk       2.70         2.91          2.84           2.73 to 2.93
-smp_clk       3.20         3.07          3.01           2.98 to 3.04
-rdo_clk       3.20         3.15          3.04           3.00 to 3.13
-fe_smp_clk    3.20         3.20          3.16           at the pin
-trig_clk      3.20         3.39          3.20           at the pin
-rdo_fwd_clk   3.20         3.36          3.20           at the pin
+ref_clk       2.70         2.81          2.75           2.66 to 2.85
+smp_clk       3.20         3.10          3.02           3.00 to 3.04
+rdo_clk       3.20         3.17          3.05           3.00 to 3.18
+fe_smp_clk    3.20         3.24          3.16           at the pin
+trig_clk      3.20         3.36          3.26           at the pin
+rdo_fwd_clk   3.20         3.37          3.25           at the pin
 ============  ===========  ============  =============  ===============
 
-The widest pair of registers that exchange data across the reference and a divided clock stood 0.25 ns
-apart, and 0.55 ns in the clock check after the tree. The reference domain's skew was 0.21 ns, with 5,985
-of its 8,481 sinks behind gates. The tree holds 2,061 buffers and 160 gates: 705 buffers ahead of the
-gates, which switch every cycle, against 1,672 in the ungated tree of release 1.0, and 1,356 behind them.
+On the routed layout the widest pair of registers that exchange data across the reference and a divided
+clock stood 0.474 ns apart at the slow corner and 0.218 ns at the fast corner, both between ``ref_clk``
+and ``rdo_clk``. Within a domain the skew was at most 0.189 ns at the slow corner and 0.148 ns at the
+fast corner, both in the reference domain, which has 7,559 of its 10,088 sinks behind gates.
+
+R14 failed the clock check after the tree at the slow corner. With parasitics estimated from placement,
+the seven pairs that launch on ``ref_clk`` and capture on ``rdo_clk`` stood 0.378 to 0.603 ns apart,
+and the widest is over the 0.6 ns limit. The same pairs read 0.474 ns at the slow corner and 0.218 ns
+at the fast corner on the routed layout with extracted parasitics, where the check passes. The check
+after the tree at the fast corner passed as well. ``make signoff`` therefore ended on the failed clock
+report in R14, although sign-off passed with 29 checks and every other check of our own passed.
+
+The tree of R14 holds 2,465 buffers and 222 gates. 748 buffers lie ahead of the gates and switch every
+cycle, against 1,672 in the ungated tree of release 1.0 (R08) and 705 in release 1.1 (R11), and 1,717
+lie behind them. These counts come from a trace of the final netlist from ``ref_clk`` and ``cfg_clk``
+through buffers, inverters, the test muxes, the dividers and the gates, which is not a script of the
+repository.
+
 Before the allowances were measured again for the gated trunks, the reference domain came out at
 3.05 ns and failed its insertion limit.
 
@@ -191,27 +207,31 @@ through unchanged.
 Results
 -------
 
-The gated netlist at 32 channels (160 clock gates) went through every stage from commit d9b59d4. Setup is
-read at the slow corner and hold at the fast one on the reference clock's group, in the functional and
-the shift mode. The stages time their own estimates, and the last two rows their own extraction with the
-nominal rules.
+The netlist at 48 channels with the delay line of 78 stages (222 clock gates) went through every stage in
+run R14, from commit 46e36ee. Setup is read at the slow corner and hold at the fast one on the reference
+clock's group, in the functional and the shift mode. The stages time their own estimates, and the last two
+rows their own extraction with the nominal rules.
 
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  Time (s)
 ========  ==========  ========  ===========  ============  =======  ==========  ========
-6_cts     0.377       0         0.100        0.100         n/a      2,298,189   110
-7_route   0.360       0         0.100        0.100         0        2,305,662   36
-8_finish  0.467       0         0.039        0.049         0        2,305,662   13
-9_eco     0.467       0         0.100        0.100         0        2,307,066   24
+6_cts     0.774       0         0.100        0.100         n/a      2,450,769   158
+7_route   0.700       0         0.100        0.100         0        2,456,791   55
+8_finish  0.795       0         0.083        0.016         0        2,456,791   15
+9_eco     0.795       0         0.101        0.100         0        2,457,841   27
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 
-Area counts cells and macros. Global routing ended without overflow (60 gcell edges over the adjusted capacity,
-all with free tracks). Sign-off's timing of the same layout read setup at +0.594 ns, and hold at +0.084 ns in the
-functional mode and +0.109 ns in shift mode at the fast corner. On its parasitics the worst-path report, with the
-standard-cell views that sign-off reads (section Worst-path report), gave the worst gating check at +2.993 ns of
-setup and +0.275 ns of hold, and the crossing report found every path between the reference clock and a divided
-clock met at both corners, the tightest being setup from the sample clock into the reference clock at the slow
-corner (0.615 ns). The hand-off views alone carry parasitics of each corner.
+Area counts cells and macros. Global routing ended without overflow (108 gcell edges over the adjusted
+capacity after the last repair, all with free tracks). Sign-off's timing of the same layout read setup at
++0.700 ns, on the max-delay path from ``scan_in[6]`` into the ring's shadow register, and +0.787 ns in the
+reference clock's group. It read hold at +0.099 ns in the functional mode and +0.099 ns in shift mode at the
+fast corner. On its parasitics the worst-path report, with the standard-cell views that sign-off reads
+(section Worst-path report), gave the worst gating check at +2.959 ns of setup at the slow corner and
++0.231 ns of hold at the fast corner. The crossing report found every path between the reference clock and a
+divided clock met at both corners, the tightest being setup from the sample clock into the reference clock
+at the slow corner (1.377 ns). Every gate's open fraction on the workload lies within the bound of its group,
+though the largest delay-line row reads 0.013593 against a bound of 0.013591 and passes only by the gating
+check's tolerance of 0.1%. The hand-off views alone carry parasitics of each corner.
 
 Worst-path report
 -----------------
@@ -230,7 +250,10 @@ applies the constraints' 5% derates with reconvergence pessimism removed, as sig
 
 The report now times the standard cells with the platform's views (``signoff_cells`` in
 ``scripts/read_layout.tcl``) and keeps the kit's SRAM views, whose tables are those of the platform. On the layout
-and parasitics of R11 it read every listed end within 1 ps of sign-off, in both modes and at both corners. The
+and parasitics of R11 it read every listed end within 1 ps of sign-off, in both modes and at both corners. On
+those of R14 it read the five worst setup ends of the reference clock at the slow corner within 1 ps of
+sign-off (+0.787 ns on the histogram's read word) and the worst hold end at the fast corner as well
+(+0.099 ns). The
 crossing report reads the same views from release 2.0 on, so its slack is sign-off's too. The flow's repair and
 the clock checks still read the kit's views, so the flow repairs against slightly pessimistic loads and its own slack
 figures can lie below sign-off's.

@@ -127,8 +127,8 @@ The block's share of the chip's static IR-drop budget is 3% a rail, 32 mV at 1.0
 TopMetal1 straps. The drop of the chip's grid down to the straps adds to the block's own, so the
 chip's grid must keep within what the chip's limit leaves after the block's share.
 
-- Sign-off measured 0.060% on the workload (0.72 mV) on the worse rail, with the TopMetal1 pins as the
-  supply, in run R11.
+- Sign-off measured 0.040% on the workload (0.48 mV) on the worse rail, with the TopMetal1 pins as the
+  supply, in run R14.
 - The floorplan estimate is 0.6% when each strap is fed only at its ends and 0.2% when the straps are
   fed along their length, so we ask the chip to join every strap at each TopMetal2 crossing.
 
@@ -136,7 +136,7 @@ TopMetal2
 ---------
 
 Nothing of the block lies on TopMetal2 or TopVia2, which the project's TopMetal2 check confirmed on
-the GDS of run R11. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
+the GDS of run R14. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
 
 The chip's own TopMetal2 lines over the block must keep the kit's TM2.bR spacing: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
@@ -149,31 +149,35 @@ Clocks
 The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the ring. The block
 builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
 from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
-target. The measured means are those of the project's clock check on the routed layout of run R11.
+target. The measured means and ranges are those of the project's clock check on the routed layout of
+run R14, with extracted parasitics.
 
 ===============  ========  =====  ==================  ======================  ===================
-Clock            Port      MHz    Insertion target    Measured mean (R11)     Receiver
+Clock            Port      MHz    Insertion target    Measured mean (R14)     Receiver
 ===============  ========  =====  ==================  ======================  ===================
-``ref_clk``      in        120    2.7 ns, registers   2.84 ns (2.73 to 2.93)  block
-``smp_clk``      internal  60     3.2 ns, registers   3.01 ns                 ingest, triggers
-``rdo_clk``      internal  30     3.2 ns, registers   3.04 ns                 readout side
+``ref_clk``      in        120    2.7 ns, registers   2.75 ns (2.66 to 2.85)  block
+``smp_clk``      internal  60     3.2 ns, registers   3.02 ns (3.00 to 3.04)  ingest, triggers
+``rdo_clk``      internal  30     3.2 ns, registers   3.05 ns (3.00 to 3.18)  readout side
 ``fe_smp_clk``   out       60     3.2 ns, pin         3.16 ns                 channel front-end
-``trig_clk``     out       60     3.2 ns, pin         3.20 ns                 trigger pads
-``rdo_fwd_clk``  out       30     3.2 ns, pin         3.20 ns                 readout serializer
+``trig_clk``     out       60     3.2 ns, pin         3.26 ns                 trigger pads
+``rdo_fwd_clk``  out       30     3.2 ns, pin         3.25 ns                 readout serializer
 ``cfg_clk``      in        20     none, asynchronous  not judged              ring
 ===============  ========  =====  ==================  ======================  ===================
 
 The reference tree lands late and the divided trees early on purpose, so that registers that
-exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R11 the
-skew was at most 0.21 ns within a domain, and 0.25 ns at the slow corner and 0.12 ns at the fast
-corner between exchanging registers, gated registers included. Sign-off's own mean arrivals at the
-registers in R11 were 2.81, 2.99 and 3.01 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates
+exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R14 the
+skew within a domain was at most 0.19 ns at the slow corner and 0.15 ns at the fast corner, and
+between exchanging registers, gated registers included, at most 0.47 ns at the slow corner and
+0.22 ns at the fast corner (``ref_clk`` into ``rdo_clk``). The clock check after the tree, on
+parasitics estimated from placement, read 0.603 ns on the same pairs and failed (Back-end flow,
+section Clock tree). Sign-off's own mean arrivals at the registers in R14 were 2.73, 3.00 and
+3.01 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates
 of release 1.1 are inside the block's trees and change nothing at its clock pins.
 
-On the routed layout of R11 ``fe_smp_clk`` reaches its pin 2.91 to 3.26 ns after ``ref_clk`` at the
-slow corner and 1.23 to 1.39 ns at the fast corner, with the 5% variation derates of the constraints.
-``trig_clk`` reaches its pin 2.95 to 3.30 and 1.24 to 1.39 ns after ``ref_clk``, and ``rdo_fwd_clk``
-2.93 to 3.30 and 1.26 to 1.43 ns. The front-end builds its own tree from the
+On the routed layout of R14 ``fe_smp_clk`` reaches its pin 2.915 to 3.268 ns after ``ref_clk`` at the
+slow corner and 1.244 to 1.405 ns at the fast corner, with the 5% variation derates of the constraints.
+``trig_clk`` reaches its pin 3.005 to 3.364 and 1.290 to 1.455 ns after ``ref_clk``, and ``rdo_fwd_clk``
+2.978 to 3.354 and 1.279 to 1.455 ns. The front-end builds its own tree from the
 block's ``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so
 the front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
@@ -192,8 +196,8 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- On the layout of R11 the worst setup at the slow corner is 1.19 ns (``pl3``) and the latest clock
-  to output 1.66 ns (``pl3_ready``), which leaves the front-end about 15.0 ns of the 16.67 ns period on
+- On the layout of R14 the worst setup at the slow corner is 1.18 ns (``pl3``) and the latest clock
+  to output 1.06 ns (``pl_sync``), which leaves the front-end about 15.5 ns of the 16.67 ns period on
   each side, against its 7.5 ns budget.
 
 Resets
@@ -256,22 +260,23 @@ Scan
 Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location with one
 clock domain a chain, so no chain holds a lockup latch. The lengths below are those of the flow's
 chain record of the current layout (``scan_chains.txt`` in the layout folder), which also gives the
-order of the flops. In R11 the scan shift simulation passed on all eight chains at their recorded
-lengths. Every clock gate is open in shift, since its test enable is ``scan_en``, so a gated flop shifts
+order of the flops. They are those of run R14, in which the scan shift simulation passed on all eight
+chains at their recorded lengths. Every clock gate is open in shift, since its test enable is
+``scan_en``, so a gated flop shifts
 like any other.
 
 ======  ====================  ======
 Chain   Domain                Flops
 ======  ====================  ======
-0       ``ref_clk``           1,694
-1       ``ref_clk``           1,695
-2       ``ref_clk``           1,694
-3       ``ref_clk``           1,695
-4       ``ref_clk``           1,695
+0       ``ref_clk``           2,016
+1       ``ref_clk``           2,016
+2       ``ref_clk``           2,016
+3       ``ref_clk``           2,016
+4       ``ref_clk``           2,016
 5       ``rdo_clk``           896
 6       ring clock            850
 7       ``smp_clk``           348
-all                           10,567
+all                           12,174
 ======  ====================  ======
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
@@ -284,14 +289,14 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
 4. Clock ``ref_clk`` at 25 MHz. The tester and its pads may take 16 ns of each 40 ns cycle on each
    side of the block, against the mean arrival of ``ref_clk`` at the registers, and change the inputs
    no sooner than 1 ns after the reference edge at the block's pin. A full load of the longest chain
-   takes 1,681 cycles, or 67.2 us.
+   takes 2,016 cycles, or 80.6 us.
 5. To leave test mode, assert both resets, set ``scan_en`` and ``test_mode`` to 0, and follow the
    power-up order under Resets.
 
 While shifting, the front-end, the trigger pads and the serializer see 25 MHz on the forwarded
 clocks, and the link, trigger, readout and ring ports have no function. The constraints time the
-shift alone, with ``scan_en`` held at 1, where R11 left +13.81 ns of setup and +0.109 ns of hold
-(fast corner). A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
+shift alone, with ``scan_en`` held at 1, where R14 left 10.82 ns of setup slack at the slow corner
+and 0.099 ns of hold slack at the fast corner. A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
 patterns have been generated or simulated.
 
 Needs from the front-end
@@ -346,7 +351,7 @@ Known limits
   them shows it only as late pulses in ``late_count`` and as flashes that lose their earliest pulses
   without any count. A check at ingest with a tick counter per channel was not added in release 2.0,
   which changes only the channel count and the delay line.
-- The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (run R13),
+- The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (run R14),
   against 43,214 by the same count for release 1.1 at 32 channels (R11) and 48,876 for release 1.0
   (R08), which has no clock gates. The size stays within the locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
