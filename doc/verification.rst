@@ -57,6 +57,23 @@ Weaknesses of the gated design that we know of:
 - An enable stuck at 1 cannot be seen at the ports where the extra loads come only while nothing reads the group. We forced each of the 31 enables of the ring bridge, ring chain and parameterizer to 0 and to 1 in the simulator. Every one stuck at 0 failed the bench. Stuck at 1, six passed: the bridge's geometry request gate, the divider's step, divisor and quotient gates, the square root's step gate and the gate of header word 7. Each changes nothing at the ports, so no test can catch it. The gate open-fraction check of sign-off (below) sees such an enable on the workload's activity instead, and was seen to fail on the first of them. The 129 enables of the accumulator were not forced one by one.
 - The entry read of a slot forwards the result of an add to the same channel in the cycle before. No run of the locked bench adds two pulses of one channel into one slot on consecutive cycles, so it does not take the forwarding branch. In release 1.0 the branch was counted as covered only in idle cycles, where the compare matched by chance, so forwarding was untested there too. The run ``forward`` of the extra bench takes it (below).
 
+Release 2.0
+^^^^^^^^^^^
+
+Release 2.0 sets ``CHANNELS`` to 48 and lengthens the delay line, and the locked testbench and model of release
+1.1 run on it unchanged. They take the channel count from the package, so at 48 channels they drive links of 12
+channels, channels 32 to 47, the 16-bit packing of the channel charges with its saturation and the line of 78
+stages. All twelve runs pass. The cases that the locked bench cannot take are in the extra bench (below): the worst
+flashes of the traffic argument, a flash that drains through one queue, a geometry access inside the worst flash,
+back-to-back adds on one slot entry, the record period and the FIFO's release lead. Every own check that depends
+on the channel count takes it from the package (the delay line check and its case one stage short, the reset
+check, the random-start run, the scan shift and the power and gate tables), and none names a count.
+
+In the sign-off run of R14 the twelve runs of the locked bench took 111 s together in Verilator and the seven of
+the extra bench 23.1 s with coverage counters. Coverage was 99.1% of lines and 96.7% of branches with the locked
+bench alone, which binds at a release, and 99.3% and 96.9% with both. The mutants check caught 29 of 30 drawn
+mutants and 20 of 20 in control logic, with mutant 25 of R11 as the one survivor.
+
 Gate count in synthesis
 ^^^^^^^^^^^^^^^^^^^^^^^
 
