@@ -194,6 +194,39 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,457,841
+   * - R14
+     - 1ca4847
+     - 48
+     - 46,524
+     - make signoff from a clean checkout, FAIL on crossings (the ring chain's end moved), stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 2,457,841
+   * - R14
+     - 46e36ee
+     - 48
+     - 46,524
+     - make signoff from a clean checkout of release 2.0, SIGNOFF PASS, 36.0 mW; own clock check at the tree stage FAIL (0.603 ns)
+     - +0.700
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 2,457,841
+   * - R15
+     - 46e36ee
+     - 48
+     - 46,524
+     - release bars of sign-off on the build of R14, for release 2.0, PASS
+     - +0.700
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 2,457,841
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -211,3 +244,5 @@ Records:
 - ``r11_gated_signoff.rst``: ``make signoff`` of release 1.1 with clock gates, against release 1.0, with the worst paths and gating checks.
 - ``r12_release.rst``: the release bars of sign-off on the build of R11, for release 1.1.
 - ``r13_first_48_channels.rst``: the first syntheses, placements and trial sign-off at 48 channels, and how the delay line came to 78 stages.
+- ``r14_signoff_48_channels.rst``: ``make signoff`` of release 2.0 at 48 channels, against release 1.1, with the worst paths and the tree-stage skew miss.
+- ``r15_release.rst``: the release bars of sign-off on the build of R14, for release 2.0.
