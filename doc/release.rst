@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Tugela-FB is the 48-channel block. It is built from commit 46e36ee with ``CHANNELS`` = 48, the
+planned value, so that each pulse link carries the 12 channels that the front-end numbers on it, and it takes
+every channel of the front-end. The ports, outline, pin placement, macro placement, power grid, clocks and
+constraints are those of release 1.1, and so are the clock gates, whose number grows with the channel entries and
+the delay line's rows. Main builds only this configuration. Releases 1.1 and 1.0 stay buildable from their commits.
+
+Three things changed beside the channel count, each derived in the specification.
+
+- The front-end's hit spacing is at most one pulse per channel in any ``CHANNELS``/2 + 1 ticks, 25 ticks at 48
+  channels, so that the links offer at most 1.92 pulses a tick against the merge's 2. With the 16 ticks of
+  releases 1.0 and 1.1, 48 channels offer 3 a tick, and the backlog in the queues then has no bound but their
+  depth (Tugela-FB interface, Front-end obligations).
+- The accumulator's delay line has ``CHANNELS`` + 30 = 78 stages, sized from a counting bound of 30 ticks on the
+  lag of a crossing pulse at the merge and one geometry bubble. The 64 stages of ``CHANNELS`` + 16 lost the
+  earliest pulse of a flash with a ring access during it, and 66 stages lost it in a flash that drains through
+  one queue (design review, DR-29 and DR-31; extra bench, runs ``bubble`` and ``drain``).
+- The parameterizer's time per flash is given as the design has it, 251 readout cycles (46 for a record with no
+  charge), where the record chapter's table said 252.
+
+``make signoff`` from a clean checkout of that commit with an empty build folder (run R14) gave SIGNOFF PASS, and
+every project check passed except the clock check on the clock-tree layout at the slow corner, where placement
+estimates put the skew of the ``ref_clk`` to ``rdo_clk`` exchanging pairs at 0.603 ns against 0.6 ns. The routed
+layout reads 0.474 ns, and the miss stands in ``signoff/pending``. The sign-off command's release bars on the
+same build (run R15, ``make release``) gave SIGNOFF PASS. The hand-off views and the front-end timing model are
+those of the 48-channel build, and ``make handoff`` builds them as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or goal
+     - 1.1 (R11)
+     - 2.0 (R14)
+   * - channels served
+     - 48 planned
+     - 32
+     - 48
+   * - power on the workload, typical corner
+     - at most 52 mW
+     - 35.4 mW
+     - 36.0 mW
+   * - power with the links idle
+     -
+     - 34.4 mW
+     - 35.2 mW
+   * - setup slack, functional mode, slow corner
+     - >= 0 at 8.333 ns
+     - +0.594 ns
+     - +0.700 ns
+   * - hold slack, functional mode, slow and fast corners
+     - >= 0
+     - +0.254 and +0.084 ns
+     - +0.305 and +0.099 ns
+   * - setup and hold slack, shift mode at 25 MHz
+     - >= 0
+     - +13.81 and +0.109 ns
+     - +10.82 and +0.099 ns
+   * - worst gating check, setup and hold
+     - >= 0
+     - +2.993 and +0.275 ns
+     - +2.959 and +0.231 ns
+   * - worst crossing slack, setup and hold
+     - >= 0
+     - +0.615 and +0.073 ns
+     - +1.377 and +0.122 ns
+   * - insertion at the slow corner, ``ref_clk``, ``smp_clk``, ``rdo_clk`` mean
+     - 2.7, 3.2, 3.2 ns
+     - 2.84, 3.01, 3.04 ns
+     - 2.75, 3.02, 3.05 ns
+   * - skew within a domain, between exchanging registers on the routed layout
+     - <= 0.6 ns
+     - 0.21 and 0.25 ns
+     - 0.19 and 0.47 ns
+   * - merged pulses per 1000 reference cycles, beam latency
+     - >= 1000, <= 11
+     - 1000, 7
+     - 1000, 7
+   * - static IR drop, worse rail
+     - <= 3 %
+     - 0.060 %
+     - 0.040 %
+   * - die area
+     - <= 5,306,500 um2
+     - 5,306,467 um2
+     - 5,306,467 um2
+   * - cells after synthesis, starting utilization
+     - <= 62,000, 52 % within 2 points
+     - 43,206, 50.9 %
+     - 46,524, 53.8 %
+   * - DRC markers (main rules), LVS, router markers
+     - 0, pass, 0
+     - 0, pass, 0
+     - 0, pass, 0
+   * - coverage, lines and branches, locked bench
+     - >= 90 %
+     - 99.1 and 96.7 %
+     - 99.1 and 96.7 %
+   * - mutants caught, all and control
+     - >= 85 and 70 %
+     - 96.7 and 100 %
+     - 96.7 and 100 %
+
+Known limits of release 2.0 are those of release 1.1 that the README still lists, and these:
+
+- The tree-stage skew miss above.
+- The lag bound behind the line's length is argued by counting and not proved, and the line meets it exactly.
+- The block does not check the front-end's obligations, which are to be agreed with the front-end's owner.
+- The bench takes 111 s in Verilator.
+
+Releases 1.1 and 1.0 stay buildable: a checkout of commit f3ac32b or 94501f5, a build folder of its own and
+``make signoff`` rebuild either.
+
 Release 1.1
 -----------
 
