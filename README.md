@@ -66,7 +66,7 @@ Release 2.0 is built from commit 46e36ee. Its RTL is that of release 1.1 with `C
 `CHANNELS` + 30 = 78 stages, and its locked testbench and model are those of release 1.1, unchanged, which follow
 the channel count from the package. Later commits on main change only documents, run records and the pending list. The outline is
 the L of release 1.0, 2,599.68 x 2,041.20 um with the notch of 1,040.16 x 1,020.60 um at the lower left.
-`signoff/pending` is empty and there is no `tb/pending`.
+`signoff/pending` holds one row, the clock check on the clock-tree layout (open, below), which was added after the release runs, and there is no `tb/pending`.
 
 Closed:
 
