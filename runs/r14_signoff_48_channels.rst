@@ -33,8 +33,10 @@ corner and 0.218 ns at the fast corner, and every other pair and domain is withi
 estimate puts the readout tree 0.61 ns above its routed insertion (3.656 against 3.045 ns mean) and the reference
 tree 0.45 ns above (3.200 against 2.753 ns), so these pairs read about 0.13 ns wider at the tree stage than on the
 routed layout. The miss stands in ``signoff/pending`` under the check's name.
-A tree built with the readout branches about 0.05 ns earlier would clear it. We did not run that, since it needs
-a new layout and a new sign-off.
+The same estimate puts the pairs of the other direction, from ``rdo_clk`` into ``ref_clk``, at -0.596 ns, so an
+earlier or later readout tree alone cannot clear both. The 13 pairs span from an ``rdo_clk`` reset synchronizer
+at 3.799 ns to a delay-line row behind its gate at 3.203 ns, and the spread of the ``ref_clk`` sinks in them has to
+shrink. We did not try a fix, since it needs a new tree, a new layout and a new sign-off.
 
 The first attempt of this run, on commit 1ca4847, failed the crossing check. The stitch by location had ended the
 ring domain's scan chain on ``u_ring.u_chain.request_data[32]`` instead of the ring reset synchronizer's last stage,
