@@ -47,6 +47,10 @@ its sign-off folder to processes of the stopped attempt and was stopped too.
 Release 1.1 and 2.0
 -------------------
 
+The idle power comes from ``make idle_power`` on the same build after the sign-off command (sign-off's power
+check over 40 us to the workload's first pulse at 1,041 us, 35.20 mW), and the tables of ``make power_table`` are
+in ``r14_power_tables.rst``.
+
 .. list-table::
    :header-rows: 1
 

@@ -134,7 +134,8 @@ Open, with their reasons in the specification, the verification and integration 
   pessimistic against sign-off's.
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
   false`), the kit's density rules, and the TopMetal2 spacing rule, which has nothing to measure since the block
-  draws nothing there.
+  draws nothing there. The clock-path slew check has nothing to measure, since the constraints set no clock-path
+  slew limit.
 
 ## Building
 
