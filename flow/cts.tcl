@@ -542,6 +542,175 @@ foreach clock [dict keys $forwarded_targets] {
 }
 detailed_placement
 
+# EXCHANGING SINKS
+# The divided clocks' insertion target lies 0.5 ns after the reference's, which leaves 0.1 ns of the 0.6 ns
+# skew limit between registers that exchange data across the two. Such registers are therefore balanced as a
+# group, the divided side early in its domain. The tree builder clusters them with their neighbours only: in
+# R14 the readout registers that exchange data with the reference domain came last in their domain, the readout
+# reset synchronizer beside the reference pin on a branch that ran 1 mm out and back, and the clock check at
+# this stage read 0.603 ns. Where a divided clock's worst exchanging pair lies beyond the budget, each group of
+# its exchanging registers on one leaf net moves to a buffer of its own at the group's centre, and the buffer's
+# input goes to the net of the leaf's chain of tree buffers that brings the group's mean arrival nearest the
+# middle between the earliest and the latest of the group's partners and the domain's other registers: there
+# the worst of the group's exchanging skew and of the domain's skew is least. Nets that are full under the
+# fanout limit are passed, and so are nets whose driver lies beyond reach of the group's centre.
+#
+# Both limits come from the gap between this stage's estimate and the clock check's. This stage estimates each
+# wire on the routing layers that it is given; the clock check reads the DEF without them and takes the
+# platform's single clock wire value, 33% more capacitance a micron, so it reads the tree's long wires later.
+# A trial that fed the synchronizer from the root through a local chain of delay buffers met the target here,
+# but the clock check read the rest of the domain 0.4 ns later than the group and the domain's skew at
+# 0.634 ns; a trial without reach hung it on a net 1.8 mm away, which this stage read 0.31 ns earlier and the
+# clock check 0.32 ns later. At 640 um the two moved the same way, by 0.15 and 0.09 ns.
+set exchange_budget 0.45
+set exchange_buffer sg13g2_buf_4
+set exchange_reach 700.0
+
+# Register clock pins of each side of every timing path between the reference and a divided clock. A pair is
+# a capturing clock pin and a launching register clock pin in its fan-in, as the clock check counts them.
+proc clocked_by {pin clock} {
+  foreach pin_clock [get_property $pin clocks] {
+    if {[get_name $pin_clock] eq $clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc exchange_pairs {clock} {
+  set pairs {}
+  foreach {launch capture} [list $::reference_clock $clock $clock $::reference_clock] {
+    foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+      set capture_pin [get_property $path endpoint_clock_pin]
+      if {$capture_pin eq "" || ![get_property $capture_pin is_register_clock]} {
+        continue
+      }
+      foreach start [get_fanin -to [get_property $path endpoint] -startpoints_only -flat] {
+        if {[get_property $start is_register_clock] && [clocked_by $start $launch]} {
+          lappend pairs [list $launch [get_full_name $start] $capture [get_full_name $capture_pin]]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+proc worst_exchange {pairs} {
+  set worst 0.0
+  foreach pair $pairs {
+    lassign $pair launch start capture end
+    set difference [expr {[arrival_mid [get_pins $end] $capture] - [arrival_mid [get_pins $start] $launch]}]
+    set worst [expr {max($worst, abs($difference))}]
+  }
+  return $worst
+}
+
+# The chain of nets from a leaf up through the tree builder's buffers, the leaf first. The builder names its
+# buffers clkbuf_*; the chain ends on the net that the first other driver feeds, the root of the built tree.
+proc tree_chain {net} {
+  set chain [list $net]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend chain $net
+  }
+  return $chain
+}
+
+proc move_exchange_group {clock iterms target} {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [$iterm getName]]
+  }
+  set count [llength $iterms]
+  set location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+  set leaf [[lindex $iterms 0] getNet]
+  set leaf_name [$leaf getName]
+  set chain [lmap net [lrange [tree_chain $leaf] 1 end] {$net getName}]
+  set before [mean_of_pins $pins $clock]
+  set buffer [get_full_name [insert_buffer -buffer_cell $::exchange_buffer -load_pins $pins \
+    -buffer_name ${clock}_exchange -net_name ${clock}_exchange -location $location]]
+  set input [[$::block findInst $buffer] findITerm A]
+  set best_net {}
+  set best_mean $before
+  foreach name $chain {
+    set net [$::block findNet $name]
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    set distance [expr {abs($x / 1000.0 - [lindex $location 0]) + abs($y / 1000.0 - [lindex $location 1])}]
+    if {[net_fanout $net] >= $::fanout_limit || $distance > $::exchange_reach} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set mean [mean_of_pins $pins $clock]
+    if {abs($mean - $target) < abs($best_mean - $target)} {
+      set best_net $name
+      set best_mean $mean
+    }
+  }
+  $input disconnect
+  if {$best_net eq {}} {
+    $input connect [$::block findNet $leaf_name]
+    remove_delay_buffer $buffer
+    estimate_parasitics -placement
+    puts [format "exchange group %s: %d registers on %s stay at %.3f ns, target %.3f ns" $clock $count $leaf_name \
+      $before $target]
+    return
+  }
+  $input connect [$::block findNet $best_net]
+  estimate_parasitics -placement
+  puts [format "exchange group %s: %d registers on %s, %.3f ns to %.3f ns from %s, target %.3f ns" $clock $count \
+    $leaf_name $before $best_mean $best_net $target]
+}
+
+foreach clock $divided_clocks {
+  set pairs [exchange_pairs $clock]
+  if {$pairs eq {}} {
+    error "no registers exchange data between $reference_clock and $clock"
+  }
+  set worst [worst_exchange $pairs]
+  if {$worst <= $exchange_budget} {
+    puts [format "exchanging %s: %d pairs, worst %.3f ns within the budget of %.2f ns" $clock [llength $pairs] $worst \
+      $exchange_budget]
+    continue
+  }
+  set domain {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set arrival [arrival_mid $pin $clock]
+    if {$arrival ne {}} {
+      dict set domain [get_full_name $pin] $arrival
+    }
+  }
+  # Groups by leaf net, each with its registers and its partners' arrivals.
+  set groups [dict create]
+  foreach pair $pairs {
+    lassign $pair launch start capture end
+    lassign [expr {$launch eq $clock ? [list $start $end $capture] : [list $end $start $launch]}] own partner partner_clock
+    set leaf [[[$block findITerm $own] getNet] getName]
+    dict set groups $leaf members $own [$block findITerm $own]
+    dict lappend groups $leaf partners [arrival_mid [get_pins $partner] $partner_clock]
+  }
+  dict for {leaf group} $groups {
+    set others [dict values [dict remove $domain {*}[dict keys [dict get $group members]]]]
+    set times [concat $others [dict get $group partners]]
+    set target [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    move_exchange_group $clock [dict values [dict get $group members]] $target
+  }
+  puts [format "exchanging %s: %d pairs, worst %.3f ns before and %.3f ns after, %d groups" $clock \
+    [llength $pairs] $worst [worst_exchange $pairs] [dict size $groups]]
+}
+detailed_placement
+
 # LATENCY REPORT
 set report [open $results_dir/6_cts.latency.rpt w]
 puts $report [format "%-12s %10s %10s %10s" clock placed_ns target_ns allowance]
