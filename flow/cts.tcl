@@ -543,25 +543,12 @@ foreach clock [dict keys $forwarded_targets] {
 detailed_placement
 
 # EXCHANGING SINKS
-# The divided clocks' insertion target lies 0.5 ns after the reference's, which leaves 0.1 ns of the 0.6 ns
-# skew limit between registers that exchange data across the two. Such registers are therefore balanced as a
-# group, the divided side early in its domain. The tree builder clusters them with their neighbours only: in
-# R14 the readout registers that exchange data with the reference domain came last in their domain, the readout
-# reset synchronizer beside the reference pin on a branch that ran 1 mm out and back, and the clock check at
-# this stage read 0.603 ns. Where a divided clock's worst exchanging pair lies beyond the budget, each group of
-# its exchanging registers on one leaf net moves to a buffer of its own at the group's centre, and the buffer's
-# input goes to the net of the leaf's chain of tree buffers that brings the group's mean arrival nearest the
-# middle between the earliest and the latest of the group's partners and the domain's other registers: there
-# the worst of the group's exchanging skew and of the domain's skew is least. Nets that are full under the
-# fanout limit are passed, and so are nets whose driver lies beyond reach of the group's centre.
-#
-# Both limits come from the gap between this stage's estimate and the clock check's. This stage estimates each
-# wire on the routing layers that it is given; the clock check reads the DEF without them and takes the
-# platform's single clock wire value, 33% more capacitance a micron, so it reads the tree's long wires later.
-# A trial that fed the synchronizer from the root through a local chain of delay buffers met the target here,
-# but the clock check read the rest of the domain 0.4 ns later than the group and the domain's skew at
-# 0.634 ns; a trial without reach hung it on a net 1.8 mm away, which this stage read 0.31 ns earlier and the
-# clock check 0.32 ns later. At 640 um the two moved the same way, by 0.15 and 0.09 ns.
+# The targets leave 0.1 ns of the 0.6 ns skew limit between registers that exchange data across the reference
+# and a divided clock, and the tree builder clusters them with their neighbours only. Where a divided clock's
+# widest pair is over the budget, each group of its exchanging registers on one leaf gets a buffer of its own,
+# fed from the net above the leaf that brings the group nearest the middle of its partners and its domain.
+# Delay chains and nets beyond the reach read well here but not in the clock check, which estimates the tree's
+# long wires from the DEF at the platform's single clock wire value, a third heavier than this stage does.
 set exchange_budget 0.45
 set exchange_buffer sg13g2_buf_4
 set exchange_reach 700.0
