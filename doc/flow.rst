@@ -55,6 +55,13 @@ trees and put the delay at their roots. The clock gates of the RTL are nodes of 
   variation pessimism on the crossings.
 * Each forwarded clock leaves through its own buffer at a leaf of its tree. The buffer's input climbs
   the tree until the pin is nearest its target, passing nets that are already full.
+* Registers of a divided clock that exchange data with the reference clock are balanced as a group.
+  Where a divided clock's widest exchanging pair is over 0.45 ns (``exchange_budget`` in ``cts.tcl``),
+  each group of its exchanging registers on one leaf net moves to a buffer of its own at the group's
+  centre, whose input goes to the net of the leaf's chain of tree buffers that brings the group nearest
+  the middle between the earliest and the latest of its partners and the domain's other registers.
+  Nets that are full under the fanout limit, or whose driver lies over 700 um from the group, are
+  passed (section Exchanging registers, below).
 * In shift mode the ring's test mux passes the reference clock, and the ring registers exchange data
   with the reference domain on that one clock. Its test input is taken back to the port net and gets
   a chain of its own, until the ring registers reach the mean of the reference domain in shift mode.
@@ -68,11 +75,9 @@ Each delay buffer is legalized before the chain measures it, because the buffers
 root and legalization had moved the reference domain 0.13 ns later than the chain had measured.
 
 The targets lie inside the specification's figures, the reference clock at 2.82 ns and the divided
-clocks at 3.05 ns (sample) and 3.00 ns (readout). The clock check after the tree reads the divided trees
-up to 0.3 ns later against the reference tree than extraction does, so the groups are drawn close
-enough that every exchanging pair should stay under 0.6 ns there too, which R14 missed by 3 ps (see
-below). The latency is the mean of early and late arrival over every fourth register clock pin, SRAM
-clock pins included.
+clocks at 3.05 ns (sample) and 3.00 ns (readout), so that the means of the domains stand closer than the
+0.5 ns between the specification's targets. The latency is the mean of early and late arrival over every
+fourth register clock pin, SRAM clock pins included.
 
 Placement estimates read each tree later than the sign-off extraction of the routed layout. Each target
 is raised by the gap that a routed layout showed (``extraction_allowance`` in ``cts.tcl``), 0.05 to
@@ -82,31 +87,56 @@ because a buffer is taken out again where the chain comes nearer without it.
 
 The table gives the mean latency of the placed layout (the flow's report after the tree) and of the routed
 layout with the parasitics of sign-off's slow corner, for the netlist at 48 channels with the delay line
-of 78 stages, built from commit 46e36ee in run R14. The routed figures are those of the project's clock
+of 78 stages, built from commit 5000a8d in run R16. The routed figures are those of the project's clock
 check on the final layout.
 
 ============  ===========  ============  =============  ===============
 Clock         Target (ns)  Placed (ns)   Routed (ns)    Routed range
 ============  ===========  ============  =============  ===============
-ref_clk       2.70         2.81          2.75           2.66 to 2.85
+ref_clk       2.70         2.81          2.77           2.64 to 2.86
 smp_clk       3.20         3.10          3.02           3.00 to 3.04
-rdo_clk       3.20         3.17          3.05           3.00 to 3.18
-fe_smp_clk    3.20         3.24          3.16           at the pin
-trig_clk      3.20         3.36          3.26           at the pin
-rdo_fwd_clk   3.20         3.37          3.25           at the pin
+rdo_clk       3.20         3.17          3.06           2.95 to 3.19
+fe_smp_clk    3.20         3.24          3.17           at the pin
+trig_clk      3.20         3.36          3.25           at the pin
+rdo_fwd_clk   3.20         3.37          3.24           at the pin
 ============  ===========  ============  =============  ===============
 
 On the routed layout the widest pair of registers that exchange data across the reference and a divided
-clock stood 0.474 ns apart at the slow corner and 0.218 ns at the fast corner, both between ``ref_clk``
-and ``rdo_clk``. Within a domain the skew was at most 0.189 ns at the slow corner and 0.148 ns at the
-fast corner, both in the reference domain, which has 7,559 of its 10,088 sinks behind gates.
+clock stood 0.386 ns apart at the slow corner, from ``smp_clk`` into ``ref_clk``, and 0.171 ns at the fast
+corner. Between ``ref_clk`` and ``rdo_clk`` the pairs stood at most 0.287 and 0.134 ns apart, where R14 had
+0.474 and 0.218 ns. Within a domain the skew was at most 0.238 ns at the slow corner (``rdo_clk``) and
+0.160 ns at the fast corner (``ref_clk``), which has 7,559 of its 10,088 sinks behind gates.
 
-R14 failed the clock check after the tree at the slow corner. With parasitics estimated from placement,
-the seven pairs that launch on ``ref_clk`` and capture on ``rdo_clk`` stood 0.378 to 0.603 ns apart,
-and the widest is over the 0.6 ns limit. The same pairs read 0.474 ns at the slow corner and 0.218 ns
-at the fast corner on the routed layout with extracted parasitics, where the check passes. The check
-after the tree at the fast corner passed as well. ``make signoff`` therefore ended on the failed clock
-report in R14, although sign-off passed with 29 checks and every other check of our own passed.
+Exchanging registers
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 (R14) failed the clock check after the tree at the slow corner. With parasitics estimated
+from placement, the seven pairs that launch on ``ref_clk`` and capture on ``rdo_clk`` stood 0.378 to
+0.603 ns apart, and the six of the other direction -0.343 to -0.596 ns. The routed layout read them at
+0.474 and 0.218 ns and passed. Both directions came from the readout side: all 13 pairs join eight readout
+registers (the readout reset synchronizer's two stages and the record FIFO's read flag and head pointer)
+to seven reference registers, and the eight readout registers came last in their domain (3.68 to
+3.80 ns, against 3.58 ns for the domain's earliest register). The synchronizer stands beside the
+reference pin, next to the dividers, but its leaf hung on a branch of the readout tree that ran about
+1 mm out to the middle of the block and back. The tree builder clusters sinks by place and knows nothing
+of the pairs, so the flow now moves such groups after the root delays, divided side early, as the
+specification's clocking section asks.
+
+In R16 three readout groups moved: the synchronizer to a level-5 net 456 um away, the FIFO's read flag and
+four head bits to a level-4 net and one head bit to a level-5 net. The clock check after the tree read
+the exchanging pairs at 0.512 ns (slow) and 0.305 ns (fast), the readout domain's skew at 0.279 ns, and the
+routed layout 0.287 and 0.134 ns. Every other domain and pair kept its figure.
+
+The clock check after the tree reads the DEF without the routing layers that the flow sets, so its
+estimate takes the platform's single clock wire value, about 33% more capacitance a micron than the
+layer estimate of the stage itself (0.0560 against 0.0422 pF on a 387 um net). It therefore reads each
+tree 0.3 to 0.5 ns later than the stage does, and more on long wires: the routed insertion lies near the
+stage's figures, not the check's. Two trials of the group move showed what that costs. Fed from the root
+through a local chain of eight delay buffers, the synchronizer met its target by the stage's estimate,
+but the check read the rest of the domain 0.4 ns later than the group and the domain's skew at 0.634 ns.
+Hung on a tree net 1.8 mm away, it stood 0.31 ns earlier by the stage's estimate and 0.32 ns later by the
+check's. The move therefore stays on the tree's own wires and within 700 um, where the two estimates
+moved the same way. The check itself is unchanged.
 
 The tree of R14 holds 2,465 buffers and 222 gates. 748 buffers lie ahead of the gates and switch every
 cycle, against 1,672 in the ungated tree of release 1.0 (R08) and 705 in release 1.1 (R11), and 1,717
@@ -208,30 +238,37 @@ Results
 -------
 
 The netlist at 48 channels with the delay line of 78 stages (222 clock gates) went through every stage in
-run R14, from commit 46e36ee. Setup is read at the slow corner and hold at the fast one on the reference
+run R16, from commit 5000a8d. Setup is read at the slow corner and hold at the fast one on the reference
 clock's group, in the functional and the shift mode. The stages time their own estimates, and the last two
 rows their own extraction with the nominal rules.
 
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  Time (s)
 ========  ==========  ========  ===========  ============  =======  ==========  ========
-6_cts     0.774       0         0.100        0.100         n/a      2,450,769   158
-7_route   0.700       0         0.100        0.100         0        2,456,791   55
-8_finish  0.795       0         0.083        0.016         0        2,456,791   15
-9_eco     0.795       0         0.101        0.100         0        2,457,841   27
+6_cts     0.659       0         0.100        0.100         n/a      2,448,076   126
+7_route   0.338       0         0.100        0.100         0        2,454,766   37
+8_finish  0.384       0         0.090        0.016         0        2,454,766   15
+9_eco     0.384       0         0.100        0.100         0        2,455,486   26
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 
 Area counts cells and macros. Global routing ended without overflow (108 gcell edges over the adjusted
 capacity after the last repair, all with free tracks). Sign-off's timing of the same layout read setup at
-+0.700 ns, on the max-delay path from ``scan_in[6]`` into the ring's shadow register, and +0.787 ns in the
-reference clock's group. It read hold at +0.099 ns in the functional mode and +0.099 ns in shift mode at the
-fast corner. On its parasitics the worst-path report, with the standard-cell views that sign-off reads
-(section Worst-path report), gave the worst gating check at +2.959 ns of setup at the slow corner and
-+0.231 ns of hold at the fast corner. The crossing report found every path between the reference clock and a
-divided clock met at both corners, the tightest being setup from the sample clock into the reference clock
-at the slow corner (1.377 ns). Every gate's open fraction on the workload lies within the bound of its group,
-though the largest delay-line row reads 0.013593 against a bound of 0.013591 and passes only by the gating
-check's tolerance of 0.1%. The hand-off views alone carry parasitics of each corner.
++0.605 ns in the reference clock's group, from the delay line's read pointer into its output register
+``out_data[21]``, where R14 had +0.700 ns on a max-delay path from ``scan_in[6]`` and +0.787 ns in the group.
+On that path a ``sg13g2_nand4_1`` of the 78-way read multiplexer drives 92 fF of wire with a 1.65 ns slew
+and takes 1.41 ns of the 6.72 ns of data delay: a larger drive there, or a read select decoded a cycle
+early, would buy margin. The flow's own extraction read that group at +0.384 ns, 0.22 ns under sign-off.
+The flow times the cells with the kit's Liberty release (section Worst-path report), and that gap was not
+traced path by path. Sign-off read hold at +0.071 ns in both modes at the fast
+corner, on the scan data inputs of the accumulator's record writer, where R14 had +0.099 ns. On its
+parasitics the worst-path report, with the standard-cell views that sign-off reads, gave the worst gating
+check at +2.681 ns of setup at the slow corner and +0.212 ns of hold at the fast corner. The crossing report
+found every path between the reference clock and a divided clock met at both corners, the tightest being
+setup from the sample clock into the reference clock at the slow corner (1.244 ns) and hold in the same
+direction at the fast corner (0.116 ns). Every gate's open fraction on the workload lies within the bound of
+its group, though the largest delay-line row reads 0.013593 against a bound of 0.013591 and passes only by
+the gating check's tolerance of 0.1%. The hand-off views alone carry parasitics of each corner. Run R14's
+figures for release 2.0 stand in its run record.
 
 Worst-path report
 -----------------

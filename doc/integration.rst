@@ -127,8 +127,8 @@ The block's share of the chip's static IR-drop budget is 3% a rail, 32 mV at 1.0
 TopMetal1 straps. The drop of the chip's grid down to the straps adds to the block's own, so the
 chip's grid must keep within what the chip's limit leaves after the block's share.
 
-- Sign-off measured 0.040% on the workload (0.48 mV) on the worse rail, with the TopMetal1 pins as the
-  supply, in run R14.
+- Sign-off measured 0.041% on the workload (0.49 mV) on the worse rail, with the TopMetal1 pins as the
+  supply, in run R16.
 - The floorplan estimate is 0.6% when each strap is fed only at its ends and 0.2% when the straps are
   fed along their length, so we ask the chip to join every strap at each TopMetal2 crossing.
 
@@ -136,7 +136,7 @@ TopMetal2
 ---------
 
 Nothing of the block lies on TopMetal2 or TopVia2, which the project's TopMetal2 check confirmed on
-the GDS of run R14. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
+the GDS of run R16. TopMetal2 is free for the chip over the whole L, for its grid and its signals.
 
 The chip's own TopMetal2 lines over the block must keep the kit's TM2.bR spacing: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by side for more than 50 um,
@@ -150,34 +150,35 @@ The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the r
 builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
 from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
 target. The measured means and ranges are those of the project's clock check on the routed layout of
-run R14, with extracted parasitics.
+run R16, with extracted parasitics.
 
 ===============  ========  =====  ==================  ======================  ===================
-Clock            Port      MHz    Insertion target    Measured mean (R14)     Receiver
+Clock            Port      MHz    Insertion target    Measured mean (R16)     Receiver
 ===============  ========  =====  ==================  ======================  ===================
-``ref_clk``      in        120    2.7 ns, registers   2.75 ns (2.66 to 2.85)  block
+``ref_clk``      in        120    2.7 ns, registers   2.77 ns (2.64 to 2.86)  block
 ``smp_clk``      internal  60     3.2 ns, registers   3.02 ns (3.00 to 3.04)  ingest, triggers
-``rdo_clk``      internal  30     3.2 ns, registers   3.05 ns (3.00 to 3.18)  readout side
-``fe_smp_clk``   out       60     3.2 ns, pin         3.16 ns                 channel front-end
-``trig_clk``     out       60     3.2 ns, pin         3.26 ns                 trigger pads
-``rdo_fwd_clk``  out       30     3.2 ns, pin         3.25 ns                 readout serializer
+``rdo_clk``      internal  30     3.2 ns, registers   3.06 ns (2.95 to 3.19)  readout side
+``fe_smp_clk``   out       60     3.2 ns, pin         3.17 ns                 channel front-end
+``trig_clk``     out       60     3.2 ns, pin         3.25 ns                 trigger pads
+``rdo_fwd_clk``  out       30     3.2 ns, pin         3.24 ns                 readout serializer
 ``cfg_clk``      in        20     none, asynchronous  not judged              ring
 ===============  ========  =====  ==================  ======================  ===================
 
 The reference tree lands late and the divided trees early on purpose, so that registers that
-exchange data across the reference and a divided clock stay within the 0.6 ns skew limit. In R14 the
-skew within a domain was at most 0.19 ns at the slow corner and 0.15 ns at the fast corner, and
-between exchanging registers, gated registers included, at most 0.47 ns at the slow corner and
-0.22 ns at the fast corner (``ref_clk`` into ``rdo_clk``). The clock check after the tree, on
-parasitics estimated from placement, read 0.603 ns on the same pairs and failed (Back-end flow,
-section Clock tree). Sign-off's own mean arrivals at the registers in R14 were 2.73, 3.00 and
-3.01 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates
+exchange data across the reference and a divided clock stay within the 0.6 ns skew limit, and the
+readout registers that exchange data with the reference domain are moved early in their tree (Back-end
+flow, section Exchanging registers). In R16 the skew within a domain was at most 0.24 ns at the slow
+corner and 0.16 ns at the fast corner, and between exchanging registers, gated registers included, at
+most 0.39 ns at the slow corner and 0.17 ns at the fast corner (``smp_clk`` into ``ref_clk``); between
+``ref_clk`` and ``rdo_clk`` at most 0.29 and 0.13 ns. The clock check after the tree, on parasitics
+estimated from placement, read 0.51 ns on the widest pair. Sign-off's own mean arrivals at the port
+registers in R16 were 2.74, 3.00 and 3.03 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates
 of release 1.1 are inside the block's trees and change nothing at its clock pins.
 
-On the routed layout of R14 ``fe_smp_clk`` reaches its pin 2.915 to 3.268 ns after ``ref_clk`` at the
-slow corner and 1.244 to 1.405 ns at the fast corner, with the 5% variation derates of the constraints.
-``trig_clk`` reaches its pin 3.005 to 3.364 and 1.290 to 1.455 ns after ``ref_clk``, and ``rdo_fwd_clk``
-2.978 to 3.354 and 1.279 to 1.455 ns. The front-end builds its own tree from the
+On the routed layout of R16 ``fe_smp_clk`` reaches its pin 2.916 to 3.269 ns after ``ref_clk`` at the
+slow corner and 1.247 to 1.408 ns at the fast corner, with the 5% variation derates of the constraints.
+``trig_clk`` reaches its pin 2.994 to 3.353 and 1.284 to 1.448 ns after ``ref_clk``, and ``rdo_fwd_clk``
+2.965 to 3.340 and 1.276 to 1.452 ns. The front-end builds its own tree from the
 block's ``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so
 the front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
@@ -196,8 +197,8 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- On the layout of R14 the worst setup at the slow corner is 1.18 ns (``pl3``) and the latest clock
-  to output 1.06 ns (``pl_sync``), which leaves the front-end about 15.5 ns of the 16.67 ns period on
+- On the layout of R16 the worst setup at the slow corner is 1.30 ns (``pl3``) and the latest clock
+  to output 1.06 ns (``pl0_ready``), which leaves the front-end about 15.4 ns of the 16.67 ns period on
   each side, against its 7.5 ns budget.
 
 Resets
@@ -260,7 +261,7 @@ Scan
 Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location with one
 clock domain a chain, so no chain holds a lockup latch. The lengths below are those of the flow's
 chain record of the current layout (``scan_chains.txt`` in the layout folder), which also gives the
-order of the flops. They are those of run R14, in which the scan shift simulation passed on all eight
+order of the flops. They are those of run R16, in which the scan shift simulation passed on all eight
 chains at their recorded lengths. Every clock gate is open in shift, since its test enable is
 ``scan_en``, so a gated flop shifts
 like any other.
@@ -295,8 +296,8 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
 
 While shifting, the front-end, the trigger pads and the serializer see 25 MHz on the forwarded
 clocks, and the link, trigger, readout and ring ports have no function. The constraints time the
-shift alone, with ``scan_en`` held at 1, where R14 left 10.82 ns of setup slack at the slow corner
-and 0.099 ns of hold slack at the fast corner. A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
+shift alone, with ``scan_en`` held at 1, where R16 left 11.11 ns of setup slack at the slow corner
+and 0.071 ns of hold slack at the fast corner. A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
 patterns have been generated or simulated.
 
 Needs from the front-end
@@ -351,7 +352,7 @@ Known limits
   them shows it only as late pulses in ``late_count`` and as flashes that lose their earliest pulses
   without any count. A check at ingest with a tick counter per channel was not added in release 2.0,
   which changes only the channel count and the delay line.
-- The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (run R14),
+- The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (runs R14 and R16),
   against 43,214 by the same count for release 1.1 at 32 channels (R11) and 48,876 for release 1.0
   (R08), which has no clock gates. The size stays within the locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion

@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 of Tugela-FB is release 2.0 with one change in the clock-tree stage of the flow. It is built from
+commit 5000a8d. RTL, testbenches, constraints, outline, pins, macros and power grid are those of release 2.0, so
+the block's function at its ports is unchanged, and its timing views differ only by the new layout.
+
+Release 2.0 missed the project's clock check on the clock-tree layout, at 0.603 ns of skew between ``ref_clk``
+and ``rdo_clk`` registers that exchange data. The readout side of those pairs, the readout reset synchronizer and
+the record FIFO's read flag and head pointer, came last in its domain. The tree stage now moves each group of
+divided-clock registers that exchange data with the reference domain to a buffer of its own, fed from the tree
+net above its leaf that brings it nearest the middle of its partners and its domain (Back-end flow, section
+Exchanging registers). The check now reads 0.512 ns at the tree stage, and the routed layout 0.287 ns on those
+pairs where release 2.0 had 0.474 ns.
+
+``make signoff`` from a clean checkout of that commit with an empty build folder (run R16) gave SIGNOFF PASS with
+every project check passing, and the sign-off command's release bars on the same build (run R17, ``make
+release``) gave SIGNOFF PASS. Nothing stands in ``signoff/pending`` or ``tb/pending``. The hand-off views and the
+front-end timing model are those of this build, and ``make handoff`` builds them as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or goal
+     - 2.0 (R14)
+     - 2.0.1 (R16)
+   * - power on the workload, typical corner
+     - at most 52 mW
+     - 36.0 mW
+     - 35.9 mW
+   * - power with the links idle
+     -
+     - 35.2 mW
+     - 35.2 mW
+   * - setup slack, functional mode, slow corner
+     - >= 0 at 8.333 ns
+     - +0.700 ns
+     - +0.605 ns
+   * - hold slack, functional mode, slow and fast corners
+     - >= 0
+     - +0.305 and +0.099 ns
+     - +0.305 and +0.071 ns
+   * - setup and hold slack, shift mode at 25 MHz
+     - >= 0
+     - +10.82 and +0.099 ns
+     - +11.11 and +0.071 ns
+   * - worst gating check, setup and hold
+     - >= 0
+     - +2.959 and +0.231 ns
+     - +2.681 and +0.212 ns
+   * - worst crossing slack, setup and hold
+     - >= 0
+     - +1.377 and +0.122 ns
+     - +1.244 and +0.116 ns
+   * - insertion at the slow corner, ``ref_clk``, ``smp_clk``, ``rdo_clk`` mean
+     - 2.7, 3.2, 3.2 ns
+     - 2.75, 3.02, 3.05 ns
+     - 2.77, 3.02, 3.06 ns
+   * - skew within a domain, between exchanging registers on the routed layout
+     - <= 0.6 ns
+     - 0.19 and 0.47 ns
+     - 0.24 and 0.39 ns
+   * - widest exchanging pair at the clock-tree stage
+     - <= 0.6 ns
+     - 0.603 ns
+     - 0.512 ns
+   * - static IR drop, worse rail
+     - <= 3 %
+     - 0.040 %
+     - 0.041 %
+   * - DRC markers (main rules), LVS, router markers
+     - 0, pass, 0
+     - 0, pass, 0
+     - 0, pass, 0
+
+Cells, registers, gates, utilization, die area, throughput, beam latency, coverage and mutants are those of
+release 2.0. Known limits of release 2.0.1 are those of release 2.0 below but the tree-stage miss, and the clock
+check's estimate at the tree stage, which reads the tree's long wires heavier than the flow and leaves 0.088 ns
+there.
+
+Release 2.0 stays buildable from commit 46e36ee, as do releases 1.1 and 1.0 from f3ac32b and 94501f5: a checkout,
+a build folder of its own and ``make signoff``. Release 2.0's ``make signoff`` ends on its tree-stage clock check,
+as in R14.
+
 Release 2.0
 -----------
 

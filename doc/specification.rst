@@ -782,4 +782,4 @@ Each gate is open in the cycles in which its enable is 1, and its load condition
 
 The two histogram SRAMs draw 9.8 mW, almost all of it for the expiry, which reads and clears a bin every tick whether the bin holds anything or not. Each port's enable is high only in cycles with an access (R10), so gating their clocks would save nothing.
 
-Release 1.1 drew 35.4 mW on the workload and 34.4 mW with the links idle (run R11). At 48 channels, with 222 gates and the line of 78 stages, release 2.0 draws 36.0 mW and 35.2 mW (run R14): the 96 entries of 16 bits and the 30 extra rows of the line load only when a pulse reaches them, so the block's power hardly grows with the channel count.
+Release 1.1 drew 35.4 mW on the workload and 34.4 mW with the links idle (run R11). At 48 channels, with 222 gates and the line of 78 stages, release 2.0 draws 36.0 mW and 35.2 mW (run R14): the 96 entries of 16 bits and the 30 extra rows of the line load only when a pulse reaches them, so the block's power hardly grows with the channel count. Release 2.0.1, whose layout differs from release 2.0 only in the clock tree, draws 35.9 mW and 35.2 mW (run R16).

@@ -501,6 +501,13 @@ how many sinks of each domain are gated, and every exchanging pair in which eith
 apart, with both registers, the gate of each, both insertion delays and their difference. These pairs are judged
 with all the others against the 0.6 ns limit.
 
+On the clock tree layout the check reads the DEF without the routing layers that the flow sets, so the placement
+estimate takes the platform's single clock wire value, about a third more capacitance a micron than the flow's own
+layer estimate. It reads each tree 0.3 to 0.5 ns later than the flow and than the routed layout (R16: 3.20 against
+2.81 and 2.77 ns mean for ``ref_clk``), and long tree wires later still. Insertion is therefore judged only on the
+final layout, while skew is held to its limit on both. In R14 this estimate failed release 2.0 at 0.603 ns on the
+pairs between ``ref_clk`` and ``rdo_clk``, and in R16 it reads 0.512 ns there.
+
 .. list-table::
    :header-rows: 1
 

@@ -227,6 +227,39 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 0
      - 0
      - 2,457,841
+   * - R16 trials
+     - 42eb94e with an uncommitted clock-tree stage
+     - 48
+     - 46,524
+     - four versions of the move of exchanging registers at the clock-tree stage, judged by the clock check on the tree layout; the last one to GDS with sign-off's timing checks (PASS)
+     - +0.605
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 2,455,486
+   * - R16
+     - 5000a8d
+     - 48
+     - 46,524
+     - make signoff from a clean checkout of release 2.0.1, SIGNOFF PASS, 35.9 mW, every own check PASS
+     - +0.605
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 2,455,486
+   * - R17
+     - 5000a8d
+     - 48
+     - 46,524
+     - release bars of sign-off on the build of R16, for release 2.0.1, PASS
+     - +0.605
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 2,455,486
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
 
@@ -246,3 +279,5 @@ Records:
 - ``r13_first_48_channels.rst``: the first syntheses, placements and trial sign-off at 48 channels, and how the delay line came to 78 stages.
 - ``r14_signoff_48_channels.rst``: ``make signoff`` of release 2.0 at 48 channels, against release 1.1, with the worst paths and the tree-stage skew miss.
 - ``r15_release.rst``: the release bars of sign-off on the build of R14, for release 2.0.
+- ``r16_signoff_2_0_1.rst``: the tree-stage skew miss of release 2.0, the trials of the move of exchanging registers, and ``make signoff`` of release 2.0.1.
+- ``r17_release.rst``: the release bars of sign-off on the build of R16, for release 2.0.1.
