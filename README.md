@@ -139,7 +139,11 @@ R16:
 - The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
   the front-end timing model, which is the view to time the pulse links with.
 - The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers. No check judges it,
-  and it was not analysed.
+  and no glitch analysis with drivers and aggressor slews was run. A probe of sign-off's extraction of R16 (not a
+  script of the repository) found 1.0 fF of coupling in the 20 fF of the readout reset mux's output. Of the 8,545
+  nets ahead of a reset or set pin, 2,332 have more than a quarter of their capacitance as coupling: 2,089 are the
+  2 to 3 fF nets by which tie cells hold the reset pins of flops without a reset (up to 81%), and the rest lie in
+  the reset buffer trees (up to 55% on a 41 fF net of a `sg13g2_buf_8`).
 - The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads slightly
   pessimistic against sign-off's.
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
