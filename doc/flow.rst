@@ -125,7 +125,7 @@ specification's clocking section asks.
 In R16 three readout groups moved: the synchronizer to a level-5 net 456 um away, the FIFO's read flag and
 four head bits to a level-4 net and one head bit to a level-5 net. The clock check after the tree read
 the exchanging pairs at 0.512 ns (slow) and 0.305 ns (fast), the readout domain's skew at 0.279 ns, and the
-routed layout 0.287 and 0.134 ns. Every other domain and pair kept its figure.
+routed layout 0.287 and 0.134 ns. At the tree stage every other domain and pair kept its figure of R14.
 
 The clock check after the tree reads the DEF without the routing layers that the flow sets, so its
 estimate takes the platform's single clock wire value, about 33% more capacitance a micron than the
