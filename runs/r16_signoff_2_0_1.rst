@@ -194,4 +194,16 @@ in both modes, are scan data inputs of the accumulator's record writer (``u_writ
 +0.103 ns or more at the fast corner (a histogram bank's address). The gating checks' worst are the delay line's
 row gates for setup (+2.681 ns) and the record writer's FIFO gate for hold (+0.212 ns).
 
-Not run in R16: the kit's extra DRC rules and density rules, left out as in every release.
+Not run in R16: the kit's extra DRC rules, left out as in every release. The kit's density rules were run after
+R16 on its GDS, with the deck's own script on four threads, and then became ``make density_report``. They took
+28 minutes and failed on Activ and every metal layer, since the block carries no fill:
+
+.. code-block:: text
+
+   Activ      Density % = 24.67%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 20.95%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % =  6.17%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  8.58%  [Min = 25.00%,  Max = 70.00%]
+   Violated rules are : {'M4Fil.h', 'AFil.g', 'M3.j', 'M5Fil.h', 'TM2.c', 'M1Fil.h', 'M2.j', 'TM1.c', 'AFil.g2', 'M1.j', ...}
+
+The integration notes give the whole table and what the chip's fill must do.

@@ -23,5 +23,5 @@ bench's 127 s here were measured beside R16's own checks and the idle-power run.
 
 The project's own checks were not run again, since the build is that of R16, where every one of them passed.
 Release 2.0.1 is therefore built from commit 5000a8d. The later commits on main change documents, run records and
-comments of the clock-tree script, and none of them changes the RTL, the tests, the constraints or the settings of
-the flow and of sign-off.
+comments of the clock-tree script, and add the density target, which is not part of ``make signoff``. None of them
+changes the RTL, the tests, the constraints or the settings of the flow and of sign-off.

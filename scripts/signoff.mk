@@ -284,6 +284,22 @@ path_report:
 	  done; \
 	done
 
+# DENSITY
+# The kit's density rules on the final GDS, apart from make signoff. The block carries no fill, so the table
+# gives what the chip's fill must bring, and the target fails until then. It takes about half an hour.
+DENSITY_DIR ?= $(CHECK_DIR)/density
+KIT_DRC ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density_report
+density_report:
+	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	@python3 $(KIT_DRC) --path=$(FINAL_GDS) --topcell=tugela_fb --density_only --density_thr=$(THREADS) \
+	  --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/density.log 2>&1; status=$$?; \
+	grep -h 'Density % =' $(DENSITY_DIR)/density.log | sed 's/^.*) : //'; \
+	grep -h 'Violated rules' $(DENSITY_DIR)/density.log | sed 's/^.*| //'; \
+	grep -q 'Density % =' $(DENSITY_DIR)/density.log || { echo "DENSITY REPORT FAIL: no density table"; exit 1; }; \
+	exit $$status
+
 # HAND-OFF READ-BACK
 # Each view of the hand-off is read back by a tool: the GDS by the TopMetal2 check above, the abstract by the
 # placer, the Liberty views and constraints by the timer, the parasitics onto the final layout and the

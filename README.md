@@ -69,7 +69,8 @@ worst setup and hold paths, the gating checks and what limits them are in the re
 Release 2.0.1 is built from commit 5000a8d. Its RTL, testbenches and constraints are those of release 2.0 (commit
 46e36ee): `CHANNELS` = 48, a delay line of `CHANNELS` + 30 = 78 stages, and the locked testbench and model of
 release 1.1, unchanged, which follow the channel count from the package. Only the clock-tree stage of the flow
-changed. Later commits on main change only documents, run records and comments of the clock-tree script. The outline is the L of release 1.0,
+changed. Later commits on main change only documents, run records, comments of the clock-tree script and the
+density target (`make density_report`), which is not part of `make signoff`. The outline is the L of release 1.0,
 2,599.68 x 2,041.20 um with the notch of 1,040.16 x 1,020.60 um at the lower left. Nothing stands in
 `signoff/pending` or `tb/pending`.
 
@@ -146,8 +147,12 @@ R16:
   the reset buffer trees (up to 55% on a 41 fF net of a `sg13g2_buf_8`).
 - The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads slightly
   pessimistic against sign-off's.
+- The block carries no fill. The kit's density rules (`make density_report`, run on R16's GDS apart from `make
+  signoff`) fail on Activ and every metal layer: Metal1 to Metal5 hold 6 to 21% against a minimum of 35%, TopMetal1 9% against
+  25% and Activ 25% against 35% (integration notes, Fill and density). The chip's fill must bring them into their
+  windows, and the block's timing was signed off without fill.
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
-  false`), the kit's density rules, and the TopMetal2 spacing rule, which has nothing to measure since the block
+  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block
   draws nothing there. The clock-path slew check has nothing to measure, since the constraints set no clock-path
   slew limit.
 
@@ -168,6 +173,7 @@ simulation and equivalence tools, their versions and which step each runs are li
 | `make release` | the sign-off command's release bars on the build of `make signoff`, into `build/signoff/release` |
 | `make idle_power`, `make power_table` | sign-off's power check over the idle window of the workload run, and the power tables by kind, register group, clock tree and gate group |
 | `make image` | the layout picture in `doc/` |
+| `make density_report` | the kit's density rules on the final GDS (about 30 minutes), apart from `make signoff`; it fails while the block carries no fill |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp with the hash of its inputs, so it runs
 again only when their content changes.
