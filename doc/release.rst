@@ -18,7 +18,8 @@ pairs where release 2.0 had 0.474 ns.
 
 ``make signoff`` from a clean checkout of that commit with an empty build folder (run R16) gave SIGNOFF PASS with
 every project check passing, and the sign-off command's release bars on the same build (run R17, ``make
-release``) gave SIGNOFF PASS. Nothing stands in ``signoff/pending`` or ``tb/pending``. The hand-off views and the
+release``) gave SIGNOFF PASS, with nothing in ``signoff/pending`` or ``tb/pending``. A later commit lists the
+density target, which those runs did not include, in ``signoff/pending`` (the block carries no fill). The hand-off views and the
 front-end timing model are those of this build, and ``make handoff`` builds them as for release 1.0.
 
 .. list-table::

@@ -70,9 +70,10 @@ Release 2.0.1 is built from commit 5000a8d. Its RTL, testbenches and constraints
 46e36ee): `CHANNELS` = 48, a delay line of `CHANNELS` + 30 = 78 stages, and the locked testbench and model of
 release 1.1, unchanged, which follow the channel count from the package. Only the clock-tree stage of the flow
 changed. Later commits on main change only documents, run records, comments of the clock-tree script and the
-density target (`make density_report`), which is not part of `make signoff`. The outline is the L of release 1.0,
-2,599.68 x 2,041.20 um with the notch of 1,040.16 x 1,020.60 um at the lower left. Nothing stands in
-`signoff/pending` or `tb/pending`.
+density target (`make density_report`), which is not part of `make signoff`, with its row in the pending list. The outline is the L of release 1.0,
+2,599.68 x 2,041.20 um with the notch of 1,040.16 x 1,020.60 um at the lower left. `signoff/pending` holds one
+row of the project's own, the density target (open, below), added after the release runs, and there is no
+`tb/pending`.
 
 Closed:
 
