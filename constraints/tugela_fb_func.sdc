@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 # VARIATION AND PORT ELECTRICALS
 source [file join $constraints derates.sdc]
 source [file join $constraints ports_electrical.sdc]
+source [file join $constraints transitions.sdc]
 
 # INTERFACES
 source /opt/signoff/sdc.tcl

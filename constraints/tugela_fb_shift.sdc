@@ -23,6 +23,7 @@ set_case_analysis 1 [get_ports scan_en]
 # VARIATION AND PORT ELECTRICALS
 source [file join $constraints derates.sdc]
 source [file join $constraints ports_electrical.sdc]
+source [file join $constraints transitions.sdc]
 
 # TESTER PORTS
 # The tester and its pads take 16 ns of the 40 ns shift cycle on each side of the block, which leaves 24 ns for

@@ -132,6 +132,9 @@ set sync_first_stage {\.stage\\\[0\\\]}
 set place_density 0.60
 set place_timing_driven 1
 set setup_margin 0.0
+# Slew repair aims 15% under the limits, since placement and global-route estimates read long nets faster
+# than extraction does.
+set slew_margin 15
 set hold_margin 0.1
 set shift_hold_margin 0.1
 set hold_repair_args {}

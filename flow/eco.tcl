@@ -23,7 +23,8 @@ remove_fillers
 extracted_timing 9_eco_before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d pins over their slew limit" $setup_before $hold_before $slew_before]
 
 proc shift_hold {} {
   set worst {}
@@ -58,7 +59,10 @@ proc cell_record {} {
 set before [cell_record]
 hold_port_nets 1
 global_route -start_incremental
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+if {$slew_before > 0} {
+  repair_design -slew_margin $slew_margin
+}
+if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 }

@@ -47,7 +47,7 @@ if {$place_timing_driven} {
 # DESIGN REPAIR
 # Slew, capacitance and fanout, which also builds the scan enable into a buffer tree.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 optimize_mirroring
 

@@ -25,7 +25,7 @@ global_route -congestion_iterations 100 -guide_file $results_dir/7_route.guide \
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 read_shift_constraints
