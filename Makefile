@@ -48,7 +48,7 @@ pdn: scan_swap
 	$(call run_stage,3_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/2_scan_swap.stamp $(FLOW_SDC_FILES))
 
 scan_stitch: pdn
-	$(call run_stage,4_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_pdn.stamp $(FLOW_SDC_FILES))
+	$(call run_stage,4_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_pdn.stamp flow/spares.tcl $(FLOW_SDC_FILES))
 
 place: scan_stitch
 	$(call run_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_scan_stitch.stamp $(FLOW_SDC_FILES) $(HOLD_REPAIR_HOOK))

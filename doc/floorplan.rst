@@ -181,6 +181,50 @@ feed points. A first grid with 3.2 um straps every 80 um read 3.8% and 4.3% ther
 the straps were set closer. These are estimates before the clock tree and from a guessed activity.
 Sign-off measures the drop from the workload.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers carry spare cells, so that a later fix can be made in the metal masks
+alone. They are placed after the first global placement, before the chains are stitched, in clusters on
+a staggered grid over the rows.
+
+- The grid has 10 columns and 9 rows, stretched to the core (257 um by 223 um). Odd rows are offset by
+  half a column and carry one point more, pulled in a quarter column from each edge. Points over the
+  notch or a macro move to the nearest rows that hold a cluster, within 0.6 of a pitch, and are dropped
+  beyond. In the interior no point lies more than 149 um from three clusters, and the flow's spare report
+  holds every cell of the design within 175 um of its nearest cluster on the final layout.
+- A cluster is two rows high. One row holds the two flops and the two ties, the other the gates.
+- Gates, diodes, ties and the tie nets are ``dont_touch``. The flops are not, since the tree builder must
+  move their clock pins to a leaf.
+- The flops (``sg13g2_sdfrbpq_1``) are clocked from ``ref_clk``, so that the tree puts each on a leaf
+  of its region, and the stitch puts them on the reference chains. Their data input is tied low and
+  their reset tied high, so a flop taken by a fix stays on its chain and keeps its clock.
+- Spare cells are named ``spare_ROW_COLUMN_KIND_N`` and keep their names through every stage.
+
+=================  =========  ==========================================================
+Cell               Per        Use
+                   cluster
+=================  =========  ==========================================================
+``sdfrbpq_1``      2          state: a register bit, with reset and scan
+``inv_1``          2          inversions and polarity fixes
+``nand2_1``        1          AND and OR terms
+``nor2_1``         1          AND and OR terms
+``a21oi_1``        1          an enable or a hold term in one cell
+``xor2_1``         1          compares and parity
+``mux2_1``         1          a register's load or hold, a select
+``buf_4``          2          repeaters on long new nets
+``antennanp``      2          antenna diodes on long new nets
+``tielo``, ``tiehi``  1 each  held inputs
+=================  =========  ==========================================================
+
+The mix follows what a small fix needs. The fix planned for release 2.1.1 takes about ten flops in two
+domains, a register with its load, a compare and a sticky flag, which five or six clusters near the
+accumulator hold. Each new net longer than about 300 um needs one repeater, and a long net into a small
+gate input needs a diode, which the two buffers and two diodes of each cluster provide. The grid gives
+72 clusters, 936 cells and 144 ties, 1.9% of the design's cells and 1.5% of its cell area. The starting
+utilization is measured after the scan swap, before the spares exist, and the spares' area is reported
+apart at the end.
+
 Scan
 ----
 

@@ -128,6 +128,26 @@ set scan_band_height 45.36
 # first stage of a synchronizer cell, by its register's name
 set sync_first_stage {\.stage\\\[0\\\]}
 
+# SPARE CELLS
+# Mix and grid derived in doc/floorplan.rst: a staggered grid of about 260 um puts every cell within about
+# 150 um of a cluster. A cluster point over a macro moves to the nearest rows, unless they lie further than
+# spare_reach times the pitch.
+set spare_pitch 260.0
+set spare_reach 0.6
+set spare_clock_port ref_clk
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_inv_1     2
+  sg13g2_nand2_1   1
+  sg13g2_nor2_1    1
+  sg13g2_a21oi_1   1
+  sg13g2_xor2_1    1
+  sg13g2_mux2_1    1
+  sg13g2_buf_4     2
+  sg13g2_antennanp 2
+}
+
 # PLACEMENT
 set place_density 0.60
 set place_timing_driven 1

@@ -8,6 +8,7 @@ open_checkpoint 3_pdn
 # A placement without timing, only to give the chains their order.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_placement -density $place_density
+source flow/spares.tcl
 
 # SCAN FLOPS
 set block [ord::get_db_block]
