@@ -146,28 +146,16 @@ nothing on TopMetal2, so the chip's DRC must check it over the block.
 Fill and density
 ----------------
 
-The block carries no metal or active fill, only filler cells in its rows. The kit's density rules
-(``make density_report``, the kit's deck on the final GDS, run on the GDS of R16) find Activ and every
-metal layer below its minimum over the block's bounding box:
+The block carries no metal or active fill, only filler cells in its rows, and it draws nothing on
+TopMetal2. The kit's density rules count whole windows of the die, which the block alone cannot fill,
+so density is left to the chip's fill and the chip's own density check. Release 2.0.1 was measured
+once with the kit's density deck on its final GDS (run R16): Activ at 24.7%, Metal1 to Metal5 at 6.2 to
+21.0% and TopMetal1 at 8.6%, against minimums of 35% (25% on TopMetal1), so the chip's fill must bring
+every layer into its window over the block, and the local fill rules (``M1Fil.h`` to ``M5Fil.h``,
+``AFil.g``) hold only once it is in.
 
-==========  ========  ==========
-Layer       Density   Kit window
-==========  ========  ==========
-Activ       24.7%     35 to 55%
-GatPoly     15.4%     at least 15%
-Metal1      21.0%     35 to 60%
-Metal2      12.2%     35 to 60%
-Metal3      13.7%     35 to 60%
-Metal4      13.9%     35 to 60%
-Metal5      6.2%      35 to 60%
-TopMetal1   8.6%      25 to 70%
-TopMetal2   0.0%      25 to 70%
-==========  ========  ==========
-
-The chip's fill must bring each layer into its window over the block too, and the local fill rules
-(``M1Fil.h`` to ``M5Fil.h``, ``AFil.g``) are broken in the block until then. The block's timing was
-signed off without fill, with 0.605 ns of setup and 0.071 ns of hold at its worst, so the chip must time
-the block again with the fill's coupling, or keep fill off the clock and reset nets of the block.
+The block's timing was signed off without fill. The chip must time the block again with the fill's
+coupling, or keep fill off the clock and reset nets of the block.
 
 Clocks
 ------

@@ -48,7 +48,9 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "extracted ($spef_file)"
 } else {
+  # The flow's routing layers, so that wires are estimated per layer as the flow's own stages do.
   source $rc_file
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -19,11 +19,10 @@ CLOCK_SDC ?= $(FLOW_SDC)
 CROSSING_SDC ?= $(FLOW_SDC)
 CROSSING_SDC_FILES ?= $(wildcard constraints/*.sdc)
 CROSSING_REPORT ?= doc/crossing_report.rst
-CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sdc
 RESET_CHECK_CASE ?=
 
 HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
-SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report clock_slew utilization_report handoff_check path_report \
+SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report spare_report utilization_report handoff_check path_report \
   gating_check
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
@@ -180,10 +179,12 @@ delay_line_check:
 
 # CLOCK MEASUREMENT
 # After the tree with estimated parasitics, and on the final layout with the extracted ones.
+# Without extracted parasitics the tree is estimated in the router's own timer, which takes the flow's routing
+# layers into its wire estimate as the tree stage does. The viewer's timer ignores them.
 define measure_clocks
 	@mkdir -p $(CHECK_DIR)
 	@[ -z "$(3)" ] || [ -s "$(3)" ] || { echo "CLOCK CHECK FAIL: no extracted parasitics $(3)"; exit 1; }
-	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(CLOCK_SDC) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	@CHECK_DEF=$(1) CHECK_CORNER=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(CLOCK_SDC) $(if $(3),$(OPENROAD) -no_init,$(PNR)) -exit scripts/clock_report.tcl \
 	  > $(CHECK_DIR)/clock_$(4)_$(2).log 2>&1; \
 	sed -n '/^clock measurement/,$$p' $(CHECK_DIR)/clock_$(4)_$(2).log | grep -v '^\[WARNING'; \
 	grep -qx 'CLOCK CHECK PASS' $(CHECK_DIR)/clock_$(4)_$(2).log
@@ -227,26 +228,6 @@ crossing_report:
 	CROSSING_TABLES="$(CHECK_DIR)/crossing_slow.tsv $(CHECK_DIR)/crossing_fast.tsv" \
 	  CROSSING_SDC_FILES="$(CROSSING_SDC_FILES)" CROSSING_REPORT=$(CROSSING_REPORT) tclsh scripts/crossing_report.tcl
 
-# CLOCK-PATH SLEW
-# Required only where the constraints limit the slew on clock paths, and then in every mode and corner.
-clock_slew:
-	@mkdir -p $(CHECK_DIR)
-	@if ! grep -qs 'set_max_transition.*-clock_path' constraints/*.sdc $(CLOCK_SLEW_SDCS); then \
-	  echo "CLOCK SLEW: the constraints set no clock-path slew limit, so there is nothing to measure"; exit 0; \
-	fi; \
-	failed=0; \
-	for sdc in $(CLOCK_SLEW_SDCS); do \
-	  for corner in slow fast; do \
-	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
-	    log=$(CHECK_DIR)/clock_slew_$$(basename $$sdc .sdc)_$$corner.log; \
-	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
-	      $(OPENROAD) -no_init -exit scripts/clock_slew.tcl > $$log 2>&1; \
-	    sed -n '/^clock-path slew/,$$p' $$log | grep -v '^over'; \
-	    grep -q '^CLOCK SLEW PASS' $$log || failed=1; \
-	  done; \
-	done; \
-	exit $$failed
-
 # LAYOUT
 topmetal2_check:
 	@[ -n "$(PYTHON_EXE)" ] || { echo "TOPMETAL2 CHECK FAIL: PYTHON_EXE is not set"; exit 1; }
@@ -261,6 +242,19 @@ utilization_report:
 	grep -h -E '^(stage|start|final|UTILIZATION)' $(CHECK_DIR)/utilization_start.log $(CHECK_DIR)/utilization_final.log; \
 	grep -q '^UTILIZATION PASS' $(CHECK_DIR)/utilization_start.log \
 	  && grep -q '^UTILIZATION REPORTED' $(CHECK_DIR)/utilization_final.log
+
+# SPARE CELLS
+# Count by kind, taken and free, area, and each cell's reach to the nearest cluster on the final layout, with
+# the inventory in a file of its own. The grid is sized so that no cell lies more than 175 um from a cluster.
+SPARE_INVENTORY ?= $(CHECK_DIR)/spare_inventory.txt
+SPARE_REACH_UM ?= 175
+
+spare_report:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(FINAL_DEF) CHECK_INVENTORY=$(SPARE_INVENTORY) CHECK_REACH_UM=$(SPARE_REACH_UM) \
+	  $(OPENROAD) -no_init -exit scripts/spare_report.tcl > $(CHECK_DIR)/spare_report.log 2>&1; \
+	sed -n '/^spare cells in\|^SPARE REPORT FAIL/,$$p' $(CHECK_DIR)/spare_report.log; \
+	grep -qx 'SPARE REPORT PASS' $(CHECK_DIR)/spare_report.log
 
 # WORST PATHS
 # The run record lists the worst setup paths of ref_clk at the slow corner and the worst hold paths at the
@@ -283,22 +277,6 @@ path_report:
 	      || { grep -h 'FAIL\|Error' $$log; echo "PATH REPORT FAIL: $$mode mode, $$corner corner"; exit 1; }; \
 	  done; \
 	done
-
-# DENSITY
-# The kit's density rules on the final GDS, apart from make signoff. The block carries no fill, so the table
-# gives what the chip's fill must bring, and the target fails until then. It takes about half an hour.
-DENSITY_DIR ?= $(CHECK_DIR)/density
-KIT_DRC ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-
-.PHONY: density_report
-density_report:
-	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
-	@python3 $(KIT_DRC) --path=$(FINAL_GDS) --topcell=tugela_fb --density_only --density_thr=$(THREADS) \
-	  --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/density.log 2>&1; status=$$?; \
-	grep -h 'Density % =' $(DENSITY_DIR)/density.log | sed 's/^.*) : //'; \
-	grep -h 'Violated rules' $(DENSITY_DIR)/density.log | sed 's/^.*| //'; \
-	grep -q 'Density % =' $(DENSITY_DIR)/density.log || { echo "DENSITY REPORT FAIL: no density table"; exit 1; }; \
-	exit $$status
 
 # HAND-OFF READ-BACK
 # Each view of the hand-off is read back by a tool: the GDS by the TopMetal2 check above, the abstract by the

@@ -42,28 +42,34 @@ if {$count < 4 || $core_area <= 0} {
 }
 
 # CELLS AND MACROS
-# Fill and decap cells occupy no logic and are left out.
+# Fill and decap cells occupy no logic and are left out. Spare cells are counted apart, so that the
+# utilization is that of the design's own cells.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [um2 [expr {[$master getWidth] * [$master getHeight]}]]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[$master getType] ne "CORE_SPACER" && ![string match *decap* [$master getName]]
             && ![string match *fill* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set spare_utilization [expr {100 * $spare_area / $core_area}]
 
 # TARGET
 # The outline was sized for 52%. The starting layout may lie 2 points either side, the change that a
 # few percent of logic makes, before the outline must be set again.
 set target 52.0
 set tolerance 2.0
-puts [format "%-6s %12s %12s %12s %8s  %s" stage core_um2 cells_um2 macros_um2 util_pct layout]
-puts [format "%-6s %12.0f %12.0f %12.0f %8.1f  %s" $stage $core_area $cell_area $macro_area $utilization $layout_def]
+puts [format "%-6s %12s %12s %12s %8s %12s %9s  %s" stage core_um2 cells_um2 macros_um2 util_pct spares_um2 spare_pct layout]
+puts [format "%-6s %12.0f %12.0f %12.0f %8.1f %12.0f %9.2f  %s" $stage $core_area $cell_area $macro_area $utilization \
+  $spare_area $spare_utilization $layout_def]
 if {$stage eq "final"} {
   puts [format "UTILIZATION REPORTED: %.1f%% at the end, against a start of %.0f%%" $utilization $target]
 } elseif {abs($utilization - $target) <= $tolerance} {
