@@ -314,12 +314,24 @@ proc split_by_location {items limit} {
     [split_by_location [lrange $sorted $half end] $limit]]
 }
 
+# The clock gates' test enables join the same tree. Synthesis fed them from one net behind an inverter
+# pair, which the timer never sees switch, since both modes hold scan_en constant: repair left that net
+# a millimetre long on an inverter. The cells that fed it go once nothing else loads them.
 set scan_enable [port_net $scan_enable_port]
 set items {}
-foreach flop $flops {
-  set enable [$flop findITerm SCE]
+set old_enable_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $scan_masters $master] < 0 && ![string match sg13g2_slgcp_* $master]} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set old_net [$enable getNet]
+  if {$old_net ne "NULL" && $old_net ne $scan_enable && [lsearch -exact $old_enable_nets $old_net] < 0} {
+    lappend old_enable_nets $old_net
+  }
   $enable disconnect
-  lassign [$flop getLocation] x y
+  lassign [$inst getLocation] x y
   lappend items [list $enable $x $y]
 }
 set level 0
@@ -355,6 +367,30 @@ foreach item $items {
   [lindex $item 0] connect $scan_enable
 }
 puts "scan enable tree: $tree_buffers buffers in $level levels"
+
+set removed 0
+foreach net $old_enable_nets {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![string match {sg13g2_[bi][un][fv]_*} [[$driver getMaster] getName]]} {
+      break
+    }
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next_net
+  }
+}
+puts "scan enable tree: $removed cells of the old gate enable net removed"
 connect_supplies
 
 save_checkpoint 4_scan_stitch
