@@ -51,7 +51,7 @@ scan_stitch: pdn
 	$(call run_stage,4_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_pdn.stamp flow/spares.tcl $(FLOW_SDC_FILES))
 
 place: scan_stitch
-	$(call run_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_scan_stitch.stamp $(FLOW_SDC_FILES) $(HOLD_REPAIR_HOOK))
+	$(call run_stage,5_place,flow/place.tcl,$(LAYOUT_DIR)/4_scan_stitch.stamp flow/scan_enable.tcl $(FLOW_SDC_FILES) $(HOLD_REPAIR_HOOK))
 
 # PICTURE
 image: place

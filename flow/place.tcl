@@ -44,8 +44,10 @@ if {$place_timing_driven} {
   global_placement -incremental -density $place_density
 }
 
+source flow/scan_enable.tcl
+
 # DESIGN REPAIR
-# Slew, capacitance and fanout, which also builds the scan enable into a buffer tree.
+# Slew, capacitance and fanout.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 detailed_placement
