@@ -189,47 +189,54 @@ alone. They are placed after the first global placement, before the chains are s
 a staggered grid over the rows.
 
 - The grid has 10 columns and 9 rows, stretched to the core (257 um by 223 um). Odd rows are offset by
-  half a column and carry one point more, pulled in a quarter column from each edge. Points over the
-  notch or a macro move to the nearest rows that hold a cluster, within 0.6 of a pitch, and are dropped
-  beyond. In the interior no point lies more than 149 um from three clusters, and the flow's spare report
-  holds every cell of the design within 175 um of its nearest cluster on the final layout.
+  half a column and carry one point more, pulled in a quarter column from each edge. A point over the
+  notch or a macro moves to the nearest pair of rows that can hold a cluster, within 0.6 of a pitch,
+  and is dropped beyond. In the interior no place lies more than 149 um from a cluster centre.
 - A cluster is two rows high. One row holds the two flops and the two ties, the other the gates.
-- Gates, diodes, ties and the tie nets are ``dont_touch``. The flops are not, since the tree builder must
-  move their clock pins to a leaf.
+- Gates, diodes, ties and the tie nets are ``dont_touch``, and every spare is fixed in place. The flops
+  are not ``dont_touch``, since the tree builder must connect their clock pins to a leaf.
 - The flops (``sg13g2_sdfrbpq_1``) are clocked from ``ref_clk``, so that the tree puts each on a leaf
   of its region, and the stitch puts them on the reference chains. Their data input is tied low and
   their reset tied high, so a flop taken by a fix stays on its chain and keeps its clock.
 - Spare cells are named ``spare_ROW_COLUMN_KIND_N`` and keep their names through every stage.
 
-=================  =========  ==========================================================
-Cell               Per        Use
-                   cluster
-=================  =========  ==========================================================
-``sdfrbpq_1``      2          state: a register bit, with reset and scan
-``inv_1``          2          inversions and polarity fixes
-``nand2_1``        1          AND and OR terms
-``nor2_1``         1          AND and OR terms
-``a21oi_1``        1          an enable or a hold term in one cell
-``xor2_1``         1          compares and parity
-``mux2_1``         1          a register's load or hold, a select
-``buf_4``          2          repeaters on long new nets
-``antennanp``      2          antenna diodes on long new nets
-``tielo``, ``tiehi``  1 each  held inputs
-=================  =========  ==========================================================
+==================  =======  ==========================================================
+Cell                Count    Use
+==================  =======  ==========================================================
+``sdfrbpq_1``       2        state: a register bit, with reset and scan
+``inv_1``           2        inversions and polarity fixes
+``nand2_1``         2        AND and OR terms
+``nor2_1``          1        AND and OR terms
+``a21oi_1``         1        an enable or a hold term in one cell
+``xor2_1``          2        compares, adders and parity
+``mux2_1``          2        a register's load or hold, a select
+``buf_4``           2        repeaters on long new nets
+``antennanp``       2        antenna diodes on long new nets
+``tielo``, ``tiehi``  1 each   held inputs
+==================  =======  ==========================================================
 
-The mix follows what a small fix needs. The fix planned for release 2.1.1 takes about ten flops in two
-domains, a register with its load, a compare and a sticky flag, which five or six clusters near the
-accumulator hold. Each new net longer than about 300 um needs one repeater, and a long net into a small
-gate input needs a diode, which the two buffers and two diodes of each cluster provide. The grid gives
-72 clusters, 936 cells and 144 ties, 1.9% of the design's cells and 1.5% of its cell area. The starting
-utilization is measured after the scan swap, before the spares exist, and the spares' area is reported
-apart at the end.
+The mix follows the fix planned for release 2.1.1, the largest we know of. It takes 12 flops, most of
+them in the accumulator, and about 50 gates: a 7-bit subtract and compare (XOR2, NAND2, NOR2 and
+inverters), a select of one of two slot starts (MUX2) and a sticky flag. Six or seven clusters around
+the accumulator hold its flops, so each cluster carries two XOR2, two MUX2 and two NAND2, which lets
+those clusters hold nearly all of its logic. A typical small fix, a gate or two in one cone, fits in
+any one cluster. Each new net longer than about 300 um needs one repeater, and a long net into a small
+gate input needs a diode, which the two buffers and two diodes of each cluster provide.
+
+The grid gives 72 clusters, 1,152 spare cells and 144 ties. They take 20,771 um2, 1.5% of the cell
+area of the layout (0.5% of the core), and are 1.9% of its cells (2.5% of the 46,532 synthesized cells).
+The starting utilization is measured after the scan swap, before the spares exist, and the spares'
+area is reported apart at the end. The spare report holds every cell within 175 um of its nearest
+cluster centre on the final layout, apart from the cells in rows narrower than a cluster (the strip
+between the notch and the halo of ``queue2``, which holds the pulse links' port buffers), which it
+reports.
 
 Scan
 ----
 
 After the floorplan every flop is swapped for its scan twin by a database script, before the grid
-is built. After a first global placement a second script stitches eight chains by location.
+is built. After a first global placement a second script places the spare cells and stitches eight chains by
+location.
 
 - A flop's clock domain is the clock net found by walking back through buffers, inverters and
   clock gates, and the chain list names it by the clock defined on that net.
@@ -241,10 +248,14 @@ is built. After a first global placement a second script stitches eight chains b
 - No chain ends on the first stage of a synchronizer.
 - The tie cells that held ``scan_out`` low in the RTL are removed, and each port takes the last
   flop of its chain.
-- ``scan_en`` reaches the flops through a tree built by location, eight loads a buffer, with
-  ``sg13g2_buf_4`` on the two lower levels and larger buffers above. At 11,203 flops it has 1,602
-  buffers in four levels. Its nets are kept from placement repair, which otherwise rebuilt it as
-  buffer chains 26 to 35 deep.
+- ``scan_en`` reaches the flops and the test enables of the clock gates through a tree built by
+  location after the timing-driven global placement, eight loads a buffer, with ``sg13g2_buf_4`` on
+  the two lower levels and larger buffers above. Both modes hold ``scan_en`` constant, so the timer
+  never sees these nets switch and repair does not mend their transitions. The tree's nets are kept
+  from placement repair, which otherwise rebuilt it as buffer chains 26 to 35 deep. Release 2.0.1
+  built the tree on the first placement, before the chains were stitched, and fed the gates from one
+  net behind an inverter pair. Under the transition limit of release 2.1 that net read 1.03 ns, and a
+  leaf whose flop had moved 1.8 mm in the final placement read 0.89 ns.
 
 The chains of run R14 hold 12,174 flops.
 

@@ -127,16 +127,21 @@ four head bits to a level-4 net and one head bit to a level-5 net. The clock che
 the exchanging pairs at 0.512 ns (slow) and 0.305 ns (fast), the readout domain's skew at 0.279 ns, and the
 routed layout 0.287 and 0.134 ns. At the tree stage every other domain and pair kept its figure of R14.
 
-The clock check after the tree reads the DEF without the routing layers that the flow sets, so its
-estimate takes the platform's single clock wire value, about 33% more capacitance a micron than the
-layer estimate of the stage itself (0.0560 against 0.0422 pF on a 387 um net). It therefore reads each
-tree 0.3 to 0.5 ns later than the stage does, and more on long wires: the routed insertion lies near the
-stage's figures, not the check's. Two trials of the group move showed what that costs. Fed from the root
-through a local chain of eight delay buffers, the synchronizer met its target by the stage's estimate,
-but the check read the rest of the domain 0.4 ns later than the group and the domain's skew at 0.634 ns.
-Hung on a tree net 1.8 mm away, it stood 0.31 ns earlier by the stage's estimate and 0.32 ns later by the
-check's. The move therefore stays on the tree's own wires and within 700 um, where the two estimates
-moved the same way. The check itself is unchanged.
+Up to release 2.0.1 the clock check after the tree read the DEF in the viewer's timer, which ignores the
+routing layers that the flow sets, so its estimate took the platform's single clock wire value, about 33%
+more capacitance a micron than the layer estimate of the stage itself (0.0560 against 0.0422 pF on a
+387 um net). It read each tree 0.3 to 0.5 ns later than the stage did, and more on long wires. Two trials
+of the group move showed what that cost. Fed from the root through a local chain of eight delay buffers,
+the synchronizer met its target by the stage's estimate, but the check read the domain's skew at
+0.634 ns. Hung on a tree net 1.8 mm away, it stood 0.31 ns earlier by the stage's estimate and 0.32 ns
+later by the check's. The move therefore stays on the tree's own wires and within 700 um, where the two
+estimates moved the same way.
+
+From release 2.1 the check estimates the tree in the router's own timer with the flow's routing layers,
+as the stage does. On R16's tree it read ``ref_clk`` at 2.84 ns (routed 2.77 ns, before 3.20 ns), the
+pairs from ``smp_clk`` into ``ref_clk`` at 0.307 ns (routed 0.386 ns, before 0.188 ns) and the pairs
+between ``ref_clk`` and ``rdo_clk`` at 0.370 ns (routed 0.287 ns, before 0.512 ns). The run records give
+both readings on the same pairs.
 
 The tree of R14 holds 2,465 buffers and 222 gates. 748 buffers lie ahead of the gates and switch every
 cycle, against 1,672 in the ungated tree of release 1.0 (R08) and 705 in release 1.1 (R11), and 1,717
