@@ -47,3 +47,9 @@ synth: $(SYNTH_STAMP)
 FORCE:
 
 include tools/equiv.mk
+
+# ECO MAPPING
+# The cones of a metal-only ECO are mapped onto the spare kinds alone: ECO_MAP is called with the cone
+# module, the output folder and the kinds.
+ECO_MAP_SCRIPT = tools/eco_map.tcl
+ECO_MAP = $(SYNTH) $(ECO_MAP_SCRIPT) OUT=$(2) THREADS=$(THREADS) LIBERTY=$(ECO_LIBERTY) "KINDS=$(3)" SOURCE=$(1)
