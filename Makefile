@@ -71,6 +71,7 @@ clean_layout:
 
 include flow/backend.mk
 include flow/frontend.mk
+include flow/eco.mk
 include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION
