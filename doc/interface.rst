@@ -228,7 +228,7 @@ The histogram's allowance and the accumulator's delay line are sized on these ru
 
 Geometry reads and writes of the ring may come during traffic. Each costs one merge cycle, the geometry bubble, which can delay a flash's crossing pulse by up to two cycles. The delay line allows for one bubble inside the merge of a flash, and no more can fall there, because every access needs a ring frame of its own.
 
-The block does not check the spacing, the order or the latency. A front-end that breaks them can fill the queues, which then hold the links not ready, and can make pulses late, which ``late_count`` shows. It can also lose the earliest pulses of a flash in the delay line, and those are counted nowhere.
+The block does not check the spacing, the order or the latency. A front-end that breaks them can fill the queues, which then hold the links not ready, and can make pulses late, which ``late_count`` shows. It can also lose the earliest pulses of a flash in the delay line. From release 2.1.1 such a loss sets the flag ``pulse_lost`` (Flags below), whichever rule was broken. Release 2.1 shows it nowhere.
 
 Triggers
 --------
@@ -519,7 +519,7 @@ Every counter is 16 bits, starts at 0 after a core reset and saturates at 65,535
      - singlet fires accepted with ``singlet_enable`` at 1
      - trigger
 
-The counters cross to the ring continuously. A captured counter was sampled between 2 and 18 ring cycles before the capture edge, and a counter that has not changed for 20 ring cycles before a capture is read exactly. While the core is in reset the status register keeps its last snapshot, and after a ring reset it reads 0 until the next transfer.
+The counters, and from release 2.1.1 the flag ``pulse_lost``, cross to the ring continuously. A captured counter was sampled between 2 and 18 ring cycles before the capture edge, and a counter that has not changed for 20 ring cycles before a capture is read exactly. While the core is in reset the status register keeps its last snapshot, and after a ring reset it reads 0 until the next transfer.
 
 Flags
 ^^^^^
@@ -548,11 +548,16 @@ Flags
    * - 377
      - ``config_loaded``
      - the shadow holds a load made since the last ring reset
-   * - 379:378
+   * - 378
+     - ``pulse_lost``
+     - a flash opened after one of its pulses had left the delay line, since the last core reset (release 2.1.1, 0 in release 2.1)
+   * - 379
      - reserved
      - 0
 
 The image shows every flag as it stood before the capture edge. An event at the capture edge itself sets its flag after the clear, so it shows in the next capture.
+
+``pulse_lost`` is kept in the core and crosses with the status counters. Like them it is 0 after a core reset and is not cleared by a capture. A captured value was taken between 2 and 18 ring cycles before the capture edge, and after a ring reset the flag reads 0 until the next status transfer. Within the front-end's obligations it stays 0. It is set when a flash opens with its start at most 15 ticks before the timestamp of the newest pulse that left the delay line while no flash was open. That timestamp is kept for at least 33 and at most 64 reference cycles after its pulse left the line. The chapter Accumulator, section Lost pulses, gives the rule and what it does not see.
 
 Load and geometry access
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -742,7 +747,7 @@ Resets
      - seen at the ports while low and after release
    * - ``rst_n`` alone
      - 16 ``ref_clk`` cycles, ``ref_clk`` running
-     - links not ready until the sample domain is released and the histogram has cleared (520 reference cycles after the reference domain's release), ``rd_valid`` and the triggers 0, divided and forwarded clocks stop low after a full high phase and restart with aligned rising edges, one ``pl_sync`` pulse, every status counter 0, the configuration reloaded from the shadow, the ring's ``core_ready`` 0 and loads refused until the reload has finished, geometry SRAM unchanged
+     - links not ready until the sample domain is released and the histogram has cleared (520 reference cycles after the reference domain's release), ``rd_valid`` and the triggers 0, divided and forwarded clocks stop low after a full high phase and restart with aligned rising edges, one ``pl_sync`` pulse, every status counter and ``pulse_lost`` 0, the configuration reloaded from the shadow, the ring's ``core_ready`` 0 and loads refused until the reload has finished, geometry SRAM unchanged
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles (200 ns), ``cfg_clk`` running
      - frame 0 and ``ring_out`` 0, inputs ignored until the third or fourth ``cfg_clk`` edge after release, loads refused until ``core_ready`` (8 ring cycles after the internal release), shadow and flags reset, core traffic, configuration and geometry unchanged, no transfer started

@@ -350,7 +350,7 @@ Resets
      - what it clears
      - what it keeps
    * - ``rst_n``
-     - ingest, queues, merge, ``now``, histogram control and sums, segmenter slots, accumulator, FIFO counts, parameterizer, readout, trigger queues, every status counter, the core's copy of the configuration
+     - ingest, queues, merge, ``now``, histogram control and sums, segmenter slots, accumulator, FIFO counts, parameterizer, readout, trigger queues, every status counter and the flag ``pulse_lost``, the core's copy of the configuration
      - the ring and its shadow registers, the contents of every SRAM (geometry included)
    * - ``cfg_rst_n``
      - the ring's frame, flags, captured status and last geometry read word, and the shadow, which then reads back as the reset configuration
@@ -542,7 +542,7 @@ The bound on B is argued by counting. Ahead of a crossing pulse x at most the 47
 
 D must therefore be at least L + 32 ticks, from the least take age L + 1, a lag of 30 ticks and the tick to the merge register. A geometry bubble inside the flash can add one tick more, which every W of 2 or more covers, since a pulse is late only at an age of D + W or more. The reset value of D, 32 ticks, suits only L = 0. With the 25-tick rule the review's model keeps the age at the merge register at L + 26 under repeated bubbles in sustained full-rate traffic, where under the 24-tick rule it grew with every bubble.
 
-A front-end that breaks its obligations is not refused, and the block does not check them. A flash at three pulses a tick leaves one pulse a tick in the queues, the block takes every pulse while the queues have room, and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches D + W is late, skips the histogram and the sums, and is counted in ``late_count``. A flash that opens behind a backlog can lose its earliest pulses in the delay line, and those are counted nowhere.
+A front-end that breaks its obligations is not refused, and the block does not check them. A flash at three pulses a tick leaves one pulse a tick in the queues, the block takes every pulse while the queues have room, and the ages at the merge grow by about half a tick a tick. A pulse whose age reaches D + W is late, skips the histogram and the sums, and is counted in ``late_count``. A flash that opens behind a backlog can lose its earliest pulses in the delay line. Release 2.1 counts those nowhere. From release 2.1.1 the accumulator keeps the timestamp of the newest pulse that left the line while no flash was open, and a flash that opens with its start at most 15 ticks before it sets the sticky flag ``pulse_lost``, frame bit 378 of the ring's capture image. The flag sees the loss whichever obligation was broken, and within the obligations it stays 0 (chapter Accumulator, section Lost pulses).
 
 Configuration limits
 ^^^^^^^^^^^^^^^^^^^^
@@ -591,7 +591,7 @@ Releases 1.0 and 1.1 keep ``CHANNELS`` + 16 = 48 stages at 32 channels, sized fo
 The argument does not cover these cases:
 
 - A hold of the merge inside a flash, which a histogram clear after a load that changes W or D brings.
-- A front-end that breaks its obligations. A front-end that sends in order and keeps the spacing, but sends on link 3 only one record in 3 ticks while records wait, gives k = 82 in the review's model. Pulses lost in this way pass the accumulator without a slot and are counted nowhere.
+- A front-end that breaks its obligations. A front-end that sends in order and keeps the spacing, but sends on link 3 only one record in 3 ticks while records wait, gives k = 82 in the review's model. Pulses lost in this way pass the accumulator without a slot. From release 2.1.1 they set the flag ``pulse_lost`` (section Offered rate and backlog), and release 2.1 counts them nowhere.
 - The bound B <= 30 itself, which is argued by counting and not proved. The search that found 27 is the only check of it beyond the cases of the extra bench. The line has no cycle beyond the bound, so a lag of 31 ticks with a bubble in the flash would lose f.
 
 With a line of 16 cycles alone, a 48-channel flash of 4 pe pulses in one tick and an open threshold of 100 pe crosses on its 25th pulse, by which time its earliest pulses have left the line.

@@ -269,6 +269,40 @@ The two runs took 62 s on it with their build.
    tests/cases/flash_rate_bad_rtl.sh build/cases/flash_rate_bad
    signoff run build/cases/flash_rate_bad/flash_rate_bad.toml --only design,bench --out build/signoff/flash_rate_bad
 
+Lost-pulse runs of release 2.1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1.1 is a metal-only change on release 2.1, so main keeps the RTL and the extra bench of 2.1, and ``eco/pulse_lost.patch`` holds the change of both. The patch adds the flag ``pulse_lost`` (chapter Accumulator, section Lost pulses) and four runs of the extra bench, which need the patched RTL. The locked bench compares all 380 bits of the capture image with bit 378 at 0, and its traffic loses no pulse, so it runs unchanged on the patched RTL. Every run of the extra bench now also checks frame bit 378 against the flag that the case expects and bit 379 against 0 at its final capture. In the three breach runs the bench leaves channel 24 at c - 8 out of its prediction of the record and expects the flag at 1.
+
+The breach runs set D = 80 and W = 32 (E = 112), so that no pulse is late and the pre-window pulse is still in the sums when the crossing pulse arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=lost_spacing +seed=8``
+     - A spacing breach. Channels 36 to 46 fire every 2 ticks over the pre-window without charge, so link 3 holds 44 records ahead of the crossing pulse, channel 47 at c. Their geometry words are disabled, so the record holds none of them. Channel 24 at c - 8 on link 2 and 24 channels of links 0 and 1 at c complete the flash.
+   * - ``+test=lost_order +seed=9``
+     - An order breach. Link 3 sends channels 36 to 46 at c, then two pulses without charge on each of its channels, 25 and 50 ticks older than the flash, then channel 47 at c. The link never idles and every channel keeps the spacing.
+   * - ``+test=lost_idle +seed=10``
+     - An idle link. Link 3 sends one record in three ticks while records wait, and the other 47 channels fire at c, channel 24 at c - 8. Channel 47 reaches the merge at age L + 33, and channel 24 leaves the line 4 cycles before the slot opens. After the record, the flag must survive a second capture and a ring reset and clear at a core reset.
+   * - ``+test=full_rate +seed=11``
+     - Traffic within every obligation, with the flag at 0. Channel 11, disabled, fires without charge 16 to 24 ticks ahead of each flash, so a valid kept timestamp 8 to 16 ticks older than the start meets every opening. Three isolated flashes take the drain pattern. A stretch of 12 one-tick bursts 25 ticks apart then runs at 1.92 pulses a tick, the rate that the spacing allows, and forms one flash. All four records are checked word for word.
+
+All eleven runs of the extra bench pass on the patched RTL in the simulator, and under sign-off's bench check with a configuration whose bench is the extra bench (the four new runs took 2.2 to 3.1 s each there). In each breach run the kept timestamp at the opening equals the start's low bits, and in ``full_rate`` the four openings meet kept timestamps 12, 16, 8 and 12 ticks older than their starts.
+
+One pattern was dropped from ``full_rate`` while it was written. With the drain pattern in every burst of the stretch and the open threshold at the whole charge of a burst, the crossing pulse of the first burst still waits in queue 3 when the early pulses of the second burst reach the sums. The sum then crosses on a pulse of the second burst, whose start lies after the whole first burst, and the first burst joins no flash. Those pulses are older than the start, so the flag does not see them, and nor should it under its rule. The stretch therefore uses one-tick bursts.
+
+The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of the design with a broken flag and a sign-off configuration whose bench is the four runs. With ``stuck`` the flag never sets, and the three breach runs fail with ``pulse_lost 0, expected 1`` (``lost_idle`` also with ``a capture cleared pulse_lost``). With ``any`` the flag sets on any valid kept timestamp when a slot is open, and ``full_rate`` fails with ``pulse_lost 1, expected 0``.
+
+.. code-block:: sh
+
+   tests/cases/pulse_lost_bad_rtl.sh stuck build/cases/pulse_lost_stuck
+   signoff run build/cases/pulse_lost_stuck/pulse_lost_stuck.toml --only design,bench --out build/signoff/pulse_lost_stuck
+   tests/cases/pulse_lost_bad_rtl.sh any build/cases/pulse_lost_any
+   signoff run build/cases/pulse_lost_any/pulse_lost_any.toml --only design,bench --out build/signoff/pulse_lost_any
+
 Own sign-off checks
 -------------------
 

@@ -1,7 +1,7 @@
 Accumulator
 ===========
 
-The accumulator builds the charge content of each flash. It takes the segmenter's output stream through a delay line, adds every pulse to the flash slot whose interval holds the pulse's timestamp, makes the singlet decision when a flash closes, and writes the finished flash to the record FIFO when the segmenter dumps it. It also performs the ring's geometry accesses. It runs on the reference clock and never stalls the stream.
+The accumulator builds the charge content of each flash. It takes the segmenter's output stream through a delay line, adds every pulse to the flash slot whose interval holds the pulse's timestamp, makes the singlet decision when a flash closes, and writes the finished flash to the record FIFO when the segmenter dumps it. It also performs the ring's geometry accesses, and from release 2.1.1 it flags a flash that opens after one of its pulses has left the delay line. It runs on the reference clock and never stalls the stream.
 
 Ports
 -----
@@ -48,8 +48,14 @@ Ports
    * - ``fifo_drop_count``
      - out
      - records dropped for lack of room, 16 bits, saturating
+   * - ``even_cycle``
+     - in
+     - the reference cycle that begins at a sample edge (release 2.1.1)
+   * - ``pulse_lost``
+     - out
+     - sticky flag, a flash opened after one of its pulses had left the line (release 2.1.1)
 
-The ``now`` input is not used, because every item carries its own timestamp. ``scan_en`` holds the geometry SRAM idle during scan shift.
+Every item carries its own timestamp. Only the low four bits of ``now`` are used, with ``even_cycle``, for the aging mark of section Lost pulses. ``scan_en`` holds the geometry SRAM idle during scan shift.
 
 Delay line
 ----------
@@ -225,7 +231,63 @@ Geometry access
 
 A geometry bubble carries the ring bridge's access through the line. When the bubble leaves the line, the accumulator writes ``geom_wdata`` to address ``geom_addr`` if ``geom_write`` is 1, or reads that address otherwise, in the SRAM cycle that no pulse uses. ``geom_done`` pulses two cycles later, with the read word on ``geom_rdata`` in the same cycle. After a write, ``geom_rdata`` is not defined. A pulse that follows the bubble reads the new word.
 
+Lost pulses
+-----------
+
+Release 2.1.1 adds the flag ``pulse_lost``, frame bit 378 of the ring's capture image. Release 2.1 has no such flag, and the bit reads 0 there. Within the front-end's obligations no pulse of a flash leaves the delay line before its slot opens (section Delay line). A front-end that breaks the hit spacing, the timestamp order or the rule of sending without idle cycles can delay a crossing pulse far enough that the flash's earliest pulses leave the line first. Those pulses find no slot and are missing from the record. The flag sees the loss itself, so it does not matter which obligation was broken.
+
+An open slot takes every pulse from its start on. A pulse of a flash can therefore leave the line without a slot only while that flash is not yet open. We keep the timestamp of every pulse that leaves the line, and mark it valid when no slot was open as it left. When a slot is open and the kept timestamp is valid and not older than the slot's start, a pulse of that flash was lost and the flag is set. The compare runs in every cycle in which a slot is open, and its first cycle is the one in which the new slot is visible. The flag is set at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - meaning
+   * - ``lost_stamp``
+     - 7
+     - gate of stage 1, open for every pulse that leaves the line
+     - ``ts[6:0]`` of the newest pulse that left the line
+   * - ``lost_valid``
+     - 1
+     - reference
+     - that pulse left while no slot was open, and has not aged out
+   * - ``lost_aged``
+     - 1
+     - reference
+     - an aging mark has passed since that pulse left
+   * - ``pulse_lost``
+     - 1
+     - reference
+     - sticky, a slot opened with its start at most 15 ticks before a valid kept timestamp
+
+Each pulse that leaves the line replaces the kept timestamp. It sets ``lost_valid`` when neither slot is open and clears it otherwise, and it clears ``lost_aged``. The aging mark is the even cycle in which ``now[3:0]`` is 0, once every 16 ticks. The first mark after the pulse sets ``lost_aged`` and the second clears ``lost_valid``, so a kept timestamp stays valid for 33 to 64 cycles after its pulse left the line, unless another pulse replaces it sooner.
+
+The flag is set when a slot is open, ``lost_valid`` is 1 and ``(lost_stamp - slot_start[k][6:0]) mod 128 < 16``, with k the open slot. It is cleared only by ``ref_rst_n``, as the counters are. It crosses to the ring with the status counters (chapter Configuration ring).
+
+A pulse that a closed slot takes in its late window is kept too. It cannot set the flag, because the next flash starts at or after the end of the last closed flash, and that end lies after every pulse of the closed interval.
+
+Stamp width
+^^^^^^^^^^^
+
+The stamp must tell a timestamp at or after the start from one before it in every case that can meet in the compare. We count in sample ticks and take g as the kept pulse, x as the crossing pulse of the open slot, and tick(y) as the value of ``now`` while y stands in the merge register.
+
+- Within the obligations every pulse stands in the merge register at an age from L + 1 to L + 33 ticks, the lag bound of 30 ticks, one tick into the register and one for a geometry bubble (specification, section Offered rate and backlog). So ``ts(g)`` is at least tick(g) - L - 33.
+- The start is at most tick(x) - L. The pulse timestamps that set it, and the stream time from which the end of the last flash comes, all have an age of at least L + 1 when they reach the merge register, and the end of a flash lies one tick after its stream time.
+- g stood in the merge register 84 cycles before it left the line, and x stood there 6 cycles before its slot became visible. The compare uses g at most 64 cycles after g left, so x came at most 84 + 64 - 6 = 142 cycles, or 71 ticks, after g.
+- So ``ts(g) - start`` is at least -71 - 33 = -104 ticks. It is at most -1, because within the obligations the line keeps every pulse of the interval.
+
+A loss gives a difference from 0 up. The start lies at most P = 8 ticks before the crossing pulse, so a pulse lost from the pre-window lies 0 to 8 ticks after the start, and we take every difference up to 15. The compare must therefore separate the 104 values from -104 to -1 from the 16 values from 0 to 15, 120 values in all. Seven bits hold 128 values. Six bits hold 64, fewer than the 72 that the line's span of 39 ticks and the age spread of 33 ticks need on their own. With 7 bits every difference from -112 to 15 is judged exactly, and within the obligations the flag is never set. A window of 16 is the largest power of two that the 24 spare values allow, and it needs only the top three bits of the difference to be 0.
+
+The flag covers less than the whole set of losses that a broken front-end can cause.
+
+- Only the newest kept pulse is compared. A lost pulse that is followed out of the line, before its flash opens, by a pulse older than the flash's start is not seen.
+- A loss is seen when the flash opens within 33 cycles after the newest lost pulse left the line, and sometimes up to 64 cycles after it.
+- A lost pulse more than 15 ticks after the start is not seen.
+- A kept pulse more than 112 ticks older than the start can set the flag when the compare wraps. That takes an age at the merge far above L + 33, which only a broken obligation gives, or a pulse that waited in a queue through a histogram clear after a load that changed W or D.
+
 Reset
 -----
 
-``ref_rst_n`` clears the delay line's valid, bubble and marker bits, the pipeline, the writer, the retired state, the sums, vectors and flags of both slots, and ``fifo_drop_count``. The geometry SRAM keeps its content. No record word or ``dump_done`` is sent in reset, and the first item after reset leaves the line ``DELAY_CYCLES`` cycles after it enters.
+``ref_rst_n`` clears the delay line's valid, bubble and marker bits, the pipeline, the writer, the retired state, the sums, vectors and flags of both slots, ``fifo_drop_count``, and from release 2.1.1 ``lost_stamp``, ``lost_valid``, ``lost_aged`` and ``pulse_lost``. The geometry SRAM keeps its content. No record word or ``dump_done`` is sent in reset, and the first item after reset leaves the line ``DELAY_CYCLES`` cycles after it enters.

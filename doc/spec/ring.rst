@@ -252,11 +252,16 @@ Flags
    * - 377
      - ``config_loaded``
      - the shadow holds a load made since the last ring reset
-   * - 379:378
+   * - 378
+     - ``pulse_lost``
+     - the core's flag that a flash opened after one of its pulses had left the delay line (release 2.1.1, 0 in release 2.1)
+   * - 379
      - reserved
      - 0
 
 The image shows every flag as it stood before the capture edge. ``load_lost`` and ``geometry_aborted`` are cleared by a capture, and an event at the capture edge itself sets its flag again after the clear, so it shows in the next capture.
+
+``pulse_lost`` is kept in the core and cleared only by a core reset (chapter Accumulator, section Lost pulses). It reaches the image as a counter does, through the status snapshot and the ring's status register, so a capture does not clear it and a ring reset shows it as 0 only until the next status transfer.
 
 Load
 ----
@@ -281,7 +286,7 @@ On the core side a geometry transfer raises ``geom_start`` for one cycle and, fr
 Capture and status
 ------------------
 
-The status counters cross continuously. Whenever the ring is ready and no status transfer is in flight, it starts one. The core copies all eleven counters in one reference cycle and acknowledges, and the ring then copies the snapshot into its status register. A capture copies that register, the readback and the flags into the frame at once, so the frame is never late and a ring of several elements stays aligned.
+The status counters cross continuously. Whenever the ring is ready and no status transfer is in flight, it starts one. The core copies all eleven counters in one reference cycle and acknowledges, and the ring then copies the snapshot into its status register. From release 2.1.1 the snapshot and the status register hold one more bit, ``pulse_lost``, which crosses with the counters and fills frame bit 378. A capture copies that register, the readback and the flags into the frame at once, so the frame is never late and a ring of several elements stays aligned.
 
 A status transfer takes between 4 and 9 ring cycles, so the captured counters were snapshot between 2 and 18 ring cycles before the capture edge. Counters that have not changed for 20 ring cycles before a capture are read exactly. After a ring reset the status register reads 0 until the first transfer completes. While the core is in reset it keeps its last snapshot. Status transfers are independent of loads and geometry accesses and are never refused.
 
@@ -321,7 +326,7 @@ Each transfer has a request toggle in the sender's domain and a last-seen regist
      - ``status_request``
      -
      - ``status_ack``
-     - ``snapshot`` (11 x 16 bits)
+     - ``snapshot`` (11 x 16 bits, and ``pulse_lost`` from release 2.1.1)
 
 The core acknowledges a configuration or status transfer at the edge where it acts, and a geometry transfer at the edge after ``geom_done``. A sender never starts a transfer of one kind while the previous one of that kind is in flight, so every data register is stable from its toggle's flip until the receiver has taken it. The data registers have no reset for the same reason. A reset of the sending side never changes them under a receiver that is taking them.
 
