@@ -29,26 +29,58 @@ SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_repo
   topmetal2_check $(HANDOFF_CHECKS)
 
 # SIGN-OFF
-# Every check runs even when one before it fails, and the target fails if any did.
+# The base first, then the metal-only ECO on it. Every check runs even when one before it fails, and the
+# target fails if any did.
 signoff:
 	@failed=; \
-	for target in signoff_command $(SIGNOFF_CHECKS); do \
+	for target in signoff_command $(SIGNOFF_CHECKS) signoff_eco; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the command and every own check passed"
+	echo "make signoff: both configurations and every own check on both layouts passed"
+
+# ECO PASS
+# The ECO is signed off with its own configuration, and then gets the hand-off views and the project's checks
+# on its own layout. They run in the patched copy, so that the checks on RTL take the patched sources, with
+# every layout and result path given from the project's root. Its crossing report and front-end model are the
+# ones that the documents keep, since the ECO is the released layout.
+ECO_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report spare_report \
+  utilization_report handoff_check path_report gating_check
+ECO_PASS = LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) FINAL_STAGE=$(ECO_STAGE) FINAL_TARGET= \
+  FINAL_DEF=$(abspath $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def) FINAL_GDS=$(abspath $(ECO_LAYOUT_DIR)/tugela_fb.gds) \
+  SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT)) CHECK_DIR=$(abspath $(ECO_DIR)/checks) \
+  SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) CTS_DEF=$(abspath $(CTS_DEF)) START_DEF=$(abspath $(START_DEF)) \
+  CROSSING_REPORT=$(abspath $(CROSSING_REPORT)) FRONTEND_TABLE=$(abspath $(FRONTEND_TABLE)) \
+  FRONTEND_RUN='$(FRONTEND_RUN)' POWER_RUN='$(POWER_RUN)' THREADS=$(THREADS)
+
+.PHONY: signoff_eco
+signoff_eco:
+	@failed=; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_signoff || failed=" eco_signoff"; \
+	for target in views frontend_model $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory -C $(ECO_SOURCE_DIR) $$target $(ECO_PASS) || failed="$$failed eco:$$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO PASS FAIL:$$failed"; exit 1; fi; \
+	echo "ECO PASS: the ECO's configuration and every own check on its layout passed"
 
 signoff_command: gds views frontend_model
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)
 
 # RELEASE
-# The release bars on the layout that make signoff built, in a folder of their own, so that the parasitics of the
-# sign-off run stay for the project's checks.
+# The release bars on both layouts that make signoff built, each in a folder of its own, so that the parasitics
+# of the sign-off runs stay for the project's checks.
 SIGNOFF_RELEASE_OUT ?= build/signoff/release
 
 .PHONY: release
+ECO_RELEASE_OUT ?= build/signoff/release_eco
+
 release:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release --out $(SIGNOFF_RELEASE_OUT)
+	@failed=; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release \
+	  --out $(SIGNOFF_RELEASE_OUT) || failed=" $(SIGNOFF_CONFIG)"; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) -D base_dir=$(LAYOUT_DIR) --release \
+	  --out $(ECO_RELEASE_OUT) || failed="$$failed $(ECO_SIGNOFF_CONFIG)"; \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi
 
 # POWER
 # The workload's power is the sign-off run's. The idle window is the same workload run from the end of its
