@@ -35,7 +35,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 set net_count [llength [get_nets *]]
 
 # A driver whose net has no load has no wire, so the extraction writes nothing for it. Only loaded nets
-# must be annotated.
+# must be annotated. The outputs of free spare gates are on no net at all.
 set unloaded {}
 set missing {}
 foreach line [split $annotation "\n"] {
@@ -45,7 +45,9 @@ foreach line [split $annotation "\n"] {
   }
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq {} ? {} : [get_nets -quiet -of_objects $pin]}]
-  if {$net ne {} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+  if {$pin ne {} && ($net eq {} || $net eq "NULL")} {
+    lappend unloaded $name
+  } elseif {$net ne {} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
       && [llength [get_ports -quiet [get_name $net]]] == 0} {
     lappend unloaded $name
   } else {
