@@ -8,6 +8,8 @@ FLOW_SDC ?= constraints/tugela_fb_func.sdc
 FLOW_SHIFT_SDC ?= constraints/tugela_fb_shift.sdc
 LAYOUT_DIR ?= build/pnr
 IMAGE_STAGE ?= 5_place
+IMAGE_DEF ?= $(LAYOUT_DIR)/$(IMAGE_STAGE).def
+IMAGE_SPARES ?=
 IMAGE_WIDTH ?= 640
 CHECK_FAULT ?=
 
@@ -55,8 +57,10 @@ place: scan_stitch
 
 # PICTURE
 image: place
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(LAYOUT_DIR)/layout_full.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/layout_full.png \
 	  $(VIEWER) -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
+	$(if $(IMAGE_SPARES),python3 scripts/mark_spares.py --inventory $(IMAGE_SPARES) --image $(LAYOUT_DIR)/layout_full.png \
+	  --def $(IMAGE_DEF))
 	convert $(LAYOUT_DIR)/layout_full.png -resize $(IMAGE_WIDTH)x -colors 64 doc/layout.png
 	@ls -l doc/layout.png
 
@@ -75,15 +79,16 @@ include flow/eco.mk
 include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources and bench, the flow through placement with its own checks, equivalence of the
-# placed netlist with the RTL, and sign-off's early checks on the placed layout.
+# Sign-off of the sources and bench, the same for the ECO's patched copy, the flow through placement with its
+# own checks, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
-ci: check_floorplan
+ci: check_floorplan eco_source
 	$(SIGNOFF) run signoff/tugela_fb.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) --only lock,design,bench --out $(CI_DIR)/eco_function
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/5_place.v
 	$(SIGNOFF) run signoff/tugela_fb.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early
 

@@ -10,7 +10,10 @@ read_def $::env(IMAGE_DEF)
 
 # Cells, macros and halos; supply straps, signal wires and names would hide them.
 # The viewer leaves out cells narrower than a pixel or so, hence the wide picture.
-save_image -width 2400 \
+# The picture spans the die exactly, so that marks can be drawn onto it from placement coordinates.
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+save_image -width 2400 -area $area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
