@@ -98,6 +98,13 @@ POWER_PACKAGE ?= rtl/tugela_pkg.sv
 idle_power:
 	$(SIGNOFF) run $(IDLE_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --only power --out $(IDLE_POWER_OUT)
 
+ECO_IDLE_CONFIG ?= signoff/tugela_fb_eco_idle.toml
+ECO_IDLE_POWER_OUT ?= build/signoff/idle_power_eco
+
+.PHONY: eco_idle_power
+eco_idle_power:
+	$(SIGNOFF) run $(ECO_IDLE_CONFIG) -D eco_dir=$(ECO_DIR) -D base_dir=$(LAYOUT_DIR) --only power --out $(ECO_IDLE_POWER_OUT)
+
 power_table:
 	@mkdir -p $(dir $(POWER_TABLE))
 	python3 scripts/power_table.py --workload $(SIGNOFF_OUT) --idle $(IDLE_POWER_OUT) --def $(FINAL_DEF) \
