@@ -246,4 +246,44 @@ The first fix of DR-29 set the hit spacing to ``CHANNELS``/2 ticks and the delay
      - The spacing rule is an obligation of the front-end that the block neither enforces nor counts, and the plan gave its 16-tick figure as the behaviour of the hit finder, not as a requirement on it.
      - serious
      - The rule stands as an obligation of the front-end in the interface note and the integration notes, to be agreed with the front-end at chip integration. The block does not check it, because an ingest check with 48 tick counters was not added in this release, which changes only the channel count and the line. A breach shows only as late pulses in ``late_count`` and as flashes that lose their earliest pulses.
-     - none, listed as open in the README
+     - from release 2.1.1 the loss itself sets ``pulse_lost`` (DR-37), whichever obligation was broken; the obligations themselves are still not checked, and the flag's limits stand in the accumulator chapter
+
+Review of release 2.1
+---------------------
+
+Release 2.1 adds spare cells to the base layers and transition limits to the constraints, and release 2.1.1 is
+the first metal-only ECO on that base, which turns frame bit 378 into a flag for lost pulses. The plan of both,
+with the implemented design's specification, merge and ring chapters, interface note, flow, constraints,
+sign-off configuration, locked testbench and the record of R16, was reviewed in the same way, with sign-off's
+notes on ECOs and its frozen comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-36
+     - About 140 spare flops set ``dont_touch`` after global placement, with their clock pins on the reference net, stop the tree builder at the first of them (ODB-0370), since it must connect every sink to a leaf, and the stitch cannot splice them into the chains.
+     - serious
+     - ``dont_touch`` goes on the spare gates, diodes and ties only. The spare flops are fixed in place but free, clocked from ``ref_clk``, so that the tree builder hangs each on a leaf of its region, and the stitch puts them on the reference chains with their data tied low.
+     - the base's clock-tree stage and scan-shift check in runs R18 and R19 (12,318 scan flops on eight chains, the 144 spare flops among them)
+   * - DR-37
+     - A flag set by a queue count over about 12 misses two of DR-35's three breaches. With L = 4 and a pre-window of 8, channel 24 fires at c - 8 and the other 47 at c, and link 3 sends one record in three ticks while records wait. Channel 47 reaches the merge at age L + 33, the flash spans 82 cycles against the 78-stage line, and channel 24 leaves the line 4 cycles before the slot opens. Queue 3 never holds more than one record, so such a flag stays 0, and an order breach adds no record to any queue either.
+     - serious
+     - The flag sees the loss itself. The accumulator keeps the 7 low bits of the newest timestamp that left the line while no flash was open, with a valid bit that ages out after 33 to 64 cycles, and a flash that opens with its start at most 15 ticks before it sets ``pulse_lost`` (frame bit 378, release 2.1.1).
+     - the extra bench's runs ``lost_spacing``, ``lost_order`` and ``lost_idle``, which each see the flag set, and ``full_rate``, which sees it stay 0, each seen to fail on a broken copy of the RTL; the locked bench unchanged on the patched RTL; run R19
+   * - DR-38
+     - An ECO that renames each taken spare flop to its register's name fails the frozen check, which keys placement by the start's instance names: each renamed flop counts as removed and its new name as added, so ``cells_added`` reads 3 against a goal of none.
+     - serious
+     - A taken spare flop keeps its instance name and its chain, and its output net takes the register's name, by which equivalence pairs it.
+     - the ECO's sign-off with its frozen table and the goals on ``cells_added`` and ``cells_moved``, run R19
+   * - DR-39
+     - The queue and accumulator logic lie 0.5 to 0.8 mm apart. A size-1 spare gate on a net of 60 to 120 fF gives a transition near 1.65 ns, which the new limits forbid, and a long net into a small spare input breaks the antenna rules. The flow repairs antennas with diode cells, which the ECO may not add.
+     - serious
+     - Each cluster holds two buffers for repeaters and two antenna diodes. The ECO puts a spare buffer behind every new load over 300 um from its driver, lets a buffer drive at most 800 um, and takes a spare diode for a net that breaks the antenna rules after routing.
+     - the ECO's sign-off (electrical, antenna, frozen and the goal of no added cell), run R19
+
+The review also worked the starting utilization, measured before the spares exist, the power of the spare flops, the new bit's crossing as qualified data within the 5 ns bound, core and ring resets across the status transfer, scan shift with a spare moved to another tree, the locked testbench, which compares all 380 bits of the image in one run whose traffic loses no pulse, the transition limits in sign-off's electrical check, dropping the density target, the clock check's estimate and the time of CI, and found no fault there.

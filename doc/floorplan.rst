@@ -257,12 +257,13 @@ location.
   net behind an inverter pair. Under the transition limit of release 2.1 that net read 1.03 ns, and a
   leaf whose flop had moved 1.8 mm in the final placement read 0.89 ns.
 
-The chains of run R14 hold 12,174 flops.
+The chains of runs R18 and R19 hold 12,318 flops, the 144 spare flops among them.
 
 ==========  ============  ======
 Chains      Domain        Flops
 ==========  ============  ======
-0 to 4      ``ref_clk``   2,016 each
+0           ``ref_clk``   2,044
+1 to 4      ``ref_clk``   2,045 each
 5           ``rdo_clk``   896
 6           ring clock    850
 7           ``smp_clk``   348

@@ -20,6 +20,9 @@ Stage          Script                  Work
 ``gds``        ``gds.py``              KLayout stream of the last DEF with the kit's cell layouts
 =============  ======================  ===========================================================
 
+A metal-only ECO adds the stage ``10_metal_eco`` (``metal_eco.tcl``) on the final database of ``9_eco``,
+with rules of its own in ``flow/eco.mk`` (section Metal-only ECO).
+
 Options that only the router takes are kept in hook files under ``tools/hooks``, which the scripts
 source through the variables ``CTS_TREE_HOOK``, ``ROUTE_ARGS_HOOK``, ``FINISH_CHECK_HOOK`` and
 ``HOLD_REPAIR_HOOK``.
@@ -242,38 +245,32 @@ through unchanged.
 Results
 -------
 
-The netlist at 48 channels with the delay line of 78 stages (222 clock gates) went through every stage in
-run R16, from commit 5000a8d. Setup is read at the slow corner and hold at the fast one on the reference
-clock's group, in the functional and the shift mode. The stages time their own estimates, and the last two
-rows their own extraction with the nominal rules.
+The netlist at 48 channels with the delay line of 78 stages (222 clock gates) and the spare cells of release 2.1
+went through every stage in runs R18 and R19, from commits e9071e1 and b477f76, with the same layout. Setup is read
+at the slow corner and hold at the fast one on the reference clock's group, in the functional and the shift
+mode. The stages time their own estimates, and the last two rows their own extraction with the nominal rules.
+Times are those of R18, with CI running beside it.
 
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  Time (s)
 ========  ==========  ========  ===========  ============  =======  ==========  ========
-6_cts     0.659       0         0.100        0.100         n/a      2,448,076   126
-7_route   0.338       0         0.100        0.100         0        2,454,766   37
-8_finish  0.384       0         0.090        0.016         0        2,454,766   15
-9_eco     0.384       0         0.100        0.100         0        2,455,486   26
+6_cts     0.684       0         0.100        0.100         n/a      2,485,896   177
+7_route   0.378       0         0.100        0.100         0        2,496,820   67
+8_finish  0.409       0         0.026        0.025         0        2,496,820   38
+9_eco     0.409       0         0.100        0.100         0        2,498,322   95
 ========  ==========  ========  ===========  ============  =======  ==========  ========
 
-Area counts cells and macros. Global routing ended without overflow (108 gcell edges over the adjusted
-capacity after the last repair, all with free tracks). Sign-off's timing of the same layout read setup at
-+0.605 ns in the reference clock's group, from the delay line's read pointer into its output register
-``out_data[21]``, where R14 had +0.700 ns on a max-delay path from ``scan_in[6]`` and +0.787 ns in the group.
-On that path a ``sg13g2_nand4_1`` of the 78-way read multiplexer drives 92 fF of wire with a 1.65 ns slew
-and takes 1.41 ns of the 6.72 ns of data delay: a larger drive there, or a read select decoded a cycle
-early, would buy margin. The flow's own extraction read that group at +0.384 ns, 0.22 ns under sign-off.
-The flow times the cells with the kit's Liberty release (section Worst-path report), and that gap was not
-traced path by path. Sign-off read hold at +0.071 ns in both modes at the fast
-corner, on the scan data inputs of the accumulator's record writer, where R14 had +0.099 ns. On its
-parasitics the worst-path report, with the standard-cell views that sign-off reads, gave the worst gating
-check at +2.681 ns of setup at the slow corner and +0.212 ns of hold at the fast corner. The crossing report
-found every path between the reference clock and a divided clock met at both corners, the tightest being
-setup from the sample clock into the reference clock at the slow corner (1.244 ns) and hold in the same
-direction at the fast corner (0.116 ns). Every gate's open fraction on the workload lies within the bound of
-its group, though the largest delay-line row reads 0.013593 against a bound of 0.013591 and passes only by
-the gating check's tolerance of 0.1%. The hand-off views alone carry parasitics of each corner. Run R14's
-figures for release 2.0 stand in its run record.
+Area counts cells, spares and macros. Sign-off's timing of the same layout read setup at +0.662 ns in the
+reference clock's group, on the segmenter's shape stage (45 stages from ``stream_time[9]`` to
+``shape_copy[17]``), where R16 had +0.605 ns on the delay line's read multiplexer. The transition limits moved
+that path: the ``sg13g2_nand4_1`` that drove 92 fF with a 1.65 ns slew in R16 is now repaired, and no pin of the
+layout is over 0.75 ns. The shape stage would buy margin from a carry-save form of its sum or a pipeline cut. The flow's own
+extraction read that group at +0.409 ns, 0.25 ns under sign-off, as
+before (section Worst-path report). Sign-off read hold at +0.071 ns at the fast corner, on a histogram SRAM's data
+input, and +0.097 ns in shift mode. The worst gating checks are +3.197 ns of setup at the slow corner and
++0.307 ns of hold at the fast corner. The crossing report found the tightest paths from the sample clock into the
+reference clock (setup +1.428 ns at the slow corner, hold +0.120 ns at the fast corner). Run R16's figures for
+release 2.0.1 stand in its run record.
 
 Worst-path report
 -----------------
@@ -299,3 +296,309 @@ sign-off (+0.787 ns on the histogram's read word) and the worst hold end at the 
 crossing report reads the same views from release 2.0 on, so its slack is sign-off's too. The flow's repair and
 the clock checks still read the kit's views, so the flow repairs against slightly pessimistic loads and its own slack
 figures can lie below sign-off's.
+
+Metal-only ECO
+--------------
+
+A change to a block whose base layers are made is built on spare cells and new metal alone. Main keeps the
+RTL and scripts of the base, so that make rebuilds its database, and the RTL change is a patch in ``eco/``.
+The rules are these, each rerun when the content of its inputs changes:
+
+=================  ===========================================================================================
+Target             Work
+=================  ===========================================================================================
+``eco_source``     the committed tree in ``build/eco/src`` with ``eco/*.patch`` applied, and its
+                   ``design.json`` one folder up with paths from the project's root
+``eco_synth``      synthesis of the copy with the project's script and settings
+``eco_patch``      the cones of the new and changed registers (``eco_cones.py``), mapped onto the spare kinds
+``metal_eco``      ``10_metal_eco`` in ``build/eco/pnr``: spares taken, metal rewired, incremental route
+``eco_gds``        the GDS of the ECO's DEF, merged as the base's
+``eco_check``      the final netlist against the patched synthesis, and the clock moves against the
+                   sign-off configuration's frozen exceptions
+``eco_signoff``    sign-off with ``signoff/tugela_fb_eco.toml``
+=================  ===========================================================================================
+
+The cones are found against the base layout's own netlist (``9_eco.v``), since repair removes inverter pairs
+and buffers, and a gate of the base's synthesis can carry another signal in the layout. New registers are
+those of the patched netlist that the base lacks. A register has a changed next state where both netlists,
+given the same random words on their ports and on the outputs of registers, clock gates and macros (10,240
+bits in five parts, with ones at 1/2, 1/4, 3/4, 1/16 and 15/16), give its data or reset input different words.
+From each such input the cone is walked back, and it stops at registers, ports, macros and at any net whose
+words equal those of a net of the base, or their complement, so that the patch reads signals that the layout
+already has. A net with fewer than 16 ones or zeros is never matched, because a rare signal could match
+another rare one. The gates of the cone go to synthesis as their Liberty functions, with every cell barred
+but the spare kinds, and mapped for area.
+
+The stage then works on the base's database:
+
+- It takes the inventory of free spares by query. A gate is free while its output drives no net, a flop
+  while its data input sits on its cluster's tie, and a diode while its input is on no net. A patch that
+  needs more of a kind than the layout has free, or a spare further than 600 um from where its connections
+  pull it, stops the stage before any change.
+- Objects are placed where their connections pull them, new flops first, each on the nearest free spare of
+  its kind. Moves to free spares and swaps between objects of a kind then shorten the estimated wire,
+  counting a leaf's wire to its nearest tap and a moved clock branch four times, because the clock
+  transition limit of 0.3 ns keeps it short.
+- A taken flop keeps its instance name and stays on its scan chain, and its output net takes the register's
+  name. Its reset goes to the nearest net of its reset's tree with room for a load. A flop behind a clock
+  gate moves its clock pin to the nearest net of that gate's tree with room, since Liberty allows 8 loads,
+  and the move is written to ``10_metal_eco.clock_moves.txt``.
+- A changed register leaves its old input net, and the old cone stays in place.
+- A new load over 300 um from a spare gate moves behind a spare buffer taken next to the gate, and a spare
+  buffer drives up to 800 um before the next one. Nets of the base over 85% of the data transition limit
+  get a spare buffer next to their driver, timed before the constraints are read so that the nets that scan
+  holds constant are timed too.
+- Only the nets whose pins changed lose their wires, with the flow's layers and global-route adjustments.
+  A net that then breaks the antenna rules gets a spare diode next to its furthest load and is routed
+  again, up to three times.
+
+The clock-tree comparison of the frozen check lists moved flops by instance, so ``eco_check`` fails when the
+configuration's exceptions are not exactly the stage's moves, as after a rebuilt base.
+
+Procedure
+~~~~~~~~~
+
+A later metal-only fix follows the same steps.
+
+1. Make the RTL and test change on a checkout of main and run both benches on it. Keep the new logic's inputs
+   on registers and nets that the base already has, and count its flops and gates against the spares left.
+2. Write the change as a patch, ``git diff -- rtl tests > eco/NAME.patch``, and restore the sources, so that
+   main keeps the base's RTL. Patches apply in name order.
+3. ``make eco_patch`` writes the cones (``build/eco/patch/cones.v``) and their mapping onto the spare kinds
+   (``mapped_cells.txt``). The stage stops before any change if a kind runs short or a spare lies out of reach.
+4. ``make metal_eco`` builds ``10_metal_eco``. Read its slack report, its antenna report and its list of
+   clock moves (``10_metal_eco.clock_moves.txt``).
+5. Put the clock moves into the ``except`` list of ``signoff/tugela_fb_eco.toml`` with their reason, and run
+   ``make eco_check``, which fails until the list and the stage agree and the final netlist gives every
+   register of the patched synthesis its next state.
+6. Run sign-off's frozen, equiv, slack, electrical and antenna checks on the ECO alone (``signoff run
+   signoff/tugela_fb_eco.toml --only ... --out`` a folder of its own), then ``make signoff`` and ``make release``
+   from a clean checkout, which sign off the base and the ECO.
+7. ``make spare_report FINAL_DEF=build/eco/pnr/10_metal_eco.def`` lists the spares taken and left, and the
+   inventory names each one.
+
+Run on release 2.1
+~~~~~~~~~~~~~~~~~~
+
+The patch of release 2.1.1 (``pulse_lost``) gave 12 new registers (the 7-bit stamp behind the first
+accumulator stage's gate, its valid and aged bits and the flag on the reference clock, the snapshot bit
+behind the snapshot gate and the status bit behind the status gate) and one changed register, the capture
+input of ``u_ring.u_chain.frame[378]``. Its cones mapped onto 45 spare gates. On the base of run R19 the stage
+took these spares, and the spares left are those a later fix can use.
+
+=============  ====  =====  ====  ==================================
+Spare kind     Base  Taken  Left  Use
+=============  ====  =====  ====  ==================================
+sdfrbpq_1      144   12     132   new registers
+inv_1          144   7      137   logic
+nand2_1        144   8      136   logic
+nor2_1         72    15     57    logic
+a21oi_1        72    8      64    logic
+xor2_1         144   5      139   logic
+mux2_1         144   2      142   logic
+buf_4          144   35     109   repeaters
+antennanp      144   0      144   none needed
+=============  ====  =====  ====  ==================================
+
+Nine clock pins moved: the seven stamp flops to nets of the first stage gate's tree, one of them to the
+gate's own output net, and the snapshot and status bits to second-level nets of their gates' trees, whose
+leaves all hold 8 loads. The stamp flop on the gate's output net is clocked 0.47 ns before the rest of the
+reference domain at the slow corner, which takes the domain's skew to 0.571 ns against the 0.6 ns limit of the
+clock check, and its scan path to the next flop of its chain holds the worst hold slack of the ECO
+(+0.059 ns at the fast corner). The stage routed 174 nets again (sign-off's frozen check counts 187
+rerouted nets) without a marker or an antenna violation, and needed no diode and no slew repair of the base.
+It takes under a minute on 8 threads and builds the same layout again from the same inputs.
+
+Sign-off's setup in the reference clock's group is +0.659 ns on the ECO against +0.662 ns on the base, since
+the segmenter's shape stage stays the worst path. The worst path of the new logic, from the segmenter's state
+into the flag, has +0.728 ns by the worst-path report and runs through ten clusters. The worst transition is
+0.76 ns on the input of a spare repeater. Hold fell from +0.071 ns to +0.059 ns at the fast corner, on the
+stamp flop's scan path above.
+
+The antenna repair was exercised only with a forced violation on a scratch copy. The random comparison of
+``eco_cones.py`` is no proof: it stopped a layout whose cone had matched a gate that repair had changed in the
+layout (two flags of the stamp's valid logic), which equivalence at sign-off had also failed, and sign-off's
+equivalence proves the result.
+
+Results
+-------
+
+The netlist at 48 channels with the delay line of 78 stages (222 clock gates) and the spare cells of release 2.1
+went through every stage in runs R18 and R19, from commits e9071e1 and b477f76, with the same layout. Setup is read
+at the slow corner and hold at the fast one on the reference clock's group, in the functional and the shift
+mode. The stages time their own estimates, and the last two rows their own extraction with the nominal rules.
+Times are those of R18, with CI running beside it.
+
+========  ==========  ========  ===========  ============  =======  ==========  ========
+Stage     Setup (ns)  TNS (ns)  Hold (ns)    Shift hold    Markers  Area (um2)  Time (s)
+========  ==========  ========  ===========  ============  =======  ==========  ========
+6_cts     0.684       0         0.100        0.100         n/a      2,485,896   177
+7_route   0.378       0         0.100        0.100         0        2,496,820   67
+8_finish  0.409       0         0.026        0.025         0        2,496,820   38
+9_eco     0.409       0         0.100        0.100         0        2,498,322   95
+========  ==========  ========  ===========  ============  =======  ==========  ========
+
+Area counts cells, spares and macros. Sign-off's timing of the same layout read setup at +0.662 ns in the
+reference clock's group, on the segmenter's shape stage (45 stages from ``stream_time[9]`` to
+``shape_copy[17]``), where R16 had +0.605 ns on the delay line's read multiplexer. The transition limits moved
+that path: the ``sg13g2_nand4_1`` that drove 92 fF with a 1.65 ns slew in R16 is now repaired, and no pin of the
+layout is over 0.75 ns. The shape stage would buy margin from a carry-save form of its sum or a pipeline cut. The flow's own
+extraction read that group at +0.409 ns, 0.25 ns under sign-off, as
+before (section Worst-path report). Sign-off read hold at +0.071 ns at the fast corner, on a histogram SRAM's data
+input, and +0.097 ns in shift mode. The worst gating checks are +3.197 ns of setup at the slow corner and
++0.307 ns of hold at the fast corner. The crossing report found the tightest paths from the sample clock into the
+reference clock (setup +1.428 ns at the slow corner, hold +0.120 ns at the fast corner). Run R16's figures for
+release 2.0.1 stand in its run record.
+
+Worst-path report
+-----------------
+
+In R11 the worst-path report read setup 0.29 ns and hold 0.02 ns worse than sign-off on the same ends, from the
+same layout and parasitics (+0.387 ns against +0.672 ns into ``shape_copy[11]``, +0.062 ns against +0.084 ns on a
+histogram SRAM's address). The cause is the standard-cell Liberty. The flow and the project's checks read the
+kit's release of the slow and fast views (revision 0.1.4), and sign-off reads the flow platform's copy (revision
+0.1.3). The newer release gives every input pin a capacitance range, typically 10% under to 9% over the nominal
+value at the slow corner, where the older one holds the nominal value alone. The timer loads each net with the top
+of the range on late paths and the bottom on early ones, so the 39 cells of the shape stage took 6.898 ns against
+sign-off's 6.638 ns. A copy of the kit's slow view with the ranges deleted gave sign-off's slack on the five worst
+setup ends within 1 ps, so the few delay tables that also differ between the releases play no part there. The
+corner handling was not at fault. Each session loads one corner with its own SPEF, propagates every clock and
+applies the constraints' 5% derates with reconvergence pessimism removed, as sign-off does.
+
+The report now times the standard cells with the platform's views (``signoff_cells`` in
+``scripts/read_layout.tcl``) and keeps the kit's SRAM views, whose tables are those of the platform. On the layout
+and parasitics of R11 it read every listed end within 1 ps of sign-off, in both modes and at both corners. On
+those of R14 it read the five worst setup ends of the reference clock at the slow corner within 1 ps of
+sign-off (+0.787 ns on the histogram's read word) and the worst hold end at the fast corner as well
+(+0.099 ns). The
+crossing report reads the same views from release 2.0 on, so its slack is sign-off's too. The flow's repair and
+the clock checks still read the kit's views, so the flow repairs against slightly pessimistic loads and its own slack
+figures can lie below sign-off's.
+
+Metal-only ECO
+--------------
+
+A change to a block whose base layers are made is built on spare cells and new metal alone. Main keeps the
+RTL and scripts of the base, so that make rebuilds its database, and the RTL change is a patch in ``eco/``.
+The rules are these, each rerun when the content of its inputs changes:
+
+=================  ===========================================================================================
+Target             Work
+=================  ===========================================================================================
+``eco_source``     the committed tree in ``build/eco/src`` with ``eco/*.patch`` applied, and its
+                   ``design.json`` one folder up with paths from the project's root
+``eco_synth``      synthesis of the copy with the project's script and settings
+``eco_patch``      the cones of the new and changed registers (``eco_cones.py``), mapped onto the spare kinds
+``metal_eco``      ``10_metal_eco`` in ``build/eco/pnr``: spares taken, metal rewired, incremental route
+``eco_gds``        the GDS of the ECO's DEF, merged as the base's
+``eco_check``      the final netlist against the patched synthesis, and the clock moves against the
+                   sign-off configuration's frozen exceptions
+``eco_signoff``    sign-off with ``signoff/tugela_fb_eco.toml``
+=================  ===========================================================================================
+
+The cones are found against the base layout's own netlist (``9_eco.v``), since repair removes inverter pairs
+and buffers, and a gate of the base's synthesis can carry another signal in the layout. New registers are
+those of the patched netlist that the base lacks. A register has a changed next state where both netlists,
+given the same random words on their ports and on the outputs of registers, clock gates and macros (10,240
+bits in five parts, with ones at 1/2, 1/4, 3/4, 1/16 and 15/16), give its data or reset input different words.
+From each such input the cone is walked back, and it stops at registers, ports, macros and at any net whose
+words equal those of a net of the base, or their complement, so that the patch reads signals that the layout
+already has. A net with fewer than 16 ones or zeros is never matched, because a rare signal could match
+another rare one. The gates of the cone go to synthesis as their Liberty functions, with every cell barred
+but the spare kinds, and mapped for area.
+
+The stage then works on the base's database:
+
+- It takes the inventory of free spares by query. A gate is free while its output drives no net, a flop
+  while its data input sits on its cluster's tie, and a diode while its input is on no net. A patch that
+  needs more of a kind than the layout has free, or a spare further than 600 um from where its connections
+  pull it, stops the stage before any change.
+- Objects are placed where their connections pull them, new flops first, each on the nearest free spare of
+  its kind. Moves to free spares and swaps between objects of a kind then shorten the estimated wire,
+  counting a leaf's wire to its nearest tap and a moved clock branch four times, because the clock
+  transition limit of 0.3 ns keeps it short.
+- A taken flop keeps its instance name and stays on its scan chain, and its output net takes the register's
+  name. Its reset goes to the nearest net of its reset's tree with room for a load. A flop behind a clock
+  gate moves its clock pin to the nearest net of that gate's tree with room, since Liberty allows 8 loads,
+  and the move is written to ``10_metal_eco.clock_moves.txt``.
+- A changed register leaves its old input net, and the old cone stays in place.
+- A new load over 300 um from a spare gate moves behind a spare buffer taken next to the gate, and a spare
+  buffer drives up to 800 um before the next one. Nets of the base over 85% of the data transition limit
+  get a spare buffer next to their driver, timed before the constraints are read so that the nets that scan
+  holds constant are timed too.
+- Only the nets whose pins changed lose their wires, with the flow's layers and global-route adjustments.
+  A net that then breaks the antenna rules gets a spare diode next to its furthest load and is routed
+  again, up to three times.
+
+The clock-tree comparison of the frozen check lists moved flops by instance, so ``eco_check`` fails when the
+configuration's exceptions are not exactly the stage's moves, as after a rebuilt base.
+
+Procedure
+~~~~~~~~~
+
+A later metal-only fix follows the same steps.
+
+1. Make the RTL and test change on a checkout of main and run both benches on it. Keep the new logic's inputs
+   on registers and nets that the base already has, and count its flops and gates against the spares left.
+2. Write the change as a patch, ``git diff -- rtl tests > eco/NAME.patch``, and restore the sources, so that
+   main keeps the base's RTL. Patches apply in name order.
+3. ``make eco_patch`` writes the cones (``build/eco/patch/cones.v``) and their mapping onto the spare kinds
+   (``mapped_cells.txt``). The stage stops before any change if a kind runs short or a spare lies out of reach.
+4. ``make metal_eco`` builds ``10_metal_eco``. Read its slack report, its antenna report and its list of
+   clock moves (``10_metal_eco.clock_moves.txt``).
+5. Put the clock moves into the ``except`` list of ``signoff/tugela_fb_eco.toml`` with their reason, and run
+   ``make eco_check``, which fails until the list and the stage agree and the final netlist gives every
+   register of the patched synthesis its next state.
+6. Run sign-off's frozen, equiv, slack, electrical and antenna checks on the ECO alone (``signoff run
+   signoff/tugela_fb_eco.toml --only ... --out`` a folder of its own), then ``make signoff`` and ``make release``
+   from a clean checkout, which sign off the base and the ECO.
+7. ``make spare_report FINAL_DEF=build/eco/pnr/10_metal_eco.def`` lists the spares taken and left, and the
+   inventory names each one.
+
+Run on release 2.1
+~~~~~~~~~~~~~~~~~~
+
+The patch of release 2.1.1 (``pulse_lost``) gave 12 new registers (the 7-bit stamp behind the first
+accumulator stage's gate, its valid and aged bits and the flag on the reference clock, the snapshot bit
+behind the snapshot gate and the status bit behind the status gate) and one changed register, the capture
+input of ``u_ring.u_chain.frame[378]``. Its cones held 31 gates of the patched netlist and read 39 signals of
+the base, and mapped onto 45 spare gates.
+
+=============  ====  =====  ====  ==================================
+Spare kind     Free  Taken  Left  Use
+=============  ====  =====  ====  ==================================
+sdfrbpq_1      144   12     132   new registers
+inv_1          144   7      137   logic
+nand2_1        72    8      64    logic
+nor2_1         72    15     57    logic
+a21oi_1        72    8      64    logic
+xor2_1         72    5      67    logic
+mux2_1         72    2      70    logic
+buf_4          144   39     105   35 repeaters, 4 base slew repairs
+antennanp      144   0      144   none needed
+=============  ====  =====  ====  ==================================
+
+Nine clock pins moved: the seven stamp flops to nets of the first stage gate's tree, within 17 to 230 um,
+and the two status bits to second-level nets of the snapshot and status gates' trees, whose leaves all
+hold 8 loads. The stage routed 183 nets again (sign-off's frozen check counts 203 rerouted nets) without a
+marker or an antenna violation, and needed no diode. It takes about 40 s on 4 threads, and runs the same
+layout again from the same inputs.
+
+Sign-off on that layout passed every check that was run, in three partial runs: lock, design, bench, size,
+structure, crossings, macros, grid, corners, parasitics, clocks, sdc, constrained, exceptions, frozen, goals,
+placement, antenna, equiv, electrical, slack and routing. No cell was added, removed, resized or moved, and the
+new snapshot and status bits fall under the crossing entry of the status transfer by their names. Coverage,
+mutants, gate simulation, the comparison with the RTL, power, drop, DRC and LVS were not run. The project's
+scan shift check passed on the ECO's netlist with the base's chain record, every chain at its length and
+every one of the 12,318 scan flops on a chain, the nine flops now behind gates included (``make scan_shift
+FINAL_DEF=build/eco/pnr/10_metal_eco.def CHECK_DIR=build/eco/checks``). Setup in the reference clock's group fell from
++0.622 ns on the base to +0.181 ns at the slow corner, on the new comparator's path into the flag, whose
+gates lie in ten clusters. The stage's own extraction read that path at +0.555 ns, because its long new
+nets weigh more at the sign-off's maximum wire corner. Hold stayed at +0.068 ns at the fast corner. The two
+scan-enable pins of the base that sign-off read over the data limit (0.863 ns) passed once repaired.
+
+The antenna repair was exercised only with a forced violation on a scratch copy. The random comparison of
+``eco_cones.py`` is no proof: it stopped a layout whose cone had matched a gate that repair had changed in the
+layout (two flags of the stamp's valid logic), which equivalence at sign-off had also failed, and sign-off's
+equivalence proves the result.
+

@@ -9,9 +9,10 @@ top edge. These notes give what chip integration needs beyond the interface and 
 Hand-off views
 --------------
 
-Every view is built by ``make handoff`` from the last stage of the layout flow (``9_eco``), in
-``build/pnr`` unless ``LAYOUT_DIR`` names another folder, and ``make handoff_check`` reads each one
-back with a tool. ``make signoff`` runs that read-back too.
+From release 2.1.1 the hand-off views are those of the metal-only ECO's layout (``10_metal_eco`` in
+``build/eco/pnr``). ``make signoff`` builds them there, from the base's last stage (``9_eco`` in ``build/pnr``)
+and the ECO on it, and reads each one back with a tool. ``make handoff`` builds the base's views, with
+``LAYOUT_DIR`` naming the folder, and ``make handoff_check`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +363,15 @@ Known limits
   exactly, with no cycle to spare. The bound is argued by counting and not proved for every pattern,
   and the worst case found lags by 27 ticks, with its earliest pulse 70 cycles ahead of the crossing
   pulse. The sizing does not cover a histogram clear inside a flash.
-- The block does not check the front-end's hit spacing, order or latency. A front-end that breaks
-  them shows it only as late pulses in ``late_count`` and as flashes that lose their earliest pulses
-  without any count. A check at ingest with a tick counter per channel was not added in release 2.0,
-  which changes only the channel count and the delay line.
+- The block does not check the front-end's hit spacing, order or latency. From release 2.1.1 a flash
+  that loses its earliest pulses because one of them was broken sets ``pulse_lost`` (frame bit 378),
+  within the limits that the accumulator chapter gives (section Lost pulses): only the newest pulse
+  that left the line with no flash open is kept, and it ages out after 33 to 64 cycles. Late pulses
+  still show only in ``late_count``.
+- The base layers carry 1,152 spare cells in 72 clusters for later metal-only fixes, of which release
+  2.1.1 took 92 (floorplan notes, section Spare cells, and the flow notes, section Metal-only ECO).
+  Free spare gates have their inputs tied and their outputs on no net. The free spare flops sit on the
+  reference scan chains with their data tied low, so a scan pattern shifts through them.
 - The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (runs R14 and R16),
   against 43,214 by the same count for release 1.1 at 32 channels (R11) and 48,876 for release 1.0
   (R08), which has no clock gates. The size stays within the locked ceiling of 62,000.
@@ -383,5 +389,5 @@ Known limits
   does (chapter Clocks and resets, section Before the first reset). Silicon needs nothing of the kind.
 - One mutant of the readout reset release survives the testbench, argued equivalent in the
   verification notes.
-- The kit's extra DRC rules and its density rules were not run, and the TopMetal2 spacing rule has
-  nothing to measure in the block (see TopMetal2).
+- The kit's extra DRC rules were not run, density is left to the chip's fill (see Fill and density),
+  and the TopMetal2 spacing rule has nothing to measure in the block (see TopMetal2).

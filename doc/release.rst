@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 of Tugela-FB is the first metal-only ECO on the base of release 2.1, built from commit b477f76 with
+``eco/pulse_lost.patch``. Frame bit 378 of the ring's capture image, reserved and read as 0 until now, is the
+sticky flag ``pulse_lost``. The accumulator keeps the 7 low bits of the newest timestamp that left the delay line
+while no flash was open, with a valid bit that ages out after 33 to 64 cycles, and a flash that opens with its
+start at most 15 ticks before that timestamp sets the flag. Only a core reset clears it. It crosses to the ring
+with the status transfer and shows in the capture image as a counter does, and bit 379 stays reserved. A
+front-end that breaks its obligations (spacing, timestamp order, no idle sample cycle) and so makes a flash lose
+its earliest pulses now shows it (accumulator chapter, section Lost pulses, and interface note).
+
+The change took 92 of the base's 1,152 spare cells: 12 flops, 45 gates and 35 buffers as repeaters, and no
+diode. Nine taken flops moved their clock pins to the trees of the clock gates that their registers sit behind,
+and the frozen comparison lists them as its only exceptions. No cell was added, removed, resized or moved, and
+187 nets were routed again. ``make signoff`` builds the base and the ECO from one checkout and signs off both
+(run R19). The hand-off views, the crossing report and the front-end timing model are those of the ECO's layout.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0.1 with spare cells in its base layers and transition limits in its constraints, built
+from commit b477f76, whose RTL is that of release 2.0.1. Its function at the ports is that of release 2.0.1.
+
+- 72 clusters of 16 spare cells (two scan flops with reset, two inverters, two NAND2, a NOR2, an AOI21, two XOR2,
+  two MUX2, two repeater buffers and two antenna diodes) and two ties stand on a staggered grid over the rows.
+  Every cell in rows that can hold a cluster lies within 175 um of one (169 um at worst, 141 um for 99%). They
+  take 1.5% of the cell area and are counted apart from the design's own utilization (floorplan notes, section
+  Spare cells).
+- The constraints hold clock nets to 0.3 ns and data nets to 0.8 ns in both modes, and the flow repairs to them.
+  The worst transition fell from 1.65 ns to 0.75 ns, and setup rose from +0.605 to +0.662 ns.
+- The scan enable tree is built after the timing-driven placement and now takes the clock gates' test enables.
+- The project's clock check on the clock-tree layout estimates the tree with the flow's routing layers, and now
+  reads within 0.1 ns of the routed layout on every exchanging pair.
+- The density target goes: density is left to the chip's fill and its density check.
+
 Release 2.0.1
 -------------
 

@@ -348,10 +348,11 @@ seen to fail once on the bad input given in its section, and the command there r
      - ``scripts/crossing_slack.tcl``, ``scripts/crossing_report.tcl``
      - final layout with extracted parasitics, both corners
      - every required group exists and no slack is negative, and it writes ``doc/crossing_report.rst``
-   * - ``clock_slew``
-     - ``scripts/clock_slew.tcl``
-     - final layout, both modes and corners
-     - no clock-network pin exceeds a clock-path slew limit of the constraints
+   * - ``spare_report``
+     - ``scripts/spare_report.tcl``
+     - final layout
+     - the layout holds spare cells, and every cell in rows that can hold a cluster lies within 175 um of one;
+       it writes the spares' count by kind, taken and free, their area and their inventory
    * - ``topmetal2_check``
      - ``scripts/topmetal2_check.py``
      - final GDS
@@ -607,19 +608,35 @@ multicycle path whose comment names no enable.
 Clock-path slew
 ^^^^^^^^^^^^^^^
 
-The requirements ask for this measurement only where the constraints limit the slew on clock paths with
-``set_max_transition -clock_path``. When no constraint file holds that command, ``clock_slew`` says so and
-passes. Otherwise it reads the final layout in both modes at both corners, records each such limit as the SDC is
-read, and reads the slew at every pin of the clock network (buffers, gates, muxes, register and SRAM clock pins,
-and the ports of the forwarded clocks). A pin over the limit of a clock that it carries fails, and so does a mode
-whose constraints set no limit once another mode does.
+From release 2.1 the constraints of both modes limit the transition on clock paths (0.3 ns) and on every net
+(0.8 ns), and sign-off's electrical check holds the final layout to them at every corner. The project's own
+clock-path slew check of earlier releases went with it, since it repeated that check.
 
-The bad input is ``tests/cases/clock_slew_tight.sdc``, which adds a 10 ps limit on every clock to the functional
-constraints.
+Spare cells
+^^^^^^^^^^^
+
+``spare_report`` reads the final layout, takes every cell named ``spare_ROW_COLUMN_*`` as a spare of that
+cluster, and counts the spares by kind as taken, free or tie. A gate is taken once its output drives a net, a
+flop once its data input leaves its cluster's tie. It measures from every other cell to the nearest cluster
+centre and fails if a cell lies further than 175 um away, apart from the cells in rows narrower than a cluster,
+which it reports. It writes the inventory (instance, cell, place and state) to ``build/checks/spare_inventory.txt``.
+It fails on a layout without spares, which the layout after the scan swap is:
 
 .. code-block:: sh
 
-   make clock_slew CLOCK_SLEW_SDCS=tests/cases/clock_slew_tight.sdc
+   make spare_report FINAL_DEF=build/pnr/2_scan_swap.def CHECK_DIR=build/checks/bad
+
+ECO checks
+^^^^^^^^^^
+
+``make signoff`` runs the checks of the table again on the layout of the metal-only ECO, after the ECO's own
+sign-off configuration, in the patched copy of the sources (``build/eco/src``), so that ``reset_check``,
+``random_start`` and ``delay_line_check`` take the patched RTL. Every layout and result path there is given from
+the project's root. The ECO's scan shift uses the base's chain record, since a taken spare flop keeps its place
+in its chain. ``eco_check`` runs before the ECO's sign-off: it compares the final netlist with the patched
+synthesis on random words, register by register, and the stage's clock moves with the ``except`` list of
+``signoff/tugela_fb_eco.toml``. It was seen to fail with one name dropped from that list and on a layout whose
+cone had matched a gate that repair had changed (flow notes, section Metal-only ECO).
 
 TopMetal2 and utilization
 ^^^^^^^^^^^^^^^^^^^^^^^^^

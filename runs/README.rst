@@ -262,6 +262,39 @@ Each row is one run of the flow or of synthesis alone. Setup slack is the worst 
      - 2,455,486
 
 From R03 on, WNS and hold are sign-off's figures (reference clock, functional mode, slow corner for setup and fast corner for hold) on extracted parasitics.
+   * - R18 trials
+     - 63f5f97 with uncommitted spares and limits
+     - 48
+     - 46,524
+     - five flows to GDS with spares, transition limits and the scan enable tree, judged by sign-off's parasitics, slack, electrical and clocks checks; the last one PASS
+     - +0.662
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 2,498,322
+   * - R18
+     - e9071e1
+     - 48
+     - 46,524
+     - ``make signoff`` of the release 2.1 base: SIGNOFF PASS, one own check FAIL (the parasitics read-back's script)
+     - +0.662
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 2,498,322
+   * - R19
+     - b477f76
+     - 48
+     - 46,524 (base), 46,572 (patched)
+     - ``make signoff`` of release 2.1 and its metal-only ECO, release 2.1.1: SIGNOFF PASS of both configurations, every own check PASS on both layouts
+     - +0.662 (base), +0.659 (ECO)
+     - 0
+     - +0.071 (base), +0.059 (ECO)
+     - 0
+     - 0
+     - 2,498,322
 
 Records:
 
@@ -281,3 +314,5 @@ Records:
 - ``r15_release.rst``: the release bars of sign-off on the build of R14, for release 2.0.
 - ``r16_signoff_2_0_1.rst``: the tree-stage skew miss of release 2.0, the trials of the move of exchanging registers, and ``make signoff`` of release 2.0.1.
 - ``r17_release.rst``: the release bars of sign-off on the build of R16, for release 2.0.1.
+- ``r18_signoff_2_1_base.rst``: the trials of the spare cells, transition limits and scan enable tree, and ``make signoff`` of the release 2.1 base.
+- ``r19_signoff_2_1_1.rst``: ``make signoff`` of release 2.1 and of its metal-only ECO, release 2.1.1, with the spares taken, the frozen figures and the worst paths.

@@ -3,16 +3,33 @@ tugela_fb,bench_beam_latency_idle_max,7
 tugela_fb,bench_pulses_per_kcycle,1000
 tugela_fb,bench_traffic_end_ns,1.16417e+06
 tugela_fb,bench_traffic_start_ns,1.04129e+06
-tugela_fb,cell_area_um2,1.35264e+06
+tugela_fb,cell_area_um2,1.39547e+06
 tugela_fb,core_area_um2,5.16801e+06
 tugela_fb,die_area_um2,5.30647e+06
 tugela_fb,excepted_endpoints,908
 tugela_fb,exceptions,10
-tugela_fb,hold_slack_ns,0.071338
+tugela_fb,hold_slack_ns,0.071116
 tugela_fb,max_delays_ns,13.333
 tugela_fb,period_ns,8.333
-tugela_fb,power_mw,35.9427
-tugela_fb,setup_slack_ns,0.604726
+tugela_fb,power_mw,35.6232
+tugela_fb,setup_slack_ns,0.661566
 tugela_fb,synth_cells,46524
-tugela_fb,timed_endpoints,59127
-tugela_fb,wire_length_um,4.00608e+06
+tugela_fb,timed_endpoints,59415
+tugela_fb,wire_length_um,3.94526e+06
+tugela_fb_eco,bench_beam_latency_idle_max,7
+tugela_fb_eco,bench_pulses_per_kcycle,1000
+tugela_fb_eco,bench_traffic_end_ns,1.16417e+06
+tugela_fb_eco,bench_traffic_start_ns,1.04129e+06
+tugela_fb_eco,cell_area_um2,1.39547e+06
+tugela_fb_eco,core_area_um2,5.16801e+06
+tugela_fb_eco,die_area_um2,5.30647e+06
+tugela_fb_eco,excepted_endpoints,914
+tugela_fb_eco,exceptions,10
+tugela_fb_eco,hold_slack_ns,0.059217
+tugela_fb_eco,max_delays_ns,13.333
+tugela_fb_eco,period_ns,8.333
+tugela_fb_eco,power_mw,35.5948
+tugela_fb_eco,setup_slack_ns,0.659437
+tugela_fb_eco,synth_cells,46572
+tugela_fb_eco,timed_endpoints,59461
+tugela_fb_eco,wire_length_um,3.97509e+06

@@ -8,154 +8,139 @@ readout link. A beam trigger and a singlet-rich trigger leave on the side. It is
 with eight SRAMs and 46,524 cells, signed off at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the
 fast corner. It is built with `CHANNELS` = 48 and serves all 48 channels of the front-end, 12 on each link.
 
-This is release 2.0.1, built from commit 5000a8d (runs R16 and R17). It is release 2.0 with one change in the
-clock-tree stage of the flow: the readout registers that exchange data with the reference domain are moved early
-in their tree, which closes the one miss of release 2.0, the project's clock check on the clock-tree layout. RTL,
-testbenches, constraints, outline, pins, macros and power grid are those of release 2.0. Main builds only the
-48-channel block. Release 2.0 is built from commit 46e36ee, release 1.1 from commit f3ac32b and release 1.0 from
-commit 94501f5: a checkout of that commit, a build folder of its own and `make signoff` rebuild any of them. The
-release note is [doc/release.rst](doc/release.rst), and the integration notes are
-[doc/integration.rst](doc/integration.rst).
+This is release 2.1.1, built from commit b477f76 (run R19). Release 2.1 is release 2.0.1 with spare cells in its
+base layers, transition limits in its constraints and two of its own scripts mended, and main's RTL and scripts
+build it. Release 2.1.1 is the first metal-only ECO on that base: frame bit 378 of the ring's capture image,
+reserved until then, becomes the sticky flag `pulse_lost`, set when a flash opens at or before the timestamp of a
+pulse that left the delay line with no flash open (DR-35, DR-37). Its RTL and test change is the patch
+`eco/pulse_lost.patch`, and the ECO stage maps it onto spare cells of the routed base and rewires it in metal, with
+no cell added, moved or resized. `make signoff` builds and signs off both from one checkout. Release 2.0.1 is built
+from commit 5000a8d, release 2.0 from 46e36ee, release 1.1 from f3ac32b and release 1.0 from 94501f5: a checkout
+of that commit, a build folder of its own and `make signoff` rebuild any of them. The release note is
+[doc/release.rst](doc/release.rst), and the integration notes are [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of the block](doc/layout.png)
+![Routed layout of the ECO with the spare clusters outlined and the taken spares marked](doc/layout.png)
 
-The picture is the routed layout of run R16 (`make image IMAGE_STAGE=9_eco`), with the channel front-end's notch at
-the lower left.
+The picture is the routed layout of release 2.1.1 in run R19 (`make image IMAGE_DEF=build/eco/pnr/10_metal_eco.def
+IMAGE_SPARES=build/eco/checks/spare_inventory.txt`), with the channel front-end's notch at the lower left. Each
+of the 72 spare clusters is outlined in yellow, and the 92 spares that the ECO took are marked in red.
 
 ## Targets and results
 
-Figures come from run R16 (`runs/`): `make signoff` from a clean checkout of commit 5000a8d with an empty build
-folder, which built the layout and the hand-off views, ran the sign-off command and the project's own checks on
-them, and gave SIGNOFF PASS with every own check passing. R17 then ran the sign-off command's release bars on the
-same build. Release 2.0 figures are those of R14 on commit 46e36ee and release 1.1 figures those of R11 on commit
-f3ac32b. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC, and power is taken at
-the typical corner (1.20 V, 25 C).
+Figures come from run R19 (`runs/`): `make signoff` with `--record` from a clean checkout of commit b477f76 with
+an empty build folder, which built the base and its hand-off views, signed it off, built the ECO on it, signed the
+ECO off with its own configuration and ran the project's own checks on both layouts. Release 2.0.1 figures are
+those of R16 on commit 5000a8d. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC,
+and power is taken at the typical corner (1.20 V, 25 C).
 
-| target | limit | 1.1 (R11) | 2.0 (R14) | 2.0.1 (R16) |
+| target | limit | 2.0.1 (R16) | 2.1 (R19, base) | 2.1.1 (R19, ECO) |
 |---|---|---|---|---|
-| channels served | 48 planned | 32, 8 a link | 48, 12 a link | 48, 12 a link |
-| power on the workload | at most 52 mW (goal) | 35.4 mW | 36.0 mW | 35.9 mW |
-| power by kind: flops, clock tree and gates, SRAMs, other logic | | 14.5, 8.8, 10.8, 1.3 mW | 14.7, 9.5, 10.5, 1.3 mW | 14.7, 9.5, 10.5, 1.2 mW |
-| power with the links idle | | 34.4 mW | 35.2 mW | 35.2 mW |
-| reference clock, setup at the slow corner, functional mode | 8.333 ns, slack >= 0 | +0.594 ns | +0.700 ns (+0.787 ns in the `ref_clk` group) | +0.605 ns (in the `ref_clk` group) |
-| hold, functional mode, slow and fast corners | slack >= 0 | +0.254 and +0.084 ns | +0.305 and +0.099 ns | +0.305 and +0.071 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +13.81 and +0.109 ns | +10.82 and +0.099 ns | +11.11 and +0.071 ns |
-| clock-gating checks, both modes and corners, setup and hold | slack >= 0 | +2.993 and +0.275 ns | +2.959 and +0.231 ns | +2.681 and +0.212 ns |
-| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +0.615 and +0.073 ns | +1.377 and +0.122 ns | +1.244 and +0.116 ns ([crossing report](doc/crossing_report.rst)) |
-| pulse links against the exported sample clock, both corners | 7.5 ns a side | 7.01 and 0.12 ns of setup and hold margin left | 7.49 and 0.11 ns | 7.37 and 0.11 ns ([front-end timing model](doc/frontend_timing.rst)) |
+| sign-off | SIGNOFF PASS | pass | pass, 29 checks | pass, 30 checks (frozen included) |
+| power on the workload | at most 52 mW (goal) | 35.9 mW | 35.6 mW | 35.6 mW |
+| power with the links idle | | 35.2 mW | 34.9 mW | 34.8 mW |
+| reference clock, setup at the slow corner, functional mode | 8.333 ns, slack >= 0 | +0.605 ns | +0.662 ns | +0.659 ns |
+| hold, functional mode, slow and fast corners | slack >= 0 | +0.305 and +0.071 ns | +0.231 and +0.071 ns | +0.229 and +0.059 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +11.11 and +0.071 ns | +13.94 and +0.097 ns | +13.94 and +0.059 ns |
+| clock-gating checks, both modes and corners, setup and hold | slack >= 0 | +2.681 and +0.212 ns | +3.197 and +0.307 ns | +3.195 and +0.307 ns |
+| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +1.244 and +0.116 ns | +1.428 and +0.120 ns | +1.431 and +0.119 ns ([crossing report](doc/crossing_report.rst)) |
+| pulse links against the exported sample clock, both corners | 7.5 ns a side | 7.37 and 0.11 ns of setup and hold margin left | 7.23 and 0.12 ns | 7.23 and 0.11 ns ([front-end timing model](doc/frontend_timing.rst)) |
+| worst transition, slow corner | 0.8 ns data, 0.3 ns clock (from 2.1) | 1.65 ns (no limit) | 0.75 ns | 0.76 ns |
 | merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 | 1000 | 1000 |
 | beam-trigger latency without contention | <= 11 sample cycles | 7 | 7 | 7 |
-| insertion delay at the slow corner, ref_clk | 2.7 ns | 2.84 ns mean (2.73 to 2.93) | 2.75 ns mean (2.66 to 2.85) | 2.77 ns mean (2.64 to 2.86) |
-| insertion delay, smp_clk, rdo_clk | 3.2 ns | 3.01 and 3.04 ns mean | 3.02 and 3.05 ns mean | 3.02 and 3.06 ns mean |
-| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk | 3.2 ns | 3.16, 3.20, 3.20 ns | 3.16, 3.26, 3.25 ns | 3.17, 3.25, 3.24 ns |
-| skew within each domain | <= 0.6 ns | 0.21 ns | 0.19 ns | 0.24 ns |
-| skew between ref_clk and a divided clock at exchanging registers, routed layout | <= 0.6 ns | 0.25 ns (slow), 0.12 ns (fast) | 0.47 ns (slow), 0.22 ns (fast) | 0.39 ns (slow), 0.17 ns (fast) |
-| the same at the clock-tree stage, parasitics estimated from placement | <= 0.6 ns | | 0.603 ns (slow, failed), 0.33 ns (fast) | 0.512 ns (slow), 0.305 ns (fast) |
-| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.060 % | 0.040 % | 0.041 % |
+| insertion delay at the slow corner, ref_clk | 2.7 ns | 2.77 ns mean (2.64 to 2.86) | 2.79 ns mean (2.69 to 2.90) | 2.80 ns mean (2.33 to 2.90) |
+| insertion delay, smp_clk, rdo_clk | 3.2 ns | 3.02 and 3.06 ns mean | 3.05 and 3.07 ns mean | 3.05 and 3.07 ns mean |
+| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk | 3.2 ns | 3.17, 3.25, 3.24 ns | 3.20, 3.24, 3.28 ns | 3.20, 3.25, 3.28 ns |
+| skew within each domain | <= 0.6 ns | 0.24 ns | 0.21 ns | 0.57 ns (ref_clk) |
+| skew between ref_clk and a divided clock at exchanging registers, routed layout | <= 0.6 ns | 0.39 ns (slow), 0.17 ns (fast) | 0.35 ns (slow), 0.16 ns (fast) | 0.36 ns (slow), 0.16 ns (fast) |
+| the same at the clock-tree stage, estimated with the flow's layers from 2.1 | <= 0.6 ns | 0.512 ns (slow), 0.305 ns (fast) | 0.330 ns (slow), 0.190 ns (fast) | the base's tree |
+| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.041 % | 0.052 % | 0.052 % |
 | outline, bounding box of the L | <= 5,306,500 um2 | 5,306,467 um2 | 5,306,467 um2 | 5,306,467 um2 |
-| size after synthesis | locked ceiling 62,000 cells | 43,206 | 46,524 | 46,524 |
-| registers, clock gates, delay-line stages | | 10,567, 160, 48 | 12,174, 222, 78 | 12,174, 222, 78 |
-| starting utilization | 52 %, within 2 points | 50.9 % | 53.8 % | 53.8 % |
+| size after synthesis | locked ceiling 62,000 cells | 46,524 | 46,524 | 46,572 (patched RTL) |
+| spare cells, taken and left | | none | 0 of 1,152 | 92 taken, 1,060 left |
+| frozen against the base: cells added, removed, resized, moved; nets rerouted | 0 cells added or moved (goals) | | | 0, 0, 0, 0; 187 |
+| starting utilization, design's own cells | 52 %, within 2 points | 53.8 % | 53.8 % (spares 0.5 % of the core apart) | the base's |
 | DRC (main rules), LVS, routing, antennas | clean | 0 markers, pass, 0 violations, pass | 0 markers, pass, 0 violations, pass | 0 markers, pass, 0 violations, pass |
-| line and branch coverage, locked bench | >= 90 % | 99.1 and 96.7 % | 99.1 and 96.7 % (99.3 and 96.9 % with the extra bench) | 99.1 and 96.7 % (99.3 and 96.9 % with the extra bench) |
+| line and branch coverage, locked bench | >= 90 % | 99.1 and 96.7 % | 99.1 and 96.7 % (99.3 and 96.9 % with the extra bench) | 99.0 and 96.6 % (99.3 and 97.0 % with the extra bench) |
 | mutants caught, all and control | >= 85 % and >= 70 % | 96.7 and 100 % | 96.7 and 100 % | 96.7 and 100 % |
-| bench time in Verilator, 12 runs of the locked bench | 40 s aimed at | 76.5 s | 111 s (extra bench, 7 runs: 23.1 s) | 102 s |
+| bench time in Verilator, 12 runs of the locked bench | 40 s aimed at | 102 s | 84 s | 83 s |
 
 The insertion-delay targets are met within the 0.3 ns tolerance of the clock check (half the skew limit). The
-worst setup and hold paths, the gating checks and what limits them are in the records of R14 and R16.
+worst setup and hold paths, the gating checks and what limits them are in the record of R19.
 
 ## Status
 
-Release 2.0.1 is built from commit 5000a8d. Its RTL, testbenches and constraints are those of release 2.0 (commit
-46e36ee): `CHANNELS` = 48, a delay line of `CHANNELS` + 30 = 78 stages, and the locked testbench and model of
-release 1.1, unchanged, which follow the channel count from the package. Only the clock-tree stage of the flow
-changed. Later commits on main change only documents, run records, comments of the clock-tree script and the
-density target (`make density_report`), which is not part of `make signoff`, with its row in the pending list. The outline is the L of release 1.0,
-2,599.68 x 2,041.20 um with the notch of 1,040.16 x 1,020.60 um at the lower left. `signoff/pending` holds one
-row of the project's own, the density target (open, below), added after the release runs, and there is no
-`tb/pending`.
+Releases 2.1 and 2.1.1 are built from commit b477f76. The RTL, testbenches, outline, pins, macros and power grid
+of the base are those of release 2.0.1 (`CHANNELS` = 48, a delay line of 78 stages, the locked testbench and
+model of release 1.1, unchanged). The ECO's RTL and test change is `eco/pulse_lost.patch`, which `make` applies to
+a copy of the sources. Later commits change only documents, run records and the idle-power configuration of
+the ECO. `signoff/pending` is empty, and there is no `tb/pending`.
 
 Closed:
 
-- `make signoff` from a clean checkout of 5000a8d with an empty build folder (run R16) gives SIGNOFF PASS: 29
-  checks passed, and frozen, rebuilt, levels, faults and record not applicable. The power goal of at most 52 mW
-  holds with 35.9 mW. The release run of the sign-off command on that build (run R17, `make release`) gives
-  SIGNOFF PASS with 30 checks passed, record included.
-- The project's own checks pass on the routed layout: scan shift through all eight chains and every gate, the
-  four-state reset check, the random-start run, the delay line against a shift register of `DELAY_CYCLES` stages,
-  insertion delay and skew at both corners on the clock-tree layout and on the routed layout, the crossing report,
-  TopMetal2, the starting utilization, the hand-off read-back with the final netlist proved equal to the RTL, the
-  worst-path report with the gating checks, and the open fraction of every clock gate on the workload.
-- The clock check on the clock-tree layout, which release 2.0 missed at 0.603 ns on the pairs between `ref_clk`
-  and `rdo_clk`, reads 0.512 ns, and the routed layout 0.287 ns on those pairs where 2.0 had 0.474 ns. The tree
-  stage moves each group of readout registers that exchange data with the reference domain to the tree net that
-  brings it nearest the middle of its partners and its domain (Back-end flow, section Exchanging registers).
-- All 48 channels of the front-end are served, 12 on each link (Tugela-FB interface, Channel groups), and every
-  own check that depends on the channel count takes it from the package.
-- The traffic at 48 channels is derived again (specification, sections Offered rate and backlog and Accumulator
-  delay line; design review, DR-27 to DR-35). The front-end's hit spacing is one pulse a channel in any 25 ticks,
-  the delay line has 78 stages for a lag of 30 ticks and one geometry bubble, and the allowance D must be at least
-  L + 32 ticks.
-- An extra bench of the same top (`tests/flash_rate_tb.sv`, 7 runs, in CI and in sign-off's coverage and mutant
-  checks) takes the worst flashes of the traffic argument with every pulse in its record, a flash that drains
-  through one queue, a geometry access inside the worst flash, back-to-back adds on one channel and slot (the
-  slot's forwarding), the readout's record period of 251 readout cycles, which the record chapter now gives, and
-  the FIFO's release lead at the ports. It does not count at a release.
-- The open fraction of each clock gate on the workload is held to the bound of its group in the specification's
-  power section (`make gating_check`, in `make signoff`), so an enable of the ring, the parameterizer or the
-  accumulator stuck at 1, which the ports cannot show, fails it. It was seen to fail on one enable forced to 1.
-- Synthesis's check that the netlist holds exactly the clock gates of the RTL was seen to fail on a bad input
-  (verification notes, Gate count in synthesis).
-- The worst-path report read up to 0.29 ns worse than sign-off in R11 because the project's checks timed the
-  cells with the kit's newer Liberty release, whose input pins carry capacitance ranges. It and the crossing
-  report now read the views that sign-off reads, and in R14 the report matched sign-off within 0.5 ps on all 100
-  ends it lists (Back-end flow, section Worst-path report).
-- CI (`.ci/run`) runs sign-off of the sources, both benches, coverage and mutants, the flow through placement with
-  the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks. It passed on
-  commit 5000a8d with HOME unset in about 16 minutes, beside run R16.
+- `make signoff` from a clean checkout of b477f76 with an empty build folder (run R19, 121 minutes) gives SIGNOFF
+  PASS for the base (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) and for the ECO
+  with its own configuration (30 checks passed, frozen included; rebuilt, levels, faults and record not
+  applicable), and every own check passes on both layouts. The power goal of at most 52 mW holds with 35.6 mW.
+- Spare cells: 72 clusters of 16 cells and two ties on a staggered grid, 1,152 spares in 1.5% of the cell area,
+  with the starting utilization (53.8%) counted without them. Every cell in rows that can hold a cluster lies
+  within 169 um of one (141 um for 99%). The spare gates, diodes and ties are `dont_touch`, the spare flops are
+  free, on the reference tree and on the chains, so the tree stage and the scan shift check pass with them
+  (DR-36). Their count by kind, taken and free, and their inventory come from `make spare_report`.
+- Transition limits of 0.3 ns on clock nets and 0.8 ns on data nets in both modes, derived in the floorplan
+  notes, which the flow repairs to and sign-off's electrical check holds. The worst transition fell from
+  1.65 ns (R16) to 0.75 ns on the base and 0.76 ns on the ECO. The scan enable tree is built after the
+  timing-driven placement and takes the clock gates' test enables, since the timer never sees `scan_en` switch.
+- The project's clock check on the clock-tree layout estimates the tree with the flow's routing layers, and
+  reads within 0.1 ns of the routed layout on every exchanging pair (0.330 against 0.353 ns at worst, R18).
+- The density target is gone: density is left to the chip's fill and its own check (integration notes).
+- Frame bit 378 is the sticky flag `pulse_lost` from release 2.1.1 (DR-37). The extra bench's runs
+  `lost_spacing`, `lost_order` and `lost_idle` each lose a pulse by one breach of the front-end's obligations
+  and see the flag set, and `full_rate` stays within them and sees it stay 0; each fails on a broken copy of
+  the RTL (`tests/cases/pulse_lost_bad_rtl.sh`). The locked testbench runs unchanged on the patched RTL.
+- The metal-only ECO takes 92 spares (12 flops, 45 gates, 35 repeaters, no diode), keeps each taken flop's
+  name and chain, adds, removes, resizes and moves no cell, and sign-off's frozen check passes on base layers,
+  placement, pins, pin order, outline and clock tree with the nine clock-pin moves listed (DR-38, DR-39).
+  Sign-off's equivalence proves the ECO's netlist equal to the patched RTL's synthesis. The flow notes give the
+  procedure for the next fix.
+- CI runs the ECO configuration's lock, design and bench checks on the patched copy too, and passed on commit
+  b477f76 with HOME unset in about 10 minutes.
 
-Open, with their reasons in the specification, the verification and integration notes and the records of R14 and
-R16:
+Open, with their reasons in the specification, the verification and integration notes and the run records:
 
+- The sign-off command's release bars (`make release`, both configurations, run R20) are running on the build of
+  R19 as this is written, so releases 2.1 and 2.1.1 are signed off by `make signoff` but have not yet passed the
+  release bars.
+- The ECO's reference domain skew is 0.571 ns at the slow corner against the clock check's 0.6 ns, because one
+  stamp flop hangs on the output net of the first-stage gate, whose leaves held 8 loads each. Its scan path
+  holds the ECO's worst hold slack, +0.059 ns at the fast corner.
+- `pulse_lost` compares only the newest pulse that left the line with no flash open, and sees a loss for
+  certain only if the flash opens within 33 cycles of it (accumulator chapter, section Lost pulses). The block
+  still does not check the front-end's obligations themselves (hit spacing of 25 ticks, timestamp order and no
+  idle sample cycle on each link, D of at least L + 32), which are to be agreed with the front-end's owner.
 - The bound of 30 ticks on the lag of a crossing pulse at the merge is argued by counting, not proved, and the
-  78-stage line meets it with no cycle to spare. The worst pattern found puts a flash's earliest pulse 70 cycles
-  ahead of its crossing pulse (71 with a bubble). A hold of the merge inside a flash is outside the argument.
-- The front-end's obligations (hit spacing of 25 ticks, timestamp order and no idle sample cycle on each link, D
-  of at least L + 32) are to be agreed with the front-end's owner, and the block does not check them. A breach
-  shows only as late pulses or as flashes that lose their earliest pulses (DR-35).
+  78-stage line meets it with no cycle to spare. A hold of the merge inside a flash is outside the argument.
 - By the same counting, releases 1.0 and 1.1 can lose the earliest pulse of a flash that drains through one
-  queue or meets a geometry access, and their 16-tick spacing at 32 channels leaves the merge no spare rate. This
-  was found by reasoning on the merge rules and was not run on those releases.
-- The bench takes 102 s in Verilator in R16 (111 s in R14), over the 40 s that the sign-off command aims at,
-  because every gated clock is a clock of its own to the simulator. It passes, and so do the gate-level and mutant runs.
-- The gate open-fraction bounds of the slot entries and the parameterizer are loose. A gate stuck at 1 fails them,
-  but one that opens a few cycles too often passes. A lost gate in synthesis has no bad input from the design.
-- One mutant survives, the readout reset synchronizer's test select stuck at 1, which the verification notes
-  argue is equivalent. The argument is not a proof.
+  queue or meets a geometry access. This was found by reasoning and was not run on those releases.
+- The bench takes 81 s in Verilator in R18, over the 40 s that the sign-off command aims at, because every gated
+  clock is a clock of its own to the simulator. It passes, and so do the gate-level and mutant runs.
+- The gate open-fraction bounds of the slot entries and the parameterizer are loose, and a lost gate in synthesis
+  has no bad input from the design.
+- One mutant survives, the readout reset synchronizer's test select stuck at 1, argued equivalent, not proved.
 - A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested.
-- The clock check on the clock-tree layout reads the DEF without the flow's routing layers, so it estimates clock
-  wires at the platform's single value and reads each tree 0.3 to 0.5 ns later than the flow's own estimate and
-  the routed layout. It passes in R16 with 0.088 ns to spare at the slow corner. The group move that closed it
-  aims by the flow's estimate and keeps within 700 um, a reach taken from two trials (Back-end flow, section
-  Exchanging registers).
+- Cells in rows narrower than a cluster, the pulse links' port buffers in the strip between the notch and the
+  halo of `queue2`, lie up to 337 um from a cluster.
+- The ECO's cone search compares netlists on random words, and its antenna repair was exercised only on a forced
+  violation of a scratch copy. Sign-off's equivalence and antenna checks judge the result.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
   the front-end timing model, which is the view to time the pulse links with.
-- The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers. No check judges it,
-  and no glitch analysis with drivers and aggressor slews was run. A probe of sign-off's extraction of R16 (not a
-  script of the repository) found 1.0 fF of coupling in the 20 fF of the readout reset mux's output. Of the 8,545
-  nets ahead of a reset or set pin, 2,332 have more than a quarter of their capacitance as coupling: 2,089 are the
-  2 to 3 fF nets by which tie cells hold the reset pins of flops without a reset (up to 81%), and the rest lie in
-  the reset buffer trees (up to 55% on a 41 fF net of a `sg13g2_buf_8`).
-- The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads slightly
-  pessimistic against sign-off's.
-- The block carries no fill. The kit's density rules (`make density_report`, run on R16's GDS apart from `make
-  signoff`) fail on Activ and every metal layer: Metal1 to Metal5 hold 6 to 21% against a minimum of 35%, TopMetal1 9% against
-  25% and Activ 25% against 35% (integration notes, Fill and density). The chip's fill must bring them into their
-  windows, and the block's timing was signed off without fill.
+- The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers, and no glitch
+  analysis was run. A probe of R16's extraction (not a script of the repository) found 2,332 of the 8,545 nets
+  ahead of a reset or set pin with more than a quarter of their capacitance as coupling, most of them tie nets.
+- The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads
+  slightly pessimistic against sign-off's (0.25 ns on the worst setup group).
+- The block carries no fill, and its timing was signed off without it (integration notes, Fill and density).
 - Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
-  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block
-  draws nothing there. The clock-path slew check has nothing to measure, since the constraints set no clock-path
-  slew limit.
+  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
 
 ## Building
 
@@ -166,15 +151,16 @@ simulation and equivalence tools, their versions and which step each runs are li
 
 | command | what it does |
 |---|---|
-| `make ci` | sign-off of the sources, both testbenches, coverage and mutants, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
+| `make ci` | sign-off of the sources, both testbenches, coverage and mutants, the ECO configuration's design and bench checks on the patched copy, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
 | `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty and SPEF at the slow and fast corners, netlist, SDC of both modes, the front-end timing model) in `build/pnr/` |
 | `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
-| `make signoff` | everything above, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, crossing report, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload) |
-| `make release` | the sign-off command's release bars on the build of `make signoff`, into `build/signoff/release` |
+| `make signoff` | everything above for the base, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload); then the metal-only ECO on that base, its own sign-off configuration, its hand-off views and the same checks on its layout |
+| `make release` | the sign-off command's release bars on both layouts that `make signoff` built, into `build/signoff/release` and `build/signoff/release_eco` |
+| `make metal_eco`, `make eco_check` | the metal-only ECO of the patches in `eco/` on the routed base, and its checks against the patched synthesis and the sign-off configuration (flow notes, section Metal-only ECO) |
+| `make spare_report` | the spare cells by kind, taken and free, their reach and inventory |
 | `make idle_power`, `make power_table` | sign-off's power check over the idle window of the workload run, and the power tables by kind, register group, clock tree and gate group |
-| `make image` | the layout picture in `doc/` |
-| `make density_report` | the kit's density rules on the final GDS (about 30 minutes), apart from `make signoff`; it fails while the block carries no fill |
+| `make image` | the layout picture in `doc/` (`IMAGE_DEF` names the layout, `IMAGE_SPARES` a spare inventory to mark) |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp with the hash of its inputs, so it runs
 again only when their content changes.
