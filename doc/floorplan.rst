@@ -220,7 +220,10 @@ them in the accumulator, and about 50 gates: a 7-bit subtract and compare (XOR2,
 inverters), a select of one of two slot starts (MUX2) and a sticky flag. Six or seven clusters around
 the accumulator hold its flops, so each cluster carries two XOR2, two MUX2 and two NAND2, which lets
 those clusters hold nearly all of its logic. A typical small fix, a gate or two in one cone, fits in
-any one cluster. Each new net longer than about 300 um needs one repeater, and a long net into a small
+any one cluster. The synthesis that maps a fix onto the spare kinds minimises area and chose otherwise for that
+fix in run R19: 45 gates with 15 NOR2, 8 NAND2, 8 AOI21, 7 inverters, 5 XOR2 and 2 MUX2, spread over the clusters
+between the segmenter, the accumulator and the ring. NOR2 and AOI21, one a cluster, are therefore the kinds that a
+later fix will run short of first (57 and 64 left). Each new net longer than about 300 um needs one repeater, and a long net into a small
 gate input needs a diode, which the two buffers and two diodes of each cluster provide.
 
 The grid gives 72 clusters, 1,152 spare cells and 144 ties. They take 20,771 um2, 1.5% of the cell
