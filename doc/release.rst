@@ -17,7 +17,7 @@ The change took 92 of the base's 1,152 spare cells: 12 flops, 45 gates and 35 bu
 diode. Nine taken flops moved their clock pins to the trees of the clock gates that their registers sit behind,
 and the frozen comparison lists them as its only exceptions. No cell was added, removed, resized or moved, and
 187 nets were routed again. ``make signoff`` builds the base and the ECO from one checkout and signs off both
-(run R19). The hand-off views, the crossing report and the front-end timing model are those of the ECO's layout.
+(run R19), and the release bars of both configurations pass on that build (run R20). The hand-off views, the crossing report and the front-end timing model are those of the ECO's layout.
 
 Release 2.1
 -----------

@@ -295,6 +295,17 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,498,322
+   * - R20
+     - b477f76
+     - 48
+     - 46,524 (base), 46,572 (patched)
+     - release bars of sign-off on the build of R19, both configurations, for releases 2.1 and 2.1.1, PASS
+     - +0.662 (base), +0.659 (ECO)
+     - 0
+     - +0.071 (base), +0.059 (ECO)
+     - 0
+     - 0
+     - 2,498,322
 
 Records:
 
@@ -316,3 +327,4 @@ Records:
 - ``r17_release.rst``: the release bars of sign-off on the build of R16, for release 2.0.1.
 - ``r18_signoff_2_1_base.rst``: the trials of the spare cells, transition limits and scan enable tree, and ``make signoff`` of the release 2.1 base.
 - ``r19_signoff_2_1_1.rst``: ``make signoff`` of release 2.1 and of its metal-only ECO, release 2.1.1, with the spares taken, the frozen figures and the worst paths.
+- ``r20_release.rst``: the release bars of sign-off on the build of R19, both configurations, for releases 2.1 and 2.1.1.

@@ -8,7 +8,7 @@ readout link. A beam trigger and a singlet-rich trigger leave on the side. It is
 with eight SRAMs and 46,524 cells, signed off at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the
 fast corner. It is built with `CHANNELS` = 48 and serves all 48 channels of the front-end, 12 on each link.
 
-This is release 2.1.1, built from commit b477f76 (run R19). Release 2.1 is release 2.0.1 with spare cells in its
+This is release 2.1.1, built from commit b477f76 (runs R19 and R20). Release 2.1 is release 2.0.1 with spare cells in its
 base layers, transition limits in its constraints and two of its own scripts mended, and main's RTL and scripts
 build it. Release 2.1.1 is the first metal-only ECO on that base: frame bit 378 of the ring's capture image,
 reserved until then, becomes the sticky flag `pulse_lost`, set when a flash opens at or before the timestamp of a
@@ -29,7 +29,8 @@ of the 72 spare clusters is outlined in yellow, and the 92 spares that the ECO t
 
 Figures come from run R19 (`runs/`): `make signoff` with `--record` from a clean checkout of commit b477f76 with
 an empty build folder, which built the base and its hand-off views, signed it off, built the ECO on it, signed the
-ECO off with its own configuration and ran the project's own checks on both layouts. Release 2.0.1 figures are
+ECO off with its own configuration and ran the project's own checks on both layouts. R20 then ran the release bars
+of both configurations on the same build. Release 2.0.1 figures are
 those of R16 on commit 5000a8d. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC,
 and power is taken at the typical corner (1.20 V, 25 C).
 
@@ -81,6 +82,8 @@ Closed:
   PASS for the base (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) and for the ECO
   with its own configuration (30 checks passed, frozen included; rebuilt, levels, faults and record not
   applicable), and every own check passes on both layouts. The power goal of at most 52 mW holds with 35.6 mW.
+  The release bars of the sign-off command on that build (run R20, `make release`) give SIGNOFF PASS for both,
+  with 30 checks passed for the base and 31 for the ECO, record included.
 - Spare cells: 72 clusters of 16 cells and two ties on a staggered grid, 1,152 spares in 1.5% of the cell area,
   with the starting utilization (53.8%) counted without them. Every cell in rows that can hold a cluster lies
   within 169 um of one (141 um for 99%). The spare gates, diodes and ties are `dont_touch`, the spare flops are
@@ -107,9 +110,6 @@ Closed:
 
 Open, with their reasons in the specification, the verification and integration notes and the run records:
 
-- The sign-off command's release bars (`make release`, both configurations, run R20) are running on the build of
-  R19 as this is written, so releases 2.1 and 2.1.1 are signed off by `make signoff` but have not yet passed the
-  release bars.
 - The ECO's reference domain skew is 0.571 ns at the slow corner against the clock check's 0.6 ns, because one
   stamp flop hangs on the output net of the first-stage gate, whose leaves held 8 loads each. Its scan path
   holds the ECO's worst hold slack, +0.059 ns at the fast corner.
