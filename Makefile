@@ -4,8 +4,9 @@ include tools/tools.mk
 # INPUTS
 SYNTH_TARGET ?= synth
 SYNTH_NETLIST ?= build/syn/tugela_fb.v
-FLOW_SDC ?= constraints/tugela_fb_func.sdc
-FLOW_SHIFT_SDC ?= constraints/tugela_fb_shift.sdc
+# The layout is built and repaired against the 135 MHz grade and signed off at both grades.
+FLOW_SDC ?= constraints/tugela_fb_func_135.sdc
+FLOW_SHIFT_SDC ?= constraints/tugela_fb_shift_135.sdc
 LAYOUT_DIR ?= build/pnr
 IMAGE_STAGE ?= 5_place
 IMAGE_DEF ?= $(LAYOUT_DIR)/$(IMAGE_STAGE).def
@@ -22,10 +23,11 @@ FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(wildcard $(dir $(FLOW_SD
 
 # STAGES
 # A stage runs again only when the content of its scripts or inputs changes. Its stamp holds the
-# hash of those and of the stage before, so a fresh checkout with an old build folder reruns nothing.
+# hash of those, of the constraint files' names and of the stage before, so a fresh checkout with an old build
+# folder reruns nothing.
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)
-	@hash=$$(cat $(FLOW_COMMON) $(2) $(3) | sha256sum | cut -d' ' -f1)-$(THREADS); \
+	@hash=$$( { echo '$(FLOW_SDC) $(FLOW_SHIFT_SDC)'; cat $(FLOW_COMMON) $(2) $(3); } | sha256sum | cut -d' ' -f1)-$(THREADS); \
 	if [ -f $(LAYOUT_DIR)/$(1).odb ] && [ "$$(cat $(LAYOUT_DIR)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): up to date"; \
 	else \

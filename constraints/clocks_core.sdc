@@ -1,6 +1,7 @@
 # REFERENCE CLOCK
-create_clock -name ref_clk -period 8.333 [get_ports ref_clk]
-set_clock_uncertainty -setup 0.25 [get_clocks ref_clk]
+# Period and setup uncertainties are the speed grade's (grade_120.sdc, grade_135.sdc).
+create_clock -name ref_clk -period $grade(ref_period) [get_ports ref_clk]
+set_clock_uncertainty -setup $grade(ref_setup) [get_clocks ref_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ref_clk]
 
 # SAMPLE AND READOUT CLOCKS
@@ -9,9 +10,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks ref_clk]
 create_generated_clock -name smp_clk -source [get_ports ref_clk] -divide_by 2 [get_pins u_clocks.u_smp_mux.u_cell/X]
 create_generated_clock -name rdo_clk -source [get_ports ref_clk] -divide_by 4 [get_pins u_clocks.u_rdo_mux.u_cell/X]
 
-set_clock_uncertainty -setup 0.5 [get_clocks smp_clk]
+set_clock_uncertainty -setup $grade(smp_setup) [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
-set_clock_uncertainty -setup 1.0 [get_clocks rdo_clk]
+set_clock_uncertainty -setup $grade(rdo_setup) [get_clocks rdo_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rdo_clk]
 
 # FORWARDED CLOCKS
@@ -23,7 +24,7 @@ create_generated_clock -name trig_clk -source [get_pins u_clocks.u_smp_mux.u_cel
 create_generated_clock -name rdo_fwd_clk -source [get_pins u_clocks.u_rdo_mux.u_cell/X] -master_clock rdo_clk \
   -combinational [get_ports rdo_fwd_clk]
 
-set_clock_uncertainty -setup 0.5 [get_clocks {fe_smp_clk trig_clk}]
+set_clock_uncertainty -setup $grade(smp_setup) [get_clocks {fe_smp_clk trig_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {fe_smp_clk trig_clk}]
-set_clock_uncertainty -setup 1.0 [get_clocks rdo_fwd_clk]
+set_clock_uncertainty -setup $grade(rdo_setup) [get_clocks rdo_fwd_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rdo_fwd_clk]
