@@ -1,6 +1,6 @@
 # SYNTHESIS SETTINGS
 SYNTH_DIR ?= build/syn
-SYNTH_SDC ?= constraints/tugela_fb_func.sdc
+SYNTH_SDC ?= constraints/tugela_fb_func_135.sdc
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_GATING ?= 0
 SYNTH_CASE_RTL ?=
