@@ -4,9 +4,10 @@ module accumulator
 (
   input  logic                     ref_clk,
   input  logic                     ref_rst_n,
+  input  logic                     even_cycle,
   input  logic                     scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [TS_BITS-1:0]       now,              // not used, the stream carries its own time
+  input  logic [TS_BITS-1:0]       now,              // low bits only, for the lost-pulse aging mark
   input  config_t                  cfg,              // singlet fields only
   input  pulse_t                   in_pulse,         // flags bit 1 only
   input  logic [1:0][TS_BITS-1:0]  slot_start,       // low bits compared, all bits recorded
@@ -31,7 +32,8 @@ module accumulator
   output logic                     fifo_wr_last,
   input  logic                     fifo_room,
   output logic                     singlet_fire,
-  output logic [COUNT_BITS-1:0]    fifo_drop_count
+  output logic [COUNT_BITS-1:0]    fifo_drop_count,
+  output logic                     pulse_lost
 );
 
   localparam int STAMP_BITS = 12;
@@ -160,6 +162,57 @@ module accumulator
     s1_total <= line_total;
     s1_prompt <= line_prompt;
     s1_adc <= line_adc;
+  end
+
+  // LOST PULSES
+  // A pulse that leaves the line while no flash is open keeps its low timestamp bits. A flash that opens
+  // with its start at most 15 ticks before that timestamp has lost the pulse, because an open flash takes
+  // every pulse from its start on. The kept stamp expires at the second aging mark after it was taken, so
+  // that its distance to any start fits in 7 bits.
+  localparam int LOST_BITS = 7;
+  localparam int LOST_WINDOW = 16;
+
+  logic [1:0]           slot_open;
+  logic                 aging_mark;
+  logic [LOST_BITS-1:0] lost_stamp;
+  logic                 lost_valid;
+  logic                 lost_aged;
+  logic [LOST_BITS-1:0] lost_start;
+  logic [LOST_BITS-1:0] lost_offset;
+  logic                 lost_in_flash;
+
+  assign slot_open = slot_busy & ~slot_closed;
+  assign aging_mark = even_cycle && (now[3:0] == 4'd0);
+  assign lost_start = slot_open[1] ? slot_start[1][LOST_BITS-1:0] : slot_start[0][LOST_BITS-1:0];
+  assign lost_offset = lost_stamp - lost_start;
+  assign lost_in_flash = lost_offset < LOST_BITS'(LOST_WINDOW);
+
+  // The stamp shares the first stage's gate, which opens for every pulse that leaves the line.
+  always_ff @(posedge s1_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      lost_stamp <= '0;
+    end else begin
+      lost_stamp <= line_stamp[LOST_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      lost_valid <= 1'b0;
+      lost_aged <= 1'b0;
+      pulse_lost <= 1'b0;
+    end else begin
+      if (line_valid) begin
+        lost_valid <= slot_open == 2'b00;
+        lost_aged <= 1'b0;
+      end else if (aging_mark) begin
+        lost_valid <= lost_valid && !lost_aged;
+        lost_aged <= lost_valid;
+      end
+      if (lost_valid && slot_open != 2'b00 && lost_in_flash) begin
+        pulse_lost <= 1'b1;
+      end
+    end
   end
 
   // STAGE 2, GAIN PARTIAL PRODUCTS
@@ -653,6 +706,9 @@ module accumulator
   // A bubble never carries a pulse, and an item closes at most one slot.
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !(in_valid && in_geom));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) in_close != 2'b11);
+
+  // Only a core reset clears the lost-pulse flag.
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) pulse_lost |=> pulse_lost);
 
   // No pulse reaches a slot while its record is being written.
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) writing |-> !s3_add[writing_slot]);

@@ -32,6 +32,7 @@ module ring
   input  logic [COUNT_BITS-1:0] fifo_drop_count,
   input  logic [COUNT_BITS-1:0] beam_count,
   input  logic [COUNT_BITS-1:0] singlet_count,
+  input  logic                  pulse_lost,
 
   // TEST
   input  logic                  scan_en
@@ -69,11 +70,11 @@ module ring
   logic                    geometry_ack;
   logic [63:0]             read_data;
   logic                    status_ack;
-  logic [11*COUNT_BITS-1:0] snapshot;
-  logic [11*COUNT_BITS-1:0] counters;
+  logic [11*COUNT_BITS:0]   snapshot;
+  logic [11*COUNT_BITS:0]   counters;
 
   // STATUS ORDER
-  assign counters = {singlet_count, beam_count, fifo_drop_count, suppressed_count, flash_count,
+  assign counters = {pulse_lost, singlet_count, beam_count, fifo_drop_count, suppressed_count, flash_count,
                      future_count, late_count, ingest_drops[3], ingest_drops[2], ingest_drops[1],
                      ingest_drops[0]};
 

@@ -24,7 +24,7 @@ module ring_bridge
   output logic                  geometry_ack,
   output logic [63:0]           read_data,
   output logic                  status_ack,
-  output logic [11*COUNT_BITS-1:0] snapshot,
+  output logic [11*COUNT_BITS:0] snapshot,
 
   // CORE
   output config_t               cfg,
@@ -36,7 +36,7 @@ module ring_bridge
   output logic [63:0]           geom_wdata,
   input  logic                  geom_done,
   input  logic [63:0]           geom_rdata,
-  input  logic [11*COUNT_BITS-1:0] counters
+  input  logic [11*COUNT_BITS:0] counters
 );
 
   // START-UP

@@ -30,7 +30,7 @@ module ring_chain
   input  logic                  geometry_ack,
   input  logic [63:0]           read_data,
   input  logic                  status_ack,
-  input  logic [11*COUNT_BITS-1:0] snapshot
+  input  logic [11*COUNT_BITS:0] snapshot
 );
 
   localparam int CONFIG_BITS = $bits(config_t);
@@ -254,7 +254,7 @@ module ring_chain
   end
 
   // RETURNED DATA
-  logic [STATUS_BITS-1:0] status;
+  logic [STATUS_BITS:0]   status;
   logic [63:0]            read_copy;
   logic                   read_done;
   logic                   status_clk;
@@ -314,12 +314,13 @@ module ring_chain
     end
   end
 
-  assign flags = {2'b00, config_loaded, geometry_aborted, load_lost, config_rejected, core_ready, busy};
+  assign flags = {1'b0, status[STATUS_BITS], config_loaded, geometry_aborted, load_lost, config_rejected,
+                  core_ready, busy};
 
   // FRAME
   logic [FRAME_BITS-1:0] image;
 
-  assign image = {flags, status, read_copy, 6'd0, 2'b00, previous_config};
+  assign image = {flags, status[STATUS_BITS-1:0], read_copy, 6'd0, 2'b00, previous_config};
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

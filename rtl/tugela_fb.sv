@@ -109,6 +109,7 @@ module tugela_fb
   logic [COUNT_BITS-1:0] fifo_drop_count;
   logic [COUNT_BITS-1:0] beam_count;
   logic [COUNT_BITS-1:0] singlet_count;
+  logic                  pulse_lost;
 
   ring u_ring (
     .ring_clk         (ring_clk),
@@ -136,6 +137,7 @@ module tugela_fb
     .fifo_drop_count  (fifo_drop_count),
     .beam_count       (beam_count),
     .singlet_count    (singlet_count),
+    .pulse_lost       (pulse_lost),
     .scan_en          (scan_en)
   );
 
@@ -300,6 +302,7 @@ module tugela_fb
   accumulator u_accumulator (
     .ref_clk         (ref_clk),
     .ref_rst_n       (ref_rst_n),
+    .even_cycle      (even_cycle),
     .scan_en         (scan_en),
     .now             (now),
     .cfg             (cfg),
@@ -325,7 +328,8 @@ module tugela_fb
     .fifo_wr_last    (fifo_wr_last),
     .fifo_room       (fifo_room),
     .singlet_fire    (singlet_fire),
-    .fifo_drop_count (fifo_drop_count)
+    .fifo_drop_count (fifo_drop_count),
+    .pulse_lost      (pulse_lost)
   );
 
   // RECORD FIFO

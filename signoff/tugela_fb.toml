@@ -38,7 +38,8 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched by location"
 
 # EXTRA BENCH
-# Cases at 48 channels that the locked bench does not take; it does not count at a release.
+# Cases at 48 channels and of the lost-pulse flag that the locked bench does not take; it does not count at a
+# release.
 [[extra_bench]]
 top = "flash_rate_tb"
 files = ["tests/flash_rate_tb.sv"]
@@ -50,6 +51,10 @@ plusargs = [
   "+test=release +seed=5",
   "+test=bubble +seed=6",
   "+test=drain +seed=7",
+  "+test=lost_spacing +seed=8",
+  "+test=lost_order +seed=9",
+  "+test=lost_idle +seed=10",
+  "+test=full_rate +seed=11",
 ]
 
 # POWER
