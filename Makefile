@@ -81,18 +81,21 @@ include flow/eco.mk
 include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources and bench, the same for the ECO's patched copy, the flow through placement with its
-# own checks, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout.
+# Sign-off of the sources and bench at both grades, the flow through placement with its own checks,
+# equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout with each
+# grade's constraints.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
-ci: check_floorplan eco_source
+ci: check_floorplan
 	$(SIGNOFF) run signoff/tugela_fb.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) --only lock,design,bench --out $(CI_DIR)/eco_function
+	$(SIGNOFF) run signoff/tugela_fb_135.toml --only lock,design --out $(CI_DIR)/function_135
+	python3 scripts/grade_design.py --check
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/5_place.v
 	$(SIGNOFF) run signoff/tugela_fb.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early
+	$(SIGNOFF) run signoff/tugela_fb_135.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early_135
 
 # HAND-OFF
 # GDS, abstract, Liberty at both corners, netlist, parasitics, constraints and the front-end timing model.

@@ -16,7 +16,7 @@ SCAN_NETLIST ?= $(CHECK_DIR)/scan/final.v
 SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 CLOCK_SDC ?= $(FLOW_SDC)
-CROSSING_SDC ?= $(FLOW_SDC)
+CROSSING_SDC ?= constraints/tugela_fb_func$(GRADE_SUFFIX).sdc
 CROSSING_SDC_FILES ?= $(wildcard constraints/*.sdc)
 CROSSING_REPORT ?= doc/crossing_report.rst
 RESET_CHECK_CASE ?=
@@ -29,21 +29,38 @@ SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_repo
   topmetal2_check $(HANDOFF_CHECKS)
 
 # SIGN-OFF
-# The base first, then the metal-only ECO on it. Every check runs even when one before it fails, and the
-# target fails if any did.
+# Both grades' configurations on the one layout, then the project's own checks. The checks whose result
+# depends on a period (crossings, worst paths, gating checks on each grade's workload power) run again for
+# the 135 MHz grade, on that run's parasitics and with its constraints. Every check runs even when one before
+# it fails, and the target fails if any did. With a patch in eco/, the metal-only ECO on the base then gets
+# the same pass on its own layout; with none, the base alone is signed off.
+GRADE_CHECKS = crossing_report path_report gating_check
+GRADE_SUFFIX ?=
+GRADE_135 = SIGNOFF_CONFIG=signoff/tugela_fb_135.toml SIGNOFF_OUT=build/signoff/tugela_fb_135 GRADE_SUFFIX=_135 \
+  CHECK_DIR=$(CHECK_DIR)/grade_135 CROSSING_REPORT=doc/crossing_report_135.rst \
+  IDLE_CONFIG=signoff/tugela_fb_135_idle.toml IDLE_POWER_OUT=build/signoff/idle_power_135
+
 signoff:
 	@failed=; \
-	for target in signoff_command $(SIGNOFF_CHECKS) signoff_eco; do \
+	for target in signoff_command $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
+	for target in signoff_command $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(GRADE_135) || failed="$$failed 135:$$target"; \
+	done; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff_eco || failed="$$failed signoff_eco"; \
+	else \
+	  echo "make signoff: no patch in eco/, so the base layout alone is signed off"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both configurations and every own check on both layouts passed"
+	echo "make signoff: both grades' configurations and every own check passed"
 
 # ECO PASS
 # The ECO is signed off with its own configuration, and then gets the hand-off views and the project's checks
 # on its own layout. They run in the patched copy, so that the checks on RTL take the patched sources, with
 # every layout and result path given from the project's root. Its crossing report and front-end model are the
-# ones that the documents keep, since the ECO is the released layout.
+# ones that the documents keep, since the ECO is then the released layout.
 ECO_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report spare_report \
   utilization_report handoff_check path_report gating_check
 ECO_PASS = LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) FINAL_STAGE=$(ECO_STAGE) FINAL_TARGET= \
@@ -67,19 +84,25 @@ signoff_command: gds views frontend_model
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)
 
 # RELEASE
-# The release bars on both layouts that make signoff built, each in a folder of its own, so that the parasitics
-# of the sign-off runs stay for the project's checks.
+# The release bars of both grades on the layout that make signoff built, each in a folder of its own, so that
+# the parasitics of the sign-off runs stay for the project's checks. An ECO's configuration follows where
+# eco/ holds a patch.
 SIGNOFF_RELEASE_OUT ?= build/signoff/release
+SIGNOFF_RELEASE_OUT_135 ?= build/signoff/release_135
+ECO_RELEASE_OUT ?= build/signoff/release_eco
 
 .PHONY: release
-ECO_RELEASE_OUT ?= build/signoff/release_eco
 
 release:
 	@failed=; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release \
-	  --out $(SIGNOFF_RELEASE_OUT) || failed=" $(SIGNOFF_CONFIG)"; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) -D base_dir=$(LAYOUT_DIR) --release \
-	  --out $(ECO_RELEASE_OUT) || failed="$$failed $(ECO_SIGNOFF_CONFIG)"; \
+	$(SIGNOFF) run signoff/tugela_fb.toml -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release \
+	  --out $(SIGNOFF_RELEASE_OUT) || failed=" signoff/tugela_fb.toml"; \
+	$(SIGNOFF) run signoff/tugela_fb_135.toml -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --release \
+	  --out $(SIGNOFF_RELEASE_OUT_135) || failed="$$failed signoff/tugela_fb_135.toml"; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) -D base_dir=$(LAYOUT_DIR) --release \
+	    --out $(ECO_RELEASE_OUT) || failed="$$failed $(ECO_SIGNOFF_CONFIG)"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi
 
 # POWER
@@ -98,12 +121,9 @@ POWER_PACKAGE ?= rtl/tugela_pkg.sv
 idle_power:
 	$(SIGNOFF) run $(IDLE_CONFIG) -D layout_dir=$(LAYOUT_DIR) -D synth_dir=$(SYNTH_DIR) --only power --out $(IDLE_POWER_OUT)
 
-ECO_IDLE_CONFIG ?= signoff/tugela_fb_eco_idle.toml
-ECO_IDLE_POWER_OUT ?= build/signoff/idle_power_eco
-
-.PHONY: eco_idle_power
-eco_idle_power:
-	$(SIGNOFF) run $(ECO_IDLE_CONFIG) -D eco_dir=$(ECO_DIR) -D base_dir=$(LAYOUT_DIR) --only power --out $(ECO_IDLE_POWER_OUT)
+.PHONY: idle_power_135
+idle_power_135:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) idle_power $(GRADE_135)
 
 power_table:
 	@mkdir -p $(dir $(POWER_TABLE))
@@ -309,7 +329,7 @@ path_report:
 	  for corner in slow fast; do \
 	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
 	    log=$(CHECK_DIR)/paths_$${mode}_$$corner.log; \
-	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$${PATH_SDC:-constraints/tugela_fb_$$mode.sdc} \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$${PATH_SDC:-constraints/tugela_fb_$$mode$(GRADE_SUFFIX).sdc} \
 	      CHECK_MODE=$$mode PATH_COUNT=$(PATH_COUNT) $(OPENROAD) -no_init -exit scripts/path_report.tcl > $$log 2>&1; \
 	    sed -n '/^worst/,/^PATH REPORT/p' $$log | grep -v '^PATH REPORT'; \
 	    grep -qx 'PATH REPORT DONE' $$log \
