@@ -206,24 +206,23 @@ Cell                Count    Use
 ``sdfrbpq_1``       2        state: a register bit, with reset and scan
 ``inv_1``           2        inversions and polarity fixes
 ``nand2_1``         2        AND and OR terms
-``nor2_1``          1        AND and OR terms
-``a21oi_1``         1        an enable or a hold term in one cell
-``xor2_1``          2        compares, adders and parity
-``mux2_1``          2        a register's load or hold, a select
+``nor2_1``          2        AND and OR terms
+``a21oi_1``         2        an enable or a hold term in one cell
+``xor2_1``          1        compares, adders and parity
+``mux2_1``          1        a register's load or hold, a select
 ``buf_4``           2        repeaters on long new nets
 ``antennanp``       2        antenna diodes on long new nets
 ``tielo``, ``tiehi``  1 each   held inputs
 ==================  =======  ==========================================================
 
-The mix follows the fix planned for release 2.1.1, the largest we know of. It takes 12 flops, most of
-them in the accumulator, and about 50 gates: a 7-bit subtract and compare (XOR2, NAND2, NOR2 and
-inverters), a select of one of two slot starts (MUX2) and a sticky flag. Six or seven clusters around
-the accumulator hold its flops, so each cluster carries two XOR2, two MUX2 and two NAND2, which lets
-those clusters hold nearly all of its logic. A typical small fix, a gate or two in one cone, fits in
-any one cluster. The synthesis that maps a fix onto the spare kinds minimises area and chose otherwise for that
-fix in run R19: 45 gates with 15 NOR2, 8 NAND2, 8 AOI21, 7 inverters, 5 XOR2 and 2 MUX2, spread over the clusters
-between the segmenter, the accumulator and the ring. NOR2 and AOI21, one a cluster, are therefore the kinds that a
-later fix will run short of first (57 and 64 left). Each new net longer than about 300 um needs one repeater, and a long net into a small
+Release 2.1 planned the mix for the fix of release 2.1.1, the largest we know of, with one NOR2 and one
+AOI21 and two XOR2 and two MUX2 a cluster. The synthesis that maps a fix onto the spare kinds minimises area
+and chose otherwise for that fix in run R19: 45 gates with 15 NOR2, 8 NAND2, 8 AOI21, 7 inverters, 5 XOR2 and
+2 MUX2, and 35 buffers as repeaters, spread over the clusters between the segmenter, the accumulator and the
+ring. As a share of what each kind offered, NOR2 (21%) and the buffers (24%) ran shortest, then AOI21 (11%),
+while XOR2 (3%) and MUX2 (1%) were hardly used. From release 3.0 each cluster therefore holds two NOR2 and two
+AOI21 and one XOR2 and one MUX2, with the same count of cells. A typical small fix, a gate or two in one cone,
+fits in any one cluster. Each new net longer than about 300 um needs one repeater, and a long net into a small
 gate input needs a diode, which the two buffers and two diodes of each cluster provide.
 
 The grid gives 72 clusters, 1,152 spare cells and 144 ties. They take 20,771 um2, 1.5% of the cell

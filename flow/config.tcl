@@ -140,10 +140,10 @@ set spare_mix {
   sg13g2_sdfrbpq_1 2
   sg13g2_inv_1     2
   sg13g2_nand2_1   2
-  sg13g2_nor2_1    1
-  sg13g2_a21oi_1   1
-  sg13g2_xor2_1    2
-  sg13g2_mux2_1    2
+  sg13g2_nor2_1    2
+  sg13g2_a21oi_1   2
+  sg13g2_xor2_1    1
+  sg13g2_mux2_1    1
   sg13g2_buf_4     2
   sg13g2_antennanp 2
 }
