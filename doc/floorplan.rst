@@ -123,15 +123,17 @@ TopMetal1 and TopMetal2 keep the kit's tracks. TopMetal2 carries nothing of the 
 Transition limits
 -----------------
 
-The constraints of both modes hold clock nets to 0.3 ns and every other net to 0.8 ns, at every corner.
-The flow repairs to them, and sign-off's electrical check holds the final layout to them.
+The constraints of both modes hold clock nets to 0.3 ns and every other net to 0.8 ns at 120 MHz and
+0.7 ns at 135 MHz, at every corner. The flow repairs to the 135 MHz grade's limits. Sign-off's electrical
+check holds the final layout to the data limit, and the project's clock-path slew check to the clock limit.
 
 - Clock. A register's clock-to-output grows with the slew at its clock pin, by 0.087 ns from 0.10 to
   0.33 ns on ``sg13g2_sdfrbpq_1`` at the slow corner, and a clock gate's output by 0.08 ns over the same
   range. With 0.3 ns at most, slew differences between sinks stay under 0.1 ns of skew, a fifth of the
   0.45 ns that the tree stage allows an exchanging pair and under half of the 0.212 ns of gating margin
   of release 2.0.1. The worst clock transition of release 2.0.1 was 0.25 ns, at the root buffer's input.
-- Data. 0.8 ns is under a tenth of the 8.333 ns reference period. A cell driven so slowly adds about
+- Data. 0.8 ns is under a tenth of the 8.333 ns reference period, and 0.7 ns under a tenth of the 7.407 ns
+  period of the 135 MHz grade. A cell driven so slowly adds about
   0.2 to 0.3 ns to its own delay, which a path can carry, and every timed transition stays inside the
   middle of the Liberty tables, whose last point (2.51 ns) is the library's own limit. The worst setup
   path of release 2.0.1 had a ``nand4_1`` driving 92 fF with 1.65 ns, and 1,690 pins of that layout lay

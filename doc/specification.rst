@@ -1,7 +1,7 @@
 Tugela-FB specification
 =======================
 
-Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-detection readout ASIC of a liquid-argon detector, whose channel front-end has 48 channels. It takes the pulse records of the front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 45,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. The RTL top and the sign-off level are both called ``tugela_fb``.
+Tugela-FB is the flash builder and prompt-fraction discriminator of the photon-detection readout ASIC of a liquid-argon detector, whose channel front-end has 48 channels. It takes the pulse records of the front-end, builds optical flashes from them, and sends one record per flash on the readout link. Two prompt triggers leave on the side, a beam trigger for charge inside the beam gate and a singlet-rich trigger for flashes with a high prompt fraction. The block is one flat design in IHP SG13G2 with eight SRAMs and about 45,000 cells, timed at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the fast corner. From release 3.0 the same layout is also signed off at a 135 MHz speed grade (chapter Clocks, Speed grades). The RTL top and the sign-off level are both called ``tugela_fb``.
 
 This build has ``CHANNELS`` = 48, 12 on each link, and serves every channel of the front-end. Releases 1.0 and 1.1 were built with 32 channels and stay buildable from their commits (94501f5 and f3ac32b). The interface note gives the channels of each link, what becomes of a record of any other channel, and the numbering that the front-end must use (Tugela-FB interface, Channel groups).
 
@@ -275,19 +275,19 @@ Clocks
 
    * - clock (SDC name)
      - source
-     - MHz
+     - MHz (120 / 135 grade)
      - drives
    * - ref_clk
      - port ``ref_clk``
-     - 120
+     - 120 / 135
      - queues, merge, histogram, segmenter, accumulator, FIFO write, dividers
    * - smp_clk
      - ref / 2, at the output of its test mux
-     - 60
+     - 60 / 67.5
      - ingest, trigger output
    * - rdo_clk
      - ref / 4, at the output of its test mux
-     - 30
+     - 30 / 33.75
      - FIFO read, parameterizer, readout
    * - cfg_clk
      - port ``cfg_clk``, asynchronous to the others
@@ -295,15 +295,15 @@ Clocks
      - ring, through its test mux (``ring_clk`` in the RTL)
    * - fe_smp_clk
      - output port ``fe_smp_clk``, forwarded smp_clk
-     - 60
+     - 60 / 67.5
      - front-end, reference of the pulse-link budgets
    * - trig_clk
      - output port ``trig_clk``, forwarded smp_clk
-     - 60
+     - 60 / 67.5
      - reference of the trigger budgets
    * - rdo_fwd_clk
      - output port ``rdo_fwd_clk``, forwarded rdo_clk
-     - 30
+     - 30 / 33.75
      - readout serializer, phase of the readout link at the boundary
 
 The divided clocks come from two divider flops on ref_clk and rise on the same reference edges as each other. Each generated or selected clock leaves a test mux behind the ``clock_mux`` wrapper, and the constraints create it on that mux's output. At reset the dividers stop low, synchronously, after completing any high phase at full width, so no runt pulse reaches the front-end. Each forwarded clock has its own port buffer, so that the three ports can be balanced separately. Each port on a divided clock has that clock, or its phase, at the block's boundary. The pulse links have ``fe_smp_clk``, the triggers have ``trig_clk``, and the readout link has ``rdo_fwd_clk``, so that the serializer across the die receives the readout clock's phase with the data.
@@ -312,12 +312,44 @@ ref, smp and rdo are one synchronous family. Their crossings are timed as normal
 
 cfg crossings use a toggle synchronizer with qualified data for configuration loads, status transfers and geometry accesses. The synchronizers have three stages in the core and two in the ring. Each side sends the other a ready indication, cleared by its own reset and set only at the end of a start-up count after release (32 ref cycles in the core, 8 ring cycles in the ring). While the receiver sees the sender not ready, it copies the incoming toggle into its last-seen register and does not act, so a reset of one side never fires a transfer. The synchronized toggle passes two more receiver flops than the ready indication, so that the indication always arrives first even when the two synchronizers resolve on different edges. This order holds when a sender's toggle and indication reach the receiver within one receiver period of each other, so every path of the crossing is bounded to 5 ns, with a written reason, instead of being left unconstrained. The chapter Configuration ring gives the crossing in full.
 
+Speed grades
+^^^^^^^^^^^^
+
+One RTL and one layout serve two speed grades. The 120 MHz grade is the mission's. The 135 MHz grade serves a front-end that samples at 67.5 MHz, and a part that meets it serves a 120 MHz board unchanged. Function, cycle counts, the ring, the port budgets (in ns), the insertion and skew targets and the power goal are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 120 MHz grade
+     - 135 MHz grade
+   * - ref_clk period, setup uncertainty
+     - 8.333 ns, 0.25 ns
+     - 7.407 ns, 0.222 ns
+   * - smp_clk, fe_smp_clk, trig_clk
+     - 16.667 ns, 0.5 ns
+     - 14.815 ns, 0.444 ns
+   * - rdo_clk, rdo_fwd_clk
+     - 33.333 ns, 1.0 ns
+     - 29.630 ns, 0.889 ns
+   * - reset inputs' bound (one reference period)
+     - 8.333 ns
+     - 7.407 ns
+   * - data-net transition limit
+     - 0.8 ns
+     - 0.7 ns
+   * - sign-off limits
+     - ``signoff/tugela_fb.limits.toml``
+     - ``signoff/tugela_fb_135.limits.toml``
+
+The constraints hold one file per mode and grade, and the grade's file sets only the values in this table. The layout is built and repaired against the 135 MHz constraints and signed off with both. cfg_clk (20 MHz), the shift clock (25 MHz), hold uncertainty and the derates do not change.
+
 Crossing offset
 ^^^^^^^^^^^^^^^
 
 The divided clocks leave their divider flops, so at the registers they arrive later than ref. With the insertion targets below the offset is 0.5 ns. On a path from ref to a divided clock the capture is late, which adds the offset to the hold requirement. On a path from a divided clock to ref the launch is late, which takes the offset from the setup budget. Hold buffers on ref to divided paths and setup margin on divided to ref paths are both reported in the crossing report, which lists every path group between ref and its divided clocks in both directions at both corners.
 
-For a divided to ref path the setup budget at the slow corner is the ref period less the offset and the setup uncertainty, 8.33 - 0.6 - 0.25 = 7.48 ns, taking the offset at its limit of 0.6 ns. For a ref to divided path the hold requirement is the offset plus the hold uncertainty, 0.6 + 0.05 = 0.65 ns beyond the capturing flop's own hold time.
+For a divided to ref path the setup budget at the slow corner is the ref period less the offset and the setup uncertainty, 8.33 - 0.6 - 0.25 = 7.48 ns at 120 MHz and 7.41 - 0.6 - 0.22 = 6.59 ns at 135 MHz, taking the offset at its limit of 0.6 ns. For a ref to divided path the hold requirement is the offset plus the hold uncertainty, 0.6 + 0.05 = 0.65 ns beyond the capturing flop's own hold time.
 
 Insertion delay and skew
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -326,7 +358,7 @@ The targets match the front-end's clock tree. The insertion delay from the block
 
 The 0.5 ns between the two targets leaves only 0.1 ns of the second limit, so the exchanging sinks are balanced as a group. Ref-side exchanging sinks, SRAM clock pins included, sit at the late end of ref's range and divided-side exchanging sinks at the early end of theirs. For example, with every domain held to 0.6 ns, ref sinks between 2.4 and 3.0 ns and divided sinks between 2.9 and 3.5 ns could sit 1.1 ns apart. Holding the ref-side exchanging sinks to 2.7 to 3.0 ns and the divided-side ones to 2.9 to 3.3 ns keeps every exchanging pair within 0.6 ns. The tree is built to these figures with short trees and the delay in buffer chains at the roots. It aims at 2.75 ns for ref and 3.10 ns for the divided clocks, so the two groups lie about 0.35 ns apart and each tree's own spread of about 0.15 ns keeps every exchanging pair under 0.6 ns. The reference chain lies ahead of the dividers and is common to both sides of every crossing. A project script measures each domain and every exchanging pair at both corners (chapters Back-end flow and Verification).
 
-Setup uncertainty is 3% of each period (0.25 ns at ref, 0.5 ns at smp, 1.0 ns at rdo, 1.5 ns at cfg) and hold uncertainty is 50 ps.
+Setup uncertainty is 3% of each period (0.25 ns at ref, 0.5 ns at smp, 1.0 ns at rdo at 120 MHz, 0.222, 0.444 and 0.889 ns at 135 MHz, and 1.5 ns at cfg) and hold uncertainty is 50 ps.
 
 Modes
 -----
