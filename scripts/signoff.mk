@@ -19,11 +19,13 @@ CLOCK_SDC ?= $(FLOW_SDC)
 CROSSING_SDC ?= $(FLOW_SDC)
 CROSSING_SDC_FILES ?= $(wildcard constraints/*.sdc)
 CROSSING_REPORT ?= doc/crossing_report.rst
+CLOCK_SLEW_SDCS ?= constraints/tugela_fb_func.sdc constraints/tugela_fb_shift.sdc constraints/tugela_fb_func_135.sdc \
+  constraints/tugela_fb_shift_135.sdc
 RESET_CHECK_CASE ?=
 
 HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
-SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report spare_report utilization_report handoff_check path_report \
-  gating_check
+SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report clock_slew crossing_report spare_report \
+  utilization_report handoff_check path_report gating_check
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
   topmetal2_check $(HANDOFF_CHECKS)
@@ -44,7 +46,7 @@ signoff:
 # on its own layout. They run in the patched copy, so that the checks on RTL take the patched sources, with
 # every layout and result path given from the project's root. Its crossing report and front-end model are the
 # ones that the documents keep, since the ECO is the released layout.
-ECO_CHECKS = scan_shift reset_check random_start delay_line_check clock_report crossing_report spare_report \
+ECO_CHECKS = scan_shift reset_check random_start delay_line_check clock_report clock_slew crossing_report spare_report \
   utilization_report handoff_check path_report gating_check
 ECO_PASS = LAYOUT_DIR=$(abspath $(ECO_LAYOUT_DIR)) FINAL_STAGE=$(ECO_STAGE) FINAL_TARGET= \
   FINAL_DEF=$(abspath $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def) FINAL_GDS=$(abspath $(ECO_LAYOUT_DIR)/tugela_fb.gds) \
@@ -248,6 +250,27 @@ clock_final_slow:
 
 clock_final_fast:
 	$(call measure_clocks,$(FINAL_DEF),fast,$(SPEF_FAST),final)
+
+# CLOCK-PATH SLEW
+# Every pin of the clock network on the final layout against the constraints' clock-path limit, in every mode of
+# both grades at both corners. Sign-off's electrical check does not hold clock pins to that limit.
+clock_slew:
+	@mkdir -p $(CHECK_DIR)
+	@[ -n "$(strip $(CLOCK_SLEW_SDCS))" ] || { echo "CLOCK SLEW FAIL: no constraints named"; exit 1; }
+	@failed=; \
+	for sdc in $(CLOCK_SLEW_SDCS); do \
+	  for corner in slow fast; do \
+	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
+	    log=$(CHECK_DIR)/clock_slew_$$(basename $$sdc .sdc)_$$corner.log; \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	      $(OPENROAD) -no_init -exit scripts/clock_slew.tcl > $$log 2>&1; \
+	    sed -n '/^clock-path slew\|^CLOCK SLEW FAIL/,$$p' $$log | grep -v '^over'; \
+	    grep -qx 'CLOCK SLEW PASS' $$log || { grep -q '^CLOCK SLEW FAIL' $$log || tail -5 $$log; \
+	      failed="$$failed $$(basename $$sdc .sdc):$$corner"; }; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CLOCK SLEW FAIL:$$failed"; exit 1; fi; \
+	echo "CLOCK SLEW PASS: every clock pin within its limit in $(words $(CLOCK_SLEW_SDCS)) constraint sets at both corners"
 
 # CROSSING REPORT
 # Needs the extracted parasitics of the final layout, which the sign-off run writes.
