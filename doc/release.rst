@@ -32,6 +32,11 @@ from commit b477f76, whose RTL is that of release 2.0.1. Its function at the por
   Spare cells).
 - The constraints hold clock nets to 0.3 ns and data nets to 0.8 ns in both modes, and the flow repairs to them.
   The worst transition fell from 1.65 ns to 0.75 ns, and setup rose from +0.605 to +0.662 ns.
+- The release took sign-off's electrical check for the clock limit and dropped the project's own clock-path slew
+  check. The electrical check holds no clock pin to that limit, so the layouts of 2.1 and 2.1.1 were not measured
+  against it. Measured afterwards on the layouts of R19, every clock pin is within it, worst 0.289 ns at the slow
+  corner and 0.136 ns at the fast corner, at the input of the readout tree's root buffer (verification notes,
+  section Clock-path slew).
 - The scan enable tree is built after the timing-driven placement and now takes the clock gates' test enables.
 - The project's clock check on the clock-tree layout estimates the tree with the flow's routing layers, and now
   reads within 0.1 ns of the routed layout on every exchanging pair.

@@ -344,6 +344,10 @@ seen to fail once on the bad input given in its section, and the command there r
      - ``scripts/clock_report.tcl``
      - clock tree layout and final layout, slow and fast corners
      - insertion and skew meet the targets in every domain and between exchanging registers
+   * - ``clock_slew``
+     - ``scripts/clock_slew.tcl``
+     - final layout with extracted parasitics, both corners, every mode of both grades
+     - every pin of the clock network is at or under the constraints' clock-path limit
    * - ``crossing_report``
      - ``scripts/crossing_slack.tcl``, ``scripts/crossing_report.tcl``
      - final layout with extracted parasitics, both corners
@@ -608,9 +612,54 @@ multicycle path whose comment names no enable.
 Clock-path slew
 ^^^^^^^^^^^^^^^
 
-From release 2.1 the constraints of both modes limit the transition on clock paths (0.3 ns) and on every net
-(0.8 ns), and sign-off's electrical check holds the final layout to them at every corner. The project's own
-clock-path slew check of earlier releases went with it, since it repeated that check.
+From release 2.1 the constraints of both modes and grades limit the transition on clock paths to 0.3 ns
+(``set_max_transition -clock_path``) and on data nets to the grade's data limit. Sign-off's electrical check holds
+the data limit but lists no clock pin against the clock-path limit. With that limit set to 0.1 ns it still lists
+only data pins, while ``u_accumulator.u_s1_gate.u_cell/GCLK`` reads 0.13 ns. ``clock_slew`` therefore measures the
+clock pins itself on the final layout, with the parasitics of the sign-off run, under each of the four constraint
+files of both modes and grades at the slow and the fast corner.
+
+The limit of each clock is the one that the constraints set as they are read, and the check fails if they set
+none. The pins are those of the timer's clock network: the tree's buffers, the clock gates' CLK and GCLK, the test
+muxes, every register and SRAM clock pin and the forwarded clock ports. The network stops at the divider flops, so
+the path from each divider's output to the mux where its generated clock is defined is added from the fan-in of
+that pin. A pin's slew is the worse of rise and fall, and it must be at or under the lowest limit of its clocks.
+The check also fails on a clock with a limit and no pins, on a register clock pin off the network, on a loaded
+clock net without parasitics and on an input that cannot be read. It prints the pins by kind, the worst pin of each
+clock and the ten worst pins. The eight runs take about nine minutes on one layout.
+
+The bad inputs are ``tests/cases/clock_slew_tight.sdc``, the functional constraints with the clock-path limit at
+0.1 ns, and ``tests/cases/clock_slew_no_limit.sdc``, which defines the clocks and sets no limit. On the base of
+R19 the first fails with 3,453 pins over at the slow corner and 14 at the fast corner, and the second fails at
+both corners for want of a limit. The make variable ``CLOCK_SLEW_SDCS`` lists the constraint files that the
+check reads.
+
+.. code-block:: sh
+
+   make clock_slew CLOCK_SLEW_SDCS=tests/cases/clock_slew_tight.sdc CHECK_DIR=build/checks/bad
+   make clock_slew CLOCK_SLEW_SDCS=tests/cases/clock_slew_no_limit.sdc CHECK_DIR=build/checks/bad
+
+Release 2.1 went out without this check. Measured afterwards on the layouts of R19, every clock pin is within the
+limit in both modes of both grades, on the base and on the ECO of release 2.1.1 alike. The worst pin is the input
+of the readout tree's root buffer (``clkbuf_0_rdo_clk_free22881/A``), which leaves 0.011 ns to the limit at the
+slow corner, and the input of the reference tree's root buffer follows at 0.282 ns. Slew does not depend on the
+period, so both grades read the same. In shift mode the readout tree carries ``ref_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock pins
+     - worst, slow corner
+     - worst, fast corner
+   * - func, 120 and 135 MHz
+     - 17,787
+     - 0.289 ns (``rdo_clk``)
+     - 0.136 ns (``rdo_clk``)
+   * - shift, 120 and 135 MHz
+     - 17,781
+     - 0.289 ns (``ref_clk``)
+     - 0.136 ns (``ref_clk``)
 
 Spare cells
 ^^^^^^^^^^^

@@ -46,6 +46,7 @@ and power is taken at the typical corner (1.20 V, 25 C).
 | crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +1.244 and +0.116 ns | +1.428 and +0.120 ns | +1.431 and +0.119 ns ([crossing report](doc/crossing_report.rst)) |
 | pulse links against the exported sample clock, both corners | 7.5 ns a side | 7.37 and 0.11 ns of setup and hold margin left | 7.23 and 0.12 ns | 7.23 and 0.11 ns ([front-end timing model](doc/frontend_timing.rst)) |
 | worst transition, slow corner | 0.8 ns data, 0.3 ns clock (from 2.1) | 1.65 ns (no limit) | 0.75 ns | 0.76 ns |
+| worst slew at a clock pin, own check, slow and fast corners | 0.3 ns (from 2.1) | | 0.289 and 0.136 ns (measured afterwards) | 0.289 and 0.136 ns (measured afterwards) |
 | merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 | 1000 | 1000 |
 | beam-trigger latency without contention | <= 11 sample cycles | 7 | 7 | 7 |
 | insertion delay at the slow corner, ref_clk | 2.7 ns | 2.77 ns mean (2.64 to 2.86) | 2.79 ns mean (2.69 to 2.90) | 2.80 ns mean (2.33 to 2.90) |
@@ -90,9 +91,13 @@ Closed:
   free, on the reference tree and on the chains, so the tree stage and the scan shift check pass with them
   (DR-36). Their count by kind, taken and free, and their inventory come from `make spare_report`.
 - Transition limits of 0.3 ns on clock nets and 0.8 ns on data nets in both modes, derived in the floorplan
-  notes, which the flow repairs to and sign-off's electrical check holds. The worst transition fell from
-  1.65 ns (R16) to 0.75 ns on the base and 0.76 ns on the ECO. The scan enable tree is built after the
-  timing-driven placement and takes the clock gates' test enables, since the timer never sees `scan_en` switch.
+  notes, which the flow repairs to. Sign-off's electrical check holds the data limit but no clock pin to the
+  clock-path limit, so `make clock_slew` measures every pin of the clock network in each mode of both grades at
+  both corners. The layouts of 2.1 and 2.1.1 were released without that check. Measured afterwards on the R19
+  layouts, the worst clock pin reads 0.289 ns at the slow corner and 0.136 ns at the fast corner, on the base and
+  the ECO. The worst transition fell from 1.65 ns (R16) to 0.75 ns on the base and 0.76 ns on the ECO. The scan
+  enable tree is built after the timing-driven placement and takes the clock gates' test enables, since the timer
+  never sees `scan_en` switch.
 - The project's clock check on the clock-tree layout estimates the tree with the flow's routing layers, and
   reads within 0.1 ns of the routed layout on every exchanging pair (0.330 against 0.353 ns at worst, R18).
 - The density target is gone: density is left to the chip's fill and its own check (integration notes).
@@ -155,7 +160,7 @@ simulation and equivalence tools, their versions and which step each runs are li
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
 | `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty and SPEF at the slow and fast corners, netlist, SDC of both modes, the front-end timing model) in `build/pnr/` |
 | `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
-| `make signoff` | everything above for the base, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload); then the metal-only ECO on that base, its own sign-off configuration, its hand-off views and the same checks on its layout |
+| `make signoff` | everything above for the base, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, clock-path slew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload); then the metal-only ECO on that base, its own sign-off configuration, its hand-off views and the same checks on its layout |
 | `make release` | the sign-off command's release bars on both layouts that `make signoff` built, into `build/signoff/release` and `build/signoff/release_eco` |
 | `make metal_eco`, `make eco_check` | the metal-only ECO of the patches in `eco/` on the routed base, and its checks against the patched synthesis and the sign-off configuration (flow notes, section Metal-only ECO) |
 | `make spare_report` | the spare cells by kind, taken and free, their reach and inventory |
