@@ -29,7 +29,7 @@ Core needed at 52%                            4,165,569
 The outline was derived from the synthesized netlist at 48 channels (48,838 cells, 11,203 flops), where
 the scan swap adds 162,907 um2 to the 900,340 um2 of synthesis. At the frozen 32 channels (48,876 cells,
 10,496 flops) the cells take 1,025,345 um2 after the scan swap, and the same outline starts at 51.8%
-(``make utilization_report``). In run R14, at 48 channels with the delay line of 78 stages (46,532 cells,
+(``make utilization_report``). In run R14, at 48 channels with the delay line of 78 stages (46,524 cells,
 12,174 scan flops), the cells take 1,108,417 um2 after the scan swap. The L core then starts at 53.8%,
 within 2 points of the 52% target, and holds 59.9% on the final layout, where the cells take
 1,354,992 um2 with the clock tree and the buffers of timing repair.
@@ -227,7 +227,7 @@ later fix will run short of first (57 and 64 left). Each new net longer than abo
 gate input needs a diode, which the two buffers and two diodes of each cluster provide.
 
 The grid gives 72 clusters, 1,152 spare cells and 144 ties. They take 20,771 um2, 1.5% of the cell
-area of the layout (0.5% of the core), and are 1.9% of its cells (2.5% of the 46,532 synthesized cells).
+area of the layout (0.5% of the core), and are 1.9% of its cells (2.5% of the 46,524 synthesized cells).
 The starting utilization is measured after the scan swap, before the spares exist, and the spares'
 area is reported apart at the end. The spare report holds every cell within 175 um of its nearest
 cluster centre on the final layout, apart from the cells in rows narrower than a cluster (the strip

@@ -372,9 +372,10 @@ Known limits
   2.1.1 took 92 (floorplan notes, section Spare cells, and the flow notes, section Metal-only ECO).
   Free spare gates have their inputs tied and their outputs on no net. The free spare flops sit on the
   reference scan chains with their data tied low, so a scan pattern shifts through them.
-- The block has 46,532 cells after synthesis at 48 channels with the line of 78 stages (runs R14 and R16),
-  against 43,214 by the same count for release 1.1 at 32 channels (R11) and 48,876 for release 1.0
-  (R08), which has no clock gates. The size stays within the locked ceiling of 62,000.
+- The block has 46,524 cells after synthesis at 48 channels with the line of 78 stages (runs R14 and R16),
+  against 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no clock
+  gates. These are sign-off's counts, without the eight SRAMs (specification, section Sizing parameter). The
+  size stays within the locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
   delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from
   ``ref_clk``, so it holds the clock path that the link shares with ``fe_smp_clk``, and the front-end

@@ -439,7 +439,7 @@ We size the core from the macro area and the starting utilization. The macro are
 
 The macros take about 1.10 mm2. For the first cut we took 0.6 mm2 of standard cells from the first estimate of 31,000 cells at about 19 um2 each, so the core had to hold 1.70 mm2 / 0.52 = 3.27 mm2. A bounding box of 2,300 x 1,800 um with its notch of 920 x 900 um gives an L of 2,300 x 1,800 - 920 x 900 = 4,140,000 - 828,000 = 3,312,000 um2, or 3.31 mm2, and so 51% utilization.
 
-Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. At 48 channels synthesis gives 46,532 cells with the line of 78 stages (run R13), against 45,257 with the line of 66 stages, and the starting utilization is 53.8%. The review of release 2.0 judged that utilization (Tugela-FB design review, DR-30).
+Synthesis at the frozen 32 channels gives 48,876 cells (run R06), which take 1.03 mm2 after the scan swap, far above the first cut. Macros and cells then take 2.13 mm2, and the core has to hold 2.13 / 0.52 = 4.11 mm2. With a core margin m of 15 um on every edge, an L of width W and height H in the plan's proportions has a core of 0.8 W H - 2m (W + H) + 4m^2. The outline of 2,600 x 2,040 um with a notch of 1,040 x 1,020 um gives a core of 4.11 mm2 after snapping to the rows. The outline was first set from the 48-channel netlist, and the chapter Floorplan and power grid keeps that derivation, the current cell area and the starting utilization. Release 2.0 keeps this outline, its pins, macros and grid. At 48 channels the synthesis script counts 46,532 cells with the line of 78 stages (run R13), against 45,257 with the line of 66 stages, and the starting utilization is 53.8%. The review of release 2.0 judged that utilization (Tugela-FB design review, DR-30).
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -662,13 +662,13 @@ The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 
      - 222
      - 160
    * - registers after synthesis
-     - 12,182 (R13)
-     - 10,575 (synthesis of release 1.1)
+     - 12,174 (R14)
+     - 10,567 (R11)
    * - cells after synthesis
-     - 46,532 (R13)
+     - 46,524 (R14)
      - 43,206 (R11), 48,876 without gates (R06)
 
-At 32 channels R01 counted 10,504 registers and 2,652 buffers among the 48,917 cells, and the other 35,761 are logic cells, which R01 does not split by unit. At 48 channels synthesis counts 2,169 buffers and 2 tie cells among the 46,532 cells of R13, and 44,361 other cells, registers and SRAMs included. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
+The table gives the counts of sign-off's size check, which takes the standard cells of the synthesized netlist, and its flops as registers. The synthesis script's own count (its ``cell_count.txt``, which the run records of synthesis such as R01 and R13 quote) also takes in the eight SRAMs, as cells and as registers, so it reads 8 higher on the same netlist. The other documents quote sign-off's count. On the netlist of R19 it gives 46,532 cells and 12,182 registers, and sign-off 46,524 and 12,174, as in R14. Of these 46,524 cells, 2,169 are buffers and 2 are tie cells, and sign-off counts the other 44,353 as logic cells, registers included. At 32 channels R01 counted 10,504 registers and 2,652 buffers among 48,917 cells by the script's count, and did not split the logic by unit. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
 
 .. list-table::
    :header-rows: 1
