@@ -32,20 +32,28 @@ eco: finish
 	$(call run_stage,9_eco,flow/eco.tcl,$(LAYOUT_DIR)/8_finish.stamp $(FLOW_SDC_FILES) $(BACKEND_COMMON) $(HOLD_REPAIR_HOOK))
 
 # HAND-OFF VIEWS
-# OpenROAD extracts each corner from the last DEF. The router then writes the abstract, the netlist and the
-# Liberty view of each corner from the last stage, one session a corner, and OpenROAD writes the
-# constraints of each mode on the last DEF with both corners' parasitics. The stamp follows the same
-# content hash as the stages.
+# OpenROAD extracts each corner from the last DEF. It then writes the constraints of each mode and grade on the
+# last DEF with both corners' parasitics. The router writes the Liberty view of each corner and grade from the
+# last stage, one session a corner with the grade's functional constraints as written, and the abstract and
+# the netlist in the first of those sessions. The stamp follows the same content hash as the stages.
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
+VIEW_GRADES = 120 135
 VIEWS_DIR = $(LAYOUT_DIR)/views
+
+# The 120 MHz grade keeps the names of the earlier releases, and every other grade's views end in its number
+# as its constraints do (tugela_fb_func_135.sdc, tugela_fb_slow_135.lib). Recipes loop over grade:suffix pairs.
+view_suffix = $(if $(filter 120,$(1)),,_$(1))
+VIEW_GRADE_SUFFIXES = $(foreach grade,$(VIEW_GRADES),$(grade):$(call view_suffix,$(grade)))
 VIEW_FILES = $(VIEWS_DIR)/tugela_fb.lef $(VIEWS_DIR)/tugela_fb.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tugela_fb_$(corner).lib $(VIEWS_DIR)/tugela_fb_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/tugela_fb_$(mode).sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tugela_fb_$(corner).spef) \
+  $(foreach grade,$(VIEW_GRADES), \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tugela_fb_$(corner)$(call view_suffix,$(grade)).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/tugela_fb_$(mode)$(call view_suffix,$(grade)).sdc))
 
 views: $(FINAL_TARGET)
-	@hash=$$(cat $(FLOW_COMMON) flow/corner_spef.tcl flow/views.tcl flow/mode_sdc.tcl $(FLOW_SDC_FILES) $(LAYOUT_DIR)/$(FINAL_STAGE).stamp \
-	  | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
+	@hash=$$( { echo '$(VIEW_GRADE_SUFFIXES)'; cat $(FLOW_COMMON) flow/corner_spef.tcl flow/views.tcl flow/mode_sdc.tcl \
+	  $(FLOW_SDC_FILES) $(LAYOUT_DIR)/$(FINAL_STAGE).stamp; } | sha256sum | cut -d' ' -f1)-$(FINAL_STAGE); \
 	if ls $(VIEW_FILES) > /dev/null 2>&1 && [ "$$(cat $(LAYOUT_DIR)/views.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "views: up to date"; \
 	else \
@@ -56,18 +64,25 @@ views: $(FINAL_TARGET)
 	      > $(LAYOUT_DIR)/views_$${corner}_spef.log 2>&1 || [ ! -s $(VIEWS_DIR)/tugela_fb_$$corner.spef ]; then \
 	      tail -20 $(LAYOUT_DIR)/views_$${corner}_spef.log; exit 1; \
 	    fi; \
-	    echo "views: $$corner corner, log in $(LAYOUT_DIR)/views_$$corner.log"; \
-	    if ! VIEW_CORNER=$$corner VIEW_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/views.tcl > $(LAYOUT_DIR)/views_$$corner.log 2>&1 \
-	      || [ ! -f $(VIEWS_DIR)/tugela_fb_$$corner.lib ]; then \
-	      tail -20 $(LAYOUT_DIR)/views_$$corner.log; exit 1; \
-	    fi; \
 	  done; \
-	  for mode in $(VIEW_MODES); do \
-	    echo "views: $$mode constraints, log in $(LAYOUT_DIR)/views_$$mode.log"; \
-	    if ! VIEW_MODE=$$mode VIEW_STAGE=$(FINAL_STAGE) $(OPENROAD) -no_init -exit flow/mode_sdc.tcl > $(LAYOUT_DIR)/views_$$mode.log 2>&1 \
-	      || [ ! -f $(VIEWS_DIR)/tugela_fb_$$mode.sdc ]; then \
-	      tail -20 $(LAYOUT_DIR)/views_$$mode.log; exit 1; \
-	    fi; \
+	  for pair in $(VIEW_GRADE_SUFFIXES); do \
+	    grade=$${pair%%:*}; suffix=$${pair#*:}; \
+	    for mode in $(VIEW_MODES); do \
+	      log=$(LAYOUT_DIR)/views_$$mode$$suffix.log; \
+	      echo "views: $$mode constraints of the $$grade MHz grade, log in $$log"; \
+	      if ! VIEW_MODE=$$mode VIEW_SUFFIX=$$suffix VIEW_STAGE=$(FINAL_STAGE) $(OPENROAD) -no_init -exit flow/mode_sdc.tcl \
+	        > $$log 2>&1 || [ ! -f $(VIEWS_DIR)/tugela_fb_$$mode$$suffix.sdc ]; then \
+	        tail -20 $$log; exit 1; \
+	      fi; \
+	    done; \
+	    for corner in $(VIEW_CORNERS); do \
+	      log=$(LAYOUT_DIR)/views_$$corner$$suffix.log; \
+	      echo "views: $$corner corner of the $$grade MHz grade, log in $$log"; \
+	      if ! VIEW_CORNER=$$corner VIEW_SUFFIX=$$suffix VIEW_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/views.tcl > $$log 2>&1 \
+	        || [ ! -f $(VIEWS_DIR)/tugela_fb_$$corner$$suffix.lib ]; then \
+	        tail -20 $$log; exit 1; \
+	      fi; \
+	    done; \
 	  done; \
 	  ls $(VIEW_FILES) > /dev/null || exit 1; \
 	  echo $$hash > $(LAYOUT_DIR)/views.stamp; \

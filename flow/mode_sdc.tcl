@@ -2,6 +2,7 @@ source flow/config.tcl
 
 set views_dir $results_dir/views
 set mode $::env(VIEW_MODE)
+set suffix $::env(VIEW_SUFFIX)
 set stage $::env(VIEW_STAGE)
 
 # LAYOUT AND PARASITICS
@@ -23,9 +24,9 @@ foreach corner {slow fast} {
 }
 
 # CONSTRAINTS
-# The mode's constraints are read after the tree, as sign-off reads them, and written back with every value
-# of the sign-off helper resolved, so the written file sources nothing.
+# The constraints of the mode and grade are read after the tree, as sign-off reads them, and written back
+# with every value of the sign-off helper resolved, so the written file sources nothing.
 set ::clock_tree_built 1
-read_sdc constraints/${design_top}_$mode.sdc
+read_sdc constraints/${design_top}_$mode$suffix.sdc
 set_propagated_clock [all_clocks]
-write_sdc $views_dir/${design_top}_$mode.sdc
+write_sdc $views_dir/${design_top}_$mode$suffix.sdc
