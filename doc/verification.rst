@@ -784,9 +784,12 @@ Hand-off read-back
 
 ``handoff_check`` reads every view that ``make handoff`` wrote back into a tool, runs each read-back even after
 one has failed, and fails if any did. Each read-back is a make target of its own, and its log is kept in
-``build/checks/handoff``. The make variables ``HANDOFF_LEF``, ``HANDOFF_LIB_SLOW``, ``HANDOFF_LIB_FAST``,
-``HANDOFF_SPEF_SLOW``, ``HANDOFF_SPEF_FAST``, ``HANDOFF_SDCS`` and ``HANDOFF_NETLIST`` name the files, by default
-those in ``build/pnr/views``.
+``build/checks/handoff``. The Liberty views and constraints are read for both speed grades, and the two lists
+that those read-backs take must name every grade, corner and mode that ``make views`` writes, or they fail. Each
+view has a make variable of its own, by default the file in ``build/pnr/views``: ``HANDOFF_LEF``,
+``HANDOFF_LIB_SLOW`` and ``HANDOFF_LIB_FAST`` with ``HANDOFF_LIB_SLOW_135`` and ``HANDOFF_LIB_FAST_135``,
+``HANDOFF_SPEF_SLOW``, ``HANDOFF_SPEF_FAST``, ``HANDOFF_SDC_FUNC`` and ``HANDOFF_SDC_SHIFT`` with
+``HANDOFF_SDC_FUNC_135`` and ``HANDOFF_SDC_SHIFT_135``, and ``HANDOFF_NETLIST``.
 
 .. list-table::
    :header-rows: 1
@@ -803,51 +806,66 @@ those in ``build/pnr/views``.
        layer and the stretch of edge of the pin plan in ``flow/config.tcl``, the supply pins lie on TopMetal1 only,
        Metal1 to TopMetal1 all carry obstructions and TopMetal2 is obstructed only over the notch
    * - ``handoff_liberty``
-     - OpenSTA ``read_liberty``, each corner
+     - OpenSTA ``read_liberty``, each corner of each grade
      - every port of the final DEF is a pin with its direction, the clock inputs and forwarded clocks are clock
        pins, every other input has setup and hold against a clock pin and every output a clock-to-output arc,
-       and the pulse-link figures agree with the front-end model (below)
+       the pulse-link figures agree with the grade's front-end model (below), and the largest ``max_transition``
+       is the grade's data-net transition limit
    * - ``handoff_spef``
      - OpenROAD ``read_spef`` on the final DEF, each corner
      - every driver of a loaded net is annotated in full
    * - ``handoff_sdc``
-     - OpenROAD ``read_sdc`` on the hand-off netlist, each mode
+     - OpenROAD ``read_sdc`` on the hand-off netlist, each mode of each grade
      - no command of the file reads another file, nothing is sourced while it is read, it loads without a warning
-       or an error, and it defines a clock
+       or an error, it defines a clock, and it holds the values of the grade's file (``constraints/grade_120.sdc``
+       or ``grade_135.sdc``): the data-net transition limit, and in functional mode also the periods of the
+       reference clock and of the divided and forwarded clocks, every setup uncertainty and the reset bound
    * - ``equiv-final``
      - the equivalence tool (``tools/``)
      - the hand-off netlist is proved equal to the synthesized netlist, which is proved equal to the RTL
 
-The Liberty read-back takes the classes of ports from the written functional constraints. The ports that case
-analysis holds (``test_mode``, ``scan_en``) must have no arc. The resets, whose hold check the constraints cut
-with ``set_false_path -hold``, carry only their setup bound. The forwarded clocks are clock pins without arcs,
-because write_timing_model gives no arc to a generated clock on an output, so their insertion delays come from
-the front-end model.
+The Liberty read-back takes the classes of ports from the written functional constraints of the same grade. The
+ports that case analysis holds (``test_mode``, ``scan_en``) must have no arc. The resets, whose hold check the
+constraints cut with ``set_false_path -hold``, carry only their setup bound. The forwarded clocks are clock pins
+without arcs, because write_timing_model gives no arc to a generated clock on an output, so their insertion
+delays come from the front-end model.
 
 The block's view relates the pulse links to the ``ref_clk`` pin, and the front-end model relates them to the
 ``fe_smp_clk`` pin, which the clock reaches between its earliest and latest insertion. A Liberty arc cannot hold
 the credit for the common part of the two clock paths, so the two agree only up to that credit. The check moves
 each figure of the view (setup and hold at no input slew, the early and late clock-to-output at the 10 fF load)
 by the earliest and by the latest insertion of the model and requires the model's figure to lie between the two,
-within 1 ps of rounding. On the current layout the model stood 0.017 to 0.278 ns above the lower bound at the
-slow corner and 0.008 to 0.118 ns at the fast corner, within insertion spreads of 0.360 and 0.157 ns.
+within 1 ps of rounding. On the build of commit c8307a0 the model stood 0.014 to 0.274 ns above the lower bound
+at the slow corner and 0.006 to 0.124 ns at the fast corner, within insertion spreads of 0.339 and 0.156 ns, at
+both grades alike.
+
+Note that the arcs and the front-end figures do not depend on the period, so the views of the two grades differ
+in their transition limits and the slew index of their tables, and the pulse-link comparison alone would pass a
+view of the other grade. The transition limit is what tells them apart (0.8 ns at 120 MHz, 0.7 ns at 135 MHz).
 
 The bad inputs are written from the views by scripts in ``tests/cases``: an abstract with ``pl0_valid`` moved
 from the notch to the top edge, a slow Liberty view without the hold arc of ``rd_ready``, a slow SPEF without
 its first net (``cfg_clk``), and a netlist with one AND gate made an OR gate. ``tests/cases/sdc_sources.sdc``
-sources the sign-off helper. Each command below failed on its case.
+sources the sign-off helper. ``tests/cases/handoff_grade_swapped.args`` points the 135 MHz slow Liberty view and
+both 135 MHz constraint files at the views of the 120 MHz grade. Each command below failed on its case, the
+missing view with ``cannot read`` and the extra grade in ``VIEW_GRADES`` on the lists of views.
 
 .. code-block:: sh
 
    tests/cases/lef_pin_moved.sh build/pnr/views/tugela_fb.lef build/checks/pin_moved.lef
    make handoff_lef HANDOFF_LEF=build/checks/pin_moved.lef
-   tests/cases/lib_arc_removed.sh build/pnr/views/tugela_fb_slow.lib build/checks/arc_removed.lib
-   make handoff_liberty HANDOFF_LIB_SLOW=build/checks/arc_removed.lib
+   tests/cases/lib_arc_removed.sh build/pnr/views/tugela_fb_slow_135.lib build/checks/arc_removed_135.lib
+   make handoff_liberty HANDOFF_LIB_SLOW_135=build/checks/arc_removed_135.lib
+   make handoff_liberty handoff_sdc -k $(cat tests/cases/handoff_grade_swapped.args)
+   make handoff_liberty HANDOFF_LIB_FAST_135=build/checks/missing_fast_135.lib
+   make handoff_sdc VIEW_GRADES="120 135 150"
    tests/cases/spef_net_removed.sh build/pnr/views/tugela_fb_slow.spef build/checks/net_removed.spef
    make handoff_spef HANDOFF_SPEF_SLOW=build/checks/net_removed.spef
-   make handoff_sdc HANDOFF_SDCS=tests/cases/sdc_sources.sdc
+   make handoff_sdc HANDOFF_SDC_FUNC=tests/cases/sdc_sources.sdc
    tests/cases/netlist_gate_swapped.sh build/pnr/views/tugela_fb.v build/checks/gate_swapped.v
    make equiv-final EQUIV_FINAL_NETLIST=build/checks/gate_swapped.v EQUIV_FINAL_DIR=build/checks/equiv_fault
 
-On the layout of the current commit ``handoff_check`` passed in 54 s, the equivalence stamp being current. The
-final netlist's proof took 39 s with the check against the RTL run again.
+On the routed layout of commit c8307a0, with the views of both grades, ``handoff_lef``, ``handoff_liberty``,
+``handoff_spef`` and ``handoff_sdc`` passed in 77 s together. ``topmetal2_check`` and ``equiv-final`` were not run
+on that layout. Before the second grade was added, ``handoff_check`` passed in 54 s with the equivalence stamp
+current, and the final netlist's proof took 39 s with the check against the RTL run again.

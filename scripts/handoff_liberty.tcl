@@ -4,9 +4,11 @@ set check_name "HANDOFF LIBERTY"
 
 set lib_file $::env(CHECK_LIB)
 set corner $::env(CHECK_CORNER)
+set speed_grade $::env(CHECK_GRADE)
+set grade_file constraints/grade_$speed_grade.sdc
 set model_file $::env(CHECK_MODEL)
 set sdc_file $::env(CHECK_SDC)
-foreach file [list $lib_file $model_file $sdc_file $::env(CHECK_DEF)] {
+foreach file [list $lib_file $model_file $sdc_file $grade_file $::env(CHECK_DEF)] {
   if {![file readable $file]} {
     fail_check "cannot read $file"
   }
@@ -281,13 +283,29 @@ if {$compared == 0} {
   lappend faults "no pulse-link figure compared"
 }
 
+# GRADE
+# The timing model carries the constraints' data-net transition limit into the pins' max_transition, in full
+# at the outputs and a little under it at the inputs, so the largest of them must be the grade's limit.
+source $grade_file
+if {$grade(name) ne $speed_grade} {
+  lappend faults "$grade_file names grade $grade(name)"
+}
+set transitions [lmap {match value} [regexp -all -inline {max_transition : ([0-9.]+);} $lib_text] {set value}]
+set largest_transition [expr {$transitions eq {} ? 0.0 : [tcl::mathfunc::max {*}$transitions]}]
+if {abs($largest_transition - $grade(data_transition)) > $rounding} {
+  lappend faults [format "largest max_transition %.4f ns against grade(data_transition) %.3f ns of %s" \
+    $largest_transition $grade(data_transition) $grade_file]
+}
+
 # RESULT
-puts "Liberty read-back: $lib_file at the $corner corner, cell [get_name $cell]"
+puts "Liberty read-back: $lib_file at the $corner corner of the $speed_grade MHz grade, cell [get_name $cell]"
 puts "ports by class: $counts"
 puts "clock pins {$clock_ports}, forwarded clocks {$forwarded_ports}, constant {$constant_ports}, setup only {$setup_only_ports}"
 puts [format "pulse links: %d figures against %s, insertion %.4f to %.4f ns, model above the lower bound by %.3f to %.3f ns" \
   $compared [file tail $model_file] $insertion_min $insertion_max \
   [tcl::mathfunc::min {*}$credits] [tcl::mathfunc::max {*}$credits]]
+puts [format "transition limits: %d pins, largest %.4f ns, grade %.3f ns" [llength $transitions] $largest_transition \
+  $grade(data_transition)]
 foreach fault [lrange $faults 0 19] {
   puts "fault: $fault"
 }

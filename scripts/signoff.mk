@@ -319,17 +319,38 @@ path_report:
 
 # HAND-OFF READ-BACK
 # Each view of the hand-off is read back by a tool: the GDS by the TopMetal2 check above, the abstract by the
-# placer, the Liberty views and constraints by the timer, the parasitics onto the final layout and the
-# netlist by the equivalence check. Every read-back runs even when one before it fails.
+# placer, the Liberty views and constraints of both grades by the timer, the parasitics onto the final layout
+# and the netlist by the equivalence check. Every read-back runs even when one before it fails. Each view has a
+# variable of its own, so that a read-back can be pointed at a bad copy, and the names follow the views target.
 HANDOFF_DIR ?= $(LAYOUT_DIR)/views
 HANDOFF_LEF ?= $(HANDOFF_DIR)/tugela_fb.lef
 HANDOFF_LIB_SLOW ?= $(HANDOFF_DIR)/tugela_fb_slow.lib
 HANDOFF_LIB_FAST ?= $(HANDOFF_DIR)/tugela_fb_fast.lib
+HANDOFF_LIB_SLOW_135 ?= $(HANDOFF_DIR)/tugela_fb_slow_135.lib
+HANDOFF_LIB_FAST_135 ?= $(HANDOFF_DIR)/tugela_fb_fast_135.lib
 HANDOFF_SPEF_SLOW ?= $(HANDOFF_DIR)/tugela_fb_slow.spef
 HANDOFF_SPEF_FAST ?= $(HANDOFF_DIR)/tugela_fb_fast.spef
-HANDOFF_SDCS ?= $(HANDOFF_DIR)/tugela_fb_func.sdc $(HANDOFF_DIR)/tugela_fb_shift.sdc
+HANDOFF_SDC_FUNC ?= $(HANDOFF_DIR)/tugela_fb_func.sdc
+HANDOFF_SDC_SHIFT ?= $(HANDOFF_DIR)/tugela_fb_shift.sdc
+HANDOFF_SDC_FUNC_135 ?= $(HANDOFF_DIR)/tugela_fb_func_135.sdc
+HANDOFF_SDC_SHIFT_135 ?= $(HANDOFF_DIR)/tugela_fb_shift_135.sdc
 HANDOFF_NETLIST ?= $(HANDOFF_DIR)/tugela_fb.v
 HANDOFF_LOGS = $(CHECK_DIR)/handoff
+
+# grade:corner:view:front-end model:functional constraints
+HANDOFF_LIBERTY = \
+  120:slow:$(HANDOFF_LIB_SLOW):$(HANDOFF_DIR)/tugela_fb_frontend_slow.lib:$(HANDOFF_SDC_FUNC) \
+  120:fast:$(HANDOFF_LIB_FAST):$(HANDOFF_DIR)/tugela_fb_frontend_fast.lib:$(HANDOFF_SDC_FUNC) \
+  135:slow:$(HANDOFF_LIB_SLOW_135):$(HANDOFF_DIR)/tugela_fb_frontend_slow_135.lib:$(HANDOFF_SDC_FUNC_135) \
+  135:fast:$(HANDOFF_LIB_FAST_135):$(HANDOFF_DIR)/tugela_fb_frontend_fast_135.lib:$(HANDOFF_SDC_FUNC_135)
+
+# grade:mode:constraints
+HANDOFF_CONSTRAINTS = 120:func:$(HANDOFF_SDC_FUNC) 120:shift:$(HANDOFF_SDC_SHIFT) \
+  135:func:$(HANDOFF_SDC_FUNC_135) 135:shift:$(HANDOFF_SDC_SHIFT_135)
+
+# Both lists must hold every grade and corner or mode that the views target writes.
+handoff_keys = $(sort $(foreach entry,$(1),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry)))))
+view_keys = $(sort $(foreach grade,$(VIEW_GRADES),$(foreach item,$(1),$(grade):$(item))))
 
 handoff_check:
 	@failed=; \
@@ -350,14 +371,15 @@ handoff_lef:
 handoff_liberty:
 	@mkdir -p $(HANDOFF_LOGS)
 	@failed=0; \
-	for corner in slow fast; do \
-	  lib=$(HANDOFF_LIB_SLOW); [ $$corner = fast ] && lib=$(HANDOFF_LIB_FAST); \
-	  log=$(HANDOFF_LOGS)/liberty_$$corner.log; \
-	  CHECK_LIB=$$lib CHECK_CORNER=$$corner CHECK_MODEL=$(HANDOFF_DIR)/tugela_fb_frontend_$$corner.lib \
-	    CHECK_SDC=$(firstword $(HANDOFF_SDCS)) CHECK_DEF=$(FINAL_DEF) \
-	    $(OPENROAD) -no_init -exit scripts/handoff_liberty.tcl > $$log 2>&1; \
+	[ "$(call handoff_keys,$(HANDOFF_LIBERTY))" = "$(call view_keys,$(VIEW_CORNERS))" ] \
+	  || { echo "HANDOFF LIBERTY FAIL: views $(call handoff_keys,$(HANDOFF_LIBERTY)) against $(call view_keys,$(VIEW_CORNERS))"; failed=1; }; \
+	for entry in $(HANDOFF_LIBERTY); do \
+	  set -- $$(echo $$entry | tr : ' '); grade=$$1; corner=$$2; lib=$$3; model=$$4; sdc=$$5; \
+	  log=$(HANDOFF_LOGS)/liberty_$${grade}_$$corner.log; \
+	  CHECK_LIB=$$lib CHECK_CORNER=$$corner CHECK_GRADE=$$grade CHECK_MODEL=$$model CHECK_SDC=$$sdc \
+	    CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -exit scripts/handoff_liberty.tcl > $$log 2>&1; \
 	  sed -n '/^Liberty read-back/,$$p' $$log; \
-	  grep -qx 'HANDOFF LIBERTY PASS' $$log || { grep -q '^HANDOFF LIBERTY FAIL' $$log || tail -5 $$log; failed=1; }; \
+	  grep -qx 'HANDOFF LIBERTY PASS' $$log || { grep '^HANDOFF LIBERTY FAIL' $$log || tail -5 $$log; failed=1; }; \
 	done; \
 	exit $$failed
 
@@ -370,17 +392,21 @@ handoff_spef:
 	  CHECK_SPEF=$$spef CHECK_CORNER=$$corner CHECK_DEF=$(FINAL_DEF) \
 	    $(OPENROAD) -no_init -exit scripts/handoff_spef.tcl > $$log 2>&1; \
 	  sed -n '/^parasitics read-back/,$$p' $$log; \
-	  grep -qx 'HANDOFF SPEF PASS' $$log || { grep -q '^HANDOFF SPEF FAIL' $$log || tail -5 $$log; failed=1; }; \
+	  grep -qx 'HANDOFF SPEF PASS' $$log || { grep '^HANDOFF SPEF FAIL' $$log || tail -5 $$log; failed=1; }; \
 	done; \
 	exit $$failed
 
 handoff_sdc:
 	@mkdir -p $(HANDOFF_LOGS)
 	@failed=0; \
-	for sdc in $(HANDOFF_SDCS); do \
-	  log=$(HANDOFF_LOGS)/sdc_$$(basename $$sdc .sdc).log; \
-	  CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF_NETLIST) $(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $$log 2>&1; \
+	[ "$(call handoff_keys,$(HANDOFF_CONSTRAINTS))" = "$(call view_keys,$(VIEW_MODES))" ] \
+	  || { echo "HANDOFF SDC FAIL: views $(call handoff_keys,$(HANDOFF_CONSTRAINTS)) against $(call view_keys,$(VIEW_MODES))"; failed=1; }; \
+	for entry in $(HANDOFF_CONSTRAINTS); do \
+	  set -- $$(echo $$entry | tr : ' '); grade=$$1; mode=$$2; sdc=$$3; \
+	  log=$(HANDOFF_LOGS)/sdc_$${grade}_$$mode.log; \
+	  CHECK_SDC=$$sdc CHECK_MODE=$$mode CHECK_GRADE=$$grade CHECK_NETLIST=$(HANDOFF_NETLIST) \
+	    $(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $$log 2>&1; \
 	  sed -n '/^constraints read-back/,$$p' $$log; \
-	  grep -qx 'HANDOFF SDC PASS' $$log || { grep -q '^HANDOFF SDC FAIL' $$log || tail -5 $$log; failed=1; }; \
+	  grep -qx 'HANDOFF SDC PASS' $$log || { grep '^HANDOFF SDC FAIL' $$log || tail -5 $$log; failed=1; }; \
 	done; \
 	exit $$failed
