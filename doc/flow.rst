@@ -209,21 +209,29 @@ scales the capacitance, to ground and between nets, by 1.12 for the slow corner 
 0.88 for the fast one (minimum RC), keeping the resistance. The total capacitance of every net then
 equals that of sign-off's own corner files within the rounding of the written values.
 
-Each Liberty view is then written by the router in a session that has only its own corner loaded,
-with that corner's SPEF and the final constraints without the driving cells, because with both
-corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top. The
-abstract and the netlist are written in the slow session. The abstract obstructs each layer with the
-block's own shapes, since a full cover of every occupied layer would also close TopMetal2 over the L.
+The views that depend on the clocks are written for both speed grades (``VIEW_GRADES``). Those of the
+120 MHz grade keep the names of the earlier releases, and those of the 135 MHz grade end in ``_135``
+before the extension, as its constraints do. The abstract, the netlist and the SPEF serve both grades.
 
-The constraints of the functional and the shift mode are read by OpenROAD on the last DEF with both
-corners' parasitics and the clocks propagated, after the clock tree as in sign-off, and written back
-with ``write_sdc``. The repository's constraints source the sign-off command's helper for the mean
+The constraints of the functional and the shift mode of each grade are read by OpenROAD on the last DEF
+with both corners' parasitics and the clocks propagated, after the clock tree as in sign-off, and written
+back with ``write_sdc``. The repository's constraints source the sign-off command's helper for the mean
 clock arrivals, and the written files hold the resulting reference pins and values, so they source
-nothing. The hand-off read-back in the verification notes reads every view back.
+nothing.
 
-The front-end model is measured with the corner parasitics of the views. Its document names the run
-given in ``RUN_NAME`` (``make frontend_model RUN_NAME=R07``), or else the commit of the build, so it is
-written again whenever either changes.
+Each Liberty view is then written by the router in a session that has only its own corner loaded,
+with that corner's SPEF and the grade's written functional constraints without the driving cells,
+because with both corners loaded the fast view takes the slow clock-to-output and hides hold misses at
+the top. The flow's last stage keeps only the 135 MHz constraints, so the views take the written ones
+of their grade instead. The abstract and the netlist are written in the slow session of the 120 MHz
+grade. The abstract obstructs each layer with the block's own shapes, since a full cover of every
+occupied layer would also close TopMetal2 over the L. The hand-off read-back in the verification notes
+reads every view of both grades back.
+
+The front-end model of each grade is measured with the corner parasitics of the views and the grade's
+written functional constraints. Its document holds the tables of both grades and names the run given in
+``RUN_NAME`` (``make frontend_model RUN_NAME=R07``), or else the commit of the build, so it is written
+again whenever either changes.
 
 The GDS is streamed by KLayout from the last DEF, with every LEF file named in full so that the vias
 do not depend on the folder of the DEF. The kit's layouts of the standard cells and SRAMs then replace

@@ -29,10 +29,10 @@ and the ECO on it, and reads each one back with a tool. ``make handoff`` builds 
      - ``views/tugela_fb.lef``
      - ``make views``
      - OpenROAD ``read_lef`` after the technology LEF, pins on their planned edges and layers, supply pins on TopMetal1, obstructions up to TopMetal1 (``handoff_lef``)
-   * - Liberty, slow and fast
-     - ``views/tugela_fb_slow.lib``, ``views/tugela_fb_fast.lib``
+   * - Liberty, slow and fast, each grade
+     - ``views/tugela_fb_slow.lib``, ``views/tugela_fb_fast.lib`` (120 MHz), ``views/tugela_fb_slow_135.lib``, ``views/tugela_fb_fast_135.lib`` (135 MHz)
      - ``make views``
-     - OpenSTA ``read_liberty``, arcs of every port, pulse links against the front-end model (``handoff_liberty``)
+     - OpenSTA ``read_liberty``, arcs of every port, pulse links against the grade's front-end model, the grade's transition limit (``handoff_liberty``)
    * - Netlist
      - ``views/tugela_fb.v``
      - ``make views``
@@ -41,23 +41,42 @@ and the ECO on it, and reads each one back with a tool. ``make handoff`` builds 
      - ``views/tugela_fb_slow.spef``, ``views/tugela_fb_fast.spef``
      - ``make views``
      - OpenROAD ``read_spef`` on the final layout, every loaded net annotated (``handoff_spef``)
-   * - SDC, functional and shift
-     - ``views/tugela_fb_func.sdc``, ``views/tugela_fb_shift.sdc``
+   * - SDC, functional and shift, each grade
+     - ``views/tugela_fb_func.sdc``, ``views/tugela_fb_shift.sdc`` (120 MHz), ``views/tugela_fb_func_135.sdc``, ``views/tugela_fb_shift_135.sdc`` (135 MHz)
      - ``make views``
-     - OpenROAD ``read_sdc`` on the hand-off netlist in a fresh session, no error or warning and nothing sourced (``handoff_sdc``)
-   * - Front-end model
-     - ``views/tugela_fb_frontend_slow.lib``, ``views/tugela_fb_frontend_fast.lib``
+     - OpenROAD ``read_sdc`` on the hand-off netlist in a fresh session, no error or warning and nothing sourced, the grade's periods, uncertainties and limits (``handoff_sdc``)
+   * - Front-end model, each grade
+     - ``views/tugela_fb_frontend_slow.lib``, ``views/tugela_fb_frontend_fast.lib`` (120 MHz), ``views/tugela_fb_frontend_slow_135.lib``, ``views/tugela_fb_frontend_fast_135.lib`` (135 MHz)
      - ``make frontend_model``
      - OpenSTA ``read_liberty`` as it is written, and compared with the block's Liberty views (``handoff_liberty``)
 
-Each Liberty view is written in a session with only its own corner loaded, with
-that corner's SPEF and the constraints without the driving cells. The clock trees are inside the
+Each Liberty view is written in a session with only its own corner loaded, with that corner's SPEF
+and the grade's functional constraints without the driving cells. The clock trees are inside the
 block, so the views relate every port to ``ref_clk`` or ``cfg_clk``, and the forwarded clocks are
 clock pins without arcs. Their insertion delays are given at both corners in the document Front-end
 timing model. The slow SPEF carries maximum and the fast SPEF minimum capacitance, the nominal
 extraction scaled by 1.12 and 0.88 as in sign-off, with the resistance kept. The repository's
 constraints source the sign-off command's SDC helper for the mean clock arrivals, while the written
 SDC files hold the resulting reference pins and values and source nothing.
+
+Speed grades
+------------
+
+The one layout serves two speed grades, each with its own sign-off configuration and locked limits,
+and a part that meets 135 MHz serves a 120 MHz board unchanged. The chip takes the Liberty views,
+constraints and front-end model of the grade that it runs at, with the GDS, abstract, netlist and
+SPEF, which serve both grades.
+
+=========  ================================  =====================================  ==========================================
+Grade      Sign-off configuration            Limits                                 Liberty, SDC and front-end model
+=========  ================================  =====================================  ==========================================
+120 MHz    ``signoff/tugela_fb.toml``        ``signoff/tugela_fb.limits.toml``      the views without ``_135`` in their names
+135 MHz    ``signoff/tugela_fb_135.toml``    ``signoff/tugela_fb_135.limits.toml``  the views whose names end in ``_135``
+=========  ================================  =====================================  ==========================================
+
+The port budgets, the insertion targets and the skew limits are the same at both grades. The views of
+the two grades differ in the clock periods, the setup uncertainties, the reset bound and the data-net
+transition limit (0.8 ns at 120 MHz, 0.7 ns at 135 MHz).
 
 Outline and abstract
 --------------------

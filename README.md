@@ -153,7 +153,7 @@ simulation and equivalence tools, their versions and which step each runs are li
 |---|---|
 | `make ci` | sign-off of the sources, both testbenches, coverage and mutants, the ECO configuration's design and bench checks on the patched copy, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
-| `make handoff` | the rest of the flow to GDS and the hand-off views (LEF, Liberty and SPEF at the slow and fast corners, netlist, SDC of both modes, the front-end timing model) in `build/pnr/` |
+| `make handoff` | the rest of the flow to GDS and the hand-off views in `build/pnr/`: LEF, netlist and SPEF at the slow and fast corners, and for each speed grade the Liberty views at both corners, the SDC of both modes and the front-end timing model (integration notes, Speed grades) |
 | `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
 | `make signoff` | everything above for the base, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload); then the metal-only ECO on that base, its own sign-off configuration, its hand-off views and the same checks on its layout |
 | `make release` | the sign-off command's release bars on both layouts that `make signoff` built, into `build/signoff/release` and `build/signoff/release_eco` |
