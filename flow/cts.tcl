@@ -698,6 +698,180 @@ foreach clock $divided_clocks {
 }
 detailed_placement
 
+# READ OFFSETS
+# The registered reads of the queues and of the histogram banks' port A are bound by the SRAM access, so those
+# clock pins lead the flops that capture the read by a planned offset. Sign-off sees the offset less the 5%
+# derates of both branches below the last tree node that the pin shares with each flop, so the derated offset is
+# the one aimed at. Each pin gets a buffer of its own, fed from the net of its leaf's chain and of the size that
+# bring the derated offset nearest the plan. Port B of the banks, the geometry SRAM and the record FIFO keep
+# their leaves.
+set read_offset 0.15
+set offset_derate 0.05
+set offset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set offset_reach 700.0
+set read_clock_pin A_CLK
+set read_data_pins A_DOUT*
+
+set offset_iterms {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {($master eq $queue_master && [string match $queue_pattern [$inst getName]])
+      || ($master eq $hist_master && [string match $hist_pattern [$inst getName]])} {
+    lappend offset_iterms [$inst findITerm $read_clock_pin]
+  }
+}
+if {[llength $offset_iterms] != 6} {
+  error "[llength $offset_iterms] read clock pins found for the offsets, where the four queues and two banks have six"
+}
+
+proc capture_clock_pins {iterm} {
+  set pins {}
+  set macro [[$iterm getInst] getName]
+  foreach end [get_fanout -from [get_pins $macro/$::read_data_pins] -endpoints_only -flat] {
+    lappend pins {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+  }
+  if {$pins eq {}} {
+    error "no register captures the read of $macro"
+  }
+  return [lsort -unique $pins]
+}
+
+# The queues are written straight from the sample clock's link registers, so their pins form exchanging pairs
+# with those. Each pin may lead the latest register of a divided clock that writes it by the stage's exchange
+# budget at most, which bounds the queue offset. The banks are written from the reference domain only.
+proc latest_writer {iterm} {
+  set latest {}
+  set inputs [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property $start is_register_clock]} {
+      continue
+    }
+    foreach clock $::divided_clocks {
+      if {[clocked_by $start $clock]} {
+        set arrival [arrival_mid $start $clock]
+        if {$latest eq {} || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+# Nets from a clock pin up through buffers, the pin's own net first.
+proc buffer_path {iterm} {
+  set net [$iterm getNet]
+  set path [list $net]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $path
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend path $net
+  }
+}
+
+# Arrival of a read clock pin, and its nominal and derated offset against the mean of its capture flops.
+proc read_offsets {iterm captures} {
+  set pin_path [buffer_path $iterm]
+  set pin_arrival [arrival_mid [get_pins [$iterm getName]] $::reference_clock]
+  set nominal 0.0
+  set derated 0.0
+  foreach capture $captures {
+    set common {}
+    foreach net [buffer_path [$::block findITerm [get_full_name $capture]]] {
+      if {$net in $pin_path} {
+        set common $net
+        break
+      }
+    }
+    if {$common eq {} || [net_driver $common] eq "NULL"} {
+      error "[get_full_name $capture] shares no buffer with [$iterm getName]"
+    }
+    set split [arrival_mid [get_pins [[net_driver $common] getName]] $::reference_clock]
+    set capture_arrival [arrival_mid $capture $::reference_clock]
+    set nominal [expr {$nominal + $capture_arrival - $pin_arrival}]
+    set derated [expr {$derated + $capture_arrival - $pin_arrival
+      - $::offset_derate * ($capture_arrival + $pin_arrival - 2 * $split)}]
+  }
+  set count [llength $captures]
+  return [list $pin_arrival [expr {$nominal / $count}] [expr {$derated / $count}]]
+}
+
+proc place_read_clock {iterm} {
+  set captures [capture_clock_pins $iterm]
+  set writer [latest_writer $iterm]
+  set name [$iterm getName]
+  set leaf_name [[$iterm getNet] getName]
+  set chain [lmap net [tree_chain [$iterm getNet]] {$net getName}]
+  lassign [read_offsets $iterm $captures] arrival before_nominal before
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::offset_buffers 0] -load_pins [get_pins $name] \
+    -buffer_name read_offset -net_name read_offset -location $location]]
+  set input [[$::block findInst $buffer] findITerm A]
+  set best {}
+  set best_derated $before
+  foreach net_name $chain {
+    set net [$::block findNet $net_name]
+    lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x / 1000.0 - [lindex $location 0]) + abs($driver_y / 1000.0 - [lindex $location 1])}]
+    if {([net_fanout $net] >= $::fanout_limit && $net_name ne $leaf_name) || $distance > $::offset_reach} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    foreach cell $::offset_buffers {
+      [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      lassign [read_offsets $iterm $captures] arrival nominal derated
+      if {$writer ne {} && $writer - $arrival > $::exchange_budget} {
+        continue
+      }
+      if {abs($derated - $::read_offset) < abs($best_derated - $::read_offset)} {
+        set best [list $net_name $cell]
+        set best_derated $derated
+      }
+    }
+  }
+  $input disconnect
+  set leaf [$::block findNet $leaf_name]
+  if {$best eq {}} {
+    $input connect $leaf
+    remove_delay_buffer $buffer
+    estimate_parasitics -placement
+    puts [format "read offset %s: stays on %s, derated offset %.3f ns" $name $leaf_name $before]
+    return
+  }
+  lassign $best net_name cell
+  $input connect [$::block findNet $net_name]
+  [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+  # The leaf that fed the pin alone is left without a load, so its buffer goes.
+  if {[net_fanout $leaf] == 0 && [net_driver $leaf] ne "NULL"} {
+    odb::dbInst_destroy [[net_driver $leaf] getInst]
+    odb::dbNet_destroy $leaf
+  }
+  estimate_parasitics -placement
+  puts [format "read offset %s: %s from %s, derated offset %.3f ns before and %.3f ns after, target %.2f ns" $name \
+    $cell $net_name $before $best_derated $::read_offset]
+}
+
+foreach iterm $offset_iterms {
+  place_read_clock $iterm
+}
+detailed_placement
+estimate_parasitics -placement
+foreach iterm $offset_iterms {
+  lassign [read_offsets $iterm [capture_clock_pins $iterm]] arrival nominal derated
+  set writer [latest_writer $iterm]
+  puts [format "read clock %s: %.3f ns, offset %.3f ns, derated %.3f ns, latest divided writer %s" [$iterm getName] \
+    $arrival $nominal $derated [expr {$writer eq {} ? "none" : [format "%.3f ns" $writer]}]]
+}
+foreach clock $divided_clocks {
+  puts [format "exchanging %s after the read offsets: worst %.3f ns" $clock [worst_exchange [exchange_pairs $clock]]]
+}
+
 # LATENCY REPORT
 set report [open $results_dir/6_cts.latency.rpt w]
 puts $report [format "%-12s %10s %10s %10s" clock placed_ns target_ns allowance]
