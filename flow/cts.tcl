@@ -703,8 +703,9 @@ detailed_placement
 # clock pins lead the flops that capture the read by a planned offset. Sign-off sees the offset less the 5%
 # derates of both branches below the last tree node that the pin shares with each flop, so the derated offset is
 # the one aimed at. Each pin gets a buffer of its own, fed from the net of its leaf's chain and of the size that
-# bring the derated offset nearest the plan. Port B of the banks, the geometry SRAM and the record FIFO keep
-# their leaves.
+# bring the derated offset nearest the plan. Port B of the banks keeps its leaf. It writes the adder's sum
+# without a register, and read and write form a loop through the bank, so the same offset on both ports would
+# only move slack from the read to the write. The geometry SRAM and the record FIFO have slack and keep theirs.
 set read_offset 0.15
 set offset_derate 0.05
 set offset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -780,7 +781,7 @@ proc read_offsets {iterm captures} {
   set derated 0.0
   foreach capture $captures {
     set common {}
-    foreach net [buffer_path [$::block findITerm [get_full_name $capture]]] {
+    foreach net [buffer_path [sta::sta_to_db_pin $capture]] {
       if {$net in $pin_path} {
         set common $net
         break

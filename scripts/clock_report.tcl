@@ -113,6 +113,7 @@ puts [join $extremes "\n"]
 puts ""
 puts [format "%-8s %-8s %6s %10s %10s %10s  %s" launch capture pairs min_ns max_ns worst_ns result]
 set gated_pairs {}
+set widest_pair [dict create]
 foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_clk ref_clk} {
   set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1000000 \
     -endpoint_path_count 1]
@@ -126,7 +127,12 @@ foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_cl
     foreach start [get_fanin -to [get_property $path endpoint] -startpoints_only -flat] {
       if {[dict exists $latency $launch [get_full_name $start]]} {
         set launch_time [dict get $latency $launch [get_full_name $start]]
-        lappend differences [expr {$capture_time - $launch_time}]
+        set difference [expr {$capture_time - $launch_time}]
+        lappend differences $difference
+        set end [get_full_name $capture_pin]
+        if {![dict exists $widest_pair $end] || abs($difference) > abs([dict get $widest_pair $end])} {
+          dict set widest_pair $end $difference
+        }
         if {[dict exists $gate_of [get_full_name $start]] || [dict exists $gate_of [get_full_name $capture_pin]]} {
           lappend gated_pairs [list $launch [get_full_name $start] $launch_time $capture [get_full_name $capture_pin] $capture_time]
         }
@@ -147,6 +153,117 @@ foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_cl
     lappend failures "$launch to $capture skew [format %.3f $worst] ns"
   }
   puts [format "%-8s %-8s %6d %10.3f %10.3f %10.3f  %s" $launch $capture [llength $differences] $low $high $worst $result]
+}
+
+# READ OFFSETS
+# The clock pins of the queues and of port A of the histogram banks lead the flops that capture their reads. The
+# offset is the capture flops' mean arrival less the pin's own. Sign-off's setup sees it less the constraints' 5%
+# derates on both branches below the last buffer that the pin shares with each flop, which the derated offset
+# takes off. That one is judged at the slow corner, where the reads bind, and the plain offset at the fast
+# corner, whose tree is a little under half as slow. The widest exchanging pair at each pin is shown with it.
+set offset_derate 0.05
+set offset_window [dict create slow {0.08 0.25} fast {0.03 0.25}]
+set block [ord::get_db_block]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Nets from a clock pin up through buffers, the pin's own net first.
+proc buffer_path {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set path [list $net]
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $path
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend path $net
+  }
+}
+
+set offset_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {($master eq $queue_master && [string match $queue_pattern [$inst getName]])
+      || ($master eq $hist_master && [string match $hist_pattern [$inst getName]])} {
+    lappend offset_macros [$inst getName]
+  }
+}
+lassign [dict get $offset_window $corner] window_low window_high
+puts ""
+puts "read clock offsets, window [format "%.2f to %.2f ns" $window_low $window_high] on the\
+  [expr {$corner eq "slow" ? "derated" : "plain"}] offset"
+puts [format "%-44s %8s %8s %9s %9s %9s %9s  %s" pin captures pin_ns capture_ns offset_ns derated_ns pair_ns result]
+if {[llength $offset_macros] != 6} {
+  lappend failures "[llength $offset_macros] read clock pins with an offset, where the four queues and two banks have six"
+}
+set reference_origin [port_arrival ref_clk]
+foreach macro [lsort $offset_macros] {
+  set pin_name [get_full_name [get_pins $macro/A_CLK]]
+  if {![dict exists $latency ref_clk $pin_name]} {
+    lappend failures "$pin_name has no arrival of ref_clk"
+    puts [format "%-44s  FAIL, no arrival" $pin_name]
+    continue
+  }
+  set pin_time [dict get $latency ref_clk $pin_name]
+  set pin_path [buffer_path [get_pins $macro/A_CLK]]
+  set captures [dict create]
+  foreach end [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
+      dict set captures [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set capture_sum 0.0
+  set derated_sum 0.0
+  dict for {capture capture_pin} $captures {
+    if {![dict exists $latency ref_clk $capture]} {
+      lappend failures "$capture captures the read of $macro without an arrival of ref_clk"
+      continue
+    }
+    set common {}
+    foreach net [buffer_path $capture_pin] {
+      if {$net in $pin_path} {
+        set common $net
+        break
+      }
+    }
+    if {$common eq {} || [driver_iterm $common] eq "NULL"} {
+      lappend failures "$capture shares no buffer with $pin_name"
+      continue
+    }
+    set split [expr {[get_property [get_pins [[driver_iterm $common] getName]] arrival_max_rise] - $reference_origin}]
+    set capture_time [dict get $latency ref_clk $capture]
+    set capture_sum [expr {$capture_sum + $capture_time}]
+    set derated_sum [expr {$derated_sum + $capture_time - $pin_time
+      - $offset_derate * ($capture_time + $pin_time - 2 * $split)}]
+  }
+  if {[dict size $captures] == 0} {
+    lappend failures "no register captures the read of $macro"
+    puts [format "%-44s  FAIL, no capture flops" $pin_name]
+    continue
+  }
+  set capture_mean [expr {$capture_sum / [dict size $captures]}]
+  set offset [expr {$capture_mean - $pin_time}]
+  set derated [expr {$derated_sum / [dict size $captures]}]
+  set judged [expr {$corner eq "slow" ? $derated : $offset}]
+  set pair -
+  if {[dict exists $widest_pair $pin_name]} {
+    set pair [format %.3f [dict get $widest_pair $pin_name]]
+  }
+  set result pass
+  if {$judged < $window_low || $judged > $window_high} {
+    set result FAIL
+    lappend failures "$pin_name offset [format %.3f $judged] ns outside [format "%.2f to %.2f" $window_low $window_high] ns"
+  }
+  puts [format "%-44s %8d %8.3f %9.3f %9.3f %9.3f %9s  %s" $pin_name [dict size $captures] $pin_time $capture_mean $offset \
+    $derated $pair $result]
 }
 
 # GATED REGISTERS THAT EXCHANGE DATA
