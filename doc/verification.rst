@@ -561,6 +561,12 @@ pairs between ``ref_clk`` and ``rdo_clk``, and in R16 it reads 0.512 ns there.
    * - skew of each exchanging pair, ``ref_clk`` with ``smp_clk`` and with ``rdo_clk``
      - 0.6 ns
      - slow and fast
+   * - derated read offset of each queue clock pin and histogram port A clock pin
+     - 0.08 to 0.25 ns
+     - slow
+   * - read offset of the same pins
+     - 0.03 to 0.25 ns
+     - fast
 
 The insertion targets match the front-end's tree, so a difference of the mean from the target is skew between the
 block and the front-end. We allow half of the 0.6 ns skew limit on the mean, so that a sink of the block and one
@@ -572,6 +578,20 @@ Insertion is judged only with extracted parasitics. On one development layout th
 would fail a tree that meets its target. After the tree the table gives the target in parentheses, and skew is
 judged there as everywhere. The final layout's run fails without its parasitics file.
 
+The clock pins of the four queues and of port A of both histogram banks lead the flops that capture their reads
+by a planned offset (back-end flow notes, section Read offsets). For each pin the check finds the capture flops in
+the fan-out of the macro's read data pins and gives the pin's insertion, the flops' mean insertion and the offset,
+which is that mean less the pin's insertion. The derated offset is what sign-off's setup keeps of it. For each
+flop it takes off 5% of the flop's branch and 5% of the pin's branch, both counted from the output of the last
+buffer that the two share, because the constraints' derates apply there and the common part is credited back.
+The mean over the flops is given.
+
+The slow corner judges the derated offset. Its floor of 0.08 ns covers the 0.055 ns by which the histogram reads
+missed on the routed layout of release 2.1 under the 135 MHz constraints, and the ceiling of 0.25 ns keeps the
+queue pins' exchanging pairs (0.353 ns widest on that layout) within the 0.6 ns limit. The fast corner's tree is a
+little under half as slow, so there the plain offset is judged, from 0.03 ns. The widest exchanging pair at each
+pin is listed beside it.
+
 The bad input is ``tests/cases/clock_late_sample.sdc``, the functional constraints with a derate of 30 on the
 sample clock's mux, which delays ``smp_clk`` by about 14 ns. Its exchanging pairs with ``ref_clk`` then miss the
 skew limit after the tree, and its insertion misses the target as well on the final layout. The make variable
@@ -580,6 +600,14 @@ skew limit after the tree, and its insertion misses the target as well on the fi
 .. code-block:: sh
 
    make clock_cts_slow CLOCK_SDC=tests/cases/clock_late_sample.sdc
+
+The bad input of the read offsets is ``tests/cases/clock_offset_late.sdc``, the 135 MHz functional constraints with
+a derate of 4 on the buffers that lead the six pins. Every pin then comes 0.15 to 0.35 ns after its capture flops
+and fails, at the tree stage as on the final layout.
+
+.. code-block:: sh
+
+   make clock_cts_slow CLOCK_SDC=tests/cases/clock_offset_late.sdc
 
 Crossing report
 ^^^^^^^^^^^^^^^
