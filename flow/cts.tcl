@@ -702,11 +702,13 @@ detailed_placement
 # The registered reads of the queues and of the histogram banks' port A are bound by the SRAM access, so those
 # clock pins lead the flops that capture the read by a planned offset. Sign-off sees the offset less the 5%
 # derates of both branches below the last tree node that the pin shares with each flop, so the derated offset is
-# the one aimed at. Each pin gets a buffer of its own, fed from the net of its leaf's chain and of the size that
-# bring the derated offset nearest the plan. Port B of the banks keeps its leaf. It writes the adder's sum
+# the one aimed at, against the earliest of the flops. Each pin gets a buffer of its own, fed from the net of its
+# leaf's chain and of the size that bring that offset nearest the plan. Port B of the banks keeps its leaf. It writes the adder's sum
 # without a register, and read and write form a loop through the bank, so the same offset on both ports would
 # only move slack from the read to the write. The geometry SRAM and the record FIFO have slack and keep theirs.
+# The banks' reads left the least slack at 0.15 ns (+0.031 ns in trial 3 of run R22), so they aim 0.2 ns.
 set read_offset 0.15
+set bank_read_offset 0.20
 set offset_derate 0.05
 set offset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set offset_reach 700.0
@@ -773,12 +775,14 @@ proc buffer_path {iterm} {
   }
 }
 
-# Arrival of a read clock pin, and its nominal and derated offset against the mean of its capture flops.
+# Arrival of a read clock pin, its nominal and derated offset against the mean of its capture flops, and the
+# least derated offset, that of the earliest capture flop, whose read has the least slack.
 proc read_offsets {iterm captures} {
   set pin_path [buffer_path $iterm]
   set pin_arrival [arrival_mid [get_pins [$iterm getName]] $::reference_clock]
   set nominal 0.0
   set derated 0.0
+  set least {}
   foreach capture $captures {
     set common {}
     foreach net [buffer_path [sta::sta_to_db_pin $capture]] {
@@ -792,71 +796,129 @@ proc read_offsets {iterm captures} {
     }
     set split [arrival_mid [get_pins [[net_driver $common] getName]] $::reference_clock]
     set capture_arrival [arrival_mid $capture $::reference_clock]
+    set offset [expr {$capture_arrival - $pin_arrival - $::offset_derate * ($capture_arrival + $pin_arrival - 2 * $split)}]
     set nominal [expr {$nominal + $capture_arrival - $pin_arrival}]
-    set derated [expr {$derated + $capture_arrival - $pin_arrival
-      - $::offset_derate * ($capture_arrival + $pin_arrival - 2 * $split)}]
+    set derated [expr {$derated + $offset}]
+    if {$least eq {} || $offset < $least} {
+      set least $offset
+    }
   }
   set count [llength $captures]
-  return [list $pin_arrival [expr {$nominal / $count}] [expr {$derated / $count}]]
+  return [list $pin_arrival [expr {$nominal / $count}] [expr {$derated / $count}] $least]
 }
 
-proc place_read_clock {iterm} {
-  set captures [capture_clock_pins $iterm]
-  set writer [latest_writer $iterm]
-  set name [$iterm getName]
-  set leaf_name [[$iterm getNet] getName]
-  set chain [lmap net [tree_chain [$iterm getNet]] {$net getName}]
-  lassign [read_offsets $iterm $captures] arrival before_nominal before
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::offset_buffers 0] -load_pins [get_pins $name] \
-    -buffer_name read_offset -net_name read_offset -location $location]]
+# The tree's levels lie 0.1 to 0.3 ns apart and a net with room is not always at the right level, so where one
+# buffer from the chain lands further than offset_step from the plan, a second buffer goes ahead of it.
+set offset_step 0.015
+set offset_first_buffers {sg13g2_buf_2 sg13g2_buf_4}
+
+proc offset_candidates {iterm captures writer chain location first_buffer buffer} {
   set input [[$::block findInst $buffer] findITerm A]
+  if {$first_buffer ne {}} {
+    set input [[$::block findInst $first_buffer] findITerm A]
+  }
   set best {}
-  set best_derated $before
+  set best_least {}
   foreach net_name $chain {
     set net [$::block findNet $net_name]
     lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x / 1000.0 - [lindex $location 0]) + abs($driver_y / 1000.0 - [lindex $location 1])}]
-    if {([net_fanout $net] >= $::fanout_limit && $net_name ne $leaf_name) || $distance > $::offset_reach} {
+    if {([net_fanout $net] >= $::fanout_limit && $net ne [$input getNet]) || $distance > $::offset_reach} {
       continue
     }
     $input disconnect
     $input connect $net
-    foreach cell $::offset_buffers {
-      [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      lassign [read_offsets $iterm $captures] arrival nominal derated
-      if {$writer ne {} && $writer - $arrival > $::exchange_budget} {
-        continue
+    foreach first [expr {$first_buffer eq {} ? {{}} : $::offset_first_buffers}] {
+      if {$first ne {}} {
+        [$::block findInst $first_buffer] swapMaster [[ord::get_db] findMaster $first]
       }
-      if {abs($derated - $::read_offset) < abs($best_derated - $::read_offset)} {
-        set best [list $net_name $cell]
-        set best_derated $derated
+      foreach cell $::offset_buffers {
+        [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        lassign [read_offsets $iterm $captures] arrival nominal derated least
+        if {$writer ne {} && $writer - $arrival > $::exchange_budget} {
+          continue
+        }
+        if {$best_least eq {} || abs($least - $::offset_target) < abs($best_least - $::offset_target)} {
+          set best [list $net_name $first $cell]
+          set best_least $least
+        }
       }
     }
   }
-  $input disconnect
-  set leaf [$::block findNet $leaf_name]
-  if {$best eq {}} {
-    $input connect $leaf
-    remove_delay_buffer $buffer
-    estimate_parasitics -placement
-    puts [format "read offset %s: stays on %s, derated offset %.3f ns" $name $leaf_name $before]
-    return
+  return [list $best $best_least]
+}
+
+proc apply_candidate {candidate first_buffer buffer} {
+  lassign $candidate net_name first cell
+  set input [[$::block findInst $buffer] findITerm A]
+  if {$first_buffer ne {}} {
+    set input [[$::block findInst $first_buffer] findITerm A]
+    [$::block findInst $first_buffer] swapMaster [[ord::get_db] findMaster $first]
   }
-  lassign $best net_name cell
+  $input disconnect
   $input connect [$::block findNet $net_name]
   [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+}
+
+proc place_read_clock {iterm} {
+  set ::offset_target $::read_offset
+  if {[string match *hist* [[$iterm getInst] getName]]} {
+    set ::offset_target $::bank_read_offset
+  }
+  set captures [capture_clock_pins $iterm]
+  set writer [latest_writer $iterm]
+  set name [$iterm getName]
+  set leaf [$iterm getNet]
+  set leaf_name [$leaf getName]
+  set chain [lmap net [tree_chain $leaf] {$net getName}]
+  lassign [read_offsets $iterm $captures] arrival before_nominal before_derated before
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::offset_buffers 0] -load_pins [get_pins $name] \
+    -buffer_name read_offset -net_name read_offset -location $location]]
+  lassign [offset_candidates $iterm $captures $writer $chain $location {} $buffer] best best_least
+  set first_buffer {}
+  if {$best eq {} || abs($best_least - $::offset_target) > $::offset_step} {
+    set first_buffer [get_full_name [insert_buffer -buffer_cell [lindex $::offset_first_buffers 0] \
+      -load_pins [get_pins $buffer/A] -buffer_name read_offset -net_name read_offset -location $location]]
+    lassign [offset_candidates $iterm $captures $writer $chain $location $first_buffer $buffer] pair pair_least
+    if {$pair ne {} && ($best eq {} || abs($pair_least - $::offset_target) < abs($best_least - $::offset_target))} {
+      set best $pair
+      set best_least $pair_least
+    } else {
+      remove_delay_buffer $first_buffer
+      set first_buffer {}
+    }
+  }
+  if {$best eq {} || abs($best_least - $::offset_target) >= abs($before - $::offset_target)} {
+    set input [[$::block findInst [expr {$first_buffer eq {} ? $buffer : $first_buffer}]] findITerm A]
+    $input disconnect
+    $input connect $leaf
+    if {$first_buffer ne {}} {
+      remove_delay_buffer $first_buffer
+    }
+    remove_delay_buffer $buffer
+    estimate_parasitics -placement
+    puts [format "read offset %s: stays on %s, least derated offset %.3f ns" $name $leaf_name $before]
+    return
+  }
+  apply_candidate $best $first_buffer $buffer
   # The leaf that fed the pin alone is left without a load, so its buffer goes.
   if {[net_fanout $leaf] == 0 && [net_driver $leaf] ne "NULL"} {
     odb::dbInst_destroy [[net_driver $leaf] getInst]
     odb::dbNet_destroy $leaf
   }
   estimate_parasitics -placement
-  puts [format "read offset %s: %s from %s, derated offset %.3f ns before and %.3f ns after, target %.2f ns" $name \
-    $cell $net_name $before $best_derated $::read_offset]
+  lassign $best net_name first cell
+  puts [format "read offset %s: %s%s from %s, least derated offset %.3f ns before and %.3f ns after, target %.2f ns" \
+    $name [expr {$first eq {} ? "" : "$first and "}] $cell $net_name $before $best_least $::offset_target]
 }
+
+# The banks' reads have the least slack, so their pins take the nets with room first.
+set offset_iterms [lsort -command {apply {{a b} {
+  expr {[string match *hist* [[$b getInst] getName]] - [string match *hist* [[$a getInst] getName]]}
+}}} $offset_iterms]
 
 foreach iterm $offset_iterms {
   place_read_clock $iterm
@@ -864,10 +926,10 @@ foreach iterm $offset_iterms {
 detailed_placement
 estimate_parasitics -placement
 foreach iterm $offset_iterms {
-  lassign [read_offsets $iterm [capture_clock_pins $iterm]] arrival nominal derated
+  lassign [read_offsets $iterm [capture_clock_pins $iterm]] arrival nominal derated least
   set writer [latest_writer $iterm]
-  puts [format "read clock %s: %.3f ns, offset %.3f ns, derated %.3f ns, latest divided writer %s" [$iterm getName] \
-    $arrival $nominal $derated [expr {$writer eq {} ? "none" : [format "%.3f ns" $writer]}]]
+  puts [format "read clock %s: %.3f ns, offset %.3f ns, derated %.3f ns, least derated %.3f ns, latest divided writer %s" \
+    [$iterm getName] $arrival $nominal $derated $least [expr {$writer eq {} ? "none" : [format "%.3f ns" $writer]}]]
 }
 foreach clock $divided_clocks {
   puts [format "exchanging %s after the read offsets: worst %.3f ns" $clock [worst_exchange [exchange_pairs $clock]]]

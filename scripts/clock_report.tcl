@@ -160,9 +160,10 @@ foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_cl
 # offset is the capture flops' mean arrival less the pin's own. Sign-off's setup sees it less the constraints' 5%
 # derates on both branches below the last buffer that the pin shares with each flop, which the derated offset
 # takes off. That one is judged at the slow corner, where the reads bind, and the plain offset at the fast
-# corner, whose tree is a little under half as slow. The widest exchanging pair at each pin is shown with it.
+# corner, whose tree is a little under half as slow. The banks aim their earliest capture flop at 0.2 ns, so their
+# mean may lie up to 0.1 ns later. The widest exchanging pair at each pin is shown with it.
 set offset_derate 0.05
-set offset_window [dict create slow {0.08 0.25} fast {0.03 0.25}]
+set offset_window [dict create slow {0.08 0.35} fast {0.03 0.25}]
 set block [ord::get_db_block]
 
 proc driver_iterm {net} {
