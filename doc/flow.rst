@@ -173,42 +173,43 @@ bank (``A_CLK``, port A of the two-port macro) are brought earlier than the flop
   both ports would only move slack from the read to the write.
 * The geometry SRAM and the record FIFO keep theirs, since they have slack at 135 MHz.
 * The capture flops of one macro hang on twelve to sixteen leaves and share only the upper levels of the
-  tree with its pin. Sign-off derates both branches below the last shared buffer by 5%, so an offset of 0.18 ns
-  keeps about 0.12 ns in setup. The stage aims at the derated offset, as the clock check defines it.
+  tree with its pin. Sign-off derates both branches below the last shared buffer by 5%, so the stage aims at
+  the derated offset, as the clock check defines it, of the capture flop that arrives first, whose read has the
+  least slack. The queues aim 0.15 ns and the banks 0.2 ns, since at 0.15 ns the bank reads kept only
+  +0.031 ns (run R22, trial 3).
 * The chain's levels lie 0.1 to 0.3 ns apart, so each size from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` is
-  tried on each net for the finer step. Nets that are full under the fanout limit, or whose driver lies over
-  700 um from the pin, are passed, and the tree builder's own buffer that fed the pin alone is removed.
+  tried on each net for the finer step, and where the best lands over 15 ps from the plan, a pair of buffers
+  from a higher net is tried too. Nets that are full under the fanout limit, or whose driver lies over 700 um
+  from the pin, are passed, and the tree builder's own buffer that fed the pin alone is removed. The banks
+  choose first. With one buffer each and the queues first, bank 1 found no net with room at the right level on
+  one layout and read -0.205 ns (R22, trial 2).
 * The queues are written at R1 from the sample clock's link registers, so their pins form exchanging pairs
   with those. A queue pin may lead the latest sample-clock register that writes it by the stage's exchange
   budget of 0.45 ns at most, which bounds the queue offset. It did not bind on this tree.
 
 The table compares the routed layout of release 2.1 (R19), which had no planned offset, with the build of
-commit 4015c4a, both timed by sign-off under the 135 MHz constraints. Offsets and pairs are the clock check's
-on the final layout with sign-off's parasitics, slack is sign-off's.
+commit 3e60d88 (R22, trial 4), both timed by sign-off under the 135 MHz constraints. Offsets and pairs are the
+clock check's on the final layout with sign-off's parasitics, slack is sign-off's.
 
 ===========================================  =================  =================
-Figure (ns)                                  R19                4015c4a
+Figure (ns)                                  R19                3e60d88
 ===========================================  =================  =================
-derated offset, queues, slow                 0.006 to 0.041     0.145 to 0.159
-derated offset, banks, slow                  0.050, 0.052       0.180, 0.167
-offset, all six pins, fast                   0.027 to 0.043     0.068 to 0.094
-histogram reads (64 ends), setup, slow       -0.055 to +0.012   +0.022 to +0.161
-queue reads (232 ends), setup, slow          -0.010 to +0.164   +0.208 to +0.297
-``smp_clk`` to ``ref_clk``, setup, slow      +0.530             +0.527
-the same into the queue pins, setup, slow    +1.863             +1.620
-widest pair, slow / fast                     0.353 / 0.157      0.386 / 0.168
-``ref_clk`` skew, slow                       0.205              0.312
-worst hold, slow / fast                      0.231 / 0.071      0.302 / 0.093
+mean derated offset, queues, slow            0.006 to 0.041     0.130 to 0.154
+mean derated offset, banks, slow             0.050, 0.052       0.244, 0.257
+least derated offset, banks, slow                               0.121, 0.141
+histogram reads (64 ends), setup, slow       -0.055 to +0.012   +0.066 to +0.246
+queue reads (232 ends), setup, slow          -0.010 to +0.164   +0.155 to +0.287
+``smp_clk`` to ``ref_clk``, setup, slow      +0.530             +0.625
+widest pair, slow                            0.353              0.489
+``ref_clk`` skew, slow                       0.205              0.518
 ===========================================  =================  =================
 
 The crossing's worst end is the queue's ``room`` flop, a register of the reference tree that the offset does
 not move. The crossing paths that end at the queue pins run from the link registers through the write enable to
-``A_MEN`` and lose the offset there, with over 1.6 ns left. The SRAM inputs' hold eased a little (the queue
-pins from 0.285 to 0.309 ns at the slow corner), and the address and data setup of the banks' port A kept
-over 4 ns. The widest pair, from ``smp_clk`` into ``ref_clk``, now ends at a queue pin. At the tree stage the
-clock check read the derated offsets at 0.115 to 0.164 ns and the widest pair at 0.410 ns (0.325 ns before the
-offsets), so extraction read the new branches a little faster than the estimate. At 120 MHz the same layout
-gives the histogram reads +0.920 ns and the queue reads +1.106 ns.
+``A_MEN`` and lose the offset there, with over 1.6 ns left. The SRAM inputs' hold eases with an earlier clock,
+and the worst hold at the slow corner is +0.312 ns, at a data pin of bank 1's port B. The widest exchanging
+pair, from ``smp_clk`` into ``ref_clk``, now ends at a queue pin: 0.434 ns at the tree stage and 0.489 ns on the
+routed layout. At 120 MHz the same layout gives the histogram reads +0.964 ns.
 
 Timing repair
 -------------

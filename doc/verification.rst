@@ -565,8 +565,11 @@ pairs between ``ref_clk`` and ``rdo_clk``, and in R16 it reads 0.512 ns there.
    * - skew of each exchanging pair, ``ref_clk`` with ``smp_clk`` and with ``rdo_clk``
      - 0.6 ns
      - slow and fast
-   * - derated read offset of each queue clock pin and histogram port A clock pin
+   * - mean derated read offset of each queue clock pin
      - 0.08 to 0.25 ns
+     - slow
+   * - mean derated read offset of each histogram port A clock pin
+     - 0.08 to 0.35 ns
      - slow
    * - read offset of the same pins
      - 0.03 to 0.25 ns
@@ -588,11 +591,13 @@ the fan-out of the macro's read data pins and gives the pin's insertion, the flo
 which is that mean less the pin's insertion. The derated offset is what sign-off's setup keeps of it. For each
 flop it takes off 5% of the flop's branch and 5% of the pin's branch, both counted from the output of the last
 buffer that the two share, because the constraints' derates apply there and the common part is credited back.
-The mean over the flops is given.
+The mean over the flops is judged, and the least, that of the flop that arrives first, is listed beside it.
 
 The slow corner judges the derated offset. Its floor of 0.08 ns covers the 0.055 ns by which the histogram reads
 missed on the routed layout of release 2.1 under the 135 MHz constraints, and the ceiling of 0.25 ns keeps the
-queue pins' exchanging pairs (0.353 ns widest on that layout) within the 0.6 ns limit. The fast corner's tree is a
+queue pins' exchanging pairs (0.353 ns widest on that layout) within the 0.6 ns limit. The banks exchange with no
+divided clock, and the tree stage aims their earliest capture flop at 0.2 ns, so their mean may lie up to 0.1 ns
+later and their ceiling is 0.35 ns. The fast corner's tree is a
 little under half as slow, so there the plain offset is judged, from 0.03 ns. The widest exchanging pair at each
 pin is listed beside it.
 

@@ -160,10 +160,11 @@ foreach {launch capture} {ref_clk smp_clk smp_clk ref_clk ref_clk rdo_clk rdo_cl
 # offset is the capture flops' mean arrival less the pin's own. Sign-off's setup sees it less the constraints' 5%
 # derates on both branches below the last buffer that the pin shares with each flop, which the derated offset
 # takes off. That one is judged at the slow corner, where the reads bind, and the plain offset at the fast
-# corner, whose tree is a little under half as slow. The banks aim their earliest capture flop at 0.2 ns, so their
-# mean may lie up to 0.1 ns later. The widest exchanging pair at each pin is shown with it.
+# corner, whose tree is a little under half as slow. The queues' ceiling keeps their exchanging pairs with the
+# sample clock within the limit. The banks exchange with no divided clock and aim their earliest capture flop at
+# 0.2 ns, so their mean may lie up to 0.1 ns later. The widest exchanging pair at each pin is shown with it.
 set offset_derate 0.05
-set offset_window [dict create slow {0.08 0.35} fast {0.03 0.25}]
+set offset_window [dict create slow {queue {0.08 0.25} bank {0.08 0.35}} fast {queue {0.03 0.25} bank {0.03 0.25}}]
 set block [ord::get_db_block]
 
 proc driver_iterm {net} {
@@ -197,11 +198,11 @@ foreach inst [$block getInsts] {
     lappend offset_macros [$inst getName]
   }
 }
-lassign [dict get $offset_window $corner] window_low window_high
 puts ""
-puts "read clock offsets, window [format "%.2f to %.2f ns" $window_low $window_high] on the\
-  [expr {$corner eq "slow" ? "derated" : "plain"}] offset"
-puts [format "%-44s %8s %8s %9s %9s %9s %9s  %s" pin captures pin_ns capture_ns offset_ns derated_ns pair_ns result]
+puts "read clock offsets, windows [join [lmap {kind window} [dict get $offset_window $corner] {format "%s %.2f to %.2f ns" \
+  $kind {*}$window}] {, }] on the [expr {$corner eq "slow" ? "mean derated" : "mean plain"}] offset"
+puts [format "%-44s %8s %8s %9s %9s %9s %9s %9s  %s" pin captures pin_ns capture_ns offset_ns derated_ns least_ns \
+  pair_ns result]
 if {[llength $offset_macros] != 6} {
   lappend failures "[llength $offset_macros] read clock pins with an offset, where the four queues and two banks have six"
 }
@@ -221,8 +222,11 @@ foreach macro [lsort $offset_macros] {
       dict set captures [get_full_name $clock_pin] $clock_pin
     }
   }
+  set kind [expr {[string match $hist_pattern $macro] ? "bank" : "queue"}]
+  lassign [dict get $offset_window $corner $kind] window_low window_high
   set capture_sum 0.0
   set derated_sum 0.0
+  set least {}
   dict for {capture capture_pin} $captures {
     if {![dict exists $latency ref_clk $capture]} {
       lappend failures "$capture captures the read of $macro without an arrival of ref_clk"
@@ -242,8 +246,11 @@ foreach macro [lsort $offset_macros] {
     set split [expr {[get_property [get_pins [[driver_iterm $common] getName]] arrival_max_rise] - $reference_origin}]
     set capture_time [dict get $latency ref_clk $capture]
     set capture_sum [expr {$capture_sum + $capture_time}]
-    set derated_sum [expr {$derated_sum + $capture_time - $pin_time
-      - $offset_derate * ($capture_time + $pin_time - 2 * $split)}]
+    set one [expr {$capture_time - $pin_time - $offset_derate * ($capture_time + $pin_time - 2 * $split)}]
+    set derated_sum [expr {$derated_sum + $one}]
+    if {$least eq {} || $one < $least} {
+      set least $one
+    }
   }
   if {[dict size $captures] == 0} {
     lappend failures "no register captures the read of $macro"
@@ -263,8 +270,8 @@ foreach macro [lsort $offset_macros] {
     set result FAIL
     lappend failures "$pin_name offset [format %.3f $judged] ns outside [format "%.2f to %.2f" $window_low $window_high] ns"
   }
-  puts [format "%-44s %8d %8.3f %9.3f %9.3f %9.3f %9s  %s" $pin_name [dict size $captures] $pin_time $capture_mean $offset \
-    $derated $pair $result]
+  puts [format "%-44s %8d %8.3f %9.3f %9.3f %9.3f %9.3f %9s  %s" $pin_name [dict size $captures] $pin_time $capture_mean \
+    $offset $derated $least $pair $result]
 }
 
 # GATED REGISTERS THAT EXCHANGE DATA
