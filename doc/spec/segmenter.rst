@@ -152,7 +152,7 @@ A dumping slot becomes free in the cycle after ``dump_done[k]``, and an evaluati
 Timing
 ------
 
-The first stage compares 12-bit timestamp differences. Beside that compare it builds the entries and the shape sum for each of the three candidate stream times (the old one, the pulse's and the tick's), and the compare then picks one. Each entry adds ``q`` to its low 12 bits and selects its high bits or their increment. The tick time, the shape window and the limited P are prepared in registers, so no path starts at ``cfg`` or at the time base. A new P is therefore in use from the second cycle after it reaches ``cfg``. The wanted start of an opening is registered for each candidate reference time (the pulse's ``ts``, the tick time and the old T) and picked in the second stage, which reads T from its own copy of the stream time register.
+The first stage orders the pulse, the tick time and T by 12-bit compares. Beside that order it builds, for each of the three candidate stream times (the old one, the pulse's and the tick's), the new entries and the mask of the old entries that stay inside the window, and the order then picks one. A near test tells whether a candidate lies 0 to 7 ticks ahead of T, and so which entries it passes. It compares the high nine bits for equality and needs no carry chain. A single sum then adds the old entries that the picked candidate keeps inside its window and, as a ninth term, the growth of the pulse's entry (``q``, or its room below 262143 where the entry saturates). The sum therefore waits neither for a subtraction of timestamps nor for the entry adders. The first form of this stage built a sum of the new entries for every candidate, and at 135 MHz its worst path ran 45 stages from ``stream_time`` through the subtraction, the advance compare, the passed entries, the window and the sum to the pick. The present form has the same registers and next-state functions, which equivalence checking proves (``make equiv-shape``). Each entry adds ``q`` to its low 12 bits and selects its high bits or their increment. The tick time, the shape window and the limited P are prepared in registers, so no path starts at ``cfg`` or at the time base. A new P is therefore in use from the second cycle after it reaches ``cfg``. The wanted start of an opening is registered for each candidate reference time (the pulse's ``ts``, the tick time and the old T) and picked in the second stage, which reads T from its own copy of the stream time register.
 
 The second stage does a 22-bit interval compare and one 24-bit beam compare before the slot registers, and adds ``q`` to the beam sum in two 12-bit halves. The product of the shape sum and ``valley_fraction`` is registered in every cycle from a copy of the shape sum register, and the valley level takes it in the cycle after the peak takes that shape sum. The valley compare then reads registers only.
 
