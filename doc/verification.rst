@@ -303,6 +303,26 @@ The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of t
    tests/cases/pulse_lost_bad_rtl.sh any build/cases/pulse_lost_any
    signoff run build/cases/pulse_lost_any/pulse_lost_any.toml --only design,bench --out build/signoff/pulse_lost_any
 
+Shape stage of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 rebuilds the segmenter's shape stage for the 135 MHz grade with the registers and next-state functions
+of release 2.1, so the locked testbench and model and the extra bench check it unchanged. On the sources of commit
+711eed3 both configurations passed their lock, design and bench checks (``signoff run signoff/tugela_fb.toml --only
+lock,design,bench`` and the same with ``signoff/tugela_fb_135.toml``), with ``beam_latency_idle_max`` at 7, and
+``reset_check`` and ``random_start`` passed.
+
+``make equiv-shape`` proves the new form against the form of revision 449910a by equivalence checking, through
+the middle form ``tests/seg_shape_entry_sum.sv``, which sums the new entries and is otherwise line for line the
+new source. The jobs are listed in the tools README. A shape entry saturates only after 64 pulses of 4095 pe on
+one tick, which no run of either bench reaches, so the proof is the only check of the saturating branch of the
+sum's ninth term. The bad input ``tests/cases/seg_shape_unsaturated.sv`` adds the whole charge there.
+The proof fails on it in the step from the middle form, on a trace of 594 cycles that saturates an entry.
+
+.. code-block:: sh
+
+   make equiv-shape EQUIV_SHAPE_RTL=tests/cases/seg_shape_unsaturated.sv THREADS=4
+
 Own sign-off checks
 -------------------
 
