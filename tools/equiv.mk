@@ -60,3 +60,50 @@ equiv-final:
 	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(EQUIV_FINAL_NETLIST) EQUIV_LAYOUT_DIR=$(EQUIV_FINAL_DIR)
 
 .PHONY: equiv-final
+
+# SHAPE STAGE AGAINST ITS EARLIER FORM
+# The segmenter's shape stage was rebuilt with the registers and next-state functions of revision
+# EQUIV_SHAPE_REVISION. A direct job ran out of its 30 minutes on the shape sum, whose ninth term moves the charge
+# out of the pulse's entry. The proof therefore steps through the form in EQUIV_SHAPE_MIDDLE, which sums the new
+# entries and shares every other line with the new source: the revision against the middle form's netlist, the
+# middle form against its own netlist and against the new source's netlist, and the new source against its
+# netlist. Each job compares RTL with a netlist, as the checker needs.
+EQUIV_SHAPE_REVISION ?= 449910a
+EQUIV_SHAPE_RTL ?= rtl/seg_shape.sv
+EQUIV_SHAPE_MIDDLE ?= tests/seg_shape_entry_sum.sv
+EQUIV_SHAPE_DIR ?= $(SYNTH_DIR)/equiv_shape
+EQUIV_SHAPE_BUDGET_S ?= 3600
+EQUIV_SHAPE_LIBERTY := $(firstword $(EQUIV_LIBERTY))
+
+# Called with the job's name, the golden source and the netlist's name.
+define equiv_shape_job
+	mkdir -p $(EQUIV_SHAPE_DIR)/$(1)/in
+	cp -r $(EQUIV_SHAPE_DIR)/$(3)/netlist.v $(EQUIV_SHAPE_DIR)/$(3)/stages $(EQUIV_SHAPE_DIR)/$(1)/in/
+	$(SYNTH) ref --top seg_shape --lib $(EQUIV_SHAPE_LIBERTY) -o $(EQUIV_SHAPE_DIR)/$(1)/in/golden.v \
+	  --findings $(EQUIV_SHAPE_DIR)/$(1)/in/findings.txt rtl/tugela_pkg.sv $(2) > $(EQUIV_SHAPE_DIR)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_SHAPE_DIR)/$(1)/ref.log; exit 1; }
+	$(call equiv_job,tools/equiv_shape.yaml.in,$(EQUIV_SHAPE_DIR)/$(1))
+endef
+
+# Called with the netlist's name and its source.
+define equiv_shape_netlist
+	mkdir -p $(EQUIV_SHAPE_DIR)/$(1)
+	$(SYNTH) --top seg_shape --lib $(EQUIV_SHAPE_LIBERTY) --registers keep --same-polarity --threads $(THREADS) \
+	  --stages $(EQUIV_SHAPE_DIR)/$(1)/stages -o $(EQUIV_SHAPE_DIR)/$(1)/netlist.v rtl/tugela_pkg.sv $(2) \
+	  > $(EQUIV_SHAPE_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(EQUIV_SHAPE_DIR)/$(1)/synth.log; exit 1; }
+endef
+
+# The step job took 349 s and 1133 s in two runs on the same inputs, so these jobs get a budget of their own.
+equiv-shape: EQUIV_BUDGET_S = $(EQUIV_SHAPE_BUDGET_S)
+equiv-shape:
+	rm -rf $(EQUIV_SHAPE_DIR) && mkdir -p $(EQUIV_SHAPE_DIR)
+	git show $(EQUIV_SHAPE_REVISION):rtl/seg_shape.sv > $(EQUIV_SHAPE_DIR)/seg_shape_$(EQUIV_SHAPE_REVISION).sv
+	$(call equiv_shape_netlist,middle_netlist,$(EQUIV_SHAPE_MIDDLE))
+	$(call equiv_shape_netlist,source_netlist,$(EQUIV_SHAPE_RTL))
+	$(call equiv_shape_job,revision,$(EQUIV_SHAPE_DIR)/seg_shape_$(EQUIV_SHAPE_REVISION).sv,middle_netlist)
+	$(call equiv_shape_job,middle,$(EQUIV_SHAPE_MIDDLE),middle_netlist)
+	$(call equiv_shape_job,step,$(EQUIV_SHAPE_MIDDLE),source_netlist)
+	$(call equiv_shape_job,source,$(EQUIV_SHAPE_RTL),source_netlist)
+	@echo "equiv-shape: $(EQUIV_SHAPE_RTL) has the registers and next-state functions of seg_shape at $(EQUIV_SHAPE_REVISION)"
+
+.PHONY: equiv-shape
