@@ -352,7 +352,7 @@ path_report:
 	  for corner in slow fast; do \
 	    spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
 	    log=$(CHECK_DIR)/paths_$${mode}_$$corner.log; \
-	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$${PATH_SDC:-constraints/tugela_fb_$$mode$(GRADE_SUFFIX).sdc} \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$${PATH_SDC:-constraints/tugela_fb_$${mode}$(GRADE_SUFFIX).sdc} \
 	      CHECK_MODE=$$mode PATH_COUNT=$(PATH_COUNT) $(OPENROAD) -no_init -exit scripts/path_report.tcl > $$log 2>&1; \
 	    sed -n '/^worst/,/^PATH REPORT/p' $$log | grep -v '^PATH REPORT'; \
 	    grep -qx 'PATH REPORT DONE' $$log \
