@@ -328,3 +328,6 @@ Records:
 - ``r18_signoff_2_1_base.rst``: the trials of the spare cells, transition limits and scan enable tree, and ``make signoff`` of the release 2.1 base.
 - ``r19_signoff_2_1_1.rst``: ``make signoff`` of release 2.1 and of its metal-only ECO, release 2.1.1, with the spares taken, the frozen figures and the worst paths.
 - ``r20_release.rst``: the release bars of sign-off on the build of R19, both configurations, for releases 2.1 and 2.1.1.
+- ``r21_deficits_135.rst``: the routed base of release 2.1 timed by sign-off at 135 MHz, before any change for release 3.0.
+- ``r22_trials_135.rst``: the layouts built against 135 MHz, and the trials of the read offsets.
+- ``r23_signoff_3_0_candidate.rst``: ``make signoff`` of both grades on the layout of commit cc68127, before the shape stage's change; not the release run.

@@ -19,6 +19,16 @@ from commit 5000a8d, release 2.0 from 46e36ee, release 1.1 from f3ac32b and rele
 of that commit, a build folder of its own and `make signoff` rebuild any of them. The release note is
 [doc/release.rst](doc/release.rst), and the integration notes are [doc/integration.rst](doc/integration.rst).
 
+Release 3.0, the same block closed at a 135 MHz speed grade beside the 120 MHz grade on one layout, is in
+progress on main and not yet declared. Main's RTL now holds the lost-pulse flag of 2.1.1 and a restructured
+shape stage, the constraints are split by grade and mode, the layout is built against 135 MHz with planned
+clock offsets at the SRAM read ports, and `make signoff` signs the one layout off with both `signoff/tugela_fb.toml`
+and `signoff/tugela_fb_135.toml`. Run R23 (commit cc68127, before the shape stage's change) gave SIGNOFF PASS
+for both grades on one layout: setup +0.559 ns at 120 MHz and +0.066 ns at 135 MHz, hold +0.086 ns, power
+35.5 and 39.8 mW ([runs/r23_signoff_3_0_candidate.rst](runs/r23_signoff_3_0_candidate.rst)). The sign-off and
+release runs of the final commit are still to come (section Status). The table below still gives releases
+2.0.1 to 2.1.1.
+
 ![Routed layout of the ECO with the spare clusters outlined and the taken spares marked](doc/layout.png)
 
 The picture is the routed layout of release 2.1.1 in run R19 (`make image IMAGE_DEF=build/eco/pnr/10_metal_eco.def
@@ -74,10 +84,39 @@ worst setup and hold paths, the gating checks and what limits them are in the re
 Releases 2.1 and 2.1.1 are built from commit b477f76. The RTL, testbenches, outline, pins, macros and power grid
 of the base are those of release 2.0.1 (`CHANNELS` = 48, a delay line of 78 stages, the locked testbench and
 model of release 1.1, unchanged). The ECO's RTL and test change is `eco/pulse_lost.patch`, which `make` applies to
-a copy of the sources. Later commits change only documents, run records and the idle-power configuration of
-the ECO. `signoff/pending` is empty, and there is no `tb/pending`.
+a copy of the sources. Later commits are the work on release 3.0 below, and main no longer builds the ECO of 2.1.1 (check out
+b477f76 for it). `signoff/pending` is empty, and there is no `tb/pending`.
 
-Closed:
+Work on release 3.0 since b477f76, on main:
+
+- Constraints by grade and mode (`constraints/tugela_fb_MODE.sdc` and `tugela_fb_MODE_135.sdc`), each reading
+  its grade's file (`grade_120.sdc`, `grade_135.sdc`: periods, setup uncertainties, the reset bound of one
+  reference period and the data transition limit, 0.8 and 0.7 ns). The flow builds and repairs against 135 MHz.
+  The 135 MHz configuration names `design_135.json`, written by `scripts/grade_design.py` (DR-41, DR-42).
+- Deficits of the 2.1 base at 135 MHz from sign-off's timing before any change (R21): the shape stage -0.231 ns,
+  the histogram reads -0.055 ns, the queue reads -0.010 ns (DR-43).
+- Read offsets built by the tree stage and listed by the clock check: the queues' clocks and the banks' port A
+  clocks lead their capture flops by 0.15 and 0.2 ns derated at the earliest flop (DR-40, DR-44, R22). Port B,
+  the geometry SRAM and the record FIFO keep their leaves.
+- The shape stage restructured without a register (commit 711eed3) and proved equal to its 2.1 form by
+  `make equiv-shape`, seen to fail on a wrong variant. It gains 0.5 ns alone but only 0.06 to 0.08 ns in the
+  layout, since synthesis takes the rest as area.
+- The lost-pulse flag of 2.1.1 is in the RTL; `eco/` holds no patch, and `make signoff` builds the base alone
+  and says so. The ECO stage and its procedure stay (`eco/README.rst`).
+- The project's clock-path slew check is back (`make clock_slew`), since sign-off's electrical check holds no
+  clock pin to the clock-path limit; it runs in both modes of both grades at both corners.
+- Hand-off views for both grades, spare mix reviewed (two NOR2 and two AOI21 a cluster), cell counts explained
+  in the specification, DR-40 to DR-44 in the review table.
+- CI also runs the 135 MHz configuration's lock and design checks and its early check on the placed layout, and
+  passed on commit 718dbd2.
+
+Open for release 3.0: the sign-off and release runs of the final commit (the layout with the restructured shape
+stage was built but not signed off in full); the read offsets' placement depends on which tree nets have room,
+and on that layout bank 0's earliest flop reached 0.097 ns against its plan of 0.2 ns at the tree stage; mutant 7
+of the 135 MHz draw (`lost_stamp[0]` inverted) survives the locked bench; the 135 MHz worst setup (+0.066 ns) is
+thin.
+
+Closed (release 2.1.1):
 
 - `make signoff` from a clean checkout of b477f76 with an empty build folder (run R19, 121 minutes) gives SIGNOFF
   PASS for the base (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) and for the ECO
@@ -113,7 +152,7 @@ Closed:
 - CI runs the ECO configuration's lock, design and bench checks on the patched copy too, and passed on commit
   b477f76 with HOME unset in about 10 minutes.
 
-Open, with their reasons in the specification, the verification and integration notes and the run records:
+Open (release 2.1.1), with their reasons in the specification, the verification and integration notes and the run records:
 
 - The ECO's reference domain skew is 0.571 ns at the slow corner against the clock check's 0.6 ns, because one
   stamp flop hangs on the output net of the first-stage gate, whose leaves held 8 loads each. Its scan path
@@ -156,13 +195,14 @@ simulation and equivalence tools, their versions and which step each runs are li
 
 | command | what it does |
 |---|---|
-| `make ci` | sign-off of the sources, both testbenches, coverage and mutants, the ECO configuration's design and bench checks on the patched copy, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout (the test command of `.ci/run`) |
+| `make ci` | sign-off of the sources, both testbenches, coverage and mutants at 120 MHz, the 135 MHz configuration's lock and design checks, the design file's generator check, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout with each grade (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
 | `make handoff` | the rest of the flow to GDS and the hand-off views in `build/pnr/`: LEF, netlist and SPEF at the slow and fast corners, and for each speed grade the Liberty views at both corners, the SDC of both modes and the front-end timing model (integration notes, Speed grades) |
 | `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
-| `make signoff` | everything above for the base, then the sign-off command and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion and skew, clock-path slew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload); then the metal-only ECO on that base, its own sign-off configuration, its hand-off views and the same checks on its layout |
-| `make release` | the sign-off command's release bars on both layouts that `make signoff` built, into `build/signoff/release` and `build/signoff/release_eco` |
+| `make signoff` | everything above, then the sign-off command with both grades' configurations on the one layout and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion, skew and read offsets, clock-path slew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload), with the crossing report, worst paths and gating checks again at 135 MHz; with a patch in `eco/`, the metal-only ECO on that base and the same pass on its layout |
+| `make release` | the sign-off command's release bars of both grades on the layout that `make signoff` built, into `build/signoff/release` and `build/signoff/release_135` (and the ECO's where `eco/` holds a patch) |
 | `make metal_eco`, `make eco_check` | the metal-only ECO of the patches in `eco/` on the routed base, and its checks against the patched synthesis and the sign-off configuration (flow notes, section Metal-only ECO) |
+| `make equiv-shape` | the proof that the shape stage equals its 2.1 form (verification notes) |
 | `make spare_report` | the spare cells by kind, taken and free, their reach and inventory |
 | `make idle_power`, `make power_table` | sign-off's power check over the idle window of the workload run, and the power tables by kind, register group, clock tree and gate group |
 | `make image` | the layout picture in `doc/` (`IMAGE_DEF` names the layout, `IMAGE_SPARES` a spare inventory to mark) |
