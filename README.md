@@ -217,6 +217,6 @@ again only when their content changes.
 - [doc/spec/](doc/spec): the unit chapters.
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them.
 - [doc/floorplan.rst](doc/floorplan.rst), [doc/flow.rst](doc/flow.rst), [doc/verification.rst](doc/verification.rst),
-  [doc/integration.rst](doc/integration.rst), [doc/crossing_report.rst](doc/crossing_report.rst).
+  [doc/integration.rst](doc/integration.rst), [doc/crossing_report.rst](doc/crossing_report.rst) and [doc/crossing_report_135.rst](doc/crossing_report_135.rst).
 - [doc/release.rst](doc/release.rst): the release note.
 - [runs/](runs): the table of runs and the record of each run that decided something.
