@@ -34,6 +34,11 @@ lost-pulse flag, and the shape stage as in release 2.1.
      - +0.066
      - histogram reads +0.066 to +0.246; queue reads +0.155 to +0.287; shape stage +0.274
      - +0.086
+   * - 5
+     - c330d2d, the restructured shape stage (711eed3) on the flow of trial 4
+     - +0.019
+     - histogram reads +0.019 to +0.238 (bank 0's earliest flop reached 0.124 ns of its 0.2 ns plan at the tree stage, 0.097 ns after legalization); queue reads +0.205 to +0.321; the shape stage above +0.4
+     - +0.094
 
 Trial 1 confirms that building against the faster clocks leaves only the reads short. Repair sized the shape
 stage's cone up to more than +0.3 ns, but it stays a long stage, which the RTL takes on at its cause. In trial 2
@@ -50,3 +55,11 @@ of buffers from a higher net where one buffer misses by more than 15 ps, and ser
    read clock g_link\[0\].u_queue.u_sram.u_macro/A_CLK: 2.691 ns, offset 0.193 ns, derated 0.156 ns, least derated 0.139 ns
    exchanging smp_clk after the read offsets: worst 0.431 ns
    sign-off: figures: period_ns=7.407 setup_slack_ns=0.06626 hold_slack_ns=0.085668
+
+Trial 5 shows the limit of the offsets as built. The new netlist gave a new tree, on which no net with room lay at
+the level that bank 0 needed, and neither one buffer nor a pair reached the plan. The reads then pass with
++0.019 ns. The next attempt must make the offset independent of which tree nets have room, for example by a
+trim buffer chain from a higher net or a choice among more nets, before the release run.
+
+In the same trial the shape stage's worst end moved above +0.4 ns (from +0.274 ns in trial 4), where the
+restructured form on its own placement read +0.415 ns against +0.338 ns for the 2.1 form.
