@@ -112,7 +112,8 @@ Work on release 3.0 since b477f76, on main:
 
 Open for release 3.0: the sign-off and release runs of the final commit (the layout with the restructured shape
 stage was built but not signed off in full); the read offsets' placement depends on which tree nets have room,
-and on that layout bank 0's earliest flop reached 0.097 ns against its plan of 0.2 ns at the tree stage; mutant 7
+and on that layout bank 0's earliest flop reached 0.097 ns against its plan of 0.2 ns at the tree stage, which
+left its reads at +0.019 ns in sign-off's timing at 135 MHz (R22, trial 5); mutant 7
 of the 135 MHz draw (`lost_stamp[0]` inverted) survives the locked bench; the 135 MHz worst setup (+0.066 ns) is
 thin.
 
