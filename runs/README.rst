@@ -306,6 +306,39 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,498,322
+   * - R21
+     - ae53812 (layout of R19)
+     - 48
+     - 46,524
+     - sign-off's parasitics and slack at 135 MHz on the routed 2.1 base, FAIL (3 groups)
+     - -0.231 (sign-off, 135 MHz)
+     - -2.089 (66 endpoints)
+     - +0.071
+     - n/a
+     - n/a
+     - 2,498,322
+   * - R22
+     - c8307a0 to c330d2d
+     - 48
+     - 46,705; 46,197 (trial 5)
+     - five layouts to GDS at 135 MHz with sign-off's parasitics, slack, clocks and electrical checks; trials 1 and 2 FAIL on the bank reads, 3 to 5 PASS
+     - -0.105, +0.022/-0.205, +0.031, +0.066, +0.019 (sign-off, 135 MHz)
+     - see r22
+     - +0.068 to +0.094
+     - 0
+     - 0
+     - not read
+   * - R23
+     - cc68127
+     - 48
+     - 46,705
+     - ``make signoff`` of both grades on one layout, before the shape stage's change: SIGNOFF PASS of both configurations; the 135 MHz worst-path report failed on its make rule (mended in 9ba8f53, PASS on rerun); not a release run
+     - +0.559 (120 MHz), +0.066 (135 MHz), sign-off
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2,507,391
 
 Records:
 
