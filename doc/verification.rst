@@ -287,6 +287,8 @@ The breach runs set D = 80 and W = 32 (E = 112), so that no pulse is late and th
      - An order breach. Link 3 sends channels 36 to 46 at c, then two pulses without charge on each of its channels, 25 and 50 ticks older than the flash, then channel 47 at c. The link never idles and every channel keeps the spacing.
    * - ``+test=lost_idle +seed=10``
      - An idle link. Link 3 sends one record in three ticks while records wait, and the other 47 channels fire at c, channel 24 at c - 8. Channel 47 reaches the merge at age L + 33, and channel 24 leaves the line 4 cycles before the slot opens. After the record, the flag must survive a second capture and a ring reset and clear at a core reset.
+   * - ``+test=lost_odd_start +seed=12``
+     - The spacing breach of ``lost_spacing`` with the flash's start moved to an odd tick (release 3.0). The kept timestamp then equals the start with its lowest bit set, so a stamp read one below the start falls outside the window and the flag stays 0. The start c - 8 of the other breach runs depends on the reference period: in ``lost_spacing`` c is tick 61791 at 120 MHz and tick 69512 at 135 MHz, so the start is even at 135 MHz, where a stamp with its lowest bit inverted reads one above the start and still lies in the window. ``lost_odd_start`` moves c to 69513 there.
    * - ``+test=full_rate +seed=11``
      - Traffic within every obligation, with the flag at 0. Channel 11, disabled, fires without charge 16 to 24 ticks ahead of each flash, so a valid kept timestamp 8 to 16 ticks older than the start meets every opening. Three isolated flashes take the drain pattern. A stretch of 12 one-tick bursts 25 ticks apart then runs at 1.92 pulses a tick, the rate that the spacing allows, and forms one flash. All four records are checked word for word.
 
@@ -294,7 +296,7 @@ All eleven runs of the extra bench pass on the patched RTL in the simulator, and
 
 One pattern was dropped from ``full_rate`` while it was written. With the drain pattern in every burst of the stretch and the open threshold at the whole charge of a burst, the crossing pulse of the first burst still waits in queue 3 when the early pulses of the second burst reach the sums. The sum then crosses on a pulse of the second burst, whose start lies after the whole first burst, and the first burst joins no flash. Those pulses are older than the start, so the flag does not see them, and nor should it under its rule. The stretch therefore uses one-tick bursts.
 
-The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of the design with a broken flag and a sign-off configuration whose bench is the four runs. With ``stuck`` the flag never sets, and the three breach runs fail with ``pulse_lost 0, expected 1`` (``lost_idle`` also with ``a capture cleared pulse_lost``). With ``any`` the flag sets on any valid kept timestamp when a slot is open, and ``full_rate`` fails with ``pulse_lost 1, expected 0``.
+The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of the design with a broken flag and a sign-off configuration whose bench is the five runs, at the grade that its third argument names (120 by default). With ``stuck`` the flag never sets, and the three breach runs fail with ``pulse_lost 0, expected 1`` (``lost_idle`` also with ``a capture cleared pulse_lost``). With ``any`` the flag sets on any valid kept timestamp when a slot is open, and ``full_rate`` fails with ``pulse_lost 1, expected 0``. With ``stamp`` the kept timestamp's lowest bit is inverted, as in the mutant ``u_accumulator.lost_stamp[0] inverted`` that survived the 135 MHz configuration's mutant check in run R23. At 120 MHz all four breach runs fail on it; at 135 MHz only ``lost_odd_start`` does (``pulse_lost 0, expected 1``), and it passes on the design at both grades.
 
 .. code-block:: sh
 
@@ -302,6 +304,8 @@ The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of t
    signoff run build/cases/pulse_lost_stuck/pulse_lost_stuck.toml --only design,bench --out build/signoff/pulse_lost_stuck
    tests/cases/pulse_lost_bad_rtl.sh any build/cases/pulse_lost_any
    signoff run build/cases/pulse_lost_any/pulse_lost_any.toml --only design,bench --out build/signoff/pulse_lost_any
+   tests/cases/pulse_lost_bad_rtl.sh stamp "" 135
+   signoff run build/cases/pulse_lost_stamp_135/pulse_lost_stamp.toml --only design,bench --out build/signoff/pulse_lost_stamp_135
 
 Shape stage of release 3.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

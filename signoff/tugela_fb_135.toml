@@ -56,6 +56,7 @@ plusargs = [
   "+test=lost_spacing +seed=8",
   "+test=lost_order +seed=9",
   "+test=lost_idle +seed=10",
+  "+test=lost_odd_start +seed=12",
   "+test=full_rate +seed=11",
 ]
 

@@ -1042,8 +1042,10 @@ module flash_rate_tb;
   endtask
 
   // Channels 36 to 46 fire every 2 ticks over the pre-window with no charge, 44 records ahead of the
-  // crossing pulse on link 3. Their geometry words are disabled, so no record holds them.
-  task automatic run_lost_spacing();
+  // crossing pulse on link 3. Their geometry words are disabled, so no record holds them. With odd_start
+  // the flash starts on an odd tick: the lost pulse's timestamp then equals the start with its lowest bit
+  // set, so a kept timestamp that is one off below the start reads as outside the flash.
+  task automatic run_lost_spacing(input bit odd_start = 0);
     int ts;
     int f;
     int used [$];
@@ -1053,6 +1055,7 @@ module flash_rate_tb;
     cfg_open = (2 * GROUP_CHANNELS + 2) * LOST_TOTAL / 4;
     setup_core(used);
     ts = now_tick() + 40;
+    if (odd_start && (ts - cfg_prewindow) % 2 == 0) ts++;
     f = new_flash(ts - cfg_prewindow, isolated_length());
     send(2, ts - cfg_prewindow, LOST_CHANNEL, LOST_TOTAL, LOST_TOTAL / 2, -1);
     for (int channel = 0; channel < 2 * GROUP_CHANNELS; channel++) begin
@@ -1222,6 +1225,7 @@ module flash_rate_tb;
       "period": run_period();
       "release": run_release();
       "lost_spacing": run_lost_spacing();
+      "lost_odd_start": run_lost_spacing(1);
       "lost_order": run_lost_order();
       "lost_idle": run_lost_idle();
       "full_rate": run_full_rate();
