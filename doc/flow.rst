@@ -178,11 +178,17 @@ bank (``A_CLK``, port A of the two-port macro) are brought earlier than the flop
   least slack. The queues aim 0.15 ns and the banks 0.2 ns, since at 0.15 ns the bank reads kept only
   +0.031 ns (run R22, trial 3).
 * The chain's levels lie 0.1 to 0.3 ns apart, so each size from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` is
-  tried on each net for the finer step, and where the best lands over 15 ps from the plan, a pair of buffers
-  from a higher net is tried too. Nets that are full under the fanout limit, or whose driver lies over 700 um
-  from the pin, are passed, and the tree builder's own buffer that fed the pin alone is removed. The banks
-  choose first. With one buffer each and the queues first, bank 1 found no net with room at the right level on
-  one layout and read -0.205 ns (R22, trial 2).
+  tried on each net for the finer step. Where the best lands over 15 ps from the plan, one more buffer
+  (``sg13g2_buf_2`` or ``sg13g2_buf_4``) goes ahead of the chain and every net of the leaf's chain is tried
+  again, up to three buffers; the chain nearest the plan stays. Nets that are full under the fanout limit, or
+  whose driver lies over 700 um from the pin, are passed, and the tree builder's own buffer that fed the pin
+  alone is removed. The banks choose first. With one buffer each and the queues first, bank 1 found no net with
+  room at the right level on one layout and read -0.205 ns (R22, trial 2); with two buffers at most, bank 0
+  of the restructured shape stage's layout had no net in reach at its level and reached 0.124 ns of its 0.2 ns
+  (R22, trial 5). The third buffer lets a net two levels higher serve.
+* A macro's pin lies in its halo, so the buffers are legalized as they are inserted, before the nets are
+  tried. In trial 5 legalization moved the chain 51 um after the choice and cost bank 0 27 ps. Where the
+  legalized chain still lands over 15 ps from the plan, its masters are chosen again on the same net.
 * The queues are written at R1 from the sample clock's link registers, so their pins form exchanging pairs
   with those. A queue pin may lead the latest sample-clock register that writes it by the stage's exchange
   budget of 0.45 ns at most, which bounds the queue offset. It did not bind on this tree.

@@ -807,16 +807,37 @@ proc read_offsets {iterm captures} {
   return [list $pin_arrival [expr {$nominal / $count}] [expr {$derated / $count}] $least]
 }
 
-# The tree's levels lie 0.1 to 0.3 ns apart and a net with room is not always at the right level, so where one
-# buffer from the chain lands further than offset_step from the plan, a second buffer goes ahead of it.
+# The tree's levels lie 0.1 to 0.3 ns apart and a net with room is not always at the right level, so where the
+# chain from the tap lands further than offset_step from the plan, one more buffer goes ahead of it, up to
+# offset_depth buffers. Each added buffer lets a higher net serve, where the nets of the level that one buffer
+# needs are full or out of reach (trial 5 of run R22). The buffers are legalized as they are inserted, since
+# the pin of a macro lies in its halo and legalization moved a buffer from there by 51 um, which cost bank 0
+# 27 ps of its offset in the same trial.
 set offset_step 0.015
+set offset_depth 3
 set offset_first_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
-proc offset_candidates {iterm captures writer chain location first_buffer buffer} {
-  set input [[$::block findInst $buffer] findITerm A]
-  if {$first_buffer ne {}} {
-    set input [[$::block findInst $first_buffer] findITerm A]
+# Every choice of masters for a chain: the buffers ahead of the last take offset_first_buffers, the last one
+# offset_buffers.
+proc chain_masters {length} {
+  set choices [list {}]
+  for {set index 0} {$index < $length} {incr index} {
+    set cells [expr {$index == $length - 1 ? $::offset_buffers : $::offset_first_buffers}]
+    set longer {}
+    foreach choice $choices {
+      foreach cell $cells {
+        lappend longer [concat $choice [list $cell]]
+      }
+    }
+    set choices $longer
   }
+  return $choices
+}
+
+# Tries the chain of buffers (from the tap to the pin) on every net of the leaf's chain with room and within
+# reach, and returns the net and masters whose least derated offset lies nearest the plan.
+proc offset_candidates {iterm captures writer chain location buffers} {
+  set input [[$::block findInst [lindex $buffers 0]] findITerm A]
   set best {}
   set best_least {}
   foreach net_name $chain {
@@ -828,37 +849,32 @@ proc offset_candidates {iterm captures writer chain location first_buffer buffer
     }
     $input disconnect
     $input connect $net
-    foreach first [expr {$first_buffer eq {} ? {{}} : $::offset_first_buffers}] {
-      if {$first ne {}} {
-        [$::block findInst $first_buffer] swapMaster [[ord::get_db] findMaster $first]
-      }
-      foreach cell $::offset_buffers {
+    foreach masters [chain_masters [llength $buffers]] {
+      foreach buffer $buffers cell $masters {
         [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        lassign [read_offsets $iterm $captures] arrival nominal derated least
-        if {$writer ne {} && $writer - $arrival > $::exchange_budget} {
-          continue
-        }
-        if {$best_least eq {} || abs($least - $::offset_target) < abs($best_least - $::offset_target)} {
-          set best [list $net_name $first $cell]
-          set best_least $least
-        }
+      }
+      estimate_parasitics -placement
+      lassign [read_offsets $iterm $captures] arrival nominal derated least
+      if {$writer ne {} && $writer - $arrival > $::exchange_budget} {
+        continue
+      }
+      if {$best_least eq {} || abs($least - $::offset_target) < abs($best_least - $::offset_target)} {
+        set best [list $net_name $masters]
+        set best_least $least
       }
     }
   }
   return [list $best $best_least]
 }
 
-proc apply_candidate {candidate first_buffer buffer} {
-  lassign $candidate net_name first cell
-  set input [[$::block findInst $buffer] findITerm A]
-  if {$first_buffer ne {}} {
-    set input [[$::block findInst $first_buffer] findITerm A]
-    [$::block findInst $first_buffer] swapMaster [[ord::get_db] findMaster $first]
-  }
+proc apply_candidate {candidate buffers} {
+  lassign $candidate net_name masters
+  set input [[$::block findInst [lindex $buffers 0]] findITerm A]
   $input disconnect
   $input connect [$::block findNet $net_name]
-  [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+  foreach buffer $buffers cell $masters {
+    [$::block findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+  }
 }
 
 proc place_read_clock {iterm} {
@@ -875,44 +891,63 @@ proc place_read_clock {iterm} {
   lassign [read_offsets $iterm $captures] arrival before_nominal before_derated before
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  set buffer [get_full_name [insert_buffer -buffer_cell [lindex $::offset_buffers 0] -load_pins [get_pins $name] \
-    -buffer_name read_offset -net_name read_offset -location $location]]
-  lassign [offset_candidates $iterm $captures $writer $chain $location {} $buffer] best best_least
-  set first_buffer {}
-  if {$best eq {} || abs($best_least - $::offset_target) > $::offset_step} {
-    set first_buffer [get_full_name [insert_buffer -buffer_cell [lindex $::offset_first_buffers 0] \
-      -load_pins [get_pins $buffer/A] -buffer_name read_offset -net_name read_offset -location $location]]
-    lassign [offset_candidates $iterm $captures $writer $chain $location $first_buffer $buffer] pair pair_least
-    if {$pair ne {} && ($best eq {} || abs($pair_least - $::offset_target) < abs($best_least - $::offset_target))} {
-      set best $pair
-      set best_least $pair_least
-    } else {
-      remove_delay_buffer $first_buffer
-      set first_buffer {}
+  set buffers {}
+  set best {}
+  set best_least {}
+  set best_buffers {}
+  while {[llength $buffers] < $::offset_depth
+         && ($best eq {} || abs($best_least - $::offset_target) > $::offset_step)} {
+    set load [expr {$buffers eq {} ? $name : "[lindex $buffers 0]/A"}]
+    set cell [lindex [expr {$buffers eq {} ? $::offset_buffers : $::offset_first_buffers}] 0]
+    set buffers [linsert $buffers 0 [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
+      -buffer_name read_offset -net_name read_offset -location $location]]]
+    detailed_placement
+    lassign [offset_candidates $iterm $captures $writer $chain $location $buffers] candidate least
+    if {$candidate ne {} && ($best eq {} || abs($least - $::offset_target) < abs($best_least - $::offset_target))} {
+      set best $candidate
+      set best_least $least
+      set best_buffers $buffers
     }
   }
+  # Buffers ahead of the best chain go again, first to last.
+  set input [[$::block findInst [lindex $buffers 0]] findITerm A]
+  $input disconnect
+  $input connect $leaf
+  while {[llength $buffers] > [llength $best_buffers]} {
+    remove_delay_buffer [lindex $buffers 0]
+    set buffers [lrange $buffers 1 end]
+  }
   if {$best eq {} || abs($best_least - $::offset_target) >= abs($before - $::offset_target)} {
-    set input [[$::block findInst [expr {$first_buffer eq {} ? $buffer : $first_buffer}]] findITerm A]
-    $input disconnect
-    $input connect $leaf
-    if {$first_buffer ne {}} {
-      remove_delay_buffer $first_buffer
+    foreach buffer $buffers {
+      remove_delay_buffer $buffer
     }
-    remove_delay_buffer $buffer
     estimate_parasitics -placement
     puts [format "read offset %s: stays on %s, least derated offset %.3f ns" $name $leaf_name $before]
     return
   }
-  apply_candidate $best $first_buffer $buffer
+  apply_candidate $best $buffers
   # The leaf that fed the pin alone is left without a load, so its buffer goes.
   if {[net_fanout $leaf] == 0 && [net_driver $leaf] ne "NULL"} {
     odb::dbInst_destroy [[net_driver $leaf] getInst]
     odb::dbNet_destroy $leaf
   }
+  detailed_placement
   estimate_parasitics -placement
-  lassign $best net_name first cell
-  puts [format "read offset %s: %s%s from %s, least derated offset %.3f ns before and %.3f ns after, target %.2f ns" \
-    $name [expr {$first eq {} ? "" : "$first and "}] $cell $net_name $before $best_least $::offset_target]
+  lassign [read_offsets $iterm $captures] arrival nominal derated legal
+  # Where legalization moved the chain off the plan, its masters are chosen again on the same net.
+  lassign $best net_name masters
+  if {abs($legal - $::offset_target) > $::offset_step} {
+    lassign [offset_candidates $iterm $captures $writer [list $net_name] $location $buffers] again again_least
+    if {$again ne {} && abs($again_least - $::offset_target) < abs($legal - $::offset_target)} {
+      set masters [lindex $again 1]
+    }
+    apply_candidate [list $net_name $masters] $buffers
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [read_offsets $iterm $captures] arrival nominal derated legal
+  }
+  puts [format "read offset %s: %s from %s, least derated offset %.3f ns before, %.3f ns chosen and %.3f ns legalized, target %.2f ns" \
+    $name [join $masters " and "] $net_name $before $best_least $legal $::offset_target]
 }
 
 # The banks' reads have the least slack, so their pins take the nets with room first.
