@@ -339,6 +339,17 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,507,391
+   * - R24
+     - e910515
+     - 48
+     - 46,197
+     - layout to GDS at 135 MHz with read offsets built as chains of up to three buffers; sign-off's lock, design, parasitics, slack, clocks and electrical checks PASS
+     - +0.116 (sign-off, 135 MHz)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,494,987
 
 Records:
 
@@ -364,3 +375,4 @@ Records:
 - ``r21_deficits_135.rst``: the routed base of release 2.1 timed by sign-off at 135 MHz, before any change for release 3.0.
 - ``r22_trials_135.rst``: the layouts built against 135 MHz, and the trials of the read offsets.
 - ``r23_signoff_3_0_candidate.rst``: ``make signoff`` of both grades on the layout of commit cc68127, before the shape stage's change; not the release run.
+- ``r24_offset_chain_135.rst``: the read offsets built as chains of up to three buffers, timed by sign-off at 135 MHz.
