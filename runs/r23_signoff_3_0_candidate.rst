@@ -112,6 +112,9 @@ the fast corner is +0.086 ns into bank 0's port B data pins. At 120 MHz the wors
 ``scan_in[6]`` to a ring shadow flop in functional mode (+0.559 ns), a port path whose budget does not scale.
 
 The mutant draw of the 135 MHz run left a second survivor, number 7, ``u_accumulator.lost_stamp[0]`` inverted
-in the lost-pulse logic, which the locked bench does not exercise (only the extra bench loses pulses, and it
-does not count for mutants). It stays open until a test catches it. The shape stage read +0.274 ns at 135 MHz
+in the lost-pulse logic, which the locked bench does not exercise, since only the extra bench loses pulses. (This
+record first said that the extra bench does not count for mutants. It counts in ``make signoff`` and not at a
+release: at 120 MHz its run ``lost_idle`` caught the same mutant. At 135 MHz its breach runs start their flash on
+an even tick, where the inverted bit still reads inside the window. The run ``lost_odd_start`` of commit d083cd2
+catches it at both grades; verification notes, section Lost-pulse runs of release 2.1.1.) The shape stage read +0.274 ns at 135 MHz
 on this layout, after the flow's repair of the 2.1 form.
