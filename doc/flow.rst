@@ -312,6 +312,16 @@ resized or moved cells lose their wires and are routed again. Antenna repair and
 alternate up to three times before the fill goes back in. A layout that meets setup and hold passes
 through unchanged.
 
+The repair does not touch clock nets, so the stage also holds the clock network to the constraints'
+clock-path limit of 0.3 ns (release 3.0). The trunk delay buffers (``sg13g2_buf_4``) stand beside the
+trunk's driver and drive the long wire to the root of each tree. On the layout of run R25 the root buffer's
+input of the reference tree read 0.303 ns in sign-off's extraction at the slow corner (maximum RC), where
+the stage's own extraction reads 0.243 ns; the readout and ring roots read 0.295 and 0.289 ns (0.253 and
+0.244 ns here). The driver of every input pin of the clock network over 0.3 ns / 1.25 - 0.02 ns = 0.22 ns
+in the stage's extraction takes the next larger buffer, up to ``sg13g2_buf_16``. On that layout this took
+the three trunk delay buffers to ``sg13g2_buf_8``; the next pins read 0.211 ns and less, behind clock gates,
+which have no larger step.
+
 Results
 -------
 

@@ -59,6 +59,63 @@ proc cell_record {} {
 set before [cell_record]
 hold_port_nets 1
 global_route -start_incremental
+
+# CLOCK-PIN SLEW
+# The constraints hold every pin of the clock network to 0.3 ns, which the repair above does not reach, as
+# the tree's nets are clock nets. The trunk delay buffers (sg13g2_buf_4) stand beside the trunk's driver and
+# drive the long wire to the root of the tree, and on the layout of run R25 the root buffer's input of the
+# reference tree read 0.303 ns at the slow corner in sign-off's extraction (maximum RC), where this stage's
+# extraction reads 0.243 ns, and the roots of the readout and ring trees 0.295 and 0.289 ns (0.253 and
+# 0.244 ns here). The line therefore lies at the limit over that ratio of 1.25, less 20 ps: the driver of
+# every input pin of the clock network over it takes the next larger buffer, up to sg13g2_buf_16. The next
+# pins read 0.211 ns and less here, behind clock gates. The nets stay as they are, so the extracted
+# parasitics still hold for the repairs below.
+set clock_slew_limit 0.3
+set clock_extraction_ratio 1.25
+set clock_slew_margin 0.02
+set clock_buffer_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Input pins of the clock network over the line, with their slews and the instances that drive them.
+proc clock_slew_readings {line} {
+  set readings {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    if {$slew <= $line} {
+      continue
+    }
+    set driver {}
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver [get_full_name [get_cells -of_objects $other]]
+    }
+    lappend readings [list $slew [get_full_name $pin] $driver]
+  }
+  return [lsort -real -decreasing -index 0 $readings]
+}
+
+set clock_line [expr {$clock_slew_limit / $clock_extraction_ratio - $clock_slew_margin}]
+set clock_resized 0
+foreach reading [clock_slew_readings $clock_line] {
+  lassign $reading slew pin driver
+  set inst [expr {$driver eq {} ? "NULL" : [$block findInst $driver]}]
+  set master [expr {$inst eq "NULL" ? {} : [[$inst getMaster] getName]}]
+  set step [lsearch -exact $clock_buffer_steps $master]
+  if {$step < 0 || $step == [llength $clock_buffer_steps] - 1} {
+    puts [format "eco: clock pin %s reads %.3f ns, its driver %s has no larger step" $pin $slew $driver]
+    continue
+  }
+  set larger [lindex $clock_buffer_steps [expr {$step + 1}]]
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  incr clock_resized
+  puts [format "eco: clock pin %s reads %.3f ns, %s from %s to %s" $pin $slew $driver $master $larger]
+}
+puts [format "eco: %d clock drivers resized for pins over %.3f ns" $clock_resized $clock_line]
 if {$slew_before > 0} {
   repair_design -slew_margin $slew_margin
 }
