@@ -350,6 +350,17 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,494,987
+   * - R25
+     - e910515
+     - 48
+     - 46,189
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at 120 MHz, then the clock-path slew check FAIL (0.303 ns on the reference root's input); stopped in the 135 MHz gate-level runs
+     - +0.579 (120 MHz, sign-off)
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 2,494,987
 
 Records:
 
@@ -376,3 +387,4 @@ Records:
 - ``r22_trials_135.rst``: the layouts built against 135 MHz, and the trials of the read offsets.
 - ``r23_signoff_3_0_candidate.rst``: ``make signoff`` of both grades on the layout of commit cc68127, before the shape stage's change; not the release run.
 - ``r24_offset_chain_135.rst``: the read offsets built as chains of up to three buffers, timed by sign-off at 135 MHz.
+- ``r25_signoff_clock_slew.rst``: ``make signoff`` of commit e910515, stopped on the clock-path slew at the trees' roots, and the ECO step that fixes it.
