@@ -58,6 +58,7 @@ plusargs = [
   "+test=lost_idle +seed=10",
   "+test=lost_odd_start +seed=12",
   "+test=full_rate +seed=11",
+  "+test=shape_tick +seed=13",
 ]
 
 # POWER

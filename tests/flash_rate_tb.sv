@@ -1212,6 +1212,42 @@ module flash_rate_tb;
     check_counters(0, 4);
   endtask
 
+  // SPLIT AFTER A QUIET GAP
+  // Flash A, four pulses of 20 pe in tick a, opens and its pulses keep the window sum up through a gap without
+  // traffic, in which stream time follows the ticks and the shape sum of S = 8 falls to 0, so A's valley flag is set.
+  // Four pulses in tick a + gap then make the split crossing: A ends at a + gap and B opens there with no pre-window.
+  // The evaluation port holds A's last pulse through the gap, and its charge must not reach the shape sum at the
+  // tick evaluations. The gap runs from T = a + 8 (now = a + D + 9) to well before A leaves the window sum at
+  // now = a + W + D. Two gaps one tick apart put the last tick evaluation before B on two different shape entries.
+  localparam int SHAPE_TOTAL = 4 * 20;             // 20 pe on every pulse
+
+  task automatic run_shape_tick();
+    int ts;
+    int gap;
+    int f;
+    int used [$];
+    cfg_window = 64;
+    cfg_shape = 8;
+    cfg_split = 15;
+    cfg_valley = 128;
+    for (int j = 0; j < 4; j++) used.push_back(j);
+    setup_core(used);
+    ts = now_tick() + 40;
+    for (int n = 0; n < 2; n++) begin
+      gap = 60 + n;
+      f = new_flash(ts - cfg_prewindow, gap + cfg_prewindow);
+      for (int j = 0; j < 4; j++) send(0, ts, j, SHAPE_TOTAL, SHAPE_TOTAL / 4, f);
+      f = new_flash(ts + gap, isolated_length() - cfg_prewindow);
+      for (int j = 0; j < 4; j++) send(0, ts + gap, j, SHAPE_TOTAL, SHAPE_TOTAL / 4, f);
+      $display("flash %0d at tick %0d, split by flash %0d at tick %0d", f - 1, ts, f, ts + gap);
+      ts = ts + gap + 200;
+      wait_tick(ts - 20);
+    end
+    wait_records(4);
+    for (int r = 0; r < records; r++) check_record(r, r, $sformatf("split flash %0d", r));
+    check_counters(0, 4);
+  endtask
+
   // MAIN
   initial begin
     default_config();
@@ -1229,6 +1265,7 @@ module flash_rate_tb;
       "lost_order": run_lost_order();
       "lost_idle": run_lost_idle();
       "full_rate": run_full_rate();
+      "shape_tick": run_shape_tick();
       default: fail("unknown test");
     endcase
     if (word_index != 0) fail("a record was cut");
