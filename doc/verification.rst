@@ -291,6 +291,8 @@ The breach runs set D = 80 and W = 32 (E = 112), so that no pulse is late and th
      - The spacing breach of ``lost_spacing`` with the flash's start moved to an odd tick (release 3.0). The kept timestamp then equals the start with its lowest bit set, so a stamp read one below the start falls outside the window and the flag stays 0. The start c - 8 of the other breach runs depends on the reference period: in ``lost_spacing`` c is tick 61791 at 120 MHz and tick 69512 at 135 MHz, so the start is even at 135 MHz, where a stamp with its lowest bit inverted reads one above the start and still lies in the window. ``lost_odd_start`` moves c to 69513 there.
    * - ``+test=full_rate +seed=11``
      - Traffic within every obligation, with the flag at 0. Channel 11, disabled, fires without charge 16 to 24 ticks ahead of each flash, so a valid kept timestamp 8 to 16 ticks older than the start meets every opening. Three isolated flashes take the drain pattern. A stretch of 12 one-tick bursts 25 ticks apart then runs at 1.92 pulses a tick, the rate that the spacing allows, and forms one flash. All four records are checked word for word.
+   * - ``+test=shape_tick +seed=13``
+     - A split after a quiet gap (release 3.0), with W = 64 (E = 96), S = 8, a split threshold of 15 pe and a valley fraction of 128. Flash A, four pulses of 20 pe on channels 0 to 3 in tick a, opens on its first pulse. Its pulses hold the window sum through a gap without pulses, in which T follows the ticks and the shape sum falls to 0, which sets the valley flag. Four such pulses in tick a + 60 then make the split crossing, so A ends at a + 60 and B starts there. Through the gap the evaluation port still carries A's last pulse, whose charge must stay out of the shape sum at the tick evaluations. The pair comes again with a gap of 61 ticks, and all four records are checked word for word.
 
 All eleven runs of the extra bench pass on the patched RTL in the simulator, and under sign-off's bench check with a configuration whose bench is the extra bench (the four new runs took 2.2 to 3.1 s each there). In each breach run the kept timestamp at the opening equals the start's low bits, and in ``full_rate`` the four openings meet kept timestamps 12, 16, 8 and 12 ticks older than their starts.
 
@@ -306,6 +308,26 @@ The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of t
    signoff run build/cases/pulse_lost_any/pulse_lost_any.toml --only design,bench --out build/signoff/pulse_lost_any
    tests/cases/pulse_lost_bad_rtl.sh stamp "" 135
    signoff run build/cases/pulse_lost_stamp_135/pulse_lost_stamp.toml --only design,bench --out build/signoff/pulse_lost_stamp_135
+
+The run ``shape_tick`` was written for mutant 103 of the mutant check at both grades, ``u_segmenter.u_shape.g_candidate[2].g_entry[1].hit inverted``, which no run of either bench caught. The shape stage takes its charge input from ``eval_data.total[13:2]`` without the gate of ``counts``, and the merge holds its last pulse, so between pulses that input carries the charge of the last one. With the hit of entry 1 inverted for the tick candidate, every evaluation that takes the tick time loads this charge into entry 1 when T passes it and adds it otherwise. In the gap the shape sum then stays at 20 pe or more, except at the tick at which T passes entry 1. The valley flag is still set there, but B's first pulse makes a split crossing only if it directly follows that tick, and otherwise A and B stay one flash. The two gaps put that tick before B in at most one of the pairs.
+
+The bad input is ``tests/cases/shape_hit_bad_rtl.sh``, which writes a copy of the shape stage with this mutant and a sign-off configuration whose bench is ``shape_tick +seed=13``, ``burst +seed=1``, ``period +seed=4`` and ``full_rate +seed=11``, at the grade that its third argument names. With ``none`` it keeps the design's shape stage. On the sources of commit 4ed9da7 ``shape_tick`` fails on the mutant at both grades, and the other three runs pass:
+
+- At 120 MHz the first pair splits and the second does not (``3 records read, 4 expected`` and ``flash_count 3, expected 4``). Record 2 holds both flashes of the second pair, and its word 0 is 00020888 against 00020845 (a length of 136 ticks instead of 69).
+- At 135 MHz neither pair splits (``2 records read, 4 expected`` and ``flash_count 2, expected 4``).
+
+With ``none`` all four runs pass at both grades. ``shape_tick`` took 0.59 s of simulation at 120 MHz and 0.49 s at 135 MHz. In the coverage check of the 120 MHz configuration on the same sources (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage_120``) all thirteen runs of the extra bench pass, ``shape_tick`` in 1.6 s, and the benches reach 99.17% of lines and 96.79% of branches. The mutant check was not run again.
+
+.. code-block:: sh
+
+   tests/cases/shape_hit_bad_rtl.sh hit "" 120
+   signoff run build/cases/shape_hit_120/shape_hit.toml --only design,bench --out build/signoff/shape_hit_120
+   tests/cases/shape_hit_bad_rtl.sh none "" 120
+   signoff run build/cases/shape_none_120/shape_none.toml --only design,bench --out build/signoff/shape_none_120
+   tests/cases/shape_hit_bad_rtl.sh hit "" 135
+   signoff run build/cases/shape_hit_135/shape_hit.toml --only design,bench --out build/signoff/shape_hit_135
+   tests/cases/shape_hit_bad_rtl.sh none "" 135
+   signoff run build/cases/shape_none_135/shape_none.toml --only design,bench --out build/signoff/shape_none_135
 
 Shape stage of release 3.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
