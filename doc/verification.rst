@@ -311,7 +311,7 @@ The bad input is ``tests/cases/pulse_lost_bad_rtl.sh``, which writes a copy of t
 
 The run ``shape_tick`` was written for mutant 103 of the mutant check at both grades, ``u_segmenter.u_shape.g_candidate[2].g_entry[1].hit inverted``, which no run of either bench caught. The shape stage takes its charge input from ``eval_data.total[13:2]`` without the gate of ``counts``, and the merge holds its last pulse, so between pulses that input carries the charge of the last one. With the hit of entry 1 inverted for the tick candidate, every evaluation that takes the tick time loads this charge into entry 1 when T passes it and adds it otherwise. In the gap the shape sum then stays at 20 pe or more, except at the tick at which T passes entry 1. The valley flag is still set there, but B's first pulse makes a split crossing only if it directly follows that tick, and otherwise A and B stay one flash. The two gaps put that tick before B in at most one of the pairs.
 
-The bad input is ``tests/cases/shape_hit_bad_rtl.sh``, which writes a copy of the shape stage with this mutant and a sign-off configuration whose bench is ``shape_tick +seed=13``, ``burst +seed=1``, ``period +seed=4`` and ``full_rate +seed=11``, at the grade that its third argument names. With ``none`` it keeps the design's shape stage. On the sources of commit 4ed9da7 ``shape_tick`` fails on the mutant at both grades, and the other three runs pass:
+The bad input is ``tests/cases/shape_hit_bad_rtl.sh``, which writes a copy of the shape stage with this mutant and a sign-off configuration whose bench is ``shape_tick +seed=13``, ``burst +seed=1``, ``period +seed=4`` and ``full_rate +seed=11``, at the grade that its third argument names. With ``none`` it keeps the design's shape stage. On the sources of commit c54b22c ``shape_tick`` fails on the mutant at both grades, and the other three runs pass:
 
 - At 120 MHz the first pair splits and the second does not (``3 records read, 4 expected`` and ``flash_count 3, expected 4``). Record 2 holds both flashes of the second pair, and its word 0 is 00020888 against 00020845 (a length of 136 ticks instead of 69).
 - At 135 MHz neither pair splits (``2 records read, 4 expected`` and ``flash_count 2, expected 4``).
