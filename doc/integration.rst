@@ -9,10 +9,10 @@ top edge. These notes give what chip integration needs beyond the interface and 
 Hand-off views
 --------------
 
-From release 2.1.1 the hand-off views are those of the metal-only ECO's layout (``10_metal_eco`` in
-``build/eco/pnr``). ``make signoff`` builds them there, from the base's last stage (``9_eco`` in ``build/pnr``)
-and the ECO on it, and reads each one back with a tool. ``make handoff`` builds the base's views, with
-``LAYOUT_DIR`` naming the folder, and ``make handoff_check`` reads them back.
+In release 3.0 the hand-off views are those of the layout's last stage (``9_eco`` in ``build/pnr``), since
+``eco/`` holds no patch. ``make signoff`` builds them there and reads each one back with a tool, and ``make
+handoff`` and ``make handoff_check`` do the same on their own. In release 2.1.1 they were those of the
+metal-only ECO's layout (``10_metal_eco`` in ``build/eco/pnr``), built from commit b477f76.
 
 .. list-table::
    :header-rows: 1
@@ -184,37 +184,42 @@ The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the r
 builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
 from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
 target. The measured means and ranges are those of the project's clock check on the routed layout of
-run R16, with extracted parasitics.
+run R26 (release 3.0), with extracted parasitics. The frequencies are those of the 120 MHz grade, and
+the 135 MHz grade runs every clock but ``cfg_clk`` 12.5% faster on the same trees.
 
-===============  ========  =====  ==================  ======================  ===================
-Clock            Port      MHz    Insertion target    Measured mean (R16)     Receiver
-===============  ========  =====  ==================  ======================  ===================
-``ref_clk``      in        120    2.7 ns, registers   2.77 ns (2.64 to 2.86)  block
-``smp_clk``      internal  60     3.2 ns, registers   3.02 ns (3.00 to 3.04)  ingest, triggers
-``rdo_clk``      internal  30     3.2 ns, registers   3.06 ns (2.95 to 3.19)  readout side
-``fe_smp_clk``   out       60     3.2 ns, pin         3.17 ns                 channel front-end
-``trig_clk``     out       60     3.2 ns, pin         3.25 ns                 trigger pads
-``rdo_fwd_clk``  out       30     3.2 ns, pin         3.24 ns                 readout serializer
-``cfg_clk``      in        20     none, asynchronous  not judged              ring
-===============  ========  =====  ==================  ======================  ===================
+===============  ========  ===========  ==================  ======================  ===================
+Clock            Port      MHz          Insertion target    Measured mean (R26)     Receiver
+===============  ========  ===========  ==================  ======================  ===================
+``ref_clk``      in        120 (135)    2.7 ns, registers   2.83 ns (2.49 to 2.97)  block
+``smp_clk``      internal  60 (67.5)    3.2 ns, registers   3.03 ns (3.00 to 3.05)  ingest, triggers
+``rdo_clk``      internal  30 (33.75)   3.2 ns, registers   2.96 ns (2.88 to 3.00)  readout side
+``fe_smp_clk``   out       60 (67.5)    3.2 ns, pin         3.17 ns                 channel front-end
+``trig_clk``     out       60 (67.5)    3.2 ns, pin         3.31 ns                 trigger pads
+``rdo_fwd_clk``  out       30 (33.75)   3.2 ns, pin         2.98 ns                 readout serializer
+``cfg_clk``      in        20           none, asynchronous  not judged              ring
+===============  ========  ===========  ==================  ======================  ===================
+
+The reference range starts at the read clock pins of the histogram banks and queues, which lead their
+capture flops on purpose by 0.18 to 0.34 ns (Back-end flow, section Read offsets).
 
 The reference tree lands late and the divided trees early on purpose, so that registers that
 exchange data across the reference and a divided clock stay within the 0.6 ns skew limit, and the
 readout registers that exchange data with the reference domain are moved early in their tree (Back-end
-flow, section Exchanging registers). In R16 the skew within a domain was at most 0.24 ns at the slow
-corner and 0.16 ns at the fast corner, and between exchanging registers, gated registers included, at
-most 0.39 ns at the slow corner and 0.17 ns at the fast corner (``smp_clk`` into ``ref_clk``); between
-``ref_clk`` and ``rdo_clk`` at most 0.29 and 0.13 ns. The clock check after the tree, on parasitics
-estimated from placement, read 0.51 ns on the widest pair. Sign-off's own mean arrivals at the port
-registers in R16 were 2.74, 3.00 and 3.03 ns for ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates
-of release 1.1 are inside the block's trees and change nothing at its clock pins.
+flow, section Exchanging registers). In R26 the skew within a domain was at most 0.48 ns at the slow
+corner and 0.23 ns at the fast corner (``ref_clk``, the read clock pins included), and between exchanging
+registers, gated registers included, at most 0.49 ns at the slow corner and 0.16 ns at the fast corner
+(``smp_clk`` into ``ref_clk``, at a queue's clock pin); between ``ref_clk`` and ``rdo_clk`` at most 0.25 and
+0.09 ns. The clock check after the tree, on parasitics estimated from placement, read 0.36 ns on the
+widest pair. Sign-off's own mean arrivals at the port registers in R26 were 2.80, 3.00 and 2.93 ns for
+``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates are inside the block's trees and change nothing
+at its clock pins.
 
-On the routed layout of R16 ``fe_smp_clk`` reaches its pin 2.916 to 3.269 ns after ``ref_clk`` at the
-slow corner and 1.247 to 1.408 ns at the fast corner, with the 5% variation derates of the constraints.
-``trig_clk`` reaches its pin 2.994 to 3.353 and 1.284 to 1.448 ns after ``ref_clk``, and ``rdo_fwd_clk``
-2.965 to 3.340 and 1.276 to 1.452 ns. The front-end builds its own tree from the
-block's ``fe_smp_clk`` pin to match these figures. Every pulse-link budget counts from that pin, so
-the front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
+On the routed layout of R26 ``fe_smp_clk`` reaches its pin 2.813 to 3.155 ns after ``ref_clk`` at the
+slow corner and 1.208 to 1.365 ns at the fast corner, with the 5% variation derates of the constraints.
+``trig_clk`` reaches its pin 2.944 to 3.297 and 1.247 to 1.405 ns after ``ref_clk``, and ``rdo_fwd_clk``
+2.619 to 2.952 and 1.150 to 1.309 ns. These figures serve both grades. The front-end builds its own tree
+from the block's ``fe_smp_clk`` pin to match them. Every pulse-link budget counts from that pin, so the
+front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
 Front-end timing model
 ----------------------
@@ -231,9 +236,9 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- On the layout of R16 the worst setup at the slow corner is 1.30 ns (``pl3``) and the latest clock
-  to output 1.06 ns (``pl0_ready``), which leaves the front-end about 15.4 ns of the 16.67 ns period on
-  each side, against its 7.5 ns budget.
+- On the layout of R26 the worst setup at the slow corner is 1.22 ns (``pl3``) and the latest clock
+  to output 1.20 ns (``pl_sync``), which leaves the front-end about 15.4 ns of the 16.67 ns period on
+  each side at 120 MHz and 13.6 ns of the 14.81 ns period at 135 MHz, against its 7.5 ns budget.
 
 Resets
 ------
@@ -387,13 +392,15 @@ Known limits
   within the limits that the accumulator chapter gives (section Lost pulses): only the newest pulse
   that left the line with no flash open is kept, and it ages out after 33 to 64 cycles. Late pulses
   still show only in ``late_count``.
-- The base layers carry 1,152 spare cells in 72 clusters for later metal-only fixes, of which release
-  2.1.1 took 92 (floorplan notes, section Spare cells, and the flow notes, section Metal-only ECO).
+- The base layers carry 1,152 spare cells in 72 clusters for later metal-only fixes, all free in release
+  3.0 (release 2.1.1 took 92 of those of its own base; floorplan notes, section Spare cells, and the flow
+  notes, section Metal-only ECO).
   Free spare gates have their inputs tied and their outputs on no net. The free spare flops sit on the
   reference scan chains with their data tied low, so a scan pattern shifts through them.
-- The block has 46,524 cells after synthesis at 48 channels with the line of 78 stages (runs R14 and R16),
-  against 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no clock
-  gates. These are sign-off's counts, without the eight SRAMs (specification, section Sizing parameter). The
+- The block has 46,189 cells after synthesis in release 3.0 (run R26), with the lost-pulse flag and the
+  restructured shape stage, against 46,524 for releases 2.0 to 2.1 at 48 channels with the line of 78 stages
+  (runs R14 to R19), 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no
+  clock gates. These are sign-off's counts, without the eight SRAMs (specification, section Sizing parameter). The
   size stays within the locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
   delays stand in the document Front-end timing model. A Liberty arc of a pulse link counts from
