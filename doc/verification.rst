@@ -316,7 +316,7 @@ The bad input is ``tests/cases/shape_hit_bad_rtl.sh``, which writes a copy of th
 - At 120 MHz the first pair splits and the second does not (``3 records read, 4 expected`` and ``flash_count 3, expected 4``). Record 2 holds both flashes of the second pair, and its word 0 is 00020888 against 00020845 (a length of 136 ticks instead of 69).
 - At 135 MHz neither pair splits (``2 records read, 4 expected`` and ``flash_count 2, expected 4``).
 
-With ``none`` all four runs pass at both grades. ``shape_tick`` took 0.59 s of simulation at 120 MHz and 0.49 s at 135 MHz. In the coverage check of the 120 MHz configuration on the same sources (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage_120``) all thirteen runs of the extra bench pass, ``shape_tick`` in 1.6 s, and the benches reach 99.17% of lines and 96.79% of branches. Sign-off's mutant check of the 135 MHz configuration on commit 8752dab (``signoff run signoff/tugela_fb_135.toml --only design,mutants``) then caught mutant 103 with ``shape_tick``, and catches 29 of 30 in the full draw and 20 of 20 in the control set with both benches, mutant 25 surviving as before. The 120 MHz configuration's mutant check was not run on that commit.
+With ``none`` all four runs pass at both grades. ``shape_tick`` took 0.59 s of simulation at 120 MHz and 0.49 s at 135 MHz. In the coverage check of the 120 MHz configuration on the same sources (``signoff run signoff/tugela_fb.toml --only design,coverage -v --out build/signoff/coverage_120``) all thirteen runs of the extra bench pass, ``shape_tick`` in 1.6 s, and the benches reach 99.17% of lines and 96.79% of branches. Sign-off's mutant check of the 135 MHz configuration on commit 8752dab (``signoff run signoff/tugela_fb_135.toml --only design,mutants``) then caught mutant 103 with ``shape_tick``, and catches 29 of 30 in the full draw and 20 of 20 in the control set with both benches, mutant 25 surviving as before. The 120 MHz configuration's mutant check on the same commit gives the same result.
 
 .. code-block:: sh
 

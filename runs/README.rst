@@ -361,6 +361,17 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,494,987
+   * - R26
+     - 3130de6
+     - 48
+     - 46,189
+     - ``make signoff`` from a clean checkout, release 3.0: SIGNOFF PASS of both configurations on one layout, every own check PASS at both grades
+     - +0.608 (120 MHz), +0.116 (135 MHz), sign-off
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 2,495,760
 
 Records:
 
@@ -388,3 +399,4 @@ Records:
 - ``r23_signoff_3_0_candidate.rst``: ``make signoff`` of both grades on the layout of commit cc68127, before the shape stage's change; not the release run.
 - ``r24_offset_chain_135.rst``: the read offsets built as chains of up to three buffers, timed by sign-off at 135 MHz.
 - ``r25_signoff_clock_slew.rst``: ``make signoff`` of commit e910515, stopped on the clock-path slew at the trees' roots, and the ECO step that fixes it.
+- ``r26_signoff_3_0.rst``: ``make signoff`` of release 3.0 at both grades, with the table against release 2.1, the worst paths and what was not judged.
