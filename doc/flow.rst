@@ -217,6 +217,12 @@ and the worst hold at the slow corner is +0.312 ns, at a data pin of bank 1's po
 pair, from ``smp_clk`` into ``ref_clk``, now ends at a queue pin: 0.434 ns at the tree stage and 0.489 ns on the
 routed layout. At 120 MHz the same layout gives the histogram reads +0.964 ns.
 
+On the layout of release 3.0 (R26, commit 3130de6), with chains of up to three buffers, the clock check reads a
+mean derated offset of 0.153 to 0.196 ns on the queues and 0.261 and 0.289 ns on the banks at the slow corner,
+with 0.172 and 0.179 ns at the banks' earliest flops. The bank 0 reads then keep +0.116 ns at 135 MHz and
++1.014 ns at 120 MHz, the widest exchanging pair is 0.488 ns and the ``smp_clk`` to ``ref_clk`` crossing keeps
++0.752 ns of setup at 135 MHz.
+
 Timing repair
 -------------
 
