@@ -700,7 +700,7 @@ The first synthesis at every value from 32 to 64 gave between 48,917 and 50,579 
      - 46,524 (R14)
      - 43,206 (R11), 48,876 without gates (R06)
 
-The table gives the counts of sign-off's size check, which takes the standard cells of the synthesized netlist, and its flops as registers. The synthesis script's own count (its ``cell_count.txt``, which the run records of synthesis such as R01 and R13 quote) also takes in the eight SRAMs, as cells and as registers, so it reads 8 higher on the same netlist. The other documents quote sign-off's count. On the netlist of R19 it gives 46,532 cells and 12,182 registers, and sign-off 46,524 and 12,174, as in R14. Of these 46,524 cells, 2,169 are buffers and 2 are tie cells, and sign-off counts the other 44,353 as logic cells, registers included. At 32 channels R01 counted 10,504 registers and 2,652 buffers among 48,917 cells by the script's count, and did not split the logic by unit. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
+The table gives the counts of sign-off's size check, which takes the standard cells of the synthesized netlist, and its flops as registers. The synthesis script's own count (its ``cell_count.txt``, which the run records of synthesis such as R01 and R13 quote) also takes in the eight SRAMs, as cells and as registers, so it reads 8 higher on the same netlist. The other documents quote sign-off's count. On the netlist of R19 it gives 46,532 cells and 12,182 registers, and sign-off 46,524 and 12,174, as in R14. On the netlist of release 3.0 (R26) it gives 46,197 cells and 12,194 registers, and sign-off 46,189 and 12,186. Of these 46,524 cells, 2,169 are buffers and 2 are tie cells, and sign-off counts the other 44,353 as logic cells, registers included. At 32 channels R01 counted 10,504 registers and 2,652 buffers among 48,917 cells by the script's count, and did not split the logic by unit. Most of the registers sit in a few stores, and only the delay line among them scales with the channel count.
 
 .. list-table::
    :header-rows: 1

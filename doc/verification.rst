@@ -724,6 +724,12 @@ of the readout tree's root buffer (``clkbuf_0_rdo_clk_free22881/A``), which leav
 slow corner, and the input of the reference tree's root buffer follows at 0.282 ns. Slew does not depend on the
 period, so both grades read the same. In shift mode the readout tree carries ``ref_clk``.
 
+On a real layout the check first failed in run R25 (commit e910515), at 0.303 ns on the input of the reference
+tree's root buffer at the slow corner, with the readout and ring roots at 0.295 and 0.289 ns. Each was driven by a
+trunk delay buffer over a long wire, which the flow's own extraction reads 1.25 times lower. The ECO stage now
+resizes such drivers (flow notes, section ECO), and on the release layout of R26 the worst pin reads 0.246 ns at
+the slow corner and 0.168 ns at the fast corner, at the same root input.
+
 .. list-table::
    :header-rows: 1
 
