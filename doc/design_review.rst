@@ -308,17 +308,17 @@ slacks at 120 MHz, was reviewed in the same way.
      - The plan's bound on the SRAM reads took the fastest access. The worst 2P access is 6.86 x 1.05 = 7.20 ns, which with 0.10 ns of flop setup and 0.222 ns of uncertainty needs 7.53 ns against 7.407 ns. Every reference endpoint of the routed 2.1 base loses 0.898 ns at 135 MHz, so the histogram reads read -0.03 ns and the queue reads -0.005 ns.
      - serious
      - The bound is taken from the worst access and the measured read slacks (specification, SRAM access). The grade rests on a planned clock offset at the read pins, built by the tree stage against the earliest capture flop with the 5% derates of both branches allowed for: 0.2 ns on port A of each histogram bank and 0.15 ns on each queue. Port B of the banks keeps its leaf, since the read and the forwarded add form a loop through the bank.
-     - sign-off's timing at 135 MHz of the 2.1 base (R21: -0.055 ns on the bank reads) and of the trial layouts (R22), and the read groups' slack with the offsets listed by the clock check in the sign-off of the candidate layout (R23)
+     - sign-off's timing at 135 MHz of the 2.1 base (R21: -0.055 ns on the bank reads), of the trial layouts (R22, R24) and of the release layout, with the offsets listed by the clock check at both corners (R26) and the release bars of both grades (R27)
    * - DR-41
      - Sign-off takes the bench's period from the design file's first clock and the power check's clock within 1% of the constraints, so one design file fails one grade's power or constraint checks.
      - serious
      - The 135 MHz configuration names ``design_135.json``, written from ``design.json`` by ``scripts/grade_design.py`` with ref_clk at 7.407 ns, and repeats the unlocked entries of the 120 MHz configuration (power goal, scan ports, extra bench, port entries, crossings and decks).
-     - both grades' sign-off on the one layout, power included (R23); CI checks the design file against its generator
+     - both grades' sign-off on the one layout, power included (R26, R27); CI checks the design file against its generator
    * - DR-42
      - The reset ports' ``set_max_delay 8.333``, one reference period, sat in a shared file, so the 135 MHz constraints would keep 8.333 ns.
      - lesser
      - Every value derived from a period is set in the grade's file (``grade_120.sdc``, ``grade_135.sdc``): periods, setup uncertainties, the reset bound and the data-net transition limit (0.7 ns at 135 MHz).
-     - the 135 MHz constraints as read by sign-off's constraint checks (R23), and the hand-off read-back, which compares each grade's written constraints with its grade file
+     - the 135 MHz constraints as read by sign-off's constraint checks (R26, R27), and the hand-off read-back, which compares each grade's written constraints with its grade file (R26)
    * - DR-43
      - The plan quoted the shape stage at +0.72 ns from the flow's own timing, where sign-off gives +0.662 ns, -0.24 ns at 135 MHz.
      - lesser
@@ -328,4 +328,4 @@ slacks at 120 MHz, was reviewed in the same way.
      - "Each macro's clock pin" took in the geometry SRAM and the record FIFO, which need no offset, and named the FIFO as the exchanging risk. The queues are the exchanging SRAMs, written at R1 from the sample clock's link register.
      - lesser
      - The offset goes on the queues and the banks' port A only. A queue pin may lead its latest sample-clock writer by the tree stage's exchange budget at most, and the widest exchanging pair is measured after the offsets.
-     - the crossing report of each grade and the clock check's exchanging pairs at both corners on the 3.0 layout (R23)
+     - the crossing report of each grade and the clock check's exchanging pairs at both corners on the 3.0 layout (R26)

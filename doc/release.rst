@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of Tugela-FB is the same block closed at a 135 MHz speed grade beside the 120 MHz grade on one
+layout, built from commit 3130de6. The 135 MHz grade runs the reference clock at 7.407 ns, the sample, trigger
+and front-end clocks at 14.815 ns and the readout clocks at 29.63 ns, with a setup uncertainty of 3% of each
+period. Its port budgets, ring, scan shift, hold uncertainty, insertion targets and skew limits are those of the
+120 MHz grade. A part that meets 135 MHz serves a 120 MHz board unchanged. The function at the ports is that of
+release 2.1.1: frame bit 378 is the sticky flag ``pulse_lost``, now in the RTL.
+
+- The constraints are split by grade and mode. Each grade's file sets the periods, the setup uncertainties, the
+  reset ports' bound of one reference period and the data transition limit (0.8 ns at 120 MHz, 0.7 ns at
+  135 MHz), and every interface, derate and transition file is shared. The flow builds and repairs against
+  135 MHz.
+- The segmenter's shape stage is restructured without a register: the carry of each entry comes from a compare
+  and the candidates' entries and masks are formed ahead of the choice of stream time. It keeps the registers
+  and next-state functions of release 2.1, so the beam latency stays at 7 sample cycles, and ``make
+  equiv-shape`` proves it equal to the 2.1 form.
+- The registered reads of the four queues and of port A of both histogram banks gain their margin in the clock
+  tree. Their clock pins lead the capture flops by a planned offset, 0.15 ns for the queues and 0.2 ns for the
+  banks derated at the earliest flop, on chains of up to three buffers from the leaf's chain. The project's
+  clock check lists the offsets at both corners.
+- The ECO stage resizes the clock drivers whose load pins come near the 0.3 ns clock-path limit, which sign-off's
+  electrical check does not hold. The project's clock-path slew check measures every pin of the clock network in
+  both modes of both grades at both corners.
+- Hand-off views come for both grades: Liberty at both corners, SDC of both modes and the front-end timing model.
+  The GDS, abstract, netlist and SPEF serve both (integration notes, Speed grades).
+
+``make signoff`` from a clean checkout of that commit with an empty build folder (run R26) gave SIGNOFF PASS with
+both configurations and every project check passing, and the sign-off command's release bars of both on the same
+build (run R27, ``make release``) gave SIGNOFF PASS, with nothing in ``signoff/pending`` or ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (R19)
+     - 3.0 at 120 MHz (R26)
+     - 3.0 at 135 MHz (R26)
+   * - power on the workload, links idle
+     - 35.6, 34.9 mW
+     - 35.36, 34.57 mW
+     - 39.59, 38.79 mW
+   * - setup slack, functional mode, slow corner
+     - +0.662 ns
+     - +0.608 ns
+     - +0.116 ns
+   * - hold slack, functional mode, slow and fast corners
+     - +0.231 and +0.071 ns
+     - +0.290 and +0.092 ns
+     - +0.290 and +0.092 ns
+   * - worst gating check, setup and hold
+     - +3.197 and +0.307 ns
+     - +3.675 and +0.271 ns
+     - +2.777 and +0.271 ns
+   * - worst crossing slack, setup and hold
+     - +1.428 and +0.120 ns
+     - +1.650 and +0.092 ns
+     - +0.752 and +0.092 ns
+   * - worst data transition and clock-pin slew, slow corner
+     - 0.75 and 0.289 ns
+     - 0.57 and 0.246 ns
+     - 0.57 and 0.246 ns
+   * - skew within a domain, between exchanging registers, routed, slow
+     - 0.21 and 0.35 ns
+     - 0.48 and 0.49 ns
+     - the same
+   * - static IR drop, worse rail
+     - 0.052 %
+     - 0.043 %
+     - 0.048 %
+   * - cells after synthesis, starting utilization
+     - 46,524, 53.8 %
+     - 46,189, 53.8 %
+     - the same
+
+The worst setup at 135 MHz is the registered read of histogram bank 0. The skew within the reference domain
+includes the planned read offsets. Coverage, mutants, bench time and the clock figures are in the README and the
+record of R26. The open items of release 3.0 are listed in the README: the thin setup margin at 135 MHz, the
+``trig_clk`` estimate at the tree stage, and the extra bench's run for mutant 103, which came after the release
+commit.
+
+Releases 2.1.1 and 2.1 stay buildable from commit b477f76, release 2.0.1 from 5000a8d, release 2.0 from 46e36ee
+and releases 1.1 and 1.0 from f3ac32b and 94501f5.
+
 Release 2.1.1
 -------------
 

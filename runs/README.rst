@@ -372,6 +372,17 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,495,760
+   * - R27
+     - 3130de6 (build of R26)
+     - 48
+     - 46,189
+     - release bars of sign-off on the build of R26, both configurations, for release 3.0, PASS
+     - +0.608 (120 MHz), +0.116 (135 MHz)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 2,495,760
 
 Records:
 
@@ -400,3 +411,4 @@ Records:
 - ``r24_offset_chain_135.rst``: the read offsets built as chains of up to three buffers, timed by sign-off at 135 MHz.
 - ``r25_signoff_clock_slew.rst``: ``make signoff`` of commit e910515, stopped on the clock-path slew at the trees' roots, and the ECO step that fixes it.
 - ``r26_signoff_3_0.rst``: ``make signoff`` of release 3.0 at both grades, with the table against release 2.1, the worst paths and what was not judged.
+- ``r27_release.rst``: the release bars of sign-off on the build of R26, both configurations, for release 3.0.

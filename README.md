@@ -5,117 +5,166 @@ liquid-argon detector. It takes pulse records from the channel front-end on four
 120 MHz, keeps a sliding histogram of charge and hit multiplicity, finds optical flashes in it, accumulates a
 charge vector and position moments for each flash, and sends one parameterized record per flash on a 32-bit
 readout link. A beam trigger and a singlet-rich trigger leave on the side. It is one flat block in IHP SG13G2
-with eight SRAMs and 46,524 cells, signed off at 120 MHz at the slow corner (1.08 V, 125 C) and for hold at the
-fast corner. It is built with `CHANNELS` = 48 and serves all 48 channels of the front-end, 12 on each link.
+with eight SRAMs and 46,189 cells, signed off at the slow corner (1.08 V, 125 C) and for hold at the fast corner
+in two speed grades on one layout: 120 MHz, the specification's, and 135 MHz (sample clock 67.5 MHz, readout
+33.75 MHz). It is built with `CHANNELS` = 48 and serves all 48 channels of the front-end, 12 on each link.
 
-This is release 2.1.1, built from commit b477f76 (runs R19 and R20). Release 2.1 is release 2.0.1 with spare cells in its
-base layers, transition limits in its constraints and two of its own scripts mended, and main's RTL and scripts
-build it. Release 2.1.1 is the first metal-only ECO on that base: frame bit 378 of the ring's capture image,
-reserved until then, becomes the sticky flag `pulse_lost`, set when a flash opens at or before the timestamp of a
-pulse that left the delay line with no flash open (DR-35, DR-37). Its RTL and test change is the patch
-`eco/pulse_lost.patch`, and the ECO stage maps it onto spare cells of the routed base and rewires it in metal, with
-no cell added, moved or resized. `make signoff` builds and signs off both from one checkout. Release 2.0.1 is built
-from commit 5000a8d, release 2.0 from 46e36ee, release 1.1 from f3ac32b and release 1.0 from 94501f5: a checkout
-of that commit, a build folder of its own and `make signoff` rebuild any of them. The release note is
-[doc/release.rst](doc/release.rst), and the integration notes are [doc/integration.rst](doc/integration.rst).
+This is release 3.0, built from commit 3130de6 (runs R26 and R27). Release 3.0 is the same block with the
+lost-pulse flag of release 2.1.1 in its RTL, closed at both grades. The layout is built and repaired against the
+135 MHz constraints, and `make signoff` signs it off with `signoff/tugela_fb.toml` (120 MHz, the specification's
+limits) and `signoff/tugela_fb_135.toml` (the grade's own locked limits). The grade rests on planned clock
+offsets at the SRAM read ports and a restructured shape stage in the segmenter. Releases 2.1 and 2.1.1 are built
+from commit b477f76, release 2.0.1 from 5000a8d, release 2.0 from 46e36ee, release 1.1 from f3ac32b and release
+1.0 from 94501f5: a checkout of that commit, a build folder of its own and `make signoff` rebuild any of them. The
+release note is [doc/release.rst](doc/release.rst), and the integration notes, which say which views and limits
+belong to each grade, are [doc/integration.rst](doc/integration.rst).
 
-Release 3.0, the same block closed at a 135 MHz speed grade beside the 120 MHz grade on one layout, is in
-progress on main and not yet declared. Main's RTL now holds the lost-pulse flag of 2.1.1 and a restructured
-shape stage, the constraints are split by grade and mode, the layout is built against 135 MHz with planned
-clock offsets at the SRAM read ports, and `make signoff` signs the one layout off with both `signoff/tugela_fb.toml`
-and `signoff/tugela_fb_135.toml`. Run R23 (commit cc68127, before the shape stage's change) gave SIGNOFF PASS
-for both grades on one layout: setup +0.559 ns at 120 MHz and +0.066 ns at 135 MHz, hold +0.086 ns, power
-35.5 and 39.8 mW ([runs/r23_signoff_3_0_candidate.rst](runs/r23_signoff_3_0_candidate.rst)). The sign-off and
-release runs of the final commit are still to come (section Status). The table below still gives releases
-2.0.1 to 2.1.1.
+![Routed layout of release 3.0 with the spare clusters outlined](doc/layout.png)
 
-![Routed layout of the ECO with the spare clusters outlined and the taken spares marked](doc/layout.png)
-
-The picture is the routed layout of release 2.1.1 in run R19 (`make image IMAGE_DEF=build/eco/pnr/10_metal_eco.def
-IMAGE_SPARES=build/eco/checks/spare_inventory.txt`), with the channel front-end's notch at the lower left. Each
-of the 72 spare clusters is outlined in yellow, and the 92 spares that the ECO took are marked in red.
+The picture is the routed layout of release 3.0 in run R26 (`make image IMAGE_DEF=build/pnr/9_eco.def
+IMAGE_SPARES=build/checks/spare_inventory.txt`), with the channel front-end's notch at the lower left. Each of
+the 72 spare clusters is outlined in yellow; no spare is taken.
 
 ## Targets and results
 
-Figures come from run R19 (`runs/`): `make signoff` with `--record` from a clean checkout of commit b477f76 with
-an empty build folder, which built the base and its hand-off views, signed it off, built the ECO on it, signed the
-ECO off with its own configuration and ran the project's own checks on both layouts. R20 then ran the release bars
-of both configurations on the same build. Release 2.0.1 figures are
-those of R16 on commit 5000a8d. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC,
-and power is taken at the typical corner (1.20 V, 25 C).
+Figures come from run R26 (`runs/`): `make signoff` with `--record` from a clean checkout of commit 3130de6 with
+an empty build folder and an empty HOME, which built the layout and its hand-off views, signed it off with both
+configurations and ran the project's own checks at both grades. R27 then ran the release bars of both
+configurations on the same build. The idle power comes from `make idle_power` and `make idle_power_135` on that
+build. Release 2.1 figures are those of its base in R19 (commit b477f76). Slow is 1.08 V and 125 C with maximum
+RC, fast 1.32 V and -40 C with minimum RC, and power is taken at the typical corner (1.20 V, 25 C).
 
-| target | limit | 2.0.1 (R16) | 2.1 (R19, base) | 2.1.1 (R19, ECO) |
+| target | limit | 2.1 (R19, base) | 3.0 at 120 MHz (R26) | 3.0 at 135 MHz (R26) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass | pass, 29 checks | pass, 30 checks (frozen included) |
-| power on the workload | at most 52 mW (goal) | 35.9 mW | 35.6 mW | 35.6 mW |
-| power with the links idle | | 35.2 mW | 34.9 mW | 34.8 mW |
-| reference clock, setup at the slow corner, functional mode | 8.333 ns, slack >= 0 | +0.605 ns | +0.662 ns | +0.659 ns |
-| hold, functional mode, slow and fast corners | slack >= 0 | +0.305 and +0.071 ns | +0.231 and +0.071 ns | +0.229 and +0.059 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +11.11 and +0.071 ns | +13.94 and +0.097 ns | +13.94 and +0.059 ns |
-| clock-gating checks, both modes and corners, setup and hold | slack >= 0 | +2.681 and +0.212 ns | +3.197 and +0.307 ns | +3.195 and +0.307 ns |
-| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +1.244 and +0.116 ns | +1.428 and +0.120 ns | +1.431 and +0.119 ns ([crossing report](doc/crossing_report.rst)) |
-| pulse links against the exported sample clock, both corners | 7.5 ns a side | 7.37 and 0.11 ns of setup and hold margin left | 7.23 and 0.12 ns | 7.23 and 0.11 ns ([front-end timing model](doc/frontend_timing.rst)) |
-| worst transition, slow corner | 0.8 ns data, 0.3 ns clock (from 2.1) | 1.65 ns (no limit) | 0.75 ns | 0.76 ns |
-| worst slew at a clock pin, own check, slow and fast corners | 0.3 ns (from 2.1) | | 0.289 and 0.136 ns (measured afterwards) | 0.289 and 0.136 ns (measured afterwards) |
+| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 29 checks; release bars pass, 30 checks (R27) | pass, 29 checks; release bars pass, 30 checks (R27) |
+| power on the workload | at most 52 mW (goal) | 35.6 mW | 35.36 mW | 39.59 mW |
+| power with the links idle | | 34.9 mW | 34.57 mW | 38.79 mW |
+| reference clock, setup at the slow corner, functional mode | 8.333 ns (7.407 ns at 135 MHz), slack >= 0 | +0.662 ns | +0.608 ns | +0.116 ns |
+| hold, functional mode, slow and fast corners | slack >= 0 | +0.231 and +0.071 ns | +0.290 and +0.092 ns | +0.290 and +0.092 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +13.94 and +0.097 ns | +14.42 and +0.104 ns | +14.42 and +0.104 ns |
+| clock-gating checks, both modes and corners, setup and hold | slack >= 0 | +3.197 and +0.307 ns | +3.675 and +0.271 ns | +2.777 and +0.271 ns |
+| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +1.428 and +0.120 ns | +1.650 and +0.092 ns ([report](doc/crossing_report.rst)) | +0.752 and +0.092 ns ([report](doc/crossing_report_135.rst)) |
+| pulse links against the exported sample clock, both corners | 7.5 ns a side | 7.23 and 0.12 ns of setup and hold margin left | 7.445 and 0.103 ns | 5.649 and 0.103 ns ([front-end timing model](doc/frontend_timing.rst)) |
+| worst data transition, slow corner | 0.8 ns (0.7 ns at 135 MHz) | 0.75 ns | 0.57 ns | 0.57 ns |
+| worst slew at a clock pin, own check, slow and fast corners | 0.3 ns | 0.289 and 0.136 ns (measured afterwards) | 0.246 and 0.168 ns | 0.246 and 0.168 ns |
 | merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 | 1000 | 1000 |
 | beam-trigger latency without contention | <= 11 sample cycles | 7 | 7 | 7 |
-| insertion delay at the slow corner, ref_clk | 2.7 ns | 2.77 ns mean (2.64 to 2.86) | 2.79 ns mean (2.69 to 2.90) | 2.80 ns mean (2.33 to 2.90) |
-| insertion delay, smp_clk, rdo_clk | 3.2 ns | 3.02 and 3.06 ns mean | 3.05 and 3.07 ns mean | 3.05 and 3.07 ns mean |
-| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk | 3.2 ns | 3.17, 3.25, 3.24 ns | 3.20, 3.24, 3.28 ns | 3.20, 3.25, 3.28 ns |
-| skew within each domain | <= 0.6 ns | 0.24 ns | 0.21 ns | 0.57 ns (ref_clk) |
-| skew between ref_clk and a divided clock at exchanging registers, routed layout | <= 0.6 ns | 0.39 ns (slow), 0.17 ns (fast) | 0.35 ns (slow), 0.16 ns (fast) | 0.36 ns (slow), 0.16 ns (fast) |
-| the same at the clock-tree stage, estimated with the flow's layers from 2.1 | <= 0.6 ns | 0.512 ns (slow), 0.305 ns (fast) | 0.330 ns (slow), 0.190 ns (fast) | the base's tree |
-| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.041 % | 0.052 % | 0.052 % |
+| insertion delay at the slow corner, ref_clk, routed | 2.7 ns | 2.79 ns mean (2.69 to 2.90) | 2.83 ns mean (2.49 to 2.97, the read pins earliest) | the same trees |
+| insertion delay, smp_clk, rdo_clk, routed | 3.2 ns | 3.05 and 3.07 ns mean | 3.03 and 2.96 ns mean | the same |
+| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk, routed | 3.2 ns | 3.20, 3.24, 3.28 ns | 3.17, 3.31, 2.98 ns | the same |
+| insertion delay at the clock-tree stage, estimated, ref_clk, smp_clk, rdo_clk; forwarded | not judged on estimates | | 2.98, 3.14, 3.18 ns; 3.30, 3.50, 3.38 ns | the same |
+| skew within each domain, routed, slow | <= 0.6 ns | 0.21 ns | 0.48 ns (ref_clk, read pins included) | the same |
+| skew between ref_clk and a divided clock at exchanging registers, routed layout | <= 0.6 ns | 0.35 ns (slow), 0.16 ns (fast) | 0.49 ns (slow), 0.16 ns (fast) | the same |
+| the same at the clock-tree stage | <= 0.6 ns | 0.330 ns (slow), 0.190 ns (fast) | 0.355 ns (slow), 0.177 ns (fast) | the same |
+| read clock offsets, routed, slow: mean derated (least), queues; banks | planned 0.15 and 0.2 ns at the least, window 0.08 to 0.25 and 0.08 to 0.35 ns on the mean | none | 0.153 to 0.196 (0.110 to 0.165) ns; 0.261 and 0.289 (0.172 and 0.179) ns | the same |
+| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.052 % | 0.043 % | 0.048 % |
 | outline, bounding box of the L | <= 5,306,500 um2 | 5,306,467 um2 | 5,306,467 um2 | 5,306,467 um2 |
-| size after synthesis | locked ceiling 62,000 cells | 46,524 | 46,524 | 46,572 (patched RTL) |
-| spare cells, taken and left | | none | 0 of 1,152 | 92 taken, 1,060 left |
-| frozen against the base: cells added, removed, resized, moved; nets rerouted | 0 cells added or moved (goals) | | | 0, 0, 0, 0; 187 |
-| starting utilization, design's own cells | 52 %, within 2 points | 53.8 % | 53.8 % (spares 0.5 % of the core apart) | the base's |
+| size after synthesis | locked ceiling 62,000 cells | 46,524 | 46,189 | 46,189 |
+| spare cells, taken and left | | 0 of 1,152 | 0 of 1,152 | 0 of 1,152 |
+| starting utilization, design's own cells | 52 %, within 2 points | 53.8 % | 53.8 % (60.3 % final) | the same layout |
 | DRC (main rules), LVS, routing, antennas | clean | 0 markers, pass, 0 violations, pass | 0 markers, pass, 0 violations, pass | 0 markers, pass, 0 violations, pass |
-| line and branch coverage, locked bench | >= 90 % | 99.1 and 96.7 % | 99.1 and 96.7 % (99.3 and 96.9 % with the extra bench) | 99.0 and 96.6 % (99.3 and 97.0 % with the extra bench) |
-| mutants caught, all and control | >= 85 % and >= 70 % | 96.7 and 100 % | 96.7 and 100 % | 96.7 and 100 % |
-| bench time in Verilator, 12 runs of the locked bench | 40 s aimed at | 102 s | 84 s | 83 s |
+| line and branch coverage, locked bench (both benches) | >= 90 % | 99.1 and 96.7 % (99.3 and 96.9 %) | 98.9 and 96.4 % (99.2 and 96.8 %) | 98.9 and 96.4 % (99.2 and 96.8 %) |
+| mutants caught, all and control, locked bench (both benches) | >= 85 % and >= 70 % | 96.7 and 100 % | 93.3 and 95.0 % (96.7 and 95.0 %; 96.7 and 100 % with `shape_tick`, commit 8752dab) | the same |
+| bench time in the simulator, 12 runs of the locked bench | 40 s aimed at | 84 s | 104 s | 118 s |
 
-The insertion-delay targets are met within the 0.3 ns tolerance of the clock check (half the skew limit). The
-worst setup and hold paths, the gating checks and what limits them are in the record of R19.
+The insertion-delay targets are met on the routed layout within the 0.3 ns tolerance of the clock check (half the
+skew limit). The worst paths and what would buy margin are in the record of R26. At 135 MHz the worst setup
+is the registered read of histogram bank 0 (+0.116 ns with the read offsets in place), and more margin there
+can only come from a larger offset on port A or a capture flop with less setup. At 120 MHz it is the port path
+from `scan_in[6]` into a ring shadow flop (+0.608 ns), and the bank reads keep +1.014 ns. The worst hold at
+both grades is +0.092 ns at the fast corner, from a link register into queue 1's data pin.
 
 ## Status
 
-Releases 2.1 and 2.1.1 are built from commit b477f76. The RTL, testbenches, outline, pins, macros and power grid
-of the base are those of release 2.0.1 (`CHANNELS` = 48, a delay line of 78 stages, the locked testbench and
-model of release 1.1, unchanged). The ECO's RTL and test change is `eco/pulse_lost.patch`, which `make` applies to
-a copy of the sources. Later commits are the work on release 3.0 below, and main no longer builds the ECO of 2.1.1 (check out
-b477f76 for it). `signoff/pending` is empty, and there is no `tb/pending`.
+Release 3.0 is built from commit 3130de6. Later commits add the extra bench's run `shape_tick`, records and
+documents, and change neither the RTL nor the flow. `signoff/pending` is empty, and there is no `tb/pending`.
 
-Work on release 3.0 since b477f76, on main:
+Closed (release 3.0):
 
+- `make signoff` from a clean checkout of 3130de6 with an empty build folder (run R26, 128 minutes) gives SIGNOFF
+  PASS with both configurations on one layout (29 checks each; frozen, rebuilt, levels, faults and record not
+  applicable), and every own check passes at both grades. The release bars of both configurations on that build
+  (run R27, `make release`) give SIGNOFF PASS (30 checks each, record included: 19 of 19 figures agree at each
+  grade). At a release only the locked bench counts, which catches 93.3% of the full draw and 95.0% of the
+  control set at both grades (survivors 7, 25 and 103).
 - Constraints by grade and mode (`constraints/tugela_fb_MODE.sdc` and `tugela_fb_MODE_135.sdc`), each reading
-  its grade's file (`grade_120.sdc`, `grade_135.sdc`: periods, setup uncertainties, the reset bound of one
-  reference period and the data transition limit, 0.8 and 0.7 ns). The flow builds and repairs against 135 MHz.
-  The 135 MHz configuration names `design_135.json`, written by `scripts/grade_design.py` (DR-41, DR-42).
-- Deficits of the 2.1 base at 135 MHz from sign-off's timing before any change (R21): the shape stage -0.231 ns,
-  the histogram reads -0.055 ns, the queue reads -0.010 ns (DR-43).
-- Read offsets built by the tree stage and listed by the clock check: the queues' clocks and the banks' port A
-  clocks lead their capture flops by 0.15 and 0.2 ns derated at the earliest flop (DR-40, DR-44, R22). Port B,
-  the geometry SRAM and the record FIFO keep their leaves.
-- The shape stage restructured without a register (commit 711eed3) and proved equal to its 2.1 form by
-  `make equiv-shape`, seen to fail on a wrong variant. It gains 0.5 ns alone but only 0.06 to 0.08 ns in the
-  layout, since synthesis takes the rest as area.
-- The lost-pulse flag of 2.1.1 is in the RTL; `eco/` holds no patch, and `make signoff` builds the base alone
-  and says so. The ECO stage and its procedure stay (`eco/README.rst`).
+  its grade's file (`grade_120.sdc`, `grade_135.sdc`: periods, setup uncertainties of 3% of each period, the reset
+  bound of one reference period and the data transition limit, 0.8 and 0.7 ns), then the shared mode, interface,
+  derate and transition files. The flow builds and repairs against 135 MHz (DR-42). The 135 MHz configuration
+  names `design_135.json`, written by `scripts/grade_design.py`, and repeats the unlocked entries of the 120 MHz
+  configuration (DR-41).
+- The deficits of the 2.1 base at 135 MHz came from sign-off's timing before any change (R21): the shape stage
+  -0.231 ns, the histogram reads -0.055 ns, the queue reads -0.010 ns, nothing else under +0.267 ns (DR-43).
+- The shape stage is restructured without a register (commit 711eed3), with the registers and next-state
+  functions of release 2.1, so the locked testbench and model and the beam latency of 7 are unchanged. `make
+  equiv-shape` proves it equal to its 2.1 form and is seen to fail on a wrong variant.
+- Read offsets built by the tree stage and measured by the clock check at both corners: the queues' clocks and
+  the banks' port A clocks lead their capture flops, planned at 0.15 and 0.2 ns derated at the earliest flop,
+  on chains of up to three buffers legalized as they are placed (R22, R24). Port B, the geometry SRAM and the
+  record FIFO keep their leaves, and the queue offset is bounded by the exchanging pairs (DR-40, DR-44).
+- The lost-pulse flag of 2.1.1 is in the RTL with its extra-bench runs; `eco/` holds no patch, and `make
+  signoff` builds the base alone and says so. The ECO stage and its procedure stay (`eco/README.rst`).
 - The project's clock-path slew check is back (`make clock_slew`), since sign-off's electrical check holds no
-  clock pin to the clock-path limit; it runs in both modes of both grades at both corners.
-- Hand-off views for both grades, spare mix reviewed (two NOR2 and two AOI21 a cluster), cell counts explained
-  in the specification, DR-40 to DR-44 in the review table.
-- CI also runs the 135 MHz configuration's lock and design checks and its early check on the placed layout, and
-  passed on commit 718dbd2.
+  clock pin to the clock-path limit. It runs in both modes of both grades at both corners and failed once on a
+  real layout (R25: 0.303 ns at the reference root's input); the ECO stage now resizes clock drivers near the
+  limit. The 2.1 layouts were measured afterwards (0.289 and 0.136 ns).
+- The two cell counts are explained once in the specification (the synthesis log counts the eight SRAMs), and
+  tables use sign-off's.
+- Hand-off views for both grades (Liberty at both corners, SDC of both modes, front-end timing model) with
+  read-back checks; the GDS, abstract, netlist and SPEF serve both.
+- Spare clusters stay, with their mix reviewed against what 2.1.1 took (two NOR2 and two AOI21 a cluster).
+- Mutant 7 of the 135 MHz draw (`lost_stamp[0]` inverted) is caught by the extra bench's run `lost_odd_start`
+  (R26), and mutant 103 of the shape stage by `shape_tick` (commit b067c43, after the release commit;
+  sign-off's mutant check on 8752dab at both grades). Each is seen to catch its mutant as a bad input.
+- CI runs the 135 MHz configuration's lock and design checks, the design file's generator check and the early
+  check on the placed layout with the 135 MHz constraints, and passed with HOME unset on commit e910515 and on
+  commit 82683ce (the extra bench with `shape_tick`), in about 15 minutes each.
 
-Open for release 3.0: the sign-off and release runs of the final commit (the layout with the restructured shape
-stage was built but not signed off in full); the read offsets' placement depends on which tree nets have room,
-and on that layout bank 0's earliest flop reached 0.097 ns against its plan of 0.2 ns at the tree stage, which
-left its reads at +0.019 ns in sign-off's timing at 135 MHz (R22, trial 5); mutant 7
-of the 135 MHz draw (`lost_stamp[0]` inverted) survives the locked bench; the 135 MHz worst setup (+0.066 ns) is
-thin.
+Open (release 3.0):
+
+- The 135 MHz setup margin is +0.116 ns, at the bank reads, which only the clock offset can widen.
+- At the clock-tree stage, on parasitics estimated from placement, the `trig_clk` pin reads 3.50 ns, 4 ps beyond
+  the 0.3 ns tolerance of its target. The check judges insertion only on the routed layout (3.31 ns there), as
+  before, and the tree stage aims that pin at its target plus the estimate's allowance.
+- The clock drivers' resize in the ECO stage rests on a ratio of 1.25 between sign-off's maximum-RC extraction
+  and the flow's own, measured on the root nets of one layout.
+- Sign-off's `rtl` check rests 233 of 38,953 compare points on 20,000 random cycles. The project's equivalence
+  jobs prove the synthesized netlist equal to the RTL and the final netlist to the synthesized one.
+- `make equiv-shape` runs outside `make signoff`, since it needs the git history of 449910a.
+- The release commit's extra bench lacks `shape_tick`, so R26 and R27 show mutant 103 as a survivor. The extra
+  bench had no run with a split until then. The shape stage takes its charge ungated by `counts`, so the tick
+  candidate's hit terms alone keep a held pulse's charge out of the sum (found while writing `shape_tick`).
+
+Open, carried from release 2.1.1, with their reasons in the specification, the verification and integration
+notes and the run records:
+
+- The ECO of 2.1.1 left its reference domain skew at 0.571 ns; release 3.0 has no ECO, and its own skew is 0.48 ns.
+- `pulse_lost` compares only the newest pulse that left the line with no flash open, and sees a loss for
+  certain only if the flash opens within 33 cycles of it (accumulator chapter, section Lost pulses). The block
+  still does not check the front-end's obligations themselves (hit spacing of 25 ticks, timestamp order and no
+  idle sample cycle on each link, D of at least L + 32), which are to be agreed with the front-end's owner.
+- The bound of 30 ticks on the lag of a crossing pulse at the merge is argued by counting, not proved, and the
+  78-stage line meets it with no cycle to spare. A hold of the merge inside a flash is outside the argument.
+- By the same counting, releases 1.0 and 1.1 can lose the earliest pulse of a flash that drains through one
+  queue or meets a geometry access. This was found by reasoning and was not run on those releases.
+- The locked bench takes 104 s at 120 MHz and 118 s at 135 MHz in the simulator (R26), over the 40 s that the
+  sign-off command aims at, because every gated clock is a clock of its own to the simulator. It passes, and so
+  do the gate-level and mutant runs.
+- The gate open-fraction bounds of the slot entries and the parameterizer are loose, and a lost gate in synthesis
+  has no bad input from the design.
+- One mutant survives, the readout reset synchronizer's test select stuck at 1, argued equivalent, not proved.
+- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested.
+- Cells in rows narrower than a cluster, the pulse links' port buffers in the strip between the notch and the
+  halo of `queue2`, lie up to 336 um from a cluster.
+- The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
+  the front-end timing model, which is the view to time the pulse links with.
+- The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers, and no glitch
+  analysis was run.
+- The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads
+  slightly pessimistic against sign-off's.
+- The block carries no fill, and its timing was signed off without it (integration notes, Fill and density).
+- Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
+  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
 
 Closed (release 2.1.1):
 
@@ -152,40 +201,6 @@ Closed (release 2.1.1):
   procedure for the next fix.
 - CI runs the ECO configuration's lock, design and bench checks on the patched copy too, and passed on commit
   b477f76 with HOME unset in about 10 minutes.
-
-Open (release 2.1.1), with their reasons in the specification, the verification and integration notes and the run records:
-
-- The ECO's reference domain skew is 0.571 ns at the slow corner against the clock check's 0.6 ns, because one
-  stamp flop hangs on the output net of the first-stage gate, whose leaves held 8 loads each. Its scan path
-  holds the ECO's worst hold slack, +0.059 ns at the fast corner.
-- `pulse_lost` compares only the newest pulse that left the line with no flash open, and sees a loss for
-  certain only if the flash opens within 33 cycles of it (accumulator chapter, section Lost pulses). The block
-  still does not check the front-end's obligations themselves (hit spacing of 25 ticks, timestamp order and no
-  idle sample cycle on each link, D of at least L + 32), which are to be agreed with the front-end's owner.
-- The bound of 30 ticks on the lag of a crossing pulse at the merge is argued by counting, not proved, and the
-  78-stage line meets it with no cycle to spare. A hold of the merge inside a flash is outside the argument.
-- By the same counting, releases 1.0 and 1.1 can lose the earliest pulse of a flash that drains through one
-  queue or meets a geometry access. This was found by reasoning and was not run on those releases.
-- The bench takes 81 s in Verilator in R18, over the 40 s that the sign-off command aims at, because every gated
-  clock is a clock of its own to the simulator. It passes, and so do the gate-level and mutant runs.
-- The gate open-fraction bounds of the slot entries and the parameterizer are loose, and a lost gate in synthesis
-  has no bad input from the design.
-- One mutant survives, the readout reset synchronizer's test select stuck at 1, argued equivalent, not proved.
-- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested.
-- Cells in rows narrower than a cluster, the pulse links' port buffers in the strip between the notch and the
-  halo of `queue2`, lie up to 337 um from a cluster.
-- The ECO's cone search compares netlists on random words, and its antenna repair was exercised only on a forced
-  violation of a scratch copy. Sign-off's equivalence and antenna checks judge the result.
-- The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
-  the front-end timing model, which is the view to time the pulse links with.
-- The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers, and no glitch
-  analysis was run. A probe of R16's extraction (not a script of the repository) found 2,332 of the 8,545 nets
-  ahead of a reset or set pin with more than a quarter of their capacitance as coupling, most of them tie nets.
-- The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads
-  slightly pessimistic against sign-off's (0.25 ns on the worst setup group).
-- The block carries no fill, and its timing was signed off without it (integration notes, Fill and density).
-- Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
-  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
 
 ## Building
 
