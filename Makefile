@@ -82,8 +82,8 @@ include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources and bench at both grades, the flow through placement with its own checks,
-# equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout with each
-# grade's constraints.
+# equivalence of the placed netlist with the RTL, the structural checks of resets and crossing sources on it,
+# and sign-off's early checks on the placed layout with each grade's constraints.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -94,6 +94,7 @@ ci: check_floorplan
 	$(SIGNOFF) run signoff/tugela_fb_135.toml --only lock,design --out $(CI_DIR)/function_135
 	python3 scripts/grade_design.py --check
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/5_place.v
+	$(MAKE) reset_paths crossing_sources STRUCTURE_NETLIST=$(LAYOUT_DIR)/5_place.v CHECK_DIR=$(CI_DIR)/structure
 	$(SIGNOFF) run signoff/tugela_fb.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early
 	$(SIGNOFF) run signoff/tugela_fb_135.toml --early $(LAYOUT_DIR)/5_place.def --out $(CI_DIR)/early_135
 

@@ -27,9 +27,11 @@ source [file join $constraints transitions.sdc]
 
 # TESTER PORTS
 # The tester and its pads take 16 ns of the 40 ns shift cycle on each side of the block, which leaves 24 ns for
-# the first and last link of every chain. Every other port is driven and strobed on the same cycle. The tester
-# changes its inputs no sooner than 1 ns after the reference edge at the block's pin, which covers the hold and
-# removal of the input flops and reset synchronizers behind the 2.7 ns clock tree.
+# the first and last link of every chain. Every other port is driven and strobed on the same cycle. The delays
+# count from the mean arrival of ref_clk at the registers, as the sign-off limits require, not from the block's
+# pin. The 1 ns minimum input delay therefore checks the hold and removal of the input flops and reset
+# synchronizers for a tester that changes its inputs no sooner than 1 ns after that mean arrival, which the
+# integration notes give as a time after the edge at the pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival ref_clk]
 set tester_inputs [all_inputs -no_clocks]

@@ -6,6 +6,7 @@ module acc_delay_line #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    out_rst_n,
   input  logic                    scan_en,
   input  logic [CONTROL_BITS-1:0] in_control,
   input  logic [DATA_BITS-1:0]    in_data,
@@ -88,8 +89,10 @@ module acc_delay_line #(
   end
 
   // LAST STAGE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The output control has a reset of its own, so that a user can keep an SRAM behind it free of asynchronous
+  // changes.
+  always_ff @(posedge clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       out_control <= '0;
     end else begin
       out_control <= read_control;

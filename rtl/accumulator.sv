@@ -4,6 +4,7 @@ module accumulator
 (
   input  logic                     ref_clk,
   input  logic                     ref_rst_n,
+  input  logic                     ref_sync_rst_n,   // asserted at a clock edge
   input  logic                     even_cycle,
   input  logic                     scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -58,6 +59,7 @@ module accumulator
   ) u_line (
     .clk         (ref_clk),
     .rst_n       (ref_rst_n),
+    .out_rst_n   (ref_sync_rst_n),
     .scan_en     (scan_en),
     .in_control  ({in_valid, in_geom, in_close, in_dump}),
     .in_data     ({in_pulse.ts[STAMP_BITS-1:0], in_pulse.channel, in_pulse.total, in_pulse.prompt,

@@ -12,6 +12,7 @@ module clocks_resets (
   output logic trig_clk,
   output logic rdo_fwd_clk,
   output logic ref_rst_n,
+  output logic ref_sync_rst_n,
   output logic smp_rst_n,
   output logic rdo_rst_n,
   output logic ring_rst_n,
@@ -41,6 +42,11 @@ module clocks_resets (
     .d     (ref_rst_n),
     .q     (run)
   );
+
+  // SYNCHRONOUSLY ASSERTED RESET
+  // For the flops that drive the geometry SRAM's enable, write enable and address. The macro keeps its contents
+  // over a core reset only if those pins change at clock edges, so this copy also asserts at a ref_clk edge.
+  assign ref_sync_rst_n = test_mode ? ref_rst_n : run;
 
   // DIVIDER
   clock_divider u_divider (

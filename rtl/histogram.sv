@@ -12,6 +12,7 @@ module histogram
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  clear,
   output logic                  busy,
+  output logic                  link_hold,
   input  logic                  in_valid,
   input  pulse_t                in_pulse,
   input  logic                  in_geom,
@@ -30,27 +31,52 @@ module histogram
   // Eight cycles let pulses and expiries in flight finish, then 512 cycles write zero to every bin.
   logic       sweeping;
   logic [9:0] clear_step;
+  logic       busy_next;
+  logic       sweeping_next;
+  logic [9:0] clear_step_next;
+
+  always_comb begin
+    busy_next = busy;
+    sweeping_next = sweeping;
+    clear_step_next = clear_step;
+    if (clear) begin
+      busy_next = 1'b1;
+      sweeping_next = 1'b0;
+      clear_step_next = '0;
+    end else if (busy) begin
+      if (!sweeping && (clear_step == 10'd7)) begin
+        sweeping_next = 1'b1;
+        clear_step_next = '0;
+      end else if (sweeping && (clear_step == 10'd511)) begin
+        busy_next = 1'b0;
+        sweeping_next = 1'b0;
+        clear_step_next = '0;
+      end else begin
+        clear_step_next = clear_step + 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
     if (!ref_rst_n) begin
       busy <= 1'b1;
       sweeping <= 1'b0;
       clear_step <= '0;
-    end else if (clear) begin
-      busy <= 1'b1;
-      sweeping <= 1'b0;
-      clear_step <= '0;
-    end else if (busy) begin
-      if (!sweeping && (clear_step == 10'd7)) begin
-        sweeping <= 1'b1;
-        clear_step <= '0;
-      end else if (sweeping && (clear_step == 10'd511)) begin
-        busy <= 1'b0;
-        sweeping <= 1'b0;
-        clear_step <= '0;
-      end else begin
-        clear_step <= clear_step + 1'b1;
-      end
+    end else begin
+      busy <= busy_next;
+      sweeping <= sweeping_next;
+      clear_step <= clear_step_next;
+    end
+  end
+
+  // LINK HOLD
+  // Busy as it stands in each odd cycle, loaded only at odd edges, so the sample side reads a value that stands
+  // still across its own edge.
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      link_hold <= 1'b1;
+    end else if (even_cycle) begin
+      link_hold <= busy_next;
     end
   end
 
@@ -362,6 +388,7 @@ module histogram
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) expiry_r3 && !sweeping |->
     !(accepted_r4[1] && (in_pulse.ts[8:0] == expiry_bin_r3)) && !(accepted_r5[1] && (pulse_r5.ts[8:0] == expiry_bin_r3)));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) sweeping |-> !add_valid[0] && !add_valid[1]);
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(link_hold));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) busy && (sweeping || (clear_step != 10'd0)) |-> !in_valid);
 
 endmodule

@@ -142,6 +142,7 @@ module pulse_queue
 
   // ORDERING CHECKS
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) write |-> even_cycle);
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(room));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) read |-> !even_cycle);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) write |-> occupancy < 10'(DEPTH));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) read |-> occupancy != '0);

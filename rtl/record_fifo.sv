@@ -4,6 +4,7 @@ module record_fifo (
   input  logic        ref_rst_n,
   input  logic        rdo_clk,
   input  logic        rdo_rst_n,
+  input  logic        even_cycle,
   input  logic        scan_en,
 
   // WRITE SIDE, REF
@@ -24,11 +25,14 @@ module record_fifo (
   logic [4:0] word;
   logic [4:0] allocated;
   logic [4:0] committed;
+  logic [4:0] committed_next;
+  logic [4:0] committed_seen;
   logic [4:0] allocated_next;
   logic [4:0] head;
   logic [4:0] in_use;                  // 16 places in use when bit 4 is set
 
   assign allocated_next = allocated + 5'((wr_en && word == 5'd0) ? 1 : 0);
+  assign committed_next = committed + 5'((wr_en && wr_last) ? 1 : 0);
 
   // The head count comes straight from the readout domain, timed as a synchronous path.
   assign in_use = allocated_next - head;
@@ -45,9 +49,17 @@ module record_fifo (
       if (wr_en) begin
         word <= word + 5'd1;
       end
-      if (wr_en && wr_last) begin
-        committed <= committed + 5'd1;
-      end
+      committed <= committed_next;
+    end
+  end
+
+  // COMMIT COUNT FOR THE READ SIDE
+  // Loaded only at odd edges, so it stands still across every readout edge.
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      committed_seen <= '0;
+    end else if (even_cycle) begin
+      committed_seen <= committed_next;
     end
   end
 
@@ -56,15 +68,13 @@ module record_fifo (
 
   assign head_next = head + 5'(release_record ? 1 : 0);
 
-  // The commit count comes straight from the reference domain. A commit at a reference edge that
-  // meets a readout edge shows at the following readout edge.
   always_ff @(posedge rdo_clk or negedge rdo_rst_n) begin
     if (!rdo_rst_n) begin
       head <= '0;
       rd_ready <= 1'b0;
     end else begin
       head <= head_next;
-      rd_ready <= committed != head_next;
+      rd_ready <= committed_seen != head_next;
     end
   end
 
@@ -99,6 +109,7 @@ module record_fifo (
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) wr_en && wr_last |-> word == 5'd31);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) wr_en && word == 5'd31 |-> wr_last);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) wr_en && word == 5'd0 |-> room);
+  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(committed_seen));
   assert property (@(posedge rdo_clk) disable iff (!rdo_rst_n) rd_en || release_record |-> rd_ready);
 
 endmodule

@@ -13,6 +13,7 @@ module ring
   // CORE
   input  logic                  ref_clk,
   input  logic                  ref_rst_n,
+  input  logic                  ref_sync_rst_n,
   output config_t               cfg,
   output logic                  hist_clear,
   input  logic                  hist_busy,
@@ -111,6 +112,7 @@ module ring
   ) u_bridge (
     .ref_clk          (ref_clk),
     .ref_rst_n        (ref_rst_n),
+    .ref_sync_rst_n   (ref_sync_rst_n),
     .scan_en          (scan_en),
     .ring_active      (ring_active),
     .config_request   (config_request),

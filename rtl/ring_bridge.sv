@@ -6,6 +6,7 @@ module ring_bridge
 ) (
   input  logic                  ref_clk,
   input  logic                  ref_rst_n,
+  input  logic                  ref_sync_rst_n,             // asserted at a clock edge
   input  logic                  scan_en,
 
   // FROM THE RING
@@ -204,8 +205,9 @@ module ring_bridge
     .gated_clk   (geometry_clk)
   );
 
-  always_ff @(posedge geometry_clk or negedge ref_rst_n) begin
-    if (!ref_rst_n) begin
+  // These drive the geometry SRAM's write enable and address, so a reset reaches them only at a clock edge.
+  always_ff @(posedge geometry_clk or negedge ref_sync_rst_n) begin
+    if (!ref_sync_rst_n) begin
       geom_write <= 1'b0;
       geom_addr <= 6'd0;
     end else begin

@@ -88,8 +88,9 @@ module trigger
       end
     end
 
-    // PULSE SHAPE CHECK
+    // CHECKS
     assert property (@(posedge smp_clk) disable iff (!smp_rst_n) pulse[k] |=> !pulse[k]);
+    assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(events_seen));
 
   end
 

@@ -54,6 +54,7 @@ module tugela_fb
   logic rdo_clk;
   logic ring_clk;
   logic ref_rst_n;
+  logic ref_sync_rst_n;
   logic smp_rst_n;
   logic rdo_rst_n;
   logic ring_rst_n;
@@ -72,6 +73,7 @@ module tugela_fb
     .trig_clk    (trig_clk),
     .rdo_fwd_clk (rdo_fwd_clk),
     .ref_rst_n   (ref_rst_n),
+    .ref_sync_rst_n (ref_sync_rst_n),
     .smp_rst_n   (smp_rst_n),
     .rdo_rst_n   (rdo_rst_n),
     .ring_rst_n  (ring_rst_n),
@@ -95,6 +97,7 @@ module tugela_fb
   config_t               cfg;
   logic                  hist_clear;
   logic                  hist_busy;
+  logic                  link_hold;
   logic                  geom_start;
   logic                  geom_write;
   logic [5:0]            geom_addr;
@@ -120,6 +123,7 @@ module tugela_fb
     .ring_out         (ring_out),
     .ref_clk          (ref_clk),
     .ref_rst_n        (ref_rst_n),
+    .ref_sync_rst_n   (ref_sync_rst_n),
     .cfg              (cfg),
     .hist_clear       (hist_clear),
     .hist_busy        (hist_busy),
@@ -173,7 +177,7 @@ module tugela_fb
       .link_data  (link_data[g]),
       .link_ready (link_ready[g]),
       .room       (queue_room[g]),
-      .hold       (hist_busy),
+      .hold       (link_hold),
       .rec_valid  (rec_valid[g]),
       .rec_data   (rec_data[g]),
       .drops      (ingest_drops[g])
@@ -233,6 +237,7 @@ module tugela_fb
     .cfg        (cfg),
     .clear      (hist_clear),
     .busy       (hist_busy),
+    .link_hold  (link_hold),
     .in_valid   (merged_valid),
     .in_pulse   (merged_pulse),
     .in_geom    (merged_geom),
@@ -302,6 +307,7 @@ module tugela_fb
   accumulator u_accumulator (
     .ref_clk         (ref_clk),
     .ref_rst_n       (ref_rst_n),
+    .ref_sync_rst_n  (ref_sync_rst_n),
     .even_cycle      (even_cycle),
     .scan_en         (scan_en),
     .now             (now),
@@ -344,6 +350,7 @@ module tugela_fb
     .ref_rst_n (ref_rst_n),
     .rdo_clk   (rdo_clk),
     .rdo_rst_n (rdo_rst_n),
+    .even_cycle (even_cycle),
     .scan_en   (scan_en),
     .wr_en     (fifo_wr_en),
     .wr_data   (fifo_wr_data),

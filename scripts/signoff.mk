@@ -25,7 +25,7 @@ RESET_CHECK_CASE ?=
 
 HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
 SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report clock_slew crossing_report spare_report \
-  utilization_report handoff_check path_report gating_check
+  utilization_report handoff_check path_report gating_check reset_paths crossing_sources
 
 .PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
   topmetal2_check $(HANDOFF_CHECKS)
@@ -309,6 +309,20 @@ crossing_report:
 	done
 	CROSSING_TABLES="$(CHECK_DIR)/crossing_slow.tsv $(CHECK_DIR)/crossing_fast.tsv" \
 	  CROSSING_SDC_FILES="$(CROSSING_SDC_FILES)" CROSSING_REPORT=$(CROSSING_REPORT) tclsh scripts/crossing_report.tcl
+
+# RESET PATHS AND CROSSING SOURCES
+# Structural checks of a netlist in functional mode: no reset reaches the geometry SRAM's control pins without a
+# clock edge, and every reference register that a divided clock reads is one loaded only at odd edges.
+STRUCTURE_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
+STA ?= sta
+
+reset_paths crossing_sources:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_NETLIST=$(STRUCTURE_NETLIST) CHECK_SDC=constraints/tugela_fb_func.sdc \
+	  $(STA) -no_init -no_splash -exit scripts/$@.tcl > $(CHECK_DIR)/$@.log 2>&1; \
+	grep -v '^Warning' $(CHECK_DIR)/$@.log | grep -E '(PASS|FAIL)' || { tail -5 $(CHECK_DIR)/$@.log; \
+	  echo "$@: no verdict in $(CHECK_DIR)/$@.log"; exit 1; }; \
+	grep -q ' PASS: ' $(CHECK_DIR)/$@.log
 
 # LAYOUT
 topmetal2_check:

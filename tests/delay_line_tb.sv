@@ -30,6 +30,7 @@ module delay_line_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .out_rst_n   (rst_n),
     .scan_en     (1'b0),
     .in_control  (in_control),
     .in_data     (in_data),
