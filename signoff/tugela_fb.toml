@@ -38,8 +38,8 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched by location"
 
 # EXTRA BENCH
-# Cases at 48 channels and of the lost-pulse flag that the locked bench does not take; it does not count at a
-# release.
+# Cases at 48 channels, of the lost-pulse flag and of link ready around histogram clears, which the locked bench
+# does not take; it does not count at a release.
 [[extra_bench]]
 top = "flash_rate_tb"
 files = ["tests/flash_rate_tb.sv"]
@@ -57,6 +57,7 @@ plusargs = [
   "+test=lost_odd_start +seed=12",
   "+test=full_rate +seed=11",
   "+test=shape_tick +seed=13",
+  "+test=clear_odd +seed=14",
 ]
 
 # POWER

@@ -1,4 +1,4 @@
-// Extra bench of the flash builder: worst flashes at the full channel rate, forwarded adds, the record rate and lost pulses.
+// Extra bench of the flash builder: worst flashes at the full channel rate, forwarded adds, the record rate, lost pulses and ready at clears.
 `timescale 1ns/1ps
 
 module flash_rate_tb;
@@ -36,7 +36,14 @@ module flash_rate_tb;
     forever #(ref_period / 2.0) ref_clk = ~ref_clk;
   end
 
-  always #25 cfg_clk = ~cfg_clk;
+  real cfg_stretch = 0.0;                          // added once to the next ring clock half period
+
+  always begin
+    real half;
+    half = 25.0 + cfg_stretch;
+    cfg_stretch = 0.0;
+    #(half) cfg_clk = ~cfg_clk;
+  end
 
   int ref_count = 0;                               // index of the latest reference edge
 
@@ -279,6 +286,13 @@ module flash_rate_tb;
   bit          time_known = 0;
   int          sync_edge = 0;                      // reference edge of tick 0
 
+  // Fillers are zero-charge pulses of each link's last channel, disabled, sent whenever the link has nothing
+  // else, so that every link offers a record at every edge. At an age of FILLER_AGE each one is late in the run
+  // clear_odd (E of 408 or 409), and its 7-bit stamp lies outside the lost-pulse window of the flash that follows.
+  localparam int FILLER_AGE = 460;
+  bit          link_filling = 0;
+  int          fillers = 0;
+
   always @(negedge fe_smp_clk) begin
     if (pl_sync) begin
       next_edge = 1;
@@ -287,6 +301,13 @@ module flash_rate_tb;
       link_free = '{0, 0, 0, 0};
     end else begin
       next_edge = next_edge + 1;
+    end
+    for (int g = 0; g < 4; g++) begin
+      if (link_filling && time_known && link_record[g].size() == 0) begin
+        link_record[g].push_back(pulse_record(next_edge - FILLER_AGE, g * GROUP_CHANNELS + GROUP_CHANNELS - 1, 0, 0, 8'd0));
+        link_due[g].push_back(next_edge);
+        fillers++;
+      end
     end
     for (int g = 0; g < 4; g++) begin
       if (time_known && link_record[g].size() != 0 && link_due[g][0] <= next_edge && link_free[g] <= next_edge) begin
@@ -561,12 +582,13 @@ module flash_rate_tb;
   endtask
 
   bit lost_expected = 0;                           // a pulse of some flash left the delay line before its slot opened
+  int late_expected = 0;
 
   task automatic check_counters(input int fifo_drops, input int opened);
     read_status();
     if (image[378] !== lost_expected) fail($sformatf("pulse_lost %0d, expected %0d", image[378], lost_expected));
     if (image[379] !== 1'b0) fail("reserved frame bit 379 is set");
-    if (image[275:260] != 0) fail($sformatf("late_count %0d", image[275:260]));
+    if (image[275:260] != 16'(late_expected)) fail($sformatf("late_count %0d, expected %0d", image[275:260], late_expected));
     if (image[291:276] != 0) fail($sformatf("future_count %0d", image[291:276]));
     if (image[259:196] != 0) fail("ingest drops");
     if (image[323:308] != 0) fail($sformatf("suppressed_count %0d", image[323:308]));
@@ -1248,6 +1270,146 @@ module flash_rate_tb;
     check_counters(0, 4);
   endtask
 
+  // LINK READY AROUND HISTOGRAM CLEARS
+  // Each load changes W, so the core raises hist_clear for one cycle c and the histogram is busy in cycles c + 1
+  // to c + 520. Ready after the sample edge that ends odd cycle o must be room and not busy, both as in cycle o.
+  // The queues stay far from full in this run, so room is 1 throughout. Every link offers fillers from shortly
+  // before each load, and at the clear a flash of three pulses a link, whose first pulse is offered at the first
+  // edge after c and whose others wait through the clear. The flash is merged after the clear, so its record
+  // holds every pulse, and late_count holds every filler.
+  localparam int CLEAR_CYCLES = 520;
+  localparam int CLEAR_PULSES = 3;                 // flash pulses a link
+  localparam int CLEAR_TOTAL = 4 * 5;              // 5 pe on every flash pulse
+
+  bit ready_watch = 0;
+  int clears = 0;
+  int clear_cycle [$];
+  bit clear_odd [$];
+  int last_clear = -1;
+  bit busy_before = 0;                             // modelled busy in the previous cycle
+  int ready_edges = 0;
+  int ready_low_edges = 0;
+
+  // The sample clock is high in each even cycle, so fe_smp_clk in the middle of a cycle gives its parity.
+  always @(negedge ref_clk) begin
+    bit odd;
+    bit busy_now;
+    int since;
+    odd = !fe_smp_clk;
+    busy_now = last_clear >= 0 && ref_count > last_clear && ref_count <= last_clear + CLEAR_CYCLES;
+    since = ref_count - last_clear;
+    if (ready_watch && !odd) begin
+      for (int g = 0; g < 4; g++) begin
+        if (pl_ready[g] !== !busy_before) begin
+          fail($sformatf("pl%0d_ready %b after the sample edge that ends cycle c + %0d, hist_clear in c, expected %b", g,
+                         pl_ready[g], since - 1, !busy_before));
+        end
+      end
+      ready_edges++;
+      if (busy_before) ready_low_edges++;
+    end
+    if (ready_watch && odd && last_clear >= 0 &&
+        ((since >= 0 && since <= 2) || (since >= CLEAR_CYCLES - 1 && since <= CLEAR_CYCLES + 2))) begin
+      for (int g = 0; g < 4; g++) begin
+        if (pl_valid[g] !== 1'b1) fail($sformatf("link %0d offers nothing at the edge that ends cycle c + %0d", g, since));
+      end
+    end
+    if (dut.hist_clear === 1'b1) begin
+      last_clear = ref_count;
+      if (ready_watch) begin
+        clear_cycle.push_back(ref_count);
+        clear_odd.push_back(odd);
+        clears++;
+      end
+    end
+    busy_before = busy_now;
+  end
+
+  // Stretches the ring clock once so that a ring_shift_load started now loads at the given fraction of a sample
+  // period after a sample edge.
+  task automatic ring_phase(input real fraction);
+    realtime sample_edge;
+    realtime sample_period;
+    realtime load_edge;
+    realtime offset;
+    @(posedge fe_smp_clk);
+    sample_edge = $realtime;
+    @(posedge fe_smp_clk);
+    sample_period = $realtime - sample_edge;
+    @(negedge cfg_clk);
+    load_edge = $realtime + 50.0 + FRAME_BITS * 50.0 + 25.0;
+    offset = load_edge - sample_edge;
+    offset = offset - sample_period * $floor(offset / sample_period);
+    offset = fraction * sample_period - offset;
+    if (offset < 0) offset = offset + sample_period;
+    cfg_stretch = offset;
+  endtask
+
+  task automatic run_clear_odd();
+    int used [$];
+    int ts;
+    int f;
+    int c;
+    int seen_odd = 0;
+    int seen_even = 0;
+    int limit;
+    cfg_allowance = 400;
+    cfg_open = 4 * CLEAR_PULSES * CLEAR_TOTAL / 4;
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < CLEAR_PULSES; j++) used.push_back(g * GROUP_CHANNELS + j);
+      used.push_back(g * GROUP_CHANNELS + GROUP_CHANNELS - 1);
+      channel_enable[g * GROUP_CHANNELS + GROUP_CHANNELS - 1] = 0;
+    end
+    setup_core(used);
+    ready_watch = 1;
+
+    for (int n = 0; n < 4 && (seen_odd == 0 || seen_even == 0); n++) begin
+      // The core's first synchronizer stage takes a load at the first reference edge after it, so loads a quarter
+      // and three quarters of a sample period after a sample edge reach it on edges of opposite parity.
+      ring_phase(n % 2 == 0 ? 0.25 : 0.75);
+      cfg_window = (cfg_window == 8) ? 9 : 8;
+      fork
+        ring_shift_load(config_frame());
+        begin
+          repeat (FRAME_BITS - 6) @(negedge cfg_clk);
+          link_filling = 1;
+        end
+      join
+      limit = ref_count + 400;
+      wait (clears > n || ref_count > limit);
+      link_filling = 0;
+      if (clears <= n) begin
+        fail($sformatf("no hist_clear after load %0d, which changed W", n));
+        break;
+      end
+
+      // FLASH THROUGH THE CLEAR
+      c = clear_cycle[n];
+      ts = next_edge - LINK_LATENCY;
+      f = new_flash(ts - cfg_prewindow, isolated_length());
+      for (int g = 0; g < 4; g++) begin
+        for (int j = 0; j < CLEAR_PULSES; j++) send(g, ts, g * GROUP_CHANNELS + j, CLEAR_TOTAL, CLEAR_TOTAL / 4, f);
+      end
+      if (clear_odd[n]) seen_odd++;
+      else seen_even++;
+      $display("load %0d: W %0d, hist_clear in %0s cycle %0d, flash %0d at tick %0d", n, cfg_window,
+               clear_odd[n] ? "odd" : "even", c, f, ts);
+      while (ref_count < c + CLEAR_CYCLES + 40) @(posedge ref_clk);
+    end
+    if (seen_odd == 0 || seen_even == 0) fail($sformatf("%0d clears in odd cycles and %0d in even ones", seen_odd, seen_even));
+
+    while (!links_idle()) @(negedge fe_smp_clk);
+    wait_records(flashes);
+    for (int r = 0; r < records; r++) check_record(r, r, $sformatf("flash through clear %0d", r));
+    if (ready_low_edges != clears * CLEAR_CYCLES / 2) begin
+      fail($sformatf("ready expected low at %0d edges for %0d clears", ready_low_edges, clears));
+    end
+    $display("ready checked at %0d sample edges, %0d of them inside a clear; %0d fillers", ready_edges, ready_low_edges,
+             fillers);
+    late_expected = fillers;
+    check_counters(0, flashes);
+  endtask
+
   // MAIN
   initial begin
     default_config();
@@ -1266,6 +1428,7 @@ module flash_rate_tb;
       "lost_idle": run_lost_idle();
       "full_rate": run_full_rate();
       "shape_tick": run_shape_tick();
+      "clear_odd": run_clear_odd();
       default: fail("unknown test");
     endcase
     if (word_index != 0) fail("a record was cut");
