@@ -413,7 +413,10 @@ Known limits
   Resets).
 - A chip testbench that starts from random states must give the sample and readout reset
   synchronizers a falling edge of the reference reset in the first reset, as this block's testbench
-  does (chapter Clocks and resets, section Before the first reset). Silicon needs nothing of the kind.
+  does (chapter Clocks and resets, section Before the first reset). It must also hold ``cfg_rst_n``
+  high for at least three ``cfg_clk`` edges before its first assertion, so that the ring's internal
+  reset falls. Otherwise the ring's capture registers, which sit behind clock gates, can keep random
+  geometry read data and status. Silicon needs nothing of the kind.
 - One mutant of the readout reset release survives the testbench, argued equivalent in the
   verification notes.
 - The kit's extra DRC rules were not run, density is left to the chip's fill (see Fill and density),

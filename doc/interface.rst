@@ -179,7 +179,7 @@ A record crosses link g on a rising edge of ``fe_smp_clk`` at which ``plg_valid`
 
 - The core is in reset.
 - The histogram is clearing, after a reset or a load that changed W or D.
-- The queue of link g holds 511 or more records. Two more records can still cross after ``plg_ready`` falls, and the queue takes them.
+- The queue of link g holds 511 or more records. Without reads, ``plg_ready`` falls at the sample edge that takes the 512th record.
 
 A record that crosses is checked, and it is dropped and counted in ``ingest_drops[g]`` when its channel is not in group g (Channel groups below) or its prompt charge exceeds its total charge. A dropped record reaches no queue, histogram, flash or trigger, and nothing but the counter shows it. A record from the future of ``now`` is dropped at the merge and counted in ``future_count``. Flags are not checked.
 
@@ -643,6 +643,8 @@ Record FIFO and records
      - a place freed by the readout is writable two reference cycles after the releasing readout edge
    * - release and room with ``rd_ready`` held at 1
      - the releasing readout edge has a fixed lead over the edge at which the record's 32nd word crosses, so a dump that the writer takes 7 reference cycles before that crossing is written into the freed place and one taken 9 cycles before is dropped
+   * - release and room with ``rd_ready`` stalling
+     - the place is freed when word 31 leaves the FIFO, at most 6 words of the record (word 31 included) ahead of the port, so a dump that the writer takes while those words are still to cross may be written into the freed place or dropped
    * - dumps of both slots queued
      - the one queued first is written first, slot 0 when both were queued in the same cycle
    * - singlet decision with the FIFO full

@@ -200,7 +200,7 @@ A bin expires when ``now`` has passed it by D + W ticks (the expiry depth E belo
 
 The expiry depth is E = min(D + W, 500) ticks. A pulse whose age ``(now - ts) mod 2^22`` at the merge register is E or more is late, since its bin may already have expired. It skips the histogram and the sums, goes on to the segmenter and the accumulator, and is counted.
 
-After reset, and after a configuration load that changes W or D, the histogram is busy for 520 cycles (4.3 us). For 8 cycles the pulses already past the merge finish, then both SRAMs are cleared one bin a cycle on port B while the sums are held at zero. The merge takes nothing and the links are held not ready meanwhile. The histogram takes E from the configuration only while it is busy, so a new W or D never applies to a running histogram.
+After reset, and after a configuration load that changes W or D, the histogram is busy for 520 cycles (4.3 us). For 8 cycles the pulses already past the merge finish, then both SRAMs are cleared one bin a cycle on port B while the sums are held at zero. The merge takes nothing and the links are held not ready meanwhile. The histogram loads its E register only while it is busy, so a new W or D never applies to a running histogram.
 
 Flashes
 -------

@@ -79,7 +79,7 @@ Because a bin is cleared when it expires, and all accepted pulses of one timesta
 Late pulses
 -----------
 
-The expiry depth is ``E = min(D + W, 500)``, in ticks. The histogram takes E from the configuration in every cycle in which ``busy`` is 1 and holds it while ``busy`` is 0, so a new W or D never applies to a running histogram.
+The expiry depth is ``E = min(D + W, 500)``, in ticks. E is a register, loaded from the configuration at the end of every cycle in which ``busy`` is 1 and held while ``busy`` is 0. A new W or D therefore never applies to a running histogram, and the pulse on R4 in the first cycle of a clear meets the old E.
 
 A pulse is late when its age in its own cycle, ``(now - ts) mod 2^22``, is E or more. A late pulse does not touch the SRAMs or the sums, ``late_count`` increments at its R5 edge (saturating), and it still appears on the evaluation stream with ``eval_late`` = 1. With E = 0 every pulse is late. Pulses from the future never reach the histogram, because the merge drops them.
 

@@ -101,7 +101,7 @@ Write
   A record on ``wr_valid`` is written at the odd edge that ends the even cycle of its sample cycle (R1). ``wr_valid`` in an odd cycle is ignored, so each record is written once. The write cannot be refused.
 
 Occupancy and room
-  The occupancy is the number of records written to the SRAM and not yet read. ``room`` is loaded at every odd edge and is 1 when the occupancy after that edge is 510 or less. The ingest unit samples it in the odd cycle before a sample edge E and drops ``link_ready`` at E when it is 0. At that point one record taken at E and one taken at the next sample edge can still arrive, so the occupancy never exceeds 512. The usable depth is the whole SRAM, 512 records, plus two in the head buffer. Without reads, ``link_ready`` falls at the sample edge that takes the 512th record.
+  The occupancy is the number of records written to the SRAM and not yet read. ``room`` is loaded at every odd edge and is 1 when the occupancy after that edge is 510 or less. The ingest unit samples it in the odd cycle before a sample edge E and drops ``link_ready`` at E when it is 0. After it samples a ``room`` of 1, two records that the occupancy did not count can still be taken, one at E and one at the next sample edge, so the occupancy never exceeds 512. The usable depth is the whole SRAM, 512 records, plus two in the head buffer. Without reads, ``link_ready`` falls at the sample edge that takes the 512th record.
 
 Read
   A read is issued at sample edge E when, in the odd cycle before E, the occupancy is at least 1 and the head buffer holds at most one record. Both are register values at the start of that odd cycle, after its opening write and the landing of the previous read. A take in that odd cycle is not counted, because it is decided too late for the SRAM's inputs. A record written at R1 can therefore be read at R2.

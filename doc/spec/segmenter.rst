@@ -124,9 +124,9 @@ The rules use the slot states at the start of the evaluation and are applied in 
 5. Track. If slot k was open and stays open (no close, no split, or a suppressed split), its beam sum adds ``q`` (saturating at 2^24 - 1) when the pulse counts and ``ts`` is not older than ``slot_start[k]`` (``(ts - start) mod 2^22 < 2^21``), and its tick counter increments if ``eval_tick`` = 1. After a suppressed split the peak becomes the shape sum and the valley flag 0. Otherwise the valley flag is set if the valley condition holds, and the peak becomes the larger of peak and shape.
 6. Beam. If a slot is open after the evaluation, its beam flag and ``cfg.beam_enable`` are 1, it has not fired, and its beam sum is at least ``beam_threshold``, ``beam_fire`` pulses and the flash is marked fired.
 
-A flash that opens, at an opening or a split, takes the next flash number, increments ``flash_count``, and starts with the shape sum as its peak, the valley flag and the fired flag at 0 and the tick counter at 0. A close and an opening never fall in one evaluation, because an opening needs all slots closed or free at the start. Rule 2 wins over rule 3.
+A flash that opens, at an opening or a split, takes the flash number counter's value as its number, and the counter then advances, so the first flash after a reset is number 0. The opening also increments ``flash_count``, and the flash starts with the shape sum as its peak, the valley flag and the fired flag at 0 and the tick counter at 0. A close and an opening never fall in one evaluation, because an opening needs all slots closed or free at the start. Rule 2 wins over rule 3.
 
-``flash_count``, ``suppressed_count`` and the flash number counter change one cycle after the R10 edge of their evaluation. Two openings are always at least two evaluations apart, because an opening needs every slot closed or free and a split needs a valley flag that was set after the last opening, so the next flash still takes the next number.
+``flash_count``, ``suppressed_count`` and the flash number counter change one cycle after the R10 edge of their evaluation. Two openings are always at least two evaluations apart, because an opening needs every slot closed or free and a split needs a valley flag that was set after the last opening, so the counter has advanced before the next flash takes its value.
 
 The end of the last closed flash is forgotten at the first evaluation at which ``(T - end) mod 4096`` lies in 1024 to 2047, which T reaches about 1,024 ticks after the close. While it is known, a start that is older than it is set to it, so the intervals of successive flashes never overlap. At a split the new start equals the old end.
 
