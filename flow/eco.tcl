@@ -116,9 +116,11 @@ foreach reading [clock_slew_readings $clock_line] {
   puts [format "eco: clock pin %s reads %.3f ns, %s from %s to %s" $pin $slew $driver $master $larger]
 }
 puts [format "eco: %d clock drivers resized for pins over %.3f ns" $clock_resized $clock_line]
-if {$slew_before > 0} {
-  repair_design -slew_margin $slew_margin
-}
+# DATA SLEW
+# Sign-off's extraction reads data slews up to an eighth above this stage's (0.702 against 0.629 ns on one net
+# at 135 MHz), so the repair runs against the margined limit on every layout, not only when a pin is over the
+# limit itself.
+repair_design -slew_margin $slew_margin
 if {$setup_before < $setup_margin || $hold_before < $hold_margin || $slew_before > 0} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
