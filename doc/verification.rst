@@ -269,6 +269,24 @@ The two runs took 62 s on it with their build.
    tests/cases/flash_rate_bad_rtl.sh build/cases/flash_rate_bad
    signoff run build/cases/flash_rate_bad/flash_rate_bad.toml --only design,bench --out build/signoff/flash_rate_bad
 
+Link ready at clears
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=clear_odd +seed=14``
+     - Loads that change W, placed a quarter and three quarters of a sample period after a sample edge, until one clear has started with ``hist_clear`` in an odd cycle and one in an even cycle. Every link offers a record at every sample edge (zero-charge fillers of a disabled channel, late by their age), so ready is room and not busy at each sample edge, both as in the odd cycle before it, with busy modelled from ``hist_clear`` as cycles c + 1 to c + 520. A flash of three pulses a link rides through each clear. The records are checked word for word, and ``late_count`` must equal the number of fillers. The run reads ``hist_clear`` inside the design, which the locked bench may not.
+
+Its bad input is ``tests/cases/link_hold_bad_rtl.sh``, which wires the ingest units' ``hold`` to the histogram's ``busy`` again and writes a configuration whose bench is ``clear_odd`` alone, at the grade that its third argument names. With ``busy`` the run fails at both grades on the odd clear only, with ready at 0 after the edge that ends c and at 1 after the edge that ends c + 520 on all four links. With ``none`` it passes. The configuration's bench reads inside the design, which sign-off's design check refuses for a main bench, so these runs take ``--only bench``.
+
+.. code-block:: sh
+
+   tests/cases/link_hold_bad_rtl.sh busy "" 120
+   signoff run build/cases/link_hold_busy_120/link_hold_busy.toml --only bench --out build/signoff/link_hold_busy_120
+
 Lost-pulse runs of release 2.1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -421,6 +439,16 @@ seen to fail once on the bad input given in its section, and the command there r
      - workload activity of the sign-off run, final DEF, ``rtl/tugela_pkg.sv``
      - every clock gate has an activity entry and a group, and no gate is open in more cycles than the bound of
        its group
+   * - ``reset_paths``
+     - ``scripts/reset_paths.tcl``
+     - netlist of the final layout, functional mode
+     - no path from ``rst_n`` or ``cfg_rst_n``, through clear and set arcs, reaches the geometry SRAM's enable, write
+       enable or address without a register between
+   * - ``crossing_sources``
+     - ``scripts/crossing_sources.tcl``
+     - netlist of the final layout, functional mode
+     - every ``ref_clk`` register that a ``smp_clk`` or ``rdo_clk`` flop reads is one of those loaded only at odd
+       edges
    * - ``handoff_check``
      - ``topmetal2_check`` and ``scripts/handoff_*.tcl``, ``equiv-final`` of ``tools/``
      - every hand-off view in ``build/pnr/views``, the GDS and the final DEF
@@ -687,6 +715,41 @@ multicycle path whose comment names no enable.
 
    make crossing_report CROSSING_SDC=tests/cases/crossing_false_path.sdc CROSSING_REPORT=build/checks/crossing.rst
    make crossing_report CROSSING_SDC_FILES=tests/cases/crossing_multicycle.sdc CROSSING_REPORT=build/checks/crossing.rst
+
+Reset paths and crossing sources
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both checks read a netlist with the kit's slow Liberty files and the functional constraints in the static timer,
+without parasitics. CI runs them on the placed netlist, and ``make signoff`` on the final one
+(``STRUCTURE_NETLIST``).
+
+``reset_paths`` lets the timer follow the flops' clear and set arcs and gives both reset ports an input delay on
+``ref_clk``, so that any path from a reset into an SRAM's control pins is a timed path. It fails if one reaches the
+enable, write enable, read enable or address of the geometry SRAM, whose contents a reset must keep. It also lists
+the other seven SRAMs, whose contents a reset discards, and fails if no reset path reaches any of them, since the
+search would then not follow the clear arcs. On the final netlist the queues' and the banks' control pins are
+reached and the geometry SRAM's are not.
+
+``crossing_sources`` lists the start register of every path from ``ref_clk`` into ``smp_clk`` and ``rdo_clk``.
+It passes when each is ``room`` of a queue, the histogram's ``link_hold``, a trigger's ``events_seen`` or the
+record FIFO's ``committed_seen``, which are loaded only at the edges that end even cycles and which assertions
+in the RTL hold still across every sample edge, or the reference reset's synchronizer where it feeds the sample
+and readout reset synchronizers, which is released while the dividers are stopped. The assertions sample at
+falling edges of ``ref_clk``, because the simulator of the bench sampled some registers after their update at a
+rising edge and flagged a register that had not changed.
+
+The bad inputs are netlists. ``tests/cases/reset_paths_bad.sh`` moves the bridge's geometry access words back
+onto the reference reset, and ``reset_paths`` then finds 8 of the 9 control pins reached.
+``tests/cases/crossing_sources_bad.sh`` makes every reader of ``link_hold`` read ``busy``, and
+``crossing_sources`` then flags ``u_histogram.busy``. Both checks also fail on the netlist of the previous
+release's RTL, which had both defects.
+
+.. code-block:: sh
+
+   tests/cases/reset_paths_bad.sh build/syn/tugela_fb.v build/cases/reset_paths_bad.v
+   make reset_paths STRUCTURE_NETLIST=build/cases/reset_paths_bad.v
+   tests/cases/crossing_sources_bad.sh build/syn/tugela_fb.v build/cases/crossing_sources_bad.v
+   make crossing_sources STRUCTURE_NETLIST=build/cases/crossing_sources_bad.v
 
 Clock-path slew
 ^^^^^^^^^^^^^^^

@@ -197,6 +197,8 @@ Resets
 
 ``rst_n`` resets the reference, sample and readout domains, which we call the core. ``cfg_rst_n`` resets the ring domain alone. Each reset is asserted asynchronously and released through a ``reset_sync`` in each domain that it resets. A ``reset_sync`` is a two-stage ``sync_cell`` whose stages are cleared by the incoming reset and shift in a 1 on the domain's clock.
 
+The flops that drive the geometry SRAM's enable, write enable and address (the delay line's output control and the ring bridge's access words) are the one exception. Their reset is ``run`` (``ref_sync_rst_n``, the reference reset in test mode), which asserts at a ``ref_clk`` edge two or three edges after ``rst_n``, so an asynchronous assertion never reaches the macro's control pins between clock edges.
+
 .. list-table::
    :header-rows: 1
 
@@ -257,7 +259,7 @@ A simulator clears a flop only at a falling edge of its reset or at an edge of i
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` alone clears the core. The links are not ready from assertion until the sample reset is released and the histogram's clear has finished. Queues, histogram, flash slots, the record FIFO, the parameterizer, readout and trigger queues are emptied, every status counter returns to 0, and ``now`` restarts at 0 on the first sample edge, which ``pl_sync`` marks. The dividers stop low and restart as above. The core's configuration register returns to its reset values and is then reloaded from the ring's shadow registers (see the ring chapter). The geometry SRAM keeps its contents. A geometry access that was in progress is abandoned and the ring flags it. The ring keeps shifting, loading and capturing throughout, but it refuses loads until the core is ready again and the reload has finished.
+``rst_n`` alone clears the core. The links are not ready from assertion until the sample reset is released and the histogram's clear has finished. Queues, histogram, flash slots, the record FIFO, the parameterizer, readout and trigger queues are emptied, every status counter returns to 0, and ``now`` restarts at 0 on the first sample edge, which ``pl_sync`` marks. The dividers stop low and restart as above. The core's configuration register returns to its reset values and is then reloaded from the ring's shadow registers (see the ring chapter). The geometry SRAM keeps its contents. Its enable, write enable and address come from flops whose reset is the reference reset resampled twice on ``ref_clk``, so a core reset changes them only at clock edges. A geometry write that stands at the macro when the reset comes may or may not take place, and no other word changes. A geometry access that was in progress is abandoned and the ring flags it. The ring keeps shifting, loading and capturing throughout, but it refuses loads until the core is ready again and the reload has finished.
 
 ``cfg_rst_n`` alone clears the ring. The frame, the flags, the captured status and the last geometry read data return to 0, and the ring forgets its shadow (the shadow reads back as the reset configuration). The core keeps its configuration, its geometry SRAM and its traffic. A request that the core had already taken before it saw the ring's reset is completed, and one that it had not taken is dropped, so a ring reset never starts a transfer. The ring refuses loads until 8 ring cycles after its release and until it sees the core ready.
 

@@ -51,7 +51,7 @@ Each link has its own ingest unit on the sample clock, with the parameter ``GROU
      - the queue can take two more records (queue section)
    * - ``hold``
      - in
-     - the histogram is clearing (``hist_busy``)
+     - the histogram is clearing, its ``busy`` as it stands in each odd cycle, held over the sample edge
    * - ``rec_valid``, ``rec_data``
      - out
      - the accepted record, for exactly one sample cycle
@@ -226,7 +226,7 @@ Trigger latency
   A fire in an even cycle reaches the crossing register at the odd edge that ends that cycle and is seen at the next sample edge E. A fire in an odd cycle is seen one sample cycle later. With nothing pending and the issue register at 0, the issue register rises at E (S6) and the pad pulse is high in the sample cycle that begins at the next sample edge (S7). The beam compare registers its fire at R10, a sample edge, so the fire is in an even cycle, E is R12 and the output register rises at R14, four sample cycles inside the limit of S11. A fire that finds earlier triggers pending waits two sample cycles for each of them.
 
 Reads across the sample edge
-  The sample clock leaves a divider flop, so a simulator runs the sample-side flops of an edge after the reference-side flops of the same edge have updated. Silicon samples the old values. Every reference-domain signal of these units that a sample-side flop reads (``room`` and the trigger's crossing registers) is therefore loaded only at odd edges and stands still across every sample edge, and simulation and silicon agree. The signals in the other direction are read by reference flops, which see the old value in both.
+  The sample clock leaves a divider flop, so a simulator runs the sample-side flops of an edge after the reference-side flops of the same edge have updated. Silicon samples the old values. Every reference-domain signal that a sample-side flop reads (``room``, ``hold`` and the trigger's crossing registers) is therefore loaded only at odd edges and stands still across every sample edge, and simulation and silicon agree. ``hold`` is the histogram's copy of the value that ``busy`` takes in the next cycle, loaded at each odd edge, so it equals ``busy`` of the odd cycle that follows. The same rule holds for the record FIFO's readout side (record chapter). The signals in the other direction are read by reference flops, which see the old value in both.
 
 Resets
 ------
@@ -259,3 +259,5 @@ The RTL carries these concurrent assertions.
      - ``now`` advances by exactly one at each sample edge once running, and never between them
    * - trigger
      - each pad pulse is followed by a low sample cycle
+   * - queue, histogram, trigger
+     - ``room``, ``hold`` and the trigger's crossing registers do not change at a sample edge

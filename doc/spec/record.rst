@@ -102,7 +102,7 @@ The FIFO is a 512x32 two-port SRAM divided into 16 record places of 32 words. Po
 
 The write side keeps a word counter, an allocation count that advances when word 0 is written, and a commit count that advances with ``wr_last``. The read side keeps the head count, which advances with ``release_record``. Counts are 5 bits, the place number and a wrap bit. The writer must send exactly 32 words with ``wr_last`` on the last, and must sample ``room`` only between records. The reader may read only while ``rd_ready`` is 1. These rules are assertions in the RTL.
 
-The reference and readout clocks are one synchronous family, so the counts cross directly and are timed normally. A readout edge comes 0.5 ns after every fourth reference edge. A commit at a reference edge that coincides with a readout edge is not seen by that readout edge, which the hold check of this crossing ensures, so ``rd_ready`` rises at the latest four reference cycles (33.3 ns) after the edge that writes word 31, and at the earliest one cycle after. The head count changes at the releasing readout edge, which comes 0.5 ns after a reference edge, so the next reference edge (8.3 ns later) sees it and registers ``room``. Port B reads a place only after its commit, so a port B read never meets a port A write to the same address within 8.3 ns.
+The reference and readout clocks are one synchronous family, so the counts cross directly and are timed normally. A readout edge comes 0.5 ns after every fourth reference edge. The readout side reads a copy of the commit count that is loaded only at odd edges, which no readout edge shares, so a commit at a reference edge that coincides with a readout edge is seen by the next readout edge, in simulation as in silicon, and ``rd_ready`` rises at the latest four reference cycles (33.3 ns) after the edge that writes word 31, and at the earliest one cycle after. The head count changes at the releasing readout edge, which comes 0.5 ns after a reference edge, so the next reference edge (8.3 ns later) sees it and registers ``room``. Port B reads a place only after its commit, so a port B read never meets a port A write to the same address within 8.3 ns.
 
 Parameterizer
 -------------
