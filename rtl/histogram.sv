@@ -388,7 +388,8 @@ module histogram
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) expiry_r3 && !sweeping |->
     !(accepted_r4[1] && (in_pulse.ts[8:0] == expiry_bin_r3)) && !(accepted_r5[1] && (pulse_r5.ts[8:0] == expiry_bin_r3)));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) sweeping |-> !add_valid[0] && !add_valid[1]);
-  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(link_hold));
+  // Sampled at falling edges, where nothing changes, so the order of updates within a rising edge does not matter.
+  assert property (@(negedge ref_clk) disable iff (!ref_rst_n) even_cycle |-> $stable(link_hold));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) busy && (sweeping || (clear_step != 10'd0)) |-> !in_valid);
 
 endmodule

@@ -142,7 +142,8 @@ module pulse_queue
 
   // ORDERING CHECKS
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) write |-> even_cycle);
-  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(room));
+  // Sampled at falling edges, where nothing changes, so the order of updates within a rising edge does not matter.
+  assert property (@(negedge ref_clk) disable iff (!ref_rst_n) even_cycle |-> $stable(room));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) read |-> !even_cycle);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) write |-> occupancy < 10'(DEPTH));
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) read |-> occupancy != '0);

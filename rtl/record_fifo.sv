@@ -109,7 +109,8 @@ module record_fifo (
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) wr_en && wr_last |-> word == 5'd31);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) wr_en && word == 5'd31 |-> wr_last);
   assert property (@(posedge ref_clk) disable iff (!ref_rst_n) wr_en && word == 5'd0 |-> room);
-  assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(committed_seen));
+  // Sampled at falling edges, where nothing changes, so the order of updates within a rising edge does not matter.
+  assert property (@(negedge ref_clk) disable iff (!ref_rst_n) even_cycle |-> $stable(committed_seen));
   assert property (@(posedge rdo_clk) disable iff (!rdo_rst_n) rd_en || release_record |-> rd_ready);
 
 endmodule

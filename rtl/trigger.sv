@@ -90,8 +90,12 @@ module trigger
 
     // CHECKS
     assert property (@(posedge smp_clk) disable iff (!smp_rst_n) pulse[k] |=> !pulse[k]);
-    assert property (@(posedge ref_clk) disable iff (!ref_rst_n) !even_cycle |=> $stable(events_seen));
 
   end
+
+  // CROSSING REGISTER CHECK
+  // Sampled at falling edges, where nothing changes, so the order of updates within a rising edge does not matter.
+  assert property (@(negedge ref_clk) disable iff (!ref_rst_n)
+                   even_cycle |-> $stable({g_kind[1].events_seen, g_kind[0].events_seen}));
 
 endmodule
