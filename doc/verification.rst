@@ -278,14 +278,14 @@ Link ready at clears
    * - run
      - covers
    * - ``+test=clear_odd +seed=14``
-     - Loads that change W, placed a quarter and three quarters of a sample period after a sample edge, until one clear has started with ``hist_clear`` in an odd cycle and one in an even cycle. Every link offers a record at every sample edge (zero-charge fillers of a disabled channel, late by their age), so ready is room and not busy at each sample edge, both as in the odd cycle before it, with busy modelled from ``hist_clear`` as cycles c + 1 to c + 520. A flash of three pulses a link rides through each clear. The records are checked word for word, and ``late_count`` must equal the number of fillers. The run reads ``hist_clear`` inside the design, which the locked bench may not.
+     - Loads that change W, placed a quarter and three quarters of a sample period after a sample edge, until one clear has started with ``hist_clear`` in an odd cycle and one in an even cycle. Every link offers a record at every sample edge (zero-charge fillers of a disabled channel, late by their age), so ready is room and not busy at each sample edge, both as in the odd cycle before it, with busy modelled from ``hist_clear`` as cycles c + 1 to c + 520. The clear cycle c comes from the ring chapter's transfer rules: the request toggle flips at the ring edge that accepts the load, the core passes it through three synchronizer stages and two more flops, and ``hist_clear`` is 1 in the cycle that the sixth reference edge after that ring edge starts. A flash of three pulses a link rides through each clear. The records are checked word for word, and ``late_count`` must equal the number of fillers.
 
-Its bad input is ``tests/cases/link_hold_bad_rtl.sh``, which wires the ingest units' ``hold`` to the histogram's ``busy`` again and writes a configuration whose bench is ``clear_odd`` alone, at the grade that its third argument names. With ``busy`` the run fails at both grades on the odd clear only, with ready at 0 after the edge that ends c and at 1 after the edge that ends c + 520 on all four links. With ``none`` it passes. The configuration's bench reads inside the design, which sign-off's design check refuses for a main bench, so these runs take ``--only bench``.
+Its bad input is ``tests/cases/link_hold_bad_rtl.sh``, which wires the ingest units' ``hold`` to the histogram's ``busy`` again and writes a configuration whose bench is ``clear_odd`` alone, at the grade that its third argument names. With ``busy`` the run fails at both grades on the odd clear only, with ready at 0 after the edge that ends c and at 1 after the edge that ends c + 520 on all four links. With ``none`` it passes at both grades.
 
 .. code-block:: sh
 
    tests/cases/link_hold_bad_rtl.sh busy "" 120
-   signoff run build/cases/link_hold_busy_120/link_hold_busy.toml --only bench --out build/signoff/link_hold_busy_120
+   signoff run build/cases/link_hold_busy_120/link_hold_busy.toml --only design,bench --out build/signoff/link_hold_busy_120
 
 Lost-pulse runs of release 2.1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1273,6 +1273,9 @@ module flash_rate_tb;
   // LINK READY AROUND HISTOGRAM CLEARS
   // Each load changes W, so the core raises hist_clear for one cycle c and the histogram is busy in cycles c + 1
   // to c + 520. Ready after the sample edge that ends odd cycle o must be room and not busy, both as in cycle o.
+  // The load's request toggle flips at the ring edge that accepts it. The core passes it through three
+  // synchronizer stages and two more flops, acts in the cycle after the fifth reference edge, copies cfg at the
+  // sixth, and raises hist_clear in the cycle that the sixth edge starts (ring chapter, Transfers).
   // The queues stay far from full in this run, so room is 1 throughout. Every link offers fillers from shortly
   // before each load, and at the clear a flash of three pulses a link, whose first pulse is offered at the first
   // edge after c and whose others wait through the clear. The flash is merged after the clear, so its record
@@ -1287,6 +1290,15 @@ module flash_rate_tb;
   bit clear_odd [$];
   int last_clear = -1;
   bit busy_before = 0;                             // modelled busy in the previous cycle
+  bit clear_load = 0;                              // the load being shifted changes W
+  int clear_due = -1;                              // reference edge that starts the predicted clear cycle
+
+  always @(posedge cfg_clk) begin
+    if (ring_load && clear_load) begin
+      clear_due = ref_count + 6;
+      clear_load = 0;
+    end
+  end
   int ready_edges = 0;
   int ready_low_edges = 0;
 
@@ -1314,7 +1326,8 @@ module flash_rate_tb;
         if (pl_valid[g] !== 1'b1) fail($sformatf("link %0d offers nothing at the edge that ends cycle c + %0d", g, since));
       end
     end
-    if (dut.hist_clear === 1'b1) begin
+    if (clear_due >= 0 && ref_count == clear_due) begin
+      clear_due = -1;
       last_clear = ref_count;
       if (ready_watch) begin
         clear_cycle.push_back(ref_count);
@@ -1369,7 +1382,10 @@ module flash_rate_tb;
       ring_phase(n % 2 == 0 ? 0.25 : 0.75);
       cfg_window = (cfg_window == 8) ? 9 : 8;
       fork
-        ring_shift_load(config_frame());
+        begin
+          clear_load = 1;
+          ring_shift_load(config_frame());
+        end
         begin
           repeat (FRAME_BITS - 6) @(negedge cfg_clk);
           link_filling = 1;

@@ -3,9 +3,8 @@
 # a copy whose ingest units take hold from hist_busy itself, so each link's ready reads the histogram's busy flag
 # at the sample edge instead of as it stood in the odd cycle before it. After a clear in an odd cycle ready then
 # falls and rises one sample edge early, which the run must see at either grade. With "none" the design is left as
-# it is, for the same run on the sources. The bench reads hist_clear inside the design, which the design check
-# refuses for the main bench, so the command runs the bench check alone. The third argument, 120 or 135, picks
-# the grade's design file and limits.
+# it is, for the same run on the sources. The third argument, 120 or 135, picks the grade's design file and
+# limits.
 set -e
 variant=${1:-busy}
 grade=${3:-120}
@@ -45,4 +44,4 @@ for macro in design["macros"]:
     config += '\n[[macro]]\nname = "%s"\n' % macro
 open(out + "/link_hold_%s.toml" % variant, "w").write(config)
 PY
-echo "signoff run $out/link_hold_$variant.toml --only bench --out build/signoff/link_hold_${variant}_$grade"
+echo "signoff run $out/link_hold_$variant.toml --only design,bench --out build/signoff/link_hold_${variant}_$grade"
