@@ -730,7 +730,8 @@ the other seven SRAMs, whose contents a reset discards, and fails if no reset pa
 search would then not follow the clear arcs. On the final netlist the queues' and the banks' control pins are
 reached and the geometry SRAM's are not.
 
-``crossing_sources`` lists the start register of every path from ``ref_clk`` into ``smp_clk`` and ``rdo_clk``.
+``crossing_sources`` lists the start register of every path from ``ref_clk`` into ``smp_clk`` and ``rdo_clk``,
+leaving out and counting the paths into scan data and scan enable pins, which only shift mode reads.
 It passes when each is ``room`` of a queue, the histogram's ``link_hold``, a trigger's ``events_seen`` or the
 record FIFO's ``committed_seen``, which are loaded only at the edges that end even cycles and which assertions
 in the RTL hold still across every sample edge, or the reference reset's synchronizer where it feeds the sample

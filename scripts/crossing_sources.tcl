@@ -44,9 +44,12 @@ set reset_source {u_clocks.u_ref_reset.u_sync.stage\[1\]}
 set reset_sinks {u_clocks.u_(smp|rdo)_reset.u_sync.stage\[[01]\].*}
 
 # PATHS FROM REF_CLK
-# Every path, not only the worst to each endpoint, so that each source register is seen.
+# Every path, not only the worst to each endpoint, so that each source register is seen. A scan flop's scan data
+# and scan enable pins are read only in shift mode, where every flop runs on ref_clk, so paths that end there are
+# counted and left out.
 set sources {}
 set endpoints 0
+set scan_ends 0
 foreach capture {smp_clk rdo_clk} {
   set paths [find_timing_paths -from [get_clocks ref_clk] -to [get_clocks $capture] -path_delay max \
     -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
@@ -54,6 +57,10 @@ foreach capture {smp_clk rdo_clk} {
   foreach path $paths {
     set start [get_property $path startpoint]
     set end [get_full_name [get_property $path endpoint]]
+    if {[regexp {/(SCD|SCE)$} $end]} {
+      incr scan_ends
+      continue
+    }
     dict set ends $end 1
     if {[get_property $start is_port]} {
       set name [get_full_name $start]
@@ -66,6 +73,7 @@ foreach capture {smp_clk rdo_clk} {
   puts "ref_clk to $capture: [llength $paths] paths into [dict size $ends] endpoints"
   incr endpoints [dict size $ends]
 }
+puts "$scan_ends paths into scan data and scan enable pins left out"
 if {$endpoints == 0} {
   fail "no path from ref_clk into smp_clk or rdo_clk"
 }
