@@ -27,7 +27,7 @@ HANDOFF_CHECKS = handoff_lef handoff_liberty handoff_spef handoff_sdc
 SIGNOFF_CHECKS = scan_shift reset_check random_start delay_line_check clock_report clock_slew crossing_report spare_report \
   utilization_report handoff_check path_report gating_check reset_paths crossing_sources
 
-.PHONY: signoff signoff_command $(SIGNOFF_CHECKS) clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
+.PHONY: signoff signoff_command $(SIGNOFF_CHECKS) tester_window clock_cts_slow clock_cts_fast clock_final_slow clock_final_fast \
   topmetal2_check $(HANDOFF_CHECKS)
 
 # SIGN-OFF
@@ -323,6 +323,19 @@ reset_paths crossing_sources:
 	grep -v '^Warning' $(CHECK_DIR)/$@.log | grep -E '(PASS|FAIL)' || { tail -5 $(CHECK_DIR)/$@.log; \
 	  echo "$@: no verdict in $(CHECK_DIR)/$@.log"; exit 1; }; \
 	grep -q ' PASS: ' $(CHECK_DIR)/$@.log
+
+# TESTER WINDOW
+# Mean arrival of ref_clk at the registers in shift mode at both corners, from which the integration notes give
+# the scan tester's input window. A report, not a check.
+tester_window:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  spef=$(SPEF_SLOW); [ $$corner = fast ] && spef=$(SPEF_FAST); \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=constraints/tugela_fb_shift.sdc \
+	    $(OPENROAD) -no_init -exit scripts/tester_window.tcl > $(CHECK_DIR)/tester_window_$$corner.log 2>&1; \
+	  grep '^TESTER WINDOW' $(CHECK_DIR)/tester_window_$$corner.log || { tail -5 $(CHECK_DIR)/tester_window_$$corner.log; exit 1; }; \
+	  ! grep -q '^TESTER WINDOW FAIL' $(CHECK_DIR)/tester_window_$$corner.log || exit 1; \
+	done
 
 # LAYOUT
 topmetal2_check:
