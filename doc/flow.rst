@@ -315,8 +315,13 @@ fast corner on minimum wires, which the extraction here does not. The shift mode
 functional repair, with the same extraction, and its hold is repaired the same way. Unchanged cells are
 locked during legalization, and only the nets of new,
 resized or moved cells lose their wires and are routed again. Antenna repair and routing then
-alternate up to three times before the fill goes back in. A layout that meets setup and hold passes
-through unchanged.
+alternate up to three times before the fill goes back in. A layout that meets setup and hold, and whose data
+nets lie under the flow's slew margin, passes through unchanged.
+
+The stage repairs data slew on every layout against the limit less the flow's margin of 15%, not only when a pin
+is over the limit itself, because sign-off's extraction reads data slews up to an eighth above the stage's own.
+On the first layout of release 3.1 one net read 0.629 ns here and 0.702 ns in sign-off, against the 0.7 ns limit
+of the 135 MHz grade.
 
 The repair does not touch clock nets, so the stage also holds the clock network to the constraints'
 clock-path limit of 0.3 ns (release 3.0). The trunk delay buffers (``sg13g2_buf_4``) stand beside the

@@ -9,7 +9,7 @@ top edge. These notes give what chip integration needs beyond the interface and 
 Hand-off views
 --------------
 
-In release 3.0 the hand-off views are those of the layout's last stage (``9_eco`` in ``build/pnr``), since
+In release 3.1 the hand-off views are those of the layout's last stage (``9_eco`` in ``build/pnr``), since
 ``eco/`` holds no patch. ``make signoff`` builds them there and reads each one back with a tool, and ``make
 handoff`` and ``make handoff_check`` do the same on their own. In release 2.1.1 they were those of the
 metal-only ECO's layout (``10_metal_eco`` in ``build/eco/pnr``), built from commit b477f76.
@@ -184,40 +184,40 @@ The chip brings ``ref_clk`` from its clock pad, and ``cfg_clk`` comes with the r
 builds the sample and readout clocks and drives three forwarded clocks out. Insertion delays count
 from the block's ``ref_clk`` pin at the slow corner, and each mean must lie within 0.3 ns of its
 target. The measured means and ranges are those of the project's clock check on the routed layout of
-run R26 (release 3.0), with extracted parasitics. The frequencies are those of the 120 MHz grade, and
+run R28 (release 3.1), with extracted parasitics. The frequencies are those of the 120 MHz grade, and
 the 135 MHz grade runs every clock but ``cfg_clk`` 12.5% faster on the same trees.
 
 ===============  ========  ===========  ==================  ======================  ===================
-Clock            Port      MHz          Insertion target    Measured mean (R26)     Receiver
+Clock            Port      MHz          Insertion target    Measured mean (R28)     Receiver
 ===============  ========  ===========  ==================  ======================  ===================
-``ref_clk``      in        120 (135)    2.7 ns, registers   2.83 ns (2.49 to 2.97)  block
-``smp_clk``      internal  60 (67.5)    3.2 ns, registers   3.03 ns (3.00 to 3.05)  ingest, triggers
-``rdo_clk``      internal  30 (33.75)   3.2 ns, registers   2.96 ns (2.88 to 3.00)  readout side
-``fe_smp_clk``   out       60 (67.5)    3.2 ns, pin         3.17 ns                 channel front-end
-``trig_clk``     out       60 (67.5)    3.2 ns, pin         3.31 ns                 trigger pads
-``rdo_fwd_clk``  out       30 (33.75)   3.2 ns, pin         2.98 ns                 readout serializer
+``ref_clk``      in        120 (135)    2.7 ns, registers   2.88 ns (2.66 to 2.99)  block
+``smp_clk``      internal  60 (67.5)    3.2 ns, registers   2.96 ns (2.93 to 3.00)  ingest, triggers
+``rdo_clk``      internal  30 (33.75)   3.2 ns, registers   3.03 ns (3.00 to 3.05)  readout side
+``fe_smp_clk``   out       60 (67.5)    3.2 ns, pin         3.14 ns                 channel front-end
+``trig_clk``     out       60 (67.5)    3.2 ns, pin         3.16 ns                 trigger pads
+``rdo_fwd_clk``  out       30 (33.75)   3.2 ns, pin         3.23 ns                 readout serializer
 ``cfg_clk``      in        20           none, asynchronous  not judged              ring
 ===============  ========  ===========  ==================  ======================  ===================
 
 The reference range starts at the read clock pins of the histogram banks and queues, which lead their
-capture flops on purpose by 0.18 to 0.34 ns (Back-end flow, section Read offsets).
+capture flops on purpose by 0.19 to 0.27 ns (Back-end flow, section Read offsets).
 
 The reference tree lands late and the divided trees early on purpose, so that registers that
 exchange data across the reference and a divided clock stay within the 0.6 ns skew limit, and the
 readout registers that exchange data with the reference domain are moved early in their tree (Back-end
-flow, section Exchanging registers). In R26 the skew within a domain was at most 0.48 ns at the slow
-corner and 0.23 ns at the fast corner (``ref_clk``, the read clock pins included), and between exchanging
-registers, gated registers included, at most 0.49 ns at the slow corner and 0.16 ns at the fast corner
-(``smp_clk`` into ``ref_clk``, at a queue's clock pin); between ``ref_clk`` and ``rdo_clk`` at most 0.25 and
-0.09 ns. The clock check after the tree, on parasitics estimated from placement, read 0.36 ns on the
-widest pair. Sign-off's own mean arrivals at the port registers in R26 were 2.80, 3.00 and 2.93 ns for
+flow, section Exchanging registers). In R28 the skew within a domain was at most 0.34 ns at the slow
+corner and 0.19 ns at the fast corner (``ref_clk``, the read clock pins included), and between exchanging
+registers, gated registers included, at most 0.34 ns at the slow corner and 0.16 ns at the fast corner
+(``smp_clk`` into ``ref_clk``, at a queue's clock pin); between ``ref_clk`` and ``rdo_clk`` at most 0.15 and
+0.07 ns. The clock check after the tree, on parasitics estimated from placement, read 0.26 ns on the
+widest pair. Sign-off's own mean arrivals at the port registers in R28 were 2.85, 2.93 and 2.99 ns for
 ``ref_clk``, ``smp_clk`` and ``rdo_clk``. The clock gates are inside the block's trees and change nothing
 at its clock pins.
 
-On the routed layout of R26 ``fe_smp_clk`` reaches its pin 2.813 to 3.155 ns after ``ref_clk`` at the
-slow corner and 1.208 to 1.365 ns at the fast corner, with the 5% variation derates of the constraints.
-``trig_clk`` reaches its pin 2.944 to 3.297 and 1.247 to 1.405 ns after ``ref_clk``, and ``rdo_fwd_clk``
-2.619 to 2.952 and 1.150 to 1.309 ns. These figures serve both grades. The front-end builds its own tree
+On the routed layout of R28 ``fe_smp_clk`` reaches its pin 2.780 to 3.115 ns after ``ref_clk`` at the
+slow corner and 1.194 to 1.345 ns at the fast corner, with the 5% variation derates of the constraints.
+``trig_clk`` reaches its pin 2.800 to 3.135 and 1.204 to 1.356 ns after ``ref_clk``, and ``rdo_fwd_clk``
+2.854 to 3.216 and 1.234 to 1.405 ns. These figures serve both grades. The front-end builds its own tree
 from the block's ``fe_smp_clk`` pin to match them. Every pulse-link budget counts from that pin, so the
 front-end's own insertion and the wire between the two pins are part of its 7.5 ns on each side.
 
@@ -236,8 +236,8 @@ timing model.
 - A Liberty arc carries one value, so each output's arc holds the latest clock to output, and the
   earliest stands in the pin attributes ``min_rise`` and ``min_fall``. Hold checks in the front-end
   must take the earliest.
-- On the layout of R26 the worst setup at the slow corner is 1.22 ns (``pl3``) and the latest clock
-  to output 1.20 ns (``pl_sync``), which leaves the front-end about 15.4 ns of the 16.67 ns period on
+- On the layout of R28 the worst setup at the slow corner is 1.21 ns (``pl0``) and the latest clock
+  to output 1.06 ns (``pl2_ready``), which leaves the front-end about 15.5 ns of the 16.67 ns period on
   each side at 120 MHz and 13.6 ns of the 14.81 ns period at 135 MHz, against its 7.5 ns budget.
 
 Resets
@@ -300,23 +300,23 @@ Scan
 Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location with one
 clock domain a chain, so no chain holds a lockup latch. The lengths below are those of the flow's
 chain record of the current layout (``scan_chains.txt`` in the layout folder), which also gives the
-order of the flops. They are those of run R16, in which the scan shift simulation passed on all eight
-chains at their recorded lengths. Every clock gate is open in shift, since its test enable is
+order of the flops and counts the 144 spare flops on the reference chains. They are those of run R28, in
+which the scan shift simulation passed on all eight chains at their recorded lengths. Every clock gate is open in shift, since its test enable is
 ``scan_en``, so a gated flop shifts
 like any other.
 
 ======  ====================  ======
 Chain   Domain                Flops
 ======  ====================  ======
-0       ``ref_clk``           2,016
-1       ``ref_clk``           2,016
-2       ``ref_clk``           2,016
-3       ``ref_clk``           2,016
-4       ``ref_clk``           2,016
+0       ``ref_clk``           2,048
+1       ``ref_clk``           2,048
+2       ``ref_clk``           2,048
+3       ``ref_clk``           2,048
+4       ``ref_clk``           2,049
 5       ``rdo_clk``           896
-6       ring clock            850
+6       ring clock            851
 7       ``smp_clk``           348
-all                           12,174
+all                           12,336
 ======  ====================  ======
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
@@ -327,16 +327,18 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
    reaches its flops directly.
 3. Set ``scan_en`` to 1. Every scan flop takes its scan input, and every SRAM is disabled.
 4. Clock ``ref_clk`` at 25 MHz. The tester and its pads may take 16 ns of each 40 ns cycle on each
-   side of the block, against the mean arrival of ``ref_clk`` at the registers, and change the inputs
-   no sooner than 1 ns after the reference edge at the block's pin. A full load of the longest chain
-   takes 2,016 cycles, or 80.6 us.
+   side of the block, and change the inputs no sooner than 1 ns after the mean arrival of ``ref_clk``
+   at the registers, both counted from that mean arrival. On the routed layout (run R28, ``make
+   tester_window``) it comes 2.81 ns after the edge at the block's pin at the slow corner and 1.21 ns
+   at the fast corner, so the inputs may change from 3.81 ns and 2.21 ns after the pin edge. A full
+   load of the longest chain takes 2,049 cycles, or 82.0 us.
 5. To leave test mode, assert both resets, set ``scan_en`` and ``test_mode`` to 0, and follow the
    power-up order under Resets.
 
 While shifting, the front-end, the trigger pads and the serializer see 25 MHz on the forwarded
 clocks, and the link, trigger, readout and ring ports have no function. The constraints time the
-shift alone, with ``scan_en`` held at 1, where R16 left 11.11 ns of setup slack at the slow corner
-and 0.071 ns of hold slack at the fast corner. A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
+shift alone, with ``scan_en`` held at 1, where R28 left 16.50 ns of setup slack at the slow corner
+and 0.064 ns of hold slack at the fast corner. A capture cycle (``scan_en`` at 0 in test mode) is not timed, and no capture
 patterns have been generated or simulated.
 
 Needs from the front-end
@@ -393,13 +395,12 @@ Known limits
   that left the line with no flash open is kept, and it ages out after 33 to 64 cycles. Late pulses
   still show only in ``late_count``.
 - The base layers carry 1,152 spare cells in 72 clusters for later metal-only fixes, all free in release
-  3.0 (release 2.1.1 took 92 of those of its own base; floorplan notes, section Spare cells, and the flow
+  3.1 (release 2.1.1 took 92 of those of its own base; floorplan notes, section Spare cells, and the flow
   notes, section Metal-only ECO).
   Free spare gates have their inputs tied and their outputs on no net. The free spare flops sit on the
   reference scan chains with their data tied low, so a scan pattern shifts through them.
-- The block has 46,189 cells after synthesis in release 3.0 (run R26), with the lost-pulse flag and the
-  restructured shape stage, against 46,524 for releases 2.0 to 2.1 at 48 channels with the line of 78 stages
-  (runs R14 to R19), 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no
+- The block has 46,358 cells after synthesis in release 3.1 (run R28), against 46,189 for release 3.0 (R26),
+  46,524 for releases 2.0 to 2.1 at 48 channels with the line of 78 stages (runs R14 to R19), 43,206 for release 1.1 at 32 channels (R11) and 48,876 for release 1.0 (R08), which has no
   clock gates. These are sign-off's counts, without the eight SRAMs (specification, section Sizing parameter). The
   size stays within the locked ceiling of 62,000.
 - The forwarded clocks are clock pins without arcs in the block's Liberty views, and their insertion
