@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 of Tugela-FB is release 3.0 with three defects mended at their cause and laid out again at both
+grades, built from commit 8af1d2f. The speed grades, limits and views are those of release 3.0.
+
+- Each link's ready becomes room and not busy, both as they stand in the odd cycle before the sample edge. The
+  ingest units read the histogram's busy flag, which changes at whatever edge ends a clear's first cycle, and a
+  simulator ran the sample flops after the reference flops of that edge. After a clear that started in an odd
+  cycle, ready fell one sample edge early in simulation, where silicon with hold met follows the rule. The
+  histogram now gives the links a copy of busy's next value, loaded only at odd edges.
+- The record FIFO's readout side reads a copy of the commit count loaded only at odd edges, so a commit at a
+  readout edge shows at the next readout edge in simulation as in silicon, one to four reference cycles after the
+  last word, as the interface note states.
+- The geometry SRAM's enable, write enable and address came from flops on the asynchronous core reset, so a reset
+  inside the macro's window could write the held word to another channel's address. Those flops now take the
+  reference reset resampled twice on ``ref_clk``, and a core reset changes the pins only at a clock edge.
+- Two checks of the project's own find these causes on a netlist (``make reset_paths`` and ``make
+  crossing_sources``, in CI and ``make signoff``), and the extra bench's run ``clear_odd`` checks ready at both
+  ends of a clear.
+- The ECO stage repairs data slew against the flow's margined limit on every layout, since sign-off read one pin
+  2 ps over the 135 MHz limit on the first layout of this change.
+
+``make signoff`` from a clean checkout of that commit with an empty build folder (run R28) gave SIGNOFF PASS with
+both configurations and every project check passing, and the sign-off command's release bars of both on the same
+build (run R29, ``make release``) gave SIGNOFF PASS, with nothing in ``signoff/pending`` or ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 at 135 MHz (R26)
+     - 3.1 at 120 MHz (R28)
+     - 3.1 at 135 MHz (R28)
+   * - power on the workload, links idle
+     - 39.59, 38.79 mW
+     - 35.63, 34.85 mW
+     - 39.90, 39.10 mW
+   * - setup slack, functional mode, slow corner
+     - +0.116 ns
+     - +0.553 ns
+     - +0.082 ns
+   * - hold slack, functional mode, slow and fast corners
+     - +0.290 and +0.092 ns
+     - +0.275 and +0.064 ns
+     - +0.275 and +0.064 ns
+   * - worst gating check, setup and hold
+     - +2.777 and +0.271 ns
+     - +3.687 and +0.288 ns
+     - +2.789 and +0.288 ns
+   * - worst crossing slack, setup and hold
+     - +0.752 and +0.092 ns
+     - +1.325 and +0.112 ns
+     - +0.427 and +0.112 ns
+   * - worst data transition and clock-pin slew, slow corner
+     - 0.57 and 0.246 ns
+     - 0.57 and 0.261 ns
+     - 0.57 and 0.261 ns
+   * - skew within a domain, between exchanging registers, routed, slow
+     - 0.48 and 0.49 ns
+     - 0.34 and 0.34 ns
+     - the same
+   * - static IR drop, worse rail
+     - 0.048 %
+     - 0.062 %
+     - 0.070 %
+   * - cells after synthesis, starting utilization
+     - 46,189, 53.8 %
+     - 46,358, 53.8 %
+     - the same
+
+The worst setup at 135 MHz is the registered read of histogram bank 1, 34 ps closer than release 3.0's bank 0.
+Coverage, mutants, bench time and the clock figures are in the README and the record of R28. The open items are
+listed in the README.
+
+Release 3.0 stays buildable from commit 3130de6.
+
 Release 3.0
 -----------
 

@@ -383,6 +383,28 @@ From R03 on, WNS and hold are sign-off's figures (reference clock, functional mo
      - 0
      - 0
      - 2,495,760
+   * - R28
+     - 8af1d2f
+     - 48
+     - 46,358
+     - ``make signoff`` from a clean checkout, release 3.1: SIGNOFF PASS of both configurations on one layout, every own check PASS at both grades
+     - +0.553 (120 MHz), +0.082 (135 MHz), sign-off
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2,501,733
+   * - R29
+     - 8af1d2f (build of R28)
+     - 48
+     - 46,358
+     - release bars of sign-off on the build of R28, both configurations, for release 3.1, PASS
+     - +0.553 (120 MHz), +0.082 (135 MHz)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2,501,733
 
 Records:
 
@@ -412,3 +434,5 @@ Records:
 - ``r25_signoff_clock_slew.rst``: ``make signoff`` of commit e910515, stopped on the clock-path slew at the trees' roots, and the ECO step that fixes it.
 - ``r26_signoff_3_0.rst``: ``make signoff`` of release 3.0 at both grades, with the table against release 2.1, the worst paths and what was not judged.
 - ``r27_release.rst``: the release bars of sign-off on the build of R26, both configurations, for release 3.0.
+- ``r28_signoff_3_1.rst``: ``make signoff`` of release 3.1 at both grades, the layout's data-slew miss before it and the two stopped starts, with the table against release 3.0.
+- ``r29_release.rst``: the release bars of sign-off on the build of R28, both configurations, for release 3.1.

@@ -5,79 +5,174 @@ liquid-argon detector. It takes pulse records from the channel front-end on four
 120 MHz, keeps a sliding histogram of charge and hit multiplicity, finds optical flashes in it, accumulates a
 charge vector and position moments for each flash, and sends one parameterized record per flash on a 32-bit
 readout link. A beam trigger and a singlet-rich trigger leave on the side. It is one flat block in IHP SG13G2
-with eight SRAMs and 46,189 cells, signed off at the slow corner (1.08 V, 125 C) and for hold at the fast corner
+with eight SRAMs and 46,358 cells, signed off at the slow corner (1.08 V, 125 C) and for hold at the fast corner
 in two speed grades on one layout: 120 MHz, the specification's, and 135 MHz (sample clock 67.5 MHz, readout
 33.75 MHz). It is built with `CHANNELS` = 48 and serves all 48 channels of the front-end, 12 on each link.
 
-This is release 3.0, built from commit 3130de6 (runs R26 and R27). Release 3.0 is the same block with the
-lost-pulse flag of release 2.1.1 in its RTL, closed at both grades. The layout is built and repaired against the
-135 MHz constraints, and `make signoff` signs it off with `signoff/tugela_fb.toml` (120 MHz, the specification's
-limits) and `signoff/tugela_fb_135.toml` (the grade's own locked limits). The grade rests on planned clock
-offsets at the SRAM read ports and a restructured shape stage in the segmenter. Releases 2.1 and 2.1.1 are built
-from commit b477f76, release 2.0.1 from 5000a8d, release 2.0 from 46e36ee, release 1.1 from f3ac32b and release
-1.0 from 94501f5: a checkout of that commit, a build folder of its own and `make signoff` rebuild any of them. The
-release note is [doc/release.rst](doc/release.rst), and the integration notes, which say which views and limits
-belong to each grade, are [doc/integration.rst](doc/integration.rst).
+This is release 3.1, built from commit 8af1d2f (runs R28 and R29). Release 3.1 is release 3.0 with three defects
+mended and laid out again at both grades: the links' ready and the record FIFO's readout side read reference
+registers that stand still across their own clock edges, so simulation and silicon agree at every sample and
+readout edge, and a core reset reaches the geometry SRAM's enable, write enable and address only at a clock
+edge, so it cannot write a held word to another channel's address. The function at the ports is that of 3.0
+wherever simulation and silicon already agreed. The layout is built and repaired against the 135 MHz
+constraints, and `make signoff` signs it off with `signoff/tugela_fb.toml` (120 MHz, the specification's
+limits) and `signoff/tugela_fb_135.toml` (the grade's own locked limits). Release 3.0 is built from commit
+3130de6, releases 2.1 and 2.1.1 from b477f76, release 2.0.1 from 5000a8d, release 2.0 from 46e36ee, release 1.1
+from f3ac32b and release 1.0 from 94501f5: a checkout of that commit, a build folder of its own and `make
+signoff` rebuild any of them. The release note is [doc/release.rst](doc/release.rst), and the integration
+notes, which say which views and limits belong to each grade, are [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of release 3.0 with the spare clusters outlined](doc/layout.png)
+![Routed layout of release 3.1 with the spare clusters outlined](doc/layout.png)
 
-The picture is the routed layout of release 3.0 in run R26 (`make image IMAGE_DEF=build/pnr/9_eco.def
+The picture is the routed layout of release 3.1 in run R28 (`make image IMAGE_DEF=build/pnr/9_eco.def
 IMAGE_SPARES=build/checks/spare_inventory.txt`), with the channel front-end's notch at the lower left. Each of
 the 72 spare clusters is outlined in yellow; no spare is taken.
 
 ## Targets and results
 
-Figures come from run R26 (`runs/`): `make signoff` with `--record` from a clean checkout of commit 3130de6 with
+Figures come from run R28 (`runs/`): `make signoff` with `--record` from a clean checkout of commit 8af1d2f with
 an empty build folder and an empty HOME, which built the layout and its hand-off views, signed it off with both
-configurations and ran the project's own checks at both grades. R27 then ran the release bars of both
+configurations and ran the project's own checks at both grades. R29 then ran the release bars of both
 configurations on the same build. The idle power comes from `make idle_power` and `make idle_power_135` on that
-build. Release 2.1 figures are those of its base in R19 (commit b477f76). Slow is 1.08 V and 125 C with maximum
-RC, fast 1.32 V and -40 C with minimum RC, and power is taken at the typical corner (1.20 V, 25 C).
+build. Release 3.0 figures are those of R26 (commit 3130de6). Slow is 1.08 V and 125 C with maximum RC, fast
+1.32 V and -40 C with minimum RC, and power is taken at the typical corner (1.20 V, 25 C).
 
-| target | limit | 2.1 (R19, base) | 3.0 at 120 MHz (R26) | 3.0 at 135 MHz (R26) |
+| target | limit | 3.0 at 135 MHz (R26) | 3.1 at 120 MHz (R28) | 3.1 at 135 MHz (R28) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | pass, 29 checks | pass, 29 checks; release bars pass, 30 checks (R27) | pass, 29 checks; release bars pass, 30 checks (R27) |
-| power on the workload | at most 52 mW (goal) | 35.6 mW | 35.36 mW | 39.59 mW |
-| power with the links idle | | 34.9 mW | 34.57 mW | 38.79 mW |
-| reference clock, setup at the slow corner, functional mode | 8.333 ns (7.407 ns at 135 MHz), slack >= 0 | +0.662 ns | +0.608 ns | +0.116 ns |
-| hold, functional mode, slow and fast corners | slack >= 0 | +0.231 and +0.071 ns | +0.290 and +0.092 ns | +0.290 and +0.092 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +13.94 and +0.097 ns | +14.42 and +0.104 ns | +14.42 and +0.104 ns |
-| clock-gating checks, both modes and corners, setup and hold | slack >= 0 | +3.197 and +0.307 ns | +3.675 and +0.271 ns | +2.777 and +0.271 ns |
-| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +1.428 and +0.120 ns | +1.650 and +0.092 ns ([report](doc/crossing_report.rst)) | +0.752 and +0.092 ns ([report](doc/crossing_report_135.rst)) |
-| pulse links against the exported sample clock, both corners | 7.5 ns a side | 7.23 and 0.12 ns of setup and hold margin left | 7.445 and 0.103 ns | 5.649 and 0.103 ns ([front-end timing model](doc/frontend_timing.rst)) |
-| worst data transition, slow corner | 0.8 ns (0.7 ns at 135 MHz) | 0.75 ns | 0.57 ns | 0.57 ns |
-| worst slew at a clock pin, own check, slow and fast corners | 0.3 ns | 0.289 and 0.136 ns (measured afterwards) | 0.246 and 0.168 ns | 0.246 and 0.168 ns |
+| sign-off | SIGNOFF PASS | pass, 29 checks; release bars pass (R27) | pass, 29 checks; release bars pass, 30 checks (R29) | pass, 29 checks; release bars pass, 30 checks (R29) |
+| power on the workload | at most 52 mW (goal) | 39.59 mW | 35.63 mW | 39.90 mW |
+| power with the links idle | | 38.79 mW | 34.85 mW | 39.10 mW |
+| reference clock, setup at the slow corner, functional mode | 8.333 ns (7.407 ns at 135 MHz), slack >= 0 | +0.116 ns | +0.553 ns | +0.082 ns |
+| hold, functional mode, slow and fast corners | slack >= 0 | +0.290 and +0.092 ns | +0.275 and +0.064 ns | +0.275 and +0.064 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +14.42 and +0.104 ns | +16.50 and +0.064 ns | +16.50 and +0.064 ns |
+| clock-gating checks, both modes and corners, setup and hold | slack >= 0 | +2.777 and +0.271 ns | +3.687 and +0.288 ns | +2.789 and +0.288 ns |
+| crossings between ref_clk and smp_clk and rdo_clk, both directions and corners | slack >= 0 | +0.752 and +0.092 ns | +1.325 and +0.112 ns ([report](doc/crossing_report.rst)) | +0.427 and +0.112 ns ([report](doc/crossing_report_135.rst)) |
+| pulse links against the exported sample clock, both corners | 7.5 ns a side | 5.649 and 0.103 ns of setup and hold margin left | 7.458 and 0.113 ns | 5.662 and 0.113 ns ([front-end timing model](doc/frontend_timing.rst)) |
+| worst data transition, slow corner | 0.8 ns (0.7 ns at 135 MHz) | 0.57 ns | 0.57 ns | 0.57 ns |
+| worst slew at a clock pin, own check, slow and fast corners | 0.3 ns | 0.246 and 0.168 ns | 0.261 and 0.149 ns | the same layout |
 | merged pulses per 1000 reference cycles, every queue holding data | >= 1000 | 1000 | 1000 | 1000 |
 | beam-trigger latency without contention | <= 11 sample cycles | 7 | 7 | 7 |
-| insertion delay at the slow corner, ref_clk, routed | 2.7 ns | 2.79 ns mean (2.69 to 2.90) | 2.83 ns mean (2.49 to 2.97, the read pins earliest) | the same trees |
-| insertion delay, smp_clk, rdo_clk, routed | 3.2 ns | 3.05 and 3.07 ns mean | 3.03 and 2.96 ns mean | the same |
-| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk, routed | 3.2 ns | 3.20, 3.24, 3.28 ns | 3.17, 3.31, 2.98 ns | the same |
-| insertion delay at the clock-tree stage, estimated, ref_clk, smp_clk, rdo_clk; forwarded | not judged on estimates | | 2.98, 3.14, 3.18 ns; 3.30, 3.50, 3.38 ns | the same |
-| skew within each domain, routed, slow | <= 0.6 ns | 0.21 ns | 0.48 ns (ref_clk, read pins included) | the same |
-| skew between ref_clk and a divided clock at exchanging registers, routed layout | <= 0.6 ns | 0.35 ns (slow), 0.16 ns (fast) | 0.49 ns (slow), 0.16 ns (fast) | the same |
-| the same at the clock-tree stage | <= 0.6 ns | 0.330 ns (slow), 0.190 ns (fast) | 0.355 ns (slow), 0.177 ns (fast) | the same |
-| read clock offsets, routed, slow: mean derated (least), queues; banks | planned 0.15 and 0.2 ns at the least, window 0.08 to 0.25 and 0.08 to 0.35 ns on the mean | none | 0.153 to 0.196 (0.110 to 0.165) ns; 0.261 and 0.289 (0.172 and 0.179) ns | the same |
-| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.052 % | 0.043 % | 0.048 % |
+| insertion delay at the slow corner, ref_clk, routed | 2.7 ns | 2.83 ns mean (2.49 to 2.97) | 2.88 ns mean (2.66 to 2.99, the read pins earliest) | the same trees |
+| insertion delay, smp_clk, rdo_clk, routed | 3.2 ns | 3.03 and 2.96 ns mean | 2.96 and 3.03 ns mean | the same |
+| insertion delay at the pin, fe_smp_clk, trig_clk, rdo_fwd_clk, routed | 3.2 ns | 3.17, 3.31, 2.98 ns | 3.14, 3.16, 3.23 ns | the same |
+| insertion delay at the clock-tree stage, estimated, ref_clk, smp_clk, rdo_clk; forwarded | not judged on estimates | 2.98, 3.14, 3.18 ns; 3.30, 3.50, 3.38 ns | 3.01, 3.11, 3.18 ns; 3.28, 3.40, 3.39 ns | the same |
+| skew within each domain, routed, slow | <= 0.6 ns | 0.48 ns | 0.34 ns (ref_clk, read pins included) | the same |
+| skew between ref_clk and a divided clock at exchanging registers, routed layout | <= 0.6 ns | 0.49 ns (slow), 0.16 ns (fast) | 0.34 ns (slow), 0.16 ns (fast) | the same |
+| the same at the clock-tree stage | <= 0.6 ns | 0.355 ns (slow), 0.177 ns (fast) | 0.263 ns (slow), 0.135 ns (fast) | the same |
+| read clock offsets, routed, slow: mean derated (least), queues; banks | planned 0.15 and 0.2 ns at the least, window 0.08 to 0.25 and 0.08 to 0.35 ns on the mean | 0.153 to 0.196 (0.110 to 0.165) ns; 0.261 and 0.289 (0.172 and 0.179) ns | 0.163 to 0.205 (0.131 to 0.162) ns; 0.224 and 0.174 (0.202 and 0.132) ns | the same |
+| static IR drop per rail, fed from the TopMetal1 pins | <= 3 % | 0.048 % | 0.062 % | 0.070 % |
 | outline, bounding box of the L | <= 5,306,500 um2 | 5,306,467 um2 | 5,306,467 um2 | 5,306,467 um2 |
-| size after synthesis | locked ceiling 62,000 cells | 46,524 | 46,189 | 46,189 |
+| size after synthesis | locked ceiling 62,000 cells | 46,189 | 46,358 | 46,358 |
 | spare cells, taken and left | | 0 of 1,152 | 0 of 1,152 | 0 of 1,152 |
-| starting utilization, design's own cells | 52 %, within 2 points | 53.8 % | 53.8 % (60.3 % final) | the same layout |
+| starting utilization, design's own cells | 52 %, within 2 points | 53.8 % | 53.8 % (60.4 % final) | the same layout |
 | DRC (main rules), LVS, routing, antennas | clean | 0 markers, pass, 0 violations, pass | 0 markers, pass, 0 violations, pass | 0 markers, pass, 0 violations, pass |
-| line and branch coverage, locked bench (both benches) | >= 90 % | 99.1 and 96.7 % (99.3 and 96.9 %) | 98.9 and 96.4 % (99.2 and 96.8 %) | 98.9 and 96.4 % (99.2 and 96.8 %) |
-| mutants caught, all and control, locked bench (both benches) | >= 85 % and >= 70 % | 96.7 and 100 % | 93.3 and 95.0 % (96.7 and 95.0 %; 96.7 and 100 % with `shape_tick`, commit 8752dab) | the same |
-| bench time in the simulator, 12 runs of the locked bench | 40 s aimed at | 84 s | 104 s | 118 s |
+| line and branch coverage, locked bench (both benches) | >= 90 % | 98.9 and 96.4 % (99.2 and 96.8 %) | 98.9 and 96.5 % (99.2 and 96.8 %) | 98.9 and 96.5 % (99.2 and 96.8 %) |
+| mutants caught, all and control, locked bench (both benches) | >= 85 % and >= 70 % | 93.3 and 95.0 % (96.7 and 95.0 %) | 93.3 and 95.0 % (96.7 and 100 %) | 93.3 and 95.0 % (96.7 and 100 %) |
+| bench time in the simulator, 12 runs of the locked bench | 40 s aimed at | 118 s | 67 s | 51 s |
 
 The insertion-delay targets are met on the routed layout within the 0.3 ns tolerance of the clock check (half the
-skew limit). The worst paths and what would buy margin are in the record of R26. At 135 MHz the worst setup
-is the registered read of histogram bank 0 (+0.116 ns with the read offsets in place), and more margin there
-can only come from a larger offset on port A or a capture flop with less setup. At 120 MHz it is the port path
-from `scan_in[6]` into a ring shadow flop (+0.608 ns), and the bank reads keep +1.014 ns. The worst hold at
-both grades is +0.092 ns at the fast corner, from a link register into queue 1's data pin.
+skew limit). At 135 MHz the worst setup is the registered read of histogram bank 1 (+0.082 ns with the read
+offsets in place), and more margin there can only come from a larger offset on port A or a capture flop with
+less setup. At 120 MHz it is the port path from `scan_in[6]` into a ring status flop (+0.553 ns), and the bank
+reads keep +0.980 ns. The worst hold at both grades is +0.064 ns at the fast corner, from a spare flop into the
+scan data pin of a ring bridge flop, a link of a scan chain that functional mode also times.
 
 ## Status
 
-Release 3.0 is built from commit 3130de6. Later commits add the extra bench's run `shape_tick`, records and
-documents, and change neither the RTL nor the flow. `signoff/pending` is empty, and there is no `tb/pending`.
+Release 3.1 is built from commit 8af1d2f. Later commits add records, documents and a report target
+(`make tester_window`), and change neither the RTL nor the flow. `signoff/pending` is empty, and there is no
+`tb/pending`.
+
+Closed (release 3.1):
+
+- `make signoff` from a clean checkout of 8af1d2f with an empty build folder (run R28, 112 minutes) gives SIGNOFF
+  PASS with both configurations on one layout (29 checks each; frozen, rebuilt, levels, faults and record not
+  applicable), and every own check passes at both grades, the two new ones included. The release bars of both
+  configurations on that build (run R29, `make release`) give SIGNOFF PASS (30 checks each, record included: 19
+  of 19 figures agree at each grade). At a release only the locked bench counts, which catches 93.3% of the full
+  draw and 95.0% of the control set at both grades (survivors 7, 25 and 102).
+- Link ready: each ingest unit's hold is the histogram's copy of busy's next value, loaded only at odd edges,
+  so ready becomes room and not busy as both stand in the odd cycle before the sample edge, also when a clear
+  starts in an odd cycle. The extra bench's run `clear_odd` checks ready at both ends of a clear of each parity
+  and fails at both grades on the earlier wiring (`tests/cases/link_hold_bad_rtl.sh`).
+- Record FIFO: the readout side reads a copy of the commit count loaded only at odd edges, so a commit at a
+  readout edge shows at the next readout edge in simulation as in silicon.
+- `make crossing_sources` lists every reference register that a `smp_clk` or `rdo_clk` flop reads on a netlist
+  and fails unless each is one loaded only at odd edges (the queues' room, the link hold, the triggers' event
+  counts, the FIFO's commit copy) or the reference reset where it feeds the divided domains' synchronizers.
+  Assertions in the RTL hold those registers still across every sample edge. It fails on the netlist of
+  release 3.0 and on a bad netlist (`tests/cases/crossing_sources_bad.sh`), and runs in CI and `make signoff`.
+- Geometry SRAM: the delay line's output control and the ring bridge's access words, which drive its enable,
+  write enable and address, take the reference reset resampled twice (the dividers' `run`, the reference reset
+  in test mode), so a core reset changes those pins only at a `ref_clk` edge. `make reset_paths` lets the timer
+  follow the flops' clear arcs and fails if a reset reaches the geometry SRAM's control pins without a register
+  between; it fails on release 3.0's netlist and on a bad netlist (`tests/cases/reset_paths_bad.sh`), and runs in
+  CI and `make signoff`.
+- The shift-mode constraints say that the tester delays count from the mean register arrival of `ref_clk`, and
+  the integration notes give that window after the pin edge at both corners from the routed layout (2.81 and
+  1.21 ns, `make tester_window`).
+- The ECO stage repairs data slew against the flow's margined limit on every layout: on the first layout of
+  this change sign-off read 0.702 ns at one pin against 0.7 ns at 135 MHz, where the flow's extraction read
+  0.629 ns.
+- The specification, interface and integration notes state the first flash number after a reset, the expiry
+  depth register at the start of a clear, the ring reset that random-start testbenches need, when ready falls
+  without reads, and the FIFO's release under readout stalls (at most 6 words ahead of the port).
+- The release commit's extra bench holds `shape_tick`, so both benches catch every mutant but survivor 25 at
+  both grades (R28). The tree-stage estimate of `trig_clk` is 3.40 ns, within its tolerance.
+- CI passed with HOME unset on commit 8af1d2f and on 44abf2d (the records of R28), in about 10 minutes each,
+  the structural checks on the placed netlist included.
+
+Open (release 3.1):
+
+- The 135 MHz setup margin is +0.082 ns, at the bank reads, which only the clock offset can widen, and the
+  135 MHz crossing setup margin is +0.427 ns (smp_clk into ref_clk).
+- A core reset asserted inside the setup window of a flop ahead of the geometry SRAM's controls (the delay
+  line's output control, the gate of the bridge's access words) can leave that flop metastable, as at any
+  flop, and the held write may then repeat at the next edge with the same address and data. `reset_paths`
+  covers the reset's own paths through clear arcs, not the data inputs of those flops (found by reasoning).
+- The odd-edge loading of the registers that `crossing_sources` accepts is held by assertions in simulation, not
+  proved. The assertions sample at falling edges of `ref_clk`, because the bench's simulator, sampling at
+  rising edges, failed a register that had not changed.
+- `clear_odd` predicts the clear cycle from the ring chapter's transfer path (three synchronizer stages and two
+  more flops); a change of those counts moves the prediction, and the run then fails on a correct design.
+- The clock drivers' resize in the ECO stage rests on a ratio of 1.25 between sign-off's maximum-RC extraction
+  and the flow's own, measured on the root nets of one layout.
+- Sign-off's `rtl` check rests 252 of 38,971 compare points on 20,000 random cycles. The project's equivalence
+  jobs prove the synthesized netlist equal to the RTL and the final netlist to the synthesized one.
+- `make equiv-shape` runs outside `make signoff`, since it needs the git history of 449910a.
+- The shape stage takes its charge ungated by `counts`, so the tick candidate's hit terms alone keep a held
+  pulse's charge out of the sum.
+
+Open, carried from releases 3.0 and 2.1.1, with their reasons in the specification, the verification and integration
+notes and the run records:
+
+- The ECO of 2.1.1 left its reference domain skew at 0.571 ns; releases 3.0 and 3.1 have no ECO, and the skew of 3.1 is 0.34 ns.
+- `pulse_lost` compares only the newest pulse that left the line with no flash open, and sees a loss for
+  certain only if the flash opens within 33 cycles of it (accumulator chapter, section Lost pulses). The block
+  still does not check the front-end's obligations themselves (hit spacing of 25 ticks, timestamp order and no
+  idle sample cycle on each link, D of at least L + 32), which are to be agreed with the front-end's owner.
+- The bound of 30 ticks on the lag of a crossing pulse at the merge is argued by counting, not proved, and the
+  78-stage line meets it with no cycle to spare. A hold of the merge inside a flash is outside the argument.
+- By the same counting, releases 1.0 and 1.1 can lose the earliest pulse of a flash that drains through one
+  queue or meets a geometry access. This was found by reasoning and was not run on those releases.
+- The locked bench takes 67 s at 120 MHz and 51 s at 135 MHz in the simulator (R28), over the 40 s that the
+  sign-off command aims at, because every gated clock is a clock of its own to the simulator. It passes, and so
+  do the gate-level and mutant runs.
+- The gate open-fraction bounds of the slot entries and the parameterizer are loose, and a lost gate in synthesis
+  has no bad input from the design.
+- One mutant survives, the readout reset synchronizer's test select stuck at 1, argued equivalent, not proved.
+- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested.
+- Cells in rows narrower than a cluster, the pulse links' port buffers in the strip between the notch and the
+  halo of `queue2`, lie up to 333 um from a cluster.
+- The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
+  the front-end timing model, which is the view to time the pulse links with.
+- The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers, and no glitch
+  analysis was run.
+- The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads
+  slightly pessimistic against sign-off's.
+- The block carries no fill, and its timing was signed off without it (integration notes, Fill and density).
+- Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
+  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
 
 Closed (release 3.0):
 
@@ -119,52 +214,6 @@ Closed (release 3.0):
 - CI runs the 135 MHz configuration's lock and design checks, the design file's generator check and the early
   check on the placed layout with the 135 MHz constraints, and passed with HOME unset on commit e910515 and on
   commit 82683ce (the extra bench with `shape_tick`), in about 15 minutes each.
-
-Open (release 3.0):
-
-- The 135 MHz setup margin is +0.116 ns, at the bank reads, which only the clock offset can widen.
-- At the clock-tree stage, on parasitics estimated from placement, the `trig_clk` pin reads 3.50 ns, 4 ps beyond
-  the 0.3 ns tolerance of its target. The check judges insertion only on the routed layout (3.31 ns there), as
-  before, and the tree stage aims that pin at its target plus the estimate's allowance.
-- The clock drivers' resize in the ECO stage rests on a ratio of 1.25 between sign-off's maximum-RC extraction
-  and the flow's own, measured on the root nets of one layout.
-- Sign-off's `rtl` check rests 233 of 38,953 compare points on 20,000 random cycles. The project's equivalence
-  jobs prove the synthesized netlist equal to the RTL and the final netlist to the synthesized one.
-- `make equiv-shape` runs outside `make signoff`, since it needs the git history of 449910a.
-- The release commit's extra bench lacks `shape_tick`, so R26 and R27 show mutant 103 as a survivor. The extra
-  bench had no run with a split until then. The shape stage takes its charge ungated by `counts`, so the tick
-  candidate's hit terms alone keep a held pulse's charge out of the sum (found while writing `shape_tick`).
-
-Open, carried from release 2.1.1, with their reasons in the specification, the verification and integration
-notes and the run records:
-
-- The ECO of 2.1.1 left its reference domain skew at 0.571 ns; release 3.0 has no ECO, and its own skew is 0.48 ns.
-- `pulse_lost` compares only the newest pulse that left the line with no flash open, and sees a loss for
-  certain only if the flash opens within 33 cycles of it (accumulator chapter, section Lost pulses). The block
-  still does not check the front-end's obligations themselves (hit spacing of 25 ticks, timestamp order and no
-  idle sample cycle on each link, D of at least L + 32), which are to be agreed with the front-end's owner.
-- The bound of 30 ticks on the lag of a crossing pulse at the merge is argued by counting, not proved, and the
-  78-stage line meets it with no cycle to spare. A hold of the merge inside a flash is outside the argument.
-- By the same counting, releases 1.0 and 1.1 can lose the earliest pulse of a flash that drains through one
-  queue or meets a geometry access. This was found by reasoning and was not run on those releases.
-- The locked bench takes 104 s at 120 MHz and 118 s at 135 MHz in the simulator (R26), over the 40 s that the
-  sign-off command aims at, because every gated clock is a clock of its own to the simulator. It passes, and so
-  do the gate-level and mutant runs.
-- The gate open-fraction bounds of the slot entries and the parameterizer are loose, and a lost gate in synthesis
-  has no bad input from the design.
-- One mutant survives, the readout reset synchronizer's test select stuck at 1, argued equivalent, not proved.
-- A 16th pending trigger of one kind cannot be reached at the ports, so its rule is not tested.
-- Cells in rows narrower than a cluster, the pulse links' port buffers in the strip between the notch and the
-  halo of `queue2`, lie up to 336 um from a cluster.
-- The forwarded clocks are clock pins without arcs in the block's Liberty views. Their insertion delays stand in
-  the front-end timing model, which is the view to time the pulse links with.
-- The router warns of crosstalk on the outputs of the test muxes of two reset synchronizers, and no glitch
-  analysis was run.
-- The flow's repair and its clock checks still time the cells with the kit's Liberty release, which reads
-  slightly pessimistic against sign-off's.
-- The block carries no fill, and its timing was signed off without it (integration notes, Fill and density).
-- Skipped: the kit's extra DRC rules, which a release of over 10,000 cells leaves out too (`[decks] extra_rules =
-  false`), and the TopMetal2 spacing rule, which has nothing to measure since the block draws nothing there.
 
 Closed (release 2.1.1):
 
@@ -211,15 +260,17 @@ simulation and equivalence tools, their versions and which step each runs are li
 
 | command | what it does |
 |---|---|
-| `make ci` | sign-off of the sources, both testbenches, coverage and mutants at 120 MHz, the 135 MHz configuration's lock and design checks, the design file's generator check, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early checks on the placed layout with each grade (the test command of `.ci/run`) |
+| `make ci` | sign-off of the sources, both testbenches, coverage and mutants at 120 MHz, the 135 MHz configuration's lock and design checks, the design file's generator check, the flow through placement with the floorplan check, equivalence of the placed netlist with the RTL, the structural checks of resets and crossing sources on it, and sign-off's early checks on the placed layout with each grade (the test command of `.ci/run`) |
 | `make place` | synthesis, floorplan, scan swap, power grid, scan stitch and placement |
 | `make handoff` | the rest of the flow to GDS and the hand-off views in `build/pnr/`: LEF, netlist and SPEF at the slow and fast corners, and for each speed grade the Liberty views at both corners, the SDC of both modes and the front-end timing model (integration notes, Speed grades) |
 | `make handoff_check` | reads every hand-off view back into its tool (section Hand-off read-back of the verification notes) |
-| `make signoff` | everything above, then the sign-off command with both grades' configurations on the one layout and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion, skew and read offsets, clock-path slew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, and the gate open fractions on the workload), with the crossing report, worst paths and gating checks again at 135 MHz; with a patch in `eco/`, the metal-only ECO on that base and the same pass on its layout |
+| `make signoff` | everything above, then the sign-off command with both grades' configurations on the one layout and the project's own checks (scan shift, four-state reset check, random-start run, delay line check, clock insertion, skew and read offsets, clock-path slew, crossing report, spare cells, utilization, the hand-off read-back with TopMetal2 and the final netlist's equivalence, the worst-path report with the gating checks, the gate open fractions on the workload, and the reset-path and crossing-source checks on the final netlist), with the crossing report, worst paths and gating checks again at 135 MHz; with a patch in `eco/`, the metal-only ECO on that base and the same pass on its layout |
 | `make release` | the sign-off command's release bars of both grades on the layout that `make signoff` built, into `build/signoff/release` and `build/signoff/release_135` (and the ECO's where `eco/` holds a patch) |
 | `make metal_eco`, `make eco_check` | the metal-only ECO of the patches in `eco/` on the routed base, and its checks against the patched synthesis and the sign-off configuration (flow notes, section Metal-only ECO) |
 | `make equiv-shape` | the proof that the shape stage equals its 2.1 form (verification notes) |
 | `make spare_report` | the spare cells by kind, taken and free, their reach and inventory |
+| `make reset_paths`, `make crossing_sources` | the structural checks of a netlist (`STRUCTURE_NETLIST`, the final one by default): no reset reaches the geometry SRAM's controls between clock edges, and every reference register read by a divided clock is loaded only at odd edges |
+| `make tester_window` | the mean arrival of `ref_clk` at the registers in shift mode at both corners, for the scan tester's window |
 | `make idle_power`, `make power_table` | sign-off's power check over the idle window of the workload run, and the power tables by kind, register group, clock tree and gate group |
 | `make image` | the layout picture in `doc/` (`IMAGE_DEF` names the layout, `IMAGE_SPARES` a spare inventory to mark) |
 
